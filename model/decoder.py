@@ -1,0 +1,377 @@
+"""Bit-exact list decoder of Saurimo-PDEC.
+
+    results = decode_candidate(desc, llrs)          # two Result tuples in output order
+    results = decode_candidate(desc, llrs, trace)   # trace: a list that collects events
+
+`python3 -m model.decoder SET INDEX` decodes candidate INDEX of tests/cases/SET.beats.hex
+and prints its trace (every fork with candidate metrics, ranks and survivors).
+"""
+
+import sys
+from typing import NamedTuple
+
+from model.polar import (CRC_LENGTH, PUNCTURING, REPETITION, SHORTENING, check_descriptor,
+                         describe, expected_parity, interleaver_pattern, polar_transform,
+                         subblock_index)
+from model.schedule import (COMBINE, F_STEP, G_STEP, LIST_SIZE, RATE0, RATE1,
+                            REPETITION_NODE, SPC, TIMING, TYPE_NAMES, operation_cycles, program)
+
+LLR_LIMIT = 127
+METRIC_LIMIT = 4095
+
+
+class Result(NamedTuple):
+    payload: tuple
+    tag: int
+    index: int
+    crc_ok: int
+    rnti_ok: int
+    error: int
+
+    def pack(self):
+        word = 0
+        for j, bit in enumerate(self.payload):
+            word |= bit << j
+        return (word
+                | self.tag << 140
+                | self.index << 148
+                | self.crc_ok << 149
+                | self.rnti_ok << 150
+                | self.error << 151)
+
+
+def sat(x):
+    return max(-LLR_LIMIT, min(LLR_LIMIT, x))
+
+
+def f_function(a, b):
+    magnitude = min(abs(a), abs(b))
+    return -magnitude if (a < 0) != (b < 0) else magnitude
+
+
+def g_function(a, b, beta):
+    return sat(b - a) if beta else sat(b + a)
+
+
+def hard(x):
+    return 1 if x < 0 else 0
+
+
+def derate_match(llrs, n, e, mode):
+    """Channel LLRs e_k to decoder input alpha_i = d_i (TS 38.212 5.4.1 undone)."""
+    y = [0] * n
+    if mode == REPETITION:
+        for k, value in enumerate(llrs):
+            if k < n:
+                y[k] = value
+            else:
+                y[k % n] = sat(y[k % n] + value)
+    elif mode == PUNCTURING:
+        for k, value in enumerate(llrs):
+            y[k + n - e] = value
+    else:
+        assert mode == SHORTENING
+        for k in range(n):
+            y[k] = llrs[k] if k < e else LLR_LIMIT
+    index = subblock_index(n)
+    d = [0] * n
+    for j in range(n):
+        d[index[j]] = y[j]
+    return d
+
+
+class Path:
+    __slots__ = ("alpha", "beta", "left", "info")
+
+    def __init__(self, stages):
+        self.alpha = [None] * (stages + 1)
+        self.beta = [None] * (stages + 1)
+        self.left = [None] * (stages + 1)
+        self.info = []
+
+    def copy(self):
+        other = Path.__new__(Path)
+        other.alpha = [None if x is None else list(x) for x in self.alpha]
+        other.beta = [None if x is None else list(x) for x in self.beta]
+        other.left = [None if x is None else list(x) for x in self.left]
+        other.info = list(self.info)
+        return other
+
+
+class ListDecoder:
+    def __init__(self, mask, channel, trace=None):
+        self.mask = mask
+        self.stages = len(mask).bit_length() - 1
+        root = Path(self.stages)
+        root.alpha[self.stages] = list(channel)
+        self.paths = [root]
+        self.metrics = [0]
+        self.trace = trace
+        self.cycle = TIMING["K_DSTART"]
+
+    def rank(self, penalties):
+        """Candidates of all paths, sorted by (metric, index); penalties[p] = {u: penalty}."""
+        candidates = []
+        for p, choices in enumerate(penalties):
+            for u, penalty in sorted(choices.items()):
+                candidates.append((min(METRIC_LIMIT, self.metrics[p] + penalty), 2 * p + u))
+        candidates.sort()
+        return candidates
+
+    def select(self, candidates, operation, step):
+        survivors = candidates[:LIST_SIZE]
+        base = survivors[0][0]
+        decisions = [(x >> 1, x & 1) for _, x in survivors]
+        self.paths = [self.paths[p].copy() for p, _ in decisions]
+        self.metrics = [c - base for c, _ in survivors]
+        if self.trace is not None:
+            self.trace.append({
+                "event": "fork" if step is not None else "single",
+                "cycle": self.cycle,
+                "node": (operation.stage, operation.position),
+                "type": TYPE_NAMES[operation.kind],
+                "step": step,
+                "metrics": {x: c for c, x in candidates},
+                "ranks": {x: r for r, (_, x) in enumerate(candidates)},
+                "survivors": [(p, u, pm) for (p, u), pm in zip(decisions, self.metrics)],
+            })
+        return decisions
+
+    def fork(self, penalties, operation, step):
+        return self.select(self.rank([{0: p0, 1: p1} for p0, p1 in penalties]), operation, step)
+
+    def single(self, penalties, operation):
+        return self.select(self.rank([{0: p} for p in penalties]), operation, None)
+
+    def run(self):
+        for operation in program(self.mask):
+            if self.trace is not None and operation.kind not in (COMBINE,):
+                self.trace.append({"event": "op", "cycle": self.cycle,
+                                   "kind": TYPE_NAMES.get(operation.kind, operation.kind),
+                                   "node": (operation.stage, operation.position),
+                                   "alive": len(self.paths)})
+            self.execute(operation)
+            self.cycle += operation_cycles(operation)
+        self.cycle += TIMING["K_DEND"]
+
+    def execute(self, operation):
+        s = operation.stage
+        half = operation.size // 2
+        kind = operation.kind
+        if kind == F_STEP:
+            for path in self.paths:
+                alpha = path.alpha[s]
+                path.alpha[s - 1] = [f_function(alpha[k], alpha[k + half]) for k in range(half)]
+        elif kind == G_STEP:
+            for path in self.paths:
+                alpha = path.alpha[s]
+                left = path.beta[s - 1]
+                path.left[s] = left
+                path.alpha[s - 1] = [g_function(alpha[k], alpha[k + half], left[k])
+                                     for k in range(half)]
+        elif kind == COMBINE:
+            for path in self.paths:
+                left = path.left[s]
+                right = path.beta[s - 1]
+                path.beta[s] = [l ^ r for l, r in zip(left, right)] + right
+        elif kind == RATE0:
+            self.rate0(operation)
+        elif kind == REPETITION_NODE:
+            self.repetition(operation)
+        elif kind == RATE1:
+            self.rate1(operation)
+        elif kind == SPC:
+            self.spc(operation)
+        else:
+            raise ValueError(kind)
+
+    def rate0(self, operation):
+        s = operation.stage
+        penalties = [sum(-a for a in path.alpha[s] if a < 0) for path in self.paths]
+        self.single(penalties, operation)
+        for path in self.paths:
+            path.beta[s] = [0] * operation.size
+
+    def repetition(self, operation):
+        s = operation.stage
+        penalties = [(sum(-a for a in path.alpha[s] if a < 0), sum(a for a in path.alpha[s] if a > 0))
+                     for path in self.paths]
+        decisions = self.fork(penalties, operation, 0)
+        for path, (_, u) in zip(self.paths, decisions):
+            path.beta[s] = [u] * operation.size
+            path.info.append(u)
+
+    def reliability_order(self, alpha):
+        return sorted(range(len(alpha)), key=lambda j: (abs(alpha[j]), j))
+
+    def rate1(self, operation):
+        s = operation.stage
+        m = operation.size
+        order = [self.reliability_order(path.alpha[s]) for path in self.paths]
+        word = [[hard(a) for a in path.alpha[s]] for path in self.paths]
+        for t in range(min(LIST_SIZE - 1, m)):
+            penalties = []
+            for p, path in enumerate(self.paths):
+                position = order[p][t]
+                cost = abs(path.alpha[s][position])
+                penalties.append((0, cost) if word[p][position] == 0 else (cost, 0))
+            decisions = self.fork(penalties, operation, t)
+            order = [order[parent] for parent, _ in decisions]
+            word = [list(word[parent]) for parent, _ in decisions]
+            for p, (_, u) in enumerate(decisions):
+                word[p][order[p][t]] = u
+        for path, codeword in zip(self.paths, word):
+            path.beta[s] = codeword
+            path.info.extend(polar_transform(codeword))
+
+    def spc(self, operation):
+        s = operation.stage
+        m = operation.size
+        order = [self.reliability_order(path.alpha[s]) for path in self.paths]
+        decided = [[hard(a) for a in path.alpha[s]] for path in self.paths]
+        word = []
+        initial = []
+        for p, path in enumerate(self.paths):
+            parity = 0
+            for bit in decided[p]:
+                parity ^= bit
+            codeword = list(decided[p])
+            least = order[p][0]
+            if parity:
+                codeword[least] ^= 1
+            word.append(codeword)
+            initial.append(parity * abs(path.alpha[s][least]))
+
+        for t in range(1, min(LIST_SIZE, m)):
+            penalties = []
+            for p, path in enumerate(self.paths):
+                least = order[p][0]
+                position = order[p][t]
+                keep = initial[p] if t == 1 else 0
+                least_cost = abs(path.alpha[s][least])
+                if word[p][least] == decided[p][least]:
+                    flip = keep + abs(path.alpha[s][position]) + least_cost
+                else:
+                    flip = keep + abs(path.alpha[s][position]) - least_cost
+                assert flip >= 0
+                penalties.append((keep, flip) if word[p][position] == 0 else (flip, keep))
+            decisions = self.fork(penalties, operation, t)
+            order = [order[parent] for parent, _ in decisions]
+            decided = [decided[parent] for parent, _ in decisions]
+            initial = [initial[parent] for parent, _ in decisions]
+            word = [list(word[parent]) for parent, _ in decisions]
+            for p, (_, u) in enumerate(decisions):
+                position = order[p][t]
+                if word[p][position] != u:
+                    word[p][position] = u
+                    word[p][order[p][0]] ^= 1
+        for path, codeword in zip(self.paths, word):
+            path.beta[s] = codeword
+            bits = polar_transform(codeword)
+            assert bits[0] == 0
+            path.info.extend(bits[1:])
+
+
+class DecodeOutcome(NamedTuple):
+    payload: tuple
+    crc_ok: int
+    rnti_ok: int
+    path: int
+    cycles: int
+
+
+def decode_size(channel, size, rnti, trace=None):
+    decoder = ListDecoder(size.mask, channel, trace)
+    decoder.run()
+    pattern = interleaver_pattern(size.k)
+    best = None
+    best_valid = None
+    outcomes = []
+    for p, path in enumerate(decoder.paths):
+        assert len(path.info) == size.k
+        c = [0] * size.k
+        for k, bit in enumerate(path.info):
+            c[pattern[k]] = bit
+        payload = c[:size.a]
+        parity = c[size.a:]
+        expected = expected_parity(payload, rnti)
+        crc_ok = int(parity[:8] == expected[:8])
+        rnti_ok = int(parity[8:] == expected[8:])
+        outcomes.append((payload, crc_ok, rnti_ok))
+        metric = decoder.metrics[p]
+        if best is None or metric < decoder.metrics[best]:
+            best = p
+        if crc_ok and rnti_ok and (best_valid is None or metric < decoder.metrics[best_valid]):
+            best_valid = p
+    chosen = best if best_valid is None else best_valid
+    payload, crc_ok, rnti_ok = outcomes[chosen]
+    if trace is not None:
+        trace.append({"event": "select", "cycle": decoder.cycle,
+                      "paths": [(p, decoder.metrics[p], o[1], o[2]) for p, o in enumerate(outcomes)],
+                      "chosen": chosen})
+    return DecodeOutcome(tuple(payload), crc_ok, rnti_ok, chosen, decoder.cycle)
+
+
+def error_results(tag):
+    return [Result((), tag, 0, 0, 0, 1), Result((), tag, 1, 0, 0, 1)]
+
+
+def decode_candidate(desc, llrs, trace=None):
+    code = check_descriptor(desc)
+    if isinstance(code, str):
+        if trace is not None:
+            trace.append({"event": "error", "reason": code})
+        return error_results(desc.tag)
+    assert len(llrs) == code.e
+    channel = derate_match(llrs, code.n, code.e, code.mode)
+    first = decode_size(channel, code.first, desc.rnti, trace)
+    results = [Result(first.payload, desc.tag, code.first_index, first.crc_ok, first.rnti_ok, 0)]
+    if code.equal:
+        results.append(results[0]._replace(index=1))
+        return results
+    second = decode_size(channel, code.second, desc.rnti, trace)
+    results.append(Result(second.payload, desc.tag, 1 - code.first_index,
+                          second.crc_ok, second.rnti_ok, 0))
+    return results
+
+
+def format_trace(trace):
+    lines = []
+    for event in trace:
+        kind = event["event"]
+        if kind == "op":
+            stage, position = event["node"]
+            lines.append(f"{event['cycle']:6d} {event['kind']:6s} size {1 << stage:3d} "
+                         f"at {position:3d} alive {event['alive']}")
+        elif kind in ("fork", "single"):
+            stage, position = event["node"]
+            ordered = sorted(event["metrics"].items())
+            metrics = " ".join(f"{x}:{c}/r{event['ranks'][x]}" for x, c in ordered)
+            survivors = " ".join(f"{p}.{u}={pm}" for p, u, pm in event["survivors"])
+            step = "" if event["step"] is None else f" t{event['step']}"
+            lines.append(f"{event['cycle']:6d}   {kind} {event['type']}{step} at {position} "
+                         f"size {1 << stage}: {metrics} -> {survivors}")
+        elif kind == "select":
+            paths = " ".join(f"{p}:pm{pm}/crc{c}/rnti{r}" for p, pm, c, r in event["paths"])
+            lines.append(f"{event['cycle']:6d} select {paths} -> path {event['chosen']}")
+        else:
+            lines.append(f"error: {event['reason']}")
+    return "\n".join(lines)
+
+
+def main(argv):
+    from model.vectors import read_candidates
+    name, index = argv[1], int(argv[2])
+    candidates = read_candidates(name)
+    desc, llrs = candidates[index]
+    print(describe(desc))
+    trace = []
+    for result in decode_candidate(desc, llrs, trace):
+        print(f"result index {result.index} crc {result.crc_ok} rnti {result.rnti_ok} "
+              f"error {result.error} word {result.pack():040x}")
+    print(format_trace(trace))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

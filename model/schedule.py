@@ -1,0 +1,402 @@
+"""Pruned-tree program and exact cycle schedule of the decoder.
+
+`program(mask)` lists the decoder's operations for one information mask; the decoder runs
+that list and the RTL sequencer issues it in the same order. `candidate_timing(desc)` gives
+the decode cycles and result latencies of one descriptor. `python3 -m model.schedule`
+scans every valid descriptor and rewrites doc/latency_table.rst.
+"""
+
+import pathlib
+import sys
+from functools import lru_cache
+from typing import NamedTuple
+
+from model.polar import (A_MAX, A_MIN, CRC_LENGTH, MODE_NAMES, VALID_E, Descriptor,
+                         check_descriptor, code_log2n, information_mask, rate_matching_mode)
+
+# cycle constants, set from the RTL pipeline
+TIMING = {
+    "K_STEP": 3,
+    "K_STEP16": 3,
+    "K_SREG": 1,
+    "K_R0M": 3,
+    "K_R0R": 4,
+    "K_REPM": 3,
+    "K_REPR": 4,
+    "K_R1": 3,
+    "K_SPC": 3,
+    "K_DSTART": 2,
+    "K_DEND": 2,
+    "K_CRC": 90,
+    "K_IN": 64,
+    "K_OUT": 2,
+    "K_ERROR": 2,
+}
+
+PLAIN = 0
+RATE0 = 1
+RATE1 = 2
+REPETITION_NODE = 3
+SPC = 4
+TYPE_NAMES = {PLAIN: "plain", RATE0: "rate0", RATE1: "rate1", REPETITION_NODE: "rep", SPC: "spc"}
+
+RATE0_LIMIT = 128
+REPETITION_LIMIT = 128
+RATE1_LIMIT = 8
+SPC_LIMIT = 8
+LIST_SIZE = 8
+
+F_STEP = "F"
+G_STEP = "G"
+COMBINE = "C"
+
+
+class Operation(NamedTuple):
+    kind: object
+    stage: int
+    position: int
+
+    @property
+    def size(self):
+        return 1 << self.stage
+
+
+def node_type(mask, position, size):
+    bits = mask[position:position + size]
+    information = sum(bits)
+    if information == 0:
+        return RATE0
+    if information == size:
+        return RATE1
+    if information == 1 and bits[-1]:
+        return REPETITION_NODE
+    if size >= 4 and information == size - 1 and not bits[0]:
+        return SPC
+    return PLAIN
+
+
+def is_special(kind, size, limits=None):
+    rate0, repetition, rate1, spc = limits or (RATE0_LIMIT, REPETITION_LIMIT, RATE1_LIMIT, SPC_LIMIT)
+    if size == 1:
+        return True
+    if kind == RATE0:
+        return size <= rate0
+    if kind == REPETITION_NODE:
+        return size <= repetition
+    if kind == RATE1:
+        return size <= rate1
+    if kind == SPC:
+        return size <= spc
+    return False
+
+
+@lru_cache(maxsize=None)
+def program(mask, limits=None):
+    operations = []
+
+    def walk(stage, position):
+        size = 1 << stage
+        kind = node_type(mask, position, size)
+        if is_special(kind, size, limits):
+            operations.append(Operation(kind, stage, position))
+            return
+        half = size // 2
+        operations.append(Operation(F_STEP, stage, position))
+        walk(stage - 1, position)
+        operations.append(Operation(G_STEP, stage, position))
+        walk(stage - 1, position + half)
+        operations.append(Operation(COMBINE, stage, position))
+
+    walk(len(mask).bit_length() - 1, 0)
+    return tuple(operations)
+
+
+def fork_count(operation):
+    size = operation.size
+    if operation.kind == REPETITION_NODE:
+        return 1
+    if operation.kind == RATE1:
+        return min(LIST_SIZE - 1, size)
+    if operation.kind == SPC:
+        return min(LIST_SIZE, size) - 1
+    return 0
+
+
+def operation_cycles(operation, timing=TIMING):
+    size = operation.size
+    kind = operation.kind
+    if kind in (F_STEP, G_STEP):
+        if size >= 32:
+            return size // 8 + timing["K_STEP"]
+        if size == 16:
+            return 2 + timing["K_STEP16"]
+        return timing["K_SREG"]
+    if kind == COMBINE:
+        return 0
+    if kind == RATE0:
+        return timing["K_R0M"] if size >= 16 else timing["K_R0R"]
+    if kind == REPETITION_NODE:
+        return timing["K_REPM"] if size >= 16 else timing["K_REPR"]
+    if kind == RATE1:
+        assert size <= 8
+        return timing["K_R1"] + 2 * min(7, size)
+    if kind == SPC:
+        assert 4 <= size <= 8
+        return timing["K_SPC"] + 2 * (min(8, size) - 1)
+    raise ValueError(kind)
+
+
+def decode_cycles(mask, timing=TIMING):
+    body = sum(operation_cycles(op, timing) for op in program(mask))
+    return timing["K_DSTART"] + body + timing["K_DEND"]
+
+
+class CandidateTiming(NamedTuple):
+    latency_first: int
+    latency_second: int
+    decode_first: int
+    decode_second: int
+
+
+def error_timing(timing=TIMING):
+    first = timing["K_IN"] + timing["K_ERROR"] + timing["K_OUT"]
+    return CandidateTiming(first, first + 1, 0, 0)
+
+
+def code_timing(code, timing=TIMING):
+    decode_first = decode_cycles(code.first.mask, timing)
+    latency_first = timing["K_IN"] + decode_first + timing["K_CRC"] + timing["K_OUT"]
+    if code.equal:
+        return CandidateTiming(latency_first, latency_first + 1, decode_first, 0)
+    decode_second = decode_cycles(code.second.mask, timing)
+    latency_second = latency_first + decode_second + timing["K_CRC"]
+    return CandidateTiming(latency_first, latency_second, decode_first, decode_second)
+
+
+def candidate_timing(desc, timing=TIMING):
+    code = check_descriptor(desc)
+    if isinstance(code, str):
+        return error_timing(timing)
+    return code_timing(code, timing)
+
+
+def tree_count(mask, limits=None):
+    """Steps of parent size >= 16 with their n/8 cycles, all steps, forks and special nodes."""
+    operations = program(mask, limits)
+    steps = [op for op in operations if op.kind in (F_STEP, G_STEP)]
+    wide = [op for op in steps if op.size >= 16]
+    special = [op for op in operations if op.kind not in (F_STEP, G_STEP, COMBINE)]
+    return {
+        "wide_steps": len(wide),
+        "wide_step_cycles": sum(op.size // 8 for op in wide),
+        "steps": len(steps),
+        "forks": sum(fork_count(op) for op in operations),
+        "forks_plan": sum(plan_fork_count(op) for op in operations),
+        "special_nodes": len(special),
+    }
+
+
+def plan_fork_count(operation):
+    # forks as the architecture plan counts them: parity nodes on min(L, n)
+    if operation.kind == SPC:
+        return min(LIST_SIZE, operation.size)
+    return fork_count(operation)
+
+
+def size_modes():
+    """(E, N, K, mode, mask) for every E and K with a mask, in E then K order."""
+    for e in VALID_E:
+        for a in range(A_MIN, A_MAX + 1):
+            k = a + CRC_LENGTH
+            n = 2 ** code_log2n(e, k)
+            mode = rate_matching_mode(e, n, k)
+            mask = information_mask(n, e, mode, k)
+            if mask is not None:
+                yield e, n, k, mode, mask
+
+
+class Scan(NamedTuple):
+    rows: list
+    worst_full_512: tuple
+    worst_second: tuple
+    worst_latency_second: tuple
+    worst_pair: tuple
+    descriptors: int
+
+
+def scan(timing=TIMING):
+    cycles = {}
+    modes = {}
+    for e, n, k, mode, mask in size_modes():
+        cycles[(e, k)] = decode_cycles(mask, timing)
+        modes[(e, k)] = (n, mode)
+
+    groups = {}
+    worst_second = None
+    worst_latency_second = None
+    worst_pair = None
+    count = 0
+    for e in VALID_E:
+        for a1 in range(A_MIN, A_MAX + 1):
+            for a2 in range(A_MIN, A_MAX + 1):
+                k1 = a1 + CRC_LENGTH
+                k2 = a2 + CRC_LENGTH
+                if (e, k1) not in cycles or (e, k2) not in cycles:
+                    continue
+                if modes[(e, k1)] != modes[(e, k2)]:
+                    continue
+                n, mode = modes[(e, k1)]
+                count += 1
+                first_k = max(k1, k2)
+                decode_first = cycles[(e, first_k)]
+                latency_first = timing["K_IN"] + decode_first + timing["K_CRC"] + timing["K_OUT"]
+                if k1 == k2:
+                    decode_second = 0
+                    latency_second = latency_first + 1
+                else:
+                    decode_second = cycles[(e, min(k1, k2))]
+                    latency_second = latency_first + decode_second + timing["K_CRC"]
+                pair = decode_first + decode_second + 2 * timing["K_CRC"]
+                entry = (n, mode)
+                group = groups.setdefault(entry, {
+                    "e": set(), "first_min": None, "first_max": 0, "latency_first": 0,
+                    "latency_second": 0, "second_max": 0, "pair_max": 0, "worst_first": None,
+                    "worst_pair": None})
+                group["e"].add(e)
+                if group["first_min"] is None or decode_first < group["first_min"]:
+                    group["first_min"] = decode_first
+                if decode_first > group["first_max"]:
+                    group["first_max"] = decode_first
+                    group["worst_first"] = (e, first_k)
+                group["latency_first"] = max(group["latency_first"], latency_first)
+                group["latency_second"] = max(group["latency_second"], latency_second)
+                group["second_max"] = max(group["second_max"], decode_second)
+                if pair > group["pair_max"]:
+                    group["pair_max"] = pair
+                    group["worst_pair"] = (e, a1, a2)
+                if worst_second is None or decode_second > worst_second[0]:
+                    worst_second = (decode_second, e, a1, a2)
+                if worst_latency_second is None or latency_second > worst_latency_second[0]:
+                    worst_latency_second = (latency_second, e, a1, a2, latency_first)
+                if worst_pair is None or pair > worst_pair[0]:
+                    worst_pair = (pair, e, a1, a2)
+
+    worst_full_512 = max((cycles[(e, 164)], e) for e in VALID_E
+                         if (e, 164) in cycles and modes[(e, 164)][0] == 512)
+    rows = [(n, mode, groups[(n, mode)]) for n, mode in sorted(groups)]
+    return Scan(rows, worst_full_512, worst_second, worst_latency_second, worst_pair, count)
+
+
+def latency_table_text(result, timing=TIMING):
+    lines = [
+        ".. generated by model/schedule.py, do not edit",
+        "",
+        "Latency table",
+        "=============",
+        "",
+        "The reference model computes the decode schedule of every valid descriptor from the",
+        "cycle constants below. A decode runs from scratch at each size, the larger size",
+        "first. The latency of a result is counted from the edge that accepts the candidate's",
+        "last beat to the edge at which ``res_valid`` rises, with the decoder idle and",
+        "``res_ready`` high. It depends on the descriptor alone.",
+        "",
+        "Decode cycles and latency by code length and mode",
+        "--------------------------------------------------",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - N",
+        "     - mode",
+        "     - E",
+        "     - first decode (cycles)",
+        "     - second decode, worst (cycles)",
+        "     - first result latency, bound (cycles)",
+        "     - second result latency, bound (cycles)",
+        "     - decoder cycles per candidate, worst",
+    ]
+    for n, mode, group in result.rows:
+        lines += [
+            f"   * - {n}",
+            f"     - {MODE_NAMES[mode]}",
+            f"     - {', '.join(str(e) for e in sorted(group['e']))}",
+            f"     - {group['first_min']} to {group['first_max']}",
+            f"     - {group['second_max']}",
+            f"     - {group['latency_first']}",
+            f"     - {group['latency_second']}",
+            f"     - {group['pair_max']}",
+        ]
+    full, full_e = result.worst_full_512
+    second, second_e, second_a1, second_a2 = result.worst_second
+    latency, latency_e, latency_a1, latency_a2, latency_first = result.worst_latency_second
+    pair, pair_e, pair_a1, pair_a2 = result.worst_pair
+    lines += [
+        "",
+        "Worst cases",
+        "-----------",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - case",
+        "     - descriptor",
+        "     - cycles",
+        "   * - full decode, N = 512, K = 164",
+        f"     - E = {full_e}",
+        f"     - {full}",
+        "   * - second decode",
+        f"     - E = {second_e}, A1 = {second_a1}, A2 = {second_a2}",
+        f"     - {second}",
+        "   * - second result latency",
+        f"     - E = {latency_e}, A1 = {latency_a1}, A2 = {latency_a2}",
+        f"     - {latency} (first result {latency_first})",
+        "   * - decoder cycles per candidate",
+        f"     - E = {pair_e}, A1 = {pair_a1}, A2 = {pair_a2}",
+        f"     - {pair}",
+        "",
+        f"The scan covers {result.descriptors} valid descriptors. An invalid descriptor gives",
+        f"its two error results {error_timing(timing).latency_first} and "
+        f"{error_timing(timing).latency_second} cycles after its last beat.",
+        "",
+        "Cycle constants",
+        "---------------",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - constant",
+        "     - cycles",
+    ]
+    for name, value in TIMING.items():
+        lines += [f"   * - ``{name}``", f"     - {value}"]
+    lines.append("")
+    return "\n".join(lines)
+
+
+def main():
+    result = scan()
+    root = pathlib.Path(__file__).resolve().parent.parent
+    (root / "doc").mkdir(exist_ok=True)
+    (root / "doc" / "latency_table.rst").write_text(latency_table_text(result))
+
+    full, full_e = result.worst_full_512
+    print(f"worst full decode N=512 K=164: {full} cycles at E={full_e}")
+    print("worst second decode: {} cycles at E={} A1={} A2={}".format(*result.worst_second))
+    print("worst second latency: {} cycles at E={} A1={} A2={} (first {})".format(
+        *result.worst_latency_second))
+    print("worst decoder cycles per candidate: {} at E={} A1={} A2={}".format(*result.worst_pair))
+    for n, mode, group in result.rows:
+        print(f"N={n} {MODE_NAMES[mode]}: first {group['first_min']}..{group['first_max']} "
+              f"second max {group['second_max']} latency {group['latency_first']}/"
+              f"{group['latency_second']} pair {group['pair_max']}")
+    for e in (432, 864):
+        desc = Descriptor(0, 0, e, 9, 140, 140, 0 if e == 432 else 2)
+        code = check_descriptor(desc)
+        print(f"pruned tree N=512 K=164 E={e}: {tree_count(code.first.mask)}")
+        print(f"  with the plan's limits (rate-1, SPC up to 32): "
+              f"{tree_count(code.first.mask, (128, 128, 32, 32))}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -3,14 +3,16 @@
     results = decode_candidate(desc, llrs)          # two Result tuples in output order
     results = decode_candidate(desc, llrs, trace)   # trace: a list that collects events
 
-`python3 -m model.decoder SET INDEX` decodes candidate INDEX of tests/cases/SET.beats.hex
-and prints its trace (every fork with candidate metrics, ranks and survivors).
+`python3 -m model.decoder SET INDEX [--llrs]` decodes candidate INDEX of
+tests/cases/SET.beats.hex and prints its trace: every operation with its start cycle in the
+decode, every fork with candidate metrics (index 2p+u), ranks and survivors (parent.u=metric),
+and the path selection. --llrs adds every path's node LLRs.
 """
 
 import sys
 from typing import NamedTuple
 
-from model.polar import (CRC_LENGTH, PUNCTURING, REPETITION, SHORTENING, check_descriptor,
+from model.polar import (PUNCTURING, REPETITION, SHORTENING, check_descriptor,
                          describe, expected_parity, interleaver_pattern, polar_transform,
                          subblock_index)
 from model.schedule import (COMBINE, F_STEP, G_STEP, LIST_SIZE, RATE0, RATE1,
@@ -145,12 +147,20 @@ class ListDecoder:
 
     def run(self):
         for operation in program(self.mask):
-            if self.trace is not None and operation.kind not in (COMBINE,):
-                self.trace.append({"event": "op", "cycle": self.cycle,
-                                   "kind": TYPE_NAMES.get(operation.kind, operation.kind),
-                                   "node": (operation.stage, operation.position),
-                                   "alive": len(self.paths)})
-            self.execute(operation)
+            if self.trace is None or operation.kind == COMBINE:
+                self.execute(operation)
+            else:
+                event = {"event": "op", "cycle": self.cycle,
+                         "kind": TYPE_NAMES.get(operation.kind, operation.kind),
+                         "node": (operation.stage, operation.position),
+                         "alive": len(self.paths)}
+                self.trace.append(event)
+                if operation.kind in (F_STEP, G_STEP):
+                    self.execute(operation)
+                    event["llrs"] = [list(path.alpha[operation.stage - 1]) for path in self.paths]
+                else:
+                    event["llrs"] = [list(path.alpha[operation.stage]) for path in self.paths]
+                    self.execute(operation)
             self.cycle += operation_cycles(operation)
         self.cycle += TIMING["K_DEND"]
 
@@ -281,6 +291,8 @@ class DecodeOutcome(NamedTuple):
 
 
 def decode_size(channel, size, rnti, trace=None):
+    if trace is not None:
+        trace.append({"event": "decode", "a": size.a, "k": size.k})
     decoder = ListDecoder(size.mask, channel, trace)
     decoder.run()
     pattern = interleaver_pattern(size.k)
@@ -317,7 +329,8 @@ def error_results(tag):
 
 
 def decode_candidate(desc, llrs, trace=None):
-    code = check_descriptor(desc)
+    """llrs is None for a candidate interrupted by the next sop beat."""
+    code = "interrupted" if llrs is None else check_descriptor(desc)
     if isinstance(code, str):
         if trace is not None:
             trace.append({"event": "error", "reason": code})
@@ -335,7 +348,9 @@ def decode_candidate(desc, llrs, trace=None):
     return results
 
 
-def format_trace(trace):
+def format_trace(trace, llrs=False):
+    """One line per operation, fork and selection; llrs adds each path's node LLRs
+    (F and G steps: the child's, special nodes: the node's own)."""
     lines = []
     for event in trace:
         kind = event["event"]
@@ -343,6 +358,9 @@ def format_trace(trace):
             stage, position = event["node"]
             lines.append(f"{event['cycle']:6d} {event['kind']:6s} size {1 << stage:3d} "
                          f"at {position:3d} alive {event['alive']}")
+            if llrs:
+                for p, values in enumerate(event["llrs"]):
+                    lines.append(f"         path {p}: {' '.join(str(v) for v in values)}")
         elif kind in ("fork", "single"):
             stage, position = event["node"]
             ordered = sorted(event["metrics"].items())
@@ -354,6 +372,8 @@ def format_trace(trace):
         elif kind == "select":
             paths = " ".join(f"{p}:pm{pm}/crc{c}/rnti{r}" for p, pm, c, r in event["paths"])
             lines.append(f"{event['cycle']:6d} select {paths} -> path {event['chosen']}")
+        elif kind == "decode":
+            lines.append(f"decode A {event['a']} K {event['k']}")
         else:
             lines.append(f"error: {event['reason']}")
     return "\n".join(lines)
@@ -362,6 +382,7 @@ def format_trace(trace):
 def main(argv):
     from model.vectors import read_candidates
     name, index = argv[1], int(argv[2])
+    llrs = "--llrs" in argv[3:]
     candidates = read_candidates(name)
     desc, llrs = candidates[index]
     print(describe(desc))
@@ -369,7 +390,7 @@ def main(argv):
     for result in decode_candidate(desc, llrs, trace):
         print(f"result index {result.index} crc {result.crc_ok} rnti {result.rnti_ok} "
               f"error {result.error} word {result.pack():040x}")
-    print(format_trace(trace))
+    print(format_trace(trace, llrs))
     return 0
 
 

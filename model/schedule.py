@@ -217,6 +217,7 @@ def size_modes():
 
 class Scan(NamedTuple):
     rows: list
+    full_512: list
     worst_full_512: tuple
     worst_second: tuple
     worst_latency_second: tuple
@@ -281,10 +282,11 @@ def scan(timing=TIMING):
                 if worst_pair is None or pair > worst_pair[0]:
                     worst_pair = (pair, e, a1, a2)
 
-    worst_full_512 = max((cycles[(e, 164)], e) for e in VALID_E
-                         if (e, 164) in cycles and modes[(e, 164)][0] == 512)
+    full_512 = [(e, modes[(e, 164)][1], cycles[(e, 164)]) for e in VALID_E
+                if (e, 164) in cycles and modes[(e, 164)][0] == 512]
+    worst_full_512 = max((c, e) for e, _, c in full_512)
     rows = [(n, mode, groups[(n, mode)]) for n, mode in sorted(groups)]
-    return Scan(rows, worst_full_512, worst_second, worst_latency_second, worst_pair, count)
+    return Scan(rows, full_512, worst_full_512, worst_second, worst_latency_second, worst_pair, count)
 
 
 def latency_table_text(result, timing=TIMING):
@@ -298,7 +300,10 @@ def latency_table_text(result, timing=TIMING):
         "cycle constants below. A decode runs from scratch at each size, the larger size",
         "first. The latency of a result is counted from the edge that accepts the candidate's",
         "last beat to the edge at which ``res_valid`` rises, with the decoder idle and",
-        "``res_ready`` high. It depends on the descriptor alone.",
+        "``res_ready`` high. It depends on the descriptor alone. The second decode starts",
+        "when the first result's CRC check ends. With equal sizes there is one decode and",
+        "the second result follows the first by one cycle. The decoder cycles of a candidate",
+        "count both decodes and both CRC checks, the time for which the decoder is busy.",
         "",
         "Decode cycles and latency by code length and mode",
         "--------------------------------------------------",
@@ -326,6 +331,23 @@ def latency_table_text(result, timing=TIMING):
             f"     - {group['latency_second']}",
             f"     - {group['pair_max']}",
         ]
+    lines += [
+        "",
+        "Full decode at N = 512 and K = 164",
+        "----------------------------------",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - E",
+        "     - mode",
+        "     - decode (cycles)",
+        "     - first result latency (cycles)",
+    ]
+    for e, mode, cycles in result.full_512:
+        latency = timing["K_IN"] + cycles + timing["K_CRC"] + timing["K_OUT"]
+        lines += [f"   * - {e}", f"     - {MODE_NAMES[mode]}", f"     - {cycles}",
+                  f"     - {latency}"]
     full, full_e = result.worst_full_512
     second, second_e, second_a1, second_a2 = result.worst_second
     latency, latency_e, latency_a1, latency_a2, latency_first = result.worst_latency_second

@@ -10,7 +10,7 @@ import random
 import sys
 from typing import NamedTuple
 
-from model.decoder import decode_candidate, error_results
+from model.decoder import decode_candidate
 from model.encoder import LLR_SCALE, channel, encode, polar_codeword, rate_match
 from model.polar import (A_MAX, A_MIN, CRC_LENGTH, VALID_E, Descriptor, beat_count,
                          check_descriptor, code_log2n, polar_transform, rate_matching_mode)
@@ -223,9 +223,8 @@ def beats_of(item, rng):
 
 def expected(item):
     if item.interrupted:
-        return error_results(item.desc.tag), error_timing()
-    llrs = item.llrs[:item.desc.e] if item.desc.e in VALID_E else item.llrs
-    return decode_candidate(item.desc, llrs), candidate_timing(item.desc)
+        return decode_candidate(item.desc, None), error_timing()
+    return decode_candidate(item.desc, item.llrs), candidate_timing(item.desc)
 
 
 def write_set(name, items):
@@ -293,12 +292,8 @@ def verify_set(name):
     results = []
     timings = []
     for desc, llrs in candidates:
-        if llrs is None:
-            results += error_results(desc.tag)
-            timings.append(error_timing())
-        else:
-            results += decode_candidate(desc, llrs)
-            timings.append(candidate_timing(desc))
+        results += decode_candidate(desc, llrs)
+        timings.append(error_timing() if llrs is None else candidate_timing(desc))
     result_lines = read_lines(CASES / f"{name}.results.hex")
     timing_lines = read_lines(CASES / f"{name}.timing.hex")
     count_lines = read_lines(CASES / f"{name}.count.hex")

@@ -1,0 +1,579 @@
+Saurimo-PDEC specification
+==========================
+
+Saurimo-PDEC decodes the polar-coded PDCCH candidates of a 5G NR handset modem. A
+candidate enters on the west edge as a descriptor followed by its channel LLRs. The block
+undoes rate matching, decodes the candidate with a list of eight paths at the larger of
+its two payload sizes, checks the CRC with the RNTI, and then decodes it again at the
+smaller size. One result for each size leaves on the east edge. A register port on the
+north edge gives control, status and counters. The block is a flat ASAP7 macro with ten
+SRAMs. It runs on ``dclk`` at 983.04 MHz, eight times the 122.88 MHz sample clock, and
+only the register port runs on ``cfg_clk`` (100 MHz).
+
+The code is that of 3GPP TS 38.212, *NR; Multiplexing and channel coding*. The block uses
+its CRC polynomial (section 5.1), payload interleaver (section 5.3.1.1), reliability
+sequence (section 5.3.1.2), sub-block interleaver and rate matching (section 5.4.1) and
+the RNTI scrambling of the DCI CRC (section 7.3.2). Ports, the descriptor and result
+formats and the registers are specified in :doc:`interface`.
+
+Operation
+---------
+
+A candidate passes through the units in this order:
+
+1. ``llr_ingress`` registers the beats, frames the candidate on ``llr_sop`` and queues its
+   descriptor. It holds up to two candidates.
+2. ``derate_matcher`` turns the E channel LLRs into the N decoder LLRs and writes them into
+   one half of the channel buffer.
+3. ``infoset_gen`` checks the descriptor and computes the information sets of both sizes.
+4. ``tree_sequencer`` walks the pruned code tree at the larger size. The eight path units
+   work in lockstep on one node at a time, and the metric sorter prunes the list at every
+   information bit.
+5. ``crc_check`` deinterleaves the information bits of all eight paths, checks their CRC
+   with the RNTI, selects one path and queues its result.
+6. The tree is walked again at the smaller size, and its result follows the first.
+
+While one candidate is decoded, the next one fills the other half of the channel buffer.
+Results leave in the order in which the candidates arrived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``llr_ingress``
+     - port registers, input buffer, framing, descriptor queue of two candidates, dropped
+       and interrupted candidates
+   * - ``derate_matcher``
+     - sub-block deinterleaving, puncturing, shortening and repetition into the channel
+       buffer
+   * - ``infoset_gen``
+     - reliability-sequence ROM, pre-frozen set, information masks of both sizes,
+       descriptor checks, node-type lookup
+   * - ``tree_sequencer``
+     - depth-first walk of the pruned tree, stage addresses, decode cycle count
+   * - ``path_unit`` (8)
+     - four f/g units (``FG_UNITS`` = 4), LLR registers for nodes of 8 and less, rate-0 and
+       repetition accumulators, special-node logic
+   * - ``read_crossbar``
+     - eight 64-bit 8:1 read multiplexers from the stage memories, channel-buffer broadcast
+   * - ``pointer_table``
+     - for each path and node size 16 to 256, the stage memory that holds the path's LLRs
+   * - ``metric_sorter``
+     - 16 candidate metrics, all-to-all compare, best eight, normalisation, clone selects
+   * - ``partial_sum_array``
+     - 8 x 511 partial-sum flops, copied on clone
+   * - ``info_bit_store``
+     - 164 decoded information bits per path, copied on clone
+   * - ``crc_check``
+     - payload deinterleaving, CRC24C with RNTI descrambling on all paths, path selection,
+       result queue of two, result port
+   * - ``cfg_regs``
+     - register port, control, status and counters, clock-domain crossings
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - content
+   * - ``u_channel_buffer``
+     - ``fakeregfile_128x64``
+     - decoder LLRs of two candidates, 64 words each
+   * - ``u_stage_memory[0..7]``
+     - ``fakeregfile_128x64``
+     - one per path, LLRs of nodes of size 16 to 256
+   * - ``u_psum_checkpoint``
+     - ``fakeregfile_64x64``
+     - partial sums saved for the resumed decode, eight words per path (not used yet)
+
+Each SRAM sits behind a wrapper (``sram_1r1w_128x64``, ``sram_1r1w_64x64``). A read
+returns its word one cycle after the read edge. The write mask is used for half-word
+writes. A read and a write of one address in the same cycle are never issued, and the
+wrapper's simulation model flags them with an assertion.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - channel LLR ``e_k``
+     - 6-bit two's complement, -32 to 31, positive when bit 0 is more likely
+   * - decoder LLR (de-rate-matched LLRs, f and g outputs)
+     - 8-bit two's complement, saturated to -127 to 127
+   * - penalty
+     - exact non-negative integer, not saturated
+   * - candidate metric
+     - ``min(4095, PM + penalty)``
+   * - path metric ``PM``
+     - 12-bit unsigned, 0 to 4,095, normalised after every fork so that the best path has 0
+
+Saturation is symmetric, so -128 never occurs and f never overflows.
+
+Descriptor validity
+-------------------
+
+With ``K1 = A1 + 24`` and ``K2 = A2 + 24``, a descriptor is valid when all of these hold:
+
+1. E is 108, 216, 432, 864 or 1728 (108 times aggregation level 1, 2, 4, 8 or 16).
+2. A1 and A2 each lie in 12 to 140.
+3. log2 N is 7 for E = 108, 8 for E = 216 and 9 for E of 432 and more. This is the rule of
+   TS 38.212 section 5.3.1 with nmax = 9 and Rmin = 1/8 for these E and for K from 36
+   to 164.
+4. The mode field equals the rate-matching mode of TS 38.212 section 5.4.1.1 for both
+   sizes. The mode is repetition if E >= N, otherwise puncturing if ``16 K <= 7 E``,
+   otherwise shortening. Both sizes must give the same mode.
+5. Each K is at most the number of positions that are not pre-frozen.
+
+At N = 512 only puncturing (E = 432) and repetition (E = 864 and 1728) occur. At E = 108
+sizes up to K = 47 are punctured and larger ones shortened, and at E = 216 the limit is
+K = 94. An invalid descriptor starts no decode. Its beats are still consumed and it gives
+two error results at a fixed latency. Equal sizes (A1 = A2) are decoded once, and the
+second result repeats the first with its own size index.
+
+De-rate-matching
+----------------
+
+The de-rate-matcher undoes the rate matching of TS 38.212 sections 5.4.1.1 and 5.4.1.2.
+The sub-block interleaver pattern is ``P = [0, 1, 2, 4, 3, 5, 6, 7, 8, 16, 9, 17, 10, 18,
+11, 19, 12, 20, 13, 21, 14, 22, 15, 23, 24, 25, 26, 28, 27, 29, 30, 31]`` and
+``J(n) = P[floor(32 n / N)] * (N / 32) + n mod (N / 32)``. The channel LLRs are
+sign-extended to 8 bits and placed in the rate-matched order ``y`` as follows:
+
+* repetition (E >= N): ``y_n`` is the sum of every ``e_k`` with ``k mod N = n``, added in
+  order of k and saturated to -127 to 127 after every addition.
+* puncturing: ``y_n = 0`` for ``n < N - E`` and ``y_(k+N-E) = e_k``.
+* shortening: ``y_n = e_n`` for ``n < E`` and ``y_n = +127`` for ``n >= E``.
+
+Then ``d_J(n) = y_n``, and the decoder's input LLRs are ``alpha_i = d_i`` for i = 0 to N-1.
+
+Node LLRs are stored eight to a 64-bit word. Word j of a node of size m holds
+``alpha_(4j+q)`` in bits ``[8q+7:8q]`` and ``alpha_(m/2+4j+q)`` in bits
+``[8q+39:8q+32]``, for q = 0 to 3. One read therefore gives the four LLR pairs that four
+f/g units need, and every write is a half-word. The channel buffer holds the root node of
+the current candidate in words 0 to N/8-1 of its slot. Slot 0 is words 0 to 63 and slot 1
+words 64 to 127, and candidates alternate between them.
+
+Every group of four channel LLRs that starts at a multiple of four maps to four
+consecutive d indices aligned to four, which is one half-word. A beat is therefore four
+half-word writes. The fill of a punctured or shortened candidate (0 or +127) covers
+(N-E)/4 half-words. Repetition reads, adds and writes back the half-word for every k of
+N and more. These reads use the channel buffer's single read port, and they wait while
+the decoder reads it. The decoder reads the channel buffer only in the root's F and G
+steps. The whole right half of the tree follows the root's G step, so a waiting
+candidate is always written before the decoder becomes free.
+
+Information sets and node types
+-------------------------------
+
+The pre-frozen set follows TS 38.212 section 5.4.1.1. For puncturing, the positions
+``J(n)`` with ``n < N - E`` are frozen, and so are ``u_0`` to ``u_(T-1)``, with
+``T = ceil(3N/4 - E/2)`` if ``E >= 3N/4`` and ``T = ceil(9N/16 - E/4)`` otherwise. For
+shortening, the positions ``J(n)`` with ``n >= E`` are frozen. Repetition freezes nothing
+in advance.
+
+``Q_N`` is the reliability sequence of TS 38.212 table 5.3.1.2-1 (1,024 entries, least
+reliable first), reduced to the entries below N in the same order. The information set
+``I_K`` is the K last entries of ``Q_N`` that are not pre-frozen. PDCCH has no parity-check
+bits (n_PC = 0). ``I_K2`` is a subset of ``I_K1`` when K2 < K1. The frozen mask F of a
+decode has a 1 at every position outside its information set.
+
+Node (s, i) has size ``m = 2^s`` and covers positions i to i+m-1. The root is (n, 0), with
+n = log2 N.
+Its type follows from F over those positions and is the first of these that applies:
+
+* rate-0: all positions frozen.
+* rate-1: no position frozen.
+* repetition: all frozen but the last.
+* SPC: only the first frozen, with m >= 4.
+* plain: any other mask.
+
+A node is special, that is evaluated as a whole, when m = 1, when it is rate-0 or
+repetition with m <= 128, or when it is rate-1 or SPC with m <= 8. Every other node is
+split. Its F step gives the left child, the left child is walked, its G step gives the
+right child, and the right child is walked. The walk is depth first, left child first.
+``infoset_gen`` answers the sequencer's node-type lookups, and the sequencer applies the
+size limits.
+
+List decoding
+-------------
+
+The decoder keeps up to L = 8 paths, numbered 0 to 7. At the start only path 0 is alive,
+with PM = 0. The rules below are bit-exact with the reference model (``model/decoder.py``).
+
+Node functions
+~~~~~~~~~~~~~~
+
+* ``f(a, b) = sign(a) * sign(b) * min(|a|, |b|)``, where ``sign(x)`` is -1 for x < 0 and +1
+  otherwise.
+* ``g(a, b, beta) = sat(b + a)`` for beta = 0 and ``sat(b - a)`` for beta = 1, where sat
+  clamps to -127 to 127.
+* The hard decision ``h(x)`` is 1 for x < 0 and 0 otherwise.
+
+The F step of a node of size m with LLRs ``alpha`` gives the left child
+``f(alpha_k, alpha_(k+m/2))`` for k = 0 to m/2-1. The G step gives the right child
+``g(alpha_k, alpha_(k+m/2), beta_k)``, where ``beta`` is the codeword (partial sums) of the
+left child. Every path applies the steps to its own LLRs.
+
+Forks and singles
+~~~~~~~~~~~~~~~~~
+
+A fork decides one information bit. Every alive path p has two candidates, one for each
+bit value u, with index ``x = 2p + u``, penalty ``pen(p, u)`` and candidate metric
+``c(x) = min(4095, PM_p + pen(p, u))``. The rank of x is the number of alive candidates y
+with ``c(y) < c(x)``, or with ``c(y) = c(x)`` and ``y < x``. Ties therefore go to the lower
+path index, then to bit 0. The candidates of rank below 8 survive, and the alive count
+becomes ``min(8, 2 * alive)``. New path k is the candidate of rank k. It copies all state
+of its parent p, applies the decision u, and gets ``PM_k = c(rank k) - c(rank 0)``.
+
+A single is used by rate-0 nodes. Every alive path has one candidate (p, 0) with penalty
+``pen(p)``, ranked in the same way. The alive count does not change, but the paths are
+reordered by metric, and ``PM_k = c(rank k) - c(rank 0)``.
+
+Special nodes
+~~~~~~~~~~~~~
+
+Here ``alpha_0`` to ``alpha_(m-1)`` are the node LLRs of each path.
+
+* rate-0: a single with ``pen = sum of |alpha_j| over alpha_j < 0``. The codeword is all
+  zeros, and the node has no information bits.
+* repetition: a fork with ``pen(p, 0) = sum of |alpha_j| over alpha_j < 0`` and
+  ``pen(p, 1) = sum of alpha_j over alpha_j > 0``. The codeword is m copies of u, and u is
+  the one information bit (position i+m-1).
+* rate-1: ``h_j = h(alpha_j)``, and ``r_0`` to ``r_(m-1)`` are the positions sorted by
+  ``|alpha|`` in ascending order, ties to the lower position. The path's word b starts
+  as h. For t = 0 to ``min(7, m) - 1`` there is a fork on bit ``r_t``. Its candidates are
+  ``u = b[r_t]`` with penalty 0 and ``u = 1 - b[r_t]`` with penalty ``|alpha_(r_t)|``, and
+  the decision is written into ``b[r_t]``. The codeword is b, and all m bits of
+  ``b * G_m`` are information bits.
+* SPC (m >= 4): h and r as for rate-1, and ``gamma`` is the XOR of all ``h_j``. The word b
+  starts as h, with ``b[r_0]`` inverted if gamma = 1, and ``init = gamma * |alpha_(r_0)|``.
+  For t = 1 to ``min(8, m) - 1`` there is a fork on bit ``r_t``. Keeping (``u = b[r_t]``)
+  costs ``init`` at t = 1 and 0 after. Flipping (``u = 1 - b[r_t]``) costs the same plus
+  ``|alpha_(r_t)|``, plus ``|alpha_(r_0)|`` if ``b[r_0] = h[r_0]`` and minus it otherwise.
+  A flip inverts both ``b[r_t]`` and ``b[r_0]``. The flip penalty is never negative. The
+  codeword is b, and bits 1 to m-1 of ``b * G_m`` are information bits (bit 0 is 0 by
+  parity).
+
+``G_m`` is the Kronecker power of ``[[1, 0], [1, 1]]`` of order log2 m, over GF(2). A
+special node of size 1 is a rate-0 or rate-1 node by these rules.
+
+Partial sums and information bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partial sums of a node are its codeword. A split node's codeword is
+``[beta_left xor beta_right, beta_right]``. ``partial_sum_array`` keeps, for each path, slot
+s (s = 1 to 9, ``2^(s-1)`` bits) with the codeword of the left child of the stage-s node on
+the current walk. When a node ends, its codeword is merged into every slot above it whose
+range contains the node, by the polar transform rule. Block b of the node (its offset
+divided by m) is XORed into every block q of the slot with q a subset of b. A slot is
+cleared first when the node sits at offset 0 of the slot's range. The information bits of
+a node are appended to the path's bits in position order, so information bit k is the bit
+of the k-th information position.
+
+CRC check and path selection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The payload is deinterleaved as in TS 38.212 section 5.3.1.1 with K_max = 164 and the
+pattern ``PI_max`` of table 5.3.1.1-1. Taking the entries ``PI_max[m]`` of 164 - K and
+more in table order gives ``PI(k) = PI_max[m] - (164 - K)``, and decoded information bit k
+is ``c_PI(k)``, where ``c = [a_0 .. a_(A-1), p_0 .. p_23]``. The CRC24C of TS 38.212
+section 5.1 (generator ``D^24 + D^23 + D^21 + D^20 + D^17 + D^15 + D^13 + D^12 + D^8 + D^4
++ D^2 + D + 1``) is computed over 24 ones followed by a, as section 7.3.2 prescribes, and
+gives ``q_0`` to ``q_23`` (``q_0`` is the coefficient of ``D^23``). The expected parity is
+``p_j = q_j`` for j < 8 and ``p_j = q_j xor rnti_(j-8)`` for j >= 8, where ``rnti_0`` is the
+RNTI's most significant bit.
+
+A path's ``crc_ok`` is set when ``p_0`` to ``p_7`` match, and its ``rnti_ok`` when ``p_8``
+to ``p_23`` match. The selected path is the one with the lowest PM among the alive paths
+that have both flags, ties to the lower index. If no path has both, it is the alive path
+with the lowest PM, again ties to the lower index. The result carries that path's payload
+and flags.
+
+Metric loop
+-----------
+
+A fork takes two cycles, and forks can follow each other every two cycles. In the first
+cycle the sorter forms the 16 candidate metrics from the registered path metrics and
+penalties, compares them all to all, and registers the ranks. In the second cycle it
+selects, for each new path k, the candidate of rank k, and registers its metric after
+normalisation, its parent index and its bit value. Each path unit holds the penalties of
+its next fork for both outcomes of the current one, and a new path takes its parent's pair
+selected by its bit. The next fork can therefore start in the following cycle, and
+consecutive information-bit decisions within one node are two cycles apart (the limit is
+three, checked by an assertion in the RTL).
+
+The parent index and bit drive the clone copies of the pointer table, the path units'
+registers and special-node state, the information bits and the partial sums. The partial
+sums are copied through an 8:1 multiplexer per bit one cycle after the fork, outside the
+loop.
+
+The stage memories follow the paths without copying. All paths work on one node at a time,
+so they read the same stage address in a cycle. A path reads through the crossbar from the
+memory that its pointer names, and two children of one parent read the same word in the
+same cycle, which the crossbar broadcasts. Every path writes only its own memory, and the
+pointer of the written stage then names the path itself. A step reads one stage and
+writes the one below, so a memory never sees a read and a write of one address together.
+
+Stage memory layout
+~~~~~~~~~~~~~~~~~~~
+
+Each stage memory holds one path's LLRs for node sizes 256, 128, 64, 32 and 16, at base
+words 0, 32, 48, 56 and 60. This is 62 words, 32 + 16 + 8 + 4 + 2 at eight LLRs a word,
+and it fits a region of 64 words. Region A (words 0 to 61) is the working copy. Region B
+(words 64 to 125) is reserved for the resumed decode and is not written yet. Nodes of 8
+and less are held in path-unit registers, which are copied on clone like the rest of the
+path state.
+
+Second decode
+-------------
+
+The second size is decoded by walking the tree again from the root with its own
+information set. The result is exactly what a decode resumed from a checkpoint would give.
+The two sets are nested, so both walks meet the same node types and make the same
+decisions until the first node whose treatment differs. The list state there (metrics,
+pointers, stage LLRs, partial sums and information bits) is therefore the same whether it
+is restored or computed again. Only the cycle count differs.
+
+The resume is planned as follows and not built yet. The checkpoint is taken on entry to
+the first node whose treatment differs between the two sets, or, if that node is smaller
+than 16, on entry to its nearest ancestor of 16 or more, so that every LLR to keep is in a
+stage memory. After the checkpoint, stage writes go to region B and region A keeps the
+checkpointed LLRs, with a region bit in each pointer. The left-sibling partial sums of the
+checkpoint node are its start index d in bits. They are saved to ``u_psum_checkpoint``
+while the sequencer stalls for ``ceil(d/64)`` words per live path, and read back while the
+first result's CRC is checked. Metrics, pointers and the alive count are kept in flops.
+The resumed decode replays the steps below the checkpoint node's ancestor.
+``u_psum_checkpoint`` is in place with its read and write enables held low.
+
+Schedule and latency
+--------------------
+
+The decoder runs one operation at a time, and each operation takes a number of cycles set
+by its kind and node size alone. A decode of one information set therefore always takes
+the same number of cycles, and the latency of a result depends on the descriptor alone,
+not on the LLRs or on which paths survive. The reference model (``model/schedule.py``)
+computes this schedule, and the RTL follows it cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - cycles
+   * - F or G step, parent size m >= 32 (stage memory or channel buffer to stage memory)
+     - ``m/8 + K_STEP``
+   * - F or G step, parent size 16 (into the size-8 registers)
+     - ``2 + K_STEP16``
+   * - F or G step, parent size 8 and less (registers to registers)
+     - ``K_SREG``
+   * - rate-0 node, m >= 16 or m <= 8
+     - ``K_R0M`` or ``K_R0R``
+   * - repetition node, m >= 16 or m <= 8
+     - ``K_REPM`` or ``K_REPR``
+   * - rate-1 node (m <= 8)
+     - ``K_R1 + 2 * min(7, m)``
+   * - SPC node (4 <= m <= 8)
+     - ``K_SPC + 2 * (min(8, m) - 1)``
+   * - start and end of a decode
+     - ``K_DSTART``, ``K_DEND``
+   * - CRC check and selection over all 164 ``PI_max`` entries, from the end of a decode
+       to its result being queued
+     - ``K_CRC``
+   * - input, from the last beat to the decode start
+     - ``K_IN``
+   * - result output, from a result being queued to ``res_valid`` rising
+     - ``K_OUT``
+   * - error results, from the decode start to both results being queued
+     - ``K_ERROR``
+
+A rate-0 or repetition node of 16 and more takes its penalties from accumulators that sum
+the node's LLRs while the parent's step produces them. The decode cycle count D of an
+information set is ``K_DSTART`` plus the sum over its operations plus ``K_DEND``. The
+partial-sum merge at the end of a node and the node-type lookups take no cycles of their
+own. The
+first decode takes D1 cycles and the second D2.
+
+A decode starts at the latest of three times: ``K_IN`` cycles after the edge that accepts
+the candidate's last beat, the cycle in which the decoder becomes free, and the cycle in
+which the candidate's information sets are ready. ``K_IN`` is long enough for the fullest
+input buffer, the de-rate-matcher and the information sets. With the decoder idle, the
+start therefore does not depend on gaps in the input. The latency of a result counts the
+cycles from the edge that accepts the candidate's last beat to the edge at which
+``res_valid`` rises, with the decoder idle and ``res_ready`` high.
+
+* first result: ``K_IN + D1 + K_CRC + K_OUT``
+* second result, different sizes: the first result's latency ``+ D2 + K_CRC``, since the
+  second decode starts when the first CRC check ends
+* second result, equal sizes: one cycle after the first
+* error results: ``K_IN + K_ERROR + K_OUT`` and one cycle more, counted from the last beat
+  of an invalid candidate or from the ``llr_sop`` beat that interrupts a candidate
+
+A candidate with two different sizes occupies the decoder for ``D1 + D2 + 2 * K_CRC``
+cycles. The values of the
+constants, set from the RTL's pipeline, and the decode cycles and latencies of every valid
+descriptor are listed in :doc:`latency_table`, which the model generates.
+
+The decoder is to meet these bounds: a full decode at N = 512 and K = 164 in at most 1,100
+cycles, a resumed decode in at most 660, a first-result latency at N = 512 of at most
+1,300, and 144 candidates at two sizes in a 0.5 ms slot. The slot is 491,520 ``dclk`` cycles
+(0.5 ms at 983.04 MHz), so a candidate may occupy the decoder for at most 3,413 cycles.
+
+Clocks and clock gating
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode ``func``
+     - mode ``shift``
+     - uncertainty (setup, hold)
+   * - ``dclk``
+     - 983.04 MHz (1,017.2 ps)
+     - 100 MHz
+     - 30 ps, 8 ps
+   * - ``cfg_clk``
+     - 100 MHz, asynchronous to ``dclk``
+     - 100 MHz
+     - 30 ps, 8 ps
+
+Clock gates (``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper) switch each path
+unit, each path's partial sums, the information-bit store, the de-rate-matcher, the
+information-set generator and the CRC unit. Every gate is forced open while its domain is
+in reset. This makes sure that every gated flop sees the reset, whatever state the enable
+logic was in when the reset arrived. The gates are also open while ``scan_en`` is 1.
+
+Each SRAM's two clock pins (25 fF each) are driven by a clock buffer of their own next to
+the macro, which is a sink of the register tree balanced with the flops. No leaf net of
+the flops carries the 50 fF of a macro, which would raise clock slew at TT above the
+60 ps limit and delay the SRAM clocks at FF.
+
+Resets
+------
+
+``dclk_rst_n`` and ``cfg_rst_n`` are active low. Each goes through a two-flop
+synchroniser (``reset_sync``) of its own clock, which asserts asynchronously and releases
+synchronously. Flops with a reset value take it synchronously from the synchronised
+reset. A domain is in reset from the first or second edge of its clock after its pin falls
+until the second or third edge after the pin rises. The pin must stay low for at least 16
+cycles of its clock, with the clock running. The reset then reaches every flop at several
+edges, including the flops behind clock gates, and no flop with a reset value can keep a
+value from before the reset.
+
+A reset of ``dclk`` alone drops the candidates that are queued, being received or being
+decoded, and the results not yet sent. It clears the counters and the decode cycle
+register. The registers of the ``cfg_clk`` domain keep their values. After the release the
+input waits for a beat with ``llr_sop``, and beats without it are dropped and counted. The
+contents of the SRAMs are not cleared, since a candidate writes its channel-buffer slot in
+full, and a decode writes its stage LLRs, before they are read.
+
+A reset of ``cfg_clk`` alone returns the registers of the register port to their reset
+values. Decoding goes on, the counters keep their values, and results continue to leave.
+Since CTRL returns to its reset value, an input that was disabled is enabled again.
+
+Neither reset gives a command or an event that nobody gave. The crossings below return to
+their idle state in reset, and that state is the same on both sides. The port outcomes of
+each reset are tabulated in :doc:`interface`.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - scheme
+   * - CTRL enable
+     - ``cfg_clk`` to ``dclk``
+     - level, two-flop synchroniser
+   * - STATUS busy and queued
+     - ``dclk`` to ``cfg_clk``
+     - levels, two-flop synchronisers
+   * - counters and decode cycles
+     - ``dclk`` to ``cfg_clk``
+     - snapshot, four-phase handshake repeated continuously, data held stable
+   * - CLEAR
+     - ``cfg_clk`` to ``dclk``
+     - command, four-phase handshake
+
+A toggle code is not used, because a reset of one side alone would turn a stored toggle
+into a command. In the snapshot handshake the ``dclk`` side holds the captured data from
+its acknowledge until the ``cfg_clk`` side has dropped its request. The hold register is
+not reset, so a ``dclk`` reset cannot change data that the other side is sampling. The
+delays of the crossings are bounded in the constraints to one ``dclk`` period.
+
+Scan
+----
+
+Every flop except those of the reset synchronisers is a scan flop (``SDFHx1``, which has
+only a QN output, so the chains invert at every stage). The reset synchronisers use flops
+with asynchronous reset, which have no scan equivalent in ASAP7, and stay out of the
+chains. There are 16 chains. Chains 0 to 14 hold ``dclk`` flops and chain 15 holds the
+``cfg_clk`` flops, from ``scan_in[c]`` to ``scan_out[c]``. They are stitched by location
+after global placement, and ``scan_out`` is tied to 0 in the RTL until then. In mode
+``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1. While
+``test_mode`` is 1, each synchronised reset follows its pin directly, so that the tester
+controls the resets. Both pins are 0 in mode ``func``.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1, long from west to east, with 54% starting
+utilisation, and it is fixed at RTL freeze. The core area is the standard-cell area
+measured at the first synthesis (``CELL_AREA``) plus the macro area, divided by 0.54. The
+macros take 2,762 um² (nine 8.36 x 33.6 um macros and one of 8.36 x 28.0 um). The planning
+estimate of 80,000 cells in about 10,700 um² gives 25,000 um², which is a core of
+200 x 125 um. The width and height follow from the measured area in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - content
+   * - west band
+     - LLR pins, ``llr_ingress``, ``derate_matcher``, ``infoset_gen``,
+       ``u_channel_buffer`` at mid-height, mirrored so that its pins face east
+   * - north and south rows of the centre
+     - ``u_stage_memory[0..3]`` flush with the north core edge and ``[4..7]`` with the south
+       edge, pins facing west, each ``path_unit`` on the pin side of its memory towards the
+       centre line
+   * - centre band, between the rows
+     - ``read_crossbar``, ``metric_sorter`` at the centre, ``pointer_table``,
+       ``partial_sum_array`` bit-sliced with the eight copies of each bit together (so a
+       clone copy is local), ``info_bit_store``
+   * - east band
+     - ``u_psum_checkpoint`` facing west, ``crc_check``, result pins, ``cfg_regs`` in the
+       north-east corner under the register pins
+
+On a 125 um core, the two rows of 33.6 um memories leave a centre band 57.8 um high. Each
+macro has a halo with room for five hold buffers on each input pin, since all its pins
+are on one edge (on M4). The west edge carries 163 pins (one per 0.77 um), the east edge
+162, the east part of the north edge the 85 pins of the register port, and the south edge
+the 36 clock, reset and scan pins.
+
+The port budgets inside the block are the ``dclk`` period less the delay outside and the
+30 ps setup uncertainty. This leaves 577 ps on the west edge (410 ps outside) and 527 ps on
+the east edge (460 ps outside). ``res_ready``, the one input that is not registered at its
+pin, reaches the output register's load enable through one gate level within the 527 ps.
+The register port has 4.0 ns outside and 5.97 ns inside its 10 ns
+period.
+
+The power grid has M1 and M2 rails, M5 and M6 straps over cells and macros (the SRAMs'
+supplies are M4 straps), and M8 and M9 straps with the supply pins on M9. Signals route on
+M1 to M7. Static IR drop is limited to 2% per rail, with 5 mW assumed in each SRAM. The
+SRAM views are typical only, so timing and power figures that rest on them are estimates.
+
+Not built yet
+-------------
+
+* The checkpoint and the resumed decode. The second decode runs from scratch, so the
+  resumed-decode bound of 660 cycles is missed.
+* Rate-1 and SPC nodes are special only up to size 8 (planned 32), and F and G steps are
+  not overlapped. Without them the full decode and the first-result latency at N = 512
+  exceed their bounds. The figures are in :doc:`latency_table`.
+* The flow stages after placement: clock tree with the SRAM clock buffers, routing, Vt
+  recovery and the hand-off views.

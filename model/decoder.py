@@ -307,13 +307,13 @@ def decode_size(channel, size, rnti, trace=None):
         payload = c[:size.a]
         parity = c[size.a:]
         expected = expected_parity(payload, rnti)
-        crc_ok = int(parity[:8] == expected[:8])
+        crc_ok = int(parity == expected)
         rnti_ok = int(parity[8:] == expected[8:])
         outcomes.append((payload, crc_ok, rnti_ok))
         metric = decoder.metrics[p]
         if best is None or metric < decoder.metrics[best]:
             best = p
-        if crc_ok and rnti_ok and (best_valid is None or metric < decoder.metrics[best_valid]):
+        if crc_ok and (best_valid is None or metric < decoder.metrics[best_valid]):
             best_valid = p
     chosen = best if best_valid is None else best_valid
     payload, crc_ok, rnti_ok = outcomes[chosen]

@@ -53,9 +53,7 @@ class Descriptor(NamedTuple):
 
 
 def beat_count(e):
-    if e not in VALID_E:
-        e = 1728
-    return (e + 15) // 16
+    return max(1, (e + 15) // 16)
 
 
 def ceil_log2(x):

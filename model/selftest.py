@@ -88,7 +88,7 @@ def wrong_rnti_fails():
     payload = [rng.randint(0, 1) for _ in range(100)]
     llrs = channel(encode(payload, 0x1235, code, code.first), 8.0, rng)
     result = decode_candidate(desc, llrs)[0]
-    assert result.crc_ok and not result.rnti_ok
+    assert not result.crc_ok and not result.rnti_ok
 
 
 @check

@@ -178,6 +178,11 @@ def invalid_set():
     items.append(Item(desc, noise(rng, 6 * LLRS_PER_BEAT), interrupted=True))
     items.append(invalid(14, 1728, 9, 40, 30, 3))
     items.append(valid(15, 864, 60, 61))
+
+    # beats follow the descriptor's own E, one beat for E = 0
+    items.append(invalid(16, 500, 9, 60, 50, 0))
+    items.append(invalid(17, 0, 9, 60, 50, 0))
+    items.append(valid(18, 108, 22, 16))
     items.append(Item(None, None, stray=1))
     return items
 
@@ -279,8 +284,7 @@ def read_candidates(name):
         else:
             continue
         if current[2] == 0:
-            e = current[0].e if current[0].e in VALID_E else 1728
-            candidates.append((current[0], current[1][:e]))
+            candidates.append((current[0], current[1][:current[0].e]))
             current = None
     assert current is None, "beat stream ends inside a candidate"
     return candidates

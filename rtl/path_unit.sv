@@ -1,0 +1,419 @@
+module path_unit #(
+  parameter int FG_UNITS = 4,
+  parameter int CLONE_BITS = 209
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    test_enable,
+
+  input  logic                    fg_enable,
+  input  logic                    fg_g,
+  input  logic [3:0]              fg_stage,
+  input  logic                    fg_high,
+  input  logic [63:0]             read_word,
+  input  logic [3:0]              beta_word,
+  input  logic [6:0]              beta_small,
+  output logic [63:0]             write_data,
+  input  logic                    accumulate_enable,
+  input  logic                    accumulate_first,
+
+  input  logic                    sum_load,
+  input  logic                    sort_compare,
+  input  logic                    sort_rank,
+  input  logic                    penalty_prepare,
+  input  logic [1:0]              node_kind,
+  input  logic [2:0]              node_stage,
+  input  logic [2:0]              fork_index,
+  output logic [11:0]             penalty_zero,
+  output logic [11:0]             penalty_one,
+  output logic [47:0]             next_penalty,
+
+  input  logic                    clone_enable,
+  input  logic [2:0]              clone_parent,
+  input  logic                    clone_bit,
+  input  logic [8*CLONE_BITS-1:0] clone_state_all,
+  output logic [CLONE_BITS-1:0]   clone_state,
+
+  output logic [7:0]              beta_pattern,
+  output logic [7:0]              info_bits
+);
+
+  localparam logic [1:0] KIND_RATE0 = 2'd0;
+  localparam logic [1:0] KIND_REPETITION = 2'd1;
+  localparam logic [1:0] KIND_RATE1 = 2'd2;
+  localparam logic [1:0] KIND_SPC = 2'd3;
+
+  logic              gated_clock;
+
+  logic signed [7:0] llr8 [8];
+  logic signed [7:0] llr4 [4];
+  logic signed [7:0] llr2 [2];
+  logic signed [7:0] llr1;
+  logic signed [7:0] result [4];
+
+  logic signed [7:0] operand_a [4];
+  logic signed [7:0] operand_b [4];
+  logic              operand_beta [4];
+  logic signed [7:0] fg_out [FG_UNITS];
+
+  logic [6:0]        sorted_magnitude [8];
+  logic [2:0]        order [8];
+  logic [7:0]        decided;
+  logic              parity_kept;
+  logic              ahead [8][8];
+
+  logic signed [7:0] node_llr [8];
+  logic [7:0]        node_valid;
+  logic [6:0]        magnitude [8];
+  logic [7:0]        hard;
+  logic [2:0]        rank [8];
+  logic [9:0]        sum_negative;
+  logic [9:0]        sum_positive;
+  logic [8:0]        word_negative;
+  logic [8:0]        word_positive;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (rst || fg_enable || accumulate_enable || sum_load || sort_compare || sort_rank
+                  || penalty_prepare || clone_enable),
+    .test_enable (test_enable),
+    .gated_clock (gated_clock)
+  );
+
+  // f/g operands by parent size
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      operand_a[q] = read_word[8*q +: 8];
+      operand_b[q] = read_word[32 + 8*q +: 8];
+      operand_beta[q] = beta_word[q];
+    end
+    case (fg_stage)
+      4'd3: begin
+        for (int q = 0; q < 4; q++) begin
+          operand_a[q] = llr8[q];
+          operand_b[q] = llr8[q + 4];
+          operand_beta[q] = beta_small[3 + q];
+        end
+      end
+      4'd2: begin
+        for (int q = 0; q < 2; q++) begin
+          operand_a[q] = llr4[q];
+          operand_b[q] = llr4[q + 2];
+          operand_beta[q] = beta_small[1 + q];
+        end
+      end
+      4'd1: begin
+        operand_a[0] = llr2[0];
+        operand_b[0] = llr2[1];
+        operand_beta[0] = beta_small[0];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  for (genvar q = 0; q < FG_UNITS; q++) begin : g_fg
+    fg_unit u_fg_unit (
+      .mode_g  (fg_g),
+      .beta    (operand_beta[q]),
+      .alpha_a (operand_a[q]),
+      .alpha_b (operand_b[q]),
+      .result  (fg_out[q])
+    );
+  end
+
+  // node LLRs of a leaf up to size 8, unused positions sort last
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      node_valid[j] = (j < (1 << node_stage));
+      case (node_stage)
+        3'd0: node_llr[j] = (j == 0) ? llr1 : 8'sd127;
+        3'd1: node_llr[j] = (j < 2) ? llr2[j % 2] : 8'sd127;
+        3'd2: node_llr[j] = (j < 4) ? llr4[j % 4] : 8'sd127;
+        default: node_llr[j] = llr8[j];
+      endcase
+      magnitude[j] = node_llr[j][7] ? 7'(-node_llr[j]) : node_llr[j][6:0];
+      hard[j] = node_valid[j] && node_llr[j][7];
+    end
+  end
+
+  always_comb begin
+    sum_negative = 10'd0;
+    sum_positive = 10'd0;
+    for (int j = 0; j < 8; j++) begin
+      if (node_valid[j] && node_llr[j][7]) begin
+        sum_negative = sum_negative + {3'd0, magnitude[j]};
+      end
+      if (node_valid[j] && !node_llr[j][7]) begin
+        sum_positive = sum_positive + {3'd0, magnitude[j]};
+      end
+    end
+  end
+
+  always_comb begin
+    word_negative = 9'd0;
+    word_positive = 9'd0;
+    for (int q = 0; q < 4; q++) begin
+      if (result[q][7]) begin
+        word_negative = word_negative + {2'd0, 7'(-result[q])};
+      end else begin
+        word_positive = word_positive + {2'd0, result[q][6:0]};
+      end
+    end
+  end
+
+  // ranks by magnitude, ties to the lower position
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      rank[j] = 3'd0;
+      for (int i = 0; i < 8; i++) begin
+        if (i < j) begin
+          rank[j] = rank[j] + {2'd0, ahead[i][j]};
+        end else if (i > j) begin
+          rank[j] = rank[j] + {2'd0, !ahead[j][i]};
+        end
+      end
+    end
+  end
+
+  assign write_data = {result[3], result[2], result[1], result[0], result[3], result[2], result[1], result[0]};
+
+  // penalties of the next fork for either decision of this fork
+  logic [2:0]  next_index;
+  logic [6:0]  next_magnitude;
+  logic        next_keep;
+  logic        this_keep;
+  logic [8:0]  flip_up;
+  logic [8:0]  flip_down;
+
+  assign next_index = fork_index + 3'd1;
+  assign next_magnitude = sorted_magnitude[next_index];
+  assign next_keep = decided[order[next_index]];
+  assign this_keep = decided[order[fork_index]];
+  assign flip_up = {2'd0, next_magnitude} + {2'd0, sorted_magnitude[0]};
+  assign flip_down = {2'd0, next_magnitude} - {2'd0, sorted_magnitude[0]};
+
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      logic [11:0] flip_cost;
+      if (node_kind == KIND_SPC) begin
+        flip_cost = (parity_kept ^ (1'(u) != this_keep)) ? {3'd0, flip_up} : {3'd0, flip_down};
+      end else begin
+        flip_cost = {5'd0, next_magnitude};
+      end
+      next_penalty[24*u +: 12] = next_keep ? flip_cost : 12'd0;
+      next_penalty[24*u + 12 +: 12] = next_keep ? 12'd0 : flip_cost;
+    end
+  end
+
+  // clone source
+  logic [CLONE_BITS-1:0] source;
+  logic signed [7:0]     source_llr8 [8];
+  logic signed [7:0]     source_llr4 [4];
+  logic signed [7:0]     source_llr2 [2];
+  logic signed [7:0]     source_llr1;
+  logic [6:0]            source_magnitude [8];
+  logic [2:0]            source_order [8];
+  logic [7:0]            source_decided;
+  logic                  source_parity_kept;
+  logic [7:0]            cloned_decided;
+  logic                  cloned_parity_kept;
+  logic                  source_keep;
+
+  assign source = clone_state_all[CLONE_BITS*clone_parent +: CLONE_BITS];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      source_llr8[j] = source[8*j +: 8];
+      source_magnitude[j] = source[120 + 7*j +: 7];
+      source_order[j] = source[176 + 3*j +: 3];
+    end
+    for (int j = 0; j < 4; j++) begin
+      source_llr4[j] = source[64 + 8*j +: 8];
+    end
+    for (int j = 0; j < 2; j++) begin
+      source_llr2[j] = source[96 + 8*j +: 8];
+    end
+    source_llr1 = source[112 +: 8];
+    source_decided = source[200 +: 8];
+    source_parity_kept = source[208];
+  end
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      clone_state[8*j +: 8] = llr8[j];
+      clone_state[120 + 7*j +: 7] = sorted_magnitude[j];
+      clone_state[176 + 3*j +: 3] = order[j];
+    end
+    for (int j = 0; j < 4; j++) begin
+      clone_state[64 + 8*j +: 8] = llr4[j];
+    end
+    for (int j = 0; j < 2; j++) begin
+      clone_state[96 + 8*j +: 8] = llr2[j];
+    end
+    clone_state[112 +: 8] = llr1;
+    clone_state[200 +: 8] = decided;
+    clone_state[208] = parity_kept;
+  end
+
+  // decision of this fork applied to the parent's codeword
+  assign source_keep = source_decided[source_order[fork_index]];
+
+  always_comb begin
+    cloned_decided = source_decided;
+    cloned_parity_kept = source_parity_kept;
+    case (node_kind)
+      KIND_RATE0: begin
+        cloned_decided = 8'd0;
+      end
+      KIND_REPETITION: begin
+        cloned_decided = {8{clone_bit}};
+      end
+      KIND_RATE1: begin
+        cloned_decided[source_order[fork_index]] = clone_bit;
+      end
+      default: begin
+        cloned_decided[source_order[fork_index]] = clone_bit;
+        if (clone_bit != source_keep) begin
+          cloned_decided[source_order[0]] = !source_decided[source_order[0]];
+          cloned_parity_kept = !source_parity_kept;
+        end
+      end
+    endcase
+  end
+
+  // small-node LLR registers and f/g output word
+  always_ff @(posedge gated_clock) begin
+    if (clone_enable) begin
+      llr8 <= source_llr8;
+      llr4 <= source_llr4;
+      llr2 <= source_llr2;
+      llr1 <= source_llr1;
+    end else if (fg_enable) begin
+      case (fg_stage)
+        4'd4: begin
+          for (int q = 0; q < 4; q++) begin
+            llr8[4*fg_high + q] <= fg_out[q];
+          end
+        end
+        4'd3: begin
+          for (int q = 0; q < 4; q++) begin
+            llr4[q] <= fg_out[q];
+          end
+        end
+        4'd2: begin
+          for (int q = 0; q < 2; q++) begin
+            llr2[q] <= fg_out[q];
+          end
+        end
+        4'd1: begin
+          llr1 <= fg_out[0];
+        end
+        default: begin
+          for (int q = 0; q < 4; q++) begin
+            result[q] <= fg_out[q];
+          end
+        end
+      endcase
+    end
+  end
+
+  // penalty registers: accumulators during a step, leaf penalties otherwise
+  always_ff @(posedge gated_clock) begin
+    if (accumulate_enable) begin
+      logic [12:0] total_negative;
+      logic [12:0] total_positive;
+      total_negative = (accumulate_first ? 13'd0 : {1'b0, penalty_zero}) + {4'd0, word_negative};
+      total_positive = (accumulate_first ? 13'd0 : {1'b0, penalty_one}) + {4'd0, word_positive};
+      penalty_zero <= total_negative[12] ? 12'hfff : total_negative[11:0];
+      penalty_one <= total_positive[12] ? 12'hfff : total_positive[11:0];
+    end else if (sum_load) begin
+      penalty_zero <= {2'd0, sum_negative};
+      penalty_one <= {2'd0, sum_positive};
+    end else if (penalty_prepare) begin
+      logic       keep;
+      logic [8:0] keep_cost;
+      logic [8:0] flip_cost;
+      if (node_kind == KIND_SPC) begin
+        keep = decided[order[1]];
+        keep_cost = parity_kept ? 9'd0 : {2'd0, sorted_magnitude[0]};
+        flip_cost = parity_kept ? ({2'd0, sorted_magnitude[1]} + {2'd0, sorted_magnitude[0]})
+                                : {2'd0, sorted_magnitude[1]};
+      end else begin
+        keep = decided[order[0]];
+        keep_cost = 9'd0;
+        flip_cost = {2'd0, sorted_magnitude[0]};
+      end
+      penalty_zero <= {3'd0, keep ? flip_cost : keep_cost};
+      penalty_one <= {3'd0, keep ? keep_cost : flip_cost};
+    end
+  end
+
+  // leaf sort and codeword state
+  always_ff @(posedge gated_clock) begin
+    if (sort_compare) begin
+      for (int i = 0; i < 8; i++) begin
+        for (int j = i + 1; j < 8; j++) begin
+          ahead[i][j] <= (magnitude[i] <= magnitude[j]);
+        end
+      end
+      decided <= hard;
+    end else if (sort_rank) begin
+      logic       parity;
+      logic [2:0] least;
+      parity = ^decided;
+      least = 3'd0;
+      for (int j = 0; j < 8; j++) begin
+        for (int t = 0; t < 8; t++) begin
+          if (rank[j] == 3'(t)) begin
+            order[t] <= 3'(j);
+            sorted_magnitude[t] <= magnitude[j];
+          end
+        end
+        if (rank[j] == 3'd0) begin
+          least = 3'(j);
+        end
+      end
+      if (node_kind == KIND_SPC) begin
+        decided[least] <= decided[least] ^ parity;
+        parity_kept <= !parity;
+      end else begin
+        parity_kept <= 1'b1;
+      end
+    end else if (clone_enable) begin
+      sorted_magnitude <= source_magnitude;
+      order <= source_order;
+      decided <= cloned_decided;
+      parity_kept <= cloned_parity_kept;
+    end
+  end
+
+  // codeword of the finished leaf for the partial sums and its information bits
+  logic [7:0] transformed;
+
+  always_comb begin
+    case (node_stage)
+      3'd0: beta_pattern = {8{decided[0]}};
+      3'd1: beta_pattern = {4{decided[1:0]}};
+      3'd2: beta_pattern = {2{decided[3:0]}};
+      default: beta_pattern = decided;
+    endcase
+    transformed = decided & node_valid;
+    for (int l = 0; l < 3; l++) begin
+      if (l < int'(node_stage)) begin
+        for (int i = 0; i < 8; i++) begin
+          if ((i & (1 << l)) == 0) begin
+            transformed[i] = transformed[i] ^ transformed[i | (1 << l)];
+          end
+        end
+      end
+    end
+    case (node_kind)
+      KIND_RATE1: info_bits = transformed;
+      KIND_SPC: info_bits = {1'b0, transformed[7:1]};
+      KIND_REPETITION: info_bits = {7'd0, decided[0]};
+      default: info_bits = 8'd0;
+    endcase
+  end
+
+endmodule

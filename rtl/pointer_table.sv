@@ -1,0 +1,57 @@
+module pointer_table (
+  input  logic           clk,
+  input  logic           rst,
+
+  input  logic           set_enable,
+  input  logic [3:0]     set_stage,
+
+  input  logic           clone_enable,
+  input  logic [8*3-1:0] clone_parent,
+
+  input  logic [3:0]     read_stage,
+  output logic [8*3-1:0] read_select
+);
+
+  // owner of each path's LLRs for node sizes 16 (stage 4) to 256 (stage 8)
+  logic [2:0] owner [8][4:8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int p = 0; p < 8; p++) begin
+        for (int s = 4; s <= 8; s++) begin
+          owner[p][s] <= 3'(p);
+        end
+      end
+    end else if (clone_enable) begin
+      for (int p = 0; p < 8; p++) begin
+        for (int s = 4; s <= 8; s++) begin
+          owner[p][s] <= owner[clone_parent[3*p +: 3]][s];
+        end
+      end
+    end else if (set_enable) begin
+      for (int p = 0; p < 8; p++) begin
+        for (int s = 4; s <= 8; s++) begin
+          if (set_stage == 4'(s)) begin
+            owner[p][s] <= 3'(p);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_select <= '0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        read_select[3*p +: 3] <= 3'(p);
+        for (int s = 4; s <= 8; s++) begin
+          if (read_stage == 4'(s)) begin
+            read_select[3*p +: 3] <= owner[p][s];
+          end
+        end
+      end
+    end
+  end
+
+endmodule

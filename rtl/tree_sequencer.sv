@@ -1,0 +1,616 @@
+module tree_sequencer (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        cand_valid,
+  input  logic        cand_slot,
+  input  logic [3:0]  cand_log2n,
+  input  logic [7:0]  cand_first_k,
+  input  logic [7:0]  cand_second_k,
+  input  logic [7:0]  cand_first_a,
+  input  logic [7:0]  cand_second_a,
+  input  logic        cand_first_index,
+  input  logic        cand_equal,
+  input  logic        cand_error,
+  input  logic [7:0]  cand_tag,
+  input  logic [15:0] cand_rnti,
+  output logic        cand_done,
+
+  output logic        lookup_second,
+  output logic [3:0]  lookup_stage,
+  output logic [8:0]  lookup_position,
+  input  logic [2:0]  lookup_type,
+
+  output logic        decoder_read_enable,
+  output logic [6:0]  decoder_read_address,
+  output logic        stage_read_enable,
+  output logic [6:0]  stage_read_address,
+  output logic        stage_write_enable,
+  output logic [6:0]  stage_write_address,
+  output logic [63:0] stage_write_mask,
+
+  output logic [3:0]  pointer_read_stage,
+  output logic        pointer_set_enable,
+  output logic [3:0]  pointer_set_stage,
+  output logic        crossbar_channel,
+
+  output logic        fg_enable,
+  output logic        fg_g,
+  output logic [3:0]  fg_stage,
+  output logic        fg_high,
+  output logic        accumulate_enable,
+  output logic        accumulate_first,
+  output logic        sum_load,
+  output logic        sort_compare,
+  output logic        sort_rank,
+  output logic        penalty_prepare,
+  output logic [1:0]  node_kind,
+  output logic [2:0]  node_stage,
+  output logic [2:0]  fork_index,
+
+  output logic        metric_init,
+  output logic        metric_compare,
+  output logic        metric_select,
+  output logic        metric_first,
+  output logic        metric_single,
+  output logic        clone_enable,
+
+  output logic [3:0]  beta_slot,
+  output logic [5:0]  beta_group,
+  output logic        merge_enable,
+  output logic [2:0]  merge_stage,
+  output logic [8:0]  merge_position,
+  output logic [7:0]  merge_info_base,
+  output logic [3:0]  merge_info_count,
+
+  output logic        crc_start,
+  output logic        crc_error,
+  output logic [7:0]  crc_k,
+  output logic [7:0]  crc_a,
+  output logic [15:0] crc_rnti,
+  output logic [7:0]  crc_tag,
+  output logic        crc_index,
+  output logic        crc_repeat,
+  input  logic        crc_done,
+
+  output logic        event_candidate,
+  output logic        event_error,
+  output logic [15:0] decode_cycles_first,
+  output logic [15:0] decode_cycles_second,
+  output logic        status_busy
+);
+
+  localparam logic [2:0] TYPE_RATE0 = 3'd1;
+  localparam logic [2:0] TYPE_RATE1 = 3'd2;
+  localparam logic [2:0] TYPE_REPETITION = 3'd3;
+  localparam logic [2:0] TYPE_SPC = 3'd4;
+
+  localparam logic [1:0] KIND_RATE0 = 2'd0;
+  localparam logic [1:0] KIND_REPETITION = 2'd1;
+  localparam logic [1:0] KIND_RATE1 = 2'd2;
+  localparam logic [1:0] KIND_SPC = 2'd3;
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_DECODE,
+    STATE_CRC_WAIT,
+    STATE_ERROR_WAIT,
+    STATE_GAP
+  } state_t;
+
+  typedef enum logic [1:0] {
+    OP_START,
+    OP_STEP,
+    OP_LEAF,
+    OP_END
+  } op_t;
+
+  state_t      state;
+  logic        second_pass;
+  logic        slot;
+  logic [3:0]  log2n;
+  logic        equal_sizes;
+  logic [7:0]  second_k;
+  logic [7:0]  second_a;
+  logic        second_index;
+
+  op_t         op;
+  logic [6:0]  op_cycle;
+  logic [6:0]  step_last_cycle;
+  logic [3:0]  op_stage;
+  logic [8:0]  op_position;
+  logic        op_g;
+  logic [3:0]  forks_left;
+  logic [7:0]  info_count;
+  logic [15:0] cycle_count;
+  logic        op_end;
+
+  logic [3:0]  child_stage;
+  logic [8:0]  child_position;
+  logic        child_special;
+  logic [1:0]  child_kind;
+  logic [9:0]  leaf_next;
+  logic        leaf_last;
+  logic [3:0]  up_stage;
+  logic [8:0]  up_position;
+  logic [3:0]  next_stage;
+  logic [8:0]  next_position;
+  logic        next_g;
+  logic        start_step;
+  logic        start_leaf;
+  logic        start_decode;
+  logic [3:0]  leaf_info;
+
+  logic        issue_valid;
+  logic [5:0]  issue_word;
+  logic [5:0]  issue_last;
+  logic [3:0]  issue_stage;
+  logic        issue_channel;
+  logic        issue_g;
+  logic        data_valid;
+  logic [5:0]  data_word;
+  logic [3:0]  data_stage;
+  logic        data_channel;
+  logic        data_g;
+  logic        fg_valid;
+  logic [5:0]  fg_word;
+  logic        write_valid;
+  logic [5:0]  write_word;
+  logic [3:0]  write_stage;
+  logic        write_high;
+
+  logic        leaf_wait;
+  logic        leaf_done;
+
+  function automatic logic [6:0] stage_base(input logic [3:0] stage);
+    case (stage)
+      4'd8: stage_base = 7'd0;
+      4'd7: stage_base = 7'd32;
+      4'd6: stage_base = 7'd48;
+      4'd5: stage_base = 7'd56;
+      default: stage_base = 7'd60;
+    endcase
+  endfunction
+
+  function automatic logic [5:0] word_count_mask(input logic [3:0] stage);
+    case (stage)
+      4'd9: word_count_mask = 6'd63;
+      4'd8: word_count_mask = 6'd31;
+      4'd7: word_count_mask = 6'd15;
+      4'd6: word_count_mask = 6'd7;
+      4'd5: word_count_mask = 6'd3;
+      4'd4: word_count_mask = 6'd1;
+      default: word_count_mask = 6'd0;
+    endcase
+  endfunction
+
+  // candidate control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= STATE_IDLE;
+      second_pass <= 1'b0;
+      slot <= 1'b0;
+      log2n <= 4'd7;
+      equal_sizes <= 1'b0;
+      second_k <= 8'd0;
+      second_a <= 8'd0;
+      second_index <= 1'b0;
+      crc_start <= 1'b0;
+      crc_error <= 1'b0;
+      crc_k <= 8'd0;
+      crc_a <= 8'd0;
+      crc_rnti <= 16'd0;
+      crc_tag <= 8'd0;
+      crc_index <= 1'b0;
+      crc_repeat <= 1'b0;
+      cand_done <= 1'b0;
+      event_error <= 1'b0;
+      decode_cycles_first <= 16'd0;
+      decode_cycles_second <= 16'd0;
+    end else begin
+      crc_start <= 1'b0;
+      cand_done <= 1'b0;
+      event_error <= 1'b0;
+      case (state)
+        STATE_IDLE: begin
+          if (cand_valid) begin
+            slot <= cand_slot;
+            log2n <= cand_log2n;
+            equal_sizes <= cand_equal;
+            second_k <= cand_second_k;
+            second_a <= cand_second_a;
+            second_index <= !cand_first_index;
+            second_pass <= 1'b0;
+            crc_error <= cand_error;
+            crc_k <= cand_first_k;
+            crc_a <= cand_first_a;
+            crc_rnti <= cand_rnti;
+            crc_tag <= cand_tag;
+            crc_index <= cand_first_index;
+            crc_repeat <= cand_equal;
+            if (cand_error) begin
+              crc_start <= 1'b1;
+              state <= STATE_ERROR_WAIT;
+            end else begin
+              state <= STATE_DECODE;
+            end
+          end
+        end
+        STATE_DECODE: begin
+          if (op == OP_END && op_end) begin
+            crc_start <= 1'b1;
+            state <= STATE_CRC_WAIT;
+            if (second_pass) begin
+              decode_cycles_second <= cycle_count + 16'd1;
+            end else begin
+              decode_cycles_first <= cycle_count + 16'd1;
+            end
+          end
+        end
+        STATE_CRC_WAIT: begin
+          if (crc_done) begin
+            if (second_pass || equal_sizes) begin
+              cand_done <= 1'b1;
+              state <= STATE_GAP;
+            end else begin
+              second_pass <= 1'b1;
+              crc_k <= second_k;
+              crc_a <= second_a;
+              crc_index <= second_index;
+              state <= STATE_DECODE;
+            end
+          end
+        end
+        STATE_ERROR_WAIT: begin
+          if (crc_done) begin
+            cand_done <= 1'b1;
+            event_error <= 1'b1;
+            state <= STATE_GAP;
+          end
+        end
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign start_decode = (state == STATE_IDLE && cand_valid && !cand_error)
+                        || (state == STATE_CRC_WAIT && crc_done && !second_pass && !equal_sizes);
+  assign lookup_second = second_pass;
+  assign event_candidate = cand_done;
+  assign status_busy = (state != STATE_IDLE);
+
+  // next node after a step: the child, or the child's left child
+  assign child_stage = op_stage - 4'd1;
+  assign child_position = op_position | (op_g ? (9'd1 << child_stage) : 9'd0);
+
+  always_comb begin
+    child_special = 1'b0;
+    child_kind = KIND_RATE0;
+    case (lookup_type)
+      TYPE_RATE0: begin
+        child_special = (child_stage <= 4'd7);
+        child_kind = KIND_RATE0;
+      end
+      TYPE_REPETITION: begin
+        child_special = (child_stage <= 4'd7);
+        child_kind = KIND_REPETITION;
+      end
+      TYPE_RATE1: begin
+        child_special = (child_stage <= 4'd3);
+        child_kind = KIND_RATE1;
+      end
+      TYPE_SPC: begin
+        child_special = (child_stage <= 4'd3) && (child_stage >= 4'd2);
+        child_kind = KIND_SPC;
+      end
+      default: begin
+        child_special = 1'b0;
+      end
+    endcase
+    if (child_stage == 4'd0) begin
+      child_special = 1'b1;
+      child_kind = (lookup_type == TYPE_RATE1) ? KIND_RATE1 : KIND_RATE0;
+    end
+  end
+
+  // next node after a leaf: right child of the lowest ancestor whose left child holds it
+  assign leaf_next = {1'b0, op_position} + (10'd1 << op_stage);
+  assign leaf_last = (leaf_next == (10'd1 << log2n));
+
+  always_comb begin
+    up_stage = 4'd9;
+    for (int b = 8; b >= 0; b--) begin
+      if (leaf_next[b]) begin
+        up_stage = 4'(b + 1);
+      end
+    end
+    up_position = leaf_next[8:0] & ~(9'd1 << (up_stage - 4'd1));
+  end
+
+  always_comb begin
+    case (node_kind)
+      KIND_REPETITION: leaf_info = 4'd1;
+      KIND_RATE1: leaf_info = 4'd1 << node_stage;
+      KIND_SPC: leaf_info = (4'd1 << node_stage) - 4'd1;
+      default: leaf_info = 4'd0;
+    endcase
+  end
+
+  assign leaf_done = clone_enable && !metric_compare;
+
+  always_comb begin
+    case (op)
+      OP_START: op_end = 1'b1;
+      OP_STEP: op_end = (op_cycle == step_last_cycle);
+      OP_LEAF: op_end = leaf_done;
+      default: op_end = 1'b1;
+    endcase
+  end
+
+  always_comb begin
+    start_step = 1'b0;
+    start_leaf = 1'b0;
+    next_stage = op_stage;
+    next_position = op_position;
+    next_g = 1'b0;
+    if (state == STATE_DECODE && op_end) begin
+      case (op)
+        OP_START: begin
+          start_step = 1'b1;
+          next_stage = log2n;
+          next_position = 9'd0;
+        end
+        OP_STEP: begin
+          next_stage = child_stage;
+          next_position = child_position;
+          start_leaf = child_special;
+          start_step = !child_special;
+        end
+        OP_LEAF: begin
+          start_step = !leaf_last;
+          next_stage = up_stage;
+          next_position = up_position;
+          next_g = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // operation sequencing
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op <= OP_START;
+      op_cycle <= 7'd0;
+      step_last_cycle <= 7'd0;
+      op_stage <= 4'd0;
+      op_position <= 9'd0;
+      op_g <= 1'b0;
+      info_count <= 8'd0;
+      cycle_count <= 16'd0;
+      lookup_stage <= 4'd0;
+      lookup_position <= 9'd0;
+      node_kind <= KIND_RATE0;
+      node_stage <= 3'd0;
+      merge_enable <= 1'b0;
+      merge_stage <= 3'd0;
+      merge_position <= 9'd0;
+      merge_info_base <= 8'd0;
+      merge_info_count <= 4'd0;
+      pointer_set_enable <= 1'b0;
+      pointer_set_stage <= 4'd0;
+    end else begin
+      op_cycle <= op_cycle + 7'd1;
+      merge_enable <= 1'b0;
+      pointer_set_enable <= 1'b0;
+      if (state == STATE_DECODE) begin
+        cycle_count <= cycle_count + 16'd1;
+      end
+      if (start_decode) begin
+        op <= OP_START;
+        op_cycle <= 7'd0;
+        info_count <= 8'd0;
+        cycle_count <= 16'd1;
+      end
+      if (start_step) begin
+        op <= OP_STEP;
+        op_cycle <= 7'd0;
+        op_stage <= next_stage;
+        op_position <= next_position;
+        op_g <= next_g;
+        lookup_stage <= next_stage - 4'd1;
+        lookup_position <= next_position | (next_g ? (9'd1 << (next_stage - 4'd1)) : 9'd0);
+        if (next_stage >= 4'd5) begin
+          step_last_cycle <= 7'({1'b0, word_count_mask(next_stage)} + 7'd2);
+          pointer_set_enable <= 1'b1;
+          pointer_set_stage <= next_stage - 4'd1;
+        end else if (next_stage == 4'd4) begin
+          step_last_cycle <= 7'd3;
+        end else begin
+          step_last_cycle <= 7'd1;
+        end
+      end
+      if (start_leaf) begin
+        op <= OP_LEAF;
+        op_cycle <= 7'd0;
+        op_stage <= next_stage;
+        op_position <= next_position;
+        node_kind <= child_kind;
+        node_stage <= next_stage[2:0];
+      end
+      if (state == STATE_DECODE && op == OP_LEAF && op_end) begin
+        merge_enable <= 1'b1;
+        merge_stage <= op_stage[2:0];
+        merge_position <= op_position;
+        merge_info_base <= info_count;
+        merge_info_count <= leaf_info;
+        info_count <= info_count + {4'd0, leaf_info};
+        if (leaf_last) begin
+          op <= OP_END;
+          op_cycle <= 7'd0;
+        end
+      end
+    end
+  end
+
+  // read issue, one word a cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_valid <= 1'b0;
+      issue_word <= 6'd0;
+      issue_last <= 6'd0;
+      issue_stage <= 4'd0;
+      issue_channel <= 1'b0;
+      issue_g <= 1'b0;
+    end else if (start_step && next_stage >= 4'd4) begin
+      issue_valid <= 1'b1;
+      issue_word <= 6'd0;
+      issue_last <= word_count_mask(next_stage);
+      issue_stage <= next_stage;
+      issue_channel <= (next_stage == log2n);
+      issue_g <= next_g;
+    end else if (issue_valid && issue_word != issue_last) begin
+      issue_word <= issue_word + 6'd1;
+    end else begin
+      issue_valid <= 1'b0;
+    end
+  end
+
+  assign decoder_read_enable = issue_valid && issue_channel;
+  assign decoder_read_address = {slot, issue_word};
+  assign stage_read_enable = issue_valid && !issue_channel;
+  assign stage_read_address = stage_base(issue_stage) | {1'b0, issue_word};
+  assign pointer_read_stage = issue_stage;
+
+  // data, f/g and write stages
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_valid <= 1'b0;
+      data_word <= 6'd0;
+      data_stage <= 4'd0;
+      data_channel <= 1'b0;
+      data_g <= 1'b0;
+      fg_valid <= 1'b0;
+      fg_word <= 6'd0;
+      fg_stage <= 4'd0;
+      fg_g <= 1'b0;
+      write_valid <= 1'b0;
+      write_word <= 6'd0;
+      write_stage <= 4'd0;
+      write_high <= 1'b0;
+    end else begin
+      if (start_step && next_stage <= 4'd3) begin
+        data_valid <= 1'b1;
+        data_word <= 6'd0;
+        data_stage <= next_stage;
+        data_channel <= 1'b0;
+        data_g <= next_g;
+      end else begin
+        data_valid <= issue_valid;
+        data_word <= issue_word;
+        data_stage <= issue_stage;
+        data_channel <= issue_channel;
+        data_g <= issue_g;
+      end
+      fg_valid <= data_valid;
+      fg_word <= data_word;
+      fg_stage <= data_stage;
+      fg_g <= data_g;
+      write_valid <= fg_valid && (fg_stage >= 4'd5);
+      write_word <= fg_word & (word_count_mask(fg_stage) >> 1);
+      write_stage <= fg_stage - 4'd1;
+      write_high <= (fg_word & ~(word_count_mask(fg_stage) >> 1)) != 6'd0;
+    end
+  end
+
+  assign crossbar_channel = data_channel;
+  assign beta_slot = data_stage;
+  assign beta_group = data_word;
+  assign fg_enable = fg_valid;
+  assign fg_high = fg_word[0];
+  assign stage_write_enable = write_valid;
+  assign stage_write_address = stage_base(write_stage) | {1'b0, write_word};
+  assign stage_write_mask = {{32{write_high}}, {32{!write_high}}};
+  assign accumulate_enable = write_valid;
+  assign accumulate_first = (write_word == 6'd0) && !write_high;
+
+  // leaf schedule
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      leaf_wait <= 1'b0;
+      sum_load <= 1'b0;
+      sort_compare <= 1'b0;
+      sort_rank <= 1'b0;
+      penalty_prepare <= 1'b0;
+      metric_compare <= 1'b0;
+      metric_select <= 1'b0;
+      metric_first <= 1'b0;
+      metric_single <= 1'b0;
+      clone_enable <= 1'b0;
+      forks_left <= 4'd0;
+      fork_index <= 3'd0;
+    end else begin
+      leaf_wait <= 1'b0;
+      sum_load <= 1'b0;
+      sort_compare <= 1'b0;
+      sort_rank <= sort_compare;
+      penalty_prepare <= sort_rank;
+      metric_select <= metric_compare;
+      clone_enable <= metric_select;
+      metric_compare <= leaf_wait || penalty_prepare || (metric_select && forks_left != 4'd0);
+      metric_first <= leaf_wait || penalty_prepare;
+      if (metric_select && forks_left != 4'd0) begin
+        forks_left <= forks_left - 4'd1;
+      end
+      if (clone_enable) begin
+        fork_index <= fork_index + 3'd1;
+      end
+      if (start_leaf) begin
+        metric_single <= (child_kind == KIND_RATE0);
+        case (child_kind)
+          KIND_RATE0, KIND_REPETITION: begin
+            leaf_wait <= 1'b1;
+            sum_load <= (next_stage <= 4'd3);
+            forks_left <= 4'd0;
+            fork_index <= 3'd0;
+          end
+          KIND_RATE1: begin
+            sort_compare <= 1'b1;
+            forks_left <= (next_stage == 4'd3) ? 4'd6 : ((4'd1 << next_stage) - 4'd1);
+            fork_index <= 3'd0;
+          end
+          default: begin
+            sort_compare <= 1'b1;
+            forks_left <= (4'd1 << next_stage) - 4'd2;
+            fork_index <= 3'd1;
+          end
+        endcase
+      end
+    end
+  end
+
+  assign metric_init = (op == OP_START) && (state == STATE_DECODE);
+
+  // every fork of one node follows the previous one within three cycles
+  logic [1:0] fork_gap;
+  logic       fork_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fork_gap <= 2'd0;
+      fork_pending <= 1'b0;
+    end else if (metric_select) begin
+      fork_gap <= 2'd0;
+      fork_pending <= (forks_left != 4'd0);
+    end else if (fork_pending && fork_gap != 2'd3) begin
+      fork_gap <= fork_gap + 2'd1;
+    end
+  end
+
+  decision_spacing: assert property (@(posedge clk) disable iff (rst)
+    (fork_pending && !metric_select) |-> (fork_gap < 2'd2));
+
+endmodule

@@ -1,0 +1,56 @@
+include = "signoff/pdec.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/pdec/base/1_2_yosys.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pdec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdec_shift.sdc"]
+
+# scan ports in both modes, each against the clock of its chain
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# functional ports while shifting, held by the tester
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# the kit's fakeregfile models have other ports than its LEF and Liberty
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops, and the chains are stitched, during placement"

@@ -1,0 +1,56 @@
+SHELL := /bin/bash
+FLOW_DIR ?= build/flow
+NUM_CORES ?= 8
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+ORFS_RESULTS = $(FLOW_DIR)/results/asap7/pdec/base
+OPENROAD = FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -threads $(NUM_CORES)
+
+# The platform sets DONT_USE_CELLS itself, so it is given here. DFFHQx4 and DFFLQx4 have no
+# scan twin, and SDF and ICG cells come only from the scan swap and the RTL.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	PROJECT_DIR=$(CURDIR) WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-fails ci
+
+synth: $(ORFS_RESULTS)/1_synth.odb
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/4_place.odb
+
+$(ORFS_RESULTS)/1_synth.odb: $(RTL_FILES) flow/config.mk constraints/pdec_func.sdc
+	$(ORFS) synth
+
+$(FLOW_DIR)/2_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/3_pdn.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/pins.tcl flow/scan_chains.tcl flow/views.tcl \
+	flow/timing.tcl constraints/pdec_func.sdc
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/4_place.log; test $${PIPESTATUS[0]} -eq 0
+
+early:
+	signoff run signoff/pdec.toml --early $(FLOW_DIR)/4_place.odb
+
+check-floorplan:
+	CHECK_DB=$(FLOW_DIR)/4_place.odb $(OPENROAD) flow/check_floorplan.tcl
+
+# the check must reject a turned stage memory and a cut scan chain
+check-floorplan-fails:
+	$(OPENROAD) tests/cases/floorplan_misplaced.tcl
+	! CHECK_DB=$(FLOW_DIR)/floorplan_misplaced.odb $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_DIR)/floorplan_misplaced.log
+	grep FAIL $(FLOW_DIR)/floorplan_misplaced.log
+	grep -q "FAIL  macros/u_stage_memory.*2" $(FLOW_DIR)/floorplan_misplaced.log
+	grep -q "FAIL  scan/chain3:" $(FLOW_DIR)/floorplan_misplaced.log
+
+ci:
+	signoff run signoff/pdec.toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan-fails
+	$(MAKE) check-floorplan

@@ -1,0 +1,121 @@
+read_db $::env(FLOW_DIR)/results/asap7/pdec/base/1_synth.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# measured area, each flop at the size of the scan twin that replaces it
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regsub {^DFF([HL])QN(x[0-9])} [$master getName] {SDF\1\2} twin]} {
+    set master [$db findMaster $twin]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+puts [format "floorplan: cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
+
+# Outline at 54% and 1.6:1. Heights are multiples of 2.16 um, where the rows (0.27 um)
+# meet the M4 tracks (0.048 um) that the SRAM pins sit on, so that macros flush with the
+# north and south core edges are on track.
+set core_area [expr {($cell_area + $macro_area) / 0.54}]
+set core_height [expr {round(sqrt($core_area / 1.6) / 2.16) * 2.16}]
+set core_width [expr {ceil($core_area / $core_height / 0.054) * 0.054}]
+set margin 2.16
+set x0 $margin
+set y0 $margin
+set x1 [expr {$margin + $core_width}]
+set y1 [expr {$margin + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+  -core_area [list $x0 $y0 $x1 $y1]
+source $platform/openRoad/make_tracks.tcl
+puts [format "floorplan: core %.2f x %.2f um" $core_width $core_height]
+
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] macros match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+# bands: west for the input side, centre for the list paths, east for the results
+set west_edge [expr {$x0 + 0.15 * $core_width}]
+set east_edge [expr {$x1 - 0.12 * $core_width}]
+set middle [expr {($y0 + $y1) / 2}]
+
+# channel buffer at mid-height in the west band, mirrored so its pins face the centre
+set macro [find_macro {^u_channel_buffer\W}]
+set height [ord::dbu_to_microns [[$macro getMaster] getHeight]]
+place_macro -macro_name [$macro getName] -orientation MY \
+  -location [list [expr {$x0 + 0.06 * $core_width}] [expr {$middle - $height / 2}]]
+
+# stage memories in two rows flush with the north and south core edges, pins facing west,
+# each with room on its pin side for its path unit
+set width [ord::dbu_to_microns [[$macro getMaster] getWidth]]
+set gap [expr {($east_edge - $west_edge - 4 * $width) / 4}]
+for {set path 0} {$path < 8} {incr path} {
+  set macro [find_macro "^u_stage_memory\\\\?\\\[$path\\\\?\\\]\\W"]
+  set x [expr {$west_edge + $gap + ($path % 4) * ($gap + $width)}]
+  set y [expr {$path < 4 ? $y1 - $height : $y0}]
+  place_macro -macro_name [$macro getName] -orientation R0 -location [list $x $y]
+}
+
+# checkpoint memory in the east band, facing west
+set macro [find_macro {^u_psum_checkpoint\W}]
+set height [ord::dbu_to_microns [[$macro getMaster] getHeight]]
+place_macro -macro_name [$macro getName] -orientation R0 \
+  -location [list [expr {$east_edge + 6.0}] [expr {$middle - $height / 2}]]
+
+# macros stay inside the core and apart
+set placed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "floorplan: [$inst getName] lies outside the core"
+  }
+  foreach other $placed {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "floorplan: [$inst getName] overlaps [$other getName]"
+    }
+  }
+  if {![$inst isFixed]} {
+    error "floorplan: [$inst getName] is not placed"
+  }
+  lappend placed $inst
+}
+
+# Rows stop 1 um short of each macro, and a 4 um strip on its pin side is held at half
+# density, so that hold buffers for the SRAM inputs find room next to the pins later.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.0 -halo_width_y 1.0
+foreach inst $placed {
+  set box [$inst getBBox]
+  set strip [ord::microns_to_dbu 4.0]
+  if {[$inst getOrient] eq "MY"} {
+    set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]]
+  } else {
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  $blockage setMaxDensity 50
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/pins.tcl
+
+write_db $::env(FLOW_DIR)/2_floorplan.odb

@@ -1,0 +1,76 @@
+read_db $::env(FLOW_DIR)/3_pdn.odb
+source flow/views.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# scan flop swap: every flop with a scan twin becomes a scan flop on scan_en, its scan
+# input left open until the chains are stitched after global placement
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regsub {^DFF([HL])QN(x[0-9])} [[$inst getMaster] getName] {SDF\1\2} twin]} continue
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$inst findITerm $pin] connect $net
+    }
+  }
+  [$inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "place: $swapped flops swapped for scan flops"
+global_connect
+
+# every endpoint but the open scan inputs is constrained
+source flow/timing.tcl
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+set unconstrained [lsearch -all -inline -regexp [split $unconstrained "\n"] {^\s+\S+$}]
+set unconstrained [lsearch -all -inline -not -regexp $unconstrained {/SI$}]
+if {[llength $unconstrained]} {
+  error "place: unconstrained endpoints\n[join $unconstrained \n]"
+}
+
+# Pins and scan chains follow a first placement without timing, and the timing-driven
+# placement then runs with both in place.
+global_placement -skip_io -density 0.65
+source flow/pins.tcl
+source flow/scan_chains.tcl
+global_placement -timing_driven -routability_driven -density 0.65
+
+# The half-density strips at the SRAM pins only steer global placement. The legaliser
+# takes any blockage as solid, so they go before it.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+if {$unconstrained ne ""} {
+  error "place: unconstrained endpoints\n$unconstrained"
+}
+
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -format end -group_path_count 40
+
+write_db $::env(FLOW_DIR)/4_place.odb

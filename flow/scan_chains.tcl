@@ -1,0 +1,89 @@
+set block [ord::get_db_block]
+
+# the clock port that reaches a register, through clock gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  error "scan: no clock port reaches [$inst getName]"
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A chain may not end on a synchroniser's first stage, whose output would then reach a
+# port. Such a flop is the first flop fed by the other clock.
+proc first_stage {inst clock} {
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match SDF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[clock_port [$driver getInst]] ne $clock}]
+}
+
+set flops {dclk {} cfg_clk {}}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict lappend flops [clock_port $inst] [concat [list $inst] [location $inst]]
+  }
+}
+
+# Chains 0 to 14 take the dclk flops in vertical stripes, up the west half of a stripe and
+# down the east half, so that both ends lie near the scan pins on the south edge. Chain 15
+# takes the cfg_clk flops.
+set stripes {}
+set sorted [lsort -integer -index 1 [dict get $flops dclk]]
+set count [llength $sorted]
+for {set chain 0} {$chain < 15} {incr chain} {
+  set stripe [lrange $sorted [expr {$chain * $count / 15}] [expr {($chain + 1) * $count / 15 - 1}]]
+  set half [expr {[llength $stripe] / 2}]
+  set up [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
+  lappend stripes [concat $up $down]
+}
+lappend stripes [lsort -integer -index 1 [dict get $flops cfg_clk]]
+
+set chain 0
+foreach stripe $stripes {
+  set order [lmap entry $stripe { lindex $entry 0 }]
+  set clock [expr {$chain < 15 ? "dclk" : "cfg_clk"}]
+  for {set last [expr {[llength $order] - 1}]} {$last > 0 && [first_stage [lindex $order $last] $clock]} {incr last -1} {}
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+
+  # the RTL ties the scan output low until this point
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbNet_destroy $tie_net
+  }
+  puts "scan: chain $chain on $clock, [llength $order] flops"
+  incr chain
+}

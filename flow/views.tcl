@@ -1,0 +1,16 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+suppress_message STA 1212
+
+# slow corner, all three flavours
+foreach flavour {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib*]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+
+# quarter-size cells crowd the pins, and the x4 flops have no scan twin
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+
+source $platform/setRC.tcl

@@ -244,7 +244,7 @@ module infoset_gen
     localparam int STEP = int'(SLOT[i]) / LANES + DEPTH;
     localparam int LANE = int'(SLOT[i]) % LANES;
     always_ff @(posedge clk) begin
-      if (start) begin
+      if (rst || start) begin
         mask_first[i] <= 1'b0;
         mask_second[i] <= 1'b0;
       end else if (scan[STEP]) begin

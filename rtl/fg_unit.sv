@@ -6,24 +6,30 @@ module fg_unit (
   output logic signed [7:0] result
 );
 
+  logic [7:0]        negative_a;
+  logic [7:0]        negative_b;
   logic [6:0]        magnitude_a;
   logic [6:0]        magnitude_b;
-  logic [6:0]        magnitude_min;
-  logic              sign_f;
+  logic              a_smaller;
   logic signed [8:0] sum;
 
-  // f: sign product and smaller magnitude
-  assign magnitude_a = alpha_a[7] ? 7'(-alpha_a) : alpha_a[6:0];
-  assign magnitude_b = alpha_b[7] ? 7'(-alpha_b) : alpha_b[6:0];
-  assign magnitude_min = (magnitude_a < magnitude_b) ? magnitude_a : magnitude_b;
-  assign sign_f = alpha_a[7] ^ alpha_b[7];
+  // f as sign(b)*a when |a| < |b|, else sign(a)*b, so the negations run beside the compare
+  assign negative_a = -alpha_a;
+  assign negative_b = -alpha_b;
+  assign magnitude_a = alpha_a[7] ? negative_a[6:0] : alpha_a[6:0];
+  assign magnitude_b = alpha_b[7] ? negative_b[6:0] : alpha_b[6:0];
+  assign a_smaller = magnitude_a < magnitude_b;
 
   // g: b plus or minus a
   assign sum = beta ? (9'(alpha_b) - 9'(alpha_a)) : (9'(alpha_b) + 9'(alpha_a));
 
   always_comb begin
     if (!mode_g) begin
-      result = sign_f ? 8'(-{1'b0, magnitude_min}) : {1'b0, magnitude_min};
+      if (a_smaller) begin
+        result = alpha_b[7] ? negative_a : alpha_a;
+      end else begin
+        result = alpha_a[7] ? negative_b : alpha_b;
+      end
     end else if (sum > 9'sd127) begin
       result = 8'sd127;
     end else if (sum < -9'sd127) begin

@@ -4,7 +4,7 @@ module info_bit_store (
   input  logic             test_enable,
 
   input  logic             clone_enable,
-  input  logic [8*3-1:0]   clone_parent,
+  input  logic [8*8-1:0]   clone_select,
 
   input  logic             merge_enable,
   input  logic [7:0]       merge_info_base,
@@ -31,37 +31,41 @@ module info_bit_store (
   end
 
   for (genvar p = 0; p < 8; p++) begin : g_path
-    logic [2:0]      parent;
+    logic [7:0]      source;
+    logic            keep_clone;
     logic [7:0]      rotated;
     logic [15:0]     doubled;
-    logic [BITS-1:0] written;
+    logic [BITS-1:0] next_bits;
     logic [BITS-1:0] own_bits;
-
-    assign parent = clone_parent[3*p +: 3];
 
     // node bit j goes to position base + j, so rotate by base mod 8 once per path
     assign doubled = {info_bits[8*p +: 8], info_bits[8*p +: 8]};
     assign rotated = doubled[8 - merge_info_base[2:0] +: 8];
 
     always_comb begin
+      for (int q = 0; q < 8; q++) begin
+        source[q] = clone_enable && clone_select[8*p + q] && (q != p);
+      end
+      keep_clone = clone_enable && clone_select[8*p + p];
       for (int k = 0; k < BITS; k++) begin
-        written[k] = write_select[k] ? rotated[k % 8] : stored[p][k];
+        logic copied;
+        copied = (keep_clone || (!clone_enable && !write_select[k])) && own_bits[k];
+        for (int q = 0; q < 8; q++) begin
+          copied = copied || (source[q] && stored[q][k]);
+        end
+        next_bits[k] = copied || (!clone_enable && write_select[k] && rotated[k % 8]);
       end
     end
 
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (rst || merge_enable || (clone_enable && parent != 3'(p))),
+      .enable      (rst || merge_enable || (clone_enable && !clone_select[8*p + p])),
       .test_enable (test_enable),
       .gated_clock (gated_clock[p])
     );
 
     always_ff @(posedge gated_clock[p]) begin
-      if (clone_enable) begin
-        own_bits <= stored[parent];
-      end else begin
-        own_bits <= written;
-      end
+      own_bits <= next_bits;
     end
 
     assign stored[p] = own_bits;

@@ -5,23 +5,25 @@ module metric_sorter (
   input  logic           metric_init,
   input  logic           metric_compare,
   input  logic           metric_select,
-  input  logic           metric_first,
   input  logic           metric_single,
 
   input  logic [8*12-1:0] penalty_zero,
   input  logic [8*12-1:0] penalty_one,
   input  logic [8*48-1:0] next_penalty,
 
-  output logic [8*3-1:0]  clone_parent,
+  output logic [8*8-1:0]  clone_select,
+  output logic [8*12-1:0] select_penalty_zero,
+  output logic [8*12-1:0] select_penalty_one,
   output logic [7:0]      clone_bit,
   output logic [8*12-1:0] path_metric,
   output logic [7:0]      path_alive
 );
 
   logic [11:0] metric [8];
-  logic [11:0] penalty [16];
   logic [7:0]  alive;
 
+  logic [12:0] candidate_sum [16];
+  logic        candidate_full [16];
   logic [11:0] candidate [16];
   logic        candidate_valid [16];
   logic [11:0] held_candidate [16];
@@ -32,7 +34,7 @@ module metric_sorter (
   logic [3:0]  rank [16];
   logic        chosen [8][16];
   logic [11:0] chosen_metric [8];
-  logic [2:0]  chosen_parent [8];
+  logic [7:0]  chosen_parent [8];
   logic        chosen_bit [8];
   logic [11:0] chosen_zero [8];
   logic [11:0] chosen_one [8];
@@ -41,18 +43,15 @@ module metric_sorter (
   always_comb begin
     for (int x = 0; x < 16; x++) begin
       logic [11:0] addend;
-      logic [12:0] sum;
-      if (metric_first) begin
-        addend = x[0] ? penalty_one[12*(x/2) +: 12] : penalty_zero[12*(x/2) +: 12];
-      end else begin
-        addend = penalty[x];
-      end
-      sum = {1'b0, metric[x/2]} + {1'b0, addend};
-      candidate[x] = sum[12] ? 12'hfff : sum[11:0];
+      addend = x[0] ? penalty_one[12*(x/2) +: 12] : penalty_zero[12*(x/2) +: 12];
+      candidate_sum[x] = {1'b0, metric[x/2]} + {1'b0, addend};
+      candidate_full[x] = candidate_sum[x][12] || (candidate_sum[x][11:0] == 12'hfff);
+      candidate[x] = candidate_sum[x][12] ? 12'hfff : candidate_sum[x][11:0];
       candidate_valid[x] = alive[x/2] && !(metric_single && x[0]);
     end
   end
 
+  // the order compares the unsaturated sums, a saturated right side always wins the tie
   always_ff @(posedge clk) begin
     if (metric_compare) begin
       held_single <= metric_single;
@@ -60,7 +59,7 @@ module metric_sorter (
         held_candidate[x] <= candidate[x];
         held_valid[x] <= candidate_valid[x];
         for (int y = x + 1; y < 16; y++) begin
-          ahead[x][y] <= (candidate[x] <= candidate[y]);
+          ahead[x][y] <= candidate_full[y] || (candidate_sum[x] <= candidate_sum[y]);
         end
       end
     end
@@ -80,14 +79,14 @@ module metric_sorter (
     end
     for (int k = 0; k < 8; k++) begin
       chosen_metric[k] = 12'd0;
-      chosen_parent[k] = 3'd0;
+      chosen_parent[k] = 8'd0;
       chosen_bit[k] = 1'b0;
       chosen_zero[k] = 12'd0;
       chosen_one[k] = 12'd0;
       for (int x = 0; x < 16; x++) begin
         chosen[k][x] = held_valid[x] && (rank[x] == 4'(k));
         chosen_metric[k] = chosen_metric[k] | ({12{chosen[k][x]}} & held_candidate[x]);
-        chosen_parent[k] = chosen_parent[k] | ({3{chosen[k][x]}} & 3'(x / 2));
+        chosen_parent[k][x / 2] = chosen_parent[k][x / 2] | chosen[k][x];
         chosen_bit[k] = chosen_bit[k] | (chosen[k][x] && x[0]);
         chosen_zero[k] = chosen_zero[k] | ({12{chosen[k][x]}} & next_penalty[48*(x/2) + 24*(x%2) +: 12]);
         chosen_one[k] = chosen_one[k] | ({12{chosen[k][x]}} & next_penalty[48*(x/2) + 24*(x%2) + 12 +: 12]);
@@ -114,22 +113,20 @@ module metric_sorter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (metric_select) begin
-      for (int k = 0; k < 8; k++) begin
-        penalty[2*k] <= chosen_zero[k];
-        penalty[2*k+1] <= chosen_one[k];
-      end
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      select_penalty_zero[12*k +: 12] = chosen_zero[k];
+      select_penalty_one[12*k +: 12] = chosen_one[k];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      clone_parent <= '0;
+      clone_select <= '0;
       clone_bit <= 8'd0;
     end else if (metric_select) begin
       for (int k = 0; k < 8; k++) begin
-        clone_parent[3*k +: 3] <= chosen_parent[k];
+        clone_select[8*k +: 8] <= chosen_parent[k];
         clone_bit[k] <= chosen_bit[k];
       end
     end

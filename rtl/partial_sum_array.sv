@@ -4,7 +4,7 @@ module partial_sum_array (
   input  logic           test_enable,
 
   input  logic           clone_enable,
-  input  logic [8*3-1:0] clone_parent,
+  input  logic [8*8-1:0] clone_select,
 
   input  logic           merge_enable,
   input  logic [2:0]     merge_stage,
@@ -28,53 +28,57 @@ module partial_sum_array (
   function automatic int slot_offset(input int slot);
     slot_offset = (1 << (slot - 1)) - 1;
   endfunction
-
   // bits of each slot that receive the node's codeword
   assign high_mask = ~((9'd1 << merge_stage) - 9'd1);
 
-  always_comb begin
-    for (int slot = 1; slot <= 9; slot++) begin
-      logic in_range;
-      in_range = (slot > int'(merge_stage)) && !merge_position[slot-1];
-      slot_clear[slot] = in_range && ((merge_position & 9'((1 << (slot - 1)) - 1)) == 9'd0);
-      for (int x = 0; x < (1 << (slot - 1)); x++) begin
-        merge_select[slot_offset(slot) + x] = in_range && ((9'(x) & ~merge_position & high_mask) == 9'd0);
-      end
+  for (genvar slot = 1; slot <= 9; slot++) begin : g_slot
+    logic in_range;
+
+    assign in_range = (slot > merge_stage) && !merge_position[slot-1];
+    assign slot_clear[slot] = in_range && ((merge_position & 9'((1 << (slot - 1)) - 1)) == 9'd0);
+
+    for (genvar x = 0; x < (1 << (slot - 1)); x++) begin : g_bit
+      assign merge_select[(1 << (slot - 1)) - 1 + x] = in_range && ((9'(x) & ~merge_position & high_mask) == 9'd0);
     end
   end
 
   // per path: copy from the parent on a clone, fold in the node's codeword on a merge
   for (genvar p = 0; p < 8; p++) begin : g_path
-    logic [2:0]      parent;
-    logic [BITS-1:0] parent_sum;
-    logic [BITS-1:0] merged;
+    logic [7:0]      source;
+    logic [9:1]      keep;
+    logic [BITS-1:0] next_sum;
     logic [BITS-1:0] own_sum;
 
-    assign parent = clone_parent[3*p +: 3];
-    assign parent_sum = partial_sum[parent];
+    for (genvar q = 0; q < 8; q++) begin : g_source
+      assign source[q] = clone_enable && clone_select[8*p + q] && (q != p);
+    end
 
-    always_comb begin
-      for (int slot = 1; slot <= 9; slot++) begin
-        for (int x = 0; x < (1 << (slot - 1)); x++) begin
-          merged[slot_offset(slot) + x] = (partial_sum[p][slot_offset(slot) + x] && !slot_clear[slot])
-                                          ^ (merge_select[slot_offset(slot) + x] && beta_pattern[8*p + (x % 8)]);
+    // the own term serves both a clone from itself and a merge, so each bit is one and-or
+    for (genvar slot = 1; slot <= 9; slot++) begin : g_slot
+      assign keep[slot] = clone_enable ? clone_select[8*p + p] : !slot_clear[slot];
+
+      for (genvar x = 0; x < (1 << (slot - 1)); x++) begin : g_bit
+        localparam int INDEX = (1 << (slot - 1)) - 1 + x;
+        logic [7:0] column;
+
+        for (genvar q = 0; q < 8; q++) begin : g_column
+          assign column[q] = partial_sum[q][INDEX];
         end
+
+        assign next_sum[INDEX] = ((keep[slot] && own_sum[INDEX]) || ((source & column) != 8'd0))
+                                 ^ (!clone_enable && merge_select[INDEX] && beta_pattern[8*p + (x % 8)]);
       end
     end
 
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (rst || merge_enable || (clone_enable && parent != 3'(p))),
+      .enable      (rst || merge_enable || (clone_enable && !clone_select[8*p + p])),
       .test_enable (test_enable),
       .gated_clock (gated_clock[p])
     );
 
     always_ff @(posedge gated_clock[p]) begin
-      if (clone_enable) begin
-        own_sum <= parent_sum;
-      end else begin
-        own_sum <= merged;
-      end
+      own_sum <= next_sum;
     end
 
     assign partial_sum[p] = own_sum;

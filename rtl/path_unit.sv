@@ -14,10 +14,8 @@ module path_unit #(
   input  logic [3:0]              beta_word,
   input  logic [6:0]              beta_small,
   output logic [63:0]             write_data,
-  input  logic                    accumulate_enable,
-  input  logic                    accumulate_first,
+  input  logic                    fg_first,
 
-  input  logic                    sum_load,
   input  logic                    sort_compare,
   input  logic                    sort_rank,
   input  logic                    penalty_prepare,
@@ -27,9 +25,12 @@ module path_unit #(
   output logic [11:0]             penalty_zero,
   output logic [11:0]             penalty_one,
   output logic [47:0]             next_penalty,
+  input  logic                    metric_select,
+  input  logic [11:0]             select_penalty_zero,
+  input  logic [11:0]             select_penalty_one,
 
   input  logic                    clone_enable,
-  input  logic [2:0]              clone_parent,
+  input  logic [7:0]              clone_select,
   input  logic                    clone_bit,
   input  logic [8*CLONE_BITS-1:0] clone_state_all,
   output logic [CLONE_BITS-1:0]   clone_state,
@@ -67,15 +68,24 @@ module path_unit #(
   logic [6:0]        magnitude [8];
   logic [7:0]        hard;
   logic [2:0]        rank [8];
-  logic [9:0]        sum_negative;
-  logic [9:0]        sum_positive;
+  logic [3:0]        result_lanes;
+  logic              result_valid;
+  logic              result_first;
   logic [8:0]        word_negative;
   logic [8:0]        word_positive;
+  logic [8:0]        held_negative;
+  logic [8:0]        held_positive;
+  logic              held_valid;
+  logic              held_first;
+  logic [13:0]       total_negative;
+  logic [13:0]       total_positive;
+  logic [13:0]       penalty_zero_total;
+  logic [13:0]       penalty_one_total;
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (rst || fg_enable || accumulate_enable || sum_load || sort_compare || sort_rank
-                  || penalty_prepare || clone_enable),
+    .enable      (rst || fg_enable || result_valid || held_valid || sort_compare || sort_rank
+                  || penalty_prepare || metric_select || clone_enable),
     .test_enable (test_enable),
     .gated_clock (gated_clock)
   );
@@ -137,30 +147,22 @@ module path_unit #(
     end
   end
 
-  always_comb begin
-    sum_negative = 10'd0;
-    sum_positive = 10'd0;
-    for (int j = 0; j < 8; j++) begin
-      if (node_valid[j] && node_llr[j][7]) begin
-        sum_negative = sum_negative + {3'd0, magnitude[j]};
-      end
-      if (node_valid[j] && !node_llr[j][7]) begin
-        sum_positive = sum_positive + {3'd0, magnitude[j]};
-      end
-    end
-  end
-
+  // penalty sums of the child, one word a cycle: lane sums, then the running total
   always_comb begin
     word_negative = 9'd0;
     word_positive = 9'd0;
     for (int q = 0; q < 4; q++) begin
-      if (result[q][7]) begin
-        word_negative = word_negative + {2'd0, 7'(-result[q])};
-      end else begin
+      if (result_lanes[q] && result[q][7]) begin
+        word_negative = word_negative + {2'd0, ~result[q][6:0]} + 9'd1;
+      end
+      if (result_lanes[q] && !result[q][7]) begin
         word_positive = word_positive + {2'd0, result[q][6:0]};
       end
     end
   end
+
+  assign total_negative = (held_first ? 14'd0 : penalty_zero_total) + {5'd0, held_negative};
+  assign total_positive = (held_first ? 14'd0 : penalty_one_total) + {5'd0, held_positive};
 
   // ranks by magnitude, ties to the lower position
   always_comb begin
@@ -220,7 +222,12 @@ module path_unit #(
   logic                  cloned_parity_kept;
   logic                  source_keep;
 
-  assign source = clone_state_all[CLONE_BITS*clone_parent +: CLONE_BITS];
+  always_comb begin
+    source = '0;
+    for (int q = 0; q < 8; q++) begin
+      source = source | ({CLONE_BITS{clone_select[q]}} & clone_state_all[CLONE_BITS*q +: CLONE_BITS]);
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -310,26 +317,52 @@ module path_unit #(
           llr1 <= fg_out[0];
         end
         default: begin
-          for (int q = 0; q < 4; q++) begin
-            result[q] <= fg_out[q];
-          end
         end
       endcase
     end
   end
 
-  // penalty registers: accumulators during a step, leaf penalties otherwise
   always_ff @(posedge gated_clock) begin
-    if (accumulate_enable) begin
-      logic [12:0] total_negative;
-      logic [12:0] total_positive;
-      total_negative = (accumulate_first ? 13'd0 : {1'b0, penalty_zero}) + {4'd0, word_negative};
-      total_positive = (accumulate_first ? 13'd0 : {1'b0, penalty_one}) + {4'd0, word_positive};
-      penalty_zero <= total_negative[12] ? 12'hfff : total_negative[11:0];
-      penalty_one <= total_positive[12] ? 12'hfff : total_positive[11:0];
-    end else if (sum_load) begin
-      penalty_zero <= {2'd0, sum_negative};
-      penalty_one <= {2'd0, sum_positive};
+    if (fg_enable) begin
+      for (int q = 0; q < 4; q++) begin
+        result[q] <= fg_out[q];
+      end
+      case (fg_stage)
+        4'd2: result_lanes <= 4'b0011;
+        4'd1: result_lanes <= 4'b0001;
+        default: result_lanes <= 4'b1111;
+      endcase
+      result_first <= fg_first;
+    end
+    if (result_valid) begin
+      held_negative <= word_negative;
+      held_positive <= word_positive;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+      held_valid <= 1'b0;
+      held_first <= 1'b0;
+    end else begin
+      result_valid <= fg_enable;
+      held_valid <= result_valid;
+      held_first <= result_first;
+    end
+  end
+
+  // penalty registers: running totals during a step, leaf penalties otherwise
+  assign penalty_zero = (penalty_zero_total[13:12] != 2'd0) ? 12'hfff : penalty_zero_total[11:0];
+  assign penalty_one = (penalty_one_total[13:12] != 2'd0) ? 12'hfff : penalty_one_total[11:0];
+
+  always_ff @(posedge gated_clock) begin
+    if (held_valid) begin
+      penalty_zero_total <= total_negative;
+      penalty_one_total <= total_positive;
+    end else if (metric_select) begin
+      penalty_zero_total <= {2'd0, select_penalty_zero};
+      penalty_one_total <= {2'd0, select_penalty_one};
     end else if (penalty_prepare) begin
       logic       keep;
       logic [8:0] keep_cost;
@@ -344,8 +377,8 @@ module path_unit #(
         keep_cost = 9'd0;
         flip_cost = {2'd0, sorted_magnitude[0]};
       end
-      penalty_zero <= {3'd0, keep ? flip_cost : keep_cost};
-      penalty_one <= {3'd0, keep ? keep_cost : flip_cost};
+      penalty_zero_total <= {5'd0, keep ? flip_cost : keep_cost};
+      penalty_one_total <= {5'd0, keep ? keep_cost : flip_cost};
     end
   end
 

@@ -6,10 +6,10 @@ module pointer_table (
   input  logic [3:0]     set_stage,
 
   input  logic           clone_enable,
-  input  logic [8*3-1:0] clone_parent,
+  input  logic [8*8-1:0] clone_select,
 
   input  logic [3:0]     read_stage,
-  output logic [8*3-1:0] read_select
+  output logic [8*8-1:0] read_select
 );
 
   // owner of each path's LLRs for node sizes 16 (stage 4) to 256 (stage 8)
@@ -25,7 +25,12 @@ module pointer_table (
     end else if (clone_enable) begin
       for (int p = 0; p < 8; p++) begin
         for (int s = 4; s <= 8; s++) begin
-          owner[p][s] <= owner[clone_parent[3*p +: 3]][s];
+          logic [2:0] copied;
+          copied = 3'd0;
+          for (int q = 0; q < 8; q++) begin
+            copied = copied | ({3{clone_select[8*p + q]}} & owner[q][s]);
+          end
+          owner[p][s] <= copied;
         end
       end
     end else if (set_enable) begin
@@ -39,15 +44,16 @@ module pointer_table (
     end
   end
 
+  // one-hot crossbar selects for the data cycle of each read
   always_ff @(posedge clk) begin
     if (rst) begin
       read_select <= '0;
     end else begin
       for (int p = 0; p < 8; p++) begin
-        read_select[3*p +: 3] <= 3'(p);
+        read_select[8*p +: 8] <= 8'd0;
         for (int s = 4; s <= 8; s++) begin
           if (read_stage == 4'(s)) begin
-            read_select[3*p +: 3] <= owner[p][s];
+            read_select[8*p +: 8] <= 8'd1 << owner[p][s];
           end
         end
       end

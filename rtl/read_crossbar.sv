@@ -4,22 +4,24 @@ module read_crossbar (
   input  logic [8*64-1:0] stage_read_data,
   input  logic [63:0]     channel_read_data,
   input  logic            read_channel,
-  input  logic [8*3-1:0]  read_select,
+  input  logic [8*8-1:0]  read_select,
 
   output logic [8*64-1:0] path_word
 );
 
   for (genvar p = 0; p < 8; p++) begin : g_path
-    logic [2:0] owner;
+    logic [63:0] selected;
 
-    assign owner = read_select[3*p +: 3];
+    // one-hot and-or of the eight memories and the channel buffer
+    always_comb begin
+      selected = {64{read_channel}} & channel_read_data;
+      for (int q = 0; q < 8; q++) begin
+        selected = selected | ({64{read_select[8*p + q] && !read_channel}} & stage_read_data[64*q +: 64]);
+      end
+    end
 
     always_ff @(posedge clk) begin
-      if (read_channel) begin
-        path_word[64*p +: 64] <= channel_read_data;
-      end else begin
-        path_word[64*p +: 64] <= stage_read_data[64*owner +: 64];
-      end
+      path_word[64*p +: 64] <= selected;
     end
   end
 

@@ -38,9 +38,7 @@ module tree_sequencer (
   output logic        fg_g,
   output logic [3:0]  fg_stage,
   output logic        fg_high,
-  output logic        accumulate_enable,
-  output logic        accumulate_first,
-  output logic        sum_load,
+  output logic        fg_first,
   output logic        sort_compare,
   output logic        sort_rank,
   output logic        penalty_prepare,
@@ -51,7 +49,6 @@ module tree_sequencer (
   output logic        metric_init,
   output logic        metric_compare,
   output logic        metric_select,
-  output logic        metric_first,
   output logic        metric_single,
   output logic        clone_enable,
 
@@ -159,7 +156,7 @@ module tree_sequencer (
   logic [3:0]  write_stage;
   logic        write_high;
 
-  logic        leaf_wait;
+  logic [1:0]  leaf_wait;
   logic        leaf_done;
 
   function automatic logic [6:0] stage_base(input logic [3:0] stage);
@@ -531,49 +528,44 @@ module tree_sequencer (
   assign beta_group = data_word;
   assign fg_enable = fg_valid;
   assign fg_high = fg_word[0];
+  assign fg_first = (fg_word == 6'd0);
   assign stage_write_enable = write_valid;
   assign stage_write_address = stage_base(write_stage) | {1'b0, write_word};
   assign stage_write_mask = {{32{write_high}}, {32{!write_high}}};
-  assign accumulate_enable = write_valid;
-  assign accumulate_first = (write_word == 6'd0) && !write_high;
 
   // leaf schedule
   always_ff @(posedge clk) begin
     if (rst) begin
-      leaf_wait <= 1'b0;
-      sum_load <= 1'b0;
+      leaf_wait <= 2'd0;
       sort_compare <= 1'b0;
       sort_rank <= 1'b0;
       penalty_prepare <= 1'b0;
       metric_compare <= 1'b0;
       metric_select <= 1'b0;
-      metric_first <= 1'b0;
       metric_single <= 1'b0;
       clone_enable <= 1'b0;
       forks_left <= 4'd0;
       fork_index <= 3'd0;
     end else begin
-      leaf_wait <= 1'b0;
-      sum_load <= 1'b0;
+      leaf_wait <= {leaf_wait[0], 1'b0};
       sort_compare <= 1'b0;
       sort_rank <= sort_compare;
       penalty_prepare <= sort_rank;
       metric_select <= metric_compare;
       clone_enable <= metric_select;
-      metric_compare <= leaf_wait || penalty_prepare || (metric_select && forks_left != 4'd0);
-      metric_first <= leaf_wait || penalty_prepare;
+      metric_compare <= leaf_wait[1] || penalty_prepare || (metric_select && forks_left != 4'd0);
       if (metric_select && forks_left != 4'd0) begin
         forks_left <= forks_left - 4'd1;
       end
       if (clone_enable) begin
         fork_index <= fork_index + 3'd1;
       end
+      // rate-0 and repetition wait two cycles for the child's penalty totals
       if (start_leaf) begin
         metric_single <= (child_kind == KIND_RATE0);
         case (child_kind)
           KIND_RATE0, KIND_REPETITION: begin
-            leaf_wait <= 1'b1;
-            sum_load <= (next_stage <= 4'd3);
+            leaf_wait <= 2'b01;
             forks_left <= 4'd0;
             fork_index <= 3'd0;
           end
@@ -610,7 +602,10 @@ module tree_sequencer (
     end
   end
 
-  decision_spacing: assert property (@(posedge clk) disable iff (rst)
-    (fork_pending && !metric_select) |-> (fork_gap < 2'd2));
+  always_ff @(posedge clk) begin
+    if (!rst && fork_pending && !metric_select) begin
+      decision_spacing: assert (fork_gap < 2'd2);
+    end
+  end
 
 endmodule

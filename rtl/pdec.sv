@@ -1,0 +1,541 @@
+module pdec (
+  input  logic         dclk,
+  input  logic         dclk_rst_n,
+  input  logic         cfg_clk,
+  input  logic         cfg_rst_n,
+
+  input  logic         llr_valid,
+  output logic         llr_ready,
+  input  logic         llr_sop,
+  input  logic [63:0]  llr_desc,
+  input  logic [95:0]  llr_data,
+
+  output logic         res_valid,
+  input  logic         res_ready,
+  output logic [159:0] res_data,
+
+  input  logic         reg_req,
+  input  logic         reg_write,
+  input  logic [15:0]  reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic [31:0]  reg_rdata,
+
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out
+);
+
+  // resets
+  logic rst;
+  logic cfg_rst;
+
+  reset_sync u_dclk_reset (
+    .clk     (dclk),
+    .reset_n (dclk_rst_n),
+    .reset   (rst)
+  );
+
+  reset_sync u_cfg_reset (
+    .clk     (cfg_clk),
+    .reset_n (cfg_rst_n),
+    .reset   (cfg_rst)
+  );
+
+  // scan chains are stitched after placement
+  assign scan_out = '0;
+
+  // llr ingress
+  logic        decoder_enable;
+  logic        beat_valid;
+  logic        beat_ready;
+  logic        beat_first;
+  logic [95:0] beat_data;
+  logic        beat_slot;
+  logic        beat_write;
+  logic [3:0]  beat_log2n;
+  logic [8:0]  beat_quarter_e;
+  logic [1:0]  beat_mode;
+  logic        head_valid;
+  logic        head_slot;
+  logic        head_expired;
+  logic        head_error;
+  logic [7:0]  head_tag;
+  logic [15:0] head_rnti;
+  logic [3:0]  head_log2n;
+  logic [1:0]  head_mode;
+  logic [7:0]  head_first_a;
+  logic [7:0]  head_second_a;
+  logic [7:0]  head_first_k;
+  logic [7:0]  head_second_k;
+  logic        head_first_index;
+  logic        head_equal;
+  logic        cand_done;
+  logic        event_dropped;
+  logic        status_queued;
+
+  llr_ingress u_llr_ingress (
+    .clk              (dclk),
+    .rst              (rst),
+    .decoder_enable   (decoder_enable),
+    .llr_valid        (llr_valid),
+    .llr_ready        (llr_ready),
+    .llr_sop          (llr_sop),
+    .llr_desc         (llr_desc),
+    .llr_data         (llr_data),
+    .beat_valid       (beat_valid),
+    .beat_ready       (beat_ready),
+    .beat_first       (beat_first),
+    .beat_data        (beat_data),
+    .beat_slot        (beat_slot),
+    .beat_write       (beat_write),
+    .beat_log2n       (beat_log2n),
+    .beat_quarter_e   (beat_quarter_e),
+    .beat_mode        (beat_mode),
+    .head_valid       (head_valid),
+    .head_slot        (head_slot),
+    .head_expired     (head_expired),
+    .head_error       (head_error),
+    .head_tag         (head_tag),
+    .head_rnti        (head_rnti),
+    .head_log2n       (head_log2n),
+    .head_mode        (head_mode),
+    .head_first_a     (head_first_a),
+    .head_second_a    (head_second_a),
+    .head_first_k     (head_first_k),
+    .head_second_k    (head_second_k),
+    .head_first_index (head_first_index),
+    .head_equal       (head_equal),
+    .cand_done        (cand_done),
+    .event_dropped    (event_dropped),
+    .status_queued    (status_queued)
+  );
+
+  // information sets
+  logic       infoset_ready;
+  logic       infoset_enough;
+  logic       lookup_second;
+  logic [3:0] lookup_stage;
+  logic [8:0] lookup_position;
+  logic [2:0] lookup_type;
+
+  infoset_gen u_infoset_gen (
+    .clk             (dclk),
+    .rst             (rst),
+    .head_valid      (head_valid),
+    .head_log2n      (head_log2n),
+    .head_mode       (head_mode),
+    .head_first_k    (head_first_k),
+    .head_second_k   (head_second_k),
+    .cand_done       (cand_done),
+    .infoset_ready   (infoset_ready),
+    .infoset_enough  (infoset_enough),
+    .lookup_second   (lookup_second),
+    .lookup_stage    (lookup_stage),
+    .lookup_position (lookup_position),
+    .lookup_type     (lookup_type)
+  );
+
+  // de-rate-matcher and channel buffer
+  logic        cand_valid;
+  logic        cand_slot;
+  logic [3:0]  cand_log2n;
+  logic [7:0]  cand_first_k;
+  logic [7:0]  cand_second_k;
+  logic [7:0]  cand_first_a;
+  logic [7:0]  cand_second_a;
+  logic        cand_first_index;
+  logic        cand_equal;
+  logic        cand_error;
+  logic [7:0]  cand_tag;
+  logic [15:0] cand_rnti;
+  logic        decoder_read_enable;
+  logic [6:0]  decoder_read_address;
+  logic        channel_read_enable;
+  logic [6:0]  channel_read_address;
+  logic [63:0] channel_read_data;
+  logic        channel_write_enable;
+  logic [6:0]  channel_write_address;
+  logic [63:0] channel_write_mask;
+  logic [63:0] channel_write_data;
+
+  derate_matcher u_derate_matcher (
+    .clk                   (dclk),
+    .rst                   (rst),
+    .beat_valid            (beat_valid),
+    .beat_ready            (beat_ready),
+    .beat_first            (beat_first),
+    .beat_data             (beat_data),
+    .beat_slot             (beat_slot),
+    .beat_write            (beat_write),
+    .beat_log2n            (beat_log2n),
+    .beat_quarter_e        (beat_quarter_e),
+    .beat_mode             (beat_mode),
+    .head_valid            (head_valid),
+    .head_slot             (head_slot),
+    .head_expired          (head_expired),
+    .head_error            (head_error),
+    .head_tag              (head_tag),
+    .head_rnti             (head_rnti),
+    .head_log2n            (head_log2n),
+    .head_first_a          (head_first_a),
+    .head_second_a         (head_second_a),
+    .head_first_k          (head_first_k),
+    .head_second_k         (head_second_k),
+    .head_first_index      (head_first_index),
+    .head_equal            (head_equal),
+    .infoset_ready         (infoset_ready),
+    .infoset_enough        (infoset_enough),
+    .cand_valid            (cand_valid),
+    .cand_slot             (cand_slot),
+    .cand_log2n            (cand_log2n),
+    .cand_first_k          (cand_first_k),
+    .cand_second_k         (cand_second_k),
+    .cand_first_a          (cand_first_a),
+    .cand_second_a         (cand_second_a),
+    .cand_first_index      (cand_first_index),
+    .cand_equal            (cand_equal),
+    .cand_error            (cand_error),
+    .cand_tag              (cand_tag),
+    .cand_rnti             (cand_rnti),
+    .cand_done             (cand_done),
+    .decoder_read_enable   (decoder_read_enable),
+    .decoder_read_address  (decoder_read_address),
+    .channel_read_enable   (channel_read_enable),
+    .channel_read_address  (channel_read_address),
+    .channel_read_data     (channel_read_data),
+    .channel_write_enable  (channel_write_enable),
+    .channel_write_address (channel_write_address),
+    .channel_write_mask    (channel_write_mask),
+    .channel_write_data    (channel_write_data)
+  );
+
+  sram_1r1w_128x64 u_channel_buffer (
+    .clk           (dclk),
+    .read_enable   (channel_read_enable),
+    .read_address  (channel_read_address),
+    .read_data     (channel_read_data),
+    .write_enable  (channel_write_enable),
+    .write_address (channel_write_address),
+    .write_mask    (channel_write_mask),
+    .write_data    (channel_write_data)
+  );
+
+  // tree sequencer
+  logic        stage_read_enable;
+  logic [6:0]  stage_read_address;
+  logic        stage_write_enable;
+  logic [6:0]  stage_write_address;
+  logic [63:0] stage_write_mask;
+  logic [3:0]  pointer_read_stage;
+  logic        pointer_set_enable;
+  logic [3:0]  pointer_set_stage;
+  logic        crossbar_channel;
+  logic        fg_enable;
+  logic        fg_g;
+  logic [3:0]  fg_stage;
+  logic        fg_high;
+  logic        fg_first;
+  logic        sort_compare;
+  logic        sort_rank;
+  logic        penalty_prepare;
+  logic [1:0]  node_kind;
+  logic [2:0]  node_stage;
+  logic [2:0]  fork_index;
+  logic        metric_init;
+  logic        metric_compare;
+  logic        metric_select;
+  logic        metric_single;
+  logic        clone_enable;
+  logic [3:0]  beta_slot;
+  logic [5:0]  beta_group;
+  logic        merge_enable;
+  logic [2:0]  merge_stage;
+  logic [8:0]  merge_position;
+  logic [7:0]  merge_info_base;
+  logic [3:0]  merge_info_count;
+  logic        crc_start;
+  logic        crc_error;
+  logic [7:0]  crc_k;
+  logic [7:0]  crc_a;
+  logic [15:0] crc_rnti;
+  logic [7:0]  crc_tag;
+  logic        crc_index;
+  logic        crc_repeat;
+  logic        crc_done;
+  logic        event_candidate;
+  logic        event_error;
+  logic [15:0] decode_cycles_first;
+  logic [15:0] decode_cycles_second;
+  logic        status_busy;
+
+  tree_sequencer u_tree_sequencer (
+    .clk                  (dclk),
+    .rst                  (rst),
+    .cand_valid           (cand_valid),
+    .cand_slot            (cand_slot),
+    .cand_log2n           (cand_log2n),
+    .cand_first_k         (cand_first_k),
+    .cand_second_k        (cand_second_k),
+    .cand_first_a         (cand_first_a),
+    .cand_second_a        (cand_second_a),
+    .cand_first_index     (cand_first_index),
+    .cand_equal           (cand_equal),
+    .cand_error           (cand_error),
+    .cand_tag             (cand_tag),
+    .cand_rnti            (cand_rnti),
+    .cand_done            (cand_done),
+    .lookup_second        (lookup_second),
+    .lookup_stage         (lookup_stage),
+    .lookup_position      (lookup_position),
+    .lookup_type          (lookup_type),
+    .decoder_read_enable  (decoder_read_enable),
+    .decoder_read_address (decoder_read_address),
+    .stage_read_enable    (stage_read_enable),
+    .stage_read_address   (stage_read_address),
+    .stage_write_enable   (stage_write_enable),
+    .stage_write_address  (stage_write_address),
+    .stage_write_mask     (stage_write_mask),
+    .pointer_read_stage   (pointer_read_stage),
+    .pointer_set_enable   (pointer_set_enable),
+    .pointer_set_stage    (pointer_set_stage),
+    .crossbar_channel     (crossbar_channel),
+    .fg_enable            (fg_enable),
+    .fg_g                 (fg_g),
+    .fg_stage             (fg_stage),
+    .fg_high              (fg_high),
+    .fg_first             (fg_first),
+    .sort_compare         (sort_compare),
+    .sort_rank            (sort_rank),
+    .penalty_prepare      (penalty_prepare),
+    .node_kind            (node_kind),
+    .node_stage           (node_stage),
+    .fork_index           (fork_index),
+    .metric_init          (metric_init),
+    .metric_compare       (metric_compare),
+    .metric_select        (metric_select),
+    .metric_single        (metric_single),
+    .clone_enable         (clone_enable),
+    .beta_slot            (beta_slot),
+    .beta_group           (beta_group),
+    .merge_enable         (merge_enable),
+    .merge_stage          (merge_stage),
+    .merge_position       (merge_position),
+    .merge_info_base      (merge_info_base),
+    .merge_info_count     (merge_info_count),
+    .crc_start            (crc_start),
+    .crc_error            (crc_error),
+    .crc_k                (crc_k),
+    .crc_a                (crc_a),
+    .crc_rnti             (crc_rnti),
+    .crc_tag              (crc_tag),
+    .crc_index            (crc_index),
+    .crc_repeat           (crc_repeat),
+    .crc_done             (crc_done),
+    .event_candidate      (event_candidate),
+    .event_error          (event_error),
+    .decode_cycles_first  (decode_cycles_first),
+    .decode_cycles_second (decode_cycles_second),
+    .status_busy          (status_busy)
+  );
+
+  // list state shared by the paths
+  localparam int CLONE_BITS = 209;
+
+  logic [8*64-1:0]         stage_read_data;
+  logic [8*64-1:0]         stage_write_data;
+  logic [8*64-1:0]         path_word;
+  logic [8*8-1:0]          read_select;
+  logic [8*8-1:0]          clone_select;
+  logic [7:0]              clone_bit;
+  logic [8*12-1:0]         penalty_zero;
+  logic [8*12-1:0]         penalty_one;
+  logic [8*48-1:0]         next_penalty;
+  logic [8*12-1:0]         select_penalty_zero;
+  logic [8*12-1:0]         select_penalty_one;
+  logic [8*12-1:0]         path_metric;
+  logic [7:0]              path_alive;
+  logic [8*CLONE_BITS-1:0] clone_state_all;
+  logic [8*8-1:0]          beta_pattern;
+  logic [8*4-1:0]          beta_word;
+  logic [8*7-1:0]          beta_small;
+  logic [8*8-1:0]          info_bits;
+  logic [8*164-1:0]        path_bits;
+
+  read_crossbar u_read_crossbar (
+    .clk               (dclk),
+    .stage_read_data   (stage_read_data),
+    .channel_read_data (channel_read_data),
+    .read_channel      (crossbar_channel),
+    .read_select       (read_select),
+    .path_word         (path_word)
+  );
+
+  pointer_table u_pointer_table (
+    .clk          (dclk),
+    .rst          (rst),
+    .set_enable   (pointer_set_enable),
+    .set_stage    (pointer_set_stage),
+    .clone_enable (clone_enable),
+    .clone_select (clone_select),
+    .read_stage   (pointer_read_stage),
+    .read_select  (read_select)
+  );
+
+  metric_sorter u_metric_sorter (
+    .clk                 (dclk),
+    .rst                 (rst),
+    .metric_init         (metric_init),
+    .metric_compare      (metric_compare),
+    .metric_select       (metric_select),
+    .metric_single       (metric_single),
+    .penalty_zero        (penalty_zero),
+    .penalty_one         (penalty_one),
+    .next_penalty        (next_penalty),
+    .clone_select        (clone_select),
+    .select_penalty_zero (select_penalty_zero),
+    .select_penalty_one  (select_penalty_one),
+    .clone_bit           (clone_bit),
+    .path_metric         (path_metric),
+    .path_alive          (path_alive)
+  );
+
+  partial_sum_array u_partial_sum_array (
+    .clk            (dclk),
+    .rst            (rst),
+    .test_enable    (scan_en),
+    .clone_enable   (clone_enable),
+    .clone_select   (clone_select),
+    .merge_enable   (merge_enable),
+    .merge_stage    (merge_stage),
+    .merge_position (merge_position),
+    .beta_pattern   (beta_pattern),
+    .beta_slot      (beta_slot),
+    .beta_group     (beta_group),
+    .beta_word      (beta_word),
+    .beta_small     (beta_small)
+  );
+
+  info_bit_store u_info_bit_store (
+    .clk              (dclk),
+    .rst              (rst),
+    .test_enable      (scan_en),
+    .clone_enable     (clone_enable),
+    .clone_select     (clone_select),
+    .merge_enable     (merge_enable),
+    .merge_info_base  (merge_info_base),
+    .merge_info_count (merge_info_count),
+    .info_bits        (info_bits),
+    .path_bits        (path_bits)
+  );
+
+  // path units and their stage memories
+  for (genvar p = 0; p < 8; p++) begin : u_path_unit
+    path_unit #(
+      .CLONE_BITS (CLONE_BITS)
+    ) u_unit (
+      .clk                 (dclk),
+      .rst                 (rst),
+      .test_enable         (scan_en),
+      .fg_enable           (fg_enable),
+      .fg_g                (fg_g),
+      .fg_stage            (fg_stage),
+      .fg_high             (fg_high),
+      .read_word           (path_word[64*p +: 64]),
+      .beta_word           (beta_word[4*p +: 4]),
+      .beta_small          (beta_small[7*p +: 7]),
+      .write_data          (stage_write_data[64*p +: 64]),
+      .fg_first            (fg_first),
+      .sort_compare        (sort_compare),
+      .sort_rank           (sort_rank),
+      .penalty_prepare     (penalty_prepare),
+      .node_kind           (node_kind),
+      .node_stage          (node_stage),
+      .fork_index          (fork_index),
+      .penalty_zero        (penalty_zero[12*p +: 12]),
+      .penalty_one         (penalty_one[12*p +: 12]),
+      .next_penalty        (next_penalty[48*p +: 48]),
+      .metric_select       (metric_select),
+      .select_penalty_zero (select_penalty_zero[12*p +: 12]),
+      .select_penalty_one  (select_penalty_one[12*p +: 12]),
+      .clone_enable        (clone_enable),
+      .clone_select        (clone_select[8*p +: 8]),
+      .clone_bit           (clone_bit[p]),
+      .clone_state_all     (clone_state_all),
+      .clone_state         (clone_state_all[CLONE_BITS*p +: CLONE_BITS]),
+      .beta_pattern        (beta_pattern[8*p +: 8]),
+      .info_bits           (info_bits[8*p +: 8])
+    );
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : u_stage_memory
+    sram_1r1w_128x64 u_memory (
+      .clk           (dclk),
+      .read_enable   (stage_read_enable),
+      .read_address  (stage_read_address),
+      .read_data     (stage_read_data[64*p +: 64]),
+      .write_enable  (stage_write_enable),
+      .write_address (stage_write_address),
+      .write_mask    (stage_write_mask),
+      .write_data    (stage_write_data[64*p +: 64])
+    );
+  end
+
+  // kept in place for the resumed decode, with both ports idle
+  sram_1r1w_64x64 u_psum_checkpoint (
+    .clk           (dclk),
+    .read_enable   (1'b0),
+    .read_address  (6'd0),
+    .read_data     (),
+    .write_enable  (1'b0),
+    .write_address (6'd0),
+    .write_mask    (64'd0),
+    .write_data    (64'd0)
+  );
+
+  // crc check and result port
+  crc_check u_crc_check (
+    .clk         (dclk),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .crc_start   (crc_start),
+    .crc_error   (crc_error),
+    .crc_k       (crc_k),
+    .crc_a       (crc_a),
+    .crc_rnti    (crc_rnti),
+    .crc_tag     (crc_tag),
+    .crc_index   (crc_index),
+    .crc_repeat  (crc_repeat),
+    .path_bits   (path_bits),
+    .path_metric (path_metric),
+    .path_alive  (path_alive),
+    .crc_done    (crc_done),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_data    (res_data)
+  );
+
+  // register port and status
+  cfg_regs u_cfg_regs (
+    .cfg_clk              (cfg_clk),
+    .cfg_rst              (cfg_rst),
+    .reg_req              (reg_req),
+    .reg_write            (reg_write),
+    .reg_addr             (reg_addr),
+    .reg_wdata            (reg_wdata),
+    .reg_ack              (reg_ack),
+    .reg_rdata            (reg_rdata),
+    .dclk                 (dclk),
+    .dclk_rst             (rst),
+    .event_candidate      (event_candidate),
+    .event_dropped        (event_dropped),
+    .event_error          (event_error),
+    .decode_cycles_first  (decode_cycles_first),
+    .decode_cycles_second (decode_cycles_second),
+    .status_busy          (status_busy),
+    .status_queued        (status_queued),
+    .decoder_enable       (decoder_enable)
+  );
+
+endmodule

@@ -31,14 +31,14 @@ module partial_sum_array (
   // bits of each slot that receive the node's codeword
   assign high_mask = ~((9'd1 << merge_stage) - 9'd1);
 
-  for (genvar slot = 1; slot <= 9; slot++) begin : g_slot
-    logic in_range;
-
-    assign in_range = (slot > merge_stage) && !merge_position[slot-1];
-    assign slot_clear[slot] = in_range && ((merge_position & 9'((1 << (slot - 1)) - 1)) == 9'd0);
-
-    for (genvar x = 0; x < (1 << (slot - 1)); x++) begin : g_bit
-      assign merge_select[(1 << (slot - 1)) - 1 + x] = in_range && ((9'(x) & ~merge_position & high_mask) == 9'd0);
+  always_comb begin
+    for (int slot = 1; slot <= 9; slot++) begin
+      logic in_range;
+      in_range = (slot > int'(merge_stage)) && !merge_position[slot-1];
+      slot_clear[slot] = in_range && ((merge_position & 9'((1 << (slot - 1)) - 1)) == 9'd0);
+      for (int x = 0; x < (1 << (slot - 1)); x++) begin
+        merge_select[slot_offset(slot) + x] = in_range && ((9'(x) & ~merge_position & high_mask) == 9'd0);
+      end
     end
   end
 
@@ -46,29 +46,42 @@ module partial_sum_array (
   for (genvar p = 0; p < 8; p++) begin : g_path
     logic [7:0]      source;
     logic [9:1]      keep;
+    logic [BITS-1:0] keep_mask;
+    logic [BITS-1:0] pattern;
+    logic [BITS-1:0] copied;
     logic [BITS-1:0] next_sum;
     logic [BITS-1:0] own_sum;
 
-    for (genvar q = 0; q < 8; q++) begin : g_source
-      assign source[q] = clone_enable && clone_select[8*p + q] && (q != p);
+    always_comb begin
+      for (int q = 0; q < 8; q++) begin
+        source[q] = clone_enable && clone_select[8*p + q] && (q != p);
+      end
+      for (int slot = 1; slot <= 9; slot++) begin
+        keep[slot] = clone_enable ? clone_select[8*p + p] : !slot_clear[slot];
+      end
     end
 
     // the own term serves both a clone from itself and a merge, so each bit is one and-or
     for (genvar slot = 1; slot <= 9; slot++) begin : g_slot
-      assign keep[slot] = clone_enable ? clone_select[8*p + p] : !slot_clear[slot];
+      localparam int SIZE = 1 << (slot - 1);
+      localparam int OFFSET = SIZE - 1;
 
-      for (genvar x = 0; x < (1 << (slot - 1)); x++) begin : g_bit
-        localparam int INDEX = (1 << (slot - 1)) - 1 + x;
-        logic [7:0] column;
-
-        for (genvar q = 0; q < 8; q++) begin : g_column
-          assign column[q] = partial_sum[q][INDEX];
-        end
-
-        assign next_sum[INDEX] = ((keep[slot] && own_sum[INDEX]) || ((source & column) != 8'd0))
-                                 ^ (!clone_enable && merge_select[INDEX] && beta_pattern[8*p + (x % 8)]);
+      assign keep_mask[OFFSET +: SIZE] = {SIZE{keep[slot]}};
+      if (SIZE >= 8) begin : g_wide
+        assign pattern[OFFSET +: SIZE] = {(SIZE / 8){beta_pattern[8*p +: 8]}};
+      end else begin : g_narrow
+        assign pattern[OFFSET +: SIZE] = beta_pattern[8*p +: SIZE];
       end
     end
+
+    always_comb begin
+      copied = keep_mask & own_sum;
+      for (int q = 0; q < 8; q++) begin
+        copied = copied | ({BITS{source[q]}} & partial_sum[q]);
+      end
+    end
+
+    assign next_sum = copied ^ ({BITS{!clone_enable}} & merge_select & pattern);
 
     clock_gate u_clock_gate (
       .clk         (clk),

@@ -32,15 +32,17 @@ module pdec (
   logic cfg_rst;
 
   reset_sync u_dclk_reset (
-    .clk     (dclk),
-    .reset_n (dclk_rst_n),
-    .reset   (rst)
+    .clk       (dclk),
+    .reset_n   (dclk_rst_n),
+    .test_mode (test_mode),
+    .reset     (rst)
   );
 
   reset_sync u_cfg_reset (
-    .clk     (cfg_clk),
-    .reset_n (cfg_rst_n),
-    .reset   (cfg_rst)
+    .clk       (cfg_clk),
+    .reset_n   (cfg_rst_n),
+    .test_mode (test_mode),
+    .reset     (cfg_rst)
   );
 
   // scan chains are stitched after placement

@@ -1,10 +1,12 @@
 module reset_sync (
   input  logic clk,
   input  logic reset_n,
+  input  logic test_mode,
   output logic reset
 );
 
   logic released;
+  logic synchronised;
 
   // the kit's asynchronous flop has only an inverted output, so the first stage is cleared
   // (QN = 0) and the second preset (QN = 1) while reset_n is low, which gives an active-high reset
@@ -21,7 +23,10 @@ module reset_sync (
     .D      (released),
     .SETN   (1'b1),
     .RESETN (reset_n),
-    .QN     (reset)
+    .QN     (synchronised)
   );
+
+  // in test the tester drives the reset through the pin
+  assign reset = test_mode ? !reset_n : synchronised;
 
 endmodule

@@ -20,6 +20,7 @@ module metric_sorter (
 );
 
   logic [11:0] metric [8];
+  logic [11:0] metric_base;
   logic [7:0]  alive;
 
   logic [12:0] candidate_sum [16];
@@ -40,11 +41,13 @@ module metric_sorter (
   logic [11:0] chosen_one [8];
 
   // cycle A: candidate metrics and pairwise order
+  // Survivor metrics are kept with the minimum of their fork (metric_base) and it is
+  // subtracted here, which keeps the subtraction out of cycle B.
   always_comb begin
     for (int x = 0; x < 16; x++) begin
       logic [11:0] addend;
       addend = x[0] ? penalty_one[12*(x/2) +: 12] : penalty_zero[12*(x/2) +: 12];
-      candidate_sum[x] = {1'b0, metric[x/2]} + {1'b0, addend};
+      candidate_sum[x] = 13'({1'b0, metric[x/2]} + {1'b0, addend} - {1'b0, metric_base});
       candidate_full[x] = candidate_sum[x][12] || (candidate_sum[x][11:0] == 12'hfff);
       candidate[x] = candidate_sum[x][12] ? 12'hfff : candidate_sum[x][11:0];
       candidate_valid[x] = alive[x/2] && !(metric_single && x[0]);
@@ -68,14 +71,30 @@ module metric_sorter (
   // cycle B: ranks, survivors, normalised metrics, next penalties
   always_comb begin
     for (int x = 0; x < 16; x++) begin
-      rank[x] = 4'd0;
+      logic [15:0] beaten;
+      logic [1:0]  pair [8];
+      logic [2:0]  quad [4];
+      logic [3:0]  octet [2];
       for (int y = 0; y < 16; y++) begin
         if (y < x) begin
-          rank[x] = rank[x] + {3'd0, held_valid[y] && ahead[y][x]};
+          beaten[y] = held_valid[y] && ahead[y][x];
         end else if (y > x) begin
-          rank[x] = rank[x] + {3'd0, held_valid[y] && !ahead[x][y]};
+          beaten[y] = held_valid[y] && !ahead[x][y];
+        end else begin
+          beaten[y] = 1'b0;
         end
       end
+      // adder tree, not a chain
+      for (int i = 0; i < 8; i++) begin
+        pair[i] = {1'b0, beaten[2*i]} + {1'b0, beaten[2*i+1]};
+      end
+      for (int i = 0; i < 4; i++) begin
+        quad[i] = {1'b0, pair[2*i]} + {1'b0, pair[2*i+1]};
+      end
+      for (int i = 0; i < 2; i++) begin
+        octet[i] = {1'b0, quad[2*i]} + {1'b0, quad[2*i+1]};
+      end
+      rank[x] = octet[0] + octet[1];
     end
     for (int k = 0; k < 8; k++) begin
       chosen_metric[k] = 12'd0;
@@ -97,15 +116,18 @@ module metric_sorter (
   always_ff @(posedge clk) begin
     if (rst) begin
       alive <= 8'd1;
+      metric_base <= 12'd0;
       for (int p = 0; p < 8; p++) begin
         metric[p] <= 12'd0;
       end
     end else if (metric_init) begin
       alive <= 8'd1;
+      metric_base <= 12'd0;
       metric[0] <= 12'd0;
     end else if (metric_select) begin
+      metric_base <= chosen_metric[0];
       for (int k = 0; k < 8; k++) begin
-        metric[k] <= chosen_metric[k] - chosen_metric[0];
+        metric[k] <= chosen_metric[k];
         if (!held_single) begin
           alive[k] <= alive[k / 2];
         end
@@ -134,7 +156,7 @@ module metric_sorter (
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      path_metric[12*p +: 12] = metric[p];
+      path_metric[12*p +: 12] = metric[p] - metric_base;
     end
   end
 

@@ -33,7 +33,7 @@ module crc_check
   localparam logic [PAIRS*PAIR_WIDTH-1:0] PAIR_TABLE = pair_table();
   localparam logic [23:0] ALL_ONES = 24'hFFFFFF;
 
-  // pairs that hold a payload position; entries above them are parity only
+  // pairs up to the last payload entry, the entries above are parity only
   function automatic int payload_pairs();
     int last;
     last = 0;
@@ -45,8 +45,8 @@ module crc_check
     return last / 2 + 1;
   endfunction
 
-  // per pair: {weight 1, position 1, weight 0, position 0}; entry m of PI_max is c bit
-  // x^(163 - PI_max[m]) of the message, whatever K is
+  // word of a pair: {weight 1, position 1, weight 0, position 0}
+  // the c bit of PI_max entry m is the coefficient of x^(163 - PI_max[m]) for every K
   function automatic logic [PAIRS*PAIR_WIDTH-1:0] pair_table();
     logic [PAIRS*PAIR_WIDTH-1:0] table_bits;
     logic [7:0] position;
@@ -135,6 +135,8 @@ module crc_check
       pair <= pair + 7'd1;
     end
   end
+
+  assign busy = scanning || accumulating || select_now || build_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -380,7 +382,5 @@ module crc_check
       end
     end
   end
-
-  assign busy = scanning || accumulating || select_now || build_pending;
 
 endmodule

@@ -16,21 +16,21 @@ from model.polar import (A_MAX, A_MIN, CRC_LENGTH, MODE_NAMES, VALID_E, Descript
 
 # cycle constants, set from the RTL pipeline
 TIMING = {
-    "K_STEP": 3,
-    "K_STEP16": 3,
-    "K_SREG": 1,
-    "K_R0M": 3,
-    "K_R0R": 4,
-    "K_REPM": 3,
-    "K_REPR": 4,
-    "K_R1": 3,
-    "K_SPC": 3,
-    "K_DSTART": 2,
+    "K_STEP": 2,
+    "K_STEP16": 2,
+    "K_SREG": 2,
+    "K_R0M": 5,
+    "K_R0R": 5,
+    "K_REPM": 5,
+    "K_REPR": 5,
+    "K_R1": 4,
+    "K_SPC": 4,
+    "K_DSTART": 1,
     "K_DEND": 2,
-    "K_CRC": 90,
-    "K_IN": 64,
-    "K_OUT": 2,
-    "K_ERROR": 2,
+    "K_CRC": 85,
+    "K_IN": 24,
+    "K_OUT": 0,
+    "K_ERROR": 1,
 }
 
 PLAIN = 0

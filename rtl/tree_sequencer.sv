@@ -242,6 +242,9 @@ module tree_sequencer (
             end else begin
               decode_cycles_first <= cycle_count + 16'd1;
             end
+            if (equal_sizes) begin
+              decode_cycles_second <= 16'd0;
+            end
           end
         end
         STATE_CRC_WAIT: begin

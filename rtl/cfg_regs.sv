@@ -87,19 +87,26 @@ module cfg_regs (
     .data_out (decoder_enable)
   );
 
-  // status levels
+  // status levels, registered first because their sources are decoded from state
+  logic busy_level;
+  logic queued_level;
   logic busy;
   logic queued;
 
+  always_ff @(posedge dclk) begin
+    busy_level <= status_busy;
+    queued_level <= status_queued;
+  end
+
   sync_cell u_busy_sync (
     .clk      (cfg_clk),
-    .data_in  (status_busy),
+    .data_in  (busy_level),
     .data_out (busy)
   );
 
   sync_cell u_queued_sync (
     .clk      (cfg_clk),
-    .data_in  (status_queued),
+    .data_in  (queued_level),
     .data_out (queued)
   );
 

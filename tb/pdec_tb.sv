@@ -91,14 +91,19 @@ module pdec_tb;
   int seed = 1;
   int max_cycles = 3000000;
   logic [31:0] random_state = 32'h1234_5678;
+  int max_failures = 1;
+  int failures = 0;
   bit finished = 1'b0;
   int cycle = 0;
 
   function automatic void fail(string reason);
     if (!finished) begin
-      finished = 1'b1;
+      failures++;
       $display("BENCH FAIL %s (test %s, case %s, dclk cycle %0d)", reason, test, case_name, cycle);
-      $finish;
+      if (failures >= max_failures) begin
+        finished = 1'b1;
+        $finish;
+      end
     end
   endfunction
 
@@ -179,11 +184,10 @@ module pdec_tb;
     return last;
   endfunction
 
-  // beats a descriptor takes: ceil(E/16), with E taken as 1728 when it is no PDCCH length
+  // a candidate takes ceil(E/16) beats of its own E, valid or not, and at least one
   function automatic int descriptor_beats(logic [63:0] descriptor);
     int length = int'(descriptor[34:24]);
-    if (length != 108 && length != 216 && length != 432 && length != 864 && length != 1728) length = 1728;
-    return (length + 15) / 16;
+    return (length == 0) ? 1 : (length + 15) / 16;
   endfunction
 
   function automatic void close_at(int b, int c);
@@ -366,7 +370,6 @@ module pdec_tb;
       $display("got      %s", result_fields(res_data));
       $display("expected %s", result_fields(result_vectors[r]));
       fail($sformatf("result %0d of candidate %0d differs from the model", second, c));
-      return;
     end
     if (!end_accepted[e]) fail($sformatf("a result of candidate %0d left before its last beat", c));
 
@@ -421,6 +424,7 @@ module pdec_tb;
   int send_beat = 0;
   bit send_beat_set = 1'b0;
   int send_restart = -1;
+  int abandoned_entry = -1;
   int llr_stray_count = 0;
   int llr_gap_percent = 0;
   int llr_gap_before_last = 0;
@@ -510,7 +514,7 @@ module pdec_tb;
       beats_accepted++;
       last_accept_time = $realtime + dclk_period / 2.0;
       progress_cycle = cycle;
-      if (llr_presenting_stray) begin
+      if (llr_presenting_stray || send_entry == abandoned_entry) begin
         count_dropped++;
       end else begin
         if (beat_owner[send_beat] < 0) count_dropped++;
@@ -536,7 +540,10 @@ module pdec_tb;
   always @(negedge cfg_clk) begin
     if (!cfg_rst_n && cfg_reset_edges >= 2 && reg_ack) fail("reg_ack high while cfg reset is asserted");
     if (monitors_on && !register_busy && reg_ack) fail("reg_ack without a request");
-    if (clear_waits_for_dclk && !dclk_rst_n && reg_ack) fail("CLEAR acknowledged while dclk reset is asserted");
+    if (clear_waits_for_dclk && !dclk_rst_n && reg_ack) begin
+      clear_waits_for_dclk = 1'b0;
+      fail("CLEAR acknowledged while dclk reset is asserted");
+    end
   end
 
   task automatic register_start(bit write, logic [15:0] address, logic [31:0] data);
@@ -694,14 +701,14 @@ module pdec_tb;
     repeat (4) @(negedge cfg_clk);
   endtask
 
-  // asserted a quarter cycle after an edge, released at a random phase; the plan goes on at entry restart
-  task automatic assert_dclk_reset(int restart);
+  // asserted a quarter cycle after an edge; beats go on at plan entry restart (if any) and results at entry next
+  task automatic assert_dclk_reset(int restart, int next);
     @(posedge dclk);
     #(dclk_period * 0.25);
     dclk_rst_n = 1'b0;
-    send_restart = restart;
+    if (restart >= 0) send_restart = restart;
     wait_dclk(3);
-    result_restart = 2 * restart;
+    result_restart = 2 * next;
     clear_counts();
     decode_cycles_expected = '0;
   endtask
@@ -741,7 +748,7 @@ module pdec_tb;
   task automatic expect_cleared_by_reset(int entry);
     settle();
     expect_register(ADDRESS_CANDIDATES, 32'h0, "CANDIDATES after dclk reset");
-    expect_register(ADDRESS_DROPPED, 32'h0, "DROPPED after dclk reset");
+    expect_register(ADDRESS_DROPPED, count_dropped, "DROPPED after dclk reset");
     expect_register(ADDRESS_ERRORS, 32'h0, "ERRORS after dclk reset");
     expect_register(ADDRESS_DECODE_CYCLES, 32'h0, "DECODE_CYCLES after dclk reset");
     if (result_position > 2 * entry) fail("the candidate after the dclk reset ended before the counters were read");
@@ -871,7 +878,8 @@ module pdec_tb;
     if (candidate_total < 6) fail("the dclk reset run needs six candidates");
     register_write(ADDRESS_SCRATCH, 32'h1234_abcd);
 
-    // reset while one candidate decodes and the next is half received
+    // reset while one candidate decodes and the next is half received; the sender goes on with the
+    // rest of that candidate, whose beats must now be dropped until the next llr_sop
     for (int c = 0; c < 3; c++) entry = append(c);
     target = 2 + random_below(4);
     while (!(send_entry >= 1 && send_entry < plan_total && !end_accepted[send_entry]
@@ -882,18 +890,19 @@ module pdec_tb;
     end
     $display("dclk reset with candidate %0d decoding and %0d beats of candidate %0d received", plan[send_entry - 1],
              send_beat - segment_start(plan[send_entry]), plan[send_entry]);
-    restart = plan_total;
-    entry = append(3);
+    abandoned_entry = send_entry;
     taken_before = beats_accepted;
-    assert_dclk_reset(restart);
+    assert_dclk_reset(-1, abandoned_entry + 1);
     wait_dclk(RESET_MIN_CYCLES + random_below(8));
     release_dclk_reset();
     expect_held_beat_taken(taken_before);
-    expect_cleared_by_reset(entry);
+    while (send_entry == abandoned_entry) @(negedge dclk);
+    expect_cleared_by_reset(abandoned_entry + 1);
     wait_all();
-    if (seen_latency_first[restart] < 0) fail("no latency checked after the dclk reset");
+    if (seen_latency_first[abandoned_entry + 1] < 0) fail("no latency checked after the dclk reset");
+    check_counters();
 
-    // reset while one decodes and one waits, with a clear held through it
+    // reset while one decodes and one waits, with a clear held through it and a new candidate's first beat
     entry = append(4);
     entry = append(5);
     while (!(end_accepted[entry] && result_position < 2 * entry - 1)) begin
@@ -901,10 +910,11 @@ module pdec_tb;
       if (result_position >= 2 * entry - 1) fail("no point found for the dclk reset with a candidate queued");
     end
     wait_dclk(random_below(20));
+    $display("dclk reset with candidate %0d decoding and candidate %0d queued", plan[entry - 1], plan[entry]);
     restart = plan_total;
-    entry = append(0);
+    entry = append(3);
     taken_before = beats_accepted;
-    assert_dclk_reset(restart);
+    assert_dclk_reset(restart, restart);
     clear_waits_for_dclk = 1'b1;
     register_start(1'b1, ADDRESS_CLEAR, 32'h1);
     wait_dclk(300);
@@ -922,7 +932,7 @@ module pdec_tb;
     restart = plan_total;
     entry = append(1);
     taken_before = beats_accepted;
-    assert_dclk_reset(restart);
+    assert_dclk_reset(restart, restart);
     wait_dclk(RESET_MIN_CYCLES + random_below(8));
     release_dclk_reset();
     wait_dclk(100);
@@ -1126,6 +1136,7 @@ module pdec_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case_dir=%s", case_dir));
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("max_failures=%d", max_failures));
     void'($value$plusargs("period_ns=%f", dclk_period));
     void'($value$plusargs("cfg_period_ns=%f", cfg_period));
     case (test)
@@ -1167,9 +1178,10 @@ module pdec_tb;
     if (latency_checks == 0) fail("no latency was checked");
     if (!finished) begin
       finished = 1'b1;
-      $display("%0d results, %0d latencies and %0d beats checked in %0d dclk cycles", result_position, latency_checks,
-               beats_accepted, cycle);
-      $display("BENCH PASS");
+      $display("%0d results, %0d latencies and %0d beats checked in %0d dclk cycles, res_ready low in %0d",
+               result_position, latency_checks, beats_accepted, cycle, ready_low_count);
+      if (failures == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %0d checks failed", failures);
       $finish;
     end
   end

@@ -89,7 +89,7 @@ module pdec_tb;
   string case_name = "";
   string case_dir = "tests/cases";
   int seed = 1;
-  int max_cycles = 3000000;
+  int max_cycles = 400000;
   logic [31:0] random_state = 32'h1234_5678;
   int max_failures = 1;
   int failures = 0;

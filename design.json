@@ -24,26 +24,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "dclk", "period_ns": 1.0172, "target_ns": 1.0172},
-    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "dclk",
+      "period_ns": 1.0172,
+      "target_ns": 1.0172
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "dclk_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "dclk_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pdec_tb",
-    "files": ["tb/pdec_tb.sv"],
+    "files": [
+      "tb/pdec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=backpressure",
+      "+test=backpressure +seed=2",
+      "+test=review",
+      "+test=invalid",
+      "+test=dclk_reset",
+      "+test=dclk_reset +seed=2",
+      "+test=cfg_reset",
+      "+test=registers"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/decoder.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pdec_func.sdc"]},
-  "goal": {"figure": "bench_full_decode_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/pdec_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_full_decode_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

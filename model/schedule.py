@@ -28,9 +28,10 @@ TIMING = {
     "K_DSTART": 1,
     "K_DEND": 2,
     "K_CRC": 85,
-    "K_IN": 24,
+    "K_IN": 41,
     "K_OUT": 0,
-    "K_ERROR": 1,
+    "K_ERROR": 2,
+    "K_RESTART": 1,
 }
 
 PLAIN = 0
@@ -169,7 +170,7 @@ def code_timing(code, timing=TIMING):
     if code.equal:
         return CandidateTiming(latency_first, latency_first + 1, decode_first, 0)
     decode_second = decode_cycles(code.second.mask, timing)
-    latency_second = latency_first + decode_second + timing["K_CRC"]
+    latency_second = latency_first + timing["K_RESTART"] + decode_second + timing["K_CRC"]
     return CandidateTiming(latency_first, latency_second, decode_first, decode_second)
 
 
@@ -256,7 +257,7 @@ def scan(timing=TIMING):
                     latency_second = latency_first + 1
                 else:
                     decode_second = cycles[(e, min(k1, k2))]
-                    latency_second = latency_first + decode_second + timing["K_CRC"]
+                    latency_second = latency_first + timing["K_RESTART"] + decode_second + timing["K_CRC"]
                 pair = decode_first + decode_second + 2 * timing["K_CRC"]
                 entry = (n, mode)
                 group = groups.setdefault(entry, {

@@ -132,7 +132,7 @@ def timing_is_consistent():
     timing = candidate_timing(desc)
     assert timing.latency_first == (TIMING["K_IN"] + timing.decode_first + TIMING["K_CRC"]
                                     + TIMING["K_OUT"])
-    assert timing.latency_second == timing.latency_first + timing.decode_second + TIMING["K_CRC"]
+    assert timing.latency_second == timing.latency_first + TIMING["K_RESTART"] + timing.decode_second + TIMING["K_CRC"]
     equal = candidate_timing(make_descriptor(0, 0, 432, 100, 100))
     assert equal.latency_second == equal.latency_first + 1 and equal.decode_second == 0
 

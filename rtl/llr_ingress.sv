@@ -1,5 +1,5 @@
 module llr_ingress #(
-  parameter int K_IN = 24
+  parameter int K_IN = 40
 ) (
   input  logic        clk,
   input  logic        rst,

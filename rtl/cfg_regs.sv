@@ -45,16 +45,21 @@ module cfg_regs (
   end
 
   // four-phase access
+  // a CLEAR is acknowledged only after the dclk domain has done it, so it waits while that
+  // domain is in reset
+  logic clear_access;
+  logic clear_done;
   logic access;
   logic register_write;
 
-  assign access = request && !reg_ack;
+  assign clear_access = request && !reg_ack && write && address == ADDRESS_CLEAR && write_data[0];
+  assign access = request && !reg_ack && !clear_access;
   assign register_write = access && write;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       reg_ack <= 1'b0;
-    end else if (access) begin
+    end else if (access || clear_done) begin
       reg_ack <= 1'b1;
     end else if (!request) begin
       reg_ack <= 1'b0;
@@ -111,28 +116,18 @@ module cfg_regs (
   );
 
   // clear command, cfg side
-  logic clear_pending;
   logic clear_request;
   logic clear_acknowledge_sync;
-  logic clear_issue;
 
-  assign clear_issue = clear_pending && !clear_request && !clear_acknowledge_sync;
-
-  always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
-      clear_pending <= 1'b0;
-    end else if (register_write && address == ADDRESS_CLEAR && write_data[0]) begin
-      clear_pending <= 1'b1;
-    end else if (clear_issue) begin
-      clear_pending <= 1'b0;
-    end
-  end
+  assign clear_done = clear_request && clear_acknowledge_sync;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       clear_request <= 1'b0;
-    end else begin
-      clear_request <= !clear_acknowledge_sync && (clear_request || clear_pending);
+    end else if (clear_done) begin
+      clear_request <= 1'b0;
+    end else if (clear_access && !clear_acknowledge_sync) begin
+      clear_request <= 1'b1;
     end
   end
 

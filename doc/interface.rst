@@ -177,8 +177,8 @@ the others are ignored.
      - ignored
 
 The validity rules of a descriptor are given in :doc:`spec`. A candidate with an invalid
-descriptor still takes its ``ceil(E/16)`` beats, with E taken as 1728 when it is not one of
-the five valid lengths. It gives two error results and no decode.
+descriptor still takes ``ceil(E/16)`` beats of its own E, whatever the value, and one beat
+when E is 0. It gives two error results and no decode.
 
 A beat without ``llr_sop`` that arrives outside a candidate is dropped and counted in
 DROPPED. A beat with ``llr_sop`` inside a candidate closes that candidate, which then gives
@@ -229,7 +229,8 @@ A result is transferred at a ``dclk`` edge where ``res_valid`` and ``res_ready``
 high. Every result is sent exactly once. ``res_valid`` stays high until its result is
 transferred and ``res_data`` changes only at a transfer or while ``res_valid`` is low. The
 receiver may keep ``res_ready`` low for any time, and may raise it in reaction to
-``res_valid``. With ``res_ready`` high, results of one candidate leave on consecutive edges.
+``res_valid``. With ``res_ready`` high, the two results of equal sizes or of an error
+candidate leave on consecutive edges. Otherwise the second leaves after its own decode.
 
 ``res_ready`` is the one input that is not registered first. It reaches the load enable of
 the output register through one gate level, so that ``res_valid`` can fall at the edge
@@ -271,7 +272,8 @@ An access is a four-phase handshake on ``cfg_clk``:
 
 The next access starts after ``reg_ack`` has fallen, so accesses never overlap.
 ``reg_ack`` rises within ``REG_ACK_MAX`` ``cfg_clk`` cycles of ``reg_req`` rising and falls
-within ``REG_ACK_MAX`` cycles of ``reg_req`` falling, for every register. ``reg_rdata`` is
+within ``REG_ACK_MAX`` cycles of ``reg_req`` falling, for every register but CLEAR, whose
+``reg_ack`` rises within ``CLEAR_ACK_MAX`` cycles while the ``dclk`` domain runs. ``reg_rdata`` is
 valid only while ``reg_ack`` is high after a read.
 
 Addresses are byte addresses of 32-bit registers. An address that is not listed, including
@@ -341,9 +343,10 @@ written at the end of a decode of its size, and counts the same cycles as the re
 model's decode cycles (D1 and D2 in :doc:`spec`). After equal sizes [31:16] is 0. An error
 candidate leaves both fields unchanged, and CLEAR does not change them.
 
-A CLEAR write is acknowledged like any other write. The clear is carried to the ``dclk``
-domain by a four-phase handshake and is done there a few cycles later, or when that
-domain leaves reset. A counted event in the cycle of the clear is counted after it.
+A CLEAR write is acknowledged once the clear has been done. It is carried to the ``dclk``
+domain by a four-phase handshake, and ``reg_ack`` rises when that handshake returns. While the
+``dclk`` domain is in reset the acknowledge waits, so a CLEAR is never accepted by logic in
+reset. A counted event in the cycle of the clear is counted after it.
 
 The counters and DECODE_CYCLES live in the ``dclk`` domain. A snapshot of all four is taken
 together and carried to the ``cfg_clk`` domain by a handshake that repeats continuously.
@@ -417,10 +420,9 @@ Requests that meet
      - the order is free. The event is counted before the clear, and cleared with the
        rest, or after it.
    * - two CLEAR writes in a row
-     - both are acknowledged at once. The second clear is done after the handshake of
-       the first has returned to idle.
+     - each gives exactly one clear. The second is acknowledged after its own clear.
    * - CLEAR during a ``dclk`` reset
-     - acknowledged at once. The clear is done as the ``dclk`` domain leaves reset, on
+     - not acknowledged until the ``dclk`` domain has left reset and done the clear, on
        counters that are already 0.
    * - CLEAR during a ``cfg_clk`` reset
      - a CLEAR whose handshake has not reached the ``dclk`` domain when the reset starts
@@ -453,6 +455,9 @@ Interface constants
      - unit
    * - ``REG_ACK_MAX``
      - 4
+     - ``cfg_clk`` cycles
+   * - ``CLEAR_ACK_MAX``
+     - 10
      - ``cfg_clk`` cycles
    * - ``SNAPSHOT_AGE``
      - 16

@@ -68,6 +68,14 @@ def random_offset(rng):
     return rng.choice((3.0, 3.0, 2.0, 2.0, 1.0, -1.5))
 
 
+def low_snr(tag, rng):
+    # below capacity and with small LLRs, so that ties and LLRs one apart decide the surviving paths
+    desc = random_valid(rng, tag, (108, 216))
+    offset = rng.choice((-3.0, -2.0, -1.0, 0.0))
+    scale = rng.choice((2.0, 3.0, 4.0, 8.0))
+    return Item(desc, transmit(desc, rng, offset, scale=scale))
+
+
 def workload_set():
     rng = random.Random(1001)
     items = []
@@ -133,6 +141,11 @@ def review_set():
 
     desc = make_descriptor(8, 0x5A5A, 432, 164 - CRC_LENGTH, 164 - CRC_LENGTH)
     items.append(Item(desc, transmit(desc, rng, 2.0)))
+
+    # low SNR: the result comes from path 6's information bits, from an f on magnitudes one apart
+    # in path 2, and from a clone into path 2 inside a plain node of 8
+    for tag, seed in ((9, 9042), (10, 9004), (11, 9028)):
+        items.append(low_snr(tag, random.Random(seed)))
     return items
 
 

@@ -197,6 +197,10 @@ def invalid_set():
     items.append(invalid(17, 0, 9, 60, 50, 0))
     items.append(valid(18, 108, 22, 16))
     items.append(Item(None, None, stray=1))
+
+    # one-beat candidates back to back: the third waits for the queue in a full input buffer
+    for tag in range(19, 24):
+        items.append(invalid(tag, 0, 9, 60, 50, 0))
     return items
 
 

@@ -317,6 +317,7 @@ module pdec_tb;
   int accept_ready_lows [MAX_PLAN];
   bit end_accepted [MAX_PLAN];
   int first_appear [MAX_PLAN];
+  int second_appear [MAX_PLAN];
   int seen_latency_first [MAX_PLAN];
   int seen_latency_second [MAX_PLAN];
   int latency_checks = 0;
@@ -329,6 +330,7 @@ module pdec_tb;
       accept_idle[plan_total] = 1'b0;
       end_accepted[plan_total] = 1'b0;
       first_appear[plan_total] = -1;
+      second_appear[plan_total] = -1;
       seen_latency_first[plan_total] = -1;
       seen_latency_second[plan_total] = -1;
       plan_total++;
@@ -374,7 +376,8 @@ module pdec_tb;
     if (!end_accepted[e]) fail($sformatf("a result of candidate %0d left before its last beat", c));
 
     measured = result_appear_cycle - accept_cycle[e];
-    if (!second) first_appear[e] = result_appear_cycle;
+    if (second) second_appear[e] = result_appear_cycle;
+    else first_appear[e] = result_appear_cycle;
     if (accept_idle[e] && result_appear_lows == accept_ready_lows[e]) begin
       expected = second ? latency_second(c) : latency_first(c);
       if (measured != expected) begin
@@ -848,9 +851,41 @@ module pdec_tb;
     llr_gap_percent = 0;
   endtask
 
+  function automatic void expect_repeated(int c, string name, int first, int second);
+    if (first != second) begin
+      fail($sformatf("candidate %0d of the repeated burst: %s %0d cycles after the first beat, then %0d", c, name,
+                     first, second));
+    end
+  endfunction
+
+  // the same burst from idle, sent twice, gives its results at the same cycles; an odd number of
+  // beats puts each candidate of the second burst into the other input buffer entry
+  task automatic run_burst_twice(int first, int last);
+    int first_entry [2];
+    int last_entry [2];
+    int base [2];
+    int beats = 0;
+
+    for (int c = first; c <= last; c++) beats += descriptor_beats(candidate_descriptor(c));
+    if (beats % 2 == 0) fail("the repeated burst needs an odd number of beats");
+    for (int k = 0; k < 2; k++) begin
+      wait_dclk(200);
+      run_burst(first, last, first_entry[k], last_entry[k]);
+      base[k] = accept_cycle[first_entry[k]];
+    end
+    for (int e = 0; e <= last_entry[0] - first_entry[0]; e++) begin
+      int one = first_entry[0] + e;
+      int two = first_entry[1] + e;
+      expect_repeated(plan[one], "last beat taken", accept_cycle[one] - base[0], accept_cycle[two] - base[1]);
+      expect_repeated(plan[one], "first result", first_appear[one] - base[0], first_appear[two] - base[1]);
+      expect_repeated(plan[one], "second result", second_appear[one] - base[0], second_appear[two] - base[1]);
+    end
+  endtask
+
   task automatic run_invalid();
     int first_entry;
     int last_entry;
+    int first_short;
     logic [31:0] cycles;
     inject_strays(3);
     for (int c = 0; c < candidate_total; c = group_end(c) + 1) begin
@@ -860,6 +895,14 @@ module pdec_tb;
     end
     check_counters();
     run_burst(0, candidate_total - 1, first_entry, last_entry);
+    check_counters();
+
+    // one-beat candidates at the end, of which the third waits in a full input buffer until the
+    // candidate queue has room
+    first_short = candidate_total;
+    while (first_short > 0 && descriptor_beats(candidate_descriptor(first_short - 1)) == 1) first_short--;
+    if (candidate_total - first_short < 4) fail("the invalid run needs four one-beat candidates at the end");
+    run_burst_twice(first_short, candidate_total - 1);
     check_counters();
   endtask
 

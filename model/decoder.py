@@ -3,10 +3,13 @@
     results = decode_candidate(desc, llrs)          # two Result tuples in output order
     results = decode_candidate(desc, llrs, trace)   # trace: a list that collects events
 
+With two sizes the first decode keeps a copy of its list state at the checkpoint and the
+second decode resumes from that copy, as the RTL does.
+
 `python3 -m model.decoder SET INDEX [--llrs]` decodes candidate INDEX of
 tests/cases/SET.beats.hex and prints its trace: every operation with its start cycle in the
-decode, every fork with candidate metrics (index 2p+u), ranks and survivors (parent.u=metric),
-and the path selection. --llrs adds every path's node LLRs.
+decode, the checkpoint, every fork with candidate metrics (index 2p+u), ranks and survivors
+(parent.u=metric), and the path selection. --llrs adds every path's node LLRs.
 """
 
 import sys
@@ -16,7 +19,8 @@ from model.polar import (PUNCTURING, REPETITION, SHORTENING, check_descriptor,
                          describe, expected_parity, interleaver_pattern, polar_transform,
                          subblock_index)
 from model.schedule import (COMBINE, F_STEP, G_STEP, LIST_SIZE, RATE0, RATE1,
-                            REPETITION_NODE, SPC, TIMING, TYPE_NAMES, operation_cycles, program)
+                            REPETITION_NODE, SPC, TIMING, TYPE_NAMES, checkpoint,
+                            operation_cycles, program)
 
 LLR_LIMIT = 127
 METRIC_LIMIT = 4095
@@ -145,24 +149,60 @@ class ListDecoder:
     def single(self, penalties, operation):
         return self.select(self.rank([{0: p} for p in penalties]), operation, None)
 
-    def run(self):
-        for operation in program(self.mask):
-            if self.trace is None or operation.kind == COMBINE:
-                self.execute(operation)
-            else:
-                event = {"event": "op", "cycle": self.cycle,
-                         "kind": TYPE_NAMES.get(operation.kind, operation.kind),
-                         "node": (operation.stage, operation.position),
-                         "alive": len(self.paths)}
-                self.trace.append(event)
-                if operation.kind in (F_STEP, G_STEP):
-                    self.execute(operation)
-                    event["llrs"] = [list(path.alpha[operation.stage - 1]) for path in self.paths]
-                else:
-                    event["llrs"] = [list(path.alpha[operation.stage]) for path in self.paths]
-                    self.execute(operation)
-            self.cycle += operation_cycles(operation)
+    def state(self):
+        return [path.copy() for path in self.paths], list(self.metrics)
+
+    @classmethod
+    def resumed(cls, mask, state, point, trace=None):
+        """Second decode from the list state kept at the checkpoint."""
+        decoder = cls.__new__(cls)
+        decoder.mask = mask
+        decoder.stages = len(mask).bit_length() - 1
+        paths, metrics = state
+        decoder.paths = [path.copy() for path in paths]
+        decoder.metrics = list(metrics)
+        decoder.trace = trace
+        decoder.cycle = TIMING["K_DSTART"] + point.restore()
+        if trace is not None:
+            trace.append({"event": "resume", "cycle": decoder.cycle,
+                          "node": (point.stage, point.position), "alive": point.alive})
+        decoder.run(program(mask)[point.second_index:])
+        return decoder
+
+    def run(self, operations=None, point=None):
+        """Runs the operations (default: the whole program). With a checkpoint, returns the
+        list state on entry to the checkpoint node, after which the decode stalls for the save."""
+        if operations is None:
+            operations = program(self.mask)
+        kept = None
+        for index, operation in enumerate(operations):
+            if point is not None and index == point.first_index:
+                kept = self.state()
+                if self.trace is not None:
+                    self.trace.append({"event": "checkpoint", "cycle": self.cycle,
+                                       "node": (point.stage, point.position),
+                                       "alive": point.alive, "stall": point.stall})
+                self.cycle += point.stall
+            self.operation(operation)
         self.cycle += TIMING["K_DEND"]
+        return kept
+
+    def operation(self, operation):
+        if self.trace is None or operation.kind == COMBINE:
+            self.execute(operation)
+        else:
+            event = {"event": "op", "cycle": self.cycle,
+                     "kind": TYPE_NAMES.get(operation.kind, operation.kind),
+                     "node": (operation.stage, operation.position),
+                     "alive": len(self.paths)}
+            self.trace.append(event)
+            if operation.kind in (F_STEP, G_STEP):
+                self.execute(operation)
+                event["llrs"] = [list(path.alpha[operation.stage - 1]) for path in self.paths]
+            else:
+                event["llrs"] = [list(path.alpha[operation.stage]) for path in self.paths]
+                self.execute(operation)
+        self.cycle += operation_cycles(operation)
 
     def execute(self, operation):
         s = operation.stage
@@ -295,6 +335,10 @@ def decode_size(channel, size, rnti, trace=None):
         trace.append({"event": "decode", "a": size.a, "k": size.k})
     decoder = ListDecoder(size.mask, channel, trace)
     decoder.run()
+    return select_path(decoder, size, rnti, trace)
+
+
+def select_path(decoder, size, rnti, trace=None):
     pattern = interleaver_pattern(size.k)
     best = None
     best_valid = None
@@ -324,6 +368,20 @@ def decode_size(channel, size, rnti, trace=None):
     return DecodeOutcome(tuple(payload), crc_ok, rnti_ok, chosen, decoder.cycle)
 
 
+def decode_resumed(channel, code, rnti, trace=None):
+    """Both decodes of a candidate with two sizes, the second resumed from the checkpoint."""
+    point = checkpoint(code.first.mask, code.second.mask)
+    if trace is not None:
+        trace.append({"event": "decode", "a": code.first.a, "k": code.first.k})
+    decoder = ListDecoder(code.first.mask, channel, trace)
+    state = decoder.run(point=point)
+    first = select_path(decoder, code.first, rnti, trace)
+    if trace is not None:
+        trace.append({"event": "decode", "a": code.second.a, "k": code.second.k})
+    decoder = ListDecoder.resumed(code.second.mask, state, point, trace)
+    return first, select_path(decoder, code.second, rnti, trace)
+
+
 def error_results(tag):
     return [Result((), tag, 0, 0, 0, 1), Result((), tag, 1, 0, 0, 1)]
 
@@ -337,12 +395,12 @@ def decode_candidate(desc, llrs, trace=None):
         return error_results(desc.tag)
     assert len(llrs) == code.e
     channel = derate_match(llrs, code.n, code.e, code.mode)
-    first = decode_size(channel, code.first, desc.rnti, trace)
-    results = [Result(first.payload, desc.tag, code.first_index, first.crc_ok, first.rnti_ok, 0)]
     if code.equal:
-        results.append(results[0]._replace(index=1))
-        return results
-    second = decode_size(channel, code.second, desc.rnti, trace)
+        first = decode_size(channel, code.first, desc.rnti, trace)
+        result = Result(first.payload, desc.tag, code.first_index, first.crc_ok, first.rnti_ok, 0)
+        return [result, result._replace(index=1)]
+    first, second = decode_resumed(channel, code, desc.rnti, trace)
+    results = [Result(first.payload, desc.tag, code.first_index, first.crc_ok, first.rnti_ok, 0)]
     results.append(Result(second.payload, desc.tag, 1 - code.first_index,
                           second.crc_ok, second.rnti_ok, 0))
     return results
@@ -372,6 +430,11 @@ def format_trace(trace, llrs=False):
         elif kind == "select":
             paths = " ".join(f"{p}:pm{pm}/crc{c}/rnti{r}" for p, pm, c, r in event["paths"])
             lines.append(f"{event['cycle']:6d} select {paths} -> path {event['chosen']}")
+        elif kind in ("checkpoint", "resume"):
+            stage, position = event["node"]
+            stall = f" stall {event['stall']}" if kind == "checkpoint" else ""
+            lines.append(f"{event['cycle']:6d} {kind} size {1 << stage} at {position} "
+                         f"alive {event['alive']}{stall}")
         elif kind == "decode":
             lines.append(f"decode A {event['a']} K {event['k']}")
         else:
@@ -382,7 +445,7 @@ def format_trace(trace, llrs=False):
 def main(argv):
     from model.vectors import read_candidates
     name, index = argv[1], int(argv[2])
-    llrs = "--llrs" in argv[3:]
+    show_llrs = "--llrs" in argv[3:]
     candidates = read_candidates(name)
     desc, llrs = candidates[index]
     print(describe(desc))
@@ -390,7 +453,7 @@ def main(argv):
     for result in decode_candidate(desc, llrs, trace):
         print(f"result index {result.index} crc {result.crc_ok} rnti {result.rnti_ok} "
               f"error {result.error} word {result.pack():040x}")
-    print(format_trace(trace, llrs))
+    print(format_trace(trace, show_llrs))
     return 0
 
 

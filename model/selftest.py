@@ -14,12 +14,15 @@ import sys
 import numpy as np
 from py3gpp import nrCRCEncode, nrPolarEncode, nrRateMatchPolar
 
-from model.decoder import decode_candidate, derate_match, f_function, g_function
+from model.decoder import ListDecoder, decode_candidate, derate_match, f_function, g_function
 from model.encoder import attach_crc, channel, encode, polar_codeword, rate_match
 from model.polar import (A_MAX, A_MIN, PUNCTURING, REPETITION, SHORTENING, Descriptor,
                          check_descriptor, crc_parity, crc_parity_by_powers)
-from model.schedule import TIMING, candidate_timing, size_modes
-from model.vectors import SETS, make_descriptor, random_valid, verify_set
+from model.schedule import (CHECKPOINT_STAGE, COMBINE, F_STEP, G_STEP, TIMING, WORD_BITS,
+                            candidate_timing, checkpoint, first_decode_cycles, is_special,
+                            kept_slots, node_type, program, restore_targets,
+                            resumed_decode_cycles, size_modes, sum_words)
+from model.vectors import SETS, make_descriptor, random_valid, transmit, verify_set
 
 CHECKS = []
 
@@ -135,6 +138,135 @@ def timing_is_consistent():
     assert timing.latency_second == timing.latency_first + TIMING["K_RESTART"] + timing.decode_second + TIMING["K_CRC"]
     equal = candidate_timing(make_descriptor(0, 0, 432, 100, 100))
     assert equal.latency_second == equal.latency_first + 1 and equal.decode_second == 0
+
+
+def mask_pairs():
+    masks = {}
+    for e, n, k, mode, mask in size_modes():
+        masks.setdefault((e, n, mode), []).append(mask)
+    for group in masks.values():
+        for i, second in enumerate(group):
+            for first in group[i + 1:]:
+                yield first, second
+
+
+@check
+def resume_matches_scratch():
+    rng = random.Random(15)
+    count = 0
+    while count < 60:
+        desc = random_valid(rng, 0)
+        code = check_descriptor(desc)
+        if code.equal:
+            continue
+        count += 1
+        llrs = transmit(desc, rng, rng.choice((1.0, 3.0)), sent_index=rng.randint(0, 1))
+        channel_input = derate_match(llrs, code.n, code.e, code.mode)
+        scratch = ListDecoder(code.second.mask, channel_input)
+        scratch.run()
+        point = checkpoint(code.first.mask, code.second.mask)
+        first = ListDecoder(code.first.mask, channel_input)
+        state = first.run(point=point)
+        resumed = ListDecoder.resumed(code.second.mask, state, point)
+        assert resumed.metrics == scratch.metrics, desc
+        assert [p.info for p in resumed.paths] == [p.info for p in scratch.paths], desc
+        assert first.cycle == first_decode_cycles(code.first.mask, code.second.mask)
+        assert resumed.cycle == resumed_decode_cycles(code.first.mask, code.second.mask)
+
+
+@check
+def checkpoint_found_by_walk():
+    # the sequencer's rule: the first node of 16 or more entered by the first decode whose
+    # masks differ and which has size 16 or is special in either set
+    for first, second in mask_pairs():
+        point = checkpoint(first, second)
+        found = None
+        for op in program(first):
+            if op.kind in (COMBINE, G_STEP) or op.stage < CHECKPOINT_STAGE:
+                continue
+            size = op.size
+            span = slice(op.position, op.position + size)
+            special = (is_special(node_type(first, op.position, size), size)
+                       or is_special(node_type(second, op.position, size), size))
+            if first[span] != second[span] and (op.stage == CHECKPOINT_STAGE or special):
+                found = (op.stage, op.position)
+                break
+        assert found == (point.stage, point.position), (found, point)
+        assert point.alive in (1, 2, 4, 8) and point.sum_words <= 4
+        assert point.information_words <= 3
+
+
+def merge_slots(slots, stage, position, beta, log2n):
+    # the partial-sum array's update at the end of a node
+    for s in range(stage + 1, log2n + 1):
+        if position >> (s - 1) & 1:
+            continue
+        size = 1 << (s - 1)
+        if position & (size - 1) == 0:
+            slots[s] = [0] * size
+        block = (position & (size - 1)) >> stage
+        for x in range(size):
+            if (x >> stage) & ~block == 0:
+                slots[s][x] ^= beta[x % (1 << stage)]
+
+
+def walk_slots(operations, log2n, slots, beta_of, reads):
+    codewords = {}
+    for op in operations:
+        if op.kind == F_STEP:
+            continue
+        if op.kind == G_STEP:
+            reads.append((op.stage, op.position, list(slots[op.stage])))
+            left = codewords.get((op.stage - 1, op.position))
+            if left is not None:
+                assert slots[op.stage] == left
+        elif op.kind == COMBINE:
+            half = op.size // 2
+            left = codewords.get((op.stage - 1, op.position))
+            right = codewords.get((op.stage - 1, op.position + half))
+            if left is not None and right is not None:
+                codewords[(op.stage, op.position)] = [a ^ b for a, b in zip(left, right)] + right
+        else:
+            beta = beta_of(op)
+            codewords[(op.stage, op.position)] = beta
+            merge_slots(slots, op.stage, op.position, beta, log2n)
+
+
+@check
+def partial_sums_restored():
+    # the saved words and their restore targets rebuild every slot the resumed decode reads
+    rng = random.Random(16)
+    pairs = list(mask_pairs())
+    for first, second in rng.sample(pairs, 400):
+        log2n = len(first).bit_length() - 1
+        point = checkpoint(first, second)
+        betas = {}
+
+        def beta_of(op):
+            key = (op.stage, op.position, op.kind)
+            if key not in betas:
+                betas[key] = [rng.randint(0, 1) for _ in range(op.size)]
+            return betas[key]
+
+        empty = {s: [rng.randint(0, 1) for _ in range(1 << (s - 1))] for s in range(1, 10)}
+        reference = []
+        walk_slots(program(second), log2n, {s: list(v) for s, v in empty.items()}, beta_of,
+                   reference)
+        slots = {s: list(v) for s, v in empty.items()}
+        walk_slots(program(first)[:point.first_index], log2n, slots, beta_of, [])
+        words = sum_words(point.stage, point.position, log2n)
+        restored = {s: [0] * (1 << (s - 1)) for s in range(1, 10)}
+        if words:
+            top = max(kept_slots(point.stage, point.position, log2n))
+            for word in range(words):
+                bits = slots[top][WORD_BITS * word:WORD_BITS * (word + 1)]
+                for s, target in restore_targets(point.stage, point.position, log2n, word):
+                    width = min(WORD_BITS, 1 << (s - 1))
+                    restored[s][WORD_BITS * target:WORD_BITS * target + width] = bits[:width]
+        resumed = []
+        walk_slots(program(second)[point.second_index:], log2n, restored, beta_of, resumed)
+        skipped = sum(1 for op in program(second)[:point.second_index] if op.kind == G_STEP)
+        assert resumed == reference[skipped:], (point, len(resumed))
 
 
 @check

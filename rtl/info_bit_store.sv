@@ -6,6 +6,15 @@ module info_bit_store (
   input  logic             clone_enable,
   input  logic [8*8-1:0]   clone_select,
 
+  input  logic             copy_enable,
+  input  logic             copy_shift,
+  input  logic             copy_clear,
+  input  logic [2:0]       rotate_span,
+  input  logic [2:0]       save_select,
+  output logic [63:0]      save_word,
+  input  logic [2:0]       load_enable,
+  input  logic [63:0]      load_word,
+
   input  logic             merge_enable,
   input  logic [7:0]       merge_info_base,
   input  logic [3:0]       merge_info_count,
@@ -20,6 +29,9 @@ module info_bit_store (
   logic [BITS-1:0] write_select;
   logic [8:0]      write_end;
   logic [7:0]      gated_clock;
+  logic            copying;
+  logic [8*8-1:0]  select;
+  logic [BITS-1:0] row_load;
 
   // positions written by this node
   assign write_end = {1'b0, merge_info_base} + {5'd0, merge_info_count};
@@ -29,6 +41,34 @@ module info_bit_store (
       write_select[k] = (9'(k) >= {1'b0, merge_info_base}) && (9'(k) < write_end);
     end
   end
+
+  // copy selects: a clone's parents, or for the checkpoint transfers a rotation of the
+  // alive rows by one, row 0 optionally cleared
+  assign copying = clone_enable || copy_enable;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      logic [2:0] next_row;
+      next_row = (3'(p) + 3'd1) & rotate_span;
+      select[8*p +: 8] = clone_select[8*p +: 8];
+      if (copy_enable) begin
+        select[8*p +: 8] = 8'd0;
+        if (copy_shift && 3'(p) <= rotate_span) begin
+          select[8*p + int'(next_row)] = !(copy_clear && p == 0);
+        end else begin
+          select[8*p + p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // checkpoint words of row 0
+  assign save_word = ({64{save_select[0]}} & stored[0][63:0])
+                     | ({64{save_select[1]}} & stored[0][127:64])
+                     | ({64{save_select[2]}} & {28'd0, stored[0][163:128]});
+
+  assign row_load = {{36{load_enable[2]}} & load_word[35:0], {64{load_enable[1]}} & load_word,
+                     {64{load_enable[0]}} & load_word};
 
   for (genvar p = 0; p < 8; p++) begin : g_path
     logic [7:0]      source;
@@ -44,22 +84,24 @@ module info_bit_store (
 
     always_comb begin
       for (int q = 0; q < 8; q++) begin
-        source[q] = clone_enable && clone_select[8*p + q] && (q != p);
+        source[q] = copying && select[8*p + q] && (q != p);
       end
-      keep_clone = clone_enable && clone_select[8*p + p];
+      keep_clone = copying && select[8*p + p];
       for (int k = 0; k < BITS; k++) begin
         logic copied;
-        copied = (keep_clone || (!clone_enable && !write_select[k])) && own_bits[k];
+        copied = (keep_clone || (!copying && !write_select[k])) && own_bits[k];
         for (int q = 0; q < 8; q++) begin
           copied = copied || (source[q] && stored[q][k]);
         end
-        next_bits[k] = copied || (!clone_enable && write_select[k] && rotated[k % 8]);
+        next_bits[k] = copied || (!copying && write_select[k] && rotated[k % 8])
+                       || (p == 0 && row_load[k]);
       end
     end
 
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (rst || merge_enable || (clone_enable && !clone_select[8*p + p])),
+      .enable      (rst || merge_enable || (copying && !select[8*p + p])
+                    || (p == 0 && load_enable != 3'd0)),
       .test_enable (test_enable),
       .gated_clock (gated_clock[p])
     );

@@ -16,7 +16,8 @@ module infoset_gen
   input  logic       lookup_second,
   input  logic [3:0] lookup_stage,
   input  logic [8:0] lookup_position,
-  output logic [2:0] lookup_type
+  output logic [2:0] lookup_type,
+  output logic       lookup_differs
 );
 
   localparam int LANES = 16;
@@ -274,6 +275,15 @@ module infoset_gen
     end
   end
 
+  // blocks where the two masks differ, for the checkpoint of the first decode
+  logic [31:0] block_differs;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 32; b++) begin
+      block_differs[b] <= mask_first[16 * b +: 16] != mask_second[16 * b +: 16];
+    end
+  end
+
   // nodes of 16 and more from whole blocks
   logic [4:0]  first_block;
   logic [4:0]  span;
@@ -343,6 +353,11 @@ module infoset_gen
   assign small_one = segment == width_mask;
   assign small_repetition = segment == last_bit;
   assign small_parity = (segment == (width_mask & 8'hfe)) & (lookup_stage >= 4'd2);
+
+  // only nodes of 16 and more are asked whether their masks differ
+  always_ff @(posedge clk) begin
+    lookup_differs <= |(in_node & block_differs);
+  end
 
   // type, rate-0 first
   logic large_node;

@@ -6,6 +6,8 @@ module metric_sorter (
   input  logic           metric_compare,
   input  logic           metric_select,
   input  logic           metric_single,
+  input  logic           metric_save,
+  input  logic           metric_restore,
 
   input  logic [8*12-1:0] penalty_zero,
   input  logic [8*12-1:0] penalty_one,
@@ -22,6 +24,8 @@ module metric_sorter (
   logic [11:0] metric [8];
   logic [11:0] metric_base;
   logic [7:0]  alive;
+  logic [11:0] kept_metric [8];
+  logic [7:0]  kept_alive;
 
   logic [12:0] candidate_sum [16];
   logic        candidate_full [16];
@@ -124,6 +128,10 @@ module metric_sorter (
       alive <= 8'd1;
       metric_base <= 12'd0;
       metric[0] <= 12'd0;
+    end else if (metric_restore) begin
+      alive <= kept_alive;
+      metric_base <= 12'd0;
+      metric <= kept_metric;
     end else if (metric_select) begin
       metric_base <= chosen_metric[0];
       for (int k = 0; k < 8; k++) begin
@@ -157,6 +165,16 @@ module metric_sorter (
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       path_metric[12*p +: 12] = metric[p] - metric_base;
+    end
+  end
+
+  // list state at the checkpoint, normalised, for the resumed decode
+  always_ff @(posedge clk) begin
+    if (metric_save) begin
+      kept_alive <= alive;
+      for (int p = 0; p < 8; p++) begin
+        kept_metric[p] <= path_metric[12*p +: 12];
+      end
     end
   end
 

@@ -6,6 +6,15 @@ module partial_sum_array (
   input  logic           clone_enable,
   input  logic [8*8-1:0] clone_select,
 
+  input  logic           copy_enable,
+  input  logic           copy_shift,
+  input  logic           copy_clear,
+  input  logic [2:0]     rotate_span,
+  input  logic [7:0]     save_select,
+  output logic [63:0]    save_word,
+  input  logic [7:0]     load_enable,
+  input  logic [63:0]    load_word,
+
   input  logic           merge_enable,
   input  logic [2:0]     merge_stage,
   input  logic [8:0]     merge_position,
@@ -24,6 +33,9 @@ module partial_sum_array (
   logic [9:1]      slot_clear;
   logic [8:0]      high_mask;
   logic [7:0]      gated_clock;
+  logic            copying;
+  logic [8*8-1:0]  select;
+  logic [BITS-1:0] row_load;
 
   function automatic int slot_offset(input int slot);
     slot_offset = (1 << (slot - 1)) - 1;
@@ -42,6 +54,42 @@ module partial_sum_array (
     end
   end
 
+  // copy selects: a clone's parents, or for the checkpoint transfers a rotation of the
+  // alive rows by one, row 0 optionally cleared
+  assign copying = clone_enable || copy_enable;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      logic [2:0] next_row;
+      next_row = (3'(p) + 3'd1) & rotate_span;
+      select[8*p +: 8] = clone_select[8*p +: 8];
+      if (copy_enable) begin
+        select[8*p +: 8] = 8'd0;
+        if (copy_shift && 3'(p) <= rotate_span) begin
+          select[8*p + int'(next_row)] = !(copy_clear && p == 0);
+        end else begin
+          select[8*p + p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // checkpoint words of row 0: slot 6 in the low half of word 0, then slots 7 to 9 whole
+  always_comb begin
+    save_word = {64{save_select[0]}} & {32'd0, partial_sum[0][31 +: 32]};
+    for (int w = 1; w < 8; w++) begin
+      save_word = save_word | ({64{save_select[w]}} & partial_sum[0][64*w-1 +: 64]);
+    end
+  end
+
+  always_comb begin
+    row_load = '0;
+    row_load[31 +: 32] = {32{load_enable[0]}} & load_word[31:0];
+    for (int w = 1; w < 8; w++) begin
+      row_load[64*w-1 +: 64] = {64{load_enable[w]}} & load_word;
+    end
+  end
+
   // per path: copy from the parent on a clone, fold in the node's codeword on a merge
   for (genvar p = 0; p < 8; p++) begin : g_path
     logic [7:0]      source;
@@ -54,10 +102,10 @@ module partial_sum_array (
 
     always_comb begin
       for (int q = 0; q < 8; q++) begin
-        source[q] = clone_enable && clone_select[8*p + q] && (q != p);
+        source[q] = copying && select[8*p + q] && (q != p);
       end
       for (int slot = 1; slot <= 9; slot++) begin
-        keep[slot] = clone_enable ? clone_select[8*p + p] : !slot_clear[slot];
+        keep[slot] = copying ? select[8*p + p] : !slot_clear[slot];
       end
     end
 
@@ -81,11 +129,16 @@ module partial_sum_array (
       end
     end
 
-    assign next_sum = copied ^ ({BITS{!clone_enable}} & merge_select & pattern);
+    if (p == 0) begin : g_load
+      assign next_sum = (copied ^ ({BITS{!copying}} & merge_select & pattern)) | row_load;
+    end else begin : g_keep
+      assign next_sum = copied ^ ({BITS{!copying}} & merge_select & pattern);
+    end
 
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (rst || merge_enable || (clone_enable && !clone_select[8*p + p])),
+      .enable      (rst || merge_enable || (copying && !select[8*p + p])
+                    || (p == 0 && load_enable != 8'd0)),
       .test_enable (test_enable),
       .gated_clock (gated_clock[p])
     );

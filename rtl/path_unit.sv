@@ -28,6 +28,8 @@ module path_unit #(
   input  logic                    metric_select,
   input  logic [11:0]             select_penalty_zero,
   input  logic [11:0]             select_penalty_one,
+  input  logic                    totals_save,
+  input  logic                    totals_restore,
 
   input  logic                    clone_enable,
   input  logic [7:0]              clone_select,
@@ -81,11 +83,14 @@ module path_unit #(
   logic [13:0]       total_positive;
   logic [13:0]       penalty_zero_total;
   logic [13:0]       penalty_one_total;
+  logic [13:0]       kept_zero_total;
+  logic [13:0]       kept_one_total;
 
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (rst || fg_enable || result_valid || held_valid || sort_compare || sort_rank
-                  || penalty_prepare || metric_select || clone_enable),
+                  || penalty_prepare || metric_select || clone_enable || totals_save
+                  || totals_restore),
     .test_enable (test_enable),
     .gated_clock (gated_clock)
   );
@@ -357,7 +362,10 @@ module path_unit #(
   assign penalty_one = (penalty_one_total[13:12] != 2'd0) ? 12'hfff : penalty_one_total[11:0];
 
   always_ff @(posedge gated_clock) begin
-    if (held_valid) begin
+    if (totals_restore) begin
+      penalty_zero_total <= kept_zero_total;
+      penalty_one_total <= kept_one_total;
+    end else if (held_valid) begin
       penalty_zero_total <= total_negative;
       penalty_one_total <= total_positive;
     end else if (metric_select) begin
@@ -379,6 +387,14 @@ module path_unit #(
       end
       penalty_zero_total <= {5'd0, keep ? flip_cost : keep_cost};
       penalty_one_total <= {5'd0, keep ? keep_cost : flip_cost};
+    end
+  end
+
+  // totals of the checkpoint node, which the resumed decode may treat as rate-0 or repetition
+  always_ff @(posedge gated_clock) begin
+    if (totals_save) begin
+      kept_zero_total <= penalty_zero_total;
+      kept_one_total <= penalty_one_total;
     end
   end
 

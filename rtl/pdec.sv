@@ -121,6 +121,7 @@ module pdec (
   logic [3:0] lookup_stage;
   logic [8:0] lookup_position;
   logic [2:0] lookup_type;
+  logic       lookup_differs;
 
   infoset_gen u_infoset_gen (
     .clk             (dclk),
@@ -136,7 +137,8 @@ module pdec (
     .lookup_second   (lookup_second),
     .lookup_stage    (lookup_stage),
     .lookup_position (lookup_position),
-    .lookup_type     (lookup_type)
+    .lookup_type     (lookup_type),
+    .lookup_differs  (lookup_differs)
   );
 
   // de-rate-matcher and channel buffer
@@ -257,6 +259,28 @@ module pdec (
   logic [8:0]  merge_position;
   logic [7:0]  merge_info_base;
   logic [3:0]  merge_info_count;
+  logic        checkpoint_save;
+  logic        totals_save;
+  logic        resume_restore;
+  logic        sum_copy;
+  logic        info_copy;
+  logic        copy_shift;
+  logic        copy_clear;
+  logic [2:0]  rotate_span;
+  logic [7:0]  sum_save_select;
+  logic [2:0]  info_save_select;
+  logic [7:0]  sum_load;
+  logic [2:0]  info_load;
+  logic [63:0] restore_word;
+  logic [63:0] sum_save_word;
+  logic [63:0] info_save_word;
+  logic        checkpoint_read_enable;
+  logic [5:0]  checkpoint_read_address;
+  logic [63:0] checkpoint_read_data;
+  logic        checkpoint_write_enable;
+  logic [5:0]  checkpoint_write_address;
+  logic [63:0] checkpoint_write_data;
+  logic [7:0]  path_alive;
   logic        crc_start;
   logic        crc_error;
   logic [7:0]  crc_k;
@@ -273,73 +297,96 @@ module pdec (
   logic        status_busy;
 
   tree_sequencer u_tree_sequencer (
-    .clk                  (dclk),
-    .rst                  (rst),
-    .cand_valid           (cand_valid),
-    .cand_slot            (cand_slot),
-    .cand_log2n           (cand_log2n),
-    .cand_first_k         (cand_first_k),
-    .cand_second_k        (cand_second_k),
-    .cand_first_a         (cand_first_a),
-    .cand_second_a        (cand_second_a),
-    .cand_first_index     (cand_first_index),
-    .cand_equal           (cand_equal),
-    .cand_error           (cand_error),
-    .cand_tag             (cand_tag),
-    .cand_rnti            (cand_rnti),
-    .cand_done            (cand_done),
-    .lookup_second        (lookup_second),
-    .lookup_stage         (lookup_stage),
-    .lookup_position      (lookup_position),
-    .lookup_type          (lookup_type),
-    .decoder_read_enable  (decoder_read_enable),
-    .decoder_read_address (decoder_read_address),
-    .stage_read_enable    (stage_read_enable),
-    .stage_read_address   (stage_read_address),
-    .stage_write_enable   (stage_write_enable),
-    .stage_write_address  (stage_write_address),
-    .stage_write_mask     (stage_write_mask),
-    .pointer_read_stage   (pointer_read_stage),
-    .pointer_set_enable   (pointer_set_enable),
-    .pointer_set_stage    (pointer_set_stage),
-    .crossbar_channel     (crossbar_channel),
-    .fg_enable            (fg_enable),
-    .fg_g                 (fg_g),
-    .fg_stage             (fg_stage),
-    .fg_high              (fg_high),
-    .fg_first             (fg_first),
-    .sort_compare         (sort_compare),
-    .sort_rank            (sort_rank),
-    .penalty_prepare      (penalty_prepare),
-    .node_kind            (node_kind),
-    .node_stage           (node_stage),
-    .fork_index           (fork_index),
-    .metric_init          (metric_init),
-    .metric_compare       (metric_compare),
-    .metric_select        (metric_select),
-    .metric_single        (metric_single),
-    .clone_enable         (clone_enable),
-    .beta_slot            (beta_slot),
-    .beta_group           (beta_group),
-    .merge_enable         (merge_enable),
-    .merge_stage          (merge_stage),
-    .merge_position       (merge_position),
-    .merge_info_base      (merge_info_base),
-    .merge_info_count     (merge_info_count),
-    .crc_start            (crc_start),
-    .crc_error            (crc_error),
-    .crc_k                (crc_k),
-    .crc_a                (crc_a),
-    .crc_rnti             (crc_rnti),
-    .crc_tag              (crc_tag),
-    .crc_index            (crc_index),
-    .crc_repeat           (crc_repeat),
-    .crc_done             (crc_done),
-    .event_candidate      (event_candidate),
-    .event_error          (event_error),
-    .decode_cycles_first  (decode_cycles_first),
-    .decode_cycles_second (decode_cycles_second),
-    .status_busy          (status_busy)
+    .clk                      (dclk),
+    .rst                      (rst),
+    .cand_valid               (cand_valid),
+    .cand_slot                (cand_slot),
+    .cand_log2n               (cand_log2n),
+    .cand_first_k             (cand_first_k),
+    .cand_second_k            (cand_second_k),
+    .cand_first_a             (cand_first_a),
+    .cand_second_a            (cand_second_a),
+    .cand_first_index         (cand_first_index),
+    .cand_equal               (cand_equal),
+    .cand_error               (cand_error),
+    .cand_tag                 (cand_tag),
+    .cand_rnti                (cand_rnti),
+    .cand_done                (cand_done),
+    .lookup_second            (lookup_second),
+    .lookup_stage             (lookup_stage),
+    .lookup_position          (lookup_position),
+    .lookup_type              (lookup_type),
+    .lookup_differs           (lookup_differs),
+    .decoder_read_enable      (decoder_read_enable),
+    .decoder_read_address     (decoder_read_address),
+    .stage_read_enable        (stage_read_enable),
+    .stage_read_address       (stage_read_address),
+    .stage_write_enable       (stage_write_enable),
+    .stage_write_address      (stage_write_address),
+    .stage_write_mask         (stage_write_mask),
+    .pointer_read_stage       (pointer_read_stage),
+    .pointer_set_enable       (pointer_set_enable),
+    .pointer_set_stage        (pointer_set_stage),
+    .crossbar_channel         (crossbar_channel),
+    .fg_enable                (fg_enable),
+    .fg_g                     (fg_g),
+    .fg_stage                 (fg_stage),
+    .fg_high                  (fg_high),
+    .fg_first                 (fg_first),
+    .sort_compare             (sort_compare),
+    .sort_rank                (sort_rank),
+    .penalty_prepare          (penalty_prepare),
+    .node_kind                (node_kind),
+    .node_stage               (node_stage),
+    .fork_index               (fork_index),
+    .metric_init              (metric_init),
+    .metric_compare           (metric_compare),
+    .metric_select            (metric_select),
+    .metric_single            (metric_single),
+    .clone_enable             (clone_enable),
+    .beta_slot                (beta_slot),
+    .beta_group               (beta_group),
+    .merge_enable             (merge_enable),
+    .merge_stage              (merge_stage),
+    .merge_position           (merge_position),
+    .merge_info_base          (merge_info_base),
+    .merge_info_count         (merge_info_count),
+    .path_alive               (path_alive),
+    .checkpoint_save          (checkpoint_save),
+    .totals_save              (totals_save),
+    .resume_restore           (resume_restore),
+    .sum_copy                 (sum_copy),
+    .info_copy                (info_copy),
+    .copy_shift               (copy_shift),
+    .copy_clear               (copy_clear),
+    .rotate_span              (rotate_span),
+    .sum_save_select          (sum_save_select),
+    .info_save_select         (info_save_select),
+    .sum_load                 (sum_load),
+    .info_load                (info_load),
+    .restore_word             (restore_word),
+    .sum_save_word            (sum_save_word),
+    .info_save_word           (info_save_word),
+    .checkpoint_read_enable   (checkpoint_read_enable),
+    .checkpoint_read_address  (checkpoint_read_address),
+    .checkpoint_read_data     (checkpoint_read_data),
+    .checkpoint_write_enable  (checkpoint_write_enable),
+    .checkpoint_write_address (checkpoint_write_address),
+    .checkpoint_write_data    (checkpoint_write_data),
+    .crc_start                (crc_start),
+    .crc_error                (crc_error),
+    .crc_k                    (crc_k),
+    .crc_a                    (crc_a),
+    .crc_rnti                 (crc_rnti),
+    .crc_tag                  (crc_tag),
+    .crc_index                (crc_index),
+    .crc_repeat               (crc_repeat),
+    .crc_done                 (crc_done),
+    .event_candidate          (event_candidate),
+    .event_error              (event_error),
+    .decode_cycles_first      (decode_cycles_first),
+    .decode_cycles_second     (decode_cycles_second),
+    .status_busy              (status_busy)
   );
 
   // list state shared by the paths
@@ -357,7 +404,6 @@ module pdec (
   logic [8*12-1:0]         select_penalty_zero;
   logic [8*12-1:0]         select_penalty_one;
   logic [8*12-1:0]         path_metric;
-  logic [7:0]              path_alive;
   logic [8*CLONE_BITS-1:0] clone_state_all;
   logic [8*8-1:0]          beta_pattern;
   logic [8*4-1:0]          beta_word;
@@ -375,14 +421,16 @@ module pdec (
   );
 
   pointer_table u_pointer_table (
-    .clk          (dclk),
-    .rst          (rst),
-    .set_enable   (pointer_set_enable),
-    .set_stage    (pointer_set_stage),
-    .clone_enable (clone_enable),
-    .clone_select (clone_select),
-    .read_stage   (pointer_read_stage),
-    .read_select  (read_select)
+    .clk            (dclk),
+    .rst            (rst),
+    .set_enable     (pointer_set_enable),
+    .set_stage      (pointer_set_stage),
+    .clone_enable   (clone_enable),
+    .clone_select   (clone_select),
+    .save_enable    (checkpoint_save),
+    .restore_enable (resume_restore),
+    .read_stage     (pointer_read_stage),
+    .read_select    (read_select)
   );
 
   metric_sorter u_metric_sorter (
@@ -392,6 +440,8 @@ module pdec (
     .metric_compare      (metric_compare),
     .metric_select       (metric_select),
     .metric_single       (metric_single),
+    .metric_save         (checkpoint_save),
+    .metric_restore      (resume_restore),
     .penalty_zero        (penalty_zero),
     .penalty_one         (penalty_one),
     .next_penalty        (next_penalty),
@@ -409,6 +459,14 @@ module pdec (
     .test_enable    (scan_en),
     .clone_enable   (clone_enable),
     .clone_select   (clone_select),
+    .copy_enable    (sum_copy),
+    .copy_shift     (copy_shift),
+    .copy_clear     (copy_clear),
+    .rotate_span    (rotate_span),
+    .save_select    (sum_save_select),
+    .save_word      (sum_save_word),
+    .load_enable    (sum_load),
+    .load_word      (restore_word),
     .merge_enable   (merge_enable),
     .merge_stage    (merge_stage),
     .merge_position (merge_position),
@@ -425,6 +483,14 @@ module pdec (
     .test_enable      (scan_en),
     .clone_enable     (clone_enable),
     .clone_select     (clone_select),
+    .copy_enable      (info_copy),
+    .copy_shift       (copy_shift),
+    .copy_clear       (copy_clear),
+    .rotate_span      (rotate_span),
+    .save_select      (info_save_select),
+    .save_word        (info_save_word),
+    .load_enable      (info_load),
+    .load_word        (restore_word),
     .merge_enable     (merge_enable),
     .merge_info_base  (merge_info_base),
     .merge_info_count (merge_info_count),
@@ -461,6 +527,8 @@ module pdec (
       .metric_select       (metric_select),
       .select_penalty_zero (select_penalty_zero[12*p +: 12]),
       .select_penalty_one  (select_penalty_one[12*p +: 12]),
+      .totals_save         (totals_save),
+      .totals_restore      (resume_restore),
       .clone_enable        (clone_enable),
       .clone_select        (clone_select[8*p +: 8]),
       .clone_bit           (clone_bit[p]),
@@ -484,16 +552,15 @@ module pdec (
     );
   end
 
-  // kept in place for the resumed decode, with both ports idle
   sram_1r1w_64x64 u_psum_checkpoint (
     .clk           (dclk),
-    .read_enable   (1'b0),
-    .read_address  (6'd0),
-    .read_data     (),
-    .write_enable  (1'b0),
-    .write_address (6'd0),
-    .write_mask    (64'd0),
-    .write_data    (64'd0)
+    .read_enable   (checkpoint_read_enable),
+    .read_address  (checkpoint_read_address),
+    .read_data     (checkpoint_read_data),
+    .write_enable  (checkpoint_write_enable),
+    .write_address (checkpoint_write_address),
+    .write_mask    ({64{1'b1}}),
+    .write_data    (checkpoint_write_data)
   );
 
   // crc check and result port

@@ -8,12 +8,16 @@ module pointer_table (
   input  logic           clone_enable,
   input  logic [8*8-1:0] clone_select,
 
+  input  logic           save_enable,
+  input  logic           restore_enable,
+
   input  logic [3:0]     read_stage,
   output logic [8*8-1:0] read_select
 );
 
   // owner of each path's LLRs for node sizes 16 (stage 4) to 256 (stage 8)
   logic [2:0] owner [8][4:8];
+  logic [2:0] kept_owner [8][4:8];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -22,6 +26,8 @@ module pointer_table (
           owner[p][s] <= 3'(p);
         end
       end
+    end else if (restore_enable) begin
+      owner <= kept_owner;
     end else if (clone_enable) begin
       for (int p = 0; p < 8; p++) begin
         for (int s = 4; s <= 8; s++) begin
@@ -41,6 +47,13 @@ module pointer_table (
           end
         end
       end
+    end
+  end
+
+  // pointers at the checkpoint, for the resumed decode
+  always_ff @(posedge clk) begin
+    if (save_enable) begin
+      kept_owner <= owner;
     end
   end
 

@@ -9,8 +9,6 @@ module sram_1r1w_64x64 (
   input  logic [63:0] write_data
 );
 
-  // kept although nothing reads it in this version, since the floorplan places all ten macros
-  (* keep *)
   fakeregfile_64x64 u_sram (
     .rclk      (clk),
     .ren_in    (read_enable),

@@ -20,6 +20,7 @@ module tree_sequencer (
   output logic [3:0]  lookup_stage,
   output logic [8:0]  lookup_position,
   input  logic [2:0]  lookup_type,
+  input  logic        lookup_differs,
 
   output logic        decoder_read_enable,
   output logic [6:0]  decoder_read_address,
@@ -60,6 +61,31 @@ module tree_sequencer (
   output logic [7:0]  merge_info_base,
   output logic [3:0]  merge_info_count,
 
+  input  logic [7:0]  path_alive,
+  output logic        checkpoint_save,
+  output logic        totals_save,
+  output logic        resume_restore,
+
+  output logic        sum_copy,
+  output logic        info_copy,
+  output logic        copy_shift,
+  output logic        copy_clear,
+  output logic [2:0]  rotate_span,
+  output logic [7:0]  sum_save_select,
+  output logic [2:0]  info_save_select,
+  output logic [7:0]  sum_load,
+  output logic [2:0]  info_load,
+  output logic [63:0] restore_word,
+  input  logic [63:0] sum_save_word,
+  input  logic [63:0] info_save_word,
+
+  output logic        checkpoint_read_enable,
+  output logic [5:0]  checkpoint_read_address,
+  input  logic [63:0] checkpoint_read_data,
+  output logic        checkpoint_write_enable,
+  output logic [5:0]  checkpoint_write_address,
+  output logic [63:0] checkpoint_write_data,
+
   output logic        crc_start,
   output logic        crc_error,
   output logic [7:0]  crc_k,
@@ -95,12 +121,20 @@ module tree_sequencer (
     STATE_GAP
   } state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     OP_START,
     OP_STEP,
     OP_LEAF,
-    OP_END
+    OP_END,
+    OP_SAVE,
+    OP_RESTORE
   } op_t;
+
+  typedef enum logic [1:0] {
+    MOVE_SAVE,
+    MOVE_SUMS,
+    MOVE_INFO
+  } move_t;
 
   state_t      state;
   logic        second_pass;
@@ -136,6 +170,7 @@ module tree_sequencer (
   logic        start_step;
   logic        start_leaf;
   logic        start_decode;
+  logic        resume_start;
   logic [3:0]  leaf_info;
 
   logic        issue_valid;
@@ -159,14 +194,87 @@ module tree_sequencer (
   logic [1:0]  leaf_wait;
   logic        leaf_done;
 
-  function automatic logic [6:0] stage_base(input logic [3:0] stage);
+  logic        checkpoint_armed;
+  logic        region_b;
+  logic [8:4]  stage_b;
+  logic        issue_region;
+  logic        data_region;
+  logic        fg_region;
+  logic        write_region;
+  logic        read_region;
+  logic        checkpoint_step;
+  logic        checkpoint_child16;
+  logic        child_special_second;
+  logic        take_checkpoint;
+  logic        save_needed;
+  logic        type_second_first;
+  logic        first_end;
+  logic        checkpoint_saves;
+  logic [2:0]  checkpoint_delay;
+
+  logic [9:6]  kept;
+  logic [3:0]  top_stage;
+  logic [7:0]  kept_bits;
+  logic [2:0]  kept_words;
+  logic [1:0]  kept_info_words;
+  logic [3:0]  resume_stage;
+  logic [8:0]  resume_position;
+  logic [7:0]  resume_info;
+  logic [9:6]  resume_kept;
+  logic [2:0]  resume_base;
+  logic [2:0]  resume_block;
+  logic [2:0]  sum_words;
+  logic [1:0]  info_words;
+
+  logic        move_active;
+  move_t       move_kind;
+  logic [2:0]  move_path;
+  logic [2:0]  move_word;
+  logic [2:0]  move_words;
+  logic        move_path_end;
+  logic        move_end;
+  logic [2:0]  save_row;
+  logic [2:0]  save_info_word;
+  logic        save_info;
+  logic [5:0]  write_address_next;
+  logic        save_valid;
+  logic        save_shift;
+  logic        save_write;
+  logic [5:0]  save_address;
+  logic        load_valid;
+  logic        load_first;
+  logic        load_last;
+  logic        load_info;
+  logic [2:0]  load_word;
+  logic        loaded;
+  logic        loaded_first;
+  logic        loaded_last;
+  logic        loaded_info;
+  logic [7:0]  sum_targets;
+  logic [2:0]  block;
+  logic        final_shift;
+  logic        final_info;
+
+  function automatic logic [5:0] stage_base(input logic [3:0] stage);
     case (stage)
-      4'd8: stage_base = 7'd0;
-      4'd7: stage_base = 7'd32;
-      4'd6: stage_base = 7'd48;
-      4'd5: stage_base = 7'd56;
-      default: stage_base = 7'd60;
+      4'd8: stage_base = 6'd0;
+      4'd7: stage_base = 6'd32;
+      4'd6: stage_base = 6'd48;
+      4'd5: stage_base = 6'd56;
+      default: stage_base = 6'd60;
     endcase
+  endfunction
+
+  function automatic logic special_node(input logic [2:0] node_type, input logic [3:0] stage);
+    case (node_type)
+      TYPE_RATE0, TYPE_REPETITION: special_node = (stage <= 4'd7);
+      TYPE_RATE1: special_node = (stage <= 4'd3);
+      TYPE_SPC: special_node = (stage <= 4'd3) && (stage >= 4'd2);
+      default: special_node = 1'b0;
+    endcase
+    if (stage == 4'd0) begin
+      special_node = 1'b1;
+    end
   endfunction
 
   function automatic logic [5:0] word_count_mask(input logic [3:0] stage);
@@ -275,42 +383,24 @@ module tree_sequencer (
     end
   end
 
-  assign start_decode = (state == STATE_IDLE && cand_valid && !cand_error)
-                        || (state == STATE_CRC_WAIT && crc_done && !second_pass && !equal_sizes);
-  assign lookup_second = second_pass;
+  assign start_decode = (state == STATE_IDLE && cand_valid && !cand_error) || resume_start;
+  assign resume_start = (state == STATE_CRC_WAIT && crc_done && !second_pass && !equal_sizes);
   assign event_candidate = cand_done;
   assign status_busy = (state != STATE_IDLE);
 
   // next node after a step: the child, or the child's left child
   assign child_stage = op_stage - 4'd1;
   assign child_position = op_position | (op_g ? (9'd1 << child_stage) : 9'd0);
+  assign child_special = special_node(lookup_type, child_stage);
 
   always_comb begin
-    child_special = 1'b0;
-    child_kind = KIND_RATE0;
     case (lookup_type)
-      TYPE_RATE0: begin
-        child_special = (child_stage <= 4'd7);
-        child_kind = KIND_RATE0;
-      end
-      TYPE_REPETITION: begin
-        child_special = (child_stage <= 4'd7);
-        child_kind = KIND_REPETITION;
-      end
-      TYPE_RATE1: begin
-        child_special = (child_stage <= 4'd3);
-        child_kind = KIND_RATE1;
-      end
-      TYPE_SPC: begin
-        child_special = (child_stage <= 4'd3) && (child_stage >= 4'd2);
-        child_kind = KIND_SPC;
-      end
-      default: begin
-        child_special = 1'b0;
-      end
+      TYPE_REPETITION: child_kind = KIND_REPETITION;
+      TYPE_RATE1: child_kind = KIND_RATE1;
+      TYPE_SPC: child_kind = KIND_SPC;
+      default: child_kind = KIND_RATE0;
     endcase
     if (child_stage == 4'd0) begin
-      child_special = 1'b1;
       child_kind = (lookup_type == TYPE_RATE1) ? KIND_RATE1 : KIND_RATE0;
     end
   end
@@ -345,8 +435,41 @@ module tree_sequencer (
       OP_START: op_end = 1'b1;
       OP_STEP: op_end = (op_cycle == step_last_cycle);
       OP_LEAF: op_end = leaf_done;
+      OP_SAVE: op_end = move_end;
+      OP_RESTORE: op_end = loaded && loaded_last;
       default: op_end = 1'b1;
     endcase
+  end
+
+  // checkpoint: the first node of 16 or more that the first decode enters, whose two masks
+  // differ and which has size 16 or is special in either set
+  assign type_second_first = checkpoint_armed && !take_checkpoint && next_stage >= 4'd5;
+  assign first_end = (state == STATE_DECODE) && (op == OP_END) && !second_pass && !equal_sizes;
+  assign take_checkpoint = (state == STATE_DECODE) && checkpoint_step && (op == OP_STEP) && op_end
+                           && lookup_differs
+                           && (checkpoint_child16 || child_special || child_special_second);
+
+  // partial-sum slots the resume needs, from the child's lookup address: ancestors whose
+  // left child holds the child and starts before it, every lower one a part of the highest
+  always_comb begin
+    top_stage = 4'd0;
+    for (int s = 6; s <= 9; s++) begin
+      kept[s] = (4'(s) > lookup_stage) && (4'(s) <= log2n) && !lookup_position[s-1]
+                && ((lookup_position & 9'((1 << (s - 1)) - 1)) != 9'd0);
+      if (kept[s]) begin
+        top_stage = 4'(s);
+      end
+    end
+    case (top_stage)
+      4'd9: kept_bits = lookup_position[7:0];
+      4'd8: kept_bits = {1'b0, lookup_position[6:0]};
+      4'd7: kept_bits = {2'd0, lookup_position[5:0]};
+      4'd6: kept_bits = {3'd0, lookup_position[4:0]};
+      default: kept_bits = 8'd0;
+    endcase
+    kept_words = {1'b0, kept_bits[7:6]} + {2'd0, kept_bits[5:0] != 6'd0};
+    kept_info_words = info_count[7:6] + {1'b0, info_count[5:0] != 6'd0};
+    save_needed = (kept != 4'd0) || (info_count != 8'd0);
   end
 
   always_comb begin
@@ -358,15 +481,24 @@ module tree_sequencer (
     if (state == STATE_DECODE && op_end) begin
       case (op)
         OP_START: begin
-          start_step = 1'b1;
-          next_stage = log2n;
-          next_position = 9'd0;
+          if (!second_pass) begin
+            start_step = 1'b1;
+            next_stage = log2n;
+            next_position = 9'd0;
+          end else if (info_words == 2'd0) begin
+            next_stage = child_stage;
+            next_position = child_position;
+            start_leaf = child_special;
+            start_step = !child_special;
+          end
         end
-        OP_STEP: begin
+        OP_STEP, OP_SAVE, OP_RESTORE: begin
           next_stage = child_stage;
           next_position = child_position;
-          start_leaf = child_special;
-          start_step = !child_special;
+          if (!(take_checkpoint && checkpoint_saves)) begin
+            start_leaf = child_special;
+            start_step = !child_special;
+          end
         end
         OP_LEAF: begin
           start_step = !leaf_last;
@@ -391,8 +523,13 @@ module tree_sequencer (
       op_g <= 1'b0;
       info_count <= 8'd0;
       cycle_count <= 16'd0;
+      lookup_second <= 1'b0;
       lookup_stage <= 4'd0;
       lookup_position <= 9'd0;
+      child_special_second <= 1'b0;
+      checkpoint_step <= 1'b0;
+      checkpoint_child16 <= 1'b0;
+      checkpoint_saves <= 1'b0;
       node_kind <= KIND_RATE0;
       node_stage <= 3'd0;
       merge_enable <= 1'b0;
@@ -409,18 +546,39 @@ module tree_sequencer (
       if (state == STATE_DECODE) begin
         cycle_count <= cycle_count + 16'd1;
       end
+      if (op == OP_STEP && op_cycle == 7'd0) begin
+        lookup_second <= second_pass;
+      end
+      if (op == OP_STEP && op_cycle == 7'd1) begin
+        child_special_second <= special_node(lookup_type, lookup_stage);
+      end
+      checkpoint_saves <= save_needed;
       if (start_decode) begin
         op <= OP_START;
         op_cycle <= 7'd0;
-        info_count <= 8'd0;
+        checkpoint_step <= 1'b0;
+        info_count <= resume_start ? resume_info : 8'd0;
         cycle_count <= 16'd1;
+        if (!resume_start) begin
+          lookup_second <= 1'b0;
+        end
       end
+      if (state == STATE_DECODE && op == OP_START && second_pass && info_words != 2'd0) begin
+        op <= OP_RESTORE;
+      end
+      if (take_checkpoint && checkpoint_saves) begin
+        op <= OP_SAVE;
+      end
+      // the second set's type of a child of 16 or more is asked first, for the checkpoint
       if (start_step) begin
         op <= OP_STEP;
         op_cycle <= 7'd0;
         op_stage <= next_stage;
         op_position <= next_position;
         op_g <= next_g;
+        lookup_second <= second_pass || type_second_first;
+        checkpoint_step <= type_second_first;
+        checkpoint_child16 <= (next_stage == 4'd5);
         lookup_stage <= next_stage - 4'd1;
         lookup_position <= next_position | (next_g ? (9'd1 << (next_stage - 4'd1)) : 9'd0);
         if (next_stage >= 4'd5) begin
@@ -453,8 +611,211 @@ module tree_sequencer (
           op_cycle <= 7'd0;
         end
       end
+      // the resumed decode enters the checkpoint node as if its parent's step had ended
+      if (first_end) begin
+        op_stage <= resume_stage + 4'd1;
+        op_position <= resume_position & ~(9'd1 << resume_stage);
+        op_g <= resume_position[resume_stage];
+        lookup_second <= 1'b1;
+        lookup_stage <= resume_stage;
+        lookup_position <= resume_position;
+      end
     end
   end
+
+  // checkpoint state and stage-memory regions
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checkpoint_armed <= 1'b0;
+      region_b <= 1'b0;
+      stage_b <= '0;
+      checkpoint_delay <= 3'd0;
+      resume_stage <= 4'd4;
+      resume_position <= 9'd0;
+      resume_info <= 8'd0;
+      resume_kept <= '0;
+      resume_base <= 3'd0;
+      resume_block <= 3'd0;
+      sum_words <= 3'd0;
+      info_words <= 2'd0;
+      rotate_span <= 3'd0;
+    end else begin
+      checkpoint_delay <= {checkpoint_delay[1:0], take_checkpoint};
+      if (start_decode) begin
+        checkpoint_armed <= !resume_start && !cand_equal;
+        region_b <= resume_start;
+        stage_b <= '0;
+      end
+      if (take_checkpoint) begin
+        checkpoint_armed <= 1'b0;
+        region_b <= 1'b1;
+        resume_stage <= lookup_stage;
+        resume_position <= lookup_position;
+        resume_info <= info_count;
+        resume_kept <= kept;
+        sum_words <= kept_words;
+        info_words <= kept_info_words;
+        rotate_span <= {path_alive[4], path_alive[2], path_alive[1]};
+        case (top_stage)
+          4'd9: begin
+            resume_base <= 3'd4;
+            resume_block <= 3'd0;
+          end
+          4'd8: begin
+            resume_base <= 3'd2;
+            resume_block <= {lookup_position[8], 2'd0};
+          end
+          4'd7: begin
+            resume_base <= 3'd1;
+            resume_block <= {lookup_position[8:7], 1'b0};
+          end
+          default: begin
+            resume_base <= 3'd0;
+            resume_block <= lookup_position[8:6];
+          end
+        endcase
+      end
+      if (start_step && next_stage >= 4'd5 && (region_b || take_checkpoint)) begin
+        stage_b[next_stage - 4'd1] <= 1'b1;
+      end
+    end
+  end
+
+  assign checkpoint_save = checkpoint_delay[0];
+  assign totals_save = checkpoint_delay[2];
+  assign resume_restore = (state == STATE_DECODE) && (op == OP_START) && second_pass;
+
+  // checkpoint transfers, one word a cycle through row 0 of the partial sums and the
+  // information bits: the paths rotate by one after each path's last word, so that every
+  // path passes row 0 and the rows end in their own order
+  assign move_path_end = (move_word == move_words - 3'd1);
+  assign move_end = move_path_end && (move_path == rotate_span);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      move_active <= 1'b0;
+      move_kind <= MOVE_SAVE;
+      move_path <= 3'd0;
+      move_word <= 3'd0;
+      move_words <= 3'd0;
+    end else if (take_checkpoint && checkpoint_saves) begin
+      move_active <= 1'b1;
+      move_kind <= MOVE_SAVE;
+      move_path <= 3'd0;
+      move_word <= 3'd0;
+      move_words <= kept_words + {1'b0, kept_info_words};
+    end else if (first_end && sum_words != 3'd0) begin
+      move_active <= 1'b1;
+      move_kind <= MOVE_SUMS;
+      move_path <= 3'd0;
+      move_word <= 3'd0;
+      move_words <= sum_words;
+    end else if (resume_start && info_words != 2'd0) begin
+      move_active <= 1'b1;
+      move_kind <= MOVE_INFO;
+      move_path <= 3'd0;
+      move_word <= 3'd0;
+      move_words <= {1'b0, info_words};
+    end else if (move_active) begin
+      if (move_end) begin
+        move_active <= 1'b0;
+      end else if (move_path_end) begin
+        move_word <= 3'd0;
+        move_path <= move_path + 3'd1;
+      end else begin
+        move_word <= move_word + 3'd1;
+      end
+    end
+  end
+
+  // save: partial-sum words of the highest kept slot, then the information-bit words. The
+  // selects are registered, so row 0 is read, and the rows rotate, one cycle after the count.
+  assign save_valid = move_active && move_kind == MOVE_SAVE;
+  assign save_info = (move_word >= sum_words);
+  assign save_info_word = move_word - sum_words;
+  assign save_row = resume_base + move_word;
+  assign write_address_next = {move_path, save_info,
+                               save_info ? save_info_word[1:0] : move_word[1:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_save_select <= 8'd0;
+      info_save_select <= 3'd0;
+      save_shift <= 1'b0;
+      save_write <= 1'b0;
+      save_address <= 6'd0;
+      checkpoint_write_enable <= 1'b0;
+      checkpoint_write_address <= 6'd0;
+    end else begin
+      sum_save_select <= (save_valid && !save_info) ? (8'd1 << save_row) : 8'd0;
+      info_save_select <= (save_valid && save_info) ? (3'd1 << save_info_word[1:0]) : 3'd0;
+      save_shift <= save_valid && move_path_end;
+      save_write <= save_valid;
+      save_address <= write_address_next;
+      checkpoint_write_enable <= save_write;
+      checkpoint_write_address <= save_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    checkpoint_write_data <= sum_save_word | info_save_word;
+  end
+
+  // restore: read, register the word, load it into row 0
+  assign checkpoint_read_enable = move_active && move_kind != MOVE_SAVE;
+  assign checkpoint_read_address = {move_path, move_kind == MOVE_INFO, move_word[1:0]};
+
+  // each saved partial-sum word also fills the lower kept slots that cover its positions
+  assign block = resume_block + load_word;
+
+  always_comb begin
+    sum_targets = 8'd0;
+    sum_targets[0] = resume_kept[6] && (block == resume_position[8:6]);
+    sum_targets[1] = resume_kept[7] && (block[2:1] == resume_position[8:7]);
+    sum_targets[2 + int'(block[0])] = resume_kept[8] && (block[2] == resume_position[8]);
+    sum_targets[4 + int'(block[1:0])] = resume_kept[9];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_valid <= 1'b0;
+      load_first <= 1'b0;
+      load_last <= 1'b0;
+      load_info <= 1'b0;
+      load_word <= 3'd0;
+      loaded <= 1'b0;
+      loaded_first <= 1'b0;
+      loaded_last <= 1'b0;
+      loaded_info <= 1'b0;
+      sum_load <= 8'd0;
+      info_load <= 3'd0;
+      final_shift <= 1'b0;
+      final_info <= 1'b0;
+    end else begin
+      load_valid <= checkpoint_read_enable;
+      load_first <= (move_word == 3'd0);
+      load_last <= move_end;
+      load_info <= (move_kind == MOVE_INFO);
+      load_word <= move_word;
+      loaded <= load_valid;
+      loaded_first <= load_first;
+      loaded_last <= load_last;
+      loaded_info <= load_info;
+      sum_load <= (load_valid && !load_info) ? sum_targets : 8'd0;
+      info_load <= (load_valid && load_info) ? (3'd1 << load_word[1:0]) : 3'd0;
+      final_shift <= loaded && loaded_last;
+      final_info <= loaded_info;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    restore_word <= checkpoint_read_data;
+  end
+
+  assign sum_copy = save_shift || (loaded && !loaded_info) || (final_shift && !final_info);
+  assign info_copy = save_shift || (loaded && loaded_info) || (final_shift && final_info);
+  assign copy_shift = save_shift || (loaded && loaded_first) || final_shift;
+  assign copy_clear = loaded && loaded_first;
 
   // read issue, one word a cycle
   always_ff @(posedge clk) begin
@@ -465,6 +826,7 @@ module tree_sequencer (
       issue_stage <= 4'd0;
       issue_channel <= 1'b0;
       issue_g <= 1'b0;
+      issue_region <= 1'b0;
     end else if (start_step && next_stage >= 4'd4) begin
       issue_valid <= 1'b1;
       issue_word <= 6'd0;
@@ -472,6 +834,7 @@ module tree_sequencer (
       issue_stage <= next_stage;
       issue_channel <= (next_stage == log2n);
       issue_g <= next_g;
+      issue_region <= region_b || take_checkpoint;
     end else if (issue_valid && issue_word != issue_last) begin
       issue_word <= issue_word + 6'd1;
     end else begin
@@ -482,8 +845,16 @@ module tree_sequencer (
   assign decoder_read_enable = issue_valid && issue_channel;
   assign decoder_read_address = {slot, issue_word};
   assign stage_read_enable = issue_valid && !issue_channel;
-  assign stage_read_address = stage_base(issue_stage) | {1'b0, issue_word};
+  assign stage_read_address = {read_region, stage_base(issue_stage) | issue_word};
   assign pointer_read_stage = issue_stage;
+
+  // a stage is read from region B once it has been written since the checkpoint
+  always_comb begin
+    case (issue_stage)
+      4'd4, 4'd5, 4'd6, 4'd7, 4'd8: read_region = stage_b[issue_stage];
+      default: read_region = 1'b0;
+    endcase
+  end
 
   // data, f/g and write stages
   always_ff @(posedge clk) begin
@@ -493,14 +864,17 @@ module tree_sequencer (
       data_stage <= 4'd0;
       data_channel <= 1'b0;
       data_g <= 1'b0;
+      data_region <= 1'b0;
       fg_valid <= 1'b0;
       fg_word <= 6'd0;
       fg_stage <= 4'd0;
       fg_g <= 1'b0;
+      fg_region <= 1'b0;
       write_valid <= 1'b0;
       write_word <= 6'd0;
       write_stage <= 4'd0;
       write_high <= 1'b0;
+      write_region <= 1'b0;
     end else begin
       if (start_step && next_stage <= 4'd3) begin
         data_valid <= 1'b1;
@@ -515,14 +889,17 @@ module tree_sequencer (
         data_channel <= issue_channel;
         data_g <= issue_g;
       end
+      data_region <= issue_region;
       fg_valid <= data_valid;
       fg_word <= data_word;
       fg_stage <= data_stage;
       fg_g <= data_g;
+      fg_region <= data_region;
       write_valid <= fg_valid && (fg_stage >= 4'd5);
       write_word <= fg_word & (word_count_mask(fg_stage) >> 1);
       write_stage <= fg_stage - 4'd1;
       write_high <= (fg_word & ~(word_count_mask(fg_stage) >> 1)) != 6'd0;
+      write_region <= fg_region;
     end
   end
 
@@ -533,7 +910,7 @@ module tree_sequencer (
   assign fg_high = fg_word[0];
   assign fg_first = (fg_word == 6'd0);
   assign stage_write_enable = write_valid;
-  assign stage_write_address = stage_base(write_stage) | {1'b0, write_word};
+  assign stage_write_address = {write_region, stage_base(write_stage) | write_word};
   assign stage_write_mask = {{32{write_high}}, {32{!write_high}}};
 
   // leaf schedule
@@ -587,7 +964,7 @@ module tree_sequencer (
     end
   end
 
-  assign metric_init = (op == OP_START) && (state == STATE_DECODE);
+  assign metric_init = (op == OP_START) && (state == STATE_DECODE) && !second_pass;
 
   // every fork of one node follows the previous one within three cycles
   logic [1:0] fork_gap;
@@ -608,6 +985,13 @@ module tree_sequencer (
   always_ff @(posedge clk) begin
     if (!rst && fork_pending && !metric_select) begin
       decision_spacing: assert (fork_gap < 2'd2);
+    end
+  end
+
+  // the partial sums are back in place before the resumed decode starts
+  always_ff @(posedge clk) begin
+    if (!rst && resume_start) begin
+      restored_in_time: assert (!move_active && !load_valid && !loaded && !final_shift);
     end
   end
 

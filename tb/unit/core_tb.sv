@@ -22,6 +22,7 @@ module core_tb;
   logic [3:0]  lookup_stage;
   logic [8:0]  lookup_position;
   logic [2:0]  lookup_type;
+  logic        lookup_differs;
 
   logic        decoder_read_enable;
   logic [6:0]  decoder_read_address;
@@ -57,6 +58,27 @@ module core_tb;
   logic [8:0]  merge_position;
   logic [7:0]  merge_info_base;
   logic [3:0]  merge_info_count;
+  logic        checkpoint_save;
+  logic        totals_save;
+  logic        resume_restore;
+  logic        sum_copy;
+  logic        info_copy;
+  logic        copy_shift;
+  logic        copy_clear;
+  logic [2:0]  rotate_span;
+  logic [7:0]  sum_save_select;
+  logic [2:0]  info_save_select;
+  logic [7:0]  sum_load;
+  logic [2:0]  info_load;
+  logic [63:0] restore_word;
+  logic [63:0] sum_save_word;
+  logic [63:0] info_save_word;
+  logic        checkpoint_read_enable;
+  logic [5:0]  checkpoint_read_address;
+  logic [63:0] checkpoint_read_data;
+  logic        checkpoint_write_enable;
+  logic [5:0]  checkpoint_write_address;
+  logic [63:0] checkpoint_write_data;
   logic        crc_start;
   logic        crc_error;
   logic [7:0]  crc_k;
@@ -117,6 +139,7 @@ module core_tb;
     .lookup_stage         (lookup_stage),
     .lookup_position      (lookup_position),
     .lookup_type          (lookup_type),
+    .lookup_differs       (lookup_differs),
     .decoder_read_enable  (decoder_read_enable),
     .decoder_read_address (decoder_read_address),
     .stage_read_enable    (stage_read_enable),
@@ -151,6 +174,28 @@ module core_tb;
     .merge_position       (merge_position),
     .merge_info_base      (merge_info_base),
     .merge_info_count     (merge_info_count),
+    .path_alive           (path_alive),
+    .checkpoint_save      (checkpoint_save),
+    .totals_save          (totals_save),
+    .resume_restore       (resume_restore),
+    .sum_copy             (sum_copy),
+    .info_copy            (info_copy),
+    .copy_shift           (copy_shift),
+    .copy_clear           (copy_clear),
+    .rotate_span          (rotate_span),
+    .sum_save_select      (sum_save_select),
+    .info_save_select     (info_save_select),
+    .sum_load             (sum_load),
+    .info_load            (info_load),
+    .restore_word         (restore_word),
+    .sum_save_word        (sum_save_word),
+    .info_save_word       (info_save_word),
+    .checkpoint_read_enable   (checkpoint_read_enable),
+    .checkpoint_read_address  (checkpoint_read_address),
+    .checkpoint_read_data     (checkpoint_read_data),
+    .checkpoint_write_enable  (checkpoint_write_enable),
+    .checkpoint_write_address (checkpoint_write_address),
+    .checkpoint_write_data    (checkpoint_write_data),
     .crc_start            (crc_start),
     .crc_error            (crc_error),
     .crc_k                (crc_k),
@@ -193,6 +238,8 @@ module core_tb;
       .metric_select     (metric_select),
       .select_penalty_zero (select_penalty_zero[12*p +: 12]),
       .select_penalty_one  (select_penalty_one[12*p +: 12]),
+      .totals_save       (totals_save),
+      .totals_restore    (resume_restore),
       .clone_enable      (clone_enable),
       .clone_select      (clone_select[8*p +: 8]),
       .clone_bit         (clone_bit[p]),
@@ -225,6 +272,17 @@ module core_tb;
     .write_data    (channel_write_data)
   );
 
+  sram_1r1w_64x64 u_psum_checkpoint (
+    .clk           (clk),
+    .read_enable   (checkpoint_read_enable),
+    .read_address  (checkpoint_read_address),
+    .read_data     (checkpoint_read_data),
+    .write_enable  (checkpoint_write_enable),
+    .write_address (checkpoint_write_address),
+    .write_mask    ({64{1'b1}}),
+    .write_data    (checkpoint_write_data)
+  );
+
   read_crossbar u_read_crossbar (
     .clk               (clk),
     .stage_read_data   (stage_read_data),
@@ -241,6 +299,8 @@ module core_tb;
     .set_stage    (pointer_set_stage),
     .clone_enable (clone_enable),
     .clone_select (clone_select),
+    .save_enable  (checkpoint_save),
+    .restore_enable (resume_restore),
     .read_stage   (pointer_read_stage),
     .read_select  (read_select)
   );
@@ -252,6 +312,8 @@ module core_tb;
     .metric_compare (metric_compare),
     .metric_select  (metric_select),
     .metric_single  (metric_single),
+    .metric_save    (checkpoint_save),
+    .metric_restore (resume_restore),
     .penalty_zero   (penalty_zero),
     .penalty_one    (penalty_one),
     .next_penalty   (next_penalty),
@@ -269,6 +331,14 @@ module core_tb;
     .test_enable    (1'b0),
     .clone_enable   (clone_enable),
     .clone_select   (clone_select),
+    .copy_enable    (sum_copy),
+    .copy_shift     (copy_shift),
+    .copy_clear     (copy_clear),
+    .rotate_span    (rotate_span),
+    .save_select    (sum_save_select),
+    .save_word      (sum_save_word),
+    .load_enable    (sum_load),
+    .load_word      (restore_word),
     .merge_enable   (merge_enable),
     .merge_stage    (merge_stage),
     .merge_position (merge_position),
@@ -285,6 +355,14 @@ module core_tb;
     .test_enable      (1'b0),
     .clone_enable     (clone_enable),
     .clone_select     (clone_select),
+    .copy_enable      (info_copy),
+    .copy_shift       (copy_shift),
+    .copy_clear       (copy_clear),
+    .rotate_span      (rotate_span),
+    .save_select      (info_save_select),
+    .save_word        (info_save_word),
+    .load_enable      (info_load),
+    .load_word        (restore_word),
     .merge_enable     (merge_enable),
     .merge_info_base  (merge_info_base),
     .merge_info_count (merge_info_count),
@@ -316,6 +394,12 @@ module core_tb;
       lookup_type <= 3'd4;
     end else begin
       lookup_type <= 3'd0;
+    end
+    lookup_differs <= 1'b0;
+    for (int i = 0; i < size; i++) begin
+      if (mask_first[lookup_position + 9'(i)] != mask_second[lookup_position + 9'(i)]) begin
+        lookup_differs <= 1'b1;
+      end
     end
   end
 
@@ -441,7 +525,7 @@ module core_tb;
         if (crc_start) begin
           fork
             begin
-              repeat (5) @(negedge clk);
+              repeat (85) @(negedge clk);
               crc_done = 1'b1;
               @(negedge clk);
               crc_done = 1'b0;

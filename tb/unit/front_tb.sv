@@ -84,6 +84,7 @@ module front_tb;
   logic [3:0]  lookup_stage = '0;
   logic [8:0]  lookup_position = '0;
   logic [2:0]  lookup_type;
+  logic        lookup_differs;
 
   llr_ingress #(.K_IN(K_IN)) u_llr_ingress (
     .clk(clk),
@@ -187,7 +188,8 @@ module front_tb;
     .lookup_second(lookup_second),
     .lookup_stage(lookup_stage),
     .lookup_position(lookup_position),
-    .lookup_type(lookup_type)
+    .lookup_type(lookup_type),
+    .lookup_differs(lookup_differs)
   );
 
   // channel buffer
@@ -371,9 +373,10 @@ module front_tb;
             for (int p = 0; p <= stage_positions; p++) begin
               if (p > 0) begin
                 expected_type = types[c * 2048 + second * 1024 + (512 >> stage) + p - 1];
-                if ({1'b0, lookup_type} != expected_type) begin
+                if ({lookup_differs && stage >= 4, lookup_type} != expected_type) begin
                   if (mismatches < 8) begin
-                    $display("ERROR candidate %0d: type of (%0d, %0d, %0d) is %0d, expected %0d", c, second, stage, (p - 1) << stage, lookup_type, expected_type);
+                    $display("ERROR candidate %0d: type of (%0d, %0d, %0d) is %0d, expected %0d", c, second, stage, (p - 1) << stage,
+                             {lookup_differs && stage >= 4, lookup_type}, expected_type);
                   end
                   mismatches++;
                 end

@@ -62,12 +62,14 @@ def pack_data(llrs):
     return word
 
 
-def types_of(mask, log2n):
+def types_of(mask, other, log2n):
+    # bit 3: the two masks differ within a node of 16 or more
     types = [0] * TYPE_SLOTS
     for stage in range(log2n + 1):
         size = 1 << stage
         for position in range(0, 1 << log2n, size):
-            types[(512 >> stage) + (position >> stage)] = node_type(mask, position, size)
+            differs = stage >= 4 and mask[position:position + size] != other[position:position + size]
+            types[(512 >> stage) + (position >> stage)] = node_type(mask, position, size) | differs << 3
     return types
 
 
@@ -134,7 +136,8 @@ def main():
             words[j] = word
         chans.append(words)
         log2n = code.n.bit_length() - 1
-        types.append(types_of(code.first.mask, log2n) + types_of(code.second.mask, log2n))
+        types.append(types_of(code.first.mask, code.second.mask, log2n)
+                     + types_of(code.second.mask, code.first.mask, log2n))
 
     os.makedirs(args.outdir, exist_ok=True)
     with open(os.path.join(args.outdir, "front.beats.hex"), "w") as out:

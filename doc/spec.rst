@@ -49,18 +49,21 @@ Results leave in the order in which the candidates arrived.
        buffer
    * - ``infoset_gen``
      - reliability-sequence ROM, pre-frozen set, information masks of both sizes,
-       descriptor checks, node-type lookup
+       descriptor checks, node-type lookup, masks-differ lookup for the checkpoint
    * - ``tree_sequencer``
-     - depth-first walk of the pruned tree, stage addresses, decode cycle count
+     - depth-first walk of the pruned tree, stage addresses and regions, checkpoint save
+       and resume, decode cycle count
    * - ``path_unit`` (8)
      - four f/g units (``FG_UNITS`` = 4), LLR registers for nodes of 8 and less, rate-0 and
        repetition accumulators, special-node logic
    * - ``read_crossbar``
      - eight 64-bit 8:1 read multiplexers from the stage memories, channel-buffer broadcast
    * - ``pointer_table``
-     - for each path and node size 16 to 256, the stage memory that holds the path's LLRs
+     - for each path and node size 16 to 256, the stage memory that holds the path's LLRs,
+       kept at the checkpoint
    * - ``metric_sorter``
-     - 16 candidate metrics, all-to-all compare, best eight, normalisation, clone selects
+     - 16 candidate metrics, all-to-all compare, best eight, normalisation, clone selects,
+       metrics and alive vector kept at the checkpoint
    * - ``partial_sum_array``
      - 8 x 511 partial-sum flops, copied on clone
    * - ``info_bit_store``
@@ -85,7 +88,7 @@ Results leave in the order in which the candidates arrived.
      - one per path, LLRs of nodes of size 16 to 256
    * - ``u_psum_checkpoint``
      - ``fakeregfile_64x64``
-     - partial sums saved for the resumed decode, eight words per path (not used yet)
+     - partial sums and information bits saved at the checkpoint, eight words per path
 
 Each SRAM sits behind a wrapper (``sram_1r1w_128x64``, ``sram_1r1w_64x64``). A read
 returns its word one cycle after the read edge. The write mask is used for half-word
@@ -323,31 +326,86 @@ Stage memory layout
 
 Each stage memory holds one path's LLRs for node sizes 256, 128, 64, 32 and 16, at base
 words 0, 32, 48, 56 and 60. This is 62 words, 32 + 16 + 8 + 4 + 2 at eight LLRs a word,
-and it fits a region of 64 words. Region A (words 0 to 61) is the working copy. Region B
-(words 64 to 125) is reserved for the resumed decode and is not written yet. Nodes of 8
-and less are held in path-unit registers, which are copied on clone like the rest of the
+and it fits a region of 64 words, region A (words 0 to 61) or region B (words 64 to 125).
+A decode writes region A until its checkpoint and region B after it (see below). Nodes of
+8 and less are held in path-unit registers, which are copied on clone like the rest of the
 path state.
 
 Second decode
 -------------
 
-The second size is decoded by walking the tree again from the root with its own
-information set. The result is exactly what a decode resumed from a checkpoint would give.
-The two sets are nested, so both walks meet the same node types and make the same
-decisions until the first node whose treatment differs. The list state there (metrics,
-pointers, stage LLRs, partial sums and information bits) is therefore the same whether it
-is restored or computed again. Only the cycle count differs.
+The first decode, at the larger size, keeps its list state at a checkpoint node, and the
+second decode resumes there with the smaller size's information set. The two sets are
+nested, so both walks meet the same node types and make the same decisions up to the
+first node whose treatment differs. The list state on entry to that node is the same for
+both sizes, and the resumed decode gives exactly the result of a decode from the root.
+Equal sizes have one decode and no checkpoint.
 
-The resume is planned as follows and not built yet. The checkpoint is taken on entry to
-the first node whose treatment differs between the two sets, or, if that node is smaller
-than 16, on entry to its nearest ancestor of 16 or more, so that every LLR to keep is in a
-stage memory. After the checkpoint, stage writes go to region B and region A keeps the
-checkpointed LLRs, with a region bit in each pointer. The left-sibling partial sums of the
-checkpoint node are its start index d in bits. They are saved to ``u_psum_checkpoint``
-while the sequencer stalls for ``ceil(d/64)`` words per live path, and read back while the
-first result's CRC is checked. Metrics, pointers and the alive count are kept in flops.
-The resumed decode replays the steps below the checkpoint node's ancestor.
-``u_psum_checkpoint`` is in place with its read and write enables held low.
+Checkpoint node
+~~~~~~~~~~~~~~~
+
+Let q be the lowest position that is in ``I_K1`` and not in ``I_K2`` (K1 > K2). The nodes
+that contain q form a path from the root down to q. The first node whose treatment
+differs, in the order of the walk, is the highest node v on this path that either set
+treats as special. Every node the walk enters before v lies before q or is an ancestor of
+v that both sets split. The checkpoint node c is v if v has 16 positions or more, and
+otherwise the ancestor of v with 16 positions, so that the LLRs of c are in a stage
+memory. The root is never special at these sizes, so c is at most a child of the root.
+Its first position is d. If c is the root's left child, d = 0 and no partial sums or
+information bits are kept. If it is the root's right child, d = N/2.
+
+The sequencer finds c during the first decode. At the end of every step into a child of
+16 or more, it takes the child's type in both sets and asks ``infoset_gen`` whether the
+child's two masks differ. The first such child whose masks differ and which has 16
+positions or is special in either set is c.
+
+Checkpoint
+~~~~~~~~~~
+
+The checkpoint is taken when the step of c's parent has written c's LLRs, before c's own
+operation. The path metrics (normalised), the alive vector, the pointers and each path's
+rate-0 and repetition penalty totals of c are kept in flops. Stage writes go to region B
+from then on, and a stage is read from region B once it has been written there since the
+checkpoint. Region A is not written again before the resume, so the LLRs of c and of its
+ancestors stay in place without a copy. The decode then stalls while it writes, for each
+alive path, these words to ``u_psum_checkpoint``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - words (path p)
+     - count
+     - content
+   * - 8p to 8p+3
+     - ``ceil(b / 64)``
+     - bits 0 to b-1 of the partial-sum slot of the highest ancestor of c whose left child
+       contains c and starts before d, where b is d minus that left child's first position
+   * - 8p+4 to 8p+6
+     - ``ceil(I / 64)``
+     - the I information bits decided before d
+
+The stall is ``(ceil(b / 64) + ceil(I / 64)) * L_c`` cycles, where ``L_c`` is the number
+of alive paths at c (1, 2, 4 or 8), and depends on the descriptor alone. Every other
+ancestor slot that has decoded bits before d holds a part of the kept slot, and it is
+filled from the same words at the resume. The codewords of the left siblings on the way to
+c are not kept, since no G step after the resume reads them. The information bits are
+kept rather than rebuilt from partial sums by the inverse polar transform, which would
+need a transform and a compaction network over up to 496 positions a path. Words leave
+through row 0 of ``partial_sum_array`` and ``info_bit_store``, and the alive rows rotate
+by one after each path's last word, so that they end in their own order.
+
+Resume
+~~~~~~
+
+While the first result's CRC is checked, the partial-sum words return to row 0 in the same
+rotation, at most 35 cycles, within ``K_CRC``. The kept slot's words and the parts of them
+that the lower slots hold are written, and the rest of each row is cleared. The resumed
+decode starts in the cycle after ``crc_done``. In its first cycle the metrics, alive vector,
+pointers and penalty totals return from their flops, and stage reads go to region A again
+while writes stay in region B. The information bits are read back next, in
+``ceil(I / 64) * L_c + K_RESTORE`` cycles, because the CRC check reads the first decode's
+bits until it ends. The decode then enters c with the smaller set as if c's parent step
+had just ended, and walks on to the end of the tree.
 
 Schedule and latency
 --------------------
@@ -388,13 +446,28 @@ computes this schedule, and the RTL follows it cycle for cycle.
      - ``K_OUT``
    * - error results, from the decode start to both results being queued
      - ``K_ERROR``
+   * - from the first result being queued to the second decode's start
+     - ``K_RESTART``
+   * - checkpoint stall of the first decode
+     - ``(ceil(b / 64) + ceil(I / 64)) * L_c``
+   * - information-bit restore of the resumed decode, I > 0
+     - ``ceil(I / 64) * L_c + K_RESTORE``
 
 A rate-0 or repetition node of 16 and more takes its penalties from accumulators that sum
 the node's LLRs while the parent's step produces them. The decode cycle count D of an
 information set is ``K_DSTART`` plus the sum over its operations plus ``K_DEND``. The
 partial-sum merge at the end of a node and the node-type lookups take no cycles of their
-own. The
-first decode takes D1 cycles and the second D2.
+own.
+
+With two different sizes the first decode also stalls at its checkpoint, and the second
+decode resumes there:
+
+* D1 = ``K_DSTART`` + the sum over the first set's operations + the checkpoint stall +
+  ``K_DEND``
+* D2 = ``K_DSTART`` + the information-bit restore (0 when I = 0) + the sum over the
+  second set's operations from c on + ``K_DEND``
+
+With equal sizes D1 has no stall and there is no D2.
 
 A decode starts at the latest of three times: ``K_IN`` cycles after the edge that accepts
 the candidate's last beat, the cycle in which the decoder becomes free, and the cycle in
@@ -405,8 +478,8 @@ cycles from the edge that accepts the candidate's last beat to the edge at which
 ``res_valid`` rises, with the decoder idle and ``res_ready`` high.
 
 * first result: ``K_IN + D1 + K_CRC + K_OUT``
-* second result, different sizes: the first result's latency ``+ D2 + K_CRC``, since the
-  second decode starts when the first CRC check ends
+* second result, different sizes: the first result's latency ``+ K_RESTART + D2 + K_CRC``,
+  since the second decode starts in the cycle after the first CRC check ends
 * second result, equal sizes: one cycle after the first
 * error results: ``K_IN + K_ERROR + K_OUT`` and one cycle more, counted from the last beat
   of an invalid candidate or from the ``llr_sop`` beat that interrupts a candidate
@@ -570,10 +643,10 @@ SRAM views are typical only, so timing and power figures that rest on them are e
 Not built yet
 -------------
 
-* The checkpoint and the resumed decode. The second decode runs from scratch, so the
-  resumed-decode bound of 660 cycles is missed.
 * Rate-1 and SPC nodes are special only up to size 8 (planned 32), and F and G steps are
-  not overlapped. Without them the full decode and the first-result latency at N = 512
-  exceed their bounds. The figures are in :doc:`latency_table`.
+  not overlapped. Without them the full decode, the resumed decode and the first-result
+  latency at N = 512 exceed their bounds. The first differing node often lies early in the
+  tree, so a resumed decode can still walk most of it. The figures are in
+  :doc:`latency_table`.
 * The flow stages after placement: clock tree with the SRAM clock buffers, routing, Vt
   recovery and the hand-off views.

@@ -21,8 +21,9 @@ from model.polar import (A_MAX, A_MIN, PUNCTURING, REPETITION, SHORTENING, Descr
 from model.schedule import (CHECKPOINT_STAGE, COMBINE, F_STEP, G_STEP, TIMING, WORD_BITS,
                             candidate_timing, checkpoint, first_decode_cycles, is_special,
                             kept_slots, node_type, program, restore_targets,
-                            resumed_decode_cycles, size_modes, sum_words)
-from model.vectors import SETS, make_descriptor, random_valid, transmit, verify_set
+                            resumed_decode_cycles, scan, size_modes, sum_words)
+from model.vectors import (SETS, make_descriptor, random_valid, transmit, verify_set,
+                           workload_set)
 
 CHECKS = []
 
@@ -267,6 +268,13 @@ def partial_sums_restored():
         walk_slots(program(second)[point.second_index:], log2n, restored, beta_of, resumed)
         skipped = sum(1 for op in program(second)[:point.second_index] if op.kind == G_STEP)
         assert resumed == reference[skipped:], (point, len(resumed))
+
+
+@check
+def workload_holds_worst_resume():
+    _, e, a1, a2 = scan().worst_second
+    assert any((item.desc.e, item.desc.a1, item.desc.a2) == (e, a1, a2)
+               for item in workload_set()), (e, a1, a2)
 
 
 @check

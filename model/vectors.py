@@ -71,7 +71,9 @@ def random_offset(rng):
 def workload_set():
     rng = random.Random(1001)
     items = []
-    fixed = [(432, 140, 139, 2.0), (864, 140, 100, 2.0), (432, 139, 140, 1.0), (864, 12, 140, 2.0)]
+    # the last pair is the worst resumed decode of the schedule scan
+    fixed = [(432, 140, 139, 2.0), (864, 140, 100, 2.0), (432, 139, 140, 1.0), (864, 12, 140, 2.0),
+             (864, 129, 132, 2.0)]
     for tag, (e, a1, a2, offset) in enumerate(fixed):
         desc = make_descriptor(tag, rng.getrandbits(16), e, a1, a2)
         items.append(Item(desc, transmit(desc, rng, offset)))

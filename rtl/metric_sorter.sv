@@ -128,10 +128,6 @@ module metric_sorter (
       alive <= 8'd1;
       metric_base <= 12'd0;
       metric[0] <= 12'd0;
-    end else if (metric_restore) begin
-      alive <= kept_alive;
-      metric_base <= 12'd0;
-      metric <= kept_metric;
     end else if (metric_select) begin
       metric_base <= chosen_metric[0];
       for (int k = 0; k < 8; k++) begin
@@ -140,6 +136,10 @@ module metric_sorter (
           alive[k] <= alive[k / 2];
         end
       end
+    end else if (metric_restore) begin
+      alive <= kept_alive;
+      metric_base <= 12'd0;
+      metric <= kept_metric;
     end
   end
 

@@ -362,10 +362,7 @@ module path_unit #(
   assign penalty_one = (penalty_one_total[13:12] != 2'd0) ? 12'hfff : penalty_one_total[11:0];
 
   always_ff @(posedge gated_clock) begin
-    if (totals_restore) begin
-      penalty_zero_total <= kept_zero_total;
-      penalty_one_total <= kept_one_total;
-    end else if (held_valid) begin
+    if (held_valid) begin
       penalty_zero_total <= total_negative;
       penalty_one_total <= total_positive;
     end else if (metric_select) begin
@@ -387,6 +384,9 @@ module path_unit #(
       end
       penalty_zero_total <= {5'd0, keep ? flip_cost : keep_cost};
       penalty_one_total <= {5'd0, keep ? keep_cost : flip_cost};
+    end else if (totals_restore) begin
+      penalty_zero_total <= kept_zero_total;
+      penalty_one_total <= kept_one_total;
     end
   end
 

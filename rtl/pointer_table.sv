@@ -26,8 +26,6 @@ module pointer_table (
           owner[p][s] <= 3'(p);
         end
       end
-    end else if (restore_enable) begin
-      owner <= kept_owner;
     end else if (clone_enable) begin
       for (int p = 0; p < 8; p++) begin
         for (int s = 4; s <= 8; s++) begin
@@ -47,6 +45,8 @@ module pointer_table (
           end
         end
       end
+    end else if (restore_enable) begin
+      owner <= kept_owner;
     end
   end
 

@@ -352,7 +352,9 @@ v that both sets split. The checkpoint node c is v if v has 16 positions or more
 otherwise the ancestor of v with 16 positions, so that the LLRs of c are in a stage
 memory. The root is never special at these sizes, so c is at most a child of the root.
 Its first position is d. If c is the root's left child, d = 0 and no partial sums or
-information bits are kept. If it is the root's right child, d = N/2.
+information bits are kept. If it is the root's right child, d = N/2. With the NR
+reliability sequence neither occurs: c has 16 positions at N = 128, 16 or 32 at N = 256
+and 16 to 128 at N = 512.
 
 The sequencer finds c during the first decode. At the end of every step into a child of
 16 or more, it takes the child's type in both sets and asks ``infoset_gen`` whether the

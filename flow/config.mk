@@ -3,6 +3,14 @@ export DESIGN_NICKNAME = pdec
 export PLATFORM = asap7
 
 export SYNTH_HDL_FRONTEND = slang
+
+# the partial-sum array unrolls 8 x 511 bits of 8-way copy selects, past slang's default
+# limit of generate steps
+export SYNTH_SLANG_ARGS = --max-generate-steps 4000000
+
+# the largest inferred memory is the payload deinterleaving table of crc_check, a constant
+# 128 x 64 ROM that maps to gates
+export SYNTH_MEMORY_MAX_BITS = 8192
 export SDC_FILE = $(PROJECT_DIR)/constraints/pdec_func.sdc
 
 # slow corner, with the fast Vt flavours available to the mapper

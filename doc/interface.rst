@@ -205,7 +205,7 @@ Results
      - content
    * - [139:0]
      - payload
-     - bit j is ``a_j`` for j below A, zero above
+     - the payload as an A-bit number with ``a_0`` most significant (``a_j`` in bit A-1-j), zero above
    * - [147:140]
      - tag
      - the descriptor's tag

@@ -294,7 +294,9 @@ A path's ``crc_ok`` is set when ``p_0`` to ``p_7`` match, and its ``rnti_ok`` wh
 to ``p_23`` match. The selected path is the one with the lowest PM among the alive paths
 that have both flags, ties to the lower index. If no path has both, it is the alive path
 with the lowest PM, again ties to the lower index. The result carries that path's payload
-and flags.
+and flags. The payload is given as an A-bit number with ``a_0`` as its most significant bit,
+so ``a_j`` is in bit A-1-j of the result and the bits above A-1 are zero. The deinterleaved
+bit of entry ``PI_max[m]`` then goes to result bit ``139 - PI_max[m]`` for every A.
 
 Metric loop
 -----------

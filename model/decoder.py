@@ -37,7 +37,7 @@ class Result(NamedTuple):
     def pack(self):
         word = 0
         for j, bit in enumerate(self.payload):
-            word |= bit << j
+            word |= bit << (len(self.payload) - 1 - j)
         return (word
                 | self.tag << 140
                 | self.index << 148

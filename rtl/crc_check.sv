@@ -283,9 +283,9 @@ module crc_check
     end
   end
 
-  // payload of the selected path, deinterleaved and aligned to a_0
+  // payload of the selected path, deinterleaved. PI_max value v goes to bit 139 - v, so a_j
+  // lands at bit A - 1 - j for every A and no shift by 140 - A is needed
   logic [PAYLOAD_ENTRIES-1:0] selected_entries;
-  logic [PAYLOAD_BITS-1:0]    interleaved;
   logic [PAYLOAD_BITS-1:0]    payload;
 
   always_comb begin
@@ -296,15 +296,13 @@ module crc_check
   end
 
   always_comb begin
-    interleaved = '0;
+    payload = '0;
     for (int m = 0; m < PAYLOAD_ENTRIES; m++) begin
       if (int'(INTERLEAVER_PATTERN[m]) < PAYLOAD_BITS) begin
-        interleaved[INTERLEAVER_PATTERN[m]] = selected_entries[m];
+        payload[PAYLOAD_BITS - 1 - int'(INTERLEAVER_PATTERN[m])] = selected_entries[m];
       end
     end
   end
-
-  assign payload = interleaved >> shift;
 
   // result port: the output register takes a result only when it is free, and a repeated
   // result stays in it with the size index toggled, so the held scan state and the output

@@ -27,24 +27,36 @@ module info_bit_store (
 
   logic [BITS-1:0] stored [8];
   logic [BITS-1:0] write_select;
-  logic [8:0]      write_end;
   logic [7:0]      gated_clock;
   logic            copying;
   logic [8*8-1:0]  select;
   logic [BITS-1:0] row_load;
+  logic [BITS-1:0] hold_bit;
+  logic [BITS-1:0] write_bit;
+  logic [3:0]      octet_end;
+  logic [7:0]      octet_mask;
+  logic [7:0]      next_octet_mask;
 
-  // positions written by this node
-  assign write_end = {1'b0, merge_info_base} + {5'd0, merge_info_count};
+  // positions written by this node, as octets: the rest of the base octet and the start of
+  // the next one
+  assign octet_end = {1'b0, merge_info_base[2:0]} + merge_info_count;
 
   always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      octet_mask[s] = (4'(s) >= {1'b0, merge_info_base[2:0]}) && (4'(s) < octet_end);
+      next_octet_mask[s] = (4'(s + 8) < octet_end);
+    end
     for (int k = 0; k < BITS; k++) begin
-      write_select[k] = (9'(k) >= {1'b0, merge_info_base}) && (9'(k) < write_end);
+      write_select[k] = ((merge_info_base[7:3] == 5'(k / 8)) && octet_mask[k % 8])
+                        || ((merge_info_base[7:3] + 5'd1 == 5'(k / 8)) && next_octet_mask[k % 8]);
     end
   end
 
   // copy selects: a clone's parents, or for the checkpoint transfers a rotation of the
   // alive rows by one, row 0 optionally cleared
   assign copying = clone_enable || copy_enable;
+  assign hold_bit = {BITS{!copying}} & ~write_select;
+  assign write_bit = {BITS{!copying}} & write_select;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -89,12 +101,11 @@ module info_bit_store (
       keep_clone = copying && select[8*p + p];
       for (int k = 0; k < BITS; k++) begin
         logic copied;
-        copied = (keep_clone || (!copying && !write_select[k])) && own_bits[k];
+        copied = (keep_clone && own_bits[k]) || (hold_bit[k] && own_bits[k]);
         for (int q = 0; q < 8; q++) begin
           copied = copied || (source[q] && stored[q][k]);
         end
-        next_bits[k] = copied || (!copying && write_select[k] && rotated[k % 8])
-                       || (p == 0 && row_load[k]);
+        next_bits[k] = copied || (write_bit[k] && rotated[k % 8]) || (p == 0 && row_load[k]);
       end
     end
 
@@ -112,6 +123,14 @@ module info_bit_store (
 
     assign stored[p] = own_bits;
     assign path_bits[BITS*p +: BITS] = own_bits;
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (!rst && merge_enable) begin
+      assert (merge_info_count <= 4'd8)
+        else $error("info_bit_store: more than 8 information bits in one node");
+    end
   end
 
 endmodule

@@ -1,6 +1,6 @@
 module path_unit #(
   parameter int FG_UNITS = 4,
-  parameter int CLONE_BITS = 209
+  parameter int CLONE_BITS = 153
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -59,7 +59,6 @@ module path_unit #(
   logic              operand_beta [4];
   logic signed [7:0] fg_out [FG_UNITS];
 
-  logic [6:0]        sorted_magnitude [8];
   logic [2:0]        order [8];
   logic [7:0]        decided;
   logic              parity_kept;
@@ -187,6 +186,8 @@ module path_unit #(
 
   // penalties of the next fork for either decision of this fork
   logic [2:0]  next_index;
+  logic [6:0]  least_magnitude;
+  logic [6:0]  second_magnitude;
   logic [6:0]  next_magnitude;
   logic        next_keep;
   logic        this_keep;
@@ -194,11 +195,13 @@ module path_unit #(
   logic [8:0]  flip_down;
 
   assign next_index = fork_index + 3'd1;
-  assign next_magnitude = sorted_magnitude[next_index];
+  assign least_magnitude = magnitude[order[0]];
+  assign second_magnitude = magnitude[order[1]];
+  assign next_magnitude = magnitude[order[next_index]];
   assign next_keep = decided[order[next_index]];
   assign this_keep = decided[order[fork_index]];
-  assign flip_up = {2'd0, next_magnitude} + {2'd0, sorted_magnitude[0]};
-  assign flip_down = {2'd0, next_magnitude} - {2'd0, sorted_magnitude[0]};
+  assign flip_up = {2'd0, next_magnitude} + {2'd0, least_magnitude};
+  assign flip_down = {2'd0, next_magnitude} - {2'd0, least_magnitude};
 
   always_comb begin
     for (int u = 0; u < 2; u++) begin
@@ -219,7 +222,6 @@ module path_unit #(
   logic signed [7:0]     source_llr4 [4];
   logic signed [7:0]     source_llr2 [2];
   logic signed [7:0]     source_llr1;
-  logic [6:0]            source_magnitude [8];
   logic [2:0]            source_order [8];
   logic [7:0]            source_decided;
   logic                  source_parity_kept;
@@ -237,8 +239,7 @@ module path_unit #(
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       source_llr8[j] = source[8*j +: 8];
-      source_magnitude[j] = source[120 + 7*j +: 7];
-      source_order[j] = source[176 + 3*j +: 3];
+      source_order[j] = source[120 + 3*j +: 3];
     end
     for (int j = 0; j < 4; j++) begin
       source_llr4[j] = source[64 + 8*j +: 8];
@@ -247,15 +248,14 @@ module path_unit #(
       source_llr2[j] = source[96 + 8*j +: 8];
     end
     source_llr1 = source[112 +: 8];
-    source_decided = source[200 +: 8];
-    source_parity_kept = source[208];
+    source_decided = source[144 +: 8];
+    source_parity_kept = source[152];
   end
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       clone_state[8*j +: 8] = llr8[j];
-      clone_state[120 + 7*j +: 7] = sorted_magnitude[j];
-      clone_state[176 + 3*j +: 3] = order[j];
+      clone_state[120 + 3*j +: 3] = order[j];
     end
     for (int j = 0; j < 4; j++) begin
       clone_state[64 + 8*j +: 8] = llr4[j];
@@ -264,8 +264,8 @@ module path_unit #(
       clone_state[96 + 8*j +: 8] = llr2[j];
     end
     clone_state[112 +: 8] = llr1;
-    clone_state[200 +: 8] = decided;
-    clone_state[208] = parity_kept;
+    clone_state[144 +: 8] = decided;
+    clone_state[152] = parity_kept;
   end
 
   // decision of this fork applied to the parent's codeword
@@ -374,13 +374,13 @@ module path_unit #(
       logic [8:0] flip_cost;
       if (node_kind == KIND_SPC) begin
         keep = decided[order[1]];
-        keep_cost = parity_kept ? 9'd0 : {2'd0, sorted_magnitude[0]};
-        flip_cost = parity_kept ? ({2'd0, sorted_magnitude[1]} + {2'd0, sorted_magnitude[0]})
-                                : {2'd0, sorted_magnitude[1]};
+        keep_cost = parity_kept ? 9'd0 : {2'd0, least_magnitude};
+        flip_cost = parity_kept ? ({2'd0, second_magnitude} + {2'd0, least_magnitude})
+                                : {2'd0, second_magnitude};
       end else begin
         keep = decided[order[0]];
         keep_cost = 9'd0;
-        flip_cost = {2'd0, sorted_magnitude[0]};
+        flip_cost = {2'd0, least_magnitude};
       end
       penalty_zero_total <= {5'd0, keep ? flip_cost : keep_cost};
       penalty_one_total <= {5'd0, keep ? keep_cost : flip_cost};
@@ -416,7 +416,6 @@ module path_unit #(
         for (int t = 0; t < 8; t++) begin
           if (rank[j] == 3'(t)) begin
             order[t] <= 3'(j);
-            sorted_magnitude[t] <= magnitude[j];
           end
         end
         if (rank[j] == 3'd0) begin
@@ -430,7 +429,6 @@ module path_unit #(
         parity_kept <= 1'b1;
       end
     end else if (clone_enable) begin
-      sorted_magnitude <= source_magnitude;
       order <= source_order;
       decided <= cloned_decided;
       parity_kept <= cloned_parity_kept;

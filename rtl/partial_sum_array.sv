@@ -27,11 +27,13 @@ module partial_sum_array (
 );
 
   localparam int BITS = 511;
+  localparam int WORDS = 126;
 
   logic [BITS-1:0] partial_sum [8];
   logic [BITS-1:0] merge_select;
   logic [9:1]      slot_clear;
   logic [8:0]      high_mask;
+  logic [WORDS-1:0] word_select;
   logic [7:0]      gated_clock;
   logic            copying;
   logic [8*8-1:0]  select;
@@ -87,6 +89,17 @@ module partial_sum_array (
     row_load[31 +: 32] = {32{load_enable[0]}} & load_word[31:0];
     for (int w = 1; w < 8; w++) begin
       row_load[64*w-1 +: 64] = {64{load_enable[w]}} & load_word;
+    end
+  end
+
+  // word of the g step read, one-hot over the four-bit groups of slots 4 to 9, which lie
+  // back to back from bit 7
+  always_comb begin
+    for (int slot = 4; slot <= 9; slot++) begin
+      for (int g = 0; g < (1 << (slot - 3)); g++) begin
+        word_select[(1 << (slot - 3)) - 2 + g] = (beta_slot == 4'(slot))
+                                                  && ((beta_group & 6'((1 << (slot - 3)) - 1)) == 6'(g));
+      end
     end
   end
 
@@ -150,16 +163,17 @@ module partial_sum_array (
     assign partial_sum[p] = own_sum;
 
     // left-child codeword for the g step, aligned with the crossbar register
+    logic [3:0] beta_read;
+
+    always_comb begin
+      beta_read = 4'd0;
+      for (int w = 0; w < WORDS; w++) begin
+        beta_read = beta_read | ({4{word_select[w]}} & own_sum[7 + 4*w +: 4]);
+      end
+    end
+
     always_ff @(posedge clk) begin
-      case (beta_slot)
-        4'd4: beta_word[4*p +: 4] <= partial_sum[p][slot_offset(4) + 4*beta_group[0] +: 4];
-        4'd5: beta_word[4*p +: 4] <= partial_sum[p][slot_offset(5) + 4*beta_group[1:0] +: 4];
-        4'd6: beta_word[4*p +: 4] <= partial_sum[p][slot_offset(6) + 4*beta_group[2:0] +: 4];
-        4'd7: beta_word[4*p +: 4] <= partial_sum[p][slot_offset(7) + 4*beta_group[3:0] +: 4];
-        4'd8: beta_word[4*p +: 4] <= partial_sum[p][slot_offset(8) + 4*beta_group[4:0] +: 4];
-        4'd9: beta_word[4*p +: 4] <= partial_sum[p][slot_offset(9) + 4*beta_group[5:0] +: 4];
-        default: beta_word[4*p +: 4] <= 4'd0;
-      endcase
+      beta_word[4*p +: 4] <= beta_read;
     end
 
     assign beta_small[7*p +: 7] = partial_sum[p][6:0];

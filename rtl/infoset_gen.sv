@@ -325,7 +325,13 @@ module infoset_gen
   logic       small_repetition;
   logic       small_parity;
 
-  assign octet = lookup_second ? mask_second[8 * lookup_position[8:3] +: 8] : mask_first[8 * lookup_position[8:3] +: 8];
+  always_comb begin
+    octet = 8'd0;
+    for (int w = 0; w < 64; w++) begin
+      octet = octet | ({8{lookup_position[8:3] == 6'(w) && !lookup_second}} & mask_first[8 * w +: 8])
+                    | ({8{lookup_position[8:3] == 6'(w) && lookup_second}} & mask_second[8 * w +: 8]);
+    end
+  end
 
   always_comb begin
     case (lookup_stage)

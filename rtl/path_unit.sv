@@ -1,6 +1,6 @@
 module path_unit #(
   parameter int FG_UNITS = 4,
-  parameter int CLONE_BITS = 153
+  parameter int CLONE_BITS = 167
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -59,6 +59,9 @@ module path_unit #(
   logic              operand_beta [4];
   logic signed [7:0] fg_out [FG_UNITS];
 
+  logic [6:0]        least_magnitude;
+  logic [6:0]        second_magnitude;
+  logic [6:0]        next_magnitude;
   logic [2:0]        order [8];
   logic [7:0]        decided;
   logic              parity_kept;
@@ -186,18 +189,12 @@ module path_unit #(
 
   // penalties of the next fork for either decision of this fork
   logic [2:0]  next_index;
-  logic [6:0]  least_magnitude;
-  logic [6:0]  second_magnitude;
-  logic [6:0]  next_magnitude;
   logic        next_keep;
   logic        this_keep;
   logic [8:0]  flip_up;
   logic [8:0]  flip_down;
 
   assign next_index = fork_index + 3'd1;
-  assign least_magnitude = magnitude[order[0]];
-  assign second_magnitude = magnitude[order[1]];
-  assign next_magnitude = magnitude[order[next_index]];
   assign next_keep = decided[order[next_index]];
   assign this_keep = decided[order[fork_index]];
   assign flip_up = {2'd0, next_magnitude} + {2'd0, least_magnitude};
@@ -222,6 +219,10 @@ module path_unit #(
   logic signed [7:0]     source_llr4 [4];
   logic signed [7:0]     source_llr2 [2];
   logic signed [7:0]     source_llr1;
+  logic [6:0]            source_least;
+  logic [6:0]            source_next;
+  logic [2:0]            later_index;
+  logic [6:0]            later_magnitude;
   logic [2:0]            source_order [8];
   logic [7:0]            source_decided;
   logic                  source_parity_kept;
@@ -250,7 +251,14 @@ module path_unit #(
     source_llr1 = source[112 +: 8];
     source_decided = source[144 +: 8];
     source_parity_kept = source[152];
+    source_least = source[153 +: 7];
+    source_next = source[160 +: 7];
   end
+
+  // magnitude for the fork after the next one, looked up before the clone so that the
+  // metric loop reads only registers
+  assign later_index = fork_index + 3'd2;
+  assign later_magnitude = magnitude[order[later_index]];
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -266,6 +274,8 @@ module path_unit #(
     clone_state[112 +: 8] = llr1;
     clone_state[144 +: 8] = decided;
     clone_state[152] = parity_kept;
+    clone_state[153 +: 7] = least_magnitude;
+    clone_state[160 +: 7] = later_magnitude;
   end
 
   // decision of this fork applied to the parent's codeword
@@ -419,6 +429,15 @@ module path_unit #(
           end
         end
         if (rank[j] == 3'd0) begin
+          least_magnitude <= magnitude[j];
+        end
+        if (rank[j] == 3'd1) begin
+          second_magnitude <= magnitude[j];
+        end
+        if (rank[j] == next_index) begin
+          next_magnitude <= magnitude[j];
+        end
+        if (rank[j] == 3'd0) begin
           least = 3'(j);
         end
       end
@@ -429,6 +448,8 @@ module path_unit #(
         parity_kept <= 1'b1;
       end
     end else if (clone_enable) begin
+      least_magnitude <= source_least;
+      next_magnitude <= source_next;
       order <= source_order;
       decided <= cloned_decided;
       parity_kept <= cloned_parity_kept;

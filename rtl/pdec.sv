@@ -390,7 +390,7 @@ module pdec (
   );
 
   // list state shared by the paths
-  localparam int CLONE_BITS = 153;
+  localparam int CLONE_BITS = 167;
 
   logic [8*64-1:0]         stage_read_data;
   logic [8*64-1:0]         stage_write_data;

@@ -2,7 +2,7 @@
 
 module core_tb;
 
-  localparam int CLONE_BITS = 153;
+  localparam int CLONE_BITS = 167;
 
   logic clk = 1'b0;
   logic rst = 1'b1;

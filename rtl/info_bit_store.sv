@@ -3,19 +3,19 @@ module info_bit_store (
   input  logic             rst,
   input  logic             test_enable,
 
-  input  logic             clone_enable,
+  input  logic             clone_next,
   input  logic [8*8-1:0]   clone_select,
 
-  input  logic             copy_enable,
-  input  logic             copy_shift,
-  input  logic             copy_clear,
+  input  logic             copy_next,
+  input  logic             copy_shift_next,
+  input  logic             copy_clear_next,
   input  logic [2:0]       rotate_span,
   input  logic [2:0]       save_select,
   output logic [63:0]      save_word,
   input  logic [2:0]       load_enable,
   input  logic [63:0]      load_word,
 
-  input  logic             merge_enable,
+  input  logic             merge_next,
   input  logic [7:0]       merge_info_base,
   input  logic [3:0]       merge_info_count,
   input  logic [8*8-1:0]   info_bits,
@@ -32,13 +32,32 @@ module info_bit_store (
   logic            copying;
   logic [8*8-1:0]  select;
   logic [BITS-1:0] row_load;
+  logic            clone_enable;
+  logic            copy_enable;
+  logic            merge_enable;
+  logic [8*8-1:0]  copy_select;
+
+  // The controls are registered here from the sequencer's copies of the cycle before, and
+  // the merge positions, held through the leaf, are decoded a cycle ahead (none on a copy).
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clone_enable <= 1'b0;
+      copy_enable <= 1'b0;
+      merge_enable <= 1'b0;
+    end else begin
+      clone_enable <= clone_next;
+      copy_enable <= copy_next;
+      merge_enable <= merge_next;
+    end
+  end
 
   // positions written by this node
   assign write_end = {1'b0, merge_info_base} + {5'd0, merge_info_count};
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int k = 0; k < BITS; k++) begin
-      write_select[k] = (9'(k) >= {1'b0, merge_info_base}) && (9'(k) < write_end);
+      write_select[k] <= (9'(k) >= {1'b0, merge_info_base}) && (9'(k) < write_end)
+                         && !clone_next && !copy_next;
     end
   end
 
@@ -46,21 +65,20 @@ module info_bit_store (
   // alive rows by one, row 0 optionally cleared
   assign copying = clone_enable || copy_enable;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
       logic [2:0] next_row;
       next_row = (3'(p) + 3'd1) & rotate_span;
-      select[8*p +: 8] = clone_select[8*p +: 8];
-      if (copy_enable) begin
-        select[8*p +: 8] = 8'd0;
-        if (copy_shift && 3'(p) <= rotate_span) begin
-          select[8*p + int'(next_row)] = !(copy_clear && p == 0);
-        end else begin
-          select[8*p + p] = 1'b1;
-        end
+      copy_select[8*p +: 8] <= 8'd0;
+      if (copy_shift_next && 3'(p) <= rotate_span) begin
+        copy_select[8*p + int'(next_row)] <= !(copy_clear_next && p == 0);
+      end else begin
+        copy_select[8*p + p] <= 1'b1;
       end
     end
   end
+
+  assign select = copy_enable ? copy_select : clone_select;
 
   // checkpoint words of row 0
   assign save_word = ({64{save_select[0]}} & stored[0][63:0])
@@ -72,7 +90,7 @@ module info_bit_store (
 
   for (genvar p = 0; p < 8; p++) begin : g_path
     logic [7:0]      source;
-    logic            keep_clone;
+    logic            keep_own;
     logic [7:0]      rotated;
     logic [15:0]     doubled;
     logic [BITS-1:0] next_bits;
@@ -86,14 +104,14 @@ module info_bit_store (
       for (int q = 0; q < 8; q++) begin
         source[q] = copying && select[8*p + q] && (q != p);
       end
-      keep_clone = copying && select[8*p + p];
+      keep_own = !copying || select[8*p + p];
       for (int k = 0; k < BITS; k++) begin
         logic copied;
-        copied = (keep_clone || (!copying && !write_select[k])) && own_bits[k];
+        copied = keep_own && !write_select[k] && own_bits[k];
         for (int q = 0; q < 8; q++) begin
           copied = copied || (source[q] && stored[q][k]);
         end
-        next_bits[k] = copied || (!copying && write_select[k] && rotated[k % 8])
+        next_bits[k] = copied || (write_select[k] && rotated[k % 8])
                        || (p == 0 && row_load[k]);
       end
     end

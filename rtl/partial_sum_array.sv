@@ -3,19 +3,19 @@ module partial_sum_array (
   input  logic           rst,
   input  logic           test_enable,
 
-  input  logic           clone_enable,
+  input  logic           clone_next,
   input  logic [8*8-1:0] clone_select,
 
-  input  logic           copy_enable,
-  input  logic           copy_shift,
-  input  logic           copy_clear,
+  input  logic           copy_next,
+  input  logic           copy_shift_next,
+  input  logic           copy_clear_next,
   input  logic [2:0]     rotate_span,
   input  logic [7:0]     save_select,
   output logic [63:0]    save_word,
   input  logic [7:0]     load_enable,
   input  logic [63:0]    load_word,
 
-  input  logic           merge_enable,
+  input  logic           merge_next,
   input  logic [2:0]     merge_stage,
   input  logic [8:0]     merge_position,
   input  logic [8*8-1:0] beta_pattern,
@@ -36,20 +36,41 @@ module partial_sum_array (
   logic            copying;
   logic [8*8-1:0]  select;
   logic [BITS-1:0] row_load;
+  logic            clone_enable;
+  logic            copy_enable;
+  logic            merge_enable;
+  logic [8*8-1:0]  copy_select;
 
   function automatic int slot_offset(input int slot);
     slot_offset = (1 << (slot - 1)) - 1;
   endfunction
+
+  // The controls are registered here from the sequencer's copies of the cycle before, and
+  // the merge address, held through the leaf, is decoded a cycle ahead. A merge never
+  // coincides with a copy, the decode is cleared for one all the same.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clone_enable <= 1'b0;
+      copy_enable <= 1'b0;
+      merge_enable <= 1'b0;
+    end else begin
+      clone_enable <= clone_next;
+      copy_enable <= copy_next;
+      merge_enable <= merge_next;
+    end
+  end
+
   // bits of each slot that receive the node's codeword
   assign high_mask = ~((9'd1 << merge_stage) - 9'd1);
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int slot = 1; slot <= 9; slot++) begin
       logic in_range;
       in_range = (slot > int'(merge_stage)) && !merge_position[slot-1];
-      slot_clear[slot] = in_range && ((merge_position & 9'((1 << (slot - 1)) - 1)) == 9'd0);
+      slot_clear[slot] <= in_range && ((merge_position & 9'((1 << (slot - 1)) - 1)) == 9'd0);
       for (int x = 0; x < (1 << (slot - 1)); x++) begin
-        merge_select[slot_offset(slot) + x] = in_range && ((9'(x) & ~merge_position & high_mask) == 9'd0);
+        merge_select[slot_offset(slot) + x] <= in_range && !clone_next && !copy_next
+                                               && ((9'(x) & ~merge_position & high_mask) == 9'd0);
       end
     end
   end
@@ -58,21 +79,20 @@ module partial_sum_array (
   // alive rows by one, row 0 optionally cleared
   assign copying = clone_enable || copy_enable;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
       logic [2:0] next_row;
       next_row = (3'(p) + 3'd1) & rotate_span;
-      select[8*p +: 8] = clone_select[8*p +: 8];
-      if (copy_enable) begin
-        select[8*p +: 8] = 8'd0;
-        if (copy_shift && 3'(p) <= rotate_span) begin
-          select[8*p + int'(next_row)] = !(copy_clear && p == 0);
-        end else begin
-          select[8*p + p] = 1'b1;
-        end
+      copy_select[8*p +: 8] <= 8'd0;
+      if (copy_shift_next && 3'(p) <= rotate_span) begin
+        copy_select[8*p + int'(next_row)] <= !(copy_clear_next && p == 0);
+      end else begin
+        copy_select[8*p + p] <= 1'b1;
       end
     end
   end
+
+  assign select = copy_enable ? copy_select : clone_select;
 
   // checkpoint words of row 0: slot 6 in the low half of word 0, then slots 7 to 9 whole
   always_comb begin
@@ -130,9 +150,9 @@ module partial_sum_array (
     end
 
     if (p == 0) begin : g_load
-      assign next_sum = (copied ^ ({BITS{!copying}} & merge_select & pattern)) | row_load;
+      assign next_sum = (copied ^ (merge_select & pattern)) | row_load;
     end else begin : g_keep
-      assign next_sum = copied ^ ({BITS{!copying}} & merge_select & pattern);
+      assign next_sum = copied ^ (merge_select & pattern);
     end
 
     clock_gate u_clock_gate (

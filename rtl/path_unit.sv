@@ -1,27 +1,25 @@
 module path_unit #(
   parameter int FG_UNITS = 4,
-  parameter int CLONE_BITS = 209
+  parameter int CLONE_BITS = 209,
+  parameter int LOOKAHEAD_BITS = 20
 ) (
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    test_enable,
 
-  input  logic                    fg_enable,
-  input  logic                    fg_g,
-  input  logic [3:0]              fg_stage,
-  input  logic                    fg_high,
+  input  logic                    fg_next_enable,
+  input  logic                    fg_next_g,
+  input  logic [3:0]              fg_next_stage,
+  input  logic                    fg_next_high,
+  input  logic                    fg_next_first,
   input  logic [63:0]             read_word,
   input  logic [3:0]              beta_word,
   input  logic [6:0]              beta_small,
   output logic [63:0]             write_data,
-  input  logic                    fg_first,
 
   input  logic                    sort_compare,
-  input  logic                    sort_rank,
-  input  logic                    penalty_prepare,
   input  logic [1:0]              node_kind,
   input  logic [2:0]              node_stage,
-  input  logic [2:0]              fork_index,
   output logic [11:0]             penalty_zero,
   output logic [11:0]             penalty_one,
   output logic [47:0]             next_penalty,
@@ -31,11 +29,12 @@ module path_unit #(
   input  logic                    totals_save,
   input  logic                    totals_restore,
 
-  input  logic                    clone_enable,
   input  logic [7:0]              clone_select,
   input  logic                    clone_bit,
   input  logic [8*CLONE_BITS-1:0] clone_state_all,
   output logic [CLONE_BITS-1:0]   clone_state,
+  input  logic [8*LOOKAHEAD_BITS-1:0] lookahead_all,
+  output logic [LOOKAHEAD_BITS-1:0]   lookahead,
 
   output logic [7:0]              beta_pattern,
   output logic [7:0]              info_bits
@@ -47,6 +46,19 @@ module path_unit #(
   localparam logic [1:0] KIND_SPC = 2'd3;
 
   logic              gated_clock;
+
+  logic              fg_enable;
+  logic              fg_g;
+  logic [3:0]        fg_stage;
+  logic              fg_high;
+  logic              fg_first;
+  logic              sort_rank;
+  logic              penalty_prepare;
+  logic              clone_enable;
+  logic [2:0]        fork_index;
+  logic [1:0]        leaf_kind;
+  logic [2:0]        leaf_stage;
+  logic [7:0]        leaf_valid;
 
   logic signed [7:0] llr8 [8];
   logic signed [7:0] llr4 [4];
@@ -94,6 +106,48 @@ module path_unit #(
     .test_enable (test_enable),
     .gated_clock (gated_clock)
   );
+
+  // local copies of the sequencer's controls, which it issues a cycle early
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fg_enable <= 1'b0;
+      sort_rank <= 1'b0;
+      penalty_prepare <= 1'b0;
+      clone_enable <= 1'b0;
+    end else begin
+      fg_enable <= fg_next_enable;
+      sort_rank <= sort_compare;
+      penalty_prepare <= sort_rank;
+      clone_enable <= metric_select;
+    end
+  end
+
+  // the leaf's kind and size are needed as issued only in the sort_compare cycle
+  always_ff @(posedge clk) begin
+    leaf_kind <= node_kind;
+    leaf_stage <= node_stage;
+    for (int j = 0; j < 8; j++) begin
+      leaf_valid[j] <= (j < (1 << node_stage));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fg_g <= fg_next_g;
+    fg_stage <= fg_next_stage;
+    fg_high <= fg_next_high;
+    fg_first <= fg_next_first;
+  end
+
+  // fork count of the leaf, the first SPC fork is t = 1
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fork_index <= 3'd0;
+    end else if (sort_compare) begin
+      fork_index <= (node_kind == KIND_SPC) ? 3'd1 : 3'd0;
+    end else if (clone_enable) begin
+      fork_index <= fork_index + 3'd1;
+    end
+  end
 
   // f/g operands by parent size
   always_comb begin
@@ -186,28 +240,72 @@ module path_unit #(
   assign write_data = {result[3], result[2], result[1], result[0], result[3], result[2], result[1], result[0]};
 
   // penalties of the next fork for either decision of this fork
-  logic [2:0]  next_index;
-  logic [6:0]  next_magnitude;
+  // They are registered a cycle ahead of cycle B, so that cycle B only selects. In a clone
+  // cycle they come from the parent's lookahead, which was taken one fork further on; the
+  // forks in between never touch the bits that it reads.
+  logic [8:0]  next_up;
+  logic [8:0]  next_down;
   logic        next_keep;
-  logic        this_keep;
-  logic [8:0]  flip_up;
-  logic [8:0]  flip_down;
+  logic        next_parity;
+  logic [8:0]  own_up;
+  logic [8:0]  own_down;
+  logic        own_keep;
+  logic        own_parity;
+  logic [8:0]  ahead_up;
+  logic [8:0]  ahead_down;
+  logic        ahead_keep;
+  logic        ahead_parity;
+  logic [LOOKAHEAD_BITS-1:0] source_lookahead;
 
-  assign next_index = fork_index + 3'd1;
-  assign next_magnitude = sorted_magnitude[next_index];
-  assign next_keep = decided[order[next_index]];
-  assign this_keep = decided[order[fork_index]];
-  assign flip_up = {2'd0, next_magnitude} + {2'd0, sorted_magnitude[0]};
-  assign flip_down = {2'd0, next_magnitude} - {2'd0, sorted_magnitude[0]};
+  function automatic logic [8:0] flip_up(input logic [1:0] kind, input logic [6:0] next,
+                                         input logic [6:0] least);
+    flip_up = (kind == KIND_SPC) ? ({2'd0, next} + {2'd0, least}) : {2'd0, next};
+  endfunction
+
+  function automatic logic [8:0] flip_down(input logic [1:0] kind, input logic [6:0] next,
+                                           input logic [6:0] least);
+    flip_down = (kind == KIND_SPC) ? ({2'd0, next} - {2'd0, least}) : {2'd0, next};
+  endfunction
+
+  always_comb begin
+    logic [2:0] next_index;
+    logic [2:0] later_index;
+    next_index = fork_index + 3'd1;
+    later_index = fork_index + 3'd2;
+    own_up = flip_up(leaf_kind, sorted_magnitude[next_index], sorted_magnitude[0]);
+    own_down = flip_down(leaf_kind, sorted_magnitude[next_index], sorted_magnitude[0]);
+    own_keep = decided[order[next_index]];
+    own_parity = parity_kept ^ decided[order[fork_index]];
+    ahead_up = flip_up(leaf_kind, sorted_magnitude[later_index], sorted_magnitude[0]);
+    ahead_down = flip_down(leaf_kind, sorted_magnitude[later_index], sorted_magnitude[0]);
+    ahead_keep = decided[order[later_index]];
+    ahead_parity = parity_kept ^ decided[order[fork_index]] ^ decided[order[next_index]];
+  end
+
+  always_ff @(posedge clk) begin
+    lookahead <= {ahead_parity, ahead_keep, ahead_down, ahead_up};
+  end
+
+  always_comb begin
+    source_lookahead = '0;
+    for (int q = 0; q < 8; q++) begin
+      source_lookahead = source_lookahead
+                         | ({LOOKAHEAD_BITS{clone_select[q]}} & lookahead_all[LOOKAHEAD_BITS*q +: LOOKAHEAD_BITS]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clone_enable) begin
+      {next_parity, next_keep, next_down, next_up} <= source_lookahead ^ {clone_bit, 19'd0};
+    end else begin
+      {next_parity, next_keep, next_down, next_up} <= {own_parity, own_keep, own_down, own_up};
+    end
+  end
 
   always_comb begin
     for (int u = 0; u < 2; u++) begin
       logic [11:0] flip_cost;
-      if (node_kind == KIND_SPC) begin
-        flip_cost = (parity_kept ^ (1'(u) != this_keep)) ? {3'd0, flip_up} : {3'd0, flip_down};
-      end else begin
-        flip_cost = {5'd0, next_magnitude};
-      end
+      flip_cost = (next_parity ^ 1'(u)) ? {3'd0, next_up} : {3'd0, next_down};
       next_penalty[24*u +: 12] = next_keep ? flip_cost : 12'd0;
       next_penalty[24*u + 12 +: 12] = next_keep ? 12'd0 : flip_cost;
     end
@@ -274,7 +372,7 @@ module path_unit #(
   always_comb begin
     cloned_decided = source_decided;
     cloned_parity_kept = source_parity_kept;
-    case (node_kind)
+    case (leaf_kind)
       KIND_RATE0: begin
         cloned_decided = 8'd0;
       end
@@ -358,21 +456,28 @@ module path_unit #(
   end
 
   // penalty registers: running totals during a step, leaf penalties otherwise
-  assign penalty_zero = (penalty_zero_total[13:12] != 2'd0) ? 12'hfff : penalty_zero_total[11:0];
-  assign penalty_one = (penalty_one_total[13:12] != 2'd0) ? 12'hfff : penalty_one_total[11:0];
+  // The saturated copies for the sorter are registers too, which keeps the saturation out
+  // of cycle A.
+  function automatic logic [11:0] saturate(input logic [13:0] total);
+    saturate = (total[13:12] != 2'd0) ? 12'hfff : total[11:0];
+  endfunction
 
   always_ff @(posedge gated_clock) begin
     if (held_valid) begin
       penalty_zero_total <= total_negative;
       penalty_one_total <= total_positive;
+      penalty_zero <= saturate(total_negative);
+      penalty_one <= saturate(total_positive);
     end else if (metric_select) begin
       penalty_zero_total <= {2'd0, select_penalty_zero};
       penalty_one_total <= {2'd0, select_penalty_one};
+      penalty_zero <= select_penalty_zero;
+      penalty_one <= select_penalty_one;
     end else if (penalty_prepare) begin
       logic       keep;
       logic [8:0] keep_cost;
       logic [8:0] flip_cost;
-      if (node_kind == KIND_SPC) begin
+      if (leaf_kind == KIND_SPC) begin
         keep = decided[order[1]];
         keep_cost = parity_kept ? 9'd0 : {2'd0, sorted_magnitude[0]};
         flip_cost = parity_kept ? ({2'd0, sorted_magnitude[1]} + {2'd0, sorted_magnitude[0]})
@@ -384,9 +489,13 @@ module path_unit #(
       end
       penalty_zero_total <= {5'd0, keep ? flip_cost : keep_cost};
       penalty_one_total <= {5'd0, keep ? keep_cost : flip_cost};
+      penalty_zero <= {3'd0, keep ? flip_cost : keep_cost};
+      penalty_one <= {3'd0, keep ? keep_cost : flip_cost};
     end else if (totals_restore) begin
       penalty_zero_total <= kept_zero_total;
       penalty_one_total <= kept_one_total;
+      penalty_zero <= saturate(kept_zero_total);
+      penalty_one <= saturate(kept_one_total);
     end
   end
 
@@ -423,7 +532,7 @@ module path_unit #(
           least = 3'(j);
         end
       end
-      if (node_kind == KIND_SPC) begin
+      if (leaf_kind == KIND_SPC) begin
         decided[least] <= decided[least] ^ parity;
         parity_kept <= !parity;
       end else begin
@@ -441,15 +550,15 @@ module path_unit #(
   logic [7:0] transformed;
 
   always_comb begin
-    case (node_stage)
+    case (leaf_stage)
       3'd0: beta_pattern = {8{decided[0]}};
       3'd1: beta_pattern = {4{decided[1:0]}};
       3'd2: beta_pattern = {2{decided[3:0]}};
       default: beta_pattern = decided;
     endcase
-    transformed = decided & node_valid;
+    transformed = decided & leaf_valid;
     for (int l = 0; l < 3; l++) begin
-      if (l < int'(node_stage)) begin
+      if (l < int'(leaf_stage)) begin
         for (int i = 0; i < 8; i++) begin
           if ((i & (1 << l)) == 0) begin
             transformed[i] = transformed[i] ^ transformed[i | (1 << l)];
@@ -457,7 +566,7 @@ module path_unit #(
         end
       end
     end
-    case (node_kind)
+    case (leaf_kind)
       KIND_RATE1: info_bits = transformed;
       KIND_SPC: info_bits = {1'b0, transformed[7:1]};
       KIND_REPETITION: info_bits = {7'd0, decided[0]};

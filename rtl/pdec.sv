@@ -236,17 +236,14 @@ module pdec (
   logic        pointer_set_enable;
   logic [3:0]  pointer_set_stage;
   logic        crossbar_channel;
-  logic        fg_enable;
-  logic        fg_g;
-  logic [3:0]  fg_stage;
-  logic        fg_high;
-  logic        fg_first;
+  logic        fg_next_enable;
+  logic        fg_next_g;
+  logic [3:0]  fg_next_stage;
+  logic        fg_next_high;
+  logic        fg_next_first;
   logic        sort_compare;
-  logic        sort_rank;
-  logic        penalty_prepare;
   logic [1:0]  node_kind;
   logic [2:0]  node_stage;
-  logic [2:0]  fork_index;
   logic        metric_init;
   logic        metric_compare;
   logic        metric_select;
@@ -254,7 +251,7 @@ module pdec (
   logic        clone_enable;
   logic [3:0]  beta_slot;
   logic [5:0]  beta_group;
-  logic        merge_enable;
+  logic        merge_next;
   logic [2:0]  merge_stage;
   logic [8:0]  merge_position;
   logic [7:0]  merge_info_base;
@@ -262,10 +259,10 @@ module pdec (
   logic        checkpoint_save;
   logic        totals_save;
   logic        resume_restore;
-  logic        sum_copy;
-  logic        info_copy;
-  logic        copy_shift;
-  logic        copy_clear;
+  logic        sum_copy_next;
+  logic        info_copy_next;
+  logic        copy_shift_next;
+  logic        copy_clear_next;
   logic [2:0]  rotate_span;
   logic [7:0]  sum_save_select;
   logic [2:0]  info_save_select;
@@ -328,17 +325,14 @@ module pdec (
     .pointer_set_enable       (pointer_set_enable),
     .pointer_set_stage        (pointer_set_stage),
     .crossbar_channel         (crossbar_channel),
-    .fg_enable                (fg_enable),
-    .fg_g                     (fg_g),
-    .fg_stage                 (fg_stage),
-    .fg_high                  (fg_high),
-    .fg_first                 (fg_first),
+    .fg_next_enable           (fg_next_enable),
+    .fg_next_g                (fg_next_g),
+    .fg_next_stage            (fg_next_stage),
+    .fg_next_high             (fg_next_high),
+    .fg_next_first            (fg_next_first),
     .sort_compare             (sort_compare),
-    .sort_rank                (sort_rank),
-    .penalty_prepare          (penalty_prepare),
     .node_kind                (node_kind),
     .node_stage               (node_stage),
-    .fork_index               (fork_index),
     .metric_init              (metric_init),
     .metric_compare           (metric_compare),
     .metric_select            (metric_select),
@@ -346,7 +340,7 @@ module pdec (
     .clone_enable             (clone_enable),
     .beta_slot                (beta_slot),
     .beta_group               (beta_group),
-    .merge_enable             (merge_enable),
+    .merge_next               (merge_next),
     .merge_stage              (merge_stage),
     .merge_position           (merge_position),
     .merge_info_base          (merge_info_base),
@@ -355,10 +349,10 @@ module pdec (
     .checkpoint_save          (checkpoint_save),
     .totals_save              (totals_save),
     .resume_restore           (resume_restore),
-    .sum_copy                 (sum_copy),
-    .info_copy                (info_copy),
-    .copy_shift               (copy_shift),
-    .copy_clear               (copy_clear),
+    .sum_copy_next            (sum_copy_next),
+    .info_copy_next           (info_copy_next),
+    .copy_shift_next          (copy_shift_next),
+    .copy_clear_next          (copy_clear_next),
     .rotate_span              (rotate_span),
     .sum_save_select          (sum_save_select),
     .info_save_select         (info_save_select),
@@ -391,6 +385,7 @@ module pdec (
 
   // list state shared by the paths
   localparam int CLONE_BITS = 209;
+  localparam int LOOKAHEAD_BITS = 20;
 
   logic [8*64-1:0]         stage_read_data;
   logic [8*64-1:0]         stage_write_data;
@@ -405,6 +400,7 @@ module pdec (
   logic [8*12-1:0]         select_penalty_one;
   logic [8*12-1:0]         path_metric;
   logic [8*CLONE_BITS-1:0] clone_state_all;
+  logic [8*LOOKAHEAD_BITS-1:0] lookahead_all;
   logic [8*8-1:0]          beta_pattern;
   logic [8*4-1:0]          beta_word;
   logic [8*7-1:0]          beta_small;
@@ -457,17 +453,17 @@ module pdec (
     .clk            (dclk),
     .rst            (rst),
     .test_enable    (scan_en),
-    .clone_enable   (clone_enable),
+    .clone_next     (metric_select),
     .clone_select   (clone_select),
-    .copy_enable    (sum_copy),
-    .copy_shift     (copy_shift),
-    .copy_clear     (copy_clear),
+    .copy_next      (sum_copy_next),
+    .copy_shift_next (copy_shift_next),
+    .copy_clear_next (copy_clear_next),
     .rotate_span    (rotate_span),
     .save_select    (sum_save_select),
     .save_word      (sum_save_word),
     .load_enable    (sum_load),
     .load_word      (restore_word),
-    .merge_enable   (merge_enable),
+    .merge_next     (merge_next),
     .merge_stage    (merge_stage),
     .merge_position (merge_position),
     .beta_pattern   (beta_pattern),
@@ -481,17 +477,17 @@ module pdec (
     .clk              (dclk),
     .rst              (rst),
     .test_enable      (scan_en),
-    .clone_enable     (clone_enable),
+    .clone_next       (metric_select),
     .clone_select     (clone_select),
-    .copy_enable      (info_copy),
-    .copy_shift       (copy_shift),
-    .copy_clear       (copy_clear),
+    .copy_next        (info_copy_next),
+    .copy_shift_next  (copy_shift_next),
+    .copy_clear_next  (copy_clear_next),
     .rotate_span      (rotate_span),
     .save_select      (info_save_select),
     .save_word        (info_save_word),
     .load_enable      (info_load),
     .load_word        (restore_word),
-    .merge_enable     (merge_enable),
+    .merge_next       (merge_next),
     .merge_info_base  (merge_info_base),
     .merge_info_count (merge_info_count),
     .info_bits        (info_bits),
@@ -506,21 +502,18 @@ module pdec (
       .clk                 (dclk),
       .rst                 (rst),
       .test_enable         (scan_en),
-      .fg_enable           (fg_enable),
-      .fg_g                (fg_g),
-      .fg_stage            (fg_stage),
-      .fg_high             (fg_high),
+      .fg_next_enable      (fg_next_enable),
+      .fg_next_g           (fg_next_g),
+      .fg_next_stage       (fg_next_stage),
+      .fg_next_high        (fg_next_high),
       .read_word           (path_word[64*p +: 64]),
       .beta_word           (beta_word[4*p +: 4]),
       .beta_small          (beta_small[7*p +: 7]),
       .write_data          (stage_write_data[64*p +: 64]),
-      .fg_first            (fg_first),
+      .fg_next_first       (fg_next_first),
       .sort_compare        (sort_compare),
-      .sort_rank           (sort_rank),
-      .penalty_prepare     (penalty_prepare),
       .node_kind           (node_kind),
       .node_stage          (node_stage),
-      .fork_index          (fork_index),
       .penalty_zero        (penalty_zero[12*p +: 12]),
       .penalty_one         (penalty_one[12*p +: 12]),
       .next_penalty        (next_penalty[48*p +: 48]),
@@ -529,11 +522,12 @@ module pdec (
       .select_penalty_one  (select_penalty_one[12*p +: 12]),
       .totals_save         (totals_save),
       .totals_restore      (resume_restore),
-      .clone_enable        (clone_enable),
       .clone_select        (clone_select[8*p +: 8]),
       .clone_bit           (clone_bit[p]),
       .clone_state_all     (clone_state_all),
       .clone_state         (clone_state_all[CLONE_BITS*p +: CLONE_BITS]),
+      .lookahead_all       (lookahead_all),
+      .lookahead           (lookahead_all[LOOKAHEAD_BITS*p +: LOOKAHEAD_BITS]),
       .beta_pattern        (beta_pattern[8*p +: 8]),
       .info_bits           (info_bits[8*p +: 8])
     );

@@ -35,17 +35,14 @@ module tree_sequencer (
   output logic [3:0]  pointer_set_stage,
   output logic        crossbar_channel,
 
-  output logic        fg_enable,
-  output logic        fg_g,
-  output logic [3:0]  fg_stage,
-  output logic        fg_high,
-  output logic        fg_first,
+  output logic        fg_next_enable,
+  output logic        fg_next_g,
+  output logic [3:0]  fg_next_stage,
+  output logic        fg_next_high,
+  output logic        fg_next_first,
   output logic        sort_compare,
-  output logic        sort_rank,
-  output logic        penalty_prepare,
   output logic [1:0]  node_kind,
   output logic [2:0]  node_stage,
-  output logic [2:0]  fork_index,
 
   output logic        metric_init,
   output logic        metric_compare,
@@ -55,7 +52,7 @@ module tree_sequencer (
 
   output logic [3:0]  beta_slot,
   output logic [5:0]  beta_group,
-  output logic        merge_enable,
+  output logic        merge_next,
   output logic [2:0]  merge_stage,
   output logic [8:0]  merge_position,
   output logic [7:0]  merge_info_base,
@@ -66,10 +63,10 @@ module tree_sequencer (
   output logic        totals_save,
   output logic        resume_restore,
 
-  output logic        sum_copy,
-  output logic        info_copy,
-  output logic        copy_shift,
-  output logic        copy_clear,
+  output logic        sum_copy_next,
+  output logic        info_copy_next,
+  output logic        copy_shift_next,
+  output logic        copy_clear_next,
   output logic [2:0]  rotate_span,
   output logic [7:0]  sum_save_select,
   output logic [2:0]  info_save_select,
@@ -173,6 +170,12 @@ module tree_sequencer (
   logic        resume_start;
   logic [3:0]  leaf_info;
 
+  logic        sort_rank;
+  logic        penalty_prepare;
+  logic        fg_valid;
+  logic        fg_g;
+  logic [3:0]  fg_stage;
+
   logic        issue_valid;
   logic [5:0]  issue_word;
   logic [5:0]  issue_last;
@@ -184,7 +187,6 @@ module tree_sequencer (
   logic [3:0]  data_stage;
   logic        data_channel;
   logic        data_g;
-  logic        fg_valid;
   logic [5:0]  fg_word;
   logic        write_valid;
   logic [5:0]  write_word;
@@ -238,7 +240,6 @@ module tree_sequencer (
   logic        save_info;
   logic [5:0]  write_address_next;
   logic        save_valid;
-  logic        save_shift;
   logic        save_write;
   logic [5:0]  save_address;
   logic        load_valid;
@@ -253,7 +254,6 @@ module tree_sequencer (
   logic [7:0]  sum_targets;
   logic [2:0]  block;
   logic        final_shift;
-  logic        final_info;
 
   function automatic logic [5:0] stage_base(input logic [3:0] stage);
     case (stage)
@@ -532,7 +532,7 @@ module tree_sequencer (
       checkpoint_saves <= 1'b0;
       node_kind <= KIND_RATE0;
       node_stage <= 3'd0;
-      merge_enable <= 1'b0;
+      merge_next <= 1'b0;
       merge_stage <= 3'd0;
       merge_position <= 9'd0;
       merge_info_base <= 8'd0;
@@ -541,7 +541,6 @@ module tree_sequencer (
       pointer_set_stage <= 4'd0;
     end else begin
       op_cycle <= op_cycle + 7'd1;
-      merge_enable <= 1'b0;
       pointer_set_enable <= 1'b0;
       if (state == STATE_DECODE) begin
         cycle_count <= cycle_count + 16'd1;
@@ -599,12 +598,17 @@ module tree_sequencer (
         node_kind <= child_kind;
         node_stage <= next_stage[2:0];
       end
-      if (state == STATE_DECODE && op == OP_LEAF && op_end) begin
-        merge_enable <= 1'b1;
+      // merge of the leaf, its address held from the leaf on so that the units can
+      // decode it a cycle early, and its enable a cycle ahead (the last fork's cycle B)
+      merge_next <= (state == STATE_DECODE) && (op == OP_LEAF) && metric_select
+                    && (forks_left == 4'd0);
+      if (op == OP_LEAF) begin
         merge_stage <= op_stage[2:0];
         merge_position <= op_position;
         merge_info_base <= info_count;
         merge_info_count <= leaf_info;
+      end
+      if (state == STATE_DECODE && op == OP_LEAF && op_end) begin
         info_count <= info_count + {4'd0, leaf_info};
         if (leaf_last) begin
           op <= OP_END;
@@ -741,7 +745,6 @@ module tree_sequencer (
     if (rst) begin
       sum_save_select <= 8'd0;
       info_save_select <= 3'd0;
-      save_shift <= 1'b0;
       save_write <= 1'b0;
       save_address <= 6'd0;
       checkpoint_write_enable <= 1'b0;
@@ -749,7 +752,6 @@ module tree_sequencer (
     end else begin
       sum_save_select <= (save_valid && !save_info) ? (8'd1 << save_row) : 8'd0;
       info_save_select <= (save_valid && save_info) ? (3'd1 << save_info_word[1:0]) : 3'd0;
-      save_shift <= save_valid && move_path_end;
       save_write <= save_valid;
       save_address <= write_address_next;
       checkpoint_write_enable <= save_write;
@@ -790,7 +792,6 @@ module tree_sequencer (
       sum_load <= 8'd0;
       info_load <= 3'd0;
       final_shift <= 1'b0;
-      final_info <= 1'b0;
     end else begin
       load_valid <= checkpoint_read_enable;
       load_first <= (move_word == 3'd0);
@@ -804,7 +805,6 @@ module tree_sequencer (
       sum_load <= (load_valid && !load_info) ? sum_targets : 8'd0;
       info_load <= (load_valid && load_info) ? (3'd1 << load_word[1:0]) : 3'd0;
       final_shift <= loaded && loaded_last;
-      final_info <= loaded_info;
     end
   end
 
@@ -812,10 +812,14 @@ module tree_sequencer (
     restore_word <= checkpoint_read_data;
   end
 
-  assign sum_copy = save_shift || (loaded && !loaded_info) || (final_shift && !final_info);
-  assign info_copy = save_shift || (loaded && loaded_info) || (final_shift && final_info);
-  assign copy_shift = save_shift || (loaded && loaded_first) || final_shift;
-  assign copy_clear = loaded && loaded_first;
+  // copy controls of the next cycle, which the units register
+  assign sum_copy_next = (save_valid && move_path_end) || (load_valid && !load_info)
+                         || (loaded && loaded_last && !loaded_info);
+  assign info_copy_next = (save_valid && move_path_end) || (load_valid && load_info)
+                          || (loaded && loaded_last && loaded_info);
+  assign copy_shift_next = (save_valid && move_path_end) || (load_valid && load_first)
+                           || (loaded && loaded_last);
+  assign copy_clear_next = load_valid && load_first;
 
   // read issue, one word a cycle
   always_ff @(posedge clk) begin
@@ -906,9 +910,11 @@ module tree_sequencer (
   assign crossbar_channel = data_channel;
   assign beta_slot = data_stage;
   assign beta_group = data_word;
-  assign fg_enable = fg_valid;
-  assign fg_high = fg_word[0];
-  assign fg_first = (fg_word == 6'd0);
+  assign fg_next_enable = data_valid;
+  assign fg_next_g = data_g;
+  assign fg_next_stage = data_stage;
+  assign fg_next_high = data_word[0];
+  assign fg_next_first = (data_word == 6'd0);
   assign stage_write_enable = write_valid;
   assign stage_write_address = {write_region, stage_base(write_stage) | write_word};
   assign stage_write_mask = {{32{write_high}}, {32{!write_high}}};
@@ -925,7 +931,6 @@ module tree_sequencer (
       metric_single <= 1'b0;
       clone_enable <= 1'b0;
       forks_left <= 4'd0;
-      fork_index <= 3'd0;
     end else begin
       leaf_wait <= {leaf_wait[0], 1'b0};
       sort_compare <= 1'b0;
@@ -937,9 +942,6 @@ module tree_sequencer (
       if (metric_select && forks_left != 4'd0) begin
         forks_left <= forks_left - 4'd1;
       end
-      if (clone_enable) begin
-        fork_index <= fork_index + 3'd1;
-      end
       // rate-0 and repetition wait two cycles for the child's penalty totals
       if (start_leaf) begin
         metric_single <= (child_kind == KIND_RATE0);
@@ -947,17 +949,14 @@ module tree_sequencer (
           KIND_RATE0, KIND_REPETITION: begin
             leaf_wait <= 2'b01;
             forks_left <= 4'd0;
-            fork_index <= 3'd0;
           end
           KIND_RATE1: begin
             sort_compare <= 1'b1;
             forks_left <= (next_stage == 4'd3) ? 4'd6 : ((4'd1 << next_stage) - 4'd1);
-            fork_index <= 3'd0;
           end
           default: begin
             sort_compare <= 1'b1;
             forks_left <= (4'd1 << next_stage) - 4'd2;
-            fork_index <= 3'd1;
           end
         endcase
       end

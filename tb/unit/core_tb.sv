@@ -3,6 +3,7 @@
 module core_tb;
 
   localparam int CLONE_BITS = 209;
+  localparam int LOOKAHEAD_BITS = 20;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -35,17 +36,14 @@ module core_tb;
   logic        pointer_set_enable;
   logic [3:0]  pointer_set_stage;
   logic        crossbar_channel;
-  logic        fg_enable;
-  logic        fg_g;
-  logic [3:0]  fg_stage;
-  logic        fg_high;
-  logic        fg_first;
+  logic        fg_next_enable;
+  logic        fg_next_g;
+  logic [3:0]  fg_next_stage;
+  logic        fg_next_high;
+  logic        fg_next_first;
   logic        sort_compare;
-  logic        sort_rank;
-  logic        penalty_prepare;
   logic [1:0]  node_kind;
   logic [2:0]  node_stage;
-  logic [2:0]  fork_index;
   logic        metric_init;
   logic        metric_compare;
   logic        metric_select;
@@ -53,7 +51,7 @@ module core_tb;
   logic        clone_enable;
   logic [3:0]  beta_slot;
   logic [5:0]  beta_group;
-  logic        merge_enable;
+  logic        merge_next;
   logic [2:0]  merge_stage;
   logic [8:0]  merge_position;
   logic [7:0]  merge_info_base;
@@ -61,10 +59,10 @@ module core_tb;
   logic        checkpoint_save;
   logic        totals_save;
   logic        resume_restore;
-  logic        sum_copy;
-  logic        info_copy;
-  logic        copy_shift;
-  logic        copy_clear;
+  logic        sum_copy_next;
+  logic        info_copy_next;
+  logic        copy_shift_next;
+  logic        copy_clear_next;
   logic [2:0]  rotate_span;
   logic [7:0]  sum_save_select;
   logic [2:0]  info_save_select;
@@ -108,6 +106,7 @@ module core_tb;
   logic [8*12-1:0]         path_metric;
   logic [7:0]              path_alive;
   logic [8*CLONE_BITS-1:0] clone_state;
+  logic [8*LOOKAHEAD_BITS-1:0] lookahead;
   logic [8*8-1:0]          beta_pattern;
   logic [8*8-1:0]          info_bits;
   logic [8*4-1:0]          beta_word;
@@ -151,17 +150,14 @@ module core_tb;
     .pointer_set_enable   (pointer_set_enable),
     .pointer_set_stage    (pointer_set_stage),
     .crossbar_channel     (crossbar_channel),
-    .fg_enable            (fg_enable),
-    .fg_g                 (fg_g),
-    .fg_stage             (fg_stage),
-    .fg_high              (fg_high),
-    .fg_first             (fg_first),
+    .fg_next_enable       (fg_next_enable),
+    .fg_next_g            (fg_next_g),
+    .fg_next_stage        (fg_next_stage),
+    .fg_next_high         (fg_next_high),
+    .fg_next_first        (fg_next_first),
     .sort_compare         (sort_compare),
-    .sort_rank            (sort_rank),
-    .penalty_prepare      (penalty_prepare),
     .node_kind            (node_kind),
     .node_stage           (node_stage),
-    .fork_index           (fork_index),
     .metric_init          (metric_init),
     .metric_compare       (metric_compare),
     .metric_select        (metric_select),
@@ -169,7 +165,7 @@ module core_tb;
     .clone_enable         (clone_enable),
     .beta_slot            (beta_slot),
     .beta_group           (beta_group),
-    .merge_enable         (merge_enable),
+    .merge_next           (merge_next),
     .merge_stage          (merge_stage),
     .merge_position       (merge_position),
     .merge_info_base      (merge_info_base),
@@ -178,10 +174,10 @@ module core_tb;
     .checkpoint_save      (checkpoint_save),
     .totals_save          (totals_save),
     .resume_restore       (resume_restore),
-    .sum_copy             (sum_copy),
-    .info_copy            (info_copy),
-    .copy_shift           (copy_shift),
-    .copy_clear           (copy_clear),
+    .sum_copy_next        (sum_copy_next),
+    .info_copy_next       (info_copy_next),
+    .copy_shift_next      (copy_shift_next),
+    .copy_clear_next      (copy_clear_next),
     .rotate_span          (rotate_span),
     .sum_save_select      (sum_save_select),
     .info_save_select     (info_save_select),
@@ -217,21 +213,18 @@ module core_tb;
       .clk               (clk),
       .rst               (rst),
       .test_enable       (1'b0),
-      .fg_enable         (fg_enable),
-      .fg_g              (fg_g),
-      .fg_stage          (fg_stage),
-      .fg_high           (fg_high),
+      .fg_next_enable    (fg_next_enable),
+      .fg_next_g         (fg_next_g),
+      .fg_next_stage     (fg_next_stage),
+      .fg_next_high      (fg_next_high),
       .read_word         (path_word[64*p +: 64]),
       .beta_word         (beta_word[4*p +: 4]),
       .beta_small        (beta_small[7*p +: 7]),
       .write_data        (write_data[64*p +: 64]),
-      .fg_first          (fg_first),
+      .fg_next_first     (fg_next_first),
       .sort_compare      (sort_compare),
-      .sort_rank         (sort_rank),
-      .penalty_prepare   (penalty_prepare),
       .node_kind         (node_kind),
       .node_stage        (node_stage),
-      .fork_index        (fork_index),
       .penalty_zero      (penalty_zero[12*p +: 12]),
       .penalty_one       (penalty_one[12*p +: 12]),
       .next_penalty      (next_penalty[48*p +: 48]),
@@ -240,11 +233,12 @@ module core_tb;
       .select_penalty_one  (select_penalty_one[12*p +: 12]),
       .totals_save       (totals_save),
       .totals_restore    (resume_restore),
-      .clone_enable      (clone_enable),
       .clone_select      (clone_select[8*p +: 8]),
       .clone_bit         (clone_bit[p]),
       .clone_state_all   (clone_state),
       .clone_state       (clone_state[CLONE_BITS*p +: CLONE_BITS]),
+      .lookahead_all     (lookahead),
+      .lookahead         (lookahead[LOOKAHEAD_BITS*p +: LOOKAHEAD_BITS]),
       .beta_pattern      (beta_pattern[8*p +: 8]),
       .info_bits         (info_bits[8*p +: 8])
     );
@@ -329,17 +323,17 @@ module core_tb;
     .clk            (clk),
     .rst            (rst),
     .test_enable    (1'b0),
-    .clone_enable   (clone_enable),
+    .clone_next     (metric_select),
     .clone_select   (clone_select),
-    .copy_enable    (sum_copy),
-    .copy_shift     (copy_shift),
-    .copy_clear     (copy_clear),
+    .copy_next      (sum_copy_next),
+    .copy_shift_next (copy_shift_next),
+    .copy_clear_next (copy_clear_next),
     .rotate_span    (rotate_span),
     .save_select    (sum_save_select),
     .save_word      (sum_save_word),
     .load_enable    (sum_load),
     .load_word      (restore_word),
-    .merge_enable   (merge_enable),
+    .merge_next     (merge_next),
     .merge_stage    (merge_stage),
     .merge_position (merge_position),
     .beta_pattern   (beta_pattern),
@@ -353,17 +347,17 @@ module core_tb;
     .clk              (clk),
     .rst              (rst),
     .test_enable      (1'b0),
-    .clone_enable     (clone_enable),
+    .clone_next       (metric_select),
     .clone_select     (clone_select),
-    .copy_enable      (info_copy),
-    .copy_shift       (copy_shift),
-    .copy_clear       (copy_clear),
+    .copy_next        (info_copy_next),
+    .copy_shift_next  (copy_shift_next),
+    .copy_clear_next  (copy_clear_next),
     .rotate_span      (rotate_span),
     .save_select      (info_save_select),
     .save_word        (info_save_word),
     .load_enable      (info_load),
     .load_word        (restore_word),
-    .merge_enable     (merge_enable),
+    .merge_next       (merge_next),
     .merge_info_base  (merge_info_base),
     .merge_info_count (merge_info_count),
     .info_bits        (info_bits),

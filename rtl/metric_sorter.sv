@@ -35,6 +35,7 @@ module metric_sorter (
   logic        held_valid [16];
   logic        held_single;
   logic        ahead [16][16];
+  logic        beaten [16][16];
 
   logic [3:0]  rank [16];
   logic        chosen [8][16];
@@ -59,14 +60,30 @@ module metric_sorter (
   end
 
   // the order compares the unsaturated sums, a saturated right side always wins the tie
+  always_comb begin
+    for (int x = 0; x < 16; x++) begin
+      for (int y = 0; y < 16; y++) begin
+        ahead[x][y] = (y > x) && (candidate_full[y] || (candidate_sum[x] <= candidate_sum[y]));
+      end
+    end
+  end
+
+  // candidates that beat each one, registered with their validity so that cycle B starts
+  // with the counts
   always_ff @(posedge clk) begin
     if (metric_compare) begin
       held_single <= metric_single;
       for (int x = 0; x < 16; x++) begin
         held_candidate[x] <= candidate[x];
         held_valid[x] <= candidate_valid[x];
-        for (int y = x + 1; y < 16; y++) begin
-          ahead[x][y] <= candidate_full[y] || (candidate_sum[x] <= candidate_sum[y]);
+        for (int y = 0; y < 16; y++) begin
+          if (y < x) begin
+            beaten[x][y] <= candidate_valid[y] && ahead[y][x];
+          end else if (y > x) begin
+            beaten[x][y] <= candidate_valid[y] && !ahead[x][y];
+          end else begin
+            beaten[x][y] <= 1'b0;
+          end
         end
       end
     end
@@ -75,22 +92,12 @@ module metric_sorter (
   // cycle B: ranks, survivors, normalised metrics, next penalties
   always_comb begin
     for (int x = 0; x < 16; x++) begin
-      logic [15:0] beaten;
       logic [1:0]  pair [8];
       logic [2:0]  quad [4];
       logic [3:0]  octet [2];
-      for (int y = 0; y < 16; y++) begin
-        if (y < x) begin
-          beaten[y] = held_valid[y] && ahead[y][x];
-        end else if (y > x) begin
-          beaten[y] = held_valid[y] && !ahead[x][y];
-        end else begin
-          beaten[y] = 1'b0;
-        end
-      end
       // adder tree, not a chain
       for (int i = 0; i < 8; i++) begin
-        pair[i] = {1'b0, beaten[2*i]} + {1'b0, beaten[2*i+1]};
+        pair[i] = {1'b0, beaten[x][2*i]} + {1'b0, beaten[x][2*i+1]};
       end
       for (int i = 0; i < 4; i++) begin
         quad[i] = {1'b0, pair[2*i]} + {1'b0, pair[2*i+1]};

@@ -3,41 +3,41 @@ module path_unit #(
   parameter int CLONE_BITS = 209,
   parameter int LOOKAHEAD_BITS = 20
 ) (
-  input  logic                    clk,
-  input  logic                    rst,
-  input  logic                    test_enable,
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        test_enable,
 
-  input  logic                    fg_next_enable,
-  input  logic                    fg_next_g,
-  input  logic [3:0]              fg_next_stage,
-  input  logic                    fg_next_high,
-  input  logic                    fg_next_first,
-  input  logic [63:0]             read_word,
-  input  logic [3:0]              beta_word,
-  input  logic [6:0]              beta_small,
-  output logic [63:0]             write_data,
+  input  logic                        fg_next_enable,
+  input  logic                        fg_next_g,
+  input  logic [3:0]                  fg_next_stage,
+  input  logic                        fg_next_high,
+  input  logic                        fg_next_first,
+  input  logic [63:0]                 read_word,
+  input  logic [3:0]                  beta_word,
+  input  logic [6:0]                  beta_small,
+  output logic [63:0]                 write_data,
 
-  input  logic                    sort_compare,
-  input  logic [1:0]              node_kind,
-  input  logic [2:0]              node_stage,
-  output logic [11:0]             penalty_zero,
-  output logic [11:0]             penalty_one,
-  output logic [47:0]             next_penalty,
-  input  logic                    metric_select,
-  input  logic [11:0]             select_penalty_zero,
-  input  logic [11:0]             select_penalty_one,
-  input  logic                    totals_save,
-  input  logic                    totals_restore,
+  input  logic                        sort_compare,
+  input  logic [1:0]                  node_kind,
+  input  logic [2:0]                  node_stage,
+  output logic [11:0]                 penalty_zero,
+  output logic [11:0]                 penalty_one,
+  output logic [47:0]                 next_penalty,
+  input  logic                        metric_select,
+  input  logic [11:0]                 select_penalty_zero,
+  input  logic [11:0]                 select_penalty_one,
+  input  logic                        totals_save,
+  input  logic                        totals_restore,
 
-  input  logic [7:0]              clone_select,
-  input  logic                    clone_bit,
-  input  logic [8*CLONE_BITS-1:0] clone_state_all,
-  output logic [CLONE_BITS-1:0]   clone_state,
+  input  logic [7:0]                  clone_select,
+  input  logic                        clone_bit,
+  input  logic [8*CLONE_BITS-1:0]     clone_state_all,
+  output logic [CLONE_BITS-1:0]       clone_state,
   input  logic [8*LOOKAHEAD_BITS-1:0] lookahead_all,
   output logic [LOOKAHEAD_BITS-1:0]   lookahead,
 
-  output logic [7:0]              beta_pattern,
-  output logic [7:0]              info_bits
+  output logic [7:0]                  beta_pattern,
+  output logic [7:0]                  info_bits
 );
 
   localparam logic [1:0] KIND_RATE0 = 2'd0;
@@ -462,17 +462,19 @@ module path_unit #(
     saturate = (total[13:12] != 2'd0) ? 12'hfff : total[11:0];
   endfunction
 
+  // A leaf's cycle B comes after the last total of its step, so cycle B goes first and its
+  // late selection passes one multiplexer.
   always_ff @(posedge gated_clock) begin
-    if (held_valid) begin
-      penalty_zero_total <= total_negative;
-      penalty_one_total <= total_positive;
-      penalty_zero <= saturate(total_negative);
-      penalty_one <= saturate(total_positive);
-    end else if (metric_select) begin
+    if (metric_select) begin
       penalty_zero_total <= {2'd0, select_penalty_zero};
       penalty_one_total <= {2'd0, select_penalty_one};
       penalty_zero <= select_penalty_zero;
       penalty_one <= select_penalty_one;
+    end else if (held_valid) begin
+      penalty_zero_total <= total_negative;
+      penalty_one_total <= total_positive;
+      penalty_zero <= saturate(total_negative);
+      penalty_one <= saturate(total_positive);
     end else if (penalty_prepare) begin
       logic       keep;
       logic [8:0] keep_cost;
@@ -496,6 +498,12 @@ module path_unit #(
       penalty_one_total <= kept_one_total;
       penalty_zero <= saturate(kept_zero_total);
       penalty_one <= saturate(kept_one_total);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      select_after_totals: assert (!(metric_select && held_valid));
     end
   end
 

@@ -450,27 +450,27 @@ module pdec (
   );
 
   partial_sum_array u_partial_sum_array (
-    .clk            (dclk),
-    .rst            (rst),
-    .test_enable    (scan_en),
-    .clone_next     (metric_select),
-    .clone_select   (clone_select),
-    .copy_next      (sum_copy_next),
+    .clk             (dclk),
+    .rst             (rst),
+    .test_enable     (scan_en),
+    .clone_next      (metric_select),
+    .clone_select    (clone_select),
+    .copy_next       (sum_copy_next),
     .copy_shift_next (copy_shift_next),
     .copy_clear_next (copy_clear_next),
-    .rotate_span    (rotate_span),
-    .save_select    (sum_save_select),
-    .save_word      (sum_save_word),
-    .load_enable    (sum_load),
-    .load_word      (restore_word),
-    .merge_next     (merge_next),
-    .merge_stage    (merge_stage),
-    .merge_position (merge_position),
-    .beta_pattern   (beta_pattern),
-    .beta_slot      (beta_slot),
-    .beta_group     (beta_group),
-    .beta_word      (beta_word),
-    .beta_small     (beta_small)
+    .rotate_span     (rotate_span),
+    .save_select     (sum_save_select),
+    .save_word       (sum_save_word),
+    .load_enable     (sum_load),
+    .load_word       (restore_word),
+    .merge_next      (merge_next),
+    .merge_stage     (merge_stage),
+    .merge_position  (merge_position),
+    .beta_pattern    (beta_pattern),
+    .beta_slot       (beta_slot),
+    .beta_group      (beta_group),
+    .beta_word       (beta_word),
+    .beta_small      (beta_small)
   );
 
   info_bit_store u_info_bit_store (

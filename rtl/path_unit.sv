@@ -241,49 +241,39 @@ module path_unit #(
 
   // penalties of the next fork for either decision of this fork
   // They are registered a cycle ahead of cycle B, so that cycle B only selects. In a clone
-  // cycle they come from the parent's lookahead, which was taken one fork further on; the
-  // forks in between never touch the bits that it reads.
+  // cycle they come from the parent's lookahead, which cycle B took one fork further on with
+  // the same multiplexers. The forks in between never touch the bits that it reads.
   logic [8:0]  next_up;
   logic [8:0]  next_down;
   logic        next_keep;
   logic        next_parity;
-  logic [8:0]  own_up;
-  logic [8:0]  own_down;
-  logic        own_keep;
-  logic        own_parity;
-  logic [8:0]  ahead_up;
-  logic [8:0]  ahead_down;
-  logic        ahead_keep;
-  logic        ahead_parity;
+  logic [8:0]  fork_up;
+  logic [8:0]  fork_down;
+  logic        fork_keep;
+  logic        fork_parity;
   logic [LOOKAHEAD_BITS-1:0] source_lookahead;
-
-  function automatic logic [8:0] flip_up(input logic [1:0] kind, input logic [6:0] next,
-                                         input logic [6:0] least);
-    flip_up = (kind == KIND_SPC) ? ({2'd0, next} + {2'd0, least}) : {2'd0, next};
-  endfunction
-
-  function automatic logic [8:0] flip_down(input logic [1:0] kind, input logic [6:0] next,
-                                           input logic [6:0] least);
-    flip_down = (kind == KIND_SPC) ? ({2'd0, next} - {2'd0, least}) : {2'd0, next};
-  endfunction
 
   always_comb begin
     logic [2:0] next_index;
-    logic [2:0] later_index;
+    logic [2:0] index;
+    logic [6:0] magnitude_next;
     next_index = fork_index + 3'd1;
-    later_index = fork_index + 3'd2;
-    own_up = flip_up(leaf_kind, sorted_magnitude[next_index], sorted_magnitude[0]);
-    own_down = flip_down(leaf_kind, sorted_magnitude[next_index], sorted_magnitude[0]);
-    own_keep = decided[order[next_index]];
-    own_parity = parity_kept ^ decided[order[fork_index]];
-    ahead_up = flip_up(leaf_kind, sorted_magnitude[later_index], sorted_magnitude[0]);
-    ahead_down = flip_down(leaf_kind, sorted_magnitude[later_index], sorted_magnitude[0]);
-    ahead_keep = decided[order[later_index]];
-    ahead_parity = parity_kept ^ decided[order[fork_index]] ^ decided[order[next_index]];
+    index = metric_select ? (fork_index + 3'd2) : next_index;
+    magnitude_next = sorted_magnitude[index];
+    if (leaf_kind == KIND_SPC) begin
+      fork_up = {2'd0, magnitude_next} + {2'd0, sorted_magnitude[0]};
+      fork_down = {2'd0, magnitude_next} - {2'd0, sorted_magnitude[0]};
+    end else begin
+      fork_up = {2'd0, magnitude_next};
+      fork_down = {2'd0, magnitude_next};
+    end
+    fork_keep = decided[order[index]];
+    fork_parity = parity_kept ^ decided[order[fork_index]]
+                  ^ (metric_select && decided[order[next_index]]);
   end
 
   always_ff @(posedge clk) begin
-    lookahead <= {ahead_parity, ahead_keep, ahead_down, ahead_up};
+    lookahead <= {fork_parity, fork_keep, fork_down, fork_up};
   end
 
   always_comb begin
@@ -298,7 +288,7 @@ module path_unit #(
     if (clone_enable) begin
       {next_parity, next_keep, next_down, next_up} <= source_lookahead ^ {clone_bit, 19'd0};
     end else begin
-      {next_parity, next_keep, next_down, next_up} <= {own_parity, own_keep, own_down, own_up};
+      {next_parity, next_keep, next_down, next_up} <= {fork_parity, fork_keep, fork_down, fork_up};
     end
   end
 

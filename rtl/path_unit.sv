@@ -1,44 +1,43 @@
 module path_unit #(
   parameter int FG_UNITS = 4,
-  parameter int CLONE_BITS = 167
+  parameter int CLONE_BITS = 160,
+  parameter int LOOKAHEAD_BITS = 20
 ) (
-  input  logic                    clk,
-  input  logic                    rst,
-  input  logic                    test_enable,
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        test_enable,
 
-  input  logic                    fg_enable,
-  input  logic                    fg_g,
-  input  logic [3:0]              fg_stage,
-  input  logic                    fg_high,
-  input  logic [63:0]             read_word,
-  input  logic [3:0]              beta_word,
-  input  logic [6:0]              beta_small,
-  output logic [63:0]             write_data,
-  input  logic                    fg_first,
+  input  logic                        fg_next_enable,
+  input  logic                        fg_next_g,
+  input  logic [3:0]                  fg_next_stage,
+  input  logic                        fg_next_high,
+  input  logic                        fg_next_first,
+  input  logic [63:0]                 read_word,
+  input  logic [3:0]                  beta_word,
+  input  logic [6:0]                  beta_small,
+  output logic [63:0]                 write_data,
 
-  input  logic                    sort_compare,
-  input  logic                    sort_rank,
-  input  logic                    penalty_prepare,
-  input  logic [1:0]              node_kind,
-  input  logic [2:0]              node_stage,
-  input  logic [2:0]              fork_index,
-  output logic [11:0]             penalty_zero,
-  output logic [11:0]             penalty_one,
-  output logic [47:0]             next_penalty,
-  input  logic                    metric_select,
-  input  logic [11:0]             select_penalty_zero,
-  input  logic [11:0]             select_penalty_one,
-  input  logic                    totals_save,
-  input  logic                    totals_restore,
+  input  logic                        sort_compare,
+  input  logic [1:0]                  node_kind,
+  input  logic [2:0]                  node_stage,
+  output logic [11:0]                 penalty_zero,
+  output logic [11:0]                 penalty_one,
+  output logic [47:0]                 next_penalty,
+  input  logic                        metric_select,
+  input  logic [11:0]                 select_penalty_zero,
+  input  logic [11:0]                 select_penalty_one,
+  input  logic                        totals_save,
+  input  logic                        totals_restore,
 
-  input  logic                    clone_enable,
-  input  logic [7:0]              clone_select,
-  input  logic                    clone_bit,
-  input  logic [8*CLONE_BITS-1:0] clone_state_all,
-  output logic [CLONE_BITS-1:0]   clone_state,
+  input  logic [7:0]                  clone_select,
+  input  logic                        clone_bit,
+  input  logic [8*CLONE_BITS-1:0]     clone_state_all,
+  output logic [CLONE_BITS-1:0]       clone_state,
+  input  logic [8*LOOKAHEAD_BITS-1:0] lookahead_all,
+  output logic [LOOKAHEAD_BITS-1:0]   lookahead,
 
-  output logic [7:0]              beta_pattern,
-  output logic [7:0]              info_bits
+  output logic [7:0]                  beta_pattern,
+  output logic [7:0]                  info_bits
 );
 
   localparam logic [1:0] KIND_RATE0 = 2'd0;
@@ -47,6 +46,19 @@ module path_unit #(
   localparam logic [1:0] KIND_SPC = 2'd3;
 
   logic              gated_clock;
+
+  logic              fg_enable;
+  logic              fg_g;
+  logic [3:0]        fg_stage;
+  logic              fg_high;
+  logic              fg_first;
+  logic              sort_rank;
+  logic              penalty_prepare;
+  logic              clone_enable;
+  logic [2:0]        fork_index;
+  logic [1:0]        leaf_kind;
+  logic [2:0]        leaf_stage;
+  logic [7:0]        leaf_valid;
 
   logic signed [7:0] llr8 [8];
   logic signed [7:0] llr4 [4];
@@ -96,6 +108,48 @@ module path_unit #(
     .test_enable (test_enable),
     .gated_clock (gated_clock)
   );
+
+  // local copies of the sequencer's controls, which it issues a cycle early
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fg_enable <= 1'b0;
+      sort_rank <= 1'b0;
+      penalty_prepare <= 1'b0;
+      clone_enable <= 1'b0;
+    end else begin
+      fg_enable <= fg_next_enable;
+      sort_rank <= sort_compare;
+      penalty_prepare <= sort_rank;
+      clone_enable <= metric_select;
+    end
+  end
+
+  // the leaf's kind and size are needed as issued only in the sort_compare cycle
+  always_ff @(posedge clk) begin
+    leaf_kind <= node_kind;
+    leaf_stage <= node_stage;
+    for (int j = 0; j < 8; j++) begin
+      leaf_valid[j] <= (j < (1 << node_stage));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fg_g <= fg_next_g;
+    fg_stage <= fg_next_stage;
+    fg_high <= fg_next_high;
+    fg_first <= fg_next_first;
+  end
+
+  // fork count of the leaf, the first SPC fork is t = 1
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fork_index <= 3'd0;
+    end else if (sort_compare) begin
+      fork_index <= (node_kind == KIND_SPC) ? 3'd1 : 3'd0;
+    end else if (clone_enable) begin
+      fork_index <= fork_index + 3'd1;
+    end
+  end
 
   // f/g operands by parent size
   always_comb begin
@@ -188,26 +242,65 @@ module path_unit #(
   assign write_data = {result[3], result[2], result[1], result[0], result[3], result[2], result[1], result[0]};
 
   // penalties of the next fork for either decision of this fork
+  // They are registered a cycle ahead of cycle B, so that cycle B only selects. In a clone
+  // cycle they come from the parent's lookahead, which cycle B took one fork further on with
+  // the same multiplexers. The forks in between never touch the bits that it reads.
   logic [2:0]  next_index;
+  logic [8:0]  next_up;
+  logic [8:0]  next_down;
   logic        next_keep;
-  logic        this_keep;
-  logic [8:0]  flip_up;
-  logic [8:0]  flip_down;
+  logic        next_parity;
+  logic [8:0]  fork_up;
+  logic [8:0]  fork_down;
+  logic        fork_keep;
+  logic        fork_parity;
+  logic [LOOKAHEAD_BITS-1:0] source_lookahead;
 
   assign next_index = fork_index + 3'd1;
-  assign next_keep = decided[order[next_index]];
-  assign this_keep = decided[order[fork_index]];
-  assign flip_up = {2'd0, next_magnitude} + {2'd0, least_magnitude};
-  assign flip_down = {2'd0, next_magnitude} - {2'd0, least_magnitude};
+
+  // the next magnitude is kept from the sort, cycle B looks up the one after it through the
+  // order, so a clone needs no magnitude but the least
+  always_comb begin
+    logic [2:0] index;
+    logic [6:0] magnitude_next;
+    index = metric_select ? (fork_index + 3'd2) : next_index;
+    magnitude_next = metric_select ? magnitude[order[fork_index + 3'd2]] : next_magnitude;
+    if (leaf_kind == KIND_SPC) begin
+      fork_up = {2'd0, magnitude_next} + {2'd0, least_magnitude};
+      fork_down = {2'd0, magnitude_next} - {2'd0, least_magnitude};
+    end else begin
+      fork_up = {2'd0, magnitude_next};
+      fork_down = {2'd0, magnitude_next};
+    end
+    fork_keep = decided[order[index]];
+    fork_parity = parity_kept ^ decided[order[fork_index]]
+                  ^ (metric_select && decided[order[next_index]]);
+  end
+
+  always_ff @(posedge clk) begin
+    lookahead <= {fork_parity, fork_keep, fork_down, fork_up};
+  end
+
+  always_comb begin
+    source_lookahead = '0;
+    for (int q = 0; q < 8; q++) begin
+      source_lookahead = source_lookahead
+                         | ({LOOKAHEAD_BITS{clone_select[q]}} & lookahead_all[LOOKAHEAD_BITS*q +: LOOKAHEAD_BITS]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clone_enable) begin
+      {next_parity, next_keep, next_down, next_up} <= source_lookahead ^ {clone_bit, 19'd0};
+    end else begin
+      {next_parity, next_keep, next_down, next_up} <= {fork_parity, fork_keep, fork_down, fork_up};
+    end
+  end
 
   always_comb begin
     for (int u = 0; u < 2; u++) begin
       logic [11:0] flip_cost;
-      if (node_kind == KIND_SPC) begin
-        flip_cost = (parity_kept ^ (1'(u) != this_keep)) ? {3'd0, flip_up} : {3'd0, flip_down};
-      end else begin
-        flip_cost = {5'd0, next_magnitude};
-      end
+      flip_cost = (next_parity ^ 1'(u)) ? {3'd0, next_up} : {3'd0, next_down};
       next_penalty[24*u +: 12] = next_keep ? flip_cost : 12'd0;
       next_penalty[24*u + 12 +: 12] = next_keep ? 12'd0 : flip_cost;
     end
@@ -220,9 +313,6 @@ module path_unit #(
   logic signed [7:0]     source_llr2 [2];
   logic signed [7:0]     source_llr1;
   logic [6:0]            source_least;
-  logic [6:0]            source_next;
-  logic [2:0]            later_index;
-  logic [6:0]            later_magnitude;
   logic [2:0]            source_order [8];
   logic [7:0]            source_decided;
   logic                  source_parity_kept;
@@ -252,13 +342,7 @@ module path_unit #(
     source_decided = source[144 +: 8];
     source_parity_kept = source[152];
     source_least = source[153 +: 7];
-    source_next = source[160 +: 7];
   end
-
-  // magnitude for the fork after the next one, looked up before the clone so that the
-  // metric loop reads only registers
-  assign later_index = fork_index + 3'd2;
-  assign later_magnitude = magnitude[order[later_index]];
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -275,7 +359,6 @@ module path_unit #(
     clone_state[144 +: 8] = decided;
     clone_state[152] = parity_kept;
     clone_state[153 +: 7] = least_magnitude;
-    clone_state[160 +: 7] = later_magnitude;
   end
 
   // decision of this fork applied to the parent's codeword
@@ -284,7 +367,7 @@ module path_unit #(
   always_comb begin
     cloned_decided = source_decided;
     cloned_parity_kept = source_parity_kept;
-    case (node_kind)
+    case (leaf_kind)
       KIND_RATE0: begin
         cloned_decided = 8'd0;
       end
@@ -368,21 +451,30 @@ module path_unit #(
   end
 
   // penalty registers: running totals during a step, leaf penalties otherwise
-  assign penalty_zero = (penalty_zero_total[13:12] != 2'd0) ? 12'hfff : penalty_zero_total[11:0];
-  assign penalty_one = (penalty_one_total[13:12] != 2'd0) ? 12'hfff : penalty_one_total[11:0];
+  // The saturated copies for the sorter are registers too, which keeps the saturation out
+  // of cycle A.
+  function automatic logic [11:0] saturate(input logic [13:0] total);
+    saturate = (total[13:12] != 2'd0) ? 12'hfff : total[11:0];
+  endfunction
 
+  // A leaf's cycle B comes after the last total of its step, so cycle B goes first and its
+  // late selection passes one multiplexer.
   always_ff @(posedge gated_clock) begin
-    if (held_valid) begin
-      penalty_zero_total <= total_negative;
-      penalty_one_total <= total_positive;
-    end else if (metric_select) begin
+    if (metric_select) begin
       penalty_zero_total <= {2'd0, select_penalty_zero};
       penalty_one_total <= {2'd0, select_penalty_one};
+      penalty_zero <= select_penalty_zero;
+      penalty_one <= select_penalty_one;
+    end else if (held_valid) begin
+      penalty_zero_total <= total_negative;
+      penalty_one_total <= total_positive;
+      penalty_zero <= saturate(total_negative);
+      penalty_one <= saturate(total_positive);
     end else if (penalty_prepare) begin
       logic       keep;
       logic [8:0] keep_cost;
       logic [8:0] flip_cost;
-      if (node_kind == KIND_SPC) begin
+      if (leaf_kind == KIND_SPC) begin
         keep = decided[order[1]];
         keep_cost = parity_kept ? 9'd0 : {2'd0, least_magnitude};
         flip_cost = parity_kept ? ({2'd0, second_magnitude} + {2'd0, least_magnitude})
@@ -394,9 +486,19 @@ module path_unit #(
       end
       penalty_zero_total <= {5'd0, keep ? flip_cost : keep_cost};
       penalty_one_total <= {5'd0, keep ? keep_cost : flip_cost};
+      penalty_zero <= {3'd0, keep ? flip_cost : keep_cost};
+      penalty_one <= {3'd0, keep ? keep_cost : flip_cost};
     end else if (totals_restore) begin
       penalty_zero_total <= kept_zero_total;
       penalty_one_total <= kept_one_total;
+      penalty_zero <= saturate(kept_zero_total);
+      penalty_one <= saturate(kept_one_total);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      select_after_totals: assert (!(metric_select && held_valid));
     end
   end
 
@@ -441,7 +543,7 @@ module path_unit #(
           least = 3'(j);
         end
       end
-      if (node_kind == KIND_SPC) begin
+      if (leaf_kind == KIND_SPC) begin
         decided[least] <= decided[least] ^ parity;
         parity_kept <= !parity;
       end else begin
@@ -449,7 +551,6 @@ module path_unit #(
       end
     end else if (clone_enable) begin
       least_magnitude <= source_least;
-      next_magnitude <= source_next;
       order <= source_order;
       decided <= cloned_decided;
       parity_kept <= cloned_parity_kept;
@@ -460,15 +561,15 @@ module path_unit #(
   logic [7:0] transformed;
 
   always_comb begin
-    case (node_stage)
+    case (leaf_stage)
       3'd0: beta_pattern = {8{decided[0]}};
       3'd1: beta_pattern = {4{decided[1:0]}};
       3'd2: beta_pattern = {2{decided[3:0]}};
       default: beta_pattern = decided;
     endcase
-    transformed = decided & node_valid;
+    transformed = decided & leaf_valid;
     for (int l = 0; l < 3; l++) begin
-      if (l < int'(node_stage)) begin
+      if (l < int'(leaf_stage)) begin
         for (int i = 0; i < 8; i++) begin
           if ((i & (1 << l)) == 0) begin
             transformed[i] = transformed[i] ^ transformed[i | (1 << l)];
@@ -476,7 +577,7 @@ module path_unit #(
         end
       end
     end
-    case (node_kind)
+    case (leaf_kind)
       KIND_RATE1: info_bits = transformed;
       KIND_SPC: info_bits = {1'b0, transformed[7:1]};
       KIND_REPETITION: info_bits = {7'd0, decided[0]};

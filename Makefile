@@ -14,7 +14,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	PROJECT_DIR=$(CURDIR) WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-fails ci
+.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-fails ci ci-bench ci-layout
 
 synth: $(ORFS_RESULTS)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -48,8 +48,14 @@ check-floorplan-fails:
 	grep -q "FAIL  macros/u_stage_memory.*2" $(FLOW_DIR)/floorplan_misplaced.log
 	grep -q "FAIL  scan/chain3:" $(FLOW_DIR)/floorplan_misplaced.log
 
+# the bench runs beside synthesis, which takes one core
 ci:
-	signoff run signoff/pdec.toml --only lock,design,bench
+	$(MAKE) -j2 ci-bench ci-layout
+
+ci-bench:
+	signoff run signoff/pdec.toml --only lock,design,bench,mutants
+
+ci-layout:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan-fails

@@ -5,7 +5,7 @@ The plan of Saurimo-PDEC was reviewed before design work by reviewers who had no
 it and worked from the requirements and the plan alone. They recounted the pruned tree at
 N = 512 and K = 164 with the plan's cost rules (594 f/g cycles in 94 steps, 124 forks) and
 worked each case below through the plan. Rows 1 to 10 come from that review and rows 11
-to 14 from a second review of the same plan. Bench runs are named by their ``+test``
+to 16 from a second review of the same plan. Bench runs are named by their ``+test``
 argument, and the schedule table is :doc:`latency_table`.
 
 .. list-table::
@@ -27,7 +27,7 @@ argument, and the schedule table is :doc:`latency_table`.
      - serious
      - small-node LLR registers copied on clone. Checkpoint on the nearest ancestor of 16
        or more, with the steps below it replayed.
-     - copy built, checkpoint not built
+     - fixed
      - ``+test=review`` (N = 512 with K = 164, N = 128 with E = 108, A1 = 45, A2 = 40,
        N = 512 with E = 864, A1 = 44, A2 = 41)
    * - 2
@@ -38,8 +38,9 @@ argument, and the schedule table is :doc:`latency_table`.
      - serious
      - save only the d left-sibling bits, with a fixed stall of ``ceil(d/64)`` words per
        live path, and restore them during the first CRC check
-     - not built, no save takes place while the second decode runs from scratch
-     - ``+test=review`` (140, 139 and 45, 40 bit-exact)
+     - fixed. The save covers the kept partial-sum and information-bit words of each
+       live path, a stall fixed by the descriptor (at most 40 cycles).
+     - ``+test=review`` (140, 139 and 45, 40 bit-exact), core unit bench checkpoint set
    * - 3
      - The resumed decode misses 660 cycles. For K = 164 then 64 the checkpoint is on
        [0, 128) after 98 cycles, which leaves 398 f/g cycles and 63 forks. 93 of the 128
@@ -47,7 +48,9 @@ argument, and the schedule table is :doc:`latency_table`.
      - serious
      - two-cycle fork loop, overlapped steps, rate-0 and repetition nodes evaluated in
        the parent's step, every descriptor's schedule computed by the model
-     - open, listed as a miss, since the second decode runs from scratch
+     - open, listed as a miss. The second decode resumes from the checkpoint, and its
+       worst case is 1,085 cycles without overlapped steps and with rate-1 and SPC
+       nodes only up to 8.
      - schedule table, ``+test=workload`` (``resume_decode_cycles``)
    * - 4
      - With three-cycle forks the full decode needs 594 + 94 + 121 x 3 + 6 = 1,057
@@ -138,7 +141,8 @@ argument, and the schedule table is :doc:`latency_table`.
        then 155, 410 f/g cycles and 113 two-cycle forks make 636, and 15 or more nodes
        need at least 29 more cycles.
      - serious
-     - none yet, since the second decode runs from scratch and is far above 660
+     - none yet. Node latencies are in the schedule model, and the resumed decode is
+       still far above 660 (row 3).
      - open, listed as a miss
      - schedule table, ``+test=workload`` (``resume_decode_cycles``)
    * - 14
@@ -151,3 +155,21 @@ argument, and the schedule table is :doc:`latency_table`.
      - fixed
      - ``+test=backpressure`` (random input gaps, every latency checked),
        ``+test=random``
+   * - 15
+     - The CRC and RNTI flags and the path selection were undefined. With the CRC flag
+       read as the first eight parity bits, a path of metric 0 that matches only those
+       wins over a path of metric 12 that matches all 24, and a valid grant is lost.
+     - serious
+     - the CRC flag means all 24 parity bits match after descrambling, the RNTI flag the
+       last 16. The lowest-metric path with the CRC flag is selected, else the
+       lowest-metric path.
+     - fixed
+     - every run (results bit-exact against the model), ``+test=review`` (low-SNR
+       candidates)
+   * - 16
+     - A descriptor with an invalid E, such as 500, was taken as E = 1728, so the block
+       waited for 108 beats where the demapper sends 32, and gave no error results.
+     - serious
+     - a candidate takes ``ceil(E/16)`` beats of its own E, one beat for E = 0
+     - fixed
+     - ``+test=invalid`` (E = 500, E = 0, E = 340)

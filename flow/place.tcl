@@ -40,12 +40,14 @@ if {[llength $unconstrained]} {
   error "place: unconstrained endpoints\n[join $unconstrained \n]"
 }
 
-# Pins and scan chains follow a first placement without timing, and the timing-driven
-# placement then runs with both in place.
+# Pins and scan chains follow a first placement, and the full placement then runs with
+# both in place. It is not timing-driven, because at 170,000 cells that mode spends over an
+# hour in its rebuffering (Rebuffer::fullyRebuffer).
 global_placement -skip_io -density 0.65
 source flow/pins.tcl
 source flow/scan_chains.tcl
-global_placement -timing_driven -routability_driven -density 0.65
+buffer_ports
+global_placement -routability_driven -density 0.65
 
 # The half-density strips at the SRAM pins only steer global placement. The legaliser
 # takes any blockage as solid, so they go before it.

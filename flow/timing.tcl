@@ -7,3 +7,11 @@ proc sta::sta_warn {id message} {
   sta::sta_warn_only $id $message
 }
 read_sdc constraints/pdec_func.sdc
+
+# Sign-off holds scan_en by case analysis in each mode, which leaves its 14,000 loads
+# unbuffered in the flow. The flow times it instead as in shift, held for ten dclk cycles,
+# so that repair builds its tree and the shift paths get hold repair.
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock dclk 0 [get_ports scan_en]
+set_multicycle_path 10 -setup -from [get_ports scan_en]
+set_multicycle_path 9 -hold -from [get_ports scan_en]

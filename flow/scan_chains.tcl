@@ -53,6 +53,8 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 lappend stripes [lsort -integer -index 1 [dict get $flops cfg_clk]]
 
+set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set chain 0
 foreach stripe $stripes {
   set order [lmap entry $stripe { lindex $entry 0 }]
@@ -84,6 +86,29 @@ foreach stripe $stripes {
     odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbNet_destroy $tie_net
   }
+  # Scan enable goes to the chain through a buffer, and to each run of 32 flops along it
+  # through another, so that no net carries all 14,000 enables.
+  set chain_net [odb::dbNet_create $block "scan_enable_chain$chain"]
+  set chain_buffer [odb::dbInst_create $block $enable_buffer "scan_enable_chain$chain"]
+  [$chain_buffer findITerm A] connect $scan_enable
+  [$chain_buffer findITerm Y] connect $chain_net
+  $chain_buffer setLocation {*}[lrange [lindex $stripe [expr {[llength $stripe] / 2}]] 1 2]
+  $chain_buffer setPlacementStatus PLACED
+  for {set first 0} {$first < [llength $order]} {incr first 32} {
+    set run [lrange $stripe $first [expr {$first + 31}]]
+    set leaf_net [odb::dbNet_create $block "scan_enable_chain${chain}_$first"]
+    set leaf_buffer [odb::dbInst_create $block $enable_buffer "scan_enable_chain${chain}_$first"]
+    [$leaf_buffer findITerm A] connect $chain_net
+    [$leaf_buffer findITerm Y] connect $leaf_net
+    $leaf_buffer setLocation {*}[lrange [lindex $run [expr {[llength $run] / 2}]] 1 2]
+    $leaf_buffer setPlacementStatus PLACED
+    foreach entry $run {
+      set enable [[lindex $entry 0] findITerm SE]
+      $enable disconnect
+      $enable connect $leaf_net
+    }
+  }
+
   puts "scan: chain $chain on $clock, [llength $order] flops"
   incr chain
 }

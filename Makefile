@@ -14,7 +14,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	PROJECT_DIR=$(CURDIR) WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-fails ci ci-bench ci-layout
+.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-fails ci ci-bench ci-layout picture model
 
 synth: $(ORFS_RESULTS)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -60,3 +60,20 @@ ci-layout:
 	$(MAKE) early
 	$(MAKE) check-floorplan-fails
 	$(MAKE) check-floorplan
+
+# layout picture of the placed design
+picture: $(FLOW_DIR)/4_place.odb flow/picture.py flow/write_def.tcl
+	$(OPENROAD) flow/write_def.tcl
+	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/4_place.def runs/place.png
+
+# tables, vectors and the latency table from the reference model
+MODEL_PYTHON = build/model-venv/bin/python
+$(MODEL_PYTHON):
+	python3 -m venv build/model-venv
+	$(MODEL_PYTHON) -m pip install numpy py3gpp
+
+model: $(MODEL_PYTHON)
+	$(MODEL_PYTHON) -m model.gen_tables
+	$(MODEL_PYTHON) -m model.vectors
+	$(MODEL_PYTHON) -m model.schedule
+	$(MODEL_PYTHON) -m model.selftest

@@ -601,10 +601,12 @@ Floorplan
 
 The outline is a rectangle of 1.6:1, long from west to east, with 54% starting
 utilisation, and it is fixed at RTL freeze. The core area is the standard-cell area
-measured at the first synthesis (``CELL_AREA``) plus the macro area, divided by 0.54. The
-macros take 2,762 um² (nine 8.36 x 33.6 um macros and one of 8.36 x 28.0 um). The planning
-estimate of 80,000 cells in about 10,700 um² gives 25,000 um², which is a core of
-200 x 125 um. The width and height follow from the measured area in the same way.
+after synthesis, with each flop counted at the size of its scan twin, plus the macro area,
+divided by 0.54. The macros take 2,762 um² (nine 8.36 x 33.6 um macros and one of
+8.36 x 28.0 um). The synthesis of run place-2 gives 21,845 um² of cells, so the core is
+45,570 um², 270.5 x 168.5 um, in a die of 274.8 x 172.8 um. The plan's estimate of
+80,000 cells in about 10,700 um² would have given 200 x 125 um. The outline is not fixed
+yet, since the RTL is not frozen.
 
 .. list-table::
    :header-rows: 1

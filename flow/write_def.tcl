@@ -1,0 +1,2 @@
+read_db $::env(FLOW_DIR)/4_place.odb
+write_def $::env(FLOW_DIR)/4_place.def

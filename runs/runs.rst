@@ -1,0 +1,80 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 30 ps setup uncertainty, in the func mode. A dash means that the
+stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - logic cells
+   * - :doc:`synth-1`
+     - 4b8ca53
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 22,844
+     - 147,158
+   * - :doc:`place-1`
+     - 1d8d377
+     - detailed placement
+     - -599
+     - -1,308
+     - -
+     - -
+     - -
+     - 25,097
+     - -
+   * - :doc:`synth-2`
+     - aa57460
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 22,719
+     - 143,265
+   * - :doc:`bench-1`
+     - 7e440cd
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`mutants-1`
+     - 7e440cd
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`place-2`
+     - 7e440cd
+     - detailed placement
+     - -220
+     - -67.5
+     - -
+     - -
+     - -
+     - 25,607
+     - 145,913

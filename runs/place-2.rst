@@ -3,7 +3,7 @@ place-2: placement after the timing and area changes
 
 The RTL of commit 7e440cd (checkpoint and resume, area reductions, and the controls of
 every unit registered from copies issued a cycle early) went through ``make place`` with
-the flow of commit c5edff0: ORFS synthesis at the slow corner, floorplan, power grid, scan
+the flow of commit ef033de: ORFS synthesis at the slow corner, floorplan, power grid, scan
 flop swap, global placement with pins and chains, port buffers, a second global placement
 (routability-driven), repair_design, detailed placement. Timing is the func mode's SDC with
 placement parasitics and ideal clocks. No repair_timing was run.

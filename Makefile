@@ -1,4 +1,6 @@
 SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_DIR ?= build/flow
 NUM_CORES ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

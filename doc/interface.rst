@@ -214,7 +214,7 @@ Results
      - 0 for A1, 1 for A2
    * - [149]
      - crc_ok
-     - the 8 parity bits without RNTI scrambling match
+     - all 24 parity bits match, the 16 RNTI-scrambled ones after descrambling
    * - [150]
      - rnti_ok
      - the 16 RNTI-scrambled parity bits match after descrambling

@@ -290,9 +290,9 @@ gives ``q_0`` to ``q_23`` (``q_0`` is the coefficient of ``D^23``). The expected
 ``p_j = q_j`` for j < 8 and ``p_j = q_j xor rnti_(j-8)`` for j >= 8, where ``rnti_0`` is the
 RNTI's most significant bit.
 
-A path's ``crc_ok`` is set when ``p_0`` to ``p_7`` match, and its ``rnti_ok`` when ``p_8``
-to ``p_23`` match. The selected path is the one with the lowest PM among the alive paths
-that have both flags, ties to the lower index. If no path has both, it is the alive path
+A path's ``crc_ok`` is set when all of ``p_0`` to ``p_23`` match, and its ``rnti_ok`` when
+``p_8`` to ``p_23`` match. The selected path is the one with the lowest PM among the alive
+paths with ``crc_ok``, ties to the lower index. If no path has it, it is the alive path
 with the lowest PM, again ties to the lower index. The result carries that path's payload
 and flags. The payload is given as an A-bit number with ``a_0`` as its most significant bit,
 so ``a_j`` is in bit A-1-j of the result and the bits above A-1 are zero. The deinterleaved

@@ -89,7 +89,7 @@ foreach stripe $stripes {
   # Scan enable goes to the chain through a buffer, and to each run of 32 flops along it
   # through another, so that no net carries all 14,000 enables.
   set chain_net [odb::dbNet_create $block "scan_enable_chain$chain"]
-  set chain_buffer [odb::dbInst_create $block $enable_buffer "scan_enable_chain$chain"]
+  set chain_buffer [odb::dbInst_create $block $enable_buffer "scan_enable_buffer_chain$chain"]
   [$chain_buffer findITerm A] connect $scan_enable
   [$chain_buffer findITerm Y] connect $chain_net
   $chain_buffer setLocation {*}[lrange [lindex $stripe [expr {[llength $stripe] / 2}]] 1 2]
@@ -97,7 +97,7 @@ foreach stripe $stripes {
   for {set first 0} {$first < [llength $order]} {incr first 32} {
     set run [lrange $stripe $first [expr {$first + 31}]]
     set leaf_net [odb::dbNet_create $block "scan_enable_chain${chain}_$first"]
-    set leaf_buffer [odb::dbInst_create $block $enable_buffer "scan_enable_chain${chain}_$first"]
+    set leaf_buffer [odb::dbInst_create $block $enable_buffer "scan_enable_buffer_chain${chain}_$first"]
     [$leaf_buffer findITerm A] connect $chain_net
     [$leaf_buffer findITerm Y] connect $leaf_net
     $leaf_buffer setLocation {*}[lrange [lindex $run [expr {[llength $run] / 2}]] 1 2]

@@ -54,3 +54,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops, and the chains are stitched, during placement"
+
+# reserved fields of the descriptor and the result word
+[[allow]]
+what = "unread_input"
+names = ["llr_desc[57]", "llr_desc[58]", "llr_desc[59]", "llr_desc[60]", "llr_desc[61]", "llr_desc[62]", "llr_desc[63]"]
+reason = "descriptor bits 63 to 57 are reserved and ignored by the decoder"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[152]", "res_data[153]", "res_data[154]", "res_data[155]", "res_data[156]", "res_data[157]", "res_data[158]", "res_data[159]"]
+reason = "result bits 159 to 152 are reserved and always 0"
+
+# levels and four-phase handshakes between the register port and the decoder
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.busy_level", "u_cfg_regs.clear_acknowledge", "u_cfg_regs.clear_request", "u_cfg_regs.enable", "u_cfg_regs.queued_level", "u_cfg_regs.snapshot_acknowledge", "u_cfg_regs.snapshot_request"]
+reason = "static levels (enable, busy, queued) and the request and acknowledge of the clear and snapshot handshakes, each through a two-flop synchroniser"
+
+# the counter snapshot is held while the synchronised request is seen, and the shadow
+# takes it once the acknowledge returns
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.snapshot"]
+to = ["u_cfg_regs.shadow"]
+reason = "data held stable by the snapshot handshake"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["dclk_rst_n"]
+to = ["u_dclk_reset.u_first", "u_dclk_reset.u_second"]
+reason = "asynchronous assertion at the pin, released by the dclk reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.u_first", "u_cfg_reset.u_second"]
+reason = "asynchronous assertion at the pin, released by the cfg_clk reset synchroniser"

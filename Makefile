@@ -16,25 +16,81 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	PROJECT_DIR=$(CURDIR) WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-fails ci ci-bench ci-layout picture model
+.PHONY: synth floorplan pdn place cts grt route final gds signoff early check-floorplan check-floorplan-fails ci ci-bench ci-layout picture model
 
 synth: $(ORFS_RESULTS)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
+cts: $(FLOW_DIR)/5_cts.odb
+grt: $(FLOW_DIR)/6_grt.odb
+route: $(FLOW_DIR)/7_route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
-$(ORFS_RESULTS)/1_synth.odb: $(RTL_FILES) flow/config.mk constraints/pdec_func.sdc
+# A stage reruns when the content of what it reads changes. Each stamp holds the checksums
+# of a stage's files and is rewritten only when they differ, so a fresh checkout with new
+# dates reuses a build folder that matches it.
+define stamp
+	@mkdir -p $(dir $@)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+STAMPS = $(FLOW_DIR)/stamps
+.PHONY: FORCE
+
+$(STAMPS)/synth: $(RTL_FILES) flow/config.mk constraints/pdec_func.sdc FORCE
+	$(stamp)
+$(STAMPS)/floorplan: flow/floorplan.tcl flow/pins.tcl FORCE
+	$(stamp)
+$(STAMPS)/pdn: flow/pdn.tcl FORCE
+	$(stamp)
+$(STAMPS)/place: flow/place.tcl flow/pins.tcl flow/scan_chains.tcl flow/views.tcl flow/timing.tcl \
+	constraints/pdec_func.sdc FORCE
+	$(stamp)
+$(STAMPS)/cts: flow/cts.tcl flow/views.tcl flow/timing.tcl constraints/pdec_func.sdc FORCE
+	$(stamp)
+$(STAMPS)/grt: flow/global_route.tcl flow/views.tcl flow/timing.tcl constraints/pdec_func.sdc FORCE
+	$(stamp)
+$(STAMPS)/route: flow/detail_route.tcl FORCE
+	$(stamp)
+$(STAMPS)/final: flow/finish.tcl FORCE
+	$(stamp)
+
+$(ORFS_RESULTS)/1_synth.odb: $(STAMPS)/synth
 	$(ORFS) synth
 
-$(FLOW_DIR)/2_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl
+$(FLOW_DIR)/2_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb $(STAMPS)/floorplan
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb $(STAMPS)/pdn
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/3_pdn.log; test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/pins.tcl flow/scan_chains.tcl flow/views.tcl \
-	flow/timing.tcl constraints/pdec_func.sdc
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/4_place.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(STAMPS)/cts
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/5_cts.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/5_cts.odb $(STAMPS)/grt
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/6_grt.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_grt.odb $(STAMPS)/route
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/7_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_route.odb $(STAMPS)/final
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/final.log; test $${PIPESTATUS[0]} -eq 0
+
+# The kit's stream script finds the cell views relative to the DEF, so the DEF goes where
+# the flow keeps its results. The fakeregfile macros have no layout of their own.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	cp $(FLOW_DIR)/final.def $(ORFS_RESULTS)/6_final.def
+	$(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# the whole flow from a clean checkout, and every check
+signoff: $(FLOW_DIR)/final.gds
+	signoff run signoff/pdec.toml
 
 early:
 	signoff run signoff/pdec.toml --early $(FLOW_DIR)/4_place.odb

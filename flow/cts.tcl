@@ -1,0 +1,112 @@
+read_db $::env(FLOW_DIR)/4_place.odb
+set corners {SS FF}
+source flow/views.tcl
+source flow/timing.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# The SRAM clock pins leave the register tree while it is built, because the tree builder
+# puts macros on a tree of their own that arrives well before the flops. Each SRAM gets its
+# own buffer on that tree afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm wclk] getNet]
+  lappend srams [list $inst [$net getName]]
+  foreach pin {wclk rclk} {
+    [$inst findITerm $pin] disconnect
+  }
+}
+
+# The platform estimates clock wires at 51 ohm/um, and the tree runs on M5 with 19.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels -dont_use_dummy_load -repair_clock_nets
+
+# SRAM clock buffers: each is a sibling of the leaf buffer nearest to the SRAM's clock
+# pins, in the part of the tree that no clock gate follows, so that it drives the macro as
+# the leaf buffer drives its flops
+set leaf_drivers {}
+set nets [list [$block findNet [lindex $srams 0 1]]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[[$inst getMaster] isSequential] && [$net getFirstOutput] ne "NULL"} {
+      lappend leaf_drivers [[$net getFirstOutput] getInst]
+    }
+  }
+}
+set leaf_drivers [lsort -unique $leaf_drivers]
+puts "cts: [llength $leaf_drivers] leaf buffers"
+
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+foreach sram $srams {
+  lassign $sram inst root
+  set pin [[$inst findITerm wclk] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest ""
+  set nearest_distance 1e12
+  foreach leaf $leaf_drivers {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set name [regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin {wclk rclk} {
+    [$inst findITerm $pin] connect $net
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s, %.1f um from leaf %s" [$inst getName] [$parent getName] \
+    [ord::dbu_to_microns $nearest_distance] [$nearest getName]]
+}
+global_connect
+detailed_placement
+
+# port budgets against the built tree
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -min
+
+# timing repair at both corners, hold with a margin for the router's detours
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 15
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -format end -group_path_count 40
+
+write_db $::env(FLOW_DIR)/5_cts.odb

@@ -1,0 +1,11 @@
+read_db $::env(FLOW_DIR)/7_route.odb
+set block [ord::get_db_block]
+
+# Fillers only, since decap cells placed over routed wires can break M1 spacing.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+write_db $::env(FLOW_DIR)/final.odb
+write_def $::env(FLOW_DIR)/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(FLOW_DIR)/final.v

@@ -54,3 +54,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops, and the chains are stitched, during placement"
+
+# f/g steps with a parent of size 2
+[[coverage.exclude]]
+module = "path_unit"
+text = ["4'd1: begin", "4'd1: result_lanes <= 4'b0001;"]
+reason = "a node of size 2 is split only when its first position carries information and its second is frozen, which no valid descriptor gives: position 2i+1 ranks above 2i in the reliability sequence, and the pre-frozen positions are whole sub-blocks of at least four or a prefix (checked over every E and K with the model)"
+
+[[coverage.exclude]]
+module = "crc_check"
+text = ["if (path_alive[p]) begin"]
+reason = "a decode has at least 36 information bits and so at least 32 forks, which leave all eight paths alive when the selection is checked"
+
+[[coverage.exclude]]
+module = "infoset_gen"
+text = ["assign span = (lookup_stage >= 4'd9)"]
+reason = "the sequencer looks up children only, so the stage is 8 at most"

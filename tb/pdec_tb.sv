@@ -747,6 +747,20 @@ module pdec_tb;
     end
   endtask
 
+  // dclk edges from the release of a reset in idle to llr_ready high
+  task automatic release_to_ready(output int edges);
+    assert_dclk_reset(-1, plan_total);
+    wait_dclk(RESET_MIN_CYCLES + random_below(8));
+    release_dclk_reset();
+    edges = 0;
+    do begin
+      @(posedge dclk);
+      edges++;
+      @(negedge dclk);
+    end while (!llr_ready && edges <= RESET_READY + 1);
+    if (!llr_ready) fail("llr_ready stays low after the dclk reset");
+  endtask
+
   // counters and DECODE_CYCLES read 0 after a dclk reset, while the next candidate is still in the decoder
   task automatic expect_cleared_by_reset(int entry);
     settle();
@@ -916,6 +930,8 @@ module pdec_tb;
     int entry;
     int taken_before;
     int target;
+    int functional_edges;
+    int test_edges;
     logic [31:0] value;
 
     if (candidate_total < 6) fail("the dclk reset run needs six candidates");
@@ -984,6 +1000,20 @@ module pdec_tb;
     expect_register(ADDRESS_SCRATCH, 32'h1234_abcd, "SCRATCH after dclk reset");
     register_write(ADDRESS_CTRL, 32'h1);
     wait_all();
+    check_counters();
+    check_decode_cycles(entry, value);
+
+    // in test mode the reset follows its pin, so the input is ready sooner after the release,
+    // and a candidate decodes as in functional mode
+    release_to_ready(functional_edges);
+    test_mode = 1'b1;
+    release_to_ready(test_edges);
+    if (test_edges >= functional_edges) begin
+      fail($sformatf("llr_ready rises %0d edges after the release in test mode, %0d in functional mode", test_edges,
+                     functional_edges));
+    end
+    run_alone(2, entry);
+    test_mode = 1'b0;
     check_counters();
     check_decode_cycles(entry, value);
   endtask

@@ -148,6 +148,10 @@ def review_set():
     # in path 2, and from a clone into path 2 inside a plain node of 8
     for tag, seed in ((9, 9042), (10, 9004), (11, 9028)):
         items.append(low_snr(tag, random.Random(seed)))
+
+    # low SNR: the result depends on the penalty that path 7's children take two forks ahead
+    for tag, seed in ((12, 9120), (13, 9275)):
+        items.append(low_snr(tag, random.Random(seed)))
     return items
 
 

@@ -55,7 +55,7 @@ ci:
 	$(MAKE) -j2 ci-bench ci-layout
 
 ci-bench:
-	signoff run signoff/pdec.toml --only lock,design,bench,mutants
+	signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants
 
 ci-layout:
 	$(MAKE) place

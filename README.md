@@ -46,9 +46,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/pdec.toml --only lock,design,bench,mutants` beside synthesis and
-placement (through detailed placement), then `signoff run --early` on the placed database,
-and the floorplan check with its own failing case. It takes about an hour, most of it
+It runs `signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants` beside
+synthesis and placement (through detailed placement), then `signoff run --early` on the placed
+database, and the floorplan check with its own failing case. It takes about an hour, most of it
 synthesis, placement and the mutants. Other targets: `make synth`, `make floorplan`,
 `make pdn`, `make place`, `make picture`, `make model` (regenerates tables, vectors and the
 latency table; needs a Python 3 environment with numpy, and py3gpp for the table generator).

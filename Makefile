@@ -79,3 +79,18 @@ model: $(MODEL_PYTHON)
 	$(MODEL_PYTHON) -m model.vectors
 	$(MODEL_PYTHON) -m model.schedule
 	$(MODEL_PYTHON) -m model.selftest
+
+# own checks of figures that signoff does not measure: Vt mix and leakage, insertion delay
+# and SRAM clock buffers, latency table against the bench
+CHECK_OPENROAD = FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -threads 2
+
+.PHONY: check-vt check-vt-fails
+
+check-vt:
+	DB=$(or $(DB),$(FLOW_DIR)/4_place.odb) $(CHECK_OPENROAD) checks/vt_leakage.tcl
+
+# the check must reject a mix without RVT
+check-vt-fails:
+	$(CHECK_OPENROAD) tests/cases/vt_all_lvt.tcl
+	! DB=$(FLOW_DIR)/vt_all_lvt.odb $(CHECK_OPENROAD) checks/vt_leakage.tcl > $(FLOW_DIR)/vt_all_lvt.log
+	grep -q "FAIL  vt_leakage: .*RVT 0.0% (at least 35%)" $(FLOW_DIR)/vt_all_lvt.log

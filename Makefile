@@ -84,7 +84,7 @@ model: $(MODEL_PYTHON)
 # and SRAM clock buffers, latency table against the bench
 CHECK_OPENROAD = FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -threads 2
 
-.PHONY: check-vt check-vt-fails
+.PHONY: check-vt check-vt-fails check-clocks check-clocks-fails
 
 check-vt:
 	DB=$(or $(DB),$(FLOW_DIR)/4_place.odb) $(CHECK_OPENROAD) checks/vt_leakage.tcl
@@ -94,3 +94,16 @@ check-vt-fails:
 	$(CHECK_OPENROAD) tests/cases/vt_all_lvt.tcl
 	! DB=$(FLOW_DIR)/vt_all_lvt.odb $(CHECK_OPENROAD) checks/vt_leakage.tcl > $(FLOW_DIR)/vt_all_lvt.log
 	grep -q "FAIL  vt_leakage: .*RVT 0.0% (at least 35%)" $(FLOW_DIR)/vt_all_lvt.log
+
+# PRE_TREE=1 for a database before clock tree synthesis
+check-clocks:
+	DB=$(or $(DB),$(FLOW_DIR)/4_cts.odb) PRE_TREE=$(PRE_TREE) $(CHECK_OPENROAD) checks/clock_report.tcl
+
+# the report must refuse the placed database, which has no tree, and a tree of one buffer
+# that hangs the SRAM clock pins on the flops' net
+check-clocks-fails:
+	! DB=$(FLOW_DIR)/4_place.odb $(CHECK_OPENROAD) checks/clock_report.tcl > $(FLOW_DIR)/clock_no_tree.log
+	grep -q "FAIL  clock_report: dclk has no tree" $(FLOW_DIR)/clock_no_tree.log
+	$(CHECK_OPENROAD) tests/cases/clock_one_buffer.tcl
+	! DB=$(FLOW_DIR)/clock_one_buffer.odb $(CHECK_OPENROAD) checks/clock_report.tcl > $(FLOW_DIR)/clock_one_buffer.log
+	grep -q "FAIL  clock_report: 20 problems at the SRAM clock pins" $(FLOW_DIR)/clock_one_buffer.log

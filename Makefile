@@ -83,8 +83,9 @@ model: $(MODEL_PYTHON)
 # own checks of figures that signoff does not measure: Vt mix and leakage, insertion delay
 # and SRAM clock buffers, latency table against the bench
 CHECK_OPENROAD = FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -threads 2
+BENCH_LOGS ?= build/so_bench/bench
 
-.PHONY: check-vt check-vt-fails check-clocks check-clocks-fails
+.PHONY: check-vt check-vt-fails check-clocks check-clocks-fails bench-logs check-latency check-latency-fails
 
 check-vt:
 	DB=$(or $(DB),$(FLOW_DIR)/4_place.odb) $(CHECK_OPENROAD) checks/vt_leakage.tcl
@@ -107,3 +108,16 @@ check-clocks-fails:
 	$(CHECK_OPENROAD) tests/cases/clock_one_buffer.tcl
 	! DB=$(FLOW_DIR)/clock_one_buffer.odb $(CHECK_OPENROAD) checks/clock_report.tcl > $(FLOW_DIR)/clock_one_buffer.log
 	grep -q "FAIL  clock_report: 20 problems at the SRAM clock pins" $(FLOW_DIR)/clock_one_buffer.log
+
+bench-logs:
+	signoff run signoff/pdec.toml --only design,bench --out $(patsubst %/bench,%,$(BENCH_LOGS))
+
+check-latency:
+	BENCH_LOGS="$(BENCH_LOGS)" python3 checks/latency_table.py
+
+# the check must reject a bench line one cycle off the table
+check-latency-fails:
+	mkdir -p build/checks
+	! BENCH_LOGS=tests/cases/latency_table_wrong.log python3 checks/latency_table.py > build/checks/latency_table_wrong.log
+	grep -q "^DIFFERS  full decode E = 432: .* table 1335, bench \[1334\]" build/checks/latency_table_wrong.log
+	grep -q "FAIL  latency_table: 4 problems" build/checks/latency_table_wrong.log

@@ -622,8 +622,15 @@ module pdec_tb;
   // against the model, and against the latencies seen at the ports for plan entry e, the last one decoded
   task automatic check_decode_cycles(int e, output logic [31:0] value);
     int c = plan[e];
+    logic [63:0] descriptor = candidate_descriptor(c);
     settle();
     register_read(ADDRESS_DECODE_CYCLES, value);
+
+    // descriptor and measured cycles for the latency table check
+    $display("CANDIDATE n %0d e %0d a1 %0d a2 %0d mode %0d error %0d decode %0d %0d latency %0d %0d",
+             1 << descriptor[38:35], descriptor[34:24], descriptor[46:39], descriptor[54:47], descriptor[56:55],
+             candidate_error(c), value[15:0], value[31:16], seen_latency_first[e], seen_latency_second[e]);
+
     if (value !== decode_cycles_expected) begin
       fail($sformatf("DECODE_CYCLES reads %0d/%0d after candidate %0d, model %0d/%0d", value[15:0], value[31:16], c,
                      decode_cycles_expected[15:0], decode_cycles_expected[31:16]));

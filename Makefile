@@ -135,3 +135,45 @@ model: $(MODEL_PYTHON)
 	$(MODEL_PYTHON) -m model.vectors
 	$(MODEL_PYTHON) -m model.schedule
 	$(MODEL_PYTHON) -m model.selftest
+
+# own checks of figures that signoff does not measure: Vt mix and leakage, insertion delay
+# and SRAM clock buffers, latency table against the bench
+CHECK_OPENROAD = FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -threads 2
+BENCH_LOGS ?= build/so_bench/bench
+
+.PHONY: check-vt check-vt-fails check-clocks check-clocks-fails bench-logs check-latency check-latency-fails
+
+check-vt:
+	DB=$(or $(DB),$(FLOW_DIR)/4_place.odb) $(CHECK_OPENROAD) checks/vt_leakage.tcl
+
+# the check must reject a mix without RVT
+check-vt-fails:
+	$(CHECK_OPENROAD) tests/cases/vt_all_lvt.tcl
+	! DB=$(FLOW_DIR)/vt_all_lvt.odb $(CHECK_OPENROAD) checks/vt_leakage.tcl > $(FLOW_DIR)/vt_all_lvt.log
+	grep -q "FAIL  vt_leakage: .*RVT 0.0% (at least 35%)" $(FLOW_DIR)/vt_all_lvt.log
+
+# PRE_TREE=1 for a database before clock tree synthesis
+check-clocks:
+	DB=$(or $(DB),$(FLOW_DIR)/4_cts.odb) PRE_TREE=$(PRE_TREE) $(CHECK_OPENROAD) checks/clock_report.tcl
+
+# the report must refuse the placed database, which has no tree, and a tree of one buffer
+# that hangs the SRAM clock pins on the flops' net
+check-clocks-fails:
+	! DB=$(FLOW_DIR)/4_place.odb $(CHECK_OPENROAD) checks/clock_report.tcl > $(FLOW_DIR)/clock_no_tree.log
+	grep -q "FAIL  clock_report: dclk has no tree" $(FLOW_DIR)/clock_no_tree.log
+	$(CHECK_OPENROAD) tests/cases/clock_one_buffer.tcl
+	! DB=$(FLOW_DIR)/clock_one_buffer.odb $(CHECK_OPENROAD) checks/clock_report.tcl > $(FLOW_DIR)/clock_one_buffer.log
+	grep -q "FAIL  clock_report: 20 problems at the SRAM clock pins" $(FLOW_DIR)/clock_one_buffer.log
+
+bench-logs:
+	signoff run signoff/pdec.toml --only design,bench --out $(patsubst %/bench,%,$(BENCH_LOGS))
+
+check-latency:
+	BENCH_LOGS="$(BENCH_LOGS)" python3 checks/latency_table.py
+
+# the check must reject a bench line one cycle off the table
+check-latency-fails:
+	mkdir -p build/checks
+	! BENCH_LOGS=tests/cases/latency_table_wrong.log python3 checks/latency_table.py > build/checks/latency_table_wrong.log
+	grep -q "^DIFFERS  full decode E = 432: .* table 1335, bench \[1334\]" build/checks/latency_table_wrong.log
+	grep -q "FAIL  latency_table: 4 problems" build/checks/latency_table_wrong.log

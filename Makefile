@@ -154,7 +154,7 @@ check-vt-fails:
 
 # PRE_TREE=1 for a database before clock tree synthesis
 check-clocks:
-	DB=$(or $(DB),$(FLOW_DIR)/4_cts.odb) PRE_TREE=$(PRE_TREE) $(CHECK_OPENROAD) checks/clock_report.tcl
+	DB=$(or $(DB),$(FLOW_DIR)/5_cts.odb) PRE_TREE=$(PRE_TREE) $(CHECK_OPENROAD) checks/clock_report.tcl
 
 # the report must refuse the placed database, which has no tree, and a tree of one buffer
 # that hangs the SRAM clock pins on the flops' net

@@ -79,3 +79,36 @@ model: $(MODEL_PYTHON)
 	$(MODEL_PYTHON) -m model.vectors
 	$(MODEL_PYTHON) -m model.schedule
 	$(MODEL_PYTHON) -m model.selftest
+
+# Gate-level checks of our own in Icarus Verilog (12 or later, Debian package iverilog), with
+# the kit's cell models. NETLIST picks the netlist: the final one for the scan shift, the
+# synthesised one for the four-state run.
+CHECK_DIR = build/checks
+SCAN_NETLIST = $(or $(NETLIST),$(FLOW_DIR)/final.v)
+FOUR_STATE_NETLIST = $(or $(NETLIST),$(ORFS_RESULTS)/1_2_yosys.v)
+
+.PHONY: check-scan check-scan-fails check-four-state check-four-state-fails
+
+check-scan:
+	checks/scan_shift.sh $(SCAN_NETLIST) $(CHECK_DIR)/scan
+
+# the check must reject a chain cut from its scan input and a flop that does not shift
+check-scan-fails:
+	mkdir -p $(CHECK_DIR)
+	python3 tests/cases/scan_broken.py $(SCAN_NETLIST) $(CHECK_DIR)/scan_broken.v
+	! checks/scan_shift.sh $(CHECK_DIR)/scan_broken.v $(CHECK_DIR)/scan_broken > $(CHECK_DIR)/scan_broken.log
+	grep FAIL $(CHECK_DIR)/scan_broken.log
+	grep -q "FAIL  scan/chain3: the scan net after 0 flops feeds 0" $(CHECK_DIR)/scan_broken.log
+	grep -q "FAIL  scan/chain9: " $(CHECK_DIR)/scan_broken.log
+
+check-four-state:
+	checks/four_state.sh $(FOUR_STATE_NETLIST) $(CHECK_DIR)/four_state tests/cases/review.beats.hex 1
+
+# the check must reject a res_valid register that no reset reaches
+check-four-state-fails:
+	mkdir -p $(CHECK_DIR)
+	python3 tests/cases/four_state_unreset.py $(FOUR_STATE_NETLIST) $(CHECK_DIR)/four_state_unreset.v
+	! checks/four_state.sh $(CHECK_DIR)/four_state_unreset.v $(CHECK_DIR)/four_state_unreset \
+		tests/cases/review.beats.hex 1 > $(CHECK_DIR)/four_state_unreset.log
+	grep FAIL $(CHECK_DIR)/four_state_unreset.log
+	grep -q "FAIL  four_state/outputs: .*res_valid [1-9]" $(CHECK_DIR)/four_state_unreset.log

@@ -80,8 +80,9 @@ model: $(MODEL_PYTHON)
 	$(MODEL_PYTHON) -m model.schedule
 	$(MODEL_PYTHON) -m model.selftest
 
-# Gate-level checks of our own in Icarus Verilog (12 or later, Debian package iverilog), with
-# the kit's cell models. NETLIST picks the netlist: the final one for the scan shift, the
+# Gate-level checks of our own in Icarus Verilog, with the kit's cell models. Icarus 13 runs
+# each in about three minutes. Icarus 12 (the Debian package iverilog) gives the same results
+# six times slower. NETLIST picks the netlist: the final one for the scan shift, the
 # synthesised one for the four-state run.
 CHECK_DIR = build/checks
 SCAN_NETLIST = $(or $(NETLIST),$(FLOW_DIR)/final.v)
@@ -95,7 +96,7 @@ check-scan:
 # the check must reject a chain cut from its scan input and a flop that does not shift
 check-scan-fails:
 	mkdir -p $(CHECK_DIR)
-	python3 tests/cases/scan_broken.py $(SCAN_NETLIST) $(CHECK_DIR)/scan_broken.v
+	python3 -B tests/cases/scan_broken.py $(SCAN_NETLIST) $(CHECK_DIR)/scan_broken.v
 	! checks/scan_shift.sh $(CHECK_DIR)/scan_broken.v $(CHECK_DIR)/scan_broken > $(CHECK_DIR)/scan_broken.log
 	grep FAIL $(CHECK_DIR)/scan_broken.log
 	grep -q "FAIL  scan/chain3: the scan net after 0 flops feeds 0" $(CHECK_DIR)/scan_broken.log

@@ -14,7 +14,7 @@ command -v iverilog > /dev/null || fail "iverilog is not installed"
 mkdir -p "$work"
 python3 "$root/checks/cell_models.py" "$FLOW_HOME/platforms/asap7/verilog/stdcell" > "$work/cells.v" || fail "no cell models from the kit"
 
-python3 "$root/checks/scan_trace.py" "$netlist" "$work/chains.txt" > "$work/trace.log" 2>&1
+python3 -B "$root/checks/scan_trace.py" "$netlist" "$work/chains.txt" > "$work/trace.log" 2>&1
 status=$?
 grep "^FAIL" "$work/trace.log"
 [ $status -eq 0 ] || fail "the netlist does not parse (see $work/trace.log)"

@@ -76,8 +76,11 @@ module scan_shift_tb;
       history[cycle] = cycle < MARKER_BITS ? $random(seed) : '0;
       scan_in = history[cycle];
       #0.5;
-      if (on_cfg) cfg_clk = 1'b1;
-      else dclk = 1'b1;
+      if (on_cfg) begin
+        cfg_clk = 1'b1;
+      end else begin
+        dclk = 1'b1;
+      end
       #0.5;
       cfg_clk = 1'b0;
       dclk = 1'b0;
@@ -101,7 +104,7 @@ module scan_shift_tb;
     end
     for (int chain = 0; chain < CHAINS; chain++) begin
       if ($fscanf(file, "%d %d\n", length[chain], inverted[chain]) != 2 || length[chain] < 0 || length[chain] > MAX_LENGTH) begin
-        $display("FAIL  scan/shift: line %0d of %s unreadable", chain + 1, chains_file);
+        $display("FAIL  scan/shift: line %0d of %s is not a length of 0 to %0d and an inversion", chain + 1, chains_file, MAX_LENGTH);
         $finish;
       end
     end

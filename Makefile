@@ -177,3 +177,37 @@ check-latency-fails:
 	! BENCH_LOGS=tests/cases/latency_table_wrong.log python3 checks/latency_table.py > build/checks/latency_table_wrong.log
 	grep -q "^DIFFERS  full decode E = 432: .* table 1335, bench \[1334\]" build/checks/latency_table_wrong.log
 	grep -q "FAIL  latency_table: 4 problems" build/checks/latency_table_wrong.log
+
+# Gate-level checks of our own in Icarus Verilog, with the kit's cell models. Icarus 13 runs
+# each in about three minutes. Icarus 12 (the Debian package iverilog) gives the same results
+# six times slower. NETLIST picks the netlist: the final one for the scan shift, the
+# synthesised one for the four-state run.
+CHECK_DIR = build/checks
+SCAN_NETLIST = $(or $(NETLIST),$(FLOW_DIR)/final.v)
+FOUR_STATE_NETLIST = $(or $(NETLIST),$(ORFS_RESULTS)/1_2_yosys.v)
+
+.PHONY: check-scan check-scan-fails check-four-state check-four-state-fails
+
+check-scan:
+	checks/scan_shift.sh $(SCAN_NETLIST) $(CHECK_DIR)/scan
+
+# the check must reject a chain cut from its scan input and a flop that does not shift
+check-scan-fails:
+	mkdir -p $(CHECK_DIR)
+	python3 -B tests/cases/scan_broken.py $(SCAN_NETLIST) $(CHECK_DIR)/scan_broken.v
+	! checks/scan_shift.sh $(CHECK_DIR)/scan_broken.v $(CHECK_DIR)/scan_broken > $(CHECK_DIR)/scan_broken.log
+	grep FAIL $(CHECK_DIR)/scan_broken.log
+	grep -q "FAIL  scan/chain3: the scan net after 0 flops feeds 0" $(CHECK_DIR)/scan_broken.log
+	grep -q "FAIL  scan/chain9: " $(CHECK_DIR)/scan_broken.log
+
+check-four-state:
+	checks/four_state.sh $(FOUR_STATE_NETLIST) $(CHECK_DIR)/four_state tests/cases/review.beats.hex 1
+
+# the check must reject a res_valid register that no reset reaches
+check-four-state-fails:
+	mkdir -p $(CHECK_DIR)
+	python3 tests/cases/four_state_unreset.py $(FOUR_STATE_NETLIST) $(CHECK_DIR)/four_state_unreset.v
+	! checks/four_state.sh $(CHECK_DIR)/four_state_unreset.v $(CHECK_DIR)/four_state_unreset \
+		tests/cases/review.beats.hex 1 > $(CHECK_DIR)/four_state_unreset.log
+	grep FAIL $(CHECK_DIR)/four_state_unreset.log
+	grep -q "FAIL  four_state/outputs: .*res_valid [1-9]" $(CHECK_DIR)/four_state_unreset.log

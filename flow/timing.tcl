@@ -16,4 +16,7 @@ read_sdc constraints/pdec_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock dclk 0 [get_ports scan_en]
 set_multicycle_path 10 -setup -from [get_ports scan_en]
-set_multicycle_path 9 -hold -from [get_ports scan_en]
+
+# The tester moves scan_en only while the clocks are held, so its hold check would only put
+# delay buffers into the enable's tree.
+set_false_path -hold -from [get_ports scan_en]

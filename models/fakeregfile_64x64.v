@@ -24,9 +24,17 @@ module fakeregfile_64x64 (
     end
   end
 
-  // both ports run on one clock in this design, so the read edge samples the write port
+  // Both ports run on one clock in this design, so the read edge samples the write port.
+  // The check starts after a cycle with both ports idle, which reset gives, because the
+  // enables are unknown until reset has acted.
+  reg armed;
+  initial armed = 1'b0;
+
   always @(posedge rclk) begin
-    if (ren_in && wen_in) begin
+    if (!ren_in && !wen_in) begin
+      armed <= 1'b1;
+    end
+    if (armed && ren_in && wen_in) begin
       assert (raddr_in != waddr_in)
         else $error("fakeregfile_64x64: read and write of address %0d in one cycle", raddr_in);
     end

@@ -654,5 +654,9 @@ Not built yet
   latency at N = 512 exceed their bounds. The first differing node often lies early in the
   tree, so a resumed decode can still walk most of it. The figures are in
   :doc:`latency_table`.
-* The flow stages after placement: clock tree with the SRAM clock buffers, routing, Vt
-  recovery and the hand-off views.
+* A routed database. The clock trees and global routing run (``flow/cts.tcl``,
+  ``flow/global_route.tcl``), and detailed routing, fill and the GDS have stages
+  (``flow/detail_route.tcl``, ``flow/finish.tcl``, ``make gds``) that have not completed on
+  this design. Global routing ends with overflow in the channels between the stage
+  memories, which the floorplan must open up.
+* Vt recovery and the hand-off views (LEF, Liberty for each corner, SPEF).

@@ -14,8 +14,6 @@ module metric_sorter (
   input  logic [8*48-1:0] next_penalty,
 
   output logic [8*8-1:0]  clone_select,
-  output logic [8*12-1:0] select_penalty_zero,
-  output logic [8*12-1:0] select_penalty_one,
   output logic [7:0]      clone_bit,
   output logic [8*12-1:0] path_metric,
   output logic [7:0]      path_alive
@@ -26,6 +24,9 @@ module metric_sorter (
   logic [7:0]  alive;
   logic [11:0] kept_metric [8];
   logic [7:0]  kept_alive;
+  logic        fork_follow;
+  logic [11:0] fork_zero [8];
+  logic [11:0] fork_one [8];
 
   logic [12:0] candidate_sum [16];
   logic        candidate_full [16];
@@ -47,11 +48,17 @@ module metric_sorter (
 
   // cycle A: candidate metrics and pairwise order
   // Survivor metrics are kept with the minimum of their fork (metric_base) and it is
-  // subtracted here, which keeps the subtraction out of cycle B.
+  // subtracted here, which keeps the subtraction out of cycle B. A fork that follows the
+  // previous one of its leaf takes the penalties that cycle B selected into this unit, the
+  // others take the path units' penalty registers.
   always_comb begin
     for (int x = 0; x < 16; x++) begin
       logic [11:0] addend;
-      addend = x[0] ? penalty_one[12*(x/2) +: 12] : penalty_zero[12*(x/2) +: 12];
+      if (fork_follow) begin
+        addend = x[0] ? fork_one[x/2] : fork_zero[x/2];
+      end else begin
+        addend = x[0] ? penalty_one[12*(x/2) +: 12] : penalty_zero[12*(x/2) +: 12];
+      end
       candidate_sum[x] = 13'({1'b0, metric[x/2]} + {1'b0, addend} - {1'b0, metric_base});
       candidate_full[x] = candidate_sum[x][12] || (candidate_sum[x][11:0] == 12'hfff);
       candidate[x] = candidate_sum[x][12] ? 12'hfff : candidate_sum[x][11:0];
@@ -150,10 +157,19 @@ module metric_sorter (
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      select_penalty_zero[12*k +: 12] = chosen_zero[k];
-      select_penalty_one[12*k +: 12] = chosen_one[k];
+  // penalties of the next fork
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fork_follow <= 1'b0;
+    end else begin
+      fork_follow <= metric_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (metric_select) begin
+      fork_zero <= chosen_zero;
+      fork_one <= chosen_one;
     end
   end
 

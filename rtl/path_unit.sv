@@ -24,8 +24,6 @@ module path_unit #(
   output logic [11:0]                 penalty_one,
   output logic [47:0]                 next_penalty,
   input  logic                        metric_select,
-  input  logic [11:0]                 select_penalty_zero,
-  input  logic [11:0]                 select_penalty_one,
   input  logic                        totals_save,
   input  logic                        totals_restore,
 
@@ -103,8 +101,7 @@ module path_unit #(
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (rst || fg_enable || result_valid || held_valid || sort_compare || sort_rank
-                  || penalty_prepare || metric_select || clone_enable || totals_save
-                  || totals_restore),
+                  || penalty_prepare || clone_enable || totals_save || totals_restore),
     .test_enable (test_enable),
     .gated_clock (gated_clock)
   );
@@ -457,15 +454,9 @@ module path_unit #(
     saturate = (total[13:12] != 2'd0) ? 12'hfff : total[11:0];
   endfunction
 
-  // A leaf's cycle B comes after the last total of its step, so cycle B goes first and its
-  // late selection passes one multiplexer.
+  // The penalties of a leaf's later forks are kept in the sorter.
   always_ff @(posedge gated_clock) begin
-    if (metric_select) begin
-      penalty_zero_total <= {2'd0, select_penalty_zero};
-      penalty_one_total <= {2'd0, select_penalty_one};
-      penalty_zero <= select_penalty_zero;
-      penalty_one <= select_penalty_one;
-    end else if (held_valid) begin
+    if (held_valid) begin
       penalty_zero_total <= total_negative;
       penalty_one_total <= total_positive;
       penalty_zero <= saturate(total_negative);
@@ -493,12 +484,6 @@ module path_unit #(
       penalty_one_total <= kept_one_total;
       penalty_zero <= saturate(kept_zero_total);
       penalty_one <= saturate(kept_one_total);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      select_after_totals: assert (!(metric_select && held_valid));
     end
   end
 

@@ -99,8 +99,6 @@ module core_tb;
   logic [8*12-1:0]         penalty_zero;
   logic [8*12-1:0]         penalty_one;
   logic [8*48-1:0]         next_penalty;
-  logic [8*12-1:0]         select_penalty_zero;
-  logic [8*12-1:0]         select_penalty_one;
   logic [8*8-1:0]          clone_select;
   logic [7:0]              clone_bit;
   logic [8*12-1:0]         path_metric;
@@ -229,8 +227,6 @@ module core_tb;
       .penalty_one       (penalty_one[12*p +: 12]),
       .next_penalty      (next_penalty[48*p +: 48]),
       .metric_select     (metric_select),
-      .select_penalty_zero (select_penalty_zero[12*p +: 12]),
-      .select_penalty_one  (select_penalty_one[12*p +: 12]),
       .totals_save       (totals_save),
       .totals_restore    (resume_restore),
       .clone_select      (clone_select[8*p +: 8]),
@@ -312,8 +308,6 @@ module core_tb;
     .penalty_one    (penalty_one),
     .next_penalty   (next_penalty),
     .clone_select   (clone_select),
-    .select_penalty_zero (select_penalty_zero),
-    .select_penalty_one  (select_penalty_one),
     .clone_bit      (clone_bit),
     .path_metric    (path_metric),
     .path_alive     (path_alive)

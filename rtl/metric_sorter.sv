@@ -3,7 +3,6 @@ module metric_sorter (
   input  logic           rst,
 
   input  logic           metric_init,
-  input  logic           metric_compare,
   input  logic           metric_select,
   input  logic           metric_single,
   input  logic           metric_save,
@@ -24,7 +23,7 @@ module metric_sorter (
   logic [7:0]  alive;
   logic [11:0] kept_metric [8];
   logic [7:0]  kept_alive;
-  logic        fork_follow;
+  logic        after_select;
   logic [11:0] fork_zero [8];
   logic [11:0] fork_one [8];
 
@@ -50,15 +49,13 @@ module metric_sorter (
   // Survivor metrics are kept with the minimum of their fork (metric_base) and it is
   // subtracted here, which keeps the subtraction out of cycle B. A fork that follows the
   // previous one of its leaf takes the penalties that cycle B selected into this unit, the
-  // others take the path units' penalty registers.
+  // others take the path units' penalty registers. Each source is zero while the other is
+  // in use, so they merge in an or gate.
   always_comb begin
     for (int x = 0; x < 16; x++) begin
       logic [11:0] addend;
-      if (fork_follow) begin
-        addend = x[0] ? fork_one[x/2] : fork_zero[x/2];
-      end else begin
-        addend = x[0] ? penalty_one[12*(x/2) +: 12] : penalty_zero[12*(x/2) +: 12];
-      end
+      addend = x[0] ? (fork_one[x/2] | penalty_one[12*(x/2) +: 12])
+                    : (fork_zero[x/2] | penalty_zero[12*(x/2) +: 12]);
       candidate_sum[x] = 13'({1'b0, metric[x/2]} + {1'b0, addend} - {1'b0, metric_base});
       candidate_full[x] = candidate_sum[x][12] || (candidate_sum[x][11:0] == 12'hfff);
       candidate[x] = candidate_sum[x][12] ? 12'hfff : candidate_sum[x][11:0];
@@ -77,20 +74,20 @@ module metric_sorter (
 
   // candidates that beat each one, registered with their validity so that cycle B starts
   // with the counts
+  // These registers and the outputs of cycle B load in every cycle and are read only in
+  // the cycle after, which keeps enables off the loop.
   always_ff @(posedge clk) begin
-    if (metric_compare) begin
-      held_single <= metric_single;
-      for (int x = 0; x < 16; x++) begin
-        held_candidate[x] <= candidate[x];
-        held_valid[x] <= candidate_valid[x];
-        for (int y = 0; y < 16; y++) begin
-          if (y < x) begin
-            beaten[x][y] <= candidate_valid[y] && ahead[y][x];
-          end else if (y > x) begin
-            beaten[x][y] <= candidate_valid[y] && !ahead[x][y];
-          end else begin
-            beaten[x][y] <= 1'b0;
-          end
+    held_single <= metric_single;
+    for (int x = 0; x < 16; x++) begin
+      held_candidate[x] <= candidate[x];
+      held_valid[x] <= candidate_valid[x];
+      for (int y = 0; y < 16; y++) begin
+        if (y < x) begin
+          beaten[x][y] <= candidate_valid[y] && ahead[y][x];
+        end else if (y > x) begin
+          beaten[x][y] <= candidate_valid[y] && !ahead[x][y];
+        end else begin
+          beaten[x][y] <= 1'b0;
         end
       end
     end
@@ -131,8 +128,18 @@ module metric_sorter (
     end
   end
 
+  // The late select goes first. It never meets an initialisation or a restore, and the
+  // sequencer holds it low from the first cycle of a reset on.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (metric_select) begin
+      metric_base <= chosen_metric[0];
+      for (int k = 0; k < 8; k++) begin
+        metric[k] <= chosen_metric[k];
+        if (!held_single) begin
+          alive[k] <= alive[k / 2];
+        end
+      end
+    end else if (rst) begin
       alive <= 8'd1;
       metric_base <= 12'd0;
       for (int p = 0; p < 8; p++) begin
@@ -142,14 +149,6 @@ module metric_sorter (
       alive <= 8'd1;
       metric_base <= 12'd0;
       metric[0] <= 12'd0;
-    end else if (metric_select) begin
-      metric_base <= chosen_metric[0];
-      for (int k = 0; k < 8; k++) begin
-        metric[k] <= chosen_metric[k];
-        if (!held_single) begin
-          alive[k] <= alive[k / 2];
-        end
-      end
     end else if (metric_restore) begin
       alive <= kept_alive;
       metric_base <= 12'd0;
@@ -157,31 +156,26 @@ module metric_sorter (
     end
   end
 
-  // penalties of the next fork
+  // penalties of the next fork, zero in other cycles, when the path units clear theirs
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fork_follow <= 1'b0;
-    end else begin
-      fork_follow <= metric_select;
+    for (int k = 0; k < 8; k++) begin
+      fork_zero[k] <= {12{metric_select}} & chosen_zero[k];
+      fork_one[k] <= {12{metric_select}} & chosen_one[k];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (metric_select) begin
-      fork_zero <= chosen_zero;
-      fork_one <= chosen_one;
+    after_select <= !rst && metric_select;
+    if (after_select) begin
+      penalties_cleared: assert (penalty_zero == '0 && penalty_one == '0);
     end
   end
 
+  // clone selects, read by the units in the clone cycle only
   always_ff @(posedge clk) begin
-    if (rst) begin
-      clone_select <= '0;
-      clone_bit <= 8'd0;
-    end else if (metric_select) begin
-      for (int k = 0; k < 8; k++) begin
-        clone_select[8*k +: 8] <= chosen_parent[k];
-        clone_bit[k] <= chosen_bit[k];
-      end
+    for (int k = 0; k < 8; k++) begin
+      clone_select[8*k +: 8] <= chosen_parent[k];
+      clone_bit[k] <= chosen_bit[k];
     end
   end
 

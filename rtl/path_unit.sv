@@ -101,7 +101,8 @@ module path_unit #(
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (rst || fg_enable || result_valid || held_valid || sort_compare || sort_rank
-                  || penalty_prepare || clone_enable || totals_save || totals_restore),
+                  || penalty_prepare || metric_select || clone_enable || totals_save
+                  || totals_restore),
     .test_enable (test_enable),
     .gated_clock (gated_clock)
   );
@@ -454,9 +455,13 @@ module path_unit #(
     saturate = (total[13:12] != 2'd0) ? 12'hfff : total[11:0];
   endfunction
 
-  // The penalties of a leaf's later forks are kept in the sorter.
+  // The penalties of a leaf's later forks are kept in the sorter, and these registers are
+  // cleared for them.
   always_ff @(posedge gated_clock) begin
-    if (held_valid) begin
+    if (metric_select) begin
+      penalty_zero <= 12'd0;
+      penalty_one <= 12'd0;
+    end else if (held_valid) begin
       penalty_zero_total <= total_negative;
       penalty_one_total <= total_positive;
       penalty_zero <= saturate(total_negative);
@@ -484,6 +489,12 @@ module path_unit #(
       penalty_one_total <= kept_one_total;
       penalty_zero <= saturate(kept_zero_total);
       penalty_one <= saturate(kept_one_total);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      select_after_totals: assert (!(metric_select && held_valid));
     end
   end
 

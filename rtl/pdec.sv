@@ -245,7 +245,6 @@ module pdec (
   logic [1:0]  node_kind;
   logic [2:0]  node_stage;
   logic        metric_init;
-  logic        metric_compare;
   logic        metric_select;
   logic        metric_single;
   logic        clone_enable;
@@ -334,7 +333,6 @@ module pdec (
     .node_kind                (node_kind),
     .node_stage               (node_stage),
     .metric_init              (metric_init),
-    .metric_compare           (metric_compare),
     .metric_select            (metric_select),
     .metric_single            (metric_single),
     .clone_enable             (clone_enable),
@@ -431,7 +429,6 @@ module pdec (
     .clk                 (dclk),
     .rst                 (rst),
     .metric_init         (metric_init),
-    .metric_compare      (metric_compare),
     .metric_select       (metric_select),
     .metric_single       (metric_single),
     .metric_save         (checkpoint_save),

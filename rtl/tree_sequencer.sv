@@ -45,7 +45,6 @@ module tree_sequencer (
   output logic [2:0]  node_stage,
 
   output logic        metric_init,
-  output logic        metric_compare,
   output logic        metric_select,
   output logic        metric_single,
   output logic        clone_enable,
@@ -172,6 +171,7 @@ module tree_sequencer (
 
   logic        sort_rank;
   logic        penalty_prepare;
+  logic        metric_compare;
   logic        fg_valid;
   logic        fg_g;
   logic [3:0]  fg_stage;

@@ -45,7 +45,6 @@ module core_tb;
   logic [1:0]  node_kind;
   logic [2:0]  node_stage;
   logic        metric_init;
-  logic        metric_compare;
   logic        metric_select;
   logic        metric_single;
   logic        clone_enable;
@@ -157,7 +156,6 @@ module core_tb;
     .node_kind            (node_kind),
     .node_stage           (node_stage),
     .metric_init          (metric_init),
-    .metric_compare       (metric_compare),
     .metric_select        (metric_select),
     .metric_single        (metric_single),
     .clone_enable         (clone_enable),
@@ -299,7 +297,6 @@ module core_tb;
     .clk            (clk),
     .rst            (rst),
     .metric_init    (metric_init),
-    .metric_compare (metric_compare),
     .metric_select  (metric_select),
     .metric_single  (metric_single),
     .metric_save    (checkpoint_save),

@@ -12,6 +12,9 @@ module fg_unit (
   logic [6:0]        magnitude_b;
   logic              a_smaller;
   logic signed [8:0] sum;
+  logic signed [8:0] difference;
+  logic signed [7:0] limited_sum;
+  logic signed [7:0] limited_difference;
 
   // f as sign(b)*a when |a| < |b|, else sign(a)*b, so the negations run beside the compare
   assign negative_a = -alpha_a;
@@ -20,22 +23,31 @@ module fg_unit (
   assign magnitude_b = alpha_b[7] ? negative_b[6:0] : alpha_b[6:0];
   assign a_smaller = magnitude_a < magnitude_b;
 
-  // g: b plus or minus a
-  assign sum = beta ? (9'(alpha_b) - 9'(alpha_a)) : (9'(alpha_b) + 9'(alpha_a));
+  // g: both b + a and b - a, so that beta, which comes late from the partial sums, only
+  // selects the result
+  assign sum = 9'(alpha_b) + 9'(alpha_a);
+  assign difference = 9'(alpha_b) - 9'(alpha_a);
+
+  function automatic logic signed [7:0] limit(input logic signed [8:0] value);
+    if (value > 9'sd127) begin
+      limit = 8'sd127;
+    end else if (value < -9'sd127) begin
+      limit = -8'sd127;
+    end else begin
+      limit = value[7:0];
+    end
+  endfunction
+
+  assign limited_sum = limit(sum);
+  assign limited_difference = limit(difference);
 
   always_comb begin
-    if (!mode_g) begin
-      if (a_smaller) begin
-        result = alpha_b[7] ? negative_a : alpha_a;
-      end else begin
-        result = alpha_a[7] ? negative_b : alpha_b;
-      end
-    end else if (sum > 9'sd127) begin
-      result = 8'sd127;
-    end else if (sum < -9'sd127) begin
-      result = -8'sd127;
+    if (mode_g) begin
+      result = beta ? limited_difference : limited_sum;
+    end else if (a_smaller) begin
+      result = alpha_b[7] ? negative_a : alpha_a;
     end else begin
-      result = sum[7:0];
+      result = alpha_a[7] ? negative_b : alpha_b;
     end
   end
 

@@ -20,8 +20,8 @@ module partial_sum_array (
   input  logic [8:0]     merge_position,
   input  logic [8*8-1:0] beta_pattern,
 
-  input  logic [3:0]     beta_slot,
-  input  logic [5:0]     beta_group,
+  input  logic [3:0]     beta_next_slot,
+  input  logic [5:0]     beta_next_group,
   output logic [8*4-1:0] beta_word,
   output logic [8*7-1:0] beta_small
 );
@@ -33,6 +33,8 @@ module partial_sum_array (
   logic [BITS-1:0] merge_select;
   logic [9:1]      slot_clear;
   logic [8:0]      high_mask;
+  logic [3:0]      beta_slot;
+  logic [5:0]      beta_group;
   logic [WORDS-1:0] word_select;
   logic [7:0]      gated_clock;
   logic            copying;
@@ -114,6 +116,13 @@ module partial_sum_array (
 
   // word of the g step read, one-hot over the four-bit groups of slots 4 to 9, which lie
   // back to back from bit 7
+  // The slot and group are registered here from the read issue. After a register step
+  // starts they are stale for a cycle, and the path units then take no word from them.
+  always_ff @(posedge clk) begin
+    beta_slot <= beta_next_slot;
+    beta_group <= beta_next_group;
+  end
+
   always_comb begin
     for (int slot = 4; slot <= 9; slot++) begin
       for (int g = 0; g < (1 << (slot - 3)); g++) begin

@@ -47,9 +47,19 @@ module path_unit #(
 
   logic              fg_enable;
   logic              fg_g;
-  logic [3:0]        fg_stage;
-  logic              fg_high;
   logic              fg_first;
+  logic              operand_word;
+  logic [3:0]        operand_lanes;
+  logic signed [7:0] small_a [4];
+  logic signed [7:0] small_b [4];
+  logic              beta_small8;
+  logic              beta_small4;
+  logic              beta_small2;
+  logic              write_llr8_low;
+  logic              write_llr8_high;
+  logic              write_llr4;
+  logic              write_llr2;
+  logic              write_llr1;
   logic              sort_rank;
   logic              penalty_prepare;
   logic              clone_enable;
@@ -57,6 +67,10 @@ module path_unit #(
   logic [1:0]        leaf_kind;
   logic [2:0]        leaf_stage;
   logic [7:0]        leaf_valid;
+  logic [2:0]        leaf_fold;
+  logic              leaf_rate1;
+  logic              leaf_spc;
+  logic              leaf_repetition;
 
   logic signed [7:0] llr8 [8];
   logic signed [7:0] llr4 [4];
@@ -129,13 +143,32 @@ module path_unit #(
     for (int j = 0; j < 8; j++) begin
       leaf_valid[j] <= (j < (1 << node_stage));
     end
+    for (int l = 0; l < 3; l++) begin
+      leaf_fold[l] <= (l < int'(node_stage));
+    end
+    leaf_rate1 <= (node_kind == KIND_RATE1);
+    leaf_spc <= (node_kind == KIND_SPC);
+    leaf_repetition <= (node_kind == KIND_REPETITION);
   end
 
+  // the stage is decoded a cycle early, its selects reach every f/g operand and leaf register
   always_ff @(posedge clk) begin
     fg_g <= fg_next_g;
-    fg_stage <= fg_next_stage;
-    fg_high <= fg_next_high;
     fg_first <= fg_next_first;
+    operand_word <= (fg_next_stage > 4'd3) || (fg_next_stage == 4'd0);
+    beta_small8 <= (fg_next_stage == 4'd3);
+    beta_small4 <= (fg_next_stage == 4'd2);
+    beta_small2 <= (fg_next_stage == 4'd1);
+    case (fg_next_stage)
+      4'd2: operand_lanes <= 4'b0011;
+      4'd1: operand_lanes <= 4'b0001;
+      default: operand_lanes <= 4'b1111;
+    endcase
+    write_llr8_low <= fg_next_enable && (fg_next_stage == 4'd4) && !fg_next_high;
+    write_llr8_high <= fg_next_enable && (fg_next_stage == 4'd4) && fg_next_high;
+    write_llr4 <= fg_next_enable && (fg_next_stage == 4'd3);
+    write_llr2 <= fg_next_enable && (fg_next_stage == 4'd2);
+    write_llr1 <= fg_next_enable && (fg_next_stage == 4'd1);
   end
 
   // fork count of the leaf, the first SPC fork is t = 1
@@ -149,36 +182,62 @@ module path_unit #(
     end
   end
 
-  // f/g operands by parent size
-  always_comb begin
+  // A register step's operands are taken from the leaf registers a cycle ahead, when no
+  // write changes them, and the crossbar word is zero in its f/g cycle. Either source then
+  // reaches the f/g units through one or gate. The partial sums may still change then, so
+  // they are selected in the f/g cycle.
+  always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      operand_a[q] = read_word[8*q +: 8];
-      operand_b[q] = read_word[32 + 8*q +: 8];
-      operand_beta[q] = beta_word[q];
+      small_a[q] <= 8'sd0;
+      small_b[q] <= 8'sd0;
     end
-    case (fg_stage)
+    case (fg_next_stage)
       4'd3: begin
         for (int q = 0; q < 4; q++) begin
-          operand_a[q] = llr8[q];
-          operand_b[q] = llr8[q + 4];
-          operand_beta[q] = beta_small[3 + q];
+          small_a[q] <= llr8[q];
+          small_b[q] <= llr8[q + 4];
         end
       end
       4'd2: begin
         for (int q = 0; q < 2; q++) begin
-          operand_a[q] = llr4[q];
-          operand_b[q] = llr4[q + 2];
-          operand_beta[q] = beta_small[1 + q];
+          small_a[q] <= llr4[q];
+          small_b[q] <= llr4[q + 2];
         end
       end
       4'd1: begin
-        operand_a[0] = llr2[0];
-        operand_b[0] = llr2[1];
-        operand_beta[0] = beta_small[0];
+        small_a[0] <= llr2[0];
+        small_b[0] <= llr2[1];
       end
       default: begin
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (!rst && write_llr4) begin
+        operands_of_eight: assert (small_a[q] == llr8[q] && small_b[q] == llr8[q + 4]);
+      end
+      if (!rst && write_llr2 && q < 2) begin
+        operands_of_four: assert (small_a[q] == llr4[q] && small_b[q] == llr4[q + 2]);
+      end
+    end
+    if (!rst && write_llr1) begin
+      operands_of_two: assert (small_a[0] == llr2[0] && small_b[0] == llr2[1]);
+    end
+  end
+
+  // f/g operands by parent size
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      operand_a[q] = read_word[8*q +: 8] | small_a[q];
+      operand_b[q] = read_word[32 + 8*q +: 8] | small_b[q];
+      operand_beta[q] = (operand_word && beta_word[q]) || (beta_small8 && beta_small[3 + q]);
+    end
+    for (int q = 0; q < 2; q++) begin
+      operand_beta[q] = operand_beta[q] || (beta_small4 && beta_small[1 + q]);
+    end
+    operand_beta[0] = operand_beta[0] || (beta_small2 && beta_small[0]);
   end
 
   for (genvar q = 0; q < FG_UNITS; q++) begin : g_fg
@@ -256,13 +315,32 @@ module path_unit #(
 
   assign next_index = fork_index + 3'd1;
 
-  // the next magnitude is kept from the sort, cycle B looks up the one after it through the
-  // order, so a clone needs no magnitude but the least
+  // The next magnitude is kept from the sort, cycle B looks up the one after it through the
+  // order, so a clone needs no magnitude but the least. The lookup goes by the registered
+  // leaf size, which equals the issued one from the cycle after the sort.
+  logic [6:0] later_magnitude;
+
+  always_comb begin
+    logic [2:0]        position;
+    logic signed [7:0] value;
+    position = order[fork_index + 3'd2];
+    case (leaf_stage)
+      3'd0: value = llr1;
+      3'd1: value = llr2[position[0]];
+      3'd2: value = llr4[position[1:0]];
+      default: value = llr8[position];
+    endcase
+    if (!leaf_valid[position]) begin
+      value = 8'sd127;
+    end
+    later_magnitude = value[7] ? 7'(-value) : value[6:0];
+  end
+
   always_comb begin
     logic [2:0] index;
     logic [6:0] magnitude_next;
     index = metric_select ? (fork_index + 3'd2) : next_index;
-    magnitude_next = metric_select ? magnitude[order[fork_index + 3'd2]] : next_magnitude;
+    magnitude_next = metric_select ? later_magnitude : next_magnitude;
     if (leaf_kind == KIND_SPC) begin
       fork_up = {2'd0, magnitude_next} + {2'd0, least_magnitude};
       fork_down = {2'd0, magnitude_next} - {2'd0, least_magnitude};
@@ -273,6 +351,12 @@ module path_unit #(
     fork_keep = decided[order[index]];
     fork_parity = parity_kept ^ decided[order[fork_index]]
                   ^ (metric_select && decided[order[next_index]]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && metric_select) begin
+      later_by_leaf: assert (later_magnitude == magnitude[order[fork_index + 3'd2]]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -392,29 +476,26 @@ module path_unit #(
       llr4 <= source_llr4;
       llr2 <= source_llr2;
       llr1 <= source_llr1;
-    end else if (fg_enable) begin
-      case (fg_stage)
-        4'd4: begin
-          for (int q = 0; q < 4; q++) begin
-            llr8[4*fg_high + q] <= fg_out[q];
-          end
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (write_llr8_low) begin
+          llr8[q] <= fg_out[q];
         end
-        4'd3: begin
-          for (int q = 0; q < 4; q++) begin
-            llr4[q] <= fg_out[q];
-          end
+        if (write_llr8_high) begin
+          llr8[4 + q] <= fg_out[q];
         end
-        4'd2: begin
-          for (int q = 0; q < 2; q++) begin
-            llr2[q] <= fg_out[q];
-          end
+        if (write_llr4) begin
+          llr4[q] <= fg_out[q];
         end
-        4'd1: begin
-          llr1 <= fg_out[0];
+      end
+      for (int q = 0; q < 2; q++) begin
+        if (write_llr2) begin
+          llr2[q] <= fg_out[q];
         end
-        default: begin
-        end
-      endcase
+      end
+      if (write_llr1) begin
+        llr1 <= fg_out[0];
+      end
     end
   end
 
@@ -423,11 +504,7 @@ module path_unit #(
       for (int q = 0; q < 4; q++) begin
         result[q] <= fg_out[q];
       end
-      case (fg_stage)
-        4'd2: result_lanes <= 4'b0011;
-        4'd1: result_lanes <= 4'b0001;
-        default: result_lanes <= 4'b1111;
-      endcase
+      result_lanes <= operand_lanes;
       result_first <= fg_first;
     end
     if (result_valid) begin
@@ -517,30 +594,32 @@ module path_unit #(
       decided <= hard;
     end else if (sort_rank) begin
       logic       parity;
-      logic [2:0] least;
+      logic [2:0] sorted [8];
+      logic [6:0] least_value;
+      logic [6:0] second_value;
+      logic [6:0] next_value;
+      // the ranks are a permutation, so every select is an and-or
       parity = ^decided;
-      least = 3'd0;
+      least_value = 7'd0;
+      second_value = 7'd0;
+      next_value = 7'd0;
+      for (int t = 0; t < 8; t++) begin
+        sorted[t] = 3'd0;
+      end
       for (int j = 0; j < 8; j++) begin
         for (int t = 0; t < 8; t++) begin
-          if (rank[j] == 3'(t)) begin
-            order[t] <= 3'(j);
-          end
+          sorted[t] = sorted[t] | ({3{rank[j] == 3'(t)}} & 3'(j));
         end
-        if (rank[j] == 3'd0) begin
-          least_magnitude <= magnitude[j];
-        end
-        if (rank[j] == 3'd1) begin
-          second_magnitude <= magnitude[j];
-        end
-        if (rank[j] == next_index) begin
-          next_magnitude <= magnitude[j];
-        end
-        if (rank[j] == 3'd0) begin
-          least = 3'(j);
-        end
+        least_value = least_value | ({7{rank[j] == 3'd0}} & magnitude[j]);
+        second_value = second_value | ({7{rank[j] == 3'd1}} & magnitude[j]);
+        next_value = next_value | ({7{rank[j] == next_index}} & magnitude[j]);
       end
+      order <= sorted;
+      least_magnitude <= least_value;
+      second_magnitude <= second_value;
+      next_magnitude <= next_value;
       if (leaf_kind == KIND_SPC) begin
-        decided[least] <= decided[least] ^ parity;
+        decided[sorted[0]] <= decided[sorted[0]] ^ parity;
         parity_kept <= !parity;
       end else begin
         parity_kept <= 1'b1;
@@ -553,32 +632,24 @@ module path_unit #(
     end
   end
 
-  // codeword of the finished leaf for the partial sums and its information bits
+  // codeword of the finished leaf for the partial sums and its information bits, by the
+  // leaf's size and kind decoded into registers
   logic [7:0] transformed;
 
   always_comb begin
-    case (leaf_stage)
-      3'd0: beta_pattern = {8{decided[0]}};
-      3'd1: beta_pattern = {4{decided[1:0]}};
-      3'd2: beta_pattern = {2{decided[3:0]}};
-      default: beta_pattern = decided;
-    endcase
+    for (int i = 0; i < 8; i++) begin
+      beta_pattern[i] = decided[3'(i) & leaf_fold];
+    end
     transformed = decided & leaf_valid;
     for (int l = 0; l < 3; l++) begin
-      if (l < int'(leaf_stage)) begin
-        for (int i = 0; i < 8; i++) begin
-          if ((i & (1 << l)) == 0) begin
-            transformed[i] = transformed[i] ^ transformed[i | (1 << l)];
-          end
+      for (int i = 0; i < 8; i++) begin
+        if ((i & (1 << l)) == 0) begin
+          transformed[i] = transformed[i] ^ (leaf_fold[l] && transformed[i | (1 << l)]);
         end
       end
     end
-    case (leaf_kind)
-      KIND_RATE1: info_bits = transformed;
-      KIND_SPC: info_bits = {1'b0, transformed[7:1]};
-      KIND_REPETITION: info_bits = {7'd0, decided[0]};
-      default: info_bits = 8'd0;
-    endcase
+    info_bits = ({8{leaf_rate1}} & transformed) | ({8{leaf_spc}} & {1'b0, transformed[7:1]})
+                | {7'd0, leaf_repetition && decided[0]};
   end
 
 endmodule

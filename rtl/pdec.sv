@@ -236,6 +236,7 @@ module pdec (
   logic        pointer_set_enable;
   logic [3:0]  pointer_set_stage;
   logic        crossbar_channel;
+  logic        crossbar_enable;
   logic        fg_next_enable;
   logic        fg_next_g;
   logic [3:0]  fg_next_stage;
@@ -248,8 +249,8 @@ module pdec (
   logic        metric_select;
   logic        metric_single;
   logic        clone_enable;
-  logic [3:0]  beta_slot;
-  logic [5:0]  beta_group;
+  logic [3:0]  beta_next_slot;
+  logic [5:0]  beta_next_group;
   logic        merge_next;
   logic [2:0]  merge_stage;
   logic [8:0]  merge_position;
@@ -324,6 +325,7 @@ module pdec (
     .pointer_set_enable       (pointer_set_enable),
     .pointer_set_stage        (pointer_set_stage),
     .crossbar_channel         (crossbar_channel),
+    .crossbar_enable          (crossbar_enable),
     .fg_next_enable           (fg_next_enable),
     .fg_next_g                (fg_next_g),
     .fg_next_stage            (fg_next_stage),
@@ -336,8 +338,8 @@ module pdec (
     .metric_select            (metric_select),
     .metric_single            (metric_single),
     .clone_enable             (clone_enable),
-    .beta_slot                (beta_slot),
-    .beta_group               (beta_group),
+    .beta_next_slot           (beta_next_slot),
+    .beta_next_group          (beta_next_group),
     .merge_next               (merge_next),
     .merge_stage              (merge_stage),
     .merge_position           (merge_position),
@@ -408,6 +410,7 @@ module pdec (
     .stage_read_data   (stage_read_data),
     .channel_read_data (channel_read_data),
     .read_channel      (crossbar_channel),
+    .read_enable       (crossbar_enable),
     .read_select       (read_select),
     .path_word         (path_word)
   );
@@ -460,8 +463,8 @@ module pdec (
     .merge_stage     (merge_stage),
     .merge_position  (merge_position),
     .beta_pattern    (beta_pattern),
-    .beta_slot       (beta_slot),
-    .beta_group      (beta_group),
+    .beta_next_slot  (beta_next_slot),
+    .beta_next_group (beta_next_group),
     .beta_word       (beta_word),
     .beta_small      (beta_small)
   );

@@ -4,6 +4,7 @@ module read_crossbar (
   input  logic [8*64-1:0] stage_read_data,
   input  logic [63:0]     channel_read_data,
   input  logic            read_channel,
+  input  logic            read_enable,
   input  logic [8*8-1:0]  read_select,
 
   output logic [8*64-1:0] path_word
@@ -12,11 +13,11 @@ module read_crossbar (
   for (genvar p = 0; p < 8; p++) begin : g_path
     logic [63:0] selected;
 
-    // one-hot and-or of the eight memories and the channel buffer
+    // one-hot and-or of the eight memories and the channel buffer, zero for a register step
     always_comb begin
       selected = {64{read_channel}} & channel_read_data;
       for (int q = 0; q < 8; q++) begin
-        selected = selected | ({64{read_select[8*p + q] && !read_channel}} & stage_read_data[64*q +: 64]);
+        selected = selected | ({64{read_select[8*p + q] && read_enable && !read_channel}} & stage_read_data[64*q +: 64]);
       end
     end
 

@@ -34,6 +34,7 @@ module tree_sequencer (
   output logic        pointer_set_enable,
   output logic [3:0]  pointer_set_stage,
   output logic        crossbar_channel,
+  output logic        crossbar_enable,
 
   output logic        fg_next_enable,
   output logic        fg_next_g,
@@ -49,8 +50,8 @@ module tree_sequencer (
   output logic        metric_single,
   output logic        clone_enable,
 
-  output logic [3:0]  beta_slot,
-  output logic [5:0]  beta_group,
+  output logic [3:0]  beta_next_slot,
+  output logic [5:0]  beta_next_group,
   output logic        merge_next,
   output logic [2:0]  merge_stage,
   output logic [8:0]  merge_position,
@@ -687,7 +688,22 @@ module tree_sequencer (
 
   assign checkpoint_save = checkpoint_delay[0];
   assign totals_save = checkpoint_delay[2];
-  assign resume_restore = (state == STATE_DECODE) && (op == OP_START) && second_pass;
+
+  // first cycle of the resumed decode, from a register as it reaches every path unit
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resume_restore <= 1'b0;
+    end else begin
+      resume_restore <= resume_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      restore_at_start: assert (resume_restore
+                                == ((state == STATE_DECODE) && (op == OP_START) && second_pass));
+    end
+  end
 
   // checkpoint transfers, one word a cycle through row 0 of the partial sums and the
   // information bits: the paths rotate by one after each path's last word, so that every
@@ -908,8 +924,9 @@ module tree_sequencer (
   end
 
   assign crossbar_channel = data_channel;
-  assign beta_slot = data_stage;
-  assign beta_group = data_word;
+  assign crossbar_enable = (data_stage >= 4'd4);
+  assign beta_next_slot = issue_stage;
+  assign beta_next_group = issue_word;
   assign fg_next_enable = data_valid;
   assign fg_next_g = data_g;
   assign fg_next_stage = data_stage;

@@ -980,7 +980,21 @@ module tree_sequencer (
     end
   end
 
-  assign metric_init = (op == OP_START) && (state == STATE_DECODE) && !second_pass;
+  // first cycle of a first decode, from a register as it reaches every metric
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      metric_init <= 1'b0;
+    end else begin
+      metric_init <= (state == STATE_IDLE) && cand_valid && !cand_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      init_at_start: assert (metric_init
+                             == ((op == OP_START) && (state == STATE_DECODE) && !second_pass));
+    end
+  end
 
   // every fork of one node follows the previous one within three cycles
   logic [1:0] fork_gap;

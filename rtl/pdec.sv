@@ -236,6 +236,7 @@ module pdec (
   logic        pointer_set_enable;
   logic [3:0]  pointer_set_stage;
   logic        crossbar_channel;
+  logic        crossbar_enable;
   logic        fg_next_enable;
   logic        fg_next_g;
   logic [3:0]  fg_next_stage;
@@ -245,12 +246,11 @@ module pdec (
   logic [1:0]  node_kind;
   logic [2:0]  node_stage;
   logic        metric_init;
-  logic        metric_compare;
   logic        metric_select;
   logic        metric_single;
   logic        clone_enable;
-  logic [3:0]  beta_slot;
-  logic [5:0]  beta_group;
+  logic [3:0]  beta_next_slot;
+  logic [5:0]  beta_next_group;
   logic        merge_next;
   logic [2:0]  merge_stage;
   logic [8:0]  merge_position;
@@ -325,6 +325,7 @@ module pdec (
     .pointer_set_enable       (pointer_set_enable),
     .pointer_set_stage        (pointer_set_stage),
     .crossbar_channel         (crossbar_channel),
+    .crossbar_enable          (crossbar_enable),
     .fg_next_enable           (fg_next_enable),
     .fg_next_g                (fg_next_g),
     .fg_next_stage            (fg_next_stage),
@@ -334,12 +335,11 @@ module pdec (
     .node_kind                (node_kind),
     .node_stage               (node_stage),
     .metric_init              (metric_init),
-    .metric_compare           (metric_compare),
     .metric_select            (metric_select),
     .metric_single            (metric_single),
     .clone_enable             (clone_enable),
-    .beta_slot                (beta_slot),
-    .beta_group               (beta_group),
+    .beta_next_slot           (beta_next_slot),
+    .beta_next_group          (beta_next_group),
     .merge_next               (merge_next),
     .merge_stage              (merge_stage),
     .merge_position           (merge_position),
@@ -396,8 +396,6 @@ module pdec (
   logic [8*12-1:0]         penalty_zero;
   logic [8*12-1:0]         penalty_one;
   logic [8*48-1:0]         next_penalty;
-  logic [8*12-1:0]         select_penalty_zero;
-  logic [8*12-1:0]         select_penalty_one;
   logic [8*12-1:0]         path_metric;
   logic [8*CLONE_BITS-1:0] clone_state_all;
   logic [8*LOOKAHEAD_BITS-1:0] lookahead_all;
@@ -412,6 +410,7 @@ module pdec (
     .stage_read_data   (stage_read_data),
     .channel_read_data (channel_read_data),
     .read_channel      (crossbar_channel),
+    .read_enable       (crossbar_enable),
     .read_select       (read_select),
     .path_word         (path_word)
   );
@@ -433,7 +432,6 @@ module pdec (
     .clk                 (dclk),
     .rst                 (rst),
     .metric_init         (metric_init),
-    .metric_compare      (metric_compare),
     .metric_select       (metric_select),
     .metric_single       (metric_single),
     .metric_save         (checkpoint_save),
@@ -442,8 +440,6 @@ module pdec (
     .penalty_one         (penalty_one),
     .next_penalty        (next_penalty),
     .clone_select        (clone_select),
-    .select_penalty_zero (select_penalty_zero),
-    .select_penalty_one  (select_penalty_one),
     .clone_bit           (clone_bit),
     .path_metric         (path_metric),
     .path_alive          (path_alive)
@@ -467,8 +463,8 @@ module pdec (
     .merge_stage     (merge_stage),
     .merge_position  (merge_position),
     .beta_pattern    (beta_pattern),
-    .beta_slot       (beta_slot),
-    .beta_group      (beta_group),
+    .beta_next_slot  (beta_next_slot),
+    .beta_next_group (beta_next_group),
     .beta_word       (beta_word),
     .beta_small      (beta_small)
   );
@@ -518,8 +514,6 @@ module pdec (
       .penalty_one         (penalty_one[12*p +: 12]),
       .next_penalty        (next_penalty[48*p +: 48]),
       .metric_select       (metric_select),
-      .select_penalty_zero (select_penalty_zero[12*p +: 12]),
-      .select_penalty_one  (select_penalty_one[12*p +: 12]),
       .totals_save         (totals_save),
       .totals_restore      (resume_restore),
       .clone_select        (clone_select[8*p +: 8]),

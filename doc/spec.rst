@@ -599,14 +599,14 @@ controls the resets. Both pins are 0 in mode ``func``.
 Floorplan
 ---------
 
-The outline is a rectangle of 1.6:1, long from west to east, with 54% starting
-utilisation, and it is fixed at RTL freeze. The core area is the standard-cell area
-after synthesis, with each flop counted at the size of its scan twin, plus the macro area,
-divided by 0.54. The macros take 2,762 um² (nine 8.36 x 33.6 um macros and one of
-8.36 x 28.0 um). The synthesis of run place-2 gives 21,845 um² of cells, so the core is
-45,570 um², 270.5 x 168.5 um, in a die of 274.8 x 172.8 um. The plan's estimate of
-80,000 cells in about 10,700 um² would have given 200 x 125 um. The outline is not fixed
-yet, since the RTL is not frozen.
+The outline is a rectangle of 1.62:1, long from west to east, with 54% starting
+utilisation. The core area is the standard-cell area after synthesis, with each flop
+counted at the size of its scan twin, plus the macro area, divided by 0.54. The macros take
+2,762 um² (nine 8.36 x 33.6 um macros and one of 8.36 x 28.0 um). The RTL was frozen at
+commit 146986e, whose synthesis gives 22,059 um² of cells, so the core is 45,971 um²,
+272.86 x 168.48 um, in a die of 277.18 x 172.80 um (47,897 um²). The outline is fixed at
+these figures in ``flow/floorplan.tcl``. The plan's estimate of 80,000 cells in about
+10,700 um² would have given 200 x 125 um.
 
 .. list-table::
    :header-rows: 1
@@ -645,6 +645,13 @@ The power grid has M1 and M2 rails, M5 and M6 straps over cells and macros (the 
 supplies are M4 straps), and M8 and M9 straps with the supply pins on M9. Signals route on
 M1 to M7. Static IR drop is limited to 2% per rail, with 5 mW assumed in each SRAM. The
 SRAM views are typical only, so timing and power figures that rest on them are estimates.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 146986e, after the changes that the placed timing of run
+place-2 called for in the metric loop and the path units (run place-3). A later RTL change
+needs a reason from a report, a review or a failing test, and its commit names it.
 
 Not built yet
 -------------

@@ -2,10 +2,13 @@ include = "signoff/pdec.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/pdec/base/1_2_yosys.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/results/asap7/pdec/base/1_2_yosys.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -97,7 +100,7 @@ reason = "asynchronous assertion at the pin, released by the cfg_clk reset synch
 # f/g steps with a parent of size 2
 [[coverage.exclude]]
 module = "path_unit"
-text = ["4'd1: begin", "4'd1: result_lanes <= 4'b0001;"]
+text = ["4'd1: begin", "4'd1: operand_lanes <= 4'b0001;", "if (!rst && write_llr1) begin", "if (write_llr1) begin"]
 reason = "a node of size 2 is split only when its first position carries information and its second is frozen, which no valid descriptor gives: position 2i+1 ranks above 2i in the reliability sequence, and the pre-frozen positions are whole sub-blocks of at least four or a prefix (checked over every E and K with the model)"
 
 [[coverage.exclude]]
@@ -109,3 +112,10 @@ reason = "a decode has at least 36 information bits and so at least 32 forks, wh
 module = "infoset_gen"
 text = ["assign span = (lookup_stage >= 4'd9)"]
 reason = "the sequencer looks up children only, so the stage is 8 at most"
+
+# Yosys moves the output registers of the payload-pair table's read ahead of the table,
+# as registers of its entry (pair_entry), and drops the syndromes' top bit registers that
+# this leaves equal.
+[[retimed]]
+registers = ["u_crc_check.lane_valid", "u_crc_check.lane_weight", "u_crc_check.syndrome"]
+reason = "synthesis retimes the payload-pair table's read registers into the table's entry"

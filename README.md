@@ -18,12 +18,19 @@ eight stage memories in the north and south rows, the checkpoint memory in the e
 
 The design is not signed off. The RTL is complete at full size, with the checkpoint and
 resume of the second decode, and passes its testbench bit-exactly against the reference
-model. Three cycle goals are missed, because rate-1 and SPC nodes are special only up to 8
-(planned 32) and F and G steps are not overlapped. The flow ends at detailed placement,
-where setup is 220 ps short at the slow corner. There is no clock tree, routing or GDS
-yet, so every layout, parasitic and netlist check of the sign-off command is open, and the
-RTL is not frozen. Every open item stands in [signoff/pending](signoff/pending) with its
-figure, and the runs are recorded in [runs/runs.rst](runs/runs.rst).
+model. It was frozen at commit 146986e, and the outline is fixed at a die of
+277.18 x 172.80 um (47,897 um2) with a core of 272.86 x 168.48 um at 54% starting
+utilisation. Three cycle goals are missed, because rate-1 and SPC nodes are special only up
+to 8 (planned 32) and F and G steps are not overlapped.
+
+The flow runs through the clock trees and global routing (run route-1, on the placement of
+run place-2). Global routing ends with overflow in the channels between the stage memories,
+and with its parasitics setup is 350 ps short at SS and hold 108 ps short, so detailed
+routing, the GDS and the layout, timing and deck checks of the sign-off command have not run
+on this design. The netlist checks that need no routing pass on the clock-tree netlist
+(equivalence, structure, crossings, gate simulation). Every open item stands in
+[signoff/pending](signoff/pending) with its figure, and the runs are recorded in
+[runs/runs.rst](runs/runs.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,13 +38,15 @@ figure, and the runs are recorded in [runs/runs.rst](runs/runs.rst).
 | resumed decode, worst pairing (cycles) | 660 | 1,085 | bench-1 |
 | last LLR to first result, N = 512 (cycles) | 1,300 | 1,501 | bench-1 |
 | 144 candidate pairs (cycles) | 491,520 | 332,208 | bench-1 |
-| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -220 ps placed, ideal clocks | place-2 |
-| hold at SS and FF | met | not measured, no clock tree | - |
-| synthesised logic cells | 150,000 | 145,913 | place-2 |
-| core outline | 1.6:1 at 54% | 270.5 x 168.5 um (1.61:1), 56% placed | place-2 |
-| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | not measured | - |
-| static IR drop per rail | 2% | not measured | - |
+| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -203 ps placed (frozen RTL, ideal clocks); -38 ps after the tree, -350 ps at global route (place-2 RTL) | place-3, route-1 |
+| hold at SS and FF | met | 10 ps after the tree, -108 ps at global route | route-1 |
+| synthesised logic cells | 150,000 | 145,714 | place-3 |
+| core outline | 1.6:1 at 54% | 272.86 x 168.48 um (1.62:1), 56% placed | place-3 |
+| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 30.6%, 52.8% after the tree | route-1 |
+| standard-cell leakage at TT | reported | 600.6 uW after the tree | route-1 |
+| static IR drop per rail | 2% | not measured, no routed database | - |
 | testbench, bit-exact against the model | pass | 14 of 14 runs pass | bench-1 |
+| coverage (lines, branches) | 90% | 100%, 100% | coverage-1 |
 | mutants caught (all, control) | 85%, 70% | 96.7%, 85% | mutants-1 |
 
 ## Running
@@ -49,15 +58,34 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants` beside
 synthesis and placement (through detailed placement), then `signoff run --early` on the placed
 database, and the floorplan check with its own failing case. It takes about an hour, most of it
-synthesis, placement and the mutants. Other targets: `make synth`, `make floorplan`,
-`make pdn`, `make place`, `make picture`, `make model` (regenerates tables, vectors and the
-latency table; needs a Python 3 environment with numpy, and py3gpp for the table generator).
+synthesis, placement and the mutants, against an aim of 20 minutes.
+
+The flow's stages are make targets, each writing a database under `build/flow`: `synth`,
+`floorplan`, `pdn`, `place`, `cts`, `grt` (global routing), `route` (detailed routing),
+`final` (fill) and `gds`. A stage reruns when the content of its scripts or inputs changes.
+`make signoff` builds the GDS from a clean checkout, runs `signoff run signoff/pdec.toml`
+(every check, both modes, slow and fast corners) and then the project's own checks:
+
+| target | what it checks | failing case |
+|---|---|---|
+| `check-floorplan` | outline, keep-outs, pin sides, macro orientation, scan chains, routing layers | `check-floorplan-fails` |
+| `check-scan` | a pattern shifted through every chain of the final netlist (Icarus) | `check-scan-fails` |
+| `check-four-state` | no control output unknown after reset, four-state (Icarus) | `check-four-state-fails` |
+| `check-vt` | Vt mix (SLVT at most 32%, RVT at least 35%) and standard-cell leakage at TT | `check-vt-fails` |
+| `check-clocks` | insertion delay, and each SRAM on a clock buffer of its own balanced with the flops | `check-clocks-fails` |
+| `check-latency` | the latency table against the bench's measured cycles | `check-latency-fails` |
+
+Clock slew at TT, skew at the port registers and utilisation are measured by the sign-off
+command and not again here. Other targets: `make picture`, `make model` (regenerates tables,
+vectors and the latency table; needs a Python 3 environment with numpy, and py3gpp for the
+table generator).
 
 ## Tools
 
 The project needs these tools of the machine: `signoff` (the sign-off command, which judges
-every check), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator 5, KLayout
-(Python module, for the picture) and Python 3 with numpy.
+every check), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator 5, Icarus
+Verilog (the gate-level own checks; CI installs the distribution's package when it is
+missing), KLayout (Python module, for the picture and the GDS) and Python 3 with numpy.
 
 ## Layout of the repository
 
@@ -67,9 +95,10 @@ every check), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verila
 | models/ | behavioural models of the two SRAM macros |
 | tb/ | top-level testbench; tb/unit/ holds unit benches of the front end and the decoder core |
 | model/ | Python reference model, cycle schedule, vector generator |
-| tests/cases/ | vectors written by the model, and the floorplan check's failing case |
+| tests/cases/ | vectors written by the model, and the own checks' failing cases |
 | constraints/ | SDC by mode (func, shift) |
-| flow/ | ORFS synthesis settings and the Tcl stages from floorplan to placement |
+| flow/ | ORFS synthesis settings and the Tcl stages from floorplan to the final database |
+| checks/ | the project's own checks and their benches |
 | signoff/ | sign-off configuration, the locked limits, the pending list |
 | doc/ | specification, interface, design review, latency table |
 | runs/ | table of runs, run records, layout picture |

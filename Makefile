@@ -84,13 +84,23 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_route.odb $(STAMPS)/final
 # The kit's stream script finds the cell views relative to the DEF, so the DEF goes where
 # the flow keeps its results. The fakeregfile macros have no layout of their own.
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	mkdir -p $(FLOW_DIR)/logs/asap7/pdec/base
 	cp $(FLOW_DIR)/final.def $(ORFS_RESULTS)/6_final.def
 	$(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# the whole flow from a clean checkout, and every check
+# the whole flow from a clean checkout, every check of the sign-off command, and the
+# project's own checks on the final database and netlist
 signoff: $(FLOW_DIR)/final.gds
-	signoff run signoff/pdec.toml
+	status=0; \
+	signoff run signoff/pdec.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+.PHONY: own-checks
+own-checks: DB = $(FLOW_DIR)/final.odb
+own-checks: BENCH_LOGS = build/signoff/pdec/bench
+own-checks: check-scan check-four-state check-vt check-clocks check-latency
 
 early:
 	signoff run signoff/pdec.toml --early $(FLOW_DIR)/4_place.odb

@@ -78,3 +78,43 @@ stage did not produce the figure.
      - -
      - 25,607
      - 145,913
+   * - :doc:`coverage-1`
+     - 7e440cd
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`route-1`
+     - 7e440cd
+     - global routing, before repair
+     - -350
+     - -357
+     - -108
+     - 13,641
+     - -
+     - 26,893
+     - 145,913
+   * - :doc:`signoff-1`
+     - 7e440cd
+     - netlist checks on the clock-tree database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 145,913
+   * - :doc:`place-3`
+     - a842c5e
+     - detailed placement
+     - -203
+     - -17.8
+     - -
+     - -
+     - -
+     - 25,834
+     - 145,714

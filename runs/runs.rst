@@ -118,3 +118,13 @@ stage did not produce the figure.
      - -
      - 25,834
      - 145,714
+   * - :doc:`mutants-2`
+     - 146986e
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -31,12 +31,6 @@ proc first_stage {inst clock} {
   return [expr {[clock_port [$driver getInst]] ne $clock}]
 }
 
-# A chain ends on a flop whose synchronous reset takes priority ($_SDFF_ or $_SDFFE_ in the
-# synthesised name), so that scan_out is known after reset in mode func too.
-proc chain_end {inst clock} {
-  return [expr {[regexp {\$_SDFFE?_} [$inst getName]] && ![first_stage $inst $clock]}]
-}
-
 set flops {dclk {} cfg_clk {}}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -65,7 +59,7 @@ set chain 0
 foreach stripe $stripes {
   set order [lmap entry $stripe { lindex $entry 0 }]
   set clock [expr {$chain < 15 ? "dclk" : "cfg_clk"}]
-  for {set last [expr {[llength $order] - 1}]} {$last > 0 && ![chain_end [lindex $order $last] $clock]} {incr last -1} {}
+  for {set last [expr {[llength $order] - 1}]} {$last > 0 && [first_stage [lindex $order $last] $clock]} {incr last -1} {}
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]

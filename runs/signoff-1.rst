@@ -59,8 +59,13 @@ models stopped on a read and a write of address 127 in one cycle, before reset h
 All 30 runs from random starts passed. The models now check collisions only after a cycle
 in which both ports are idle, which reset gives, and the repeat passed 20 of 20 items.
 
-In the RTL comparison, Yosys had moved the registers behind the payload-pair table of
-``crc_check`` (``lane_valid``, ``lane_weight``) ahead of the table as registers of its
-entry (``pair_entry``), so those registers and the syndromes and payload entries that they
-feed had no partner. The configuration now lists them as retimed, so that they rest on the
-command's random runs. The equivalence of the synthesised and final netlists passed.
+In the RTL comparison, the 818 registers are 757 without a partner (432 in the path units,
+200 in ``crc_check``, 123 in the metric sorter and 2 in the information-set generator) and
+61 whose next state differs (27 in the metric sorter, 26 in ``crc_check``, 8 in the
+information-set generator), by the check's points.txt. In ``crc_check``, Yosys had moved
+the registers behind the payload-pair table (``lane_valid``, ``lane_weight``) ahead of the
+table as registers of its entry (``pair_entry``). A repeat that listed ``lane_valid``,
+``lane_weight`` and ``syndrome`` as retimed did worse (774 registers differ, and 1,140 RTL
+registers are left without a partner), so that entry was taken out again. The unpartnered
+registers of the path units and the sorter have not been traced yet, and the item stays
+open. The equivalence of the synthesised and final netlists passed.

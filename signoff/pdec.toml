@@ -112,10 +112,3 @@ reason = "a decode has at least 36 information bits and so at least 32 forks, wh
 module = "infoset_gen"
 text = ["assign span = (lookup_stage >= 4'd9)"]
 reason = "the sequencer looks up children only, so the stage is 8 at most"
-
-# Yosys moves the output registers of the payload-pair table's read ahead of the table,
-# as registers of its entry (pair_entry), and drops the syndromes' top bit registers that
-# this leaves equal.
-[[retimed]]
-registers = ["u_crc_check.lane_valid", "u_crc_check.lane_weight", "u_crc_check.syndrome"]
-reason = "synthesis retimes the payload-pair table's read registers into the table's entry"

@@ -128,3 +128,13 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`place-4`
+     - 146986e
+     - detailed placement
+     - -215
+     - -21.2
+     - -
+     - -
+     - -
+     - 25,876
+     - 145,714

@@ -28,9 +28,12 @@ run place-2). Global routing ends with overflow in the channels between the stag
 and with its parasitics setup is 350 ps short at SS and hold 108 ps short, so detailed
 routing, the GDS and the layout, timing and deck checks of the sign-off command have not run
 on this design. The netlist checks that need no routing pass on the clock-tree netlist
-(equivalence, structure, crossings, gate simulation). Every open item stands in
+(equivalence, structure, crossings, gate simulation), except the comparison with the RTL
+(run signoff-1). Every open item stands in
 [signoff/pending](signoff/pending) with its figure, and the runs are recorded in
-[runs/runs.rst](runs/runs.rst).
+[runs/runs.rst](runs/runs.rst). One row there is a fault of a tool: OpenROAD's
+timing-driven global placement does not finish at this size, so placement is
+routability-driven and timing is repaired after it.
 
 | target | limit | measured | run |
 |---|---|---|---|

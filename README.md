@@ -60,8 +60,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants` beside
 synthesis and placement (through detailed placement), then `signoff run --early` on the placed
-database, and the floorplan check with its own failing case. It takes about an hour, most of it
-synthesis, placement and the mutants, against an aim of 20 minutes.
+database, and the floorplan check with its own failing case. A clean clone of commit 3426fed
+took 49 minutes, most of it synthesis, placement and the mutants, against an aim of 20
+minutes.
 
 The flow's stages are make targets, each writing a database under `build/flow`: `synth`,
 `floorplan`, `pdn`, `place`, `cts`, `grt` (global routing), `route` (detailed routing),

@@ -152,6 +152,12 @@ def review_set():
     # low SNR: the result depends on the penalty that path 7's children take two forks ahead
     for tag, seed in ((12, 9120), (13, 9275)):
         items.append(low_snr(tag, random.Random(seed)))
+
+    # a repetition node at the checkpoint with eight paths, after a checkpoint whose totals differ
+    desc = make_descriptor(14, 0xC002, 864, 44, 41)
+    items.append(Item(desc, transmit(desc, random.Random(14014), 1.0)))
+    desc = make_descriptor(15, 0x5EED, 216, 24, 19)
+    items.append(Item(desc, transmit(desc, random.Random(43), 1.0)))
     return items
 
 

@@ -50,7 +50,7 @@ routability-driven and timing is repaired after it.
 | static IR drop per rail | 2% | not measured, no routed database | - |
 | testbench, bit-exact against the model | pass | 14 of 14 runs pass | bench-1 |
 | coverage (lines, branches) | 90% | 100%, 100% | coverage-1 |
-| mutants caught (all, control) | 85%, 70% | 93.3%, 80% | mutants-2 |
+| mutants caught (all, control) | 85%, 70% | 93.3%, 85% | mutants-2 |
 
 ## Running
 

@@ -37,5 +37,8 @@ Ten chains still end on a flop that is unknown after reset, for example
 reset. The chain rule was therefore put back as it was. On the synthesised netlist of the
 frozen RTL alone, the four-state run gives 89 unknown bits of ``res_data`` while
 ``res_valid`` is high: ``crc_ok``, ``rnti_ok`` and the payload bits of both results of the
-candidate. The synthesised netlist of commit 7e440cd gave none. The cause has not been
-found yet.
+candidate. The synthesised netlist of commit 7e440cd gave none. The sign-off command's gate
+simulation on the same synthesised netlist and on this placement (``--only gatesim``, from
+three random starts and from all ones, two-state) passed 20 of 20 items, so no wrong result
+was seen. Whether the unknowns come from a register that is read before it is written or
+from the pessimism of the cell models has not been found yet.

@@ -111,8 +111,12 @@ argument, and the schedule table is :doc:`latency_table`.
        30 ps of late clock to the SRAM hold at FF.
      - serious
      - a clock buffer for each SRAM, a sink of the register tree balanced with the flops
-     - not built, the flow ends at placement
-     - clock tree stage report (slew at TT, hold at FF on SRAM inputs), not run yet
+     - built in ``flow/cts.tcl``: each SRAM's two clock pins on a ``BUFx4`` of its own,
+       hung on the register tree after the tree is built; the macros still arrive 60 to
+       110 ps after the mean flop, so the balance is not met
+     - ``make check-clocks`` (a buffer of its own for each SRAM, arrival inside the flops'
+       range) on run route-1; slew at TT and hold at FF wait for the sign-off command on a
+       routed database
    * - 11
      - With a registered ``res_ready`` a result transferred at edge t is still offered at
        edge t+1 and taken twice. Offering it for one cycle instead withdraws

@@ -24,9 +24,10 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -dont_use_dummy_load -repair_clock_nets
 
-# SRAM clock buffers: each is a sibling of the leaf buffer nearest to the SRAM's clock
-# pins, in the part of the tree that no clock gate follows, so that it drives the macro as
-# the leaf buffer drives its flops
+# SRAM clock buffers: each hangs one level above the leaf buffer nearest to the SRAM's clock
+# pins, in the part of the tree that no clock gate follows. On the leaf's own parent net the
+# macros arrived 60 to 110 ps after the mean flop, a level too late once the buffer and its
+# wire to the macro are counted.
 set leaf_drivers {}
 set nets [list [$block findNet [lindex $srams 0 1]]]
 while {[llength $nets]} {
@@ -63,6 +64,10 @@ foreach sram $srams {
     }
   }
   set parent [[$nearest findITerm A] getNet]
+  set driver [$parent getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
   set name [regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]
   set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
   set net [odb::dbNet_create $block ${name}_clock]
@@ -91,10 +96,12 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# timing repair at both corners, hold with a margin for the router's detours
+# Timing repair at both corners. Hold gets 5 ps beyond the 8 ps of uncertainty, as the
+# router's detours add data delay, and the 15 ps tried first put 10,829 buffers into the
+# congested macro rows.
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 5
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -22,20 +22,10 @@ set_global_routing_layer_adjustment M3-M7 0.15
 # to four minutes at this size, with no end in sight after twenty.
 global_route -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $::env(FLOW_DIR)/6_congestion.rpt
-estimate_parasitics -global_routing
-report_tns
-report_wns
-report_worst_slack -min
 
-# repair on global-route parasitics, then route the moved nets again
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/6_congestion_repaired.rpt
-check_placement -verbose
-
+# No repair here: on this overflow the global-route parasitics carry the detours of the
+# macro rows, and repair_design on them ran past 45 minutes without ending. Timing is
+# repaired by ECO on the routed database instead.
 estimate_parasitics -global_routing
 report_design_area
 report_clock_skew

@@ -16,7 +16,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	PROJECT_DIR=$(CURDIR) WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan pdn place cts grt route final gds signoff early check-floorplan check-floorplan-fails ci ci-bench ci-layout picture model
+.PHONY: synth floorplan pdn place cts grt route final gds signoff early check-floorplan check-floorplan-fails ci ci-bench ci-layout congestion picture model
 
 synth: $(ORFS_RESULTS)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -128,6 +128,11 @@ ci-layout:
 	$(MAKE) early
 	$(MAKE) check-floorplan-fails
 	$(MAKE) check-floorplan
+
+# global routing of the placed design without its clocks, to judge a floorplan or placement
+# before the clock tree
+congestion: $(FLOW_DIR)/4_place.odb
+	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(FLOW_DIR)/4_congestion.log; test $${PIPESTATUS[0]} -eq 0
 
 # layout picture of the placed design
 picture: $(FLOW_DIR)/4_place.odb flow/picture.py flow/write_def.tcl

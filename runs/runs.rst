@@ -138,3 +138,13 @@ stage did not produce the figure.
      - -
      - 25,876
      - 145,714
+   * - :doc:`place-5`
+     - 146986e
+     - detailed placement, global routing without clocks
+     - -242
+     - -14.9
+     - -
+     - 1,895
+     - -
+     - 25,896
+     - 145,714

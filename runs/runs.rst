@@ -148,3 +148,13 @@ stage did not produce the figure.
      - -
      - 25,896
      - 145,714
+   * - :doc:`four-state-1`
+     - 146986e
+     - gate simulation of the synthesised netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 145,714

@@ -618,8 +618,8 @@ these figures in ``flow/floorplan.tcl``. The plan's estimate of 80,000 cells in 
        ``u_channel_buffer`` at mid-height, mirrored so that its pins face east
    * - north and south rows of the centre
      - ``u_stage_memory[0..3]`` flush with the north core edge and ``[4..7]`` with the south
-       edge, lying on their long side with their pins facing the centre line, each
-       ``path_unit`` on the pin side of its memory
+       edge, pins facing west, each ``path_unit`` on the pin side of its memory towards the
+       centre line
    * - centre band, between the rows
      - ``read_crossbar``, ``metric_sorter`` at the centre, ``pointer_table``,
        ``partial_sum_array`` bit-sliced with the eight copies of each bit together (so a
@@ -628,14 +628,9 @@ these figures in ``flow/floorplan.tcl``. The plan's estimate of 80,000 cells in 
      - ``u_psum_checkpoint`` facing west, ``crc_check``, result pins, ``cfg_regs`` in the
        north-east corner under the register pins
 
-The stage memories lie on their long side, so that each row is 8.36 um deep. A macro blocks
-M2 to M4 over its outline. Standing upright with its pins to the west, as first planned,
-each memory cut those layers over 33.6 um of the core height in four columns a row, and
-global routing of the frozen RTL's placement found 19,220 overflow there. Lying down, the
-same placement flow routes globally with 1,895 (run place-5). The turned pins stay on the
-M5 tracks, and the M6 straps join the memories' M4 supply straps. Each macro has a halo
-with room for five hold buffers on each input pin, since all its pins are on one edge (on
-M4). The west edge carries 163 pins (one per 0.77 um), the east edge
+On a 125 um core, the two rows of 33.6 um memories leave a centre band 57.8 um high. Each
+macro has a halo with room for five hold buffers on each input pin, since all its pins
+are on one edge (on M4). The west edge carries 163 pins (one per 0.77 um), the east edge
 162, the east part of the north edge the 85 pins of the register port, and the south edge
 the 36 clock, reset and scan pins.
 

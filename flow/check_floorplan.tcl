@@ -42,23 +42,16 @@ expect outline/utilisation [expr {$utilisation >= 50.0 && $utilisation <= 60.0}]
 # macros: zone, orientation and the side their pins face
 proc pin_side {inst} {
   set box [$inst getBBox]
-  set sum_x 0
-  set sum_y 0
+  set sum 0
   set count 0
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     lassign [$iterm getAvgXY] found x y
     if {!$found} continue
-    set sum_x [expr {$sum_x + $x - ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + $y - ([$box yMin] + [$box yMax]) / 2.0}]
+    set sum [expr {$sum + $x - ([$box xMin] + [$box xMax]) / 2.0}]
     incr count
   }
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
-  if {abs($x) > abs($y)} {
-    return [expr {$x < 0 ? "west" : "east"}]
-  }
-  return [expr {$y < 0 ? "south" : "north"}]
+  return [expr {$sum / $count < 0 ? "west" : "east"}]
 }
 
 set macros {}
@@ -84,9 +77,8 @@ foreach inst $macros {
       "$orient, pins $side, centre [format {(%.1f, %.1f)} $x $y]: wants MY, pins east, in the west band at mid-height"
   } elseif {[regexp {^u_stage_memory\\?\[(\d)\\?\]\W} $name - path]} {
     set flush [expr {$path < 4 ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
-    set want [expr {$path < 4 ? {R90 south north} : {R270 north south}}]
-    expect macros/$name [expr {$orient eq [lindex $want 0] && $side eq [lindex $want 1] && $flush && $x > $west_edge && $x < $east_edge}] \
-      "$orient, pins $side, centre [format {(%.1f, %.1f)} $x $y]: wants [lindex $want 0], pins [lindex $want 1], in the centre band, flush with the [lindex $want 2] core edge"
+    expect macros/$name [expr {$orient eq "R0" && $side eq "west" && $flush && $x > $west_edge && $x < $east_edge}] \
+      "$orient, pins $side, centre [format {(%.1f, %.1f)} $x $y]: wants R0, pins west, in the centre band, flush with the [expr {$path < 4 ? "north" : "south"}] core edge"
     set column($path) $x
   } elseif {[regexp {^u_psum_checkpoint\W} $name]} {
     expect macros/$name [expr {$orient eq "R0" && $side eq "west" && $x > $east_edge}] \
@@ -123,19 +115,10 @@ foreach inst $macros {
     }
   }
   set pin_strip [odb::Rect]
-  switch [pin_side $inst] {
-    east {
-      $pin_strip init [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
-    }
-    west {
-      $pin_strip init [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
-    }
-    south {
-      $pin_strip init [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [$box yMin]
-    }
-    north {
-      $pin_strip init [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $strip}]
-    }
+  if {[pin_side $inst] eq "east"} {
+    $pin_strip init [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
+  } else {
+    $pin_strip init [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
   }
   set filled 0.0
   foreach other [$block getInsts] {

@@ -1,9 +1,10 @@
 read_db $::env(FLOW_DIR)/6_grt.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The router stops after 15 passes and leaves the last markers to an ECO on the routed
-# database, rather than running its full 64 passes on 180,000 cells.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 15 \
+# The router stops after 6 passes and leaves the last markers to an ECO on the routed
+# database, rather than running its full 64 passes on 180,000 cells and the global route's
+# overflow.
+detailed_route -droute_end_iter 6 \
   -output_drc $::env(FLOW_DIR)/7_route_drc.rpt -verbose 1
 write_db $::env(FLOW_DIR)/7_route.odb
 

@@ -64,31 +64,15 @@ set height [ord::dbu_to_microns [[$macro getMaster] getHeight]]
 place_macro -macro_name [$macro getName] -orientation MY \
   -location [list [expr {$x0 + 0.06 * $core_width}] [expr {$middle - $height / 2}]]
 
-# Stage memories lie on their long side in two rows flush with the north and south core
-# edges, pins facing the centre line, with the path unit of each on its pin side. Standing
-# upright they cut M2 and M4 over a third of the core height at four places a row, and
-# global routing found nearly all of its overflow in those columns. The rotated pins keep
-# their M5 tracks (0.048 um apart from 0.012 um).
-set width [ord::dbu_to_microns [[$macro getMaster] getHeight]]
-set height [ord::dbu_to_microns [[$macro getMaster] getWidth]]
+# stage memories in two rows flush with the north and south core edges, pins facing west,
+# each with room on its pin side for its path unit
+set width [ord::dbu_to_microns [[$macro getMaster] getWidth]]
 set gap [expr {($east_edge - $west_edge - 4 * $width) / 4}]
-set track 0.048
 for {set path 0} {$path < 8} {incr path} {
   set macro [find_macro "^u_stage_memory\\\\?\\\[$path\\\\?\\\]\\W"]
-  set x [expr {$west_edge + $gap / 2 + ($path % 4) * ($gap + $width)}]
-  if {$path < 4} {
-    set orientation R90
-    set x [expr {floor($x / $track) * $track + 0.024}]
-    set y [expr {$y1 - $height}]
-  } else {
-    set orientation R270
-    set x [expr {floor($x / $track) * $track}]
-    set y $y0
-  }
-  # place_macro checks the upright outline against the core, so the turned ones go by odb
-  $macro setOrient $orientation
-  $macro setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $macro setPlacementStatus LOCKED
+  set x [expr {$west_edge + $gap + ($path % 4) * ($gap + $width)}]
+  set y [expr {$path < 4 ? $y1 - $height : $y0}]
+  place_macro -macro_name [$macro getName] -orientation R0 -location [list $x $y]
 }
 
 # checkpoint memory in the east band, facing west
@@ -125,19 +109,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 foreach inst $placed {
   set box [$inst getBBox]
   set strip [ord::microns_to_dbu 4.0]
-  switch [$inst getOrient] {
-    MY {
-      set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]]
-    }
-    R90 {
-      set blockage [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [$box yMin]]
-    }
-    R270 {
-      set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $strip}]]
-    }
-    default {
-      set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]]
-    }
+  if {[$inst getOrient] eq "MY"} {
+    set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]]
+  } else {
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]]
   }
   $blockage setMaxDensity 50
 }

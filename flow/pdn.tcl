@@ -26,14 +26,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM supplies are M4 straps. The M5 straps cross them on the upright macros, and the M6
-# straps on the stage memories, which lie on their long side.
-define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} \
-  -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
+# SRAM supplies are M4 straps, joined by the M5 straps that cross them
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
+  -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
-define_pdn_grid -name sram_rotated -voltage_domains CORE -macro -orient {R90 R270} \
-  -cells {fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram_rotated -layers {M4 M6}
 
 pdngen
 

@@ -37,10 +37,28 @@ an overflow a tenth as large, and the placer's own estimate of overflowed tiles 
 2.85% to 0.52%. The rest lies in a column at x = 100 to 140 um in the upper half of the
 core and at the mouths of the southern memories. The worst path is 40 ps worse (one
 ``beta_word`` bit of the partial-sum array, with the next at -139 ps) and the total is
-3 ns better. The floorplan now lays the memories down, with their pins on the M5 tracks
-(x = 0.012 um + k 0.048 um) and their M4 supply straps joined from the M6 straps. The power
-grid check finds both nets connected, after pdngen dropped 176 vias between M4 and M6 at
-the northern core edge where they would have crossed another shape.
+3 ns better. The turned pins were put on the M5 tracks (x = 0.012 um + k 0.048 um) and the
+memories' M4 supply straps joined from the M6 straps, and the power grid check found both
+nets connected.
+
+The turned floorplan then went through the clock tree (WNS -91 ps, hold +1 ps, 5,761 hold
+buffers) and global routing with its clocks (3,695 overflow: M4 1,607, M2 1,135, M6 869),
+but detailed routing stopped in its pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_stage_memory\[4\].u_memory/u_sram/rdata_out[0] (fakeregfile_128x64).
+   [ERROR DRT-0073] No access point for u_stage_memory\[0\].u_memory/u_sram/rdata_out[0] (fakeregfile_128x64).
+
+A block with one ``fakeregfile_128x64`` and a net on each of its signal pins repeats it.
+The router finds access to every pin of the macro in R0, and to every pin but
+``rdata_out[0]`` in R90, R270, MXR90 and MYR90, with the macro's corner on or off the M4
+and M5 tracks, and with ``-via_access_layer``, ``-via_in_pin_bottom_layer M4
+-via_in_pin_top_layer M5`` or M6, or ``-min_access_points 1``. That pin lies 0.048 um from
+the macro's end, in the band of the VSS strap that starts 0.024 um inside the macro, as do
+25 other pins that the router does reach. The cause was not found, so the memories stand
+upright again for the first routed pass, and the turned floorplan is listed as a fault of
+the router with its overflow figures.
 
 Clock tree on the upright placement
 -----------------------------------

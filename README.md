@@ -11,9 +11,9 @@ one flat ASAP7 macro with ten SRAMs, clocked at 983.04 MHz. The specification is
 
 ![placed design](runs/place.png)
 
-The picture is the placed design of `place-5`, the frozen RTL in the fixed outline: the
-channel buffer in the west band, the eight stage memories lying in the north and south
-rows, the checkpoint memory in the east band.
+The picture is the placed design of `place-4`, the frozen RTL in the fixed outline: the
+channel buffer in the west band, the eight stage memories in the north and south rows, the
+checkpoint memory in the east band.
 
 ## Status
 

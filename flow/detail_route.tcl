@@ -1,10 +1,10 @@
 read_db $::env(FLOW_DIR)/6_grt.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The router stops after 6 passes and leaves the last markers to an ECO on the routed
-# database, rather than running its full 64 passes on 180,000 cells and the global route's
-# overflow.
-detailed_route -droute_end_iter 6 \
+# The router makes its first pass only. On the global route's overflow of the upright stage
+# memories that pass alone takes about an hour on 12 threads, and the markers it leaves are
+# for the next floorplan to remove, not for further passes.
+detailed_route -droute_end_iter 1 \
   -output_drc $::env(FLOW_DIR)/7_route_drc.rpt -verbose 1
 write_db $::env(FLOW_DIR)/7_route.odb
 

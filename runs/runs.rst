@@ -158,3 +158,13 @@ stage did not produce the figure.
      - -
      - -
      - 145,714
+   * - :doc:`place-6`
+     - 146986e
+     - detailed placement, global routing without clocks
+     - -401
+     - -25.4
+     - -
+     - 7,350
+     - -
+     - 25,803
+     - 145,714

@@ -50,15 +50,17 @@ but detailed routing stopped in its pin access:
    [ERROR DRT-0073] No access point for u_stage_memory\[4\].u_memory/u_sram/rdata_out[0] (fakeregfile_128x64).
    [ERROR DRT-0073] No access point for u_stage_memory\[0\].u_memory/u_sram/rdata_out[0] (fakeregfile_128x64).
 
-A block with one ``fakeregfile_128x64`` and a net on each of its signal pins repeats it.
-The router finds access to every pin of the macro in R0, and to every pin but
-``rdata_out[0]`` in R90, R270, MXR90 and MYR90, with the macro's corner on or off the M4
-and M5 tracks, and with ``-via_access_layer``, ``-via_in_pin_bottom_layer M4
--via_in_pin_top_layer M5`` or M6, or ``-min_access_points 1``. That pin lies 0.048 um from
-the macro's end, in the band of the VSS strap that starts 0.024 um inside the macro, as do
-25 other pins that the router does reach. The cause was not found, so the memories stand
-upright again for the first routed pass, and the turned floorplan is listed as a fault of
-the router with its overflow figures.
+A block with one ``fakeregfile_128x64`` and a net on each of its signal pins repeats it in
+R90, R270, MXR90 and MYR90, with the macro's corner on or off the M4 and M5 tracks, and with
+``-via_access_layer``, ``-via_in_pin_bottom_layer`` and ``-min_access_points 1``. In R0 every
+pin is reached. With the abstract's first VSS strap taken out of a scratch copy, the router
+reaches ``rdata_out[0]`` and stops at ``rdata_out[5]``, the next pin in a strap's band. The
+cause is in the technology and the abstract together. A third of the pins (26) lie 0.024 um
+from the end of a 0.096 um supply strap, and M4 wider than 0.025 um needs 0.072 um of
+spacing. M4 is also right-way only. Turned, such a pin can be reached only by a V4 via,
+whose M4 enclosure (0.046 um along the edge) breaks that spacing. Upright, M4 reaches it
+from the pin edge in its own direction. The memories therefore stand upright (R0, MY, MX
+or R180 only), and the overflow must be met another way.
 
 Clock tree on the upright placement
 -----------------------------------

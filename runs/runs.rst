@@ -168,3 +168,13 @@ stage did not produce the figure.
      - -
      - 25,803
      - 145,714
+   * - :doc:`route-2`
+     - 146986e
+     - detailed routing, first pass
+     - -335
+     - -213
+     - -78
+     - 23,275
+     - 351,796
+     - 26,732
+     - 145,714

@@ -24,17 +24,19 @@ model. It was frozen at commit 146986e, and the outline is fixed at a die of
 utilisation. Three cycle goals are missed, because rate-1 and SPC nodes are special only up
 to 8 (planned 32) and F and G steps are not overlapped.
 
-The flow runs through the clock trees and global routing (run route-1, on the placement of
-run place-2). Global routing ends with overflow in the channels between the stage memories,
-and with its parasitics setup is 350 ps short at SS and hold 108 ps short, so detailed
-routing, the GDS and the layout, timing and deck checks of the sign-off command have not run
-on this design. The netlist checks that need no routing pass on the clock-tree netlist
+The flow runs through the clock trees, global routing and the first pass of detailed
+routing (run route-2). With the stage memories standing in the north and south rows as
+planned, global routing ends with 23,275 overflow at the memories' columns, where a macro
+leaves only M6 for horizontal wires, and the router's first pass leaves 351,796 markers.
+Lying on their long side the memories cut the overflow to a tenth, but then a third of
+their pins cannot be reached (run place-5), so the floorplan still has to be reworked, and
+the GDS and the layout, timing and deck checks of the sign-off command have not run on a
+routed database. The netlist checks that need no routing pass on the clock-tree netlist
 (equivalence, structure, crossings, gate simulation), except the comparison with the RTL
-(run signoff-1). Every open item stands in
-[signoff/pending](signoff/pending) with its figure, and the runs are recorded in
-[runs/runs.rst](runs/runs.rst). One row there is a fault of a tool: OpenROAD's
-timing-driven global placement does not finish at this size, so placement is
-routability-driven and timing is repaired after it.
+(run signoff-1). Every open item stands in [signoff/pending](signoff/pending) with its
+figure, and the runs are recorded in [runs/runs.rst](runs/runs.rst). One row there is a
+fault of a tool: OpenROAD's timing-driven global placement does not finish at this size, so
+placement is routability-driven and timing is repaired after it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,8 +44,8 @@ routability-driven and timing is repaired after it.
 | resumed decode, worst pairing (cycles) | 660 | 1,085 | bench-1 |
 | last LLR to first result, N = 512 (cycles) | 1,300 | 1,501 | bench-1 |
 | 144 candidate pairs (cycles) | 491,520 | 332,208 | bench-1 |
-| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -203 ps placed (frozen RTL, ideal clocks); -38 ps after the tree, -350 ps at global route (place-2 RTL) | place-3, route-1 |
-| hold at SS and FF | met | 10 ps after the tree, -108 ps at global route | route-1 |
+| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -203 ps placed (ideal clocks); -72 ps after the tree, -335 ps at global route | place-3, route-2 |
+| hold at SS and FF | met | -8 ps after the tree, -78 ps at global route | route-2 |
 | synthesised logic cells | 150,000 | 145,714 | place-3 |
 | core outline | 1.6:1 at 54% | 272.86 x 168.48 um (1.62:1), 56% placed | place-3 |
 | Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 30.6%, 52.8% after the tree | route-1 |

@@ -661,9 +661,12 @@ Not built yet
   latency at N = 512 exceed their bounds. The first differing node often lies early in the
   tree, so a resumed decode can still walk most of it. The figures are in
   :doc:`latency_table`.
-* A routed database. The clock trees and global routing run (``flow/cts.tcl``,
-  ``flow/global_route.tcl``), and detailed routing, fill and the GDS have stages
-  (``flow/detail_route.tcl``, ``flow/finish.tcl``, ``make gds``) that have not completed on
-  this design. Global routing ends with overflow in the channels between the stage
-  memories, which the floorplan must open up.
+* A routed database. The clock trees, global routing and the first pass of detailed
+  routing run (``flow/cts.tcl``, ``flow/global_route.tcl``, ``flow/detail_route.tcl``), and
+  fill and the GDS have stages (``flow/finish.tcl``, ``make gds``) that have not run on a
+  routed database. Global routing ends with overflow where horizontal wires cross the
+  upright stage memories, which block M2 to M4. Turned on their long side the memories
+  would leave a tenth of it, but M4's wide-metal spacing to the memories' supply straps
+  then keeps a third of their pins out of reach, so the memories stand upright and the
+  floorplan must open the rows another way.
 * Vt recovery and the hand-off views (LEF, Liberty for each corner, SPEF).

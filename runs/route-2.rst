@@ -71,11 +71,11 @@ the machine's whole memory, so a swap file carried the rest. It left 351,796 mar
    Total number of vias = 3121284.
 
 With ``-droute_end_iter 1`` the router went on to a second pass, which reached 10% in
-9 minutes with its memory still at the machine's limit. At that pace it would have ended
-about 80 minutes later, after the session's time for routing, so it was stopped and no
-routed database was written. The markers are mostly M2 to M4 spacing, end-of-line and
-shorts, where global routing had its overflow. Further passes do not remove an overflow of
-this size, so the next run starts from the floorplan: the memories must leave the
+9 minutes with its memory still at the machine's limit. At that pace it would have taken
+about 80 minutes more. It was stopped, and no routed database was written. The markers are
+mostly M2 to M4 spacing, end-of-line and shorts, where global routing had its overflow.
+Further passes do not remove an overflow of this size, so the next run starts from the
+floorplan: the memories must leave the
 horizontal layers free across their rows without being turned, for example with the path
 units bounded at their memories' pins and the rows' other logic kept out (run place-6 lost
 200 ps by keeping all logic out).

@@ -178,3 +178,13 @@ stage did not produce the figure.
      - 351,796
      - 26,732
      - 145,714
+   * - :doc:`place-7`
+     - 146986e
+     - detailed placement, global routing without clocks
+     - -224
+     - -17.6
+     - -
+     - 1,348
+     - -
+     - 25,697
+     - 145,714

@@ -76,6 +76,6 @@ about 80 minutes more. It was stopped, and no routed database was written. The m
 mostly M2 to M4 spacing, end-of-line and shorts, where global routing had its overflow.
 Further passes do not remove an overflow of this size, so the next run starts from the
 floorplan: the memories must leave the
-horizontal layers free across their rows without being turned, for example with the path
-units bounded at their memories' pins and the rows' other logic kept out (run place-6 lost
-200 ps by keeping all logic out).
+horizontal layers free across their rows without being turned. Run place-6 lost 200 ps by
+keeping logic out of the rows, and run place-7, with the memories in back-to-back pairs,
+cut the overflow without clocks to 1,348 at unchanged timing.

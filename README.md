@@ -29,8 +29,9 @@ routing (run route-2). With the stage memories standing in the north and south r
 planned, global routing ends with 23,275 overflow at the memories' columns, where a macro
 leaves only M6 for horizontal wires, and the router's first pass leaves 351,796 markers.
 Lying on their long side the memories cut the overflow to a tenth, but then a third of
-their pins cannot be reached (run place-5), so the floorplan still has to be reworked, and
-the GDS and the layout, timing and deck checks of the sign-off command have not run on a
+their pins cannot be reached (run place-5). Upright memories in back-to-back pairs, two
+columns a row, leave 1,348 at the same timing (run place-7), but the flow does not take
+them yet. The GDS and the layout, timing and deck checks of the sign-off command have not run on a
 routed database. The netlist checks that need no routing pass on the clock-tree netlist
 (equivalence, structure, crossings, gate simulation), except the comparison with the RTL
 (run signoff-1). Every open item stands in [signoff/pending](signoff/pending) with its

@@ -64,7 +64,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants` beside
 synthesis and placement (through detailed placement), then `signoff run --early` on the placed
-database, and the floorplan check with its own failing case. A clean clone of commit 3426fed
+database, and the floorplan check with its own failing case. A clean clone of commit c18a167
 took 49 minutes, most of it synthesis, placement and the mutants, against an aim of 20
 minutes.
 

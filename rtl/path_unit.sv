@@ -584,8 +584,14 @@ module path_unit #(
   end
 
   // leaf sort and codeword state
+  // Reset clears the order. A rate-0 or repetition clone ignores it, but the netlist's clone
+  // multiplexer for decided passes an unknown order on in four-state simulation.
   always_ff @(posedge gated_clock) begin
-    if (sort_compare) begin
+    if (rst) begin
+      for (int t = 0; t < 8; t++) begin
+        order[t] <= 3'd0;
+      end
+    end else if (sort_compare) begin
       for (int i = 0; i < 8; i++) begin
         for (int j = i + 1; j < 8; j++) begin
           ahead[i][j] <= (magnitude[i] <= magnitude[j]);

@@ -618,8 +618,9 @@ these figures in ``flow/floorplan.tcl``. The plan's estimate of 80,000 cells in 
        ``u_channel_buffer`` at mid-height, mirrored so that its pins face east
    * - north and south rows of the centre
      - ``u_stage_memory[0..3]`` flush with the north core edge and ``[4..7]`` with the south
-       edge, pins facing west, each ``path_unit`` on the pin side of its memory towards the
-       centre line
+       edge, in back-to-back pairs 2.16 um apart (even paths with pins facing west, odd paths
+       mirrored with pins facing east), each ``path_unit`` on the pin side of its memory
+       towards the centre line
    * - centre band, between the rows
      - ``read_crossbar``, ``metric_sorter`` at the centre, ``pointer_table``,
        ``partial_sum_array`` bit-sliced with the eight copies of each bit together (so a
@@ -628,9 +629,9 @@ these figures in ``flow/floorplan.tcl``. The plan's estimate of 80,000 cells in 
      - ``u_psum_checkpoint`` facing west, ``crc_check``, result pins, ``cfg_regs`` in the
        north-east corner under the register pins
 
-On a 125 um core, the two rows of 33.6 um memories leave a centre band 57.8 um high. Each
+On the 168.48 um core, the two rows of 33.6 um memories leave a centre band 101.3 um high. Each
 macro has a halo with room for five hold buffers on each input pin, since all its pins
-are on one edge (on M4). The west edge carries 163 pins (one per 0.77 um), the east edge
+are on one edge (on M4). The west edge carries 163 pins, the east edge
 162, the east part of the north edge the 85 pins of the register port, and the south edge
 the 36 clock, reset and scan pins.
 

@@ -77,9 +77,13 @@ foreach inst $macros {
       "$orient, pins $side, centre [format {(%.1f, %.1f)} $x $y]: wants MY, pins east, in the west band at mid-height"
   } elseif {[regexp {^u_stage_memory\\?\[(\d)\\?\]\W} $name - path]} {
     set flush [expr {$path < 4 ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
-    expect macros/$name [expr {$orient eq "R0" && $side eq "west" && $flush && $x > $west_edge && $x < $east_edge}] \
-      "$orient, pins $side, centre [format {(%.1f, %.1f)} $x $y]: wants R0, pins west, in the centre band, flush with the [expr {$path < 4 ? "north" : "south"}] core edge"
+    set want_orient [expr {$path % 2 ? "MY" : "R0"}]
+    set want_side [expr {$path % 2 ? "east" : "west"}]
+    expect macros/$name [expr {$orient eq $want_orient && $side eq $want_side && $flush && $x > $west_edge && $x < $east_edge}] \
+      "$orient, pins $side, centre [format {(%.1f, %.1f)} $x $y]: wants $want_orient, pins $want_side, in the centre band, flush with the [expr {$path < 4 ? "north" : "south"}] core edge"
     set column($path) $x
+    set west($path) [um [$box xMin]]
+    set east($path) [um [$box xMax]]
   } elseif {[regexp {^u_psum_checkpoint\W} $name]} {
     expect macros/$name [expr {$orient eq "R0" && $side eq "west" && $x > $east_edge}] \
       "$orient, pins $side, centre [format {(%.1f, %.1f)} $x $y]: wants R0, pins west, in the east band"
@@ -99,6 +103,18 @@ for {set path 0} {$path < 4} {incr path} {
   }
 }
 expect macros/columns $order "stage memories p and p+4 do not share columns in path order from west to east"
+
+# stage memories back to back in pairs (0 and 1, 2 and 3), their pinless sides 2.16 um apart
+set paired 1
+foreach path {0 2 4 6} {
+  set next [expr {$path + 1}]
+  if {![info exists east($path)] || ![info exists west($next)]} {
+    set paired 0
+    continue
+  }
+  set paired [expr {$paired && abs($west($next) - $east($path) - 2.16) < 0.06}]
+}
+expect macros/pairs $paired "stage memories 2k and 2k+1 are not back to back 2.16 um apart"
 
 # keep-outs: no row and no cell within 1 um of a macro, and the 4 um strip on each pin
 # side at most 60% full, so that hold buffers fit in later

@@ -70,9 +70,17 @@ set width [ord::dbu_to_microns [[$macro getMaster] getWidth]]
 set gap [expr {($east_edge - $west_edge - 4 * $width) / 4}]
 for {set path 0} {$path < 8} {incr path} {
   set macro [find_macro "^u_stage_memory\\\\?\\\[$path\\\\?\\\]\\W"]
-  set x [expr {$west_edge + $gap + ($path % 4) * ($gap + $width)}]
+  set centre [expr {$west_edge + (1 + 2 * (($path % 4) / 2)) * ($east_edge - $west_edge) / 4}]
+  if {$path % 2 == 0} {
+    set x [expr {$centre - 1.08 - $width}]
+    set orientation R0
+  } else {
+    set x [expr {$centre + 1.08}]
+    set orientation MY
+  }
+  set x [expr {round($x / 0.054) * 0.054}]
   set y [expr {$path < 4 ? $y1 - $height : $y0}]
-  place_macro -macro_name [$macro getName] -orientation R0 -location [list $x $y]
+  place_macro -macro_name [$macro getName] -orientation $orientation -location [list $x $y]
 }
 
 # checkpoint memory in the east band, facing west

@@ -1,10 +1,8 @@
 read_db $::env(FLOW_DIR)/6_grt.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The router makes its first pass only. On the global route's overflow of the upright stage
-# memories that pass alone takes about an hour on 12 threads, and the markers it leaves are
-# for the next floorplan to remove, not for further passes.
-detailed_route -droute_end_iter 1 \
+# The passes are bounded so that the database is written however far the markers fall.
+detailed_route -droute_end_iter 30 \
   -output_drc $::env(FLOW_DIR)/7_route_drc.rpt -verbose 1
 write_db $::env(FLOW_DIR)/7_route.odb
 

@@ -188,3 +188,13 @@ stage did not produce the figure.
      - -
      - 25,697
      - 145,714
+   * - :doc:`four-state-2`
+     - 28c6c0b
+     - gate simulation of the synthesised netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 145,725

@@ -27,7 +27,7 @@ module metric_sorter (
   logic [11:0] fork_zero [8];
   logic [11:0] fork_one [8];
 
-  logic [12:0] candidate_sum [16];
+  logic [11:0] candidate_sum [16];
   logic        candidate_full [16];
   logic [11:0] candidate [16];
   logic        candidate_valid [16];
@@ -51,23 +51,62 @@ module metric_sorter (
   // previous one of its leaf takes the penalties that cycle B selected into this unit, the
   // others take the path units' penalty registers. Each source is zero while the other is
   // in use, so they merge in an or gate.
+  // The penalties arrive late from the path units, so no sum of them is compared. The
+  // order compares the penalty difference with the metric difference of the two paths,
+  // and a candidate saturates when its penalty reaches the room left above its metric.
+  logic [11:0]        addend [16];
+  logic [11:0]        room [8];
+  logic signed [13:0] metric_difference [8][8];
+
   always_comb begin
     for (int x = 0; x < 16; x++) begin
-      logic [11:0] addend;
-      addend = x[0] ? (fork_one[x/2] | penalty_one[12*(x/2) +: 12])
-                    : (fork_zero[x/2] | penalty_zero[12*(x/2) +: 12]);
-      candidate_sum[x] = 13'({1'b0, metric[x/2]} + {1'b0, addend} - {1'b0, metric_base});
-      candidate_full[x] = candidate_sum[x][12] || (candidate_sum[x][11:0] == 12'hfff);
-      candidate[x] = candidate_sum[x][12] ? 12'hfff : candidate_sum[x][11:0];
+      addend[x] = x[0] ? (fork_one[x/2] | penalty_one[12*(x/2) +: 12])
+                       : (fork_zero[x/2] | penalty_zero[12*(x/2) +: 12]);
+    end
+    for (int p = 0; p < 8; p++) begin
+      room[p] = ~metric[p] + metric_base;
+      for (int q = 0; q < 8; q++) begin
+        metric_difference[p][q] = 14'sd0;
+      end
+      for (int q = p + 1; q < 8; q++) begin
+        metric_difference[p][q] = $signed({2'd0, metric[q]}) - $signed({2'd0, metric[p]});
+      end
+    end
+    for (int x = 0; x < 16; x++) begin
+      candidate_sum[x] = metric[x/2] + addend[x] - metric_base;
+      candidate_full[x] = (addend[x] >= room[x/2]);
+      candidate[x] = candidate_full[x] ? 12'hfff : candidate_sum[x];
       candidate_valid[x] = alive[x/2] && !(metric_single && x[0]);
     end
   end
 
-  // the order compares the unsaturated sums, a saturated right side always wins the tie
+  // a saturated right side always wins the tie
   always_comb begin
     for (int x = 0; x < 16; x++) begin
       for (int y = 0; y < 16; y++) begin
-        ahead[x][y] = (y > x) && (candidate_full[y] || (candidate_sum[x] <= candidate_sum[y]));
+        logic signed [13:0] margin;
+        margin = metric_difference[x/2][y/2] + $signed({2'd0, addend[y]}) - $signed({2'd0, addend[x]});
+        ahead[x][y] = (y > x) && (candidate_full[y] || !margin[13]);
+      end
+    end
+  end
+
+  // Alive paths keep metrics at or above the base, which makes both forms exact for valid
+  // candidates.
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 16; x++) begin
+      logic [12:0] total;
+      total = {1'b0, metric[x/2]} + {1'b0, addend[x]} - {1'b0, metric_base};
+      if (!rst && candidate_valid[x]) begin
+        saturation_by_room: assert (candidate_full[x] == (total >= 13'd4095));
+        saturated_metric: assert (candidate[x] == (total[12] ? 12'hfff : total[11:0]));
+        for (int y = x + 1; y < 16; y++) begin
+          logic [12:0] other;
+          other = {1'b0, metric[y/2]} + {1'b0, addend[y]} - {1'b0, metric_base};
+          if (candidate_valid[y]) begin
+            order_by_margin: assert (ahead[x][y] == (candidate_full[y] || total <= other));
+          end
+        end
       end
     end
   end

@@ -1,6 +1,6 @@
 module path_unit #(
   parameter int FG_UNITS = 4,
-  parameter int CLONE_BITS = 160,
+  parameter int CLONE_BITS = 185,
   parameter int LOOKAHEAD_BITS = 20
 ) (
   input  logic                        clk,
@@ -89,12 +89,20 @@ module path_unit #(
   logic [2:0]        order [8];
   logic [7:0]        decided;
   logic              parity_kept;
+  logic              first_keep;
   logic              ahead [8][8];
 
   logic signed [7:0] node_llr [8];
   logic [7:0]        node_valid;
   logic [6:0]        magnitude [8];
   logic [7:0]        hard;
+  logic [6:0]        magnitude8 [8];
+  logic [6:0]        magnitude4 [4];
+  logic [6:0]        magnitude2 [2];
+  logic              lesser8 [8][8];
+  logic              lesser4 [4][4];
+  logic              lesser2;
+  logic              lesser [8][8];
   logic [2:0]        rank [8];
   logic [3:0]        result_lanes;
   logic              result_valid;
@@ -260,8 +268,82 @@ module path_unit #(
         3'd2: node_llr[j] = (j < 4) ? llr4[j % 4] : 8'sd127;
         default: node_llr[j] = llr8[j];
       endcase
-      magnitude[j] = node_llr[j][7] ? 7'(-node_llr[j]) : node_llr[j][6:0];
       hard[j] = node_valid[j] && node_llr[j][7];
+    end
+  end
+
+  // The sort compares every register size and selects by the issued stage last, which
+  // arrives late from the sequencer. An unused position holds 127 and loses every compare.
+  function automatic logic [6:0] absolute(input logic signed [7:0] value);
+    absolute = value[7] ? 7'(-value) : value[6:0];
+  endfunction
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      magnitude8[j] = absolute(llr8[j]);
+    end
+    for (int j = 0; j < 4; j++) begin
+      magnitude4[j] = absolute(llr4[j]);
+    end
+    for (int j = 0; j < 2; j++) begin
+      magnitude2[j] = absolute(llr2[j]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        lesser8[i][j] = 1'b1;
+        lesser[i][j] = 1'b1;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        lesser4[i][j] = 1'b1;
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int j = i + 1; j < 8; j++) begin
+        lesser8[i][j] = (magnitude8[i] <= magnitude8[j]);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        lesser4[i][j] = (magnitude4[i] <= magnitude4[j]);
+      end
+    end
+    lesser2 = (magnitude2[0] <= magnitude2[1]);
+    for (int i = 0; i < 8; i++) begin
+      for (int j = i + 1; j < 8; j++) begin
+        case (node_stage)
+          3'd0: lesser[i][j] = 1'b1;
+          3'd1: lesser[i][j] = (j < 2) ? lesser2 : 1'b1;
+          3'd2: lesser[i][j] = (j < 4) ? lesser4[i % 4][j % 4] : 1'b1;
+          default: lesser[i][j] = lesser8[i][j];
+        endcase
+      end
+    end
+  end
+
+  // magnitudes by the registered leaf size, for the cycles after the sort
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      case (leaf_stage)
+        3'd0: magnitude[j] = (j == 0) ? absolute(llr1) : 7'd127;
+        3'd1: magnitude[j] = (j < 2) ? magnitude2[j % 2] : 7'd127;
+        3'd2: magnitude[j] = (j < 4) ? magnitude4[j % 4] : 7'd127;
+        default: magnitude[j] = magnitude8[j];
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && (sort_rank || metric_select)) begin
+      leaf_size_held: assert (leaf_stage == node_stage);
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int j = i + 1; j < 8; j++) begin
+        if (!rst && sort_compare) begin
+          compare_by_size: assert (lesser[i][j] == (absolute(node_llr[i]) <= absolute(node_llr[j])));
+        end
+      end
     end
   end
 
@@ -316,47 +398,37 @@ module path_unit #(
   assign next_index = fork_index + 3'd1;
 
   // The next magnitude is kept from the sort, cycle B looks up the one after it through the
-  // order, so a clone needs no magnitude but the least. The lookup goes by the registered
-  // leaf size, which equals the issued one from the cycle after the sort.
+  // order, so a clone needs no magnitude but the least.
   logic [6:0] later_magnitude;
 
-  always_comb begin
-    logic [2:0]        position;
-    logic signed [7:0] value;
-    position = order[fork_index + 3'd2];
-    case (leaf_stage)
-      3'd0: value = llr1;
-      3'd1: value = llr2[position[0]];
-      3'd2: value = llr4[position[1:0]];
-      default: value = llr8[position];
-    endcase
-    if (!leaf_valid[position]) begin
-      value = 8'sd127;
-    end
-    later_magnitude = value[7] ? 7'(-value) : value[6:0];
-  end
+  assign later_magnitude = magnitude[order[fork_index + 3'd2]];
 
+  // Both lookaheads are formed and metric_select, which reaches every unit late, picks one
+  // at the end.
   always_comb begin
-    logic [2:0] index;
-    logic [6:0] magnitude_next;
-    index = metric_select ? (fork_index + 3'd2) : next_index;
-    magnitude_next = metric_select ? later_magnitude : next_magnitude;
+    logic [8:0] later_fork_up;
+    logic [8:0] later_fork_down;
+    logic [8:0] next_fork_up;
+    logic [8:0] next_fork_down;
+    logic       later_fork_keep;
+    logic       next_fork_keep;
     if (leaf_kind == KIND_SPC) begin
-      fork_up = {2'd0, magnitude_next} + {2'd0, least_magnitude};
-      fork_down = {2'd0, magnitude_next} - {2'd0, least_magnitude};
+      later_fork_up = {2'd0, later_magnitude} + {2'd0, least_magnitude};
+      later_fork_down = {2'd0, later_magnitude} - {2'd0, least_magnitude};
+      next_fork_up = {2'd0, next_magnitude} + {2'd0, least_magnitude};
+      next_fork_down = {2'd0, next_magnitude} - {2'd0, least_magnitude};
     end else begin
-      fork_up = {2'd0, magnitude_next};
-      fork_down = {2'd0, magnitude_next};
+      later_fork_up = {2'd0, later_magnitude};
+      later_fork_down = {2'd0, later_magnitude};
+      next_fork_up = {2'd0, next_magnitude};
+      next_fork_down = {2'd0, next_magnitude};
     end
-    fork_keep = decided[order[index]];
-    fork_parity = parity_kept ^ decided[order[fork_index]]
-                  ^ (metric_select && decided[order[next_index]]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst && metric_select) begin
-      later_by_leaf: assert (later_magnitude == magnitude[order[fork_index + 3'd2]]);
-    end
+    later_fork_keep = decided[order[fork_index + 3'd2]];
+    next_fork_keep = decided[order[next_index]];
+    fork_up = metric_select ? later_fork_up : next_fork_up;
+    fork_down = metric_select ? later_fork_down : next_fork_down;
+    fork_keep = metric_select ? later_fork_keep : next_fork_keep;
+    fork_parity = parity_kept ^ decided[order[fork_index]] ^ (metric_select && next_fork_keep);
   end
 
   always_ff @(posedge clk) begin
@@ -396,11 +468,11 @@ module path_unit #(
   logic signed [7:0]     source_llr1;
   logic [6:0]            source_least;
   logic [2:0]            source_order [8];
-  logic [7:0]            source_decided;
-  logic                  source_parity_kept;
+  logic [7:0]            source_decided [2];
+  logic                  source_parity_kept [2];
+  logic [7:0]            source_information [2];
   logic [7:0]            cloned_decided;
   logic                  cloned_parity_kept;
-  logic                  source_keep;
 
   always_comb begin
     source = '0;
@@ -421,9 +493,13 @@ module path_unit #(
       source_llr2[j] = source[96 + 8*j +: 8];
     end
     source_llr1 = source[112 +: 8];
-    source_decided = source[144 +: 8];
-    source_parity_kept = source[152];
-    source_least = source[153 +: 7];
+    source_decided[0] = source[144 +: 8];
+    source_decided[1] = source[152 +: 8];
+    source_parity_kept[0] = source[160];
+    source_parity_kept[1] = source[161];
+    source_least = source[162 +: 7];
+    source_information[0] = source[169 +: 8];
+    source_information[1] = source[177 +: 8];
   end
 
   always_comb begin
@@ -438,36 +514,86 @@ module path_unit #(
       clone_state[96 + 8*j +: 8] = llr2[j];
     end
     clone_state[112 +: 8] = llr1;
-    clone_state[144 +: 8] = decided;
-    clone_state[152] = parity_kept;
-    clone_state[153 +: 7] = least_magnitude;
+    clone_state[144 +: 8] = child_decided[0];
+    clone_state[152 +: 8] = child_decided[1];
+    clone_state[160] = child_parity_kept[0];
+    clone_state[161] = child_parity_kept[1];
+    clone_state[162 +: 7] = least_magnitude;
+    clone_state[169 +: 8] = child_information[0];
+    clone_state[177 +: 8] = child_information[1];
   end
 
-  // decision of this fork applied to the parent's codeword
-  assign source_keep = source_decided[source_order[fork_index]];
-
-  always_comb begin
-    cloned_decided = source_decided;
-    cloned_parity_kept = source_parity_kept;
-    case (leaf_kind)
-      KIND_RATE0: begin
-        cloned_decided = 8'd0;
-      end
-      KIND_REPETITION: begin
-        cloned_decided = {8{clone_bit}};
-      end
-      KIND_RATE1: begin
-        cloned_decided[source_order[fork_index]] = clone_bit;
-      end
-      default: begin
-        cloned_decided[source_order[fork_index]] = clone_bit;
-        if (clone_bit != source_keep) begin
-          cloned_decided[source_order[0]] = !source_decided[source_order[0]];
-          cloned_parity_kept = !source_parity_kept;
+  // information bits of a codeword of this leaf
+  function automatic logic [7:0] information_of(input logic [7:0] codeword);
+    logic [7:0] transformed;
+    transformed = codeword & leaf_valid;
+    for (int l = 0; l < 3; l++) begin
+      for (int i = 0; i < 8; i++) begin
+        if ((i & (1 << l)) == 0) begin
+          transformed[i] = transformed[i] ^ (leaf_fold[l] && transformed[i | (1 << l)]);
         end
       end
-    endcase
+    end
+    information_of = ({8{leaf_rate1}} & transformed) | ({8{leaf_spc}} & {1'b0, transformed[7:1]})
+                     | {7'd0, leaf_repetition && codeword[0]};
+  endfunction
+
+  // decision of this fork applied to this path's codeword, for either bit
+  // The codewords are registered in cycle B, when nothing changes the state they come
+  // from, so that the clone cycle only selects the parent's.
+  logic [7:0] fork_decided [2];
+  logic       fork_parity_kept [2];
+  logic [7:0] child_decided [2];
+  logic       child_parity_kept [2];
+  logic [7:0] child_information [2];
+  logic [7:0] information;
+
+  always_comb begin
+    logic keep;
+    keep = decided[order[fork_index]];
+    for (int u = 0; u < 2; u++) begin
+      fork_decided[u] = decided;
+      fork_parity_kept[u] = parity_kept;
+      case (leaf_kind)
+        KIND_RATE0: begin
+          fork_decided[u] = 8'd0;
+        end
+        KIND_REPETITION: begin
+          fork_decided[u] = {8{1'(u)}};
+        end
+        KIND_RATE1: begin
+          fork_decided[u][order[fork_index]] = 1'(u);
+        end
+        default: begin
+          fork_decided[u][order[fork_index]] = 1'(u);
+          if (1'(u) != keep) begin
+            fork_decided[u][order[0]] = !decided[order[0]];
+            fork_parity_kept[u] = !parity_kept;
+          end
+        end
+      endcase
+    end
   end
+
+  always_ff @(posedge gated_clock) begin
+    if (metric_select) begin
+      child_decided <= fork_decided;
+      child_parity_kept <= fork_parity_kept;
+      for (int u = 0; u < 2; u++) begin
+        child_information[u] <= information_of(fork_decided[u]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && clone_enable) begin
+      children_held: assert (child_decided == fork_decided && child_parity_kept == fork_parity_kept);
+      information_cloned: assert (source_information[clone_bit] == information_of(cloned_decided));
+    end
+  end
+
+  assign cloned_decided = source_decided[clone_bit];
+  assign cloned_parity_kept = source_parity_kept[clone_bit];
 
   // small-node LLR registers and f/g output word
   always_ff @(posedge gated_clock) begin
@@ -547,13 +673,12 @@ module path_unit #(
       logic       keep;
       logic [8:0] keep_cost;
       logic [8:0] flip_cost;
+      keep = first_keep;
       if (leaf_kind == KIND_SPC) begin
-        keep = decided[order[1]];
         keep_cost = parity_kept ? 9'd0 : {2'd0, least_magnitude};
         flip_cost = parity_kept ? ({2'd0, second_magnitude} + {2'd0, least_magnitude})
                                 : {2'd0, second_magnitude};
       end else begin
-        keep = decided[order[0]];
         keep_cost = 9'd0;
         flip_cost = {2'd0, least_magnitude};
       end
@@ -572,6 +697,9 @@ module path_unit #(
   always_ff @(posedge clk) begin
     if (!rst) begin
       select_after_totals: assert (!(metric_select && held_valid));
+    end
+    if (!rst && penalty_prepare) begin
+      keep_of_first_fork: assert (first_keep == decided[order[fork_index]]);
     end
   end
 
@@ -594,7 +722,7 @@ module path_unit #(
     end else if (sort_compare) begin
       for (int i = 0; i < 8; i++) begin
         for (int j = i + 1; j < 8; j++) begin
-          ahead[i][j] <= (magnitude[i] <= magnitude[j]);
+          ahead[i][j] <= lesser[i][j];
         end
       end
       decided <= hard;
@@ -604,11 +732,13 @@ module path_unit #(
       logic [6:0] least_value;
       logic [6:0] second_value;
       logic [6:0] next_value;
+      logic       keep_value;
       // the ranks are a permutation, so every select is an and-or
       parity = ^decided;
       least_value = 7'd0;
       second_value = 7'd0;
       next_value = 7'd0;
+      keep_value = 1'b0;
       for (int t = 0; t < 8; t++) begin
         sorted[t] = 3'd0;
       end
@@ -619,11 +749,13 @@ module path_unit #(
         least_value = least_value | ({7{rank[j] == 3'd0}} & magnitude[j]);
         second_value = second_value | ({7{rank[j] == 3'd1}} & magnitude[j]);
         next_value = next_value | ({7{rank[j] == next_index}} & magnitude[j]);
+        keep_value = keep_value || ((rank[j] == 3'(fork_index)) && decided[j]);
       end
       order <= sorted;
       least_magnitude <= least_value;
       second_magnitude <= second_value;
       next_magnitude <= next_value;
+      first_keep <= keep_value;
       if (leaf_kind == KIND_SPC) begin
         decided[sorted[0]] <= decided[sorted[0]] ^ parity;
         parity_kept <= !parity;
@@ -635,27 +767,19 @@ module path_unit #(
       order <= source_order;
       decided <= cloned_decided;
       parity_kept <= cloned_parity_kept;
+      information <= source_information[clone_bit];
     end
   end
 
-  // codeword of the finished leaf for the partial sums and its information bits, by the
-  // leaf's size and kind decoded into registers
-  logic [7:0] transformed;
-
+  // codeword of the finished leaf for the partial sums, by the leaf's size decoded into
+  // registers
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       beta_pattern[i] = decided[3'(i) & leaf_fold];
     end
-    transformed = decided & leaf_valid;
-    for (int l = 0; l < 3; l++) begin
-      for (int i = 0; i < 8; i++) begin
-        if ((i & (1 << l)) == 0) begin
-          transformed[i] = transformed[i] ^ (leaf_fold[l] && transformed[i | (1 << l)]);
-        end
-      end
-    end
-    info_bits = ({8{leaf_rate1}} & transformed) | ({8{leaf_spc}} & {1'b0, transformed[7:1]})
-                | {7'd0, leaf_repetition && decided[0]};
   end
+
+  // Every leaf ends in a clone, which loads the information bits of the codeword it leaves.
+  assign info_bits = information;
 
 endmodule

@@ -708,7 +708,8 @@ module tree_sequencer (
   // checkpoint transfers, one word a cycle through row 0 of the partial sums and the
   // information bits: the paths rotate by one after each path's last word, so that every
   // path passes row 0 and the rows end in their own order
-  assign move_path_end = (move_word == move_words - 3'd1);
+  // The last word of a path is registered with the count, because the copy controls
+  // below reach every bit of the partial sums and the information bits.
   assign move_end = move_path_end && (move_path == rotate_span);
 
   always_ff @(posedge clk) begin
@@ -718,33 +719,45 @@ module tree_sequencer (
       move_path <= 3'd0;
       move_word <= 3'd0;
       move_words <= 3'd0;
+      move_path_end <= 1'b0;
     end else if (take_checkpoint && checkpoint_saves) begin
       move_active <= 1'b1;
       move_kind <= MOVE_SAVE;
       move_path <= 3'd0;
       move_word <= 3'd0;
       move_words <= kept_words + {1'b0, kept_info_words};
+      move_path_end <= (kept_words + {1'b0, kept_info_words} == 3'd1);
     end else if (first_end && sum_words != 3'd0) begin
       move_active <= 1'b1;
       move_kind <= MOVE_SUMS;
       move_path <= 3'd0;
       move_word <= 3'd0;
       move_words <= sum_words;
+      move_path_end <= (sum_words == 3'd1);
     end else if (resume_start && info_words != 2'd0) begin
       move_active <= 1'b1;
       move_kind <= MOVE_INFO;
       move_path <= 3'd0;
       move_word <= 3'd0;
       move_words <= {1'b0, info_words};
+      move_path_end <= (info_words == 2'd1);
     end else if (move_active) begin
       if (move_end) begin
         move_active <= 1'b0;
       end else if (move_path_end) begin
         move_word <= 3'd0;
         move_path <= move_path + 3'd1;
+        move_path_end <= (move_words == 3'd1);
       end else begin
         move_word <= move_word + 3'd1;
+        move_path_end <= (move_word + 3'd2 == move_words);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      last_word_of_path: assert (move_path_end == (move_word == move_words - 3'd1));
     end
   end
 

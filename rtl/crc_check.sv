@@ -164,11 +164,14 @@ module crc_check
     end
   end
 
-  // index of the next information bit, one-hot in groups of 16
-  logic [GROUPS-1:0] info_group;
-  logic [15:0]       info_offset;
-  logic [1:0]        info_step;
-  logic              info_carry;
+  // index of the next information bit, one-hot
+  // It is a register of its own, because its bits reach every path's bits through one gate
+  // each. The groups of 16 stay as a check on it.
+  logic [ENTRIES-1:0] info_select;
+  logic [GROUPS-1:0]  info_group;
+  logic [15:0]        info_offset;
+  logic [1:0]         info_step;
+  logic               info_carry;
 
   assign info_step = {1'b0, lane_valid[0]} + {1'b0, lane_valid[1]};
   assign info_carry = (info_step == 2'd1 && info_offset[15])
@@ -176,6 +179,7 @@ module crc_check
 
   always_ff @(posedge scan_clock) begin
     if (crc_start) begin
+      info_select <= ENTRIES'(1);
       info_group <= GROUPS'(1);
       info_offset <= 16'd1;
     end else begin
@@ -183,18 +187,31 @@ module crc_check
         info_group <= {info_group[GROUPS-2:0], 1'b0};
       end
       case (info_step)
-        2'd1: info_offset <= {info_offset[14:0], info_offset[15]};
-        2'd2: info_offset <= {info_offset[13:0], info_offset[15:14]};
-        default: info_offset <= info_offset;
+        2'd1: begin
+          info_select <= {info_select[ENTRIES-2:0], 1'b0};
+          info_offset <= {info_offset[14:0], info_offset[15]};
+        end
+        2'd2: begin
+          info_select <= {info_select[ENTRIES-3:0], 2'b0};
+          info_offset <= {info_offset[13:0], info_offset[15:14]};
+        end
+        default: begin
+        end
       endcase
     end
   end
 
-  logic [ENTRIES-1:0] info_select;
+  logic index_started;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    index_started <= !rst && (index_started || crc_start);
+  end
+
+  always_ff @(posedge scan_clock) begin
     for (int k = 0; k < ENTRIES; k++) begin
-      info_select[k] = info_group[k / 16] && info_offset[k % 16];
+      if (!rst && index_started) begin
+        select_of_index: assert (info_select[k] == (info_group[k / 16] && info_offset[k % 16]));
+      end
     end
   end
 

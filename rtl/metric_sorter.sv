@@ -29,7 +29,6 @@ module metric_sorter (
 
   logic [11:0] addend [16];
   logic [11:0] relative [8];
-  logic [13:0] metric_difference [8][8];
   logic        candidate_full [16];
   logic        candidate_valid [16];
   logic [11:0] held_addend [16];
@@ -48,7 +47,7 @@ module metric_sorter (
   logic [11:0] chosen_one [8];
 
   // carries into each bit of a + b + carry_in, from a prefix tree
-  // Synthesis maps adders as ripple chains, which the late penalties cannot wait for.
+  // Synthesis maps adders as ripple chains, which cycle B has no time for.
   function automatic logic [13:0] carries(input logic [13:0] a, input logic [13:0] b,
                                           input logic carry_in);
     logic [13:0] generates;
@@ -69,29 +68,33 @@ module metric_sorter (
   endfunction
 
   // cycle A: pairwise order and saturation
-  // Survivor metrics are kept with the minimum of their fork (metric_base), which is
-  // subtracted from them here and again in cycle B. Neither changes in between. A fork
-  // that follows the previous one of its leaf takes the penalties that cycle B selected
+  // Survivor metrics are kept with the minimum of their fork (metric_base), and cycle B
+  // subtracts it from the candidates' metrics. Neither changes in between. A fork that
+  // follows the previous one of its leaf takes the penalties that cycle B selected
   // into this unit, the others take the path units' penalty registers. Each source is zero
   // while the other is in use, so they merge in an or gate.
   // The penalties arrive late from the path units, so no sum of them is formed in this
-  // cycle. The order takes the sign of the metric difference plus the penalty difference,
-  // and a candidate saturates when its penalty reaches the room above its metric.
+  // cycle. The order compares the penalty difference with the metric difference of the two
+  // paths, and a candidate saturates when its penalty reaches the room above its metric.
+  logic [11:0]        room [8];
+  logic signed [13:0] metric_difference [8][8];
+
   always_comb begin
     for (int x = 0; x < 16; x++) begin
       addend[x] = x[0] ? (fork_one[x/2] | penalty_one[12*(x/2) +: 12])
                        : (fork_zero[x/2] | penalty_zero[12*(x/2) +: 12]);
     end
     for (int p = 0; p < 8; p++) begin
-      relative[p] = 12'(sum({2'd0, metric[p]}, ~{2'd0, metric_base}, 1'b1));
+      room[p] = ~metric[p] + metric_base;
       for (int q = 0; q < 8; q++) begin
-        metric_difference[p][q] = sum({2'd0, metric[q]}, ~{2'd0, metric[p]}, 1'b1);
+        metric_difference[p][q] = 14'sd0;
+      end
+      for (int q = p + 1; q < 8; q++) begin
+        metric_difference[p][q] = $signed({2'd0, metric[q]}) - $signed({2'd0, metric[p]});
       end
     end
     for (int x = 0; x < 16; x++) begin
-      logic [13:0] room_carries;
-      room_carries = carries({2'd0, addend[x]}, {2'd0, relative[x/2]}, 1'b1);
-      candidate_full[x] = room_carries[12];
+      candidate_full[x] = (addend[x] >= room[x/2]);
       candidate_valid[x] = alive[x/2] && !(metric_single && x[0]);
     end
   end
@@ -100,24 +103,10 @@ module metric_sorter (
   always_comb begin
     for (int x = 0; x < 16; x++) begin
       for (int y = 0; y < 16; y++) begin
-        logic [13:0] partial;
-        logic [13:0] carried;
-        logic [13:0] first;
-        logic [13:0] second;
-        logic [13:0] third;
-        logic [13:0] majority;
-        logic [13:0] margin_carries;
-        logic        negative;
-        // carry-save form of difference + addend y - addend x
-        first = metric_difference[x/2][y/2];
-        second = {2'd0, addend[y]};
-        third = ~{2'd0, addend[x]};
-        partial = first ^ second ^ third;
-        majority = (first & second) | ((first | second) & third);
-        carried = {majority[12:0], 1'b0};
-        margin_carries = carries(partial, carried, 1'b1);
-        negative = partial[13] ^ carried[13] ^ margin_carries[13];
-        ahead[x][y] = (y > x) && (candidate_full[y] || !negative);
+        logic signed [13:0] margin;
+        margin = metric_difference[x/2][y/2] + $signed({2'd0, addend[y]})
+                 - $signed({2'd0, addend[x]});
+        ahead[x][y] = (y > x) && (candidate_full[y] || !margin[13]);
       end
     end
   end
@@ -164,6 +153,9 @@ module metric_sorter (
 
   // The candidate metrics are formed while the ranks are counted.
   always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      relative[p] = 12'(sum({2'd0, metric[p]}, ~{2'd0, metric_base}, 1'b1));
+    end
     for (int x = 0; x < 16; x++) begin
       logic [13:0] total;
       logic [13:0] total_carries;

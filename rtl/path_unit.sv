@@ -523,6 +523,13 @@ module path_unit #(
     clone_state[177 +: 8] = child_information[1];
   end
 
+  // codeword of the leaf for the partial sums, by the leaf's size decoded into registers
+  function automatic logic [7:0] pattern_of(input logic [7:0] codeword);
+    for (int i = 0; i < 8; i++) begin
+      pattern_of[i] = codeword[3'(i) & leaf_fold];
+    end
+  endfunction
+
   // information bits of a codeword of this leaf
   function automatic logic [7:0] information_of(input logic [7:0] codeword);
     logic [7:0] transformed;
@@ -768,18 +775,22 @@ module path_unit #(
       decided <= cloned_decided;
       parity_kept <= cloned_parity_kept;
       information <= source_information[clone_bit];
-    end
-  end
-
-  // codeword of the finished leaf for the partial sums, by the leaf's size decoded into
-  // registers
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      beta_pattern[i] = decided[3'(i) & leaf_fold];
+      beta_pattern <= pattern_of(cloned_decided);
     end
   end
 
   // Every leaf ends in a clone, which loads the information bits of the codeword it leaves.
   assign info_bits = information;
+
+  // The codeword pattern for the partial sums is registered by the clone too, because the
+  // merge in the cycle after it spreads each bit over a whole row of partial sums.
+  logic cloned;
+
+  always_ff @(posedge clk) begin
+    cloned <= !rst && clone_enable;
+    if (cloned) begin
+      pattern_cloned: assert (beta_pattern == pattern_of(decided));
+    end
+  end
 
 endmodule

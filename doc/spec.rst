@@ -652,7 +652,12 @@ RTL freeze
 
 The RTL was frozen at commit 146986e, after the changes that the placed timing of run
 place-2 called for in the metric loop and the path units (run place-3). A later RTL change
-needs a reason from a report, a review or a failing test, and its commit names it.
+needs a reason from a report, a review or a failing test, and its commit names it. Commit
+28c6c0b resets the leaf order of the path units, for unknown result bits in the four-state
+check of run four-state-1. Commits d8ac6f5 to abbb90b move late controls to the end of
+their cones in the path units, the sorter, ``crc_check`` and the partial-sum array, for
+the placed paths of run route-3 (run place-9). They add 6% of cell area, so the fixed
+outline starts at 57.4% utilisation.
 
 Not built yet
 -------------
@@ -665,9 +670,7 @@ Not built yet
 * A routed database. The clock trees, global routing and the first pass of detailed
   routing run (``flow/cts.tcl``, ``flow/global_route.tcl``, ``flow/detail_route.tcl``), and
   fill and the GDS have stages (``flow/finish.tcl``, ``make gds``) that have not run on a
-  routed database. Global routing ends with overflow where horizontal wires cross the
-  upright stage memories, which block M2 to M4. Turned on their long side the memories
-  would leave a tenth of it, but M4's wide-metal spacing to the memories' supply straps
-  then keeps a third of their pins out of reach, so the memories stand upright and the
-  floorplan must open the rows another way.
+  routed database. With the stage memories in back-to-back pairs, global routing ends with
+  2,474 overflow, at the two pairs where the odd path units settle on the side away from
+  their memories' pins, and the router's first pass leaves 213,920 markers (run route-3).
 * Vt recovery and the hand-off views (LEF, Liberty for each corner, SPEF).

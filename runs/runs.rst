@@ -198,3 +198,43 @@ stage did not produce the figure.
      - -
      - -
      - 145,725
+   * - :doc:`route-3`
+     - 28c6c0b
+     - detailed routing, first pass
+     - -270
+     - -128
+     - -63
+     - 2,474
+     - 213,920
+     - 26,617
+     - 145,725
+   * - :doc:`place-8`
+     - 28c6c0b
+     - detailed placement, global routing without clocks
+     - -289
+     - -89.6
+     - -
+     - 154,139
+     - -
+     - 27,043
+     - 145,725
+   * - :doc:`place-9`
+     - abbb90b
+     - detailed placement
+     - -126
+     - -4.2
+     - -
+     - -
+     - -
+     - 27,351
+     - -
+   * - :doc:`mutants-3`
+     - abbb90b
+     - RTL simulation, coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

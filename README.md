@@ -11,33 +11,36 @@ one flat ASAP7 macro with ten SRAMs, clocked at 983.04 MHz. The specification is
 
 ![placed design](runs/place.png)
 
-The picture is the placed design of `place-4`, the frozen RTL in the fixed outline: the
-channel buffer in the west band, the eight stage memories in the north and south rows, the
-checkpoint memory in the east band.
+The picture is the placed design of `route-3`: the channel buffer in the west band, the
+eight stage memories in back-to-back pairs in the north and south rows, the checkpoint
+memory in the east band.
 
 ## Status
 
 The design is not signed off. The RTL is complete at full size, with the checkpoint and
 resume of the second decode, and passes its testbench bit-exactly against the reference
 model. It was frozen at commit 146986e, and the outline is fixed at a die of
-277.18 x 172.80 um (47,897 um2) with a core of 272.86 x 168.48 um at 54% starting
-utilisation. Three cycle goals are missed, because rate-1 and SPC nodes are special only up
-to 8 (planned 32) and F and G steps are not overlapped.
+277.18 x 172.80 um (47,897 um2) with a core of 272.86 x 168.48 um, 54% of the frozen RTL's
+cell and macro area. Since the freeze, the RTL has changed for a failing four-state check
+(commit 28c6c0b) and for the placed timing of run route-3 (commits d8ac6f5 to abbb90b, run
+place-9), which grew the cell area by 6% and the starting utilisation to 57.4%. Three cycle
+goals are missed, because rate-1 and SPC nodes are special only up to 8 (planned 32) and F
+and G steps are not overlapped.
 
 The flow runs through the clock trees, global routing and the first pass of detailed
-routing (run route-2). With the stage memories standing in the north and south rows as
-planned, global routing ends with 23,275 overflow at the memories' columns, where a macro
-leaves only M6 for horizontal wires, and the router's first pass leaves 351,796 markers.
-Lying on their long side the memories cut the overflow to a tenth, but then a third of
-their pins cannot be reached (run place-5). Upright memories in back-to-back pairs, two
-columns a row, leave 1,348 at the same timing (run place-7), but the flow does not take
-them yet. The GDS and the layout, timing and deck checks of the sign-off command have not run on a
-routed database. The netlist checks that need no routing pass on the clock-tree netlist
-(equivalence, structure, crossings, gate simulation), except the comparison with the RTL
-(run signoff-1). Every open item stands in [signoff/pending](signoff/pending) with its
-figure, and the runs are recorded in [runs/runs.rst](runs/runs.rst). One row there is a
-fault of a tool: OpenROAD's timing-driven global placement does not finish at this size, so
-placement is routability-driven and timing is repaired after it.
+routing (run route-3, RTL of commit 28c6c0b). The stage memories stand upright in
+back-to-back pairs, and global routing ends with 2,474 overflow, a tenth of the single
+columns' (run route-2). The router's first pass leaves 213,920 markers in 97 minutes on 12
+threads and 47 GB, so no routed database, GDS or full sign-off run exists yet. The overflow
+sits at two of the four pairs, where the odd path units lie on the far side of the pair
+from their memories' pins. Holding the units beside their pins made it far worse (run
+place-8). The layout, timing and deck checks of the sign-off command have not run on a
+routed database. The netlist checks that need no routing pass on the clock-tree netlist of
+an earlier RTL (equivalence, structure, crossings, gate simulation), except the comparison
+with the RTL (run signoff-1). Every open item stands in [signoff/pending](signoff/pending)
+with its figure, and the runs are recorded in [runs/runs.rst](runs/runs.rst). One row there
+is a fault of a tool: OpenROAD's timing-driven global placement does not finish at this
+size, so placement is routability-driven and timing is repaired after it.
 
 | target | limit | measured | run |
 |---|---|---|---|

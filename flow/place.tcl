@@ -60,6 +60,11 @@ foreach blockage [$block getBlockages] {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# setup repair on the legal placement with ideal clocks, again after the tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -238,3 +238,13 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`place-10`
+     - abbb90b
+     - detailed placement with setup repair
+     - 0
+     - 0
+     - -
+     - -
+     - -
+     - 27,827
+     - 158,240

@@ -19,11 +19,13 @@ memory in the east band.
 
 The design is not signed off. The RTL is complete at full size, with the checkpoint and
 resume of the second decode, and passes its testbench bit-exactly against the reference
-model. It was frozen at commit 146986e, and the outline is fixed at a die of
-277.18 x 172.80 um (47,897 um2) with a core of 272.86 x 168.48 um, 54% of the frozen RTL's
-cell and macro area. Since the freeze, the RTL has changed for a failing four-state check
-(commit 28c6c0b) and for the placed timing of run route-3 (commits d8ac6f5 to abbb90b, run
-place-9), which grew the cell area by 6% and the starting utilisation to 57.4%. Three cycle
+model. It was frozen at commit 146986e. Since the freeze, the RTL has changed for a failing
+four-state check (commit 28c6c0b) and for the placed timing of run route-3 (commits d8ac6f5
+to abbb90b, run place-9), which added 9% of cell area. The outline is fixed at a die of
+288.41 x 179.28 um (51,707 um2) with a core of 284.09 x 174.96 um, 54% of the cell and
+macro area of commit abbb90b (run place-10). With setup repair in the placement stage, the
+placed design meets setup at SS with ideal clocks (run place-10), but the timing changes
+took the synthesised netlist to 158,240 cells, over the limit of 150,000. Three cycle
 goals are missed, because rate-1 and SPC nodes are special only up to 8 (planned 32) and F
 and G steps are not overlapped.
 
@@ -48,10 +50,10 @@ size, so placement is routability-driven and timing is repaired after it.
 | resumed decode, worst pairing (cycles) | 660 | 1,085 | bench-1 |
 | last LLR to first result, N = 512 (cycles) | 1,300 | 1,501 | bench-1 |
 | 144 candidate pairs (cycles) | 491,520 | 332,208 | bench-1 |
-| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -203 ps placed (ideal clocks); -72 ps after the tree, -335 ps at global route | place-3, route-2 |
-| hold at SS and FF | met | -8 ps after the tree, -78 ps at global route | route-2 |
-| synthesised logic cells | 150,000 | 145,714 | place-3 |
-| core outline | 1.6:1 at 54% | 272.86 x 168.48 um (1.62:1), 56% placed | place-3 |
+| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | 0 ps placed with setup repair (ideal clocks, RTL abbb90b); -19 ps after the tree, -270 ps at global route (RTL 28c6c0b) | place-10, route-3 |
+| hold at SS and FF | met | -0.7 ps after the tree, -63 ps at global route (RTL 28c6c0b) | route-3 |
+| synthesised logic cells | 150,000 | 158,240 (RTL abbb90b), missed | place-10 |
+| core outline | 1.6:1 at 54% | 284.09 x 174.96 um (1.62:1), 54.0% at the start, 56% placed | place-10 |
 | Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 30.6%, 52.8% after the tree | route-1 |
 | standard-cell leakage at TT | reported | 600.6 uW after the tree | route-1 |
 | static IR drop per rail | 2% | not measured, no routed database | - |
@@ -67,8 +69,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants` beside
 synthesis and placement (through detailed placement), then `signoff run --early` on the placed
-database, and the floorplan check with its own failing case. A clean clone of commit c18a167
-took 49 minutes, most of it synthesis, placement and the mutants, against an aim of 20
+database, and the floorplan check with its own failing case. A clean clone of commit abbb90b
+took 54 minutes, most of it synthesis, placement and the mutants, against an aim of 20
 minutes.
 
 The flow's stages are make targets, each writing a database under `build/flow`: `synth`,

@@ -70,7 +70,8 @@ and placement parasitics in both, by resizing 41 to 59 cells (most of them to a 
 and adding 12 buffers or fewer. The placement was made from the synthesised netlist of the
 CI run, with ``flow/floorplan.tcl``, ``flow/pdn.tcl`` and ``flow/place.tcl`` on 14 threads,
 and the floorplan check's failing case still fails on it (a turned stage memory, a cut
-chain). The Vt mix after the repair has not been measured; the clock-tree stage and
+chain). ``make early`` on it passes lock, placement, exceptions, constrained and
+sdc (21 of 21). The Vt mix after the repair has not been measured; the clock-tree stage and
 routing have not run on this outline.
 
 The sign-off command's size check on the same synthesised netlist (``signoff run

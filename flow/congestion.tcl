@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 puts "congestion: $clocks clock nets left out"
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3-M7 0.15
-global_route -congestion_iterations 5 -allow_congestion -verbose \
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3-M7 0.25
+global_route -congestion_iterations 8 -allow_congestion -verbose \
   -congestion_report_file $::env(FLOW_DIR)/4_congestion.rpt

@@ -83,6 +83,7 @@ foreach sram $srams {
     [ord::dbu_to_microns $nearest_distance] [$nearest getName]]
 }
 global_connect
+set_placement_padding -global -right 1
 detailed_placement
 
 # port budgets against the built tree

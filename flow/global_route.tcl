@@ -15,12 +15,14 @@ foreach net [[ord::get_db_block] getNets] {
 
 # signals on M2 to M7, clocks from M4 up
 set_routing_layers -signal M2-M7 -clock M4-M7
-# M2 keeps the platform's reserve for pin access, the layers above give more
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3-M7 0.15
-# Overflow left after five passes goes to the detailed router. Each further pass took three
+# M2 is left more room for pin access than the platform's 0.25, the layers above the
+# platform's own reserve. With 0.25 and 0.15, global routing of run route-3 reported 2,474
+# overflow and the detailed router then found 213,920 markers, mostly on M2 to M4.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3-M7 0.25
+# Overflow left after eight passes goes to the detailed router. Each further pass took three
 # to four minutes at this size, with no end in sight after twenty.
-global_route -congestion_iterations 5 -allow_congestion -verbose \
+global_route -congestion_iterations 8 -allow_congestion -verbose \
   -congestion_report_file $::env(FLOW_DIR)/6_congestion.rpt
 
 # No repair here: on this overflow the global-route parasitics carry the detours of the

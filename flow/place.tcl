@@ -43,11 +43,15 @@ if {[llength $unconstrained]} {
 # Pins and scan chains follow a first placement, and the full placement then runs with
 # both in place. It is not timing-driven, because at 170,000 cells that mode spends over an
 # hour in its rebuffering (Rebuffer::fullyRebuffer).
-global_placement -skip_io -density 0.65
+# One site of padding on each side in global placement and on the right in legalisation,
+# so that no two cells abut. Run route-3 left 61,443 M2 end-of-line keep-out and 22,849 M2
+# short markers after the router's first pass, most of them at pins of abutting cells.
+global_placement -skip_io -density 0.72 -pad_left 1 -pad_right 1
 source flow/pins.tcl
 source flow/scan_chains.tcl
 buffer_ports
-global_placement -routability_driven -density 0.65
+global_placement -routability_driven -density 0.72 -pad_left 1 -pad_right 1
+set_placement_padding -global -right 1
 
 # The half-density strips at the SRAM pins only steer global placement. The legaliser
 # takes any blockage as solid, so they go before it.

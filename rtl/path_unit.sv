@@ -1,6 +1,6 @@
 module path_unit #(
   parameter int FG_UNITS = 4,
-  parameter int CLONE_BITS = 185,
+  parameter int CLONE_BITS = 169,
   parameter int LOOKAHEAD_BITS = 20
 ) (
   input  logic                        clk,
@@ -470,7 +470,6 @@ module path_unit #(
   logic [2:0]            source_order [8];
   logic [7:0]            source_decided [2];
   logic                  source_parity_kept [2];
-  logic [7:0]            source_information [2];
   logic [7:0]            cloned_decided;
   logic                  cloned_parity_kept;
 
@@ -498,8 +497,6 @@ module path_unit #(
     source_parity_kept[0] = source[160];
     source_parity_kept[1] = source[161];
     source_least = source[162 +: 7];
-    source_information[0] = source[169 +: 8];
-    source_information[1] = source[177 +: 8];
   end
 
   always_comb begin
@@ -519,31 +516,7 @@ module path_unit #(
     clone_state[160] = child_parity_kept[0];
     clone_state[161] = child_parity_kept[1];
     clone_state[162 +: 7] = least_magnitude;
-    clone_state[169 +: 8] = child_information[0];
-    clone_state[177 +: 8] = child_information[1];
   end
-
-  // codeword of the leaf for the partial sums, by the leaf's size decoded into registers
-  function automatic logic [7:0] pattern_of(input logic [7:0] codeword);
-    for (int i = 0; i < 8; i++) begin
-      pattern_of[i] = codeword[3'(i) & leaf_fold];
-    end
-  endfunction
-
-  // information bits of a codeword of this leaf
-  function automatic logic [7:0] information_of(input logic [7:0] codeword);
-    logic [7:0] transformed;
-    transformed = codeword & leaf_valid;
-    for (int l = 0; l < 3; l++) begin
-      for (int i = 0; i < 8; i++) begin
-        if ((i & (1 << l)) == 0) begin
-          transformed[i] = transformed[i] ^ (leaf_fold[l] && transformed[i | (1 << l)]);
-        end
-      end
-    end
-    information_of = ({8{leaf_rate1}} & transformed) | ({8{leaf_spc}} & {1'b0, transformed[7:1]})
-                     | {7'd0, leaf_repetition && codeword[0]};
-  endfunction
 
   // decision of this fork applied to this path's codeword, for either bit
   // The codewords are registered in cycle B, when nothing changes the state they come
@@ -552,8 +525,6 @@ module path_unit #(
   logic       fork_parity_kept [2];
   logic [7:0] child_decided [2];
   logic       child_parity_kept [2];
-  logic [7:0] child_information [2];
-  logic [7:0] information;
 
   always_comb begin
     logic keep;
@@ -586,16 +557,12 @@ module path_unit #(
     if (metric_select) begin
       child_decided <= fork_decided;
       child_parity_kept <= fork_parity_kept;
-      for (int u = 0; u < 2; u++) begin
-        child_information[u] <= information_of(fork_decided[u]);
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst && clone_enable) begin
       children_held: assert (child_decided == fork_decided && child_parity_kept == fork_parity_kept);
-      information_cloned: assert (source_information[clone_bit] == information_of(cloned_decided));
     end
   end
 
@@ -774,23 +741,27 @@ module path_unit #(
       order <= source_order;
       decided <= cloned_decided;
       parity_kept <= cloned_parity_kept;
-      information <= source_information[clone_bit];
-      beta_pattern <= pattern_of(cloned_decided);
     end
   end
 
-  // Every leaf ends in a clone, which loads the information bits of the codeword it leaves.
-  assign info_bits = information;
+  // codeword of the finished leaf for the partial sums and its information bits, by the
+  // leaf's size and kind decoded into registers
+  logic [7:0] transformed;
 
-  // The codeword pattern for the partial sums is registered by the clone too, because the
-  // merge in the cycle after it spreads each bit over a whole row of partial sums.
-  logic cloned;
-
-  always_ff @(posedge clk) begin
-    cloned <= !rst && clone_enable;
-    if (cloned) begin
-      pattern_cloned: assert (beta_pattern == pattern_of(decided));
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      beta_pattern[i] = decided[3'(i) & leaf_fold];
     end
+    transformed = decided & leaf_valid;
+    for (int l = 0; l < 3; l++) begin
+      for (int i = 0; i < 8; i++) begin
+        if ((i & (1 << l)) == 0) begin
+          transformed[i] = transformed[i] ^ (leaf_fold[l] && transformed[i | (1 << l)]);
+        end
+      end
+    end
+    info_bits = ({8{leaf_rate1}} & transformed) | ({8{leaf_spc}} & {1'b0, transformed[7:1]})
+                | {7'd0, leaf_repetition && decided[0]};
   end
 
 endmodule

@@ -384,7 +384,7 @@ module pdec (
   );
 
   // list state shared by the paths
-  localparam int CLONE_BITS = 185;
+  localparam int CLONE_BITS = 169;
   localparam int LOOKAHEAD_BITS = 20;
 
   logic [8*64-1:0]         stage_read_data;

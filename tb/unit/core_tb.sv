@@ -2,7 +2,7 @@
 
 module core_tb;
 
-  localparam int CLONE_BITS = 185;
+  localparam int CLONE_BITS = 169;
   localparam int LOOKAHEAD_BITS = 20;
 
   logic clk = 1'b0;

@@ -116,28 +116,19 @@ module partial_sum_array (
 
   // word of the g step read, one-hot over the four-bit groups of slots 4 to 9, which lie
   // back to back from bit 7
-  // The select is decoded from the read issue into registers, because each of its bits
-  // reaches every path. After a register step starts it is stale for a cycle, and the path
-  // units then take no word from it.
-  function automatic logic [WORDS-1:0] word_of(input logic [3:0] slot_number,
-                                               input logic [5:0] group);
-    for (int slot = 4; slot <= 9; slot++) begin
-      for (int g = 0; g < (1 << (slot - 3)); g++) begin
-        word_of[(1 << (slot - 3)) - 2 + g] = (slot_number == 4'(slot))
-                                             && ((group & 6'((1 << (slot - 3)) - 1)) == 6'(g));
-      end
-    end
-  endfunction
-
+  // The slot and group are registered here from the read issue. After a register step
+  // starts they are stale for a cycle, and the path units then take no word from them.
   always_ff @(posedge clk) begin
     beta_slot <= beta_next_slot;
     beta_group <= beta_next_group;
-    word_select <= word_of(beta_next_slot, beta_next_group);
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      word_of_read: assert (word_select == word_of(beta_slot, beta_group));
+  always_comb begin
+    for (int slot = 4; slot <= 9; slot++) begin
+      for (int g = 0; g < (1 << (slot - 3)); g++) begin
+        word_select[(1 << (slot - 3)) - 2 + g] = (beta_slot == 4'(slot))
+                                                  && ((beta_group & 6'((1 << (slot - 3)) - 1)) == 6'(g));
+      end
     end
   end
 

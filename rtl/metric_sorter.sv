@@ -10,7 +10,8 @@ module metric_sorter (
 
   input  logic [8*12-1:0] penalty_zero,
   input  logic [8*12-1:0] penalty_one,
-  input  logic [8*48-1:0] next_penalty,
+  input  logic [8*18-1:0] next_cost,
+  input  logic [7:0]      next_keep,
 
   output logic [8*8-1:0]  clone_select,
   output logic [7:0]      clone_bit,
@@ -24,8 +25,8 @@ module metric_sorter (
   logic [11:0] kept_metric [8];
   logic [7:0]  kept_alive;
   logic        after_select;
-  logic [11:0] fork_zero [8];
-  logic [11:0] fork_one [8];
+  logic [8:0]  fork_zero [8];
+  logic [8:0]  fork_one [8];
 
   logic [11:0] addend [16];
   logic [11:0] relative [8];
@@ -44,8 +45,8 @@ module metric_sorter (
   logic [11:0] chosen_metric [8];
   logic [7:0]  chosen_parent [8];
   logic        chosen_bit [8];
-  logic [11:0] chosen_zero [8];
-  logic [11:0] chosen_one [8];
+  logic [8:0]  chosen_cost [8];
+  logic        chosen_keep [8];
 
   // cycle A: candidate metrics and pairwise order
   // Survivor metrics are kept with the minimum of their fork (metric_base), and it is
@@ -58,8 +59,8 @@ module metric_sorter (
       relative[p] = metric[p] - metric_base;
     end
     for (int x = 0; x < 16; x++) begin
-      addend[x] = x[0] ? (fork_one[x/2] | penalty_one[12*(x/2) +: 12])
-                       : (fork_zero[x/2] | penalty_zero[12*(x/2) +: 12]);
+      addend[x] = x[0] ? ({3'd0, fork_one[x/2]} | penalty_one[12*(x/2) +: 12])
+                       : ({3'd0, fork_zero[x/2]} | penalty_zero[12*(x/2) +: 12]);
       candidate_sum[x] = {1'b0, relative[x/2]} + {1'b0, addend[x]};
       candidate_full[x] = candidate_sum[x][12] || (candidate_sum[x][11:0] == 12'hfff);
       candidate[x] = candidate_sum[x][12] ? 12'hfff : candidate_sum[x][11:0];
@@ -131,15 +132,15 @@ module metric_sorter (
       chosen_metric[k] = 12'd0;
       chosen_parent[k] = 8'd0;
       chosen_bit[k] = 1'b0;
-      chosen_zero[k] = 12'd0;
-      chosen_one[k] = 12'd0;
+      chosen_cost[k] = 9'd0;
+      chosen_keep[k] = 1'b0;
       for (int x = 0; x < 16; x++) begin
         chosen[k][x] = held_valid[x] && (rank[x] == 4'(k));
         chosen_metric[k] = chosen_metric[k] | ({12{chosen[k][x]}} & held_candidate[x]);
         chosen_parent[k][x / 2] = chosen_parent[k][x / 2] | chosen[k][x];
         chosen_bit[k] = chosen_bit[k] | (chosen[k][x] && x[0]);
-        chosen_zero[k] = chosen_zero[k] | ({12{chosen[k][x]}} & next_penalty[48*(x/2) + 24*(x%2) +: 12]);
-        chosen_one[k] = chosen_one[k] | ({12{chosen[k][x]}} & next_penalty[48*(x/2) + 24*(x%2) + 12 +: 12]);
+        chosen_cost[k] = chosen_cost[k] | ({9{chosen[k][x]}} & next_cost[18*(x/2) + 9*(x%2) +: 9]);
+        chosen_keep[k] = chosen_keep[k] | (chosen[k][x] && next_keep[x/2]);
       end
     end
   end
@@ -175,8 +176,8 @@ module metric_sorter (
   // penalties of the next fork, zero in other cycles, when the path units clear theirs
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      fork_zero[k] <= {12{metric_select}} & chosen_zero[k];
-      fork_one[k] <= {12{metric_select}} & chosen_one[k];
+      fork_zero[k] <= {9{metric_select && chosen_keep[k]}} & chosen_cost[k];
+      fork_one[k] <= {9{metric_select && !chosen_keep[k]}} & chosen_cost[k];
     end
   end
 

@@ -22,7 +22,8 @@ module path_unit #(
   input  logic [2:0]                  node_stage,
   output logic [11:0]                 penalty_zero,
   output logic [11:0]                 penalty_one,
-  output logic [47:0]                 next_penalty,
+  output logic [17:0]                 next_cost,
+  output logic                        next_keep,
   input  logic                        metric_select,
   input  logic                        totals_save,
   input  logic                        totals_restore,
@@ -387,7 +388,6 @@ module path_unit #(
   logic [2:0]  next_index;
   logic [8:0]  next_up;
   logic [8:0]  next_down;
-  logic        next_keep;
   logic        next_parity;
   logic [8:0]  fork_up;
   logic [8:0]  fork_down;
@@ -451,12 +451,11 @@ module path_unit #(
     end
   end
 
+  // cost of flipping the next fork's bit after either decision of this one, the sorter
+  // charges it to the decision opposite to next_keep
   always_comb begin
     for (int u = 0; u < 2; u++) begin
-      logic [11:0] flip_cost;
-      flip_cost = (next_parity ^ 1'(u)) ? {3'd0, next_up} : {3'd0, next_down};
-      next_penalty[24*u +: 12] = next_keep ? flip_cost : 12'd0;
-      next_penalty[24*u + 12 +: 12] = next_keep ? 12'd0 : flip_cost;
+      next_cost[9*u +: 9] = (next_parity ^ 1'(u)) ? next_up : next_down;
     end
   end
 

@@ -98,7 +98,8 @@ module core_tb;
   logic [8*64-1:0]         path_word;
   logic [8*12-1:0]         penalty_zero;
   logic [8*12-1:0]         penalty_one;
-  logic [8*48-1:0]         next_penalty;
+  logic [8*18-1:0]         next_cost;
+  logic [7:0]              next_keep;
   logic [8*8-1:0]          clone_select;
   logic [7:0]              clone_bit;
   logic [8*12-1:0]         path_metric;
@@ -225,7 +226,8 @@ module core_tb;
       .node_stage        (node_stage),
       .penalty_zero      (penalty_zero[12*p +: 12]),
       .penalty_one       (penalty_one[12*p +: 12]),
-      .next_penalty      (next_penalty[48*p +: 48]),
+      .next_cost         (next_cost[18*p +: 18]),
+      .next_keep         (next_keep[p]),
       .metric_select     (metric_select),
       .totals_save       (totals_save),
       .totals_restore    (resume_restore),
@@ -306,7 +308,8 @@ module core_tb;
     .metric_restore (resume_restore),
     .penalty_zero   (penalty_zero),
     .penalty_one    (penalty_one),
-    .next_penalty   (next_penalty),
+    .next_cost      (next_cost),
+    .next_keep      (next_keep),
     .clone_select   (clone_select),
     .clone_bit      (clone_bit),
     .path_metric    (path_metric),

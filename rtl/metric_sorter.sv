@@ -38,6 +38,7 @@ module metric_sorter (
   logic        held_valid [16];
   logic        held_single;
   logic        ahead [16][16];
+  logic        held_ahead [16][16];
   logic        beaten [16][16];
 
   logic [3:0]  rank [16];
@@ -89,8 +90,7 @@ module metric_sorter (
     end
   end
 
-  // candidates that beat each one, registered with their validity so that cycle B starts
-  // with the counts
+  // pairwise order, registered with the validity of each candidate
   // These registers and the outputs of cycle B load in every cycle and are read only in
   // the cycle after, which keeps enables off the loop.
   always_ff @(posedge clk) begin
@@ -98,13 +98,22 @@ module metric_sorter (
     for (int x = 0; x < 16; x++) begin
       held_candidate[x] <= candidate[x];
       held_valid[x] <= candidate_valid[x];
+      for (int y = x + 1; y < 16; y++) begin
+        held_ahead[x][y] <= ahead[x][y];
+      end
+    end
+  end
+
+  // candidates that beat each one
+  always_comb begin
+    for (int x = 0; x < 16; x++) begin
       for (int y = 0; y < 16; y++) begin
         if (y < x) begin
-          beaten[x][y] <= candidate_valid[y] && ahead[y][x];
+          beaten[x][y] = held_valid[y] && held_ahead[y][x];
         end else if (y > x) begin
-          beaten[x][y] <= candidate_valid[y] && !ahead[x][y];
+          beaten[x][y] = held_valid[y] && !held_ahead[x][y];
         end else begin
-          beaten[x][y] <= 1'b0;
+          beaten[x][y] = 1'b0;
         end
       end
     end

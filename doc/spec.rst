@@ -303,13 +303,13 @@ Metric loop
 
 A fork takes two cycles, and forks can follow each other every two cycles. In the first
 cycle the sorter forms the 16 candidate metrics from the registered path metrics and
-penalties, compares them all to all, and registers the ranks. In the second cycle it
-selects, for each new path k, the candidate of rank k, and registers its metric after
-normalisation, its parent index and its bit value. Each path unit holds the penalties of
-its next fork for both outcomes of the current one, and a new path takes its parent's pair
-selected by its bit. The next fork can therefore start in the following cycle, and
-consecutive information-bit decisions within one node are two cycles apart (the limit is
-three, checked by an assertion in the RTL).
+penalties, compares them all to all, and registers the order of every pair. In the second
+cycle it counts the rank of each candidate, selects for each new path k the candidate of
+rank k, and registers its metric after normalisation, its parent index and its bit value.
+Each path unit holds the penalties of its next fork for both outcomes of the current one,
+and a new path takes its parent's pair selected by its bit. The next fork can therefore
+start in the following cycle, and consecutive information-bit decisions within one node
+are two cycles apart (the limit is three, checked by an assertion in the RTL).
 
 The parent index and bit drive the clone copies of the pointer table, the path units'
 registers and special-node state, the information bits and the partial sums. The partial

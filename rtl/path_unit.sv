@@ -740,17 +740,29 @@ module path_unit #(
       order <= source_order;
       decided <= cloned_decided;
       parity_kept <= cloned_parity_kept;
+      for (int i = 0; i < 8; i++) begin
+        beta_pattern[i] <= cloned_decided[3'(i) & leaf_fold];
+      end
     end
   end
 
-  // codeword of the finished leaf for the partial sums and its information bits, by the
-  // leaf's size and kind decoded into registers
+  // The codeword pattern for the partial sums is registered by the clone, because the
+  // merge in the cycle after it spreads each bit over a whole row of partial sums.
+  logic cloned;
+
+  always_ff @(posedge clk) begin
+    cloned <= !rst && clone_enable;
+    for (int i = 0; i < 8; i++) begin
+      if (cloned) begin
+        pattern_cloned: assert (beta_pattern[i] == decided[3'(i) & leaf_fold]);
+      end
+    end
+  end
+
+  // information bits of the finished leaf, by its size and kind decoded into registers
   logic [7:0] transformed;
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      beta_pattern[i] = decided[3'(i) & leaf_fold];
-    end
     transformed = decided & leaf_valid;
     for (int l = 0; l < 3; l++) begin
       for (int i = 0; i < 8; i++) begin

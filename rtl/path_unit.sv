@@ -1,6 +1,6 @@
 module path_unit #(
   parameter int FG_UNITS = 4,
-  parameter int CLONE_BITS = 185,
+  parameter int CLONE_BITS = 169,
   parameter int LOOKAHEAD_BITS = 20
 ) (
   input  logic                        clk,
@@ -22,7 +22,8 @@ module path_unit #(
   input  logic [2:0]                  node_stage,
   output logic [11:0]                 penalty_zero,
   output logic [11:0]                 penalty_one,
-  output logic [47:0]                 next_penalty,
+  output logic [17:0]                 next_cost,
+  output logic                        next_keep,
   input  logic                        metric_select,
   input  logic                        totals_save,
   input  logic                        totals_restore,
@@ -387,7 +388,6 @@ module path_unit #(
   logic [2:0]  next_index;
   logic [8:0]  next_up;
   logic [8:0]  next_down;
-  logic        next_keep;
   logic        next_parity;
   logic [8:0]  fork_up;
   logic [8:0]  fork_down;
@@ -451,12 +451,11 @@ module path_unit #(
     end
   end
 
+  // cost of flipping the next fork's bit after either decision of this one, the sorter
+  // charges it to the decision opposite to next_keep
   always_comb begin
     for (int u = 0; u < 2; u++) begin
-      logic [11:0] flip_cost;
-      flip_cost = (next_parity ^ 1'(u)) ? {3'd0, next_up} : {3'd0, next_down};
-      next_penalty[24*u +: 12] = next_keep ? flip_cost : 12'd0;
-      next_penalty[24*u + 12 +: 12] = next_keep ? 12'd0 : flip_cost;
+      next_cost[9*u +: 9] = (next_parity ^ 1'(u)) ? next_up : next_down;
     end
   end
 
@@ -470,7 +469,6 @@ module path_unit #(
   logic [2:0]            source_order [8];
   logic [7:0]            source_decided [2];
   logic                  source_parity_kept [2];
-  logic [7:0]            source_information [2];
   logic [7:0]            cloned_decided;
   logic                  cloned_parity_kept;
 
@@ -498,8 +496,6 @@ module path_unit #(
     source_parity_kept[0] = source[160];
     source_parity_kept[1] = source[161];
     source_least = source[162 +: 7];
-    source_information[0] = source[169 +: 8];
-    source_information[1] = source[177 +: 8];
   end
 
   always_comb begin
@@ -519,31 +515,7 @@ module path_unit #(
     clone_state[160] = child_parity_kept[0];
     clone_state[161] = child_parity_kept[1];
     clone_state[162 +: 7] = least_magnitude;
-    clone_state[169 +: 8] = child_information[0];
-    clone_state[177 +: 8] = child_information[1];
   end
-
-  // codeword of the leaf for the partial sums, by the leaf's size decoded into registers
-  function automatic logic [7:0] pattern_of(input logic [7:0] codeword);
-    for (int i = 0; i < 8; i++) begin
-      pattern_of[i] = codeword[3'(i) & leaf_fold];
-    end
-  endfunction
-
-  // information bits of a codeword of this leaf
-  function automatic logic [7:0] information_of(input logic [7:0] codeword);
-    logic [7:0] transformed;
-    transformed = codeword & leaf_valid;
-    for (int l = 0; l < 3; l++) begin
-      for (int i = 0; i < 8; i++) begin
-        if ((i & (1 << l)) == 0) begin
-          transformed[i] = transformed[i] ^ (leaf_fold[l] && transformed[i | (1 << l)]);
-        end
-      end
-    end
-    information_of = ({8{leaf_rate1}} & transformed) | ({8{leaf_spc}} & {1'b0, transformed[7:1]})
-                     | {7'd0, leaf_repetition && codeword[0]};
-  endfunction
 
   // decision of this fork applied to this path's codeword, for either bit
   // The codewords are registered in cycle B, when nothing changes the state they come
@@ -552,8 +524,6 @@ module path_unit #(
   logic       fork_parity_kept [2];
   logic [7:0] child_decided [2];
   logic       child_parity_kept [2];
-  logic [7:0] child_information [2];
-  logic [7:0] information;
 
   always_comb begin
     logic keep;
@@ -586,16 +556,12 @@ module path_unit #(
     if (metric_select) begin
       child_decided <= fork_decided;
       child_parity_kept <= fork_parity_kept;
-      for (int u = 0; u < 2; u++) begin
-        child_information[u] <= information_of(fork_decided[u]);
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst && clone_enable) begin
       children_held: assert (child_decided == fork_decided && child_parity_kept == fork_parity_kept);
-      information_cloned: assert (source_information[clone_bit] == information_of(cloned_decided));
     end
   end
 
@@ -774,23 +740,39 @@ module path_unit #(
       order <= source_order;
       decided <= cloned_decided;
       parity_kept <= cloned_parity_kept;
-      information <= source_information[clone_bit];
-      beta_pattern <= pattern_of(cloned_decided);
+      for (int i = 0; i < 8; i++) begin
+        beta_pattern[i] <= cloned_decided[3'(i) & leaf_fold];
+      end
     end
   end
 
-  // Every leaf ends in a clone, which loads the information bits of the codeword it leaves.
-  assign info_bits = information;
-
-  // The codeword pattern for the partial sums is registered by the clone too, because the
+  // The codeword pattern for the partial sums is registered by the clone, because the
   // merge in the cycle after it spreads each bit over a whole row of partial sums.
   logic cloned;
 
   always_ff @(posedge clk) begin
     cloned <= !rst && clone_enable;
-    if (cloned) begin
-      pattern_cloned: assert (beta_pattern == pattern_of(decided));
+    for (int i = 0; i < 8; i++) begin
+      if (cloned) begin
+        pattern_cloned: assert (beta_pattern[i] == decided[3'(i) & leaf_fold]);
+      end
     end
+  end
+
+  // information bits of the finished leaf, by its size and kind decoded into registers
+  logic [7:0] transformed;
+
+  always_comb begin
+    transformed = decided & leaf_valid;
+    for (int l = 0; l < 3; l++) begin
+      for (int i = 0; i < 8; i++) begin
+        if ((i & (1 << l)) == 0) begin
+          transformed[i] = transformed[i] ^ (leaf_fold[l] && transformed[i | (1 << l)]);
+        end
+      end
+    end
+    info_bits = ({8{leaf_rate1}} & transformed) | ({8{leaf_spc}} & {1'b0, transformed[7:1]})
+                | {7'd0, leaf_repetition && decided[0]};
   end
 
 endmodule

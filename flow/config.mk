@@ -8,9 +8,6 @@ export SYNTH_HDL_FRONTEND = slang
 # limit of generate steps
 export SYNTH_SLANG_ARGS = --max-generate-steps 4000000
 
-# the largest inferred memory is the payload deinterleaving table of crc_check, a constant
-# 128 x 64 ROM that maps to gates
-export SYNTH_MEMORY_MAX_BITS = 8192
 export SDC_FILE = $(PROJECT_DIR)/constraints/pdec_func.sdc
 
 # slow corner, with the fast Vt flavours available to the mapper

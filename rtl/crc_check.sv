@@ -151,11 +151,21 @@ module crc_check
   end
 
   // table lookup, two entries a pair
+  // The entry is an or of the matching rows. Yosys makes a ROM of an indexed part-select
+  // of the table and moves the pair counter's register to its output, which leaves the
+  // lane registers without a partner in the RTL comparison.
   logic [PAIR_WIDTH-1:0] pair_entry;
   logic [1:0]            lane_valid;
   logic [1:0][23:0]      lane_weight;
 
-  assign pair_entry = PAIR_TABLE[pair*PAIR_WIDTH +: PAIR_WIDTH];
+  always_comb begin
+    pair_entry = '0;
+    for (int m = 0; m < PAIRS; m++) begin
+      if (pair == 7'(m)) begin
+        pair_entry = pair_entry | PAIR_TABLE[m*PAIR_WIDTH +: PAIR_WIDTH];
+      end
+    end
+  end
 
   always_ff @(posedge scan_clock) begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -216,8 +226,10 @@ module crc_check
   end
 
   // per path: read two bits, accumulate the syndrome, shift the payload entries
-  logic [23:0]                syndrome [8];
-  logic [PAYLOAD_ENTRIES-1:0] payload_entries [8];
+  // Both are packed. Yosys makes memories of such arrays and merges their ports into wider
+  // words, whose flops then carry the names of other paths.
+  logic [7:0][23:0]                syndrome;
+  logic [7:0][PAYLOAD_ENTRIES-1:0] payload_entries;
   logic [7:0]                 lane_bit_first;
   logic [7:0]                 lane_bit_second;
 

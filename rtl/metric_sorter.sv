@@ -18,24 +18,26 @@ module metric_sorter (
   output logic [7:0]      path_alive
 );
 
-  logic [11:0] metric [8];
-  logic [11:0] metric_base;
-  logic [7:0]  alive;
-  logic [11:0] kept_metric [8];
-  logic [7:0]  kept_alive;
-  logic        after_select;
-  logic [11:0] fork_zero [8];
-  logic [11:0] fork_one [8];
+  // Register arrays are packed. Yosys makes memories of unpacked ones and merges their
+  // ports into wider words, whose flops then carry the names of other elements.
+  logic [7:0][11:0]  metric;
+  logic [11:0]       metric_base;
+  logic [7:0]        alive;
+  logic [7:0][11:0]  kept_metric;
+  logic [7:0]        kept_alive;
+  logic              after_select;
+  logic [7:0][11:0]  fork_zero;
+  logic [7:0][11:0]  fork_one;
+  logic [15:0][11:0] held_addend;
+  logic [15:0]       held_valid;
+  logic [15:0][15:0] beaten;
 
   logic [11:0] addend [16];
   logic [11:0] relative [8];
   logic        candidate_full [16];
   logic        candidate_valid [16];
-  logic [11:0] held_addend [16];
-  logic        held_valid [16];
   logic        held_single;
   logic        ahead [16][16];
-  logic        beaten [16][16];
   logic [11:0] candidate [16];
 
   logic [3:0]  rank [16];

@@ -49,7 +49,7 @@ module path_unit #(
   logic              fg_g;
   logic              fg_first;
   logic              operand_word;
-  logic [3:0]        operand_lanes;
+  logic [1:0]        operand_lanes;
   logic signed [7:0] small_a [4];
   logic signed [7:0] small_b [4];
   logic              beta_small8;
@@ -104,7 +104,7 @@ module path_unit #(
   logic              lesser2;
   logic              lesser [8][8];
   logic [2:0]        rank [8];
-  logic [3:0]        result_lanes;
+  logic [1:0]        result_lanes;
   logic              result_valid;
   logic              result_first;
   logic [8:0]        word_negative;
@@ -168,9 +168,9 @@ module path_unit #(
     beta_small4 <= (fg_next_stage == 4'd2);
     beta_small2 <= (fg_next_stage == 4'd1);
     case (fg_next_stage)
-      4'd2: operand_lanes <= 4'b0011;
-      4'd1: operand_lanes <= 4'b0001;
-      default: operand_lanes <= 4'b1111;
+      4'd2: operand_lanes <= 2'b01;
+      4'd1: operand_lanes <= 2'b00;
+      default: operand_lanes <= 2'b11;
     endcase
     write_llr8_low <= fg_next_enable && (fg_next_stage == 4'd4) && !fg_next_high;
     write_llr8_high <= fg_next_enable && (fg_next_stage == 4'd4) && fg_next_high;
@@ -348,14 +348,18 @@ module path_unit #(
   end
 
   // penalty sums of the child, one word a cycle: lane sums, then the running total
+  // Lane 0 takes part at every size, lane 1 from size 2 and lanes 2 and 3 from size 4, so
+  // the lane flags are two registers with no copies or constants.
   always_comb begin
     word_negative = 9'd0;
     word_positive = 9'd0;
     for (int q = 0; q < 4; q++) begin
-      if (result_lanes[q] && result[q][7]) begin
+      logic active;
+      active = (q == 0) || result_lanes[q / 2];
+      if (active && result[q][7]) begin
         word_negative = word_negative + {2'd0, ~result[q][6:0]} + 9'd1;
       end
-      if (result_lanes[q] && !result[q][7]) begin
+      if (active && !result[q][7]) begin
         word_positive = word_positive + {2'd0, result[q][6:0]};
       end
     end
@@ -552,7 +556,7 @@ module path_unit #(
   logic       fork_parity_kept [2];
   logic [7:0] child_decided [2];
   logic       child_parity_kept [2];
-  logic [7:0] child_information [2];
+  logic [1:0][7:0] child_information;
   logic [7:0] information;
 
   always_comb begin

@@ -100,7 +100,7 @@ reason = "asynchronous assertion at the pin, released by the cfg_clk reset synch
 # f/g steps with a parent of size 2
 [[coverage.exclude]]
 module = "path_unit"
-text = ["4'd1: begin", "4'd1: operand_lanes <= 4'b0001;", "if (!rst && write_llr1) begin", "if (write_llr1) begin"]
+text = ["4'd1: begin", "4'd1: operand_lanes <= 2'b00;", "if (!rst && write_llr1) begin", "if (write_llr1) begin"]
 reason = "a node of size 2 is split only when its first position carries information and its second is frozen, which no valid descriptor gives: position 2i+1 ranks above 2i in the reliability sequence, and the pre-frozen positions are whole sub-blocks of at least four or a prefix (checked over every E and K with the model)"
 
 [[coverage.exclude]]

@@ -173,24 +173,28 @@ module infoset_gen
   end
 
   // stage b: counts within groups of four lanes
+  // Counts are only as wide as their range, and the count before a group's second lane is
+  // the first lane's eligible bit, so that no register holds a constant. Synthesis removes
+  // a constant register and the registers that load it, and the RTL comparison finds no
+  // partner for those. The counts are packed, since Yosys would make memories of arrays
+  // and name their flops after merged words.
   logic [LANES-1:0] group_eligible;
-  logic [2:0]       group_prefix [LANES];
+  logic [3:0][1:0]  group_second;
+  logic [3:0][1:0]  group_third;
   logic [2:0]       group_count [4];
 
   always_ff @(posedge clk) begin
     group_eligible <= lane_eligible;
     for (int q = 0; q < 4; q++) begin
-      group_prefix[4 * q] <= 3'd0;
-      group_prefix[4 * q + 1] <= 3'(lane_eligible[4 * q]);
-      group_prefix[4 * q + 2] <= 3'(lane_eligible[4 * q]) + 3'(lane_eligible[4 * q + 1]);
-      group_prefix[4 * q + 3] <= 3'(lane_eligible[4 * q]) + 3'(lane_eligible[4 * q + 1]) + 3'(lane_eligible[4 * q + 2]);
+      group_second[q] <= 2'(lane_eligible[4 * q]) + 2'(lane_eligible[4 * q + 1]);
+      group_third[q] <= 2'(lane_eligible[4 * q]) + 2'(lane_eligible[4 * q + 1]) + 2'(lane_eligible[4 * q + 2]);
       group_count[q] <= 3'(lane_eligible[4 * q]) + 3'(lane_eligible[4 * q + 1]) + 3'(lane_eligible[4 * q + 2]) + 3'(lane_eligible[4 * q + 3]);
     end
   end
 
   // stage c: prefix counts over the sixteen lanes
   logic [LANES-1:0] prefix_eligible;
-  logic [3:0]       prefix [LANES];
+  logic [LANES-1:1][3:0] prefix;
   logic [4:0]       prefix_total;
   logic [3:0]       group_offset [4];
 
@@ -202,8 +206,13 @@ module infoset_gen
   always_ff @(posedge clk) begin
     prefix_eligible <= group_eligible;
     prefix_total <= 5'(group_offset[3]) + 5'(group_count[3]);
-    for (int j = 0; j < LANES; j++) begin
-      prefix[j] <= group_offset[j / 4] + 4'(group_prefix[j]);
+    for (int q = 0; q < 4; q++) begin
+      prefix[4 * q + 1] <= group_offset[q] + 4'(group_eligible[4 * q]);
+      prefix[4 * q + 2] <= group_offset[q] + 4'(group_second[q]);
+      prefix[4 * q + 3] <= group_offset[q] + 4'(group_third[q]);
+    end
+    for (int q = 1; q < 4; q++) begin
+      prefix[4 * q] <= group_offset[q];
     end
   end
 
@@ -229,7 +238,9 @@ module infoset_gen
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < LANES; j++) begin
+    take_first[0] <= counting & prefix_eligible[0] & (remaining_first != 9'd0);
+    take_second[0] <= counting & prefix_eligible[0] & (remaining_second != 9'd0);
+    for (int j = 1; j < LANES; j++) begin
       take_first[j] <= counting & prefix_eligible[j] & (9'(prefix[j]) < remaining_first);
       take_second[j] <= counting & prefix_eligible[j] & (9'(prefix[j]) < remaining_second);
     end

@@ -16,7 +16,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	PROJECT_DIR=$(CURDIR) WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan pdn place cts grt route final gds signoff early check-floorplan check-floorplan-fails ci ci-bench ci-layout congestion picture model
+.PHONY: synth floorplan pdn place cts grt route final gds signoff early check-floorplan check-floorplan-fails ci ci-bench ci-layout congestion picture picture-routed model
 
 synth: $(ORFS_RESULTS)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -138,6 +138,10 @@ congestion: $(FLOW_DIR)/4_place.odb
 picture: $(FLOW_DIR)/4_place.odb flow/picture.py flow/write_def.tcl
 	$(OPENROAD) flow/write_def.tcl
 	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/4_place.def runs/place.png
+
+# layout picture of the routed design, with its wires
+picture-routed: $(FLOW_DIR)/final.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/final.def runs/route.png routed
 
 # tables, vectors and the latency table from the reference model
 MODEL_PYTHON = build/model-venv/bin/python

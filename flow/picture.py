@@ -6,6 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
+routed = len(sys.argv) > 3 and sys.argv[3] == "routed"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 
 # technology first, then the cells and the macros
@@ -15,7 +16,8 @@ config.macro_resolution_mode = 1
 config.lef_files = [os.path.join(platform, "asap7_tech_1x_201209.lef")] + sorted(
     glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef"))) + [
     os.path.join(platform, "fakeregfile_128x64.lef"), os.path.join(platform, "fakeregfile_64x64.lef")]
-config.produce_cell_outlines = True
+# a routed design shows its wires, which the cell outlines would cover
+config.produce_cell_outlines = not routed
 config.produce_placement_blockages = False
 config.produce_regions = False
 

@@ -602,9 +602,9 @@ Floorplan
 The outline is a rectangle of 1.62:1, long from west to east, with 54% starting
 utilisation. The core area is the standard-cell area after synthesis, with each flop
 counted at the size of its scan twin, plus the macro area, divided by 0.54. The macros take
-2,762 um² (nine 8.36 x 33.6 um macros and one of 8.36 x 28.0 um). The synthesis of the
-RTL of commit abbb90b gives 24,077 um² of cells, so the core is 49,705 um²,
-284.09 x 174.96 um, in a die of 288.41 x 179.28 um (51,707 um²). The outline is fixed at
+2,762 um² (nine 8.36 x 33.6 um macros and one of 8.36 x 28.0 um). The RTL was frozen at
+commit 146986e, whose synthesis gives 22,059 um² of cells, so the core is 45,971 um²,
+272.86 x 168.48 um, in a die of 277.18 x 172.80 um (47,897 um²). The outline is fixed at
 these figures in ``flow/floorplan.tcl``. The plan's estimate of 80,000 cells in about
 10,700 um² would have given 200 x 125 um.
 
@@ -629,7 +629,7 @@ these figures in ``flow/floorplan.tcl``. The plan's estimate of 80,000 cells in 
      - ``u_psum_checkpoint`` facing west, ``crc_check``, result pins, ``cfg_regs`` in the
        north-east corner under the register pins
 
-On the 174.96 um core, the two rows of 33.6 um memories leave a centre band 107.8 um high. Each
+On the 168.48 um core, the two rows of 33.6 um memories leave a centre band 101.3 um high. Each
 macro has a halo with room for five hold buffers on each input pin, since all its pins
 are on one edge (on M4). The west edge carries 163 pins, the east edge
 162, the east part of the north edge the 85 pins of the register port, and the south edge
@@ -656,9 +656,12 @@ needs a reason from a report, a review or a failing test, and its commit names i
 28c6c0b resets the leaf order of the path units, for unknown result bits in the four-state
 check of run four-state-1. Commits d8ac6f5 to abbb90b move late controls to the end of
 their cones in the path units, the sorter, ``crc_check`` and the partial-sum array, for
-the placed paths of run route-3 (run place-9). They add 9% of cell area, which left
-60.5% of the frozen RTL's outline used after placement, so the outline was fixed again at
-54% of the new area.
+the placed paths of run route-3 (run place-9). They added 9% of cell area and failed the
+size check, and the outline was widened for them for a time. Commits c2b1825 to 2f24e75
+give most of that area back, for the size check of run place-10, and commits 16fc127 to
+1e7810d pack register arrays and name registers so that the RTL comparison pairs every
+register, for run signoff-1 (run synth-3). The RTL of commit 7be1b34 synthesises to
+22,055 um² of cells, 54.0% of the outline fixed at the freeze, which is fixed again.
 
 Not built yet
 -------------

@@ -21,14 +21,13 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
-# The outline is fixed at 54% of the cell and macro area that the RTL of commit abbb90b
-# synthesised to (24,077.2 and 2,762.1 um2) and 1.62:1. The timing changes after the
-# freeze added 9% of cell area, and the outline of the frozen RTL left 60.5% placed. The
-# height is a multiple of 2.16 um, where the rows (0.27 um) meet the M4 tracks (0.048 um)
-# that the SRAM pins sit on, so that macros flush with the north and south core edges are
-# on track.
-set core_width 284.094
-set core_height 174.96
+# The outline is fixed at RTL freeze, at 54% of the cell and macro area that the frozen RTL
+# synthesised to (22,058.6 and 2,762.1 um2) and 1.62:1. The area changes of run synth-3
+# bring the RTL back to that area. The height is a multiple of 2.16 um, where the rows
+# (0.27 um) meet the M4 tracks (0.048 um) that the SRAM pins sit on, so that macros flush
+# with the north and south core edges are on track.
+set core_width 272.862
+set core_height 168.48
 puts [format "floorplan: starting utilisation %.1f%%" \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set margin 2.16

@@ -671,10 +671,11 @@ Not built yet
   latency at N = 512 exceed their bounds. The first differing node often lies early in the
   tree, so a resumed decode can still walk most of it. The figures are in
   :doc:`latency_table`.
-* A routed database. The clock trees, global routing and the first pass of detailed
-  routing run (``flow/cts.tcl``, ``flow/global_route.tcl``, ``flow/detail_route.tcl``), and
-  fill and the GDS have stages (``flow/finish.tcl``, ``make gds``) that have not run on a
-  routed database. With the stage memories in back-to-back pairs, global routing ends with
-  2,474 overflow, at the two pairs where the odd path units settle on the side away from
-  their memories' pins, and the router's first pass leaves 213,920 markers (run route-3).
+* A clean routed database. The flow runs to the GDS (``flow/cts.tcl``,
+  ``flow/global_route.tcl``, ``flow/detail_route.tcl``, ``flow/finish.tcl``, ``make gds``),
+  but the detailed router runs one pass, and the database it writes has 231,932 markers on
+  26,161 global-route overflow, with LVS shorts and timing far from met (run route-4). The
+  overflow lies at the south-west and north-east memory pairs and the dense logic beside
+  them, where the path units and the partial-sum array settle. Timing is not repaired on
+  the routed database yet.
 * Vt recovery and the hand-off views (LEF, Liberty for each corner, SPEF).

@@ -248,3 +248,33 @@ stage did not produce the figure.
      - -
      - 27,827
      - 158,240
+   * - :doc:`route-4`
+     - 628c6a9
+     - detailed routing, first pass; fill, GDS, full sign-off run
+     - -942
+     - -932
+     - -385
+     - 26,161
+     - 231,932
+     - 29,037
+     - 158,240
+   * - :doc:`place-11`
+     - 628c6a9
+     - detailed placement, global routing without clocks (one pass)
+     - 0
+     - 0
+     - -
+     - 82,753 to 86,824
+     - -
+     - 27,808 to 27,849
+     - 158,240
+   * - :doc:`synth-3`
+     - 7be1b34
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 22,055
+     - 145,320

@@ -11,38 +11,42 @@ one flat ASAP7 macro with ten SRAMs, clocked at 983.04 MHz. The specification is
 
 ![placed design](runs/place.png)
 
-The picture is the placed design of `route-3`: the channel buffer in the west band, the
+The picture is the placed design of run route-4: the channel buffer in the west band, the
 eight stage memories in back-to-back pairs in the north and south rows, the checkpoint
-memory in the east band.
+memory in the east band. The routed design of the same run is in
+[runs/route.png](runs/route.png).
 
 ## Status
 
 The design is not signed off. The RTL is complete at full size, with the checkpoint and
 resume of the second decode, and passes its testbench bit-exactly against the reference
 model. It was frozen at commit 146986e. Since the freeze, the RTL has changed for a failing
-four-state check (commit 28c6c0b) and for the placed timing of run route-3 (commits d8ac6f5
-to abbb90b, run place-9), which added 9% of cell area. The outline is fixed at a die of
-288.41 x 179.28 um (51,707 um2) with a core of 284.09 x 174.96 um, 54% of the cell and
-macro area of commit abbb90b (run place-10). With setup repair in the placement stage, the
-placed design meets setup at SS with ideal clocks (run place-10), but the timing changes
-took the synthesised netlist to 158,240 cells, over the limit of 150,000. Three cycle
-goals are missed, because rate-1 and SPC nodes are special only up to 8 (planned 32) and F
-and G steps are not overlapped.
+four-state check (commit 28c6c0b), for the placed timing of run route-3 (commits d8ac6f5 to
+abbb90b), for the size check that those changes then failed, and for the comparison of the
+RTL with the netlist (both merged at commit 7be1b34, run synth-3). The merged RTL has
+145,320 logic cells and starts at 54.0% of the outline fixed at the freeze, a die of
+277.18 x 172.80 um (47,897 um2) with a core of 272.86 x 168.48 um. Three cycle goals are
+missed, because rate-1 and SPC nodes are special only up to 8 (planned 32) and F and G
+steps are not overlapped.
 
-The flow runs through the clock trees, global routing and the first pass of detailed
-routing (run route-3, RTL of commit 28c6c0b). The stage memories stand upright in
-back-to-back pairs, and global routing ends with 2,474 overflow, a tenth of the single
-columns' (run route-2). The router's first pass leaves 213,920 markers in 97 minutes on 12
-threads and 47 GB, so no routed database, GDS or full sign-off run exists yet. The overflow
-sits at two of the four pairs, where the odd path units lie on the far side of the pair
-from their memories' pins. Holding the units beside their pins made it far worse (run
-place-8). The layout, timing and deck checks of the sign-off command have not run on a
-routed database. The netlist checks that need no routing pass on the clock-tree netlist of
-an earlier RTL (equivalence, structure, crossings, gate simulation), except the comparison
-with the RTL (run signoff-1). Every open item stands in [signoff/pending](signoff/pending)
-with its figure, and the runs are recorded in [runs/runs.rst](runs/runs.rst). One row there
-is a fault of a tool: OpenROAD's timing-driven global placement does not finish at this
-size, so placement is routability-driven and timing is repaired after it.
+The first routed database, GDS and sign-off run in every mode are those of run route-4, on
+the RTL of commit 628c6a9 and the wider outline that it needed (core 284.09 x 174.96 um).
+Global routing ends with 26,161 overflow, almost all of it horizontal, at two of the four
+memory pairs and the dense logic beside them. Detailed routing ran its first pass only (114
+minutes on 11 threads and 46 GB) and left 231,932 markers, so the layout is far from clean.
+In the sign-off run on it, the testbench, coverage, mutants, gate simulation, equivalence,
+crossings, structure, grid, antennas, placement and macros pass (the last four once their
+pending rows, which expected failures, are removed), while DRC, LVS (5,408 shorts), the RTL
+comparison (fixed since, run synth-3), the size check (fixed since) and timing are open:
+setup at SS misses by 942 ps and hold by 385 ps, with slew over its limit on 12,952 pins.
+Two floorplan trials (memory pairs turned face to face, density screens beside the pairs)
+moved the overflow by less than 5% (run place-11), so the next step is a placement with
+less wire in the two hot places, on the merged RTL with its 8% fewer cells.
+
+Every open item stands in [signoff/pending](signoff/pending) with its figure, and the runs
+are recorded in [runs/runs.rst](runs/runs.rst). One row there is a fault of a tool:
+OpenROAD's timing-driven global placement does not finish at this size, so placement is
+routability-driven and timing is repaired after it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -50,16 +54,16 @@ size, so placement is routability-driven and timing is repaired after it.
 | resumed decode, worst pairing (cycles) | 660 | 1,085 | bench-1 |
 | last LLR to first result, N = 512 (cycles) | 1,300 | 1,501 | bench-1 |
 | 144 candidate pairs (cycles) | 491,520 | 332,208 | bench-1 |
-| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | 0 ps placed with setup repair (ideal clocks, RTL abbb90b); -19 ps after the tree, -270 ps at global route (RTL 28c6c0b) | place-10, route-3 |
-| hold at SS and FF | met | -0.7 ps after the tree, -63 ps at global route (RTL 28c6c0b) | route-3 |
-| synthesised logic cells | 150,000 | 158,240 (RTL abbb90b), missed | place-10 |
-| core outline | 1.6:1 at 54% | 284.09 x 174.96 um (1.62:1), 54.0% at the start, 56% placed | place-10 |
-| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 30.6%, 52.8% after the tree | route-1 |
-| standard-cell leakage at TT | reported | 600.6 uW after the tree | route-1 |
-| static IR drop per rail | 2% | not measured, no routed database | - |
-| testbench, bit-exact against the model | pass | 14 of 14 runs pass | bench-1 |
-| coverage (lines, branches) | 90% | 100%, 100% | coverage-1 |
-| mutants caught (all, control) | 85%, 70% | 93.3%, 85% | mutants-2 |
+| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -942 ps, TNS -932 ns (routed, one router pass, no repair after the tree; read from the sign-off command's reports) | route-4 |
+| hold at SS and FF | met | -385 ps at SS, -375 ps at FF, worst on scan inputs (same run) | route-4 |
+| synthesised logic cells | 150,000 | 145,320 (RTL 7be1b34) | synth-3 |
+| core outline | 1.6:1 at 54% | 272.86 x 168.48 um (1.62:1), 54.0% at the start (RTL 7be1b34) | synth-3 |
+| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 32.0%, 51.1% on the routed database | route-4 |
+| standard-cell leakage at TT | reported | 653.4 uW on the routed database, before any Vt recovery | route-4 |
+| static IR drop per rail | 2% | not measured yet, the sign-off run's IR check had not ended | route-4 |
+| testbench, bit-exact against the model | pass | 14 of 14 runs pass (RTL 7be1b34) | synth-3 |
+| coverage (lines, branches) | 90% | pass, 9 of 9 items (RTL 628c6a9) | route-4 |
+| mutants caught (all, control) | 85%, 70% | pass, 2 of 2 items, four survivors (RTL 628c6a9) | route-4 |
 
 ## Running
 
@@ -69,9 +73,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants` beside
 synthesis and placement (through detailed placement), then `signoff run --early` on the placed
-database, and the floorplan check with its own failing case. A clean clone of commit abbb90b
-took 54 minutes, most of it synthesis, placement and the mutants, against an aim of 20
-minutes.
+database, and the floorplan check with its own failing case. A clean clone of commit a29243f
+took 56 minutes, most of it synthesis, placement and the mutants, on a machine that was
+also running a sign-off run, against an aim of 20 minutes.
 
 The flow's stages are make targets, each writing a database under `build/flow`: `synth`,
 `floorplan`, `pdn`, `place`, `cts`, `grt` (global routing), `route` (detailed routing),

@@ -100,9 +100,13 @@ implant), and the GDS was streamed from the final database.
 Sign-off run
 ------------
 
-``signoff run signoff/pdec.toml -j 12 --record`` ran on the final database, the GDS and the
-synthesised netlist, in both modes (func, shift) and at the slow, typical and fast corners.
-The project's own checks ran with ``make -k own-checks`` on the same database. By class:
+``signoff run signoff/pdec.toml -j 12 --record`` was started on the final database, the GDS
+and the synthesised netlist, in both modes (func, shift) and at the slow, typical and fast
+corners. The lines below are those it had printed after 110 minutes, when this record was
+written. Its timing had been extracted and analysed in func at all three corners and in
+shift at SS and TT, and the slack, slew and capacitance figures below are read from those
+reports, ahead of the check's own verdict. The project's own checks ran with
+``make -k own-checks`` on the same database. By class:
 
 .. list-table::
    :header-rows: 1

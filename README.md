@@ -93,9 +93,9 @@ The flow's stages are make targets, each writing a database under `build/flow`: 
 | `check-latency` | the latency table against the bench's measured cycles | `check-latency-fails` |
 
 Clock slew at TT, skew at the port registers and utilisation are measured by the sign-off
-command and not again here. Other targets: `make picture`, `make model` (regenerates tables,
-vectors and the latency table; needs a Python 3 environment with numpy, and py3gpp for the
-table generator).
+command and not again here. Other targets: `make picture` and `make picture-routed` (the
+layout pictures), `make model` (regenerates tables, vectors and the latency table; needs a
+Python 3 environment with numpy, and py3gpp for the table generator).
 
 ## Tools
 

@@ -278,3 +278,13 @@ stage did not produce the figure.
      - -
      - 22,055
      - 145,320
+   * - :doc:`place-12`
+     - 7be1b34
+     - detailed placement, global routing without clocks (one pass); six trials
+     - 0 to -7
+     - 0 to -0.01
+     - -
+     - 43,065 to 95,921
+     - -
+     - 25,636 to 25,983
+     - 145,320

@@ -614,26 +614,36 @@ these figures in ``flow/floorplan.tcl``. The plan's estimate of 80,000 cells in 
    * - zone
      - content
    * - west band
-     - LLR pins, ``llr_ingress``, ``derate_matcher``, ``infoset_gen``,
-       ``u_channel_buffer`` at mid-height, mirrored so that its pins face east
-   * - north and south rows of the centre
-     - ``u_stage_memory[0..3]`` flush with the north core edge and ``[4..7]`` with the south
-       edge, in back-to-back pairs 2.16 um apart (even paths with pins facing west, odd paths
-       mirrored with pins facing east), each ``path_unit`` on the pin side of its memory
-       towards the centre line
-   * - centre band, between the rows
-     - ``read_crossbar``, ``metric_sorter`` at the centre, ``pointer_table``,
-       ``partial_sum_array`` bit-sliced with the eight copies of each bit together (so a
-       clone copy is local), ``info_bit_store``
+     - LLR pins, ``llr_ingress``, ``derate_matcher``, ``infoset_gen``; a column of macros
+       flush with the west core edge, mirrored so that their pins face east: from north to
+       south ``u_stage_memory[0]`` and ``[1]``, ``u_channel_buffer`` at mid-height,
+       ``u_stage_memory[4]`` and ``[5]``
+   * - centre
+     - ``path_unit[0..7]``, ``read_crossbar``, ``metric_sorter``, ``pointer_table``,
+       ``partial_sum_array``, ``info_bit_store``, wherever the placer settles them
    * - east band
-     - ``u_psum_checkpoint`` facing west, ``crc_check``, result pins, ``cfg_regs`` in the
-       north-east corner under the register pins
+     - ``crc_check``, result pins, ``cfg_regs`` in the north-east corner under the
+       register pins; a column of macros flush with the east core edge, pins facing west:
+       ``u_stage_memory[2]`` and ``[3]``, ``u_psum_checkpoint`` at mid-height,
+       ``u_stage_memory[6]`` and ``[7]``
 
-On the 168.48 um core, the two rows of 33.6 um memories leave a centre band 101.3 um high. Each
-macro has a halo with room for five hold buffers on each input pin, since all its pins
-are on one edge (on M4). The west edge carries 163 pins, the east edge
-162, the east part of the north edge the 85 pins of the register port, and the south edge
-the 36 clock, reset and scan pins.
+The plan put the stage memories in rows along the north and south core edges, in the
+centre band. A macro blocks M1 to M4, so over a row of memories only M6 runs horizontally,
+and global routing of the frozen RTL left 9,423 of its 14,501 overflow in the squares over
+the two memory pairs after eight passes (run route-5). In two columns on the west and east
+edges no macro stands between two parts of the logic; without clocks, the overflow after
+eight passes fell from 10,623 to 5,553 (run place-13). The path units have no fixed place:
+each exchanges more wire with the sorter, the crossbar and the other units than with its
+memory (run place-11).
+
+The five macros of a column (4 x 33.6 um and one 33.6 or 28.0 um) fill the 168.48 um core
+height with gaps of 0.1 to 1.5 um, on the 0.048 um M4 track pitch from the core's south
+edge. Each macro has a halo, and the 4 um strip on its pin side is held at half density
+in global placement, with room for five hold buffers on each input pin, since all its pins
+are on one edge (on M4). The west edge carries 163 pins, the east edge 162, the east part
+of the north edge the 85 pins of the register port, and the middle fifth of the south
+edge the 36 clock, reset and scan pins. The LLR and result pins lie on M4 behind the
+macro columns, and their wires cross the columns above M4.
 
 The port budgets inside the block are the ``dclk`` period less the delay outside and the
 30 ps setup uncertainty. This leaves 577 ps on the west edge (410 ps outside) and 527 ps on
@@ -674,8 +684,7 @@ Not built yet
 * A clean routed database. The flow runs to the GDS (``flow/cts.tcl``,
   ``flow/global_route.tcl``, ``flow/detail_route.tcl``, ``flow/finish.tcl``, ``make gds``),
   but the detailed router runs one pass, and the database it writes has 231,932 markers on
-  26,161 global-route overflow, with LVS shorts and timing far from met (run route-4). The
-  overflow lies at the south-west and north-east memory pairs and the dense logic beside
-  them, where the path units and the partial-sum array settle. Timing is not repaired on
-  the routed database yet.
+  26,161 global-route overflow, with LVS shorts and timing far from met (run route-4, on
+  the rows of memories that the columns replace). Timing is not repaired after the
+  clock-tree stage in the flow yet.
 * Vt recovery and the hand-off views (LEF, Liberty for each corner, SPEF).

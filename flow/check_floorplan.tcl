@@ -62,59 +62,61 @@ foreach inst [$block getInsts] {
 }
 expect macros/count [expr {[llength $macros] == 10}] "[llength $macros] macros, not ten"
 
-set west_edge [expr {[um [$core xMin]] + 0.15 * $core_width}]
-set east_edge [expr {[um [$core xMax]] - 0.12 * $core_width}]
+# Two columns, flush with the west and east core edges, pins facing the centre. From north
+# to south: stage memories 0 and 1, the channel buffer, 4 and 5 in the west; 2 and 3, the
+# checkpoint memory, 6 and 7 in the east.
+set stacks {
+  west {{^u_stage_memory\\?\[0\\?\]\W} {^u_stage_memory\\?\[1\\?\]\W} {^u_channel_buffer\W} {^u_stage_memory\\?\[4\\?\]\W} {^u_stage_memory\\?\[5\\?\]\W}}
+  east {{^u_stage_memory\\?\[2\\?\]\W} {^u_stage_memory\\?\[3\\?\]\W} {^u_psum_checkpoint\W} {^u_stage_memory\\?\[6\\?\]\W} {^u_stage_memory\\?\[7\\?\]\W}}
+}
 set middle [expr {[um [$core yMin]] + $core_height / 2}]
+set placed_in {}
+dict for {column patterns} $stacks {
+  set want_orient [expr {$column eq "west" ? "MY" : "R0"}]
+  set want_side [expr {$column eq "west" ? "east" : "west"}]
+  set tops {}
+  foreach pattern $patterns {
+    set found {}
+    foreach inst $macros {
+      if {[regexp $pattern [$inst getName]]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] != 1} {
+      expect macros/$pattern 0 "[llength $found] macros match"
+      continue
+    }
+    set inst [lindex $found 0]
+    lappend placed_in $inst
+    set box [$inst getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    set orient [$inst getOrient]
+    set side [pin_side $inst]
+    if {$column eq "west"} {
+      set flush [expr {abs([um [$box xMin]] - [um [$core xMin]]) < 0.2}]
+    } else {
+      set flush [expr {abs([um [$box xMax]] - [um [$core xMax]]) < 0.2}]
+    }
+    set ok [expr {$orient eq $want_orient && $side eq $want_side && $flush}]
+    if {[regexp {channel_buffer|psum_checkpoint} $pattern]} {
+      set ok [expr {$ok && abs($y - $middle) < 1.0}]
+    }
+    expect macros/[$inst getName] $ok \
+      "$orient, pins $side, centre [format {(%.1f, %.1f)} $x $y]: wants $want_orient, pins $want_side, flush with the $column core edge[expr {[regexp {channel_buffer|psum_checkpoint} $pattern] ? " at mid-height" : ""}]"
+    lappend tops [um [$box yMax]]
+  }
+  set order [expr {[llength $tops] == 5}]
+  for {set i 1} {$i < [llength $tops]} {incr i} {
+    set order [expr {$order && [lindex $tops $i] < [lindex $tops [expr {$i - 1}]]}]
+  }
+  expect macros/$column $order "the $column column is not in its order from north to south"
+}
 foreach inst $macros {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
-  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
-  set orient [$inst getOrient]
-  set side [pin_side $inst]
-  if {[regexp {^u_channel_buffer\W} $name]} {
-    expect macros/$name [expr {$orient eq "MY" && $side eq "east" && $x < $west_edge && abs($y - $middle) < 1.0}] \
-      "$orient, pins $side, centre [format {(%.1f, %.1f)} $x $y]: wants MY, pins east, in the west band at mid-height"
-  } elseif {[regexp {^u_stage_memory\\?\[(\d)\\?\]\W} $name - path]} {
-    set flush [expr {$path < 4 ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
-    set want_orient [expr {$path % 2 ? "MY" : "R0"}]
-    set want_side [expr {$path % 2 ? "east" : "west"}]
-    expect macros/$name [expr {$orient eq $want_orient && $side eq $want_side && $flush && $x > $west_edge && $x < $east_edge}] \
-      "$orient, pins $side, centre [format {(%.1f, %.1f)} $x $y]: wants $want_orient, pins $want_side, in the centre band, flush with the [expr {$path < 4 ? "north" : "south"}] core edge"
-    set column($path) $x
-    set west($path) [um [$box xMin]]
-    set east($path) [um [$box xMax]]
-  } elseif {[regexp {^u_psum_checkpoint\W} $name]} {
-    expect macros/$name [expr {$orient eq "R0" && $side eq "west" && $x > $east_edge}] \
-      "$orient, pins $side, centre [format {(%.1f, %.1f)} $x $y]: wants R0, pins west, in the east band"
-  } else {
-    expect macros/$name 0 "no zone in the floorplan"
+  if {$inst ni $placed_in} {
+    expect macros/[$inst getName] 0 "no zone in the floorplan"
   }
 }
-set order 1
-for {set path 0} {$path < 4} {incr path} {
-  if {![info exists column($path)] || ![info exists column([expr {$path + 4}])]} {
-    set order 0
-    continue
-  }
-  set order [expr {$order && abs($column($path) - $column([expr {$path + 4}])) < 0.1}]
-  if {$path > 0} {
-    set order [expr {$order && $column($path) > $column([expr {$path - 1}])}]
-  }
-}
-expect macros/columns $order "stage memories p and p+4 do not share columns in path order from west to east"
-
-# stage memories back to back in pairs (0 and 1, 2 and 3), their pinless sides 2.16 um apart
-set paired 1
-foreach path {0 2 4 6} {
-  set next [expr {$path + 1}]
-  if {![info exists east($path)] || ![info exists west($next)]} {
-    set paired 0
-    continue
-  }
-  set paired [expr {$paired && abs($west($next) - $east($path) - 2.16) < 0.06}]
-}
-expect macros/pairs $paired "stage memories 2k and 2k+1 are not back to back 2.16 um apart"
 
 # keep-outs: no row and no cell within 1 um of a macro, and the 4 um strip on each pin
 # side at most 60% full, so that hold buffers fit in later

@@ -54,41 +54,38 @@ proc find_macro {pattern} {
   return [lindex $found 0]
 }
 
-# bands: west for the input side, centre for the list paths, east for the results
-set west_edge [expr {$x0 + 0.15 * $core_width}]
-set east_edge [expr {$x1 - 0.12 * $core_width}]
-set middle [expr {($y0 + $y1) / 2}]
-
-# channel buffer at mid-height in the west band, mirrored so its pins face the centre
-set macro [find_macro {^u_channel_buffer\W}]
-set height [ord::dbu_to_microns [[$macro getMaster] getHeight]]
-place_macro -macro_name [$macro getName] -orientation MY \
-  -location [list [expr {$x0 + 0.06 * $core_width}] [expr {$middle - $height / 2}]]
-
-# stage memories in two rows flush with the north and south core edges, pins facing west,
-# each with room on its pin side for its path unit
-set width [ord::dbu_to_microns [[$macro getMaster] getWidth]]
-set gap [expr {($east_edge - $west_edge - 4 * $width) / 4}]
-for {set path 0} {$path < 8} {incr path} {
-  set macro [find_macro "^u_stage_memory\\\\?\\\[$path\\\\?\\\]\\W"]
-  set centre [expr {$west_edge + (1 + 2 * (($path % 4) / 2)) * ($east_edge - $west_edge) / 4}]
-  if {$path % 2 == 0} {
-    set x [expr {$centre - 1.08 - $width}]
-    set orientation R0
-  } else {
-    set x [expr {$centre + 1.08}]
-    set orientation MY
+# The memories stand in two columns flush with the west and east core edges, pins facing
+# the centre, so that no macro splits the logic: their M1 to M4 obstructions would otherwise
+# leave only M6 for the horizontal wires across a row of memories. West from north: stage
+# memories 0 and 1, the channel buffer, 4 and 5; east: 2 and 3, the checkpoint memory, 6
+# and 7. Macros sit on the M4 track pitch (0.048 um) from the core's south edge.
+proc column_place {names x orientation} {
+  global y0 y1
+  set heights {}
+  foreach name $names {
+    lappend heights [ord::dbu_to_microns [[[find_macro $name] getMaster] getHeight]]
   }
-  set x [expr {round($x / 0.054) * 0.054}]
-  set y [expr {$path < 4 ? $y1 - $height : $y0}]
-  place_macro -macro_name [$macro getName] -orientation $orientation -location [list $x $y]
+  set total 0.0
+  foreach height $heights { set total [expr {$total + $height}] }
+  set gap [expr {($y1 - $y0 - $total) / ([llength $names] - 1)}]
+  set y $y1
+  foreach name $names height $heights {
+    set y [expr {$y - $height}]
+    if {$name ne [lindex $names end]} {
+      set y [expr {$y0 + floor(($y - $y0) / 0.048 + 1e-6) * 0.048}]
+    } else {
+      set y $y0
+    }
+    place_macro -macro_name [[find_macro $name] getName] -orientation $orientation -location [list $x $y]
+    set y [expr {$y - $gap}]
+  }
 }
-
-# checkpoint memory in the east band, facing west
-set macro [find_macro {^u_psum_checkpoint\W}]
-set height [ord::dbu_to_microns [[$macro getMaster] getHeight]]
-place_macro -macro_name [$macro getName] -orientation R0 \
-  -location [list [expr {$east_edge + 6.0}] [expr {$middle - $height / 2}]]
+set width [ord::dbu_to_microns [[[find_macro {^u_stage_memory\\?\[0\\?\]\W}] getMaster] getWidth]]
+column_place [list {^u_stage_memory\\?\[0\\?\]\W} {^u_stage_memory\\?\[1\\?\]\W} {^u_channel_buffer\W} \
+  {^u_stage_memory\\?\[4\\?\]\W} {^u_stage_memory\\?\[5\\?\]\W}] $x0 MY
+column_place [list {^u_stage_memory\\?\[2\\?\]\W} {^u_stage_memory\\?\[3\\?\]\W} {^u_psum_checkpoint\W} \
+  {^u_stage_memory\\?\[6\\?\]\W} {^u_stage_memory\\?\[7\\?\]\W}] \
+  [expr {round(($x1 - $width) / 0.054) * 0.054 - 0.054}] R0
 
 # macros stay inside the core and apart
 set placed {}

@@ -15,17 +15,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The south pins go between the second and third columns of the south memory row, where
-# the clock and the scan chains enter the centre band.
-set south_macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [[$block getCoreArea] yMin]} {
-    lappend south_macros [list [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] xMax]]]
-  }
-}
-set south_macros [lsort -real -index 0 $south_macros]
-set south_from [expr {[lindex $south_macros 1 1] + 2.0}]
-set south_to [expr {[lindex $south_macros 2 0] - 6.0}]
+# The south pins take the middle fifth of the south edge, where the clock and the scan
+# chains enter the centre.
+set south_from [expr {0.4 * $die_width}]
+set south_to [expr {0.6 * $die_width}]
 
 set_io_pin_constraint -region left:* -pin_names [dict get $port_groups west]
 set_io_pin_constraint -region right:* -pin_names [dict get $port_groups east]

@@ -172,6 +172,62 @@ reports, ahead of the check's own verdict. The project's own checks ran with
    OPEN  drc          3 of 24 items passed, 2311 s
    OPEN  rtl          5 of 6 items passed, 2860 s
 
+Complete sign-off run
+---------------------
+
+The run above was stopped when this record was first written. ``signoff run
+signoff/pdec.toml --record -j 8`` was then run again on the same final database, GDS and
+netlists, with the pending list of commit d4c7b7a, and ended after 4 hours 43 minutes (the
+timing corners run one after another). Its verdicts:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 127 s
+   FAIL  size         1 of 2 items passed, 128 s
+   PASS  bench        14 of 14 items passed, 161 s
+   PASS  structure    7 of 7 items passed, 200 s
+   PASS  coverage     9 of 9 items passed, 356 s
+   PASS  equiv        6 of 6 items passed, 557 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  gatesim      20 of 20 items passed, 2311 s
+   PASS  mutants      2 of 2 items passed, 3117 s
+   PASS  grid         7 of 7 items passed, 3174 s
+   OPEN  drc          3 of 24 items passed, 3228 s
+   OPEN  rtl          5 of 6 items passed, 3438 s
+   FAIL  power        4 of 5 items passed, 3745 s
+   PASS  placement    4 of 4 items passed, 3970 s
+   OPEN  lvs          6 of 7 items passed, 5182 s
+   PASS  crossings    6 of 6 items passed, 8557 s
+   OPEN  electrical   1 of 13 items passed, 9600 s
+   FAIL  parasitics   3 of 4 items passed, 9612 s
+   PASS  macros       11 of 11 items passed, 9615 s
+   OPEN  slack        32 of 42 items passed, 9622 s
+   FAIL  corners      11 of 12 items passed, 9626 s
+   OPEN  ir           0 of 2 items passed, 11764 s
+   FAIL  exceptions   3 of 4 items passed, 13326 s
+   OPEN  clocks       11 of 16 items passed, 13328 s
+   FAIL  constrained  19 of 20 items passed, 13328 s
+   FAIL  sdc          21 of 22 items passed, 13329 s
+   OPEN  routing      4 of 46 items passed, 16974 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        1 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL pdec (not signed off): 12 passed; failed: size, power, corners, parasitics, sdc, constrained, exceptions, record; open: rtl, routing, ir,
+
+Beyond the classes above, it gives: IR drop 3.40% on VDD and 3.09% on VSS (limit 2%),
+worst at the checkpoint memory; clocks 11 of 16, with the skew at the dclk port registers
+74.5 ps at SS against 50.9 ps (167 of 342 registers) and clock slew at TT up to 280 ps on
+18 path-unit clock pins; routing 4 of 46 items; setup at TT -378.2 ps and at FF -176.1 ps,
+output setup -39.9 ps at SS; slew over its limit on 4,997 pins at TT and 2,935 at FF.
+Power, corners, parasitics, sdc, constrained, exceptions and record fail only on pending
+rows that expected a failure, and pass otherwise; size fails on this netlist's 158,240
+cells (the frozen RTL has 145,320 and passes, run route-5). The figures it wrote are in
+``runs/signoff.csv``.
+
 Own checks
 ----------
 

@@ -99,3 +99,23 @@ bits 0 to 7 of the queue's A and only for bits 3 to 7 of its K. The RTL's two re
 a pair can start from different random values, which fits the four bits found. Storing A
 alone and adding 24 after the queue would leave no such pair; the item stays open until
 the RTL is changed so and compared again.
+
+Repair on global-route parasitics
+---------------------------------
+
+As a trial outside the flow, the global-routing database was read again with both
+corners, the route stage's layers and reserve, and parasitics from global routing, then
+repaired on 8 threads (``repair_design``, then ``repair_timing -setup``), without routing
+the changed nets again:
+
+.. code-block:: text
+
+   before          tns max -378151.28   wns max -448.96
+   [INFO RSZ-0034] Found 1110 slew violations.
+   [INFO RSZ-0038] Inserted 2037 buffers in 1111 nets.
+   repair_design   1416 s               tns max -247545.70   wns max -448.96
+   repair_timing   1560 s               tns max -2274.85     wns max -64.40
+
+Setup came to within 7% of the period in 50 minutes, so repair at global routing, which
+run route-4 had skipped after 45 minutes without an end, is within reach of a stage on
+this netlist.

@@ -288,3 +288,23 @@ stage did not produce the figure.
      - -
      - 25,636 to 25,983
      - 145,320
+   * - :doc:`route-5`
+     - 7be1b34
+     - global routing, eight passes; RTL comparison and gate simulation on the clock-tree netlist
+     - -449
+     - -378
+     - -292
+     - 14,666
+     - -
+     - 26,661
+     - 145,320
+   * - :doc:`place-13`
+     - 7be1b34
+     - clock trees on the memory columns; global routing without clocks (eight passes)
+     - -12
+     - -0.02
+     - -1.5
+     - 5,553
+     - -
+     - 26,554
+     - 145,320

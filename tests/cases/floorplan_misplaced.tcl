@@ -1,7 +1,7 @@
 read_db $::env(FLOW_DIR)/4_place.odb
 set block [ord::get_db_block]
 
-# stage memory 2 turned so that its pins face east, away from its path unit
+# stage memory 2 turned so that its pins face east, away from the centre
 foreach inst [$block getInsts] {
   if {[regexp {^u_stage_memory\\?\[2\\?\]\W} [$inst getName]]} {
     $inst setPlacementStatus PLACED

@@ -11,10 +11,10 @@ one flat ASAP7 macro with ten SRAMs, clocked at 983.04 MHz. The specification is
 
 ![placed design](runs/place.png)
 
-The picture is the placed design of run route-4: the channel buffer in the west band, the
-eight stage memories in back-to-back pairs in the north and south rows, the checkpoint
-memory in the east band. The routed design of the same run is in
-[runs/route.png](runs/route.png).
+The picture is the placed design of run place-13: the frozen RTL on the outline of the
+freeze, with the stage memories, the channel buffer and the checkpoint memory in two
+columns on the west and east core edges, pins facing the centre. The routed design of
+run route-4 (memories in rows, before the columns) is in [runs/route.png](runs/route.png).
 
 ## Status
 
@@ -34,14 +34,24 @@ the RTL of commit 628c6a9 and the wider outline that it needed (core 284.09 x 17
 Global routing ends with 26,161 overflow, almost all of it horizontal, at two of the four
 memory pairs and the dense logic beside them. Detailed routing ran its first pass only (114
 minutes on 11 threads and 46 GB) and left 231,932 markers, so the layout is far from clean.
-In the sign-off run on it, the testbench, coverage, mutants, gate simulation, equivalence,
-crossings, structure, grid, antennas, placement and macros pass (the last four once their
-pending rows, which expected failures, are removed), while DRC, LVS (5,408 shorts), the RTL
-comparison (fixed since, run synth-3), the size check (fixed since) and timing are open:
-setup at SS misses by 942 ps and hold by 385 ps, with slew over its limit on 12,952 pins.
-Two floorplan trials (memory pairs turned face to face, density screens beside the pairs)
-moved the overflow by less than 5% (run place-11), so the next step is a placement with
-less wire in the two hot places, on the merged RTL with its 8% fewer cells.
+The complete sign-off run on it (4 hours 43 minutes) passes the testbench, coverage,
+mutants, gate simulation, equivalence, crossings, structure, grid, placement and macros,
+and power, corners, parasitics and the constraint checks once their pending rows, which
+expected failures, are removed. Open are DRC, LVS (5,408 shorts), routing, timing (setup at
+SS -942 ps, hold -385 ps, slew over its limit on 12,952 pins), clocks (port-register skew
+74.5 ps against 50.9), IR drop (3.40% against 2%), the RTL comparison and the size check
+(both on the older RTL) and the cycle goals.
+
+The frozen RTL went through the clock trees and global routing (run route-5): hold takes
+5,619 buffers, and global routing ends at 14,666 overflow, most of it over the memory
+pairs, where only M6 runs horizontally. On that netlist the RTL comparison proves every
+output and 17,463 of 17,465 registers, and gate simulation passes. Floorplan and placement
+trials (run place-12) showed that the path units and the partial-sum array carry half of
+the wire; moving the memories into two columns on the west and east edges halved the
+overflow after eight passes, from 10,623 to 5,553 without clocks (run place-13), and the
+floorplan now uses them. Repair on global-route parasitics took the frozen RTL from
+-449 ps to -64 ps in 50 minutes (an experiment on the database of run route-5, not yet a
+flow stage). Detailed routing of the new floorplan has not run.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure, and the runs
 are recorded in [runs/runs.rst](runs/runs.rst). One row there is a fault of a tool:
@@ -60,7 +70,7 @@ routability-driven and timing is repaired after it.
 | core outline | 1.6:1 at 54% | 272.86 x 168.48 um (1.62:1), 54.0% at the start (RTL 7be1b34) | synth-3 |
 | Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 32.0%, 51.1% on the routed database | route-4 |
 | standard-cell leakage at TT | reported | 653.4 uW on the routed database, before any Vt recovery | route-4 |
-| static IR drop per rail | 2% | not measured yet, the sign-off run's IR check had not ended | route-4 |
+| static IR drop per rail | 2% | 3.40% on VDD, 3.09% on VSS, worst at the checkpoint memory | route-4 |
 | testbench, bit-exact against the model | pass | 14 of 14 runs pass (RTL 7be1b34) | synth-3 |
 | coverage (lines, branches) | 90% | pass, 9 of 9 items (RTL 628c6a9) | route-4 |
 | mutants caught (all, control) | 85%, 70% | pass, 2 of 2 items, four survivors (RTL 628c6a9) | route-4 |

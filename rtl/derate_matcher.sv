@@ -23,8 +23,6 @@ module derate_matcher
   input  logic [3:0]  head_log2n,
   input  logic [7:0]  head_first_a,
   input  logic [7:0]  head_second_a,
-  input  logic [7:0]  head_first_k,
-  input  logic [7:0]  head_second_k,
   input  logic        head_first_index,
   input  logic        head_equal,
   input  logic        infoset_ready,
@@ -306,11 +304,13 @@ module derate_matcher
     end
   end
 
+  // K = A + 24 follows the candidate register, which holds A alone (see the LLR ingress queue)
+  assign cand_first_k = cand_first_a + 8'd24;
+  assign cand_second_k = cand_second_a + 8'd24;
+
   always_ff @(posedge clk) begin
     cand_slot <= head_slot;
     cand_log2n <= head_log2n;
-    cand_first_k <= head_first_k;
-    cand_second_k <= head_second_k;
     cand_first_a <= head_first_a;
     cand_second_a <= head_second_a;
     cand_first_index <= head_first_index;

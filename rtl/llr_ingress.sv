@@ -246,8 +246,6 @@ module llr_ingress #(
   logic [1:0]  queue_mode [2];
   logic [7:0]  queue_first_a [2];
   logic [7:0]  queue_second_a [2];
-  logic [7:0]  queue_first_k [2];
-  logic [7:0]  queue_second_k [2];
   logic        queue_first_index [2];
   logic        queue_equal [2];
   logic        queue_ok [2];
@@ -276,8 +274,6 @@ module llr_ingress #(
       queue_mode[queue_tail] <= desc_mode;
       queue_first_a[queue_tail] <= desc_first_a;
       queue_second_a[queue_tail] <= desc_second_a;
-      queue_first_k[queue_tail] <= desc_first_a + 8'd24;
-      queue_second_k[queue_tail] <= desc_second_a + 8'd24;
       queue_first_index[queue_tail] <= a2_larger;
       queue_equal[queue_tail] <= desc_a1 == desc_a2;
       queue_ok[queue_tail] <= desc_ok;
@@ -345,8 +341,10 @@ module llr_ingress #(
   assign head_mode = queue_mode[queue_head];
   assign head_first_a = queue_first_a[queue_head];
   assign head_second_a = queue_second_a[queue_head];
-  assign head_first_k = queue_first_k[queue_head];
-  assign head_second_k = queue_second_k[queue_head];
+  // K = A + 24 is formed after the queue: a stored K would repeat the three low bits of A,
+  // which synthesis keeps in one flop while the RTL has two
+  assign head_first_k = queue_first_a[queue_head] + 8'd24;
+  assign head_second_k = queue_second_a[queue_head] + 8'd24;
   assign head_first_index = queue_first_index[queue_head];
   assign head_equal = queue_equal[queue_head];
 

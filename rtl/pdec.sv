@@ -185,8 +185,6 @@ module pdec (
     .head_log2n            (head_log2n),
     .head_first_a          (head_first_a),
     .head_second_a         (head_second_a),
-    .head_first_k          (head_first_k),
-    .head_second_k         (head_second_k),
     .head_first_index      (head_first_index),
     .head_equal            (head_equal),
     .infoset_ready         (infoset_ready),

@@ -144,8 +144,6 @@ module front_tb;
     .head_log2n(head_log2n),
     .head_first_a(head_first_a),
     .head_second_a(head_second_a),
-    .head_first_k(head_first_k),
-    .head_second_k(head_second_k),
     .head_first_index(head_first_index),
     .head_equal(head_equal),
     .infoset_ready(infoset_ready),

@@ -672,6 +672,10 @@ give most of that area back, for the size check of run place-10, and commits 16f
 1e7810d pack register arrays and name registers so that the RTL comparison pairs every
 register, for run signoff-1 (run synth-3). The RTL of commit 7be1b34 synthesises to
 22,055 um² of cells, 54.0% of the outline fixed at the freeze, which is fixed again.
+Commit db8a78e forms K = A + 24 after the descriptor queue and the candidate register,
+which now hold A alone, because the RTL comparison of run route-5 found four low bits of
+the candidate's K registers different in cycle 0. Synthesis had kept one flop for each
+pair of equal low bits of A and K, where the RTL has two.
 
 Not built yet
 -------------

@@ -25,9 +25,30 @@ set_global_routing_layer_adjustment M3-M7 0.25
 global_route -congestion_iterations 8 -allow_congestion -verbose \
   -congestion_report_file $::env(FLOW_DIR)/6_congestion.rpt
 
-# No repair here: on this overflow the global-route parasitics carry the detours of the
-# macro rows, and repair_design on them ran past 45 minutes without ending. Timing is
-# repaired by ECO on the routed database instead.
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
+# Repair on global-route parasitics, where the wires follow their detours around the
+# memory columns. On the database of run route-5 this took setup from -449 ps to -64 ps in
+# 50 minutes, where the placement estimate had shown -12 ps.
+set_placement_padding -global -right 1
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(FLOW_DIR)/6_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(FLOW_DIR)/6_congestion_repair_timing.rpt
+check_placement -verbose
+
 estimate_parasitics -global_routing
 report_design_area
 report_clock_skew

@@ -308,3 +308,13 @@ stage did not produce the figure.
      - -
      - 26,554
      - 145,320
+   * - :doc:`route-6`
+     - db8a78e
+     - global routing, eight passes, on the memory columns; RTL comparison on the clock-tree netlist
+     - -823
+     - -339
+     - -132
+     - 8,931
+     - -
+     - 26,727
+     - 146,610

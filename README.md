@@ -23,8 +23,10 @@ resume of the second decode, and passes its testbench bit-exactly against the re
 model. It was frozen at commit 146986e. Since the freeze, the RTL has changed for a failing
 four-state check (commit 28c6c0b), for the placed timing of run route-3 (commits d8ac6f5 to
 abbb90b), for the size check that those changes then failed, and for the comparison of the
-RTL with the netlist (both merged at commit 7be1b34, run synth-3). The merged RTL has
-145,320 logic cells and starts at 54.0% of the outline fixed at the freeze, a die of
+RTL with the netlist (both merged at commit 7be1b34, run synth-3, and commit db8a78e for
+the comparison of run route-5). The RTL of commit
+db8a78e has 146,610 logic cells and starts at 54.3% of the outline fixed at the freeze
+(run route-6), a die of
 277.18 x 172.80 um (47,897 um2) with a core of 272.86 x 168.48 um. Three cycle goals are
 missed, because rate-1 and SPC nodes are special only up to 8 (planned 32) and F and G
 steps are not overlapped.
@@ -39,8 +41,7 @@ mutants, gate simulation, equivalence, crossings, structure, grid, placement and
 and power, corners, parasitics and the constraint checks once their pending rows, which
 expected failures, are removed. Open are DRC, LVS (5,408 shorts), routing, timing (setup at
 SS -942 ps, hold -385 ps, slew over its limit on 12,952 pins), clocks (port-register skew
-74.5 ps against 50.9), IR drop (3.40% against 2%), the RTL comparison and the size check
-(both on the older RTL) and the cycle goals.
+74.5 ps against 50.9), IR drop (3.40% against 2%), the size check on that older RTL and the cycle goals.
 
 The frozen RTL went through the clock trees and global routing (run route-5): hold takes
 5,619 buffers, and global routing ends at 14,666 overflow, most of it over the memory
@@ -51,7 +52,12 @@ the wire; moving the memories into two columns on the west and east edges halved
 overflow after eight passes, from 10,623 to 5,553 without clocks (run place-13), and the
 floorplan now uses them. Repair on global-route parasitics took the frozen RTL from
 -449 ps to -64 ps in 50 minutes (an experiment on the database of run route-5, not yet a
-flow stage). Detailed routing of the new floorplan has not run.
+flow stage). The RTL change of commit db8a78e closes the RTL comparison on the
+clock-tree netlist (run route-6). On the columns, with clocks and hold buffers, global
+routing ends at 8,931 overflow, two thirds of it in the band west of the east column, and
+setup on its parasitics is 823 ps short before repair (run route-6). The global-routing
+stage now repairs on those parasitics; its first run had not ended when this was written.
+Detailed routing of the new floorplan has not run.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure, and the runs
 are recorded in [runs/runs.rst](runs/runs.rst). One row there is a fault of a tool:
@@ -66,14 +72,14 @@ routability-driven and timing is repaired after it.
 | 144 candidate pairs (cycles) | 491,520 | 332,208 | bench-1 |
 | setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -942 ps, TNS -932 ns (routed, one router pass, no repair after the tree; read from the sign-off command's reports) | route-4 |
 | hold at SS and FF | met | -385 ps at SS, -375 ps at FF, worst on scan inputs (same run) | route-4 |
-| synthesised logic cells | 150,000 | 145,320 (RTL 7be1b34) | synth-3 |
-| core outline | 1.6:1 at 54% | 272.86 x 168.48 um (1.62:1), 54.0% at the start (RTL 7be1b34) | synth-3 |
+| synthesised logic cells | 150,000 | 146,610 (RTL db8a78e) | route-6 |
+| core outline | 1.6:1 at 54% | 272.86 x 168.48 um (1.62:1), 54.3% at the start (RTL db8a78e) | route-6 |
 | Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 32.0%, 51.1% on the routed database | route-4 |
 | standard-cell leakage at TT | reported | 653.4 uW on the routed database, before any Vt recovery | route-4 |
 | static IR drop per rail | 2% | 3.40% on VDD, 3.09% on VSS, worst at the checkpoint memory | route-4 |
-| testbench, bit-exact against the model | pass | 14 of 14 runs pass (RTL 7be1b34) | synth-3 |
-| coverage (lines, branches) | 90% | pass, 9 of 9 items (RTL 628c6a9) | route-4 |
-| mutants caught (all, control) | 85%, 70% | pass, 2 of 2 items, four survivors (RTL 628c6a9) | route-4 |
+| testbench, bit-exact against the model | pass | 14 of 14 runs pass (RTL db8a78e) | route-6 |
+| coverage (lines, branches) | 90% | pass, 9 of 9 items (RTL db8a78e) | route-6 |
+| mutants caught (all, control) | 85%, 70% | pass, 2 of 2 items (RTL db8a78e) | route-6 |
 
 ## Running
 

@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+# planned logic cells with four f/g units per path, the count of the first synthesis at full size
+cells = 150000
 
 [limits]
 ir_drop_pct = 2.0
@@ -80,3 +81,8 @@ max = 1300
 figure = "slot_cycles"
 value = "bench_pair_cycles * 144"
 max = 491520
+
+# outline fixed at RTL freeze: 54% starting utilisation, about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 47900

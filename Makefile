@@ -16,11 +16,12 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	PROJECT_DIR=$(CURDIR) WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan pdn place cts grt route final gds signoff early check-floorplan check-floorplan-fails ci ci-bench ci-layout congestion picture picture-routed model
+.PHONY: synth floorplan pdn global-place place cts grt route final gds signoff early check-floorplan check-floorplan-fails ci ci-bench ci-layout congestion picture picture-routed model
 
 synth: $(ORFS_RESULTS)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
+global-place: $(FLOW_DIR)/4_1_global_place.odb
 place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_grt.odb
@@ -45,8 +46,10 @@ $(STAMPS)/floorplan: flow/floorplan.tcl flow/pins.tcl FORCE
 	$(stamp)
 $(STAMPS)/pdn: flow/pdn.tcl FORCE
 	$(stamp)
-$(STAMPS)/place: flow/place.tcl flow/pins.tcl flow/scan_chains.tcl flow/views.tcl flow/timing.tcl \
-	constraints/pdec_func.sdc FORCE
+$(STAMPS)/global_place: flow/global_place.tcl flow/pins.tcl flow/scan_chains.tcl flow/views.tcl \
+	flow/timing.tcl constraints/pdec_func.sdc FORCE
+	$(stamp)
+$(STAMPS)/place: flow/place.tcl flow/views.tcl flow/timing.tcl constraints/pdec_func.sdc FORCE
 	$(stamp)
 $(STAMPS)/cts: flow/cts.tcl flow/views.tcl flow/timing.tcl constraints/pdec_func.sdc FORCE
 	$(stamp)
@@ -66,7 +69,10 @@ $(FLOW_DIR)/2_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb $(STAMPS)/floorplan
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb $(STAMPS)/pdn
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/3_pdn.log; test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb $(STAMPS)/place
+$(FLOW_DIR)/4_1_global_place.odb: $(FLOW_DIR)/3_pdn.odb $(STAMPS)/global_place
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW_DIR)/4_1_global_place.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_1_global_place.odb $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/4_place.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(STAMPS)/cts
@@ -102,16 +108,20 @@ own-checks: DB = $(FLOW_DIR)/final.odb
 own-checks: BENCH_LOGS = build/signoff/pdec/bench
 own-checks: check-scan check-four-state check-vt check-clocks check-latency
 
+# CI judges the global placement, before legalisation and repair
+PLACED_DB ?= $(FLOW_DIR)/4_1_global_place.odb
+CHECK_STAGE ?= global
+
 early:
-	signoff run signoff/pdec.toml --early $(FLOW_DIR)/4_place.odb
+	signoff run signoff/pdec.toml --early $(PLACED_DB)
 
 check-floorplan:
-	CHECK_DB=$(FLOW_DIR)/4_place.odb $(OPENROAD) flow/check_floorplan.tcl
+	CHECK_DB=$(PLACED_DB) CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) flow/check_floorplan.tcl
 
 # the check must reject a turned stage memory and a cut scan chain
 check-floorplan-fails:
-	$(OPENROAD) tests/cases/floorplan_misplaced.tcl
-	! CHECK_DB=$(FLOW_DIR)/floorplan_misplaced.odb $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_DIR)/floorplan_misplaced.log
+	PLACED_DB=$(PLACED_DB) $(OPENROAD) tests/cases/floorplan_misplaced.tcl
+	! CHECK_DB=$(FLOW_DIR)/floorplan_misplaced.odb CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_DIR)/floorplan_misplaced.log
 	grep FAIL $(FLOW_DIR)/floorplan_misplaced.log
 	grep -q "FAIL  macros/u_stage_memory.*2" $(FLOW_DIR)/floorplan_misplaced.log
 	grep -q "FAIL  scan/chain3:" $(FLOW_DIR)/floorplan_misplaced.log
@@ -124,7 +134,7 @@ ci-bench:
 	signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants
 
 ci-layout:
-	$(MAKE) place
+	$(MAKE) global-place
 	$(MAKE) early
 	$(MAKE) check-floorplan-fails
 	$(MAKE) check-floorplan

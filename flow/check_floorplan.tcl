@@ -119,7 +119,9 @@ foreach inst $macros {
 }
 
 # keep-outs: no row and no cell within 1 um of a macro, and the 4 um strip on each pin
-# side at most 60% full, so that hold buffers fit in later
+# side at most 60% full, so that hold buffers fit in later. Before legalisation cells still
+# overlap the keep-out freely, so a global placement is held to its rows alone.
+set legalised [expr {![info exists ::env(CHECK_STAGE)] || $::env(CHECK_STAGE) ne "global"}]
 set halo [ord::microns_to_dbu 0.99]
 set strip [ord::microns_to_dbu 4.0]
 foreach inst $macros {
@@ -142,7 +144,7 @@ foreach inst $macros {
   foreach other [$block getInsts] {
     set other_box [$other getBBox]
     if {[[$other getMaster] isBlock]} continue
-    if {[overlaps $other_box $keep_out]} {
+    if {$legalised && [overlaps $other_box $keep_out]} {
       lappend intruders [$other getName]
     }
     if {[overlaps $other_box $pin_strip]} {

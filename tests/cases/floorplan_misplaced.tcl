@@ -1,4 +1,4 @@
-read_db $::env(FLOW_DIR)/4_place.odb
+read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 
 # stage memory 2 turned so that its pins face east, away from the centre

@@ -54,8 +54,9 @@ Results leave in the order in which the candidates arrived.
      - depth-first walk of the pruned tree, stage addresses and regions, checkpoint save
        and resume, decode cycle count
    * - ``path_unit`` (8)
-     - four f/g units (``FG_UNITS`` = 4), LLR registers for nodes of 8 and less, rate-0 and
-       repetition accumulators, special-node logic
+     - four f/g units (``FG_UNITS`` = 4) with both signs of g, LLR registers for nodes of 8
+       and less with their sign-1 copies, rate-0 and repetition accumulators,
+       least-reliable selection for rate-1 and SPC nodes, special-node logic
    * - ``read_crossbar``
      - eight 64-bit 8:1 read multiplexers from the stage memories, channel-buffer broadcast
    * - ``pointer_table``
@@ -63,7 +64,7 @@ Results leave in the order in which the candidates arrived.
        kept at the checkpoint
    * - ``metric_sorter``
      - 16 candidate metrics, all-to-all compare, best eight, normalisation, clone selects,
-       metrics and alive vector kept at the checkpoint
+       rate-0 metric update, metrics and alive vector kept at the checkpoint
    * - ``partial_sum_array``
      - 8 x 511 partial-sum flops, copied on clone
    * - ``info_bit_store``
@@ -195,11 +196,12 @@ Its type follows from F over those positions and is the first of these that appl
 * plain: any other mask.
 
 A node is special, that is evaluated as a whole, when m = 1, when it is rate-0 or
-repetition with m <= 128, or when it is rate-1 or SPC with m <= 8. Every other node is
+repetition with m <= 128, or when it is rate-1 or SPC with m <= 32. Every other node is
 split. Its F step gives the left child, the left child is walked, its G step gives the
 right child, and the right child is walked. The walk is depth first, left child first.
 ``infoset_gen`` answers the sequencer's node-type lookups, and the sequencer applies the
-size limits.
+size limits. The sequencer looks up the type of the operation after the next one, so no
+operation waits for a lookup.
 
 List decoding
 -------------
@@ -221,8 +223,8 @@ The F step of a node of size m with LLRs ``alpha`` gives the left child
 ``g(alpha_k, alpha_(k+m/2), beta_k)``, where ``beta`` is the codeword (partial sums) of the
 left child. Every path applies the steps to its own LLRs.
 
-Forks and singles
-~~~~~~~~~~~~~~~~~
+Forks and metric updates
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 A fork decides one information bit. Every alive path p has two candidates, one for each
 bit value u, with index ``x = 2p + u``, penalty ``pen(p, u)`` and candidate metric
@@ -232,17 +234,17 @@ path index, then to bit 0. The candidates of rank below 8 survive, and the alive
 becomes ``min(8, 2 * alive)``. New path k is the candidate of rank k. It copies all state
 of its parent p, applies the decision u, and gets ``PM_k = c(rank k) - c(rank 0)``.
 
-A single is used by rate-0 nodes. Every alive path has one candidate (p, 0) with penalty
-``pen(p)``, ranked in the same way. The alive count does not change, but the paths are
-reordered by metric, and ``PM_k = c(rank k) - c(rank 0)``.
+A rate-0 node updates the metrics without a fork. Every alive path p takes
+``c_p = min(4095, PM_p + pen(p))`` and then ``PM_p = c_p - min(c)``, the minimum taken over
+the alive paths. The paths keep their numbers and the alive count does not change.
 
 Special nodes
 ~~~~~~~~~~~~~
 
 Here ``alpha_0`` to ``alpha_(m-1)`` are the node LLRs of each path.
 
-* rate-0: a single with ``pen = sum of |alpha_j| over alpha_j < 0``. The codeword is all
-  zeros, and the node has no information bits.
+* rate-0: a metric update with ``pen = sum of |alpha_j| over alpha_j < 0``. The codeword
+  is all zeros, and the node has no information bits.
 * repetition: a fork with ``pen(p, 0) = sum of |alpha_j| over alpha_j < 0`` and
   ``pen(p, 1) = sum of alpha_j over alpha_j > 0``. The codeword is m copies of u, and u is
   the one information bit (position i+m-1).
@@ -262,7 +264,13 @@ Here ``alpha_0`` to ``alpha_(m-1)`` are the node LLRs of each path.
   parity).
 
 ``G_m`` is the Kronecker power of ``[[1, 0], [1, 1]]`` of order log2 m, over GF(2). A
-special node of size 1 is a rate-0 or rate-1 node by these rules.
+special node of size 1 is a rate-0 or rate-1 node by these rules. A rate-1 node of size 1
+has the penalties of a repetition node of size 1.
+
+The rate-1 and SPC rules fork on the ``min(L - 1, m)`` and ``min(L, m) - 1`` least reliable
+bits, as fast list decoders of polar codes do, and they apply unchanged to nodes of 16 and
+32. A node decoded this way does not give exactly the list that splitting it into smaller
+nodes gives, so the limit of 32 is part of the function.
 
 Partial sums and information bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,12 +324,20 @@ registers and special-node state, the information bits and the partial sums. The
 sums are copied through an 8:1 multiplexer per bit one cycle after the fork, outside the
 loop.
 
+A rate-0 node does not enter the loop. The sorter's metric update takes its penalty totals
+in three pipelined cycles: the saturated sums ``c_p``, their minimum over the alive paths,
+and the subtraction, which writes the metrics. No path is copied, so the walk goes on while
+the update runs, and only the next fork and the next update wait for the new metrics.
+
 The stage memories follow the paths without copying. All paths work on one node at a time,
 so they read the same stage address in a cycle. A path reads through the crossbar from the
 memory that its pointer names, and two children of one parent read the same word in the
 same cycle, which the crossbar broadcasts. Every path writes only its own memory, and the
-pointer of the written stage then names the path itself. A step reads one stage and
-writes the one below, so a memory never sees a read and a write of one address together.
+pointer of the written stage then names the path itself. A step may read a word that the
+step before it is still writing. The sequencer then issues the read either in the cycle in
+which the word is in the write register, which the path unit forwards, or two cycles later
+at the earliest, so a memory never sees a read and a write of one address together (see
+Decoder pipeline).
 
 Stage memory layout
 ~~~~~~~~~~~~~~~~~~~
@@ -331,7 +347,8 @@ words 0, 32, 48, 56 and 60. This is 62 words, 32 + 16 + 8 + 4 + 2 at eight LLRs 
 and it fits a region of 64 words, region A (words 0 to 61) or region B (words 64 to 125).
 A decode writes region A until its checkpoint and region B after it (see below). Nodes of
 8 and less are held in path-unit registers, which are copied on clone like the rest of the
-path state.
+path state. Each of these registers has a sign-1 copy for the right child that a merged
+pass forms in both signs.
 
 Second decode
 -------------
@@ -355,8 +372,9 @@ otherwise the ancestor of v with 16 positions, so that the LLRs of c are in a st
 memory. The root is never special at these sizes, so c is at most a child of the root.
 Its first position is d. If c is the root's left child, d = 0 and no partial sums or
 information bits are kept. If it is the root's right child, d = N/2. With the NR
-reliability sequence neither occurs: c has 16 positions at N = 128, 16 or 32 at N = 256
-and 16 to 128 at N = 512.
+reliability sequence neither occurs: c has 16 or 32 positions at N = 128 and N = 256, and
+16 to 128 at N = 512. The smaller set treats c as an SPC node of 16 or 32 in 24 of the
+pairs of sizes.
 
 The sequencer finds c during the first decode. At the end of every step into a child of
 16 or more, it takes the child's type in both sets and asks ``infoset_gen`` whether the
@@ -367,7 +385,10 @@ Checkpoint
 ~~~~~~~~~~
 
 The checkpoint is taken when the step of c's parent has written c's LLRs, before c's own
-operation. The path metrics (normalised), the alive vector, the pointers and each path's
+operation. The accumulators form the rate-0 and repetition totals of c in that step
+whatever c's type in the first set, and the step waits until they are free. A pass that
+forms both children of c's parent at once is not used when c is one of them, so that c's
+LLRs reach the stage memory and its totals are formed. The path metrics (normalised), the alive vector, the pointers and each path's
 rate-0 and repetition penalty totals of c are kept in flops. Stage writes go to region B
 from then on, and a stage is read from region B once it has been written there since the
 checkpoint. Region A is not written again before the resume, so the LLRs of c and of its
@@ -389,7 +410,10 @@ alive path, these words to ``u_psum_checkpoint``:
      - the I information bits decided before d
 
 The stall is ``(ceil(b / 64) + ceil(I / 64)) * L_c`` cycles, where ``L_c`` is the number
-of alive paths at c (1, 2, 4 or 8), and depends on the descriptor alone. Every other
+of alive paths at c (1, 2, 4 or 8), and depends on the descriptor alone. The save starts
+when the select stage has passed the last word of c's parent step and the metrics are
+final, since the rotation moves the rows that a G step takes its beta from. No save and no
+drain occur when both counts are zero. Every other
 ancestor slot that has decoded bits before d holds a part of the kept slot, and it is
 filled from the same words at the resume. The codewords of the left siblings on the way to
 c are not kept, since no G step after the resume reads them. The information bits are
@@ -406,72 +430,170 @@ rotation, at most 35 cycles, within ``K_CRC``. The kept slot's words and the par
 that the lower slots hold are written, and the rest of each row is cleared. The resumed
 decode starts in the cycle after ``crc_done``. In its first cycle the metrics, alive vector,
 pointers and penalty totals return from their flops, and stage reads go to region A again
-while writes stay in region B. The information bits are read back next, in
-``ceil(I / 64) * L_c + K_RESTORE`` cycles, because the CRC check reads the first decode's
-bits until it ends. The decode then enters c with the smaller set as if c's parent step
-had just ended, and walks on to the end of the tree.
+while writes stay in region B. The information bits are read back from the next cycle on,
+in ``ceil(I / 64) * L_c + K_RESTORE`` cycles, because the CRC check reads the first
+decode's bits until it ends. The decode enters c with the smaller set as if c's parent
+step had just ended, and walks on to the end of the tree. Steps and rate-0 updates run
+during the read-back, and the first clone waits for its end.
 
-Schedule and latency
---------------------
+If c is a rate-1 or SPC node of the smaller set, its least-reliable list was never formed,
+since the first decode split c or treated it otherwise. The resumed decode then reads c's
+words from region A twice, ``m/4`` reads in all, and passes the low halves and then the high
+halves through the f units with the other operand at +127 (``f(127, x) = x``), so that the
+selection takes c's LLRs in position order. A rate-0 or repetition c takes the kept
+totals instead.
 
-The decoder runs one operation at a time, and each operation takes a number of cycles set
-by its kind and node size alone. A decode of one information set therefore always takes
-the same number of cycles, and the latency of a result depends on the descriptor alone,
-not on the LLRs or on which paths survive. The reference model (``model/schedule.py``)
-computes this schedule, and the RTL follows it cycle for cycle.
+Decoder pipeline
+----------------
+
+The sequencer issues the operations of the walk in order, one read a cycle, with the
+type of every node known an operation ahead. A step's first read follows the previous
+step's last read in the next cycle unless one of the rules below holds it back, so
+consecutive F and G steps overlap in the pipeline. A special node takes its LLRs as they
+leave the select stage of the step that forms them, and its first fork follows that
+step's last word by a fixed number of cycles. Every latency is set by the kind and size
+of the operations alone.
+
+Step pipeline
+~~~~~~~~~~~~~
+
+Each word of a step passes these stages, counted from its read cycle t. A parent of 16
+and more is read from a stage memory (the root from the channel buffer), eight LLRs a
+word, four f/g units a path.
 
 .. list-table::
    :header-rows: 1
 
-   * - operation
-     - cycles
-   * - F or G step, parent size m >= 32 (stage memory or channel buffer to stage memory)
-     - ``m/8 + K_STEP``
-   * - F or G step, parent size 16 (into the size-8 registers)
-     - ``2 + K_STEP16``
-   * - F or G step, parent size 8 and less (registers to registers)
-     - ``K_SREG``
-   * - rate-0 node, m >= 16 or m <= 8
-     - ``K_R0M`` or ``K_R0R``
-   * - repetition node, m >= 16 or m <= 8
-     - ``K_REPM`` or ``K_REPR``
-   * - rate-1 node (m <= 8)
-     - ``K_R1 + 2 * min(7, m)``
-   * - SPC node (4 <= m <= 8)
-     - ``K_SPC + 2 * (min(8, m) - 1)``
-   * - start and end of a decode
-     - ``K_DSTART``, ``K_DEND``
-   * - CRC check and selection over all 164 ``PI_max`` entries, from the end of a decode
-       to its result being queued
-     - ``K_CRC``
-   * - input, from the last beat to the decode start
-     - ``K_IN``
-   * - result output, from a result being queued to ``res_valid`` rising
-     - ``K_OUT``
-   * - error results, from the decode start to both results being queued
-     - ``K_ERROR``
-   * - from the first result being queued to the second decode's start
-     - ``K_RESTART``
-   * - checkpoint stall of the first decode
-     - ``(ceil(b / 64) + ceil(I / 64)) * L_c``
-   * - information-bit restore of the resumed decode, I > 0
-     - ``ceil(I / 64) * L_c + K_RESTORE``
+   * - cycle
+     - stage
+     - action
+   * - t
+     - read
+     - the same address to every stage memory, or to the channel buffer for the root
+   * - t + ``K_READ``
+     - f/g
+     - crossbar select by the path's pointer, four f outputs or four g outputs in both
+       signs (``sat(b + a)`` and ``sat(b - a)``), registered
+   * - t + ``K_READ`` + ``K_FG``
+     - select (X)
+     - beta from ``partial_sum_array`` picks the sign of each g lane. The selected four
+       LLRs go to the write register, to the accumulators and to the least-reliable
+       selection. A parent of 16 loads the child's registers at the end of this cycle.
+   * - X + ``K_WRITE``
+     - write
+     - half-word write of the stage memory at the end of the cycle
 
-A rate-0 or repetition node of 16 and more takes its penalties from accumulators that sum
-the node's LLRs while the parent's step produces them. The decode cycle count D of an
-information set is ``K_DSTART`` plus the sum over its operations plus ``K_DEND``. The
-partial-sum merge at the end of a node and the node-type lookups take no cycles of their
-own.
+A step of a parent of 8 and less (register step) reads the path's registers, computes in
+its f/g units and loads the child's registers ``K_REG`` cycles after its read.
 
-With two different sizes the first decode also stalls at its checkpoint, and the second
-decode resumes there:
+A parent whose left child is special is read once for both children when its left child
+is rate-0, or when the parent has 16 positions or less (``FOLD_LIMIT``). Each word then
+gives the left child's f outputs to its streaming unit and the right child's g outputs. For
+a rate-0 left child beta is zero and the g outputs are final. For any other left child of
+a parent of 16 or less, both signs of g are kept in the child's registers and their sign-1
+copies. They follow the clones of the left child's forks, and the clone of its last fork
+loads each lane of the right child from the sign that the new path's codeword bit picks.
+The G step itself then takes no cycle. A parent of 32 and more whose right child also
+uses the accumulators is not read this way, nor a parent whose child is the checkpoint
+node.
 
-* D1 = ``K_DSTART`` + the sum over the first set's operations + the checkpoint stall +
-  ``K_DEND``
-* D2 = ``K_DSTART`` + the information-bit restore (0 when I = 0) + the sum over the
-  second set's operations from c on + ``K_DEND``
+Special-node units
+~~~~~~~~~~~~~~~~~~
 
-With equal sizes D1 has no stall and there is no D2.
+Every path unit has two streaming units, which take four LLRs a cycle from the select
+stage or from the registers that a register step or a folded G step loads. V is the cycle
+in which the node's last four LLRs are there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - nodes
+     - stages
+     - first compare
+   * - accumulators
+     - rate-0, repetition, rate-1 of one bit
+     - lane sums of the negative and the positive LLRs, running totals
+     - ``V + K_ACC``
+   * - least-reliable selection
+     - rate-1 of 2 to 32, SPC of 4 to 32
+     - magnitudes, hard decisions and parity; rank merge of the four new entries into the
+       list of the eight least reliable; penalties of the first fork
+     - ``V + K_SELECT``
+
+The rank merge keeps the list sorted by magnitude. An entry already in the list goes ahead
+of a new entry of equal magnitude, and new entries keep their lane order, so ties go to the
+lower position because positions arrive in ascending order. Each cycle compares the four
+new magnitudes with the eight in the list and with each other (38 comparators of 7 bits),
+counts each entry's rank and multiplexes the eight lowest into the list. The SPC parity is
+the running XOR of the hard decisions, and its least reliable bit is the list's first
+entry. The hard decisions of a node of up to 32 form the path's codeword register, which
+the forks then change and the clones copy.
+
+A first compare also waits for the cycle after the previous select and for the metrics of
+a pending rate-0 update. A rate-0 node's update starts at ``V + K_ACC``, at least two
+cycles after the last select, and writes the metrics ``K_ZERO`` cycles later (see Metric
+loop). A forking node's forks
+are ``K_FORK`` cycles apart, each a compare and a select cycle, and the clone copies follow
+in the ``K_CLONE`` cycle after each select. The information bits of a node are written
+``INFO_WIDTH`` bits a cycle from its last clone on, so a node of 32 takes four cycles.
+
+Hazards at node boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S is the cycle of a node's last select, X the select stage of a word, t a read cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hazard
+     - rule
+   * - a step after a fork reads through pointers that the clone copies at S + 1
+     - its first read may be in cycle S. The crossbar takes each new path's pointer from
+       its parent's entry by the parent index, which is registered at the end of S.
+   * - a G step's beta depends on the last fork
+     - the select stage of its first word is at S + 2 at the earliest, when the merged
+       partial sums are registered. The g outputs wait in both signs.
+   * - a register step after a fork reads registers that the clone loads
+     - it reads in S + 2 at the earliest. A folded G step loads its child at the clone.
+   * - a read of a word that the previous step writes (parent of 32, child of 16)
+     - the read is issued in cycle X of the word, and the path unit forwards the half word
+       from the write register, or in X + 2 or later. It is never issued in X + 1, when the
+       memory would read and write the address at the same edge.
+   * - a stream into a unit that still holds the previous node's totals or list
+     - the new totals are written after the previous node's first compare, or after its
+       rate-0 update has taken them. The new list is written no earlier than the compare
+       of the previous node's last fork, whose penalties were formed a cycle before.
+   * - a rate-0 update and the clone before it
+     - the update starts at S + 2 at the earliest. The next fork and the next update wait
+       for its metrics.
+   * - a G step whose left child is rate-0 and the slot that the rate-0 node clears
+     - the G step takes beta = 0 and does not read ``partial_sum_array``, since it may pass
+       its select stage before the update cycle in which the rate-0 node clears the slot.
+       Every later merge into that slot follows the clear, because the next fork waits
+       for the update.
+   * - the information bits of a node of 16 or 32 and the next clone
+     - the next clone follows the last information-bit write. With the NR sequence this
+       only lengthens the end of a decode whose last node has 32 positions.
+   * - the checkpoint save and the steps around it
+     - see Checkpoint and Resume.
+
+Schedule and latency
+--------------------
+
+A decode starts in cycle 0, and its first read is in cycle ``K_DSTART``. It ends
+``K_DEND`` cycles after the latest of the last node's clone, its last information-bit
+write and the last metric update. Its cycle count D depends on the information set alone,
+and on the checkpoint for a decode with two sizes, not on the LLRs or on which paths
+survive. The reference model (``model/schedule.py``) places every read, update and fork
+with these rules, and the RTL follows it cycle for cycle.
+
+* D1, the first decode: the walk of the larger set, with the checkpoint save of
+  ``(ceil(b / 64) + ceil(I / 64)) * L_c`` cycles on entry to c.
+* D2, the resumed decode: the walk of the smaller set from c on. Its clones wait for the
+  information-bit restore of ``ceil(I / 64) * L_c + K_RESTORE`` cycles (none when I = 0).
+
+With equal sizes D1 has no save and there is no D2.
 
 A decode starts at the latest of three times: ``K_IN`` cycles after the edge that accepts
 the candidate's last beat, the cycle in which the decoder becomes free, and the cycle in
@@ -489,9 +611,9 @@ cycles from the edge that accepts the candidate's last beat to the edge at which
   of an invalid candidate or from the ``llr_sop`` beat that interrupts a candidate
 
 A candidate with two different sizes occupies the decoder for ``D1 + D2 + 2 * K_CRC``
-cycles. The values of the
-constants, set from the RTL's pipeline, and the decode cycles and latencies of every valid
-descriptor are listed in :doc:`latency_table`, which the model generates.
+cycles. The values of the constants, set from the RTL's pipeline, and the decode cycles and
+latencies of every valid descriptor are listed in :doc:`latency_table`, which the model
+generates.
 
 The decoder is to meet these bounds: a full decode at N = 512 and K = 164 in at most 1,100
 cycles, a resumed decode in at most 660, a first-result latency at N = 512 of at most
@@ -680,11 +802,19 @@ pair of equal low bits of A and K, where the RTL has two.
 Not built yet
 -------------
 
-* Rate-1 and SPC nodes are special only up to size 8 (planned 32), and F and G steps are
-  not overlapped. Without them the full decode, the resumed decode and the first-result
-  latency at N = 512 exceed their bounds. The first differing node often lies early in the
-  tree, so a resumed decode can still walk most of it. The figures are in
-  :doc:`latency_table`.
+* The decoder pipeline of this specification in the RTL. The RTL still treats rate-1 and
+  SPC nodes as special up to size 8, reorders the paths at rate-0 nodes, and runs one
+  operation at a time, and the committed test vectors and :doc:`latency_table` follow
+  that schedule. With it, the full decode, the resumed decode and the first-result latency
+  at N = 512 exceed their bounds.
+* The resumed-decode bound. The schedule of this specification gives a full decode of 905
+  cycles at N = 512 and K = 164 (947 with the checkpoint save), a first-result latency of at
+  most 1,073 and a worst resumed decode of 706 cycles (E = 432, A1 = 129, A2 = 131). Of the
+  24,768 pairs of sizes at N = 512, 1,107 resume in more than 660 cycles. All but one have
+  their checkpoint at position 128 or 176, so the resumed decode walks nearly all of a
+  dense tree. For the worst pairs (K2 = 153 or 154, checkpoint at 176) that is 378 read
+  cycles and 102 forks, a floor of 582 cycles, plus about three cycles of pipeline latency
+  at each of its 42 nodes.
 * A clean routed database. The flow runs to the GDS (``flow/cts.tcl``,
   ``flow/global_route.tcl``, ``flow/detail_route.tcl``, ``flow/finish.tcl``, ``make gds``),
   but the detailed router runs one pass, and the database it writes has 231,932 markers on

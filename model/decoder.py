@@ -7,8 +7,9 @@ With two sizes the first decode keeps a copy of its list state at the checkpoint
 second decode resumes from that copy, as the RTL does.
 
 `python3 -m model.decoder SET INDEX [--llrs]` decodes candidate INDEX of
-tests/cases/SET.beats.hex and prints its trace: every operation with its start cycle in the
-decode, the checkpoint, every fork with candidate metrics (index 2p+u), ranks and survivors
+tests/cases/SET.beats.hex (or DIR/SET.beats.hex with --cases DIR) and prints its trace: every
+operation with its start cycle in the decode, the checkpoint, every rate-0 metric update, every
+fork with its compare cycle, candidate metrics (index 2p+u), ranks and survivors
 (parent.u=metric), and the path selection. --llrs adds every path's node LLRs.
 """
 
@@ -19,8 +20,7 @@ from model.polar import (PUNCTURING, REPETITION, SHORTENING, check_descriptor,
                          describe, expected_parity, interleaver_pattern, polar_transform,
                          subblock_index)
 from model.schedule import (COMBINE, F_STEP, G_STEP, LIST_SIZE, RATE0, RATE1,
-                            REPETITION_NODE, SPC, TIMING, TYPE_NAMES, checkpoint,
-                            operation_cycles, program)
+                            REPETITION_NODE, SPC, TYPE_NAMES, checkpoint, program, timeline)
 
 LLR_LIMIT = 127
 METRIC_LIMIT = 4095
@@ -113,7 +113,10 @@ class ListDecoder:
         self.paths = [root]
         self.metrics = [0]
         self.trace = trace
-        self.cycle = TIMING["K_DSTART"]
+        self.cycle = 0
+        self.times = None
+        self.index = 0
+        self.fork_number = 0
 
     def rank(self, penalties):
         """Candidates of all paths, sorted by (metric, index); penalties[p] = {u: penalty}."""
@@ -130,10 +133,11 @@ class ListDecoder:
         decisions = [(x >> 1, x & 1) for _, x in survivors]
         self.paths = [self.paths[p].copy() for p, _ in decisions]
         self.metrics = [c - base for c, _ in survivors]
+        self.fork_number += 1
         if self.trace is not None:
             self.trace.append({
-                "event": "fork" if step is not None else "single",
-                "cycle": self.cycle,
+                "event": "fork",
+                "cycle": self.times.forks[self.index][self.fork_number - 1],
                 "node": (operation.stage, operation.position),
                 "type": TYPE_NAMES[operation.kind],
                 "step": step,
@@ -145,9 +149,6 @@ class ListDecoder:
 
     def fork(self, penalties, operation, step):
         return self.select(self.rank([{0: p0, 1: p1} for p0, p1 in penalties]), operation, step)
-
-    def single(self, penalties, operation):
-        return self.select(self.rank([{0: p} for p in penalties]), operation, None)
 
     def state(self):
         return [path.copy() for path in self.paths], list(self.metrics)
@@ -162,47 +163,55 @@ class ListDecoder:
         decoder.paths = [path.copy() for path in paths]
         decoder.metrics = list(metrics)
         decoder.trace = trace
-        decoder.cycle = TIMING["K_DSTART"] + point.restore()
+        decoder.cycle = 0
+        operations = program(mask)[point.second_index:]
+        decoder.times = timeline(operations, decoder.stages, restore=point.restore())
         if trace is not None:
-            trace.append({"event": "resume", "cycle": decoder.cycle,
-                          "node": (point.stage, point.position), "alive": point.alive})
-        decoder.run(program(mask)[point.second_index:])
+            trace.append({"event": "resume", "cycle": 0, "node": (point.stage, point.position),
+                          "alive": point.alive, "restore": point.restore()})
+        decoder.run(operations)
         return decoder
 
     def run(self, operations=None, point=None):
         """Runs the operations (default: the whole program). With a checkpoint, returns the
-        list state on entry to the checkpoint node, after which the decode stalls for the save."""
+        list state on entry to the checkpoint node, where the decode stalls for the save."""
         if operations is None:
             operations = program(self.mask)
+        if self.times is None:
+            save_index = None if point is None else point.first_index
+            stall = 0 if point is None else point.stall
+            self.times = timeline(operations, self.stages, save_index=save_index, stall=stall)
         kept = None
         for index, operation in enumerate(operations):
+            self.index = index
+            self.fork_number = 0
             if point is not None and index == point.first_index:
                 kept = self.state()
                 if self.trace is not None:
-                    self.trace.append({"event": "checkpoint", "cycle": self.cycle,
+                    save = self.times.save
+                    self.trace.append({"event": "checkpoint",
+                                       "cycle": self.times.starts[index] if save is None else save,
                                        "node": (point.stage, point.position),
                                        "alive": point.alive, "stall": point.stall})
-                self.cycle += point.stall
             self.operation(operation)
-        self.cycle += TIMING["K_DEND"]
+        self.cycle = self.times.cycles
         return kept
 
     def operation(self, operation):
         if self.trace is None or operation.kind == COMBINE:
             self.execute(operation)
+            return
+        event = {"event": "op", "cycle": self.times.starts[self.index],
+                 "kind": TYPE_NAMES.get(operation.kind, operation.kind),
+                 "node": (operation.stage, operation.position),
+                 "alive": len(self.paths)}
+        self.trace.append(event)
+        if operation.kind in (F_STEP, G_STEP):
+            self.execute(operation)
+            event["llrs"] = [list(path.alpha[operation.stage - 1]) for path in self.paths]
         else:
-            event = {"event": "op", "cycle": self.cycle,
-                     "kind": TYPE_NAMES.get(operation.kind, operation.kind),
-                     "node": (operation.stage, operation.position),
-                     "alive": len(self.paths)}
-            self.trace.append(event)
-            if operation.kind in (F_STEP, G_STEP):
-                self.execute(operation)
-                event["llrs"] = [list(path.alpha[operation.stage - 1]) for path in self.paths]
-            else:
-                event["llrs"] = [list(path.alpha[operation.stage]) for path in self.paths]
-                self.execute(operation)
-        self.cycle += operation_cycles(operation)
+            event["llrs"] = [list(path.alpha[operation.stage]) for path in self.paths]
+            self.execute(operation)
 
     def execute(self, operation):
         s = operation.stage
@@ -236,11 +245,18 @@ class ListDecoder:
             raise ValueError(kind)
 
     def rate0(self, operation):
+        # paths keep their numbers, and the metrics are normalised to the minimum
         s = operation.stage
         penalties = [sum(-a for a in path.alpha[s] if a < 0) for path in self.paths]
-        self.single(penalties, operation)
+        candidates = [min(METRIC_LIMIT, pm + pen) for pm, pen in zip(self.metrics, penalties)]
+        base = min(candidates)
+        self.metrics = [c - base for c in candidates]
         for path in self.paths:
             path.beta[s] = [0] * operation.size
+        if self.trace is not None:
+            self.trace.append({"event": "update", "cycle": self.times.starts[self.index],
+                               "node": (operation.stage, operation.position),
+                               "penalties": penalties, "metrics": list(self.metrics)})
 
     def repetition(self, operation):
         s = operation.stage
@@ -419,20 +435,26 @@ def format_trace(trace, llrs=False):
             if llrs:
                 for p, values in enumerate(event["llrs"]):
                     lines.append(f"         path {p}: {' '.join(str(v) for v in values)}")
-        elif kind in ("fork", "single"):
+        elif kind == "fork":
             stage, position = event["node"]
             ordered = sorted(event["metrics"].items())
             metrics = " ".join(f"{x}:{c}/r{event['ranks'][x]}" for x, c in ordered)
             survivors = " ".join(f"{p}.{u}={pm}" for p, u, pm in event["survivors"])
-            step = "" if event["step"] is None else f" t{event['step']}"
-            lines.append(f"{event['cycle']:6d}   {kind} {event['type']}{step} at {position} "
+            lines.append(f"{event['cycle']:6d}   fork {event['type']} t{event['step']} at {position} "
                          f"size {1 << stage}: {metrics} -> {survivors}")
+        elif kind == "update":
+            stage, position = event["node"]
+            penalties = " ".join(str(x) for x in event["penalties"])
+            metrics = " ".join(str(x) for x in event["metrics"])
+            lines.append(f"{event['cycle']:6d}   update rate0 at {position} size {1 << stage}: "
+                         f"penalties {penalties} -> metrics {metrics}")
         elif kind == "select":
             paths = " ".join(f"{p}:pm{pm}/crc{c}/rnti{r}" for p, pm, c, r in event["paths"])
             lines.append(f"{event['cycle']:6d} select {paths} -> path {event['chosen']}")
         elif kind in ("checkpoint", "resume"):
             stage, position = event["node"]
-            stall = f" stall {event['stall']}" if kind == "checkpoint" else ""
+            stall = (f" stall {event['stall']}" if kind == "checkpoint"
+                     else f" restore {event['restore']}")
             lines.append(f"{event['cycle']:6d} {kind} size {1 << stage} at {position} "
                          f"alive {event['alive']}{stall}")
         elif kind == "decode":
@@ -443,17 +465,23 @@ def format_trace(trace, llrs=False):
 
 
 def main(argv):
-    from model.vectors import read_candidates
-    name, index = argv[1], int(argv[2])
-    show_llrs = "--llrs" in argv[3:]
-    candidates = read_candidates(name)
-    desc, llrs = candidates[index]
+    import argparse
+    import pathlib
+
+    from model.vectors import CASES, read_candidates
+    parser = argparse.ArgumentParser(prog="model.decoder")
+    parser.add_argument("set")
+    parser.add_argument("index", type=int)
+    parser.add_argument("--llrs", action="store_true")
+    parser.add_argument("--cases", type=pathlib.Path, default=CASES)
+    args = parser.parse_args(argv[1:])
+    desc, llrs = read_candidates(args.set, args.cases)[args.index]
     print(describe(desc))
     trace = []
     for result in decode_candidate(desc, llrs, trace):
         print(f"result index {result.index} crc {result.crc_ok} rnti {result.rnti_ok} "
               f"error {result.error} word {result.pack():040x}")
-    print(format_trace(trace, show_llrs))
+    print(format_trace(trace, args.llrs))
     return 0
 
 

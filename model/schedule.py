@@ -1,13 +1,14 @@
 """Pruned-tree program and exact cycle schedule of the decoder.
 
 `program(mask)` lists the decoder's operations for one information mask; the decoder runs
-that list and the RTL sequencer issues it in the same order. `checkpoint(first, second)`
-places the checkpoint of a candidate with two sizes, where the first decode saves its list
-state and the second decode resumes. `candidate_timing(desc)` gives the decode cycles and
-result latencies of one descriptor. `python3 -m model.schedule` scans every valid
-descriptor and rewrites doc/latency_table.rst.
+that list and the RTL sequencer issues it in the same order. `timeline(...)` places every
+operation in the decoder's pipeline and gives the decode cycles. `checkpoint(first, second)`
+places the checkpoint of a candidate with two sizes. `candidate_timing(desc)` gives the decode
+cycles and result latencies of one descriptor. `python3 -m model.schedule [--out DIR]` scans
+every valid descriptor and writes latency_table.rst (default doc/).
 """
 
+import argparse
 import pathlib
 import sys
 from functools import lru_cache
@@ -16,17 +17,18 @@ from typing import NamedTuple
 from model.polar import (A_MAX, A_MIN, CRC_LENGTH, MODE_NAMES, VALID_E, Descriptor,
                          check_descriptor, code_log2n, information_mask, rate_matching_mode)
 
-# cycle constants, set from the RTL pipeline
+# pipeline latencies and cycle constants, set from the RTL
 TIMING = {
-    "K_STEP": 2,
-    "K_STEP16": 2,
-    "K_SREG": 2,
-    "K_R0M": 5,
-    "K_R0R": 5,
-    "K_REPM": 5,
-    "K_REPR": 5,
-    "K_R1": 4,
-    "K_SPC": 4,
+    "K_READ": 1,
+    "K_FG": 1,
+    "K_WRITE": 1,
+    "K_REG": 1,
+    "K_ACC": 2,
+    "K_SELECT": 3,
+    "K_ZERO": 3,
+    "K_FORK": 2,
+    "K_CLONE": 1,
+    "INFO_WIDTH": 8,
     "K_DSTART": 1,
     "K_DEND": 2,
     "K_CRC": 85,
@@ -49,13 +51,17 @@ WORD_BITS = 64
 
 RATE0_LIMIT = 128
 REPETITION_LIMIT = 128
-RATE1_LIMIT = 8
-SPC_LIMIT = 8
+RATE1_LIMIT = 32
+SPC_LIMIT = 32
 LIST_SIZE = 8
+
+# largest parent whose right child is formed in both signs during the left child's forks
+FOLD_LIMIT = 16
 
 F_STEP = "F"
 G_STEP = "G"
 COMBINE = "C"
+STEPS = (F_STEP, G_STEP)
 
 
 class Operation(NamedTuple):
@@ -118,6 +124,10 @@ def program(mask, limits=None):
     return tuple(operations)
 
 
+def is_node(operation):
+    return operation.kind not in STEPS and operation.kind != COMBINE
+
+
 def fork_count(operation):
     size = operation.size
     if operation.kind == REPETITION_NODE:
@@ -129,33 +139,291 @@ def fork_count(operation):
     return 0
 
 
-def operation_cycles(operation, timing=TIMING):
-    size = operation.size
-    kind = operation.kind
-    if kind in (F_STEP, G_STEP):
-        if size >= 32:
-            return size // 8 + timing["K_STEP"]
-        if size == 16:
-            return 2 + timing["K_STEP16"]
-        return timing["K_SREG"]
-    if kind == COMBINE:
-        return 0
-    if kind == RATE0:
-        return timing["K_R0M"] if size >= 16 else timing["K_R0R"]
-    if kind == REPETITION_NODE:
-        return timing["K_REPM"] if size >= 16 else timing["K_REPR"]
-    if kind == RATE1:
-        assert size <= 8
-        return timing["K_R1"] + 2 * min(7, size)
-    if kind == SPC:
-        assert 4 <= size <= 8
-        return timing["K_SPC"] + 2 * (min(8, size) - 1)
-    raise ValueError(kind)
+def information_bits(operation):
+    if operation.kind == REPETITION_NODE:
+        return 1
+    if operation.kind == RATE1:
+        return operation.size
+    if operation.kind == SPC:
+        return operation.size - 1
+    return 0
+
+
+def uses_accumulators(operation):
+    # a rate-1 node of one bit is a repetition node of one bit, with the same penalties
+    return operation.kind in (RATE0, REPETITION_NODE) or (operation.kind == RATE1
+                                                         and operation.size == 1)
+
+
+def merged_steps(operations, save_index=None):
+    """F steps whose pass also forms the G step's outputs, mapped to that G step: parents whose
+    left child is rate-0 (beta is zero), and parents up to FOLD_LIMIT whose left child is
+    special (both signs, selected at the left child's last clone). Neither child may be the
+    checkpoint node, whose LLRs and penalty totals are kept."""
+    merged = {}
+    for index in range(len(operations) - 3):
+        step = operations[index]
+        left = operations[index + 1]
+        if step.kind != F_STEP or not is_node(left) or save_index in (index + 1, index + 3):
+            continue
+        right = operations[index + 3]
+        if left.kind == RATE0:
+            # a right child in the stage memory streams from the same pass as the left one
+            if step.size > FOLD_LIMIT and is_node(right) and uses_accumulators(right):
+                continue
+            merged[index] = index + 2
+        elif step.size <= FOLD_LIMIT:
+            merged[index] = index + 2
+    return merged
+
+
+class Timeline(NamedTuple):
+    """First issue, metric update or first compare of each operation (None for combines), the
+    compare cycles of each node's forks, the first cycle of the checkpoint save and the decode
+    cycles."""
+    starts: tuple
+    forks: tuple
+    save: object
+    cycles: int
+
+
+class Walk:
+    def __init__(self, operations, log2n, timing, save_index, stall, restore):
+        self.operations = operations
+        self.log2n = log2n
+        self.timing = timing
+        self.save_index = save_index
+        self.stall = stall
+        self.merged = merged_steps(operations, save_index)
+        self.folded = {g: f for f, g in self.merged.items()}
+        self.fetch = timing["K_READ"] + timing["K_FG"]
+        start = timing["K_DSTART"]
+        self.issue_free = start
+        self.select_free = 0
+        self.fg_busy = set()
+        self.written = {}
+        self.registers = {}
+        self.feed = None
+        self.hold = None
+        self.last_select = None
+        self.beta_ready = 0
+        self.sorter_free = start
+        self.update_free = start
+        self.metrics_ready = 0
+        self.info_done = 0
+        self.clones_from = start
+        self.accumulators_taken = 0
+        self.selection_done = 0
+        self.end = start
+        self.save = None
+        self.starts = [None] * len(operations)
+        self.forks = [()] * len(operations)
+        if restore is not None:
+            self.resume(restore)
+
+    def resume(self, restore):
+        # the information bits rotate back through row 0 while steps already run
+        timing = self.timing
+        start = timing["K_DSTART"]
+        self.clones_from = start + restore
+        first = self.operations[0]
+        if not is_node(first):
+            return
+        if uses_accumulators(first):
+            self.feed = start - timing["K_ACC"]
+            return
+        # rate-1 or SPC at the checkpoint node: its LLRs pass from region A through the f
+        # units (other operand +127), low halves first, so that positions arrive in order
+        issues = 2 * (first.size // 8)
+        t0 = self.issue_free
+        while any(t0 + w + timing["K_READ"] in self.fg_busy for w in range(issues)):
+            t0 += 1
+        self.occupy(t0, issues)
+        self.feed = t0 + issues - 1 + self.fetch
+
+    def occupy(self, t0, issues):
+        for w in range(issues):
+            self.fg_busy.add(t0 + w + self.timing["K_READ"])
+        self.issue_free = t0 + issues
+        self.select_free = t0 + issues - 1 + self.fetch + 1
+
+    def run(self):
+        for index, operation in enumerate(self.operations):
+            if index == self.save_index and self.stall:
+                self.checkpoint_save()
+            if operation.kind == COMBINE:
+                continue
+            if index in self.folded:
+                self.starts[index] = self.folded_step(index)
+            elif operation.kind in STEPS and operation.size >= 16:
+                self.starts[index] = self.memory_step(index)
+            elif operation.kind in STEPS:
+                self.starts[index] = self.register_step(index)
+            elif operation.kind == RATE0:
+                self.starts[index] = self.rate0(operation)
+            else:
+                self.starts[index] = self.forking_node(index)
+        return Timeline(tuple(self.starts), tuple(self.forks), self.save,
+                        self.end + self.timing["K_DEND"])
+
+    def checkpoint_save(self):
+        # the save rotates rows of the partial sums, so every G step's beta has been taken
+        begin = max(self.issue_free, self.select_free, self.metrics_ready)
+        self.save = begin
+        done = begin + self.stall
+        self.issue_free = done
+        self.sorter_free = max(self.sorter_free, done)
+        self.update_free = max(self.update_free, done)
+
+    def stream_target(self, index):
+        """Nodes that take this step's outputs as they leave the select stage."""
+        operations = self.operations
+        step = operations[index]
+        targets = []
+        child = operations[index + 1]
+        if is_node(child):
+            targets.append(child)
+        if index in self.merged and step.size > FOLD_LIMIT:
+            right = operations[index + 3]
+            if is_node(right):
+                targets.append(right)
+        if index + 1 == self.save_index:
+            # the totals of the checkpoint node are kept whatever its type in the first set
+            targets.append(Operation(RATE0, step.stage - 1, 0))
+        return targets
+
+    def unit_free(self, targets):
+        """Earliest first select-stage cycle of a stream into these nodes' units: the new totals
+        or list are written only after the previous node has read its own."""
+        timing = self.timing
+        free = 0
+        for node in targets:
+            if uses_accumulators(node):
+                free = max(free, self.accumulators_taken - timing["K_ACC"] + 1)
+            else:
+                free = max(free, self.selection_done - timing["K_SELECT"] + 2)
+        return free
+
+    def memory_step(self, index):
+        timing = self.timing
+        step = self.operations[index]
+        words = step.size // 8
+        low = max(self.issue_free, self.select_free - self.fetch,
+                  self.unit_free(self.stream_target(index)) - self.fetch)
+        if self.last_select is not None:
+            # the crossbar takes each new path's pointer through its parent index
+            low = max(low, self.last_select)
+        if step.kind == G_STEP:
+            low = max(low, self.beta_ready - self.fetch)
+        source = self.written.get(step.stage)
+        bypass = timing["K_WRITE"] - timing["K_READ"]
+        after = timing["K_WRITE"] + 1
+
+        def allowed(t0):
+            for w in range(words):
+                t = t0 + w
+                if t + timing["K_READ"] in self.fg_busy:
+                    return False
+                if source is not None:
+                    for x in (source[0][w], source[1][w]):
+                        if t != x + bypass and t < x + after:
+                            return False
+            return True
+
+        t0 = low
+        while not allowed(t0):
+            t0 += 1
+        self.occupy(t0, words)
+        selects = [t0 + w + self.fetch for w in range(words)]
+        self.feed = selects[-1]
+        if step.size >= 32:
+            self.written[step.stage - 1] = (selects[:words // 2], selects[words // 2:])
+        else:
+            self.registers[step.stage - 1] = selects[-1] + 1
+        if index in self.merged:
+            self.hold = selects[-1] + 1
+        return t0
+
+    def register_step(self, index):
+        step = self.operations[index]
+        t = max(self.issue_free, self.registers.get(step.stage, 0))
+        if self.last_select is not None:
+            t = max(t, self.last_select + self.timing["K_CLONE"] + 1)
+        if step.kind == G_STEP:
+            t = max(t, self.beta_ready)
+        while t in self.fg_busy:
+            t += 1
+        self.fg_busy.add(t)
+        self.issue_free = t + 1
+        ready = t + self.timing["K_REG"]
+        self.registers[step.stage - 1] = ready
+        self.feed = max(ready, self.unit_free(self.stream_target(index)))
+        if index in self.merged:
+            self.hold = ready
+        return t
+
+    def folded_step(self, index):
+        step = self.operations[index]
+        left = self.operations[index - 1]
+        if step.size > FOLD_LIMIT:
+            # the right child is in the stage memory since the pass
+            self.feed = self.starts[self.folded[index]] + (step.size // 8) - 1 + self.fetch
+            return self.starts[self.folded[index]]
+        ready = self.hold
+        if left.kind != RATE0:
+            ready = max(ready, self.last_select + self.timing["K_CLONE"] + 1)
+        self.registers[step.stage - 1] = ready
+        right = self.operations[index + 1]
+        self.feed = max(ready, self.unit_free([right] if is_node(right) else []))
+        return ready
+
+    def rate0(self, operation):
+        timing = self.timing
+        update = max(self.feed + timing["K_ACC"], self.update_free)
+        if self.last_select is not None:
+            update = max(update, self.last_select + timing["K_CLONE"] + 1)
+        self.accumulators_taken = update
+        self.update_free = update + timing["K_ZERO"]
+        self.metrics_ready = update + timing["K_ZERO"]
+        self.end = max(self.end, self.metrics_ready)
+        return update
+
+    def forking_node(self, index):
+        timing = self.timing
+        node = self.operations[index]
+        drain = timing["K_ACC"] if uses_accumulators(node) else timing["K_SELECT"]
+        first = max(self.feed + drain, self.sorter_free, self.metrics_ready,
+                    self.info_done - timing["K_FORK"], self.clones_from - timing["K_FORK"])
+        count = fork_count(node)
+        compares = tuple(first + timing["K_FORK"] * t for t in range(count))
+        select = compares[-1] + timing["K_FORK"] - 1
+        clone = select + timing["K_CLONE"]
+        self.forks[index] = compares
+        self.last_select = select
+        self.sorter_free = select + 1
+        self.beta_ready = clone + 1
+        self.info_done = clone + -(-information_bits(node) // timing["INFO_WIDTH"])
+        self.end = max(self.end, clone + 1, self.info_done)
+        if uses_accumulators(node):
+            self.accumulators_taken = first
+        else:
+            # the lookahead of the last fork reads the list in the cycle before its compare
+            self.selection_done = compares[-1] - 1
+        return first
+
+
+def timeline(operations, log2n, timing=TIMING, save_index=None, stall=0, restore=None):
+    """Schedule of a list of operations. save_index and stall place the first decode's
+    checkpoint save, restore (cycles) makes it the resumed decode from the checkpoint node."""
+    return Walk(operations, log2n, timing, save_index, stall, restore).run()
+
+
+def decode_timeline(mask, timing=TIMING):
+    return timeline(program(mask), len(mask).bit_length() - 1, timing)
 
 
 def decode_cycles(mask, timing=TIMING):
-    body = sum(operation_cycles(op, timing) for op in program(mask))
-    return timing["K_DSTART"] + body + timing["K_DEND"]
+    return decode_timeline(mask, timing).cycles
 
 
 class Checkpoint(NamedTuple):
@@ -243,14 +511,24 @@ def checkpoint(first_mask, second_mask):
     )
 
 
+def first_timeline(first_mask, second_mask, timing=TIMING):
+    point = checkpoint(first_mask, second_mask)
+    return timeline(program(first_mask), len(first_mask).bit_length() - 1, timing,
+                    save_index=point.first_index, stall=point.stall)
+
+
+def resumed_timeline(first_mask, second_mask, timing=TIMING):
+    point = checkpoint(first_mask, second_mask)
+    return timeline(program(second_mask)[point.second_index:], len(first_mask).bit_length() - 1,
+                    timing, restore=point.restore(timing))
+
+
 def first_decode_cycles(first_mask, second_mask, timing=TIMING):
-    return decode_cycles(first_mask, timing) + checkpoint(first_mask, second_mask).stall
+    return first_timeline(first_mask, second_mask, timing).cycles
 
 
 def resumed_decode_cycles(first_mask, second_mask, timing=TIMING):
-    point = checkpoint(first_mask, second_mask)
-    body = sum(operation_cycles(op, timing) for op in program(second_mask)[point.second_index:])
-    return timing["K_DSTART"] + point.restore(timing) + body + timing["K_DEND"]
+    return resumed_timeline(first_mask, second_mask, timing).cycles
 
 
 class CandidateTiming(NamedTuple):
@@ -284,27 +562,37 @@ def candidate_timing(desc, timing=TIMING):
     return code_timing(code, timing)
 
 
+def work_count(operations, timing=TIMING):
+    """Issue cycles of the steps (one per word, one per register step, a merged pass once),
+    forks, rate-0 nodes and the work floor: issue cycles plus K_FORK per fork."""
+    merged = merged_steps(operations)
+    folded = set(merged.values())
+    issues = 0
+    for index, op in enumerate(operations):
+        if op.kind in STEPS and index not in folded:
+            issues += op.size // 8 if op.size >= 16 else 1
+    forks = sum(fork_count(op) for op in operations)
+    return {
+        "issue_cycles": issues,
+        "forks": forks,
+        "rate0_nodes": sum(1 for op in operations if op.kind == RATE0),
+        "nodes": sum(1 for op in operations if is_node(op)),
+        "floor": issues + timing["K_FORK"] * forks,
+    }
+
+
 def tree_count(mask, limits=None):
     """Steps of parent size >= 16 with their n/8 cycles, all steps, forks and special nodes."""
     operations = program(mask, limits)
-    steps = [op for op in operations if op.kind in (F_STEP, G_STEP)]
+    steps = [op for op in operations if op.kind in STEPS]
     wide = [op for op in steps if op.size >= 16]
-    special = [op for op in operations if op.kind not in (F_STEP, G_STEP, COMBINE)]
     return {
         "wide_steps": len(wide),
         "wide_step_cycles": sum(op.size // 8 for op in wide),
         "steps": len(steps),
         "forks": sum(fork_count(op) for op in operations),
-        "forks_plan": sum(plan_fork_count(op) for op in operations),
-        "special_nodes": len(special),
+        "special_nodes": sum(1 for op in operations if is_node(op)),
     }
-
-
-def plan_fork_count(operation):
-    # forks as the architecture plan counts them: parity nodes on min(L, n)
-    if operation.kind == SPC:
-        return min(LIST_SIZE, operation.size)
-    return fork_count(operation)
 
 
 def size_modes():
@@ -331,6 +619,7 @@ class Scan(NamedTuple):
     over_bound: int
     pairs: int
     descriptors: int
+    resumed_512: list
 
 
 RESUME_BOUND = 660
@@ -351,6 +640,7 @@ def scan(timing=TIMING):
     over_bound = 0
     pairs = 0
     count = 0
+    resumed_512 = []
     for e in VALID_E:
         for a1 in range(A_MIN, A_MAX + 1):
             for a2 in range(A_MIN, A_MAX + 1):
@@ -373,6 +663,8 @@ def scan(timing=TIMING):
                         resumed[key] = (first_decode_cycles(first_mask, second_mask, timing),
                                         resumed_decode_cycles(first_mask, second_mask, timing),
                                         checkpoint(first_mask, second_mask).stall)
+                        if n == 512:
+                            resumed_512.append((resumed[key][1],) + key)
                     decode_first, decode_second, stall = resumed[key]
                     pairs += 1
                     over_bound += decode_second > RESUME_BOUND
@@ -412,7 +704,7 @@ def scan(timing=TIMING):
     worst_full_512 = max((c, e) for e, _, c in full_512)
     rows = [(n, mode, groups[(n, mode)]) for n, mode in sorted(groups)]
     return Scan(rows, full_512, worst_full_512, worst_first, worst_second, worst_stall,
-                worst_latency_second, worst_pair, over_bound, pairs, count)
+                worst_latency_second, worst_pair, over_bound, pairs, count, sorted(resumed_512))
 
 
 def latency_table_text(result, timing=TIMING):
@@ -521,6 +813,22 @@ def latency_table_text(result, timing=TIMING):
         f"descriptor gives its two error results {error_timing(timing).latency_first} and "
         f"{error_timing(timing).latency_second} cycles after its last beat.",
         "",
+        "Resumed decodes at N = 512",
+        "--------------------------",
+        "",
+        "Every pair of different sizes at N = 512 (each E and each K1 > K2 once), counted by",
+        "the cycles of its resumed decode.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - resumed decode (cycles)",
+        "     - pairs",
+    ]
+    for low, high, number in resumed_bins(result.resumed_512):
+        lines += [f"   * - {low} to {high}", f"     - {number}"]
+    lines += [
+        "",
         "Cycle constants",
         "---------------",
         "",
@@ -528,19 +836,29 @@ def latency_table_text(result, timing=TIMING):
         "   :header-rows: 1",
         "",
         "   * - constant",
-        "     - cycles",
+        "     - value",
     ]
-    for name, value in TIMING.items():
+    for name, value in timing.items():
         lines += [f"   * - ``{name}``", f"     - {value}"]
     lines.append("")
     return "\n".join(lines)
 
 
-def main():
+def resumed_bins(resumed, width=50):
+    counts = {}
+    for cycles, *_ in resumed:
+        counts[cycles // width] = counts.get(cycles // width, 0) + 1
+    return [(b * width, b * width + width - 1, counts[b]) for b in sorted(counts)]
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="model.schedule")
+    parser.add_argument("--out", type=pathlib.Path,
+                        default=pathlib.Path(__file__).resolve().parent.parent / "doc")
+    args = parser.parse_args(argv)
     result = scan()
-    root = pathlib.Path(__file__).resolve().parent.parent
-    (root / "doc").mkdir(exist_ok=True)
-    (root / "doc" / "latency_table.rst").write_text(latency_table_text(result))
+    args.out.mkdir(parents=True, exist_ok=True)
+    (args.out / "latency_table.rst").write_text(latency_table_text(result))
 
     full, full_e = result.worst_full_512
     print(f"worst full decode N=512 K=164: {full} cycles at E={full_e}")
@@ -555,12 +873,16 @@ def main():
         print(f"N={n} {MODE_NAMES[mode]}: first {group['first_min']}..{group['first_max']} "
               f"stall max {group['stall_max']} resumed max {group['second_max']} "
               f"latency {group['latency_first']}/{group['latency_second']} pair {group['pair_max']}")
+    over = sum(1 for cycles, *_ in result.resumed_512 if cycles > RESUME_BOUND)
+    print(f"resumed decodes at N=512: {len(result.resumed_512)} pairs (E, K1 > K2), "
+          f"{over} over {RESUME_BOUND}")
+    for low, high, number in resumed_bins(result.resumed_512):
+        print(f"  {low}..{high}: {number}")
     for e in (432, 864):
         desc = Descriptor(0, 0, e, 9, 140, 140, 0 if e == 432 else 2)
         code = check_descriptor(desc)
-        print(f"pruned tree N=512 K=164 E={e}: {tree_count(code.first.mask)}")
-        print(f"  with the plan's limits (rate-1, SPC up to 32): "
-              f"{tree_count(code.first.mask, (128, 128, 32, 32))}")
+        print(f"pruned tree N=512 K=164 E={e}: {tree_count(code.first.mask)} "
+              f"{work_count(program(code.first.mask))}")
     return 0
 
 

@@ -1,6 +1,6 @@
 """Self-test of the model: round trips, table checks and comparisons with py3gpp.
 
-    build/model-venv/bin/python -m model.selftest
+    build/model-venv/bin/python -m model.selftest [--cases DIR]
 
 py3gpp covers the CRC (nrCRCEncode), the polar transform with payload interleaving and the
 information set (nrPolarEncode) only for N = 2^nmax without a pre-frozen set, and rate
@@ -8,8 +8,11 @@ matching (nrRateMatchPolar) only for repetition. Puncturing and shortening (N = 
 and E = 432) have no py3gpp counterpart and are covered by the round trips alone.
 """
 
+import argparse
+import pathlib
 import random
 import sys
+from functools import lru_cache
 
 import numpy as np
 from py3gpp import nrCRCEncode, nrPolarEncode, nrRateMatchPolar
@@ -19,13 +22,16 @@ from model.encoder import attach_crc, channel, encode, polar_codeword, rate_matc
 from model.polar import (A_MAX, A_MIN, PUNCTURING, REPETITION, SHORTENING, Descriptor,
                          check_descriptor, crc_parity, crc_parity_by_powers)
 from model.schedule import (CHECKPOINT_STAGE, COMBINE, F_STEP, G_STEP, TIMING, WORD_BITS,
-                            candidate_timing, checkpoint, first_decode_cycles, is_special,
-                            kept_slots, node_type, program, restore_targets,
-                            resumed_decode_cycles, scan, size_modes, sum_words)
-from model.vectors import (SETS, make_descriptor, random_valid, transmit, verify_set,
+                            candidate_timing, checkpoint, decode_timeline, first_decode_cycles,
+                            first_timeline, is_special, kept_slots, node_type, program,
+                            restore_targets, resumed_decode_cycles, resumed_timeline, scan,
+                            size_modes, sum_words)
+from model.vectors import (CASES, SETS, make_descriptor, random_valid, transmit, verify_set,
                            workload_set)
 
 CHECKS = []
+DECISION_SPACING = 3
+cases = CASES
 
 
 def check(function):
@@ -270,20 +276,49 @@ def partial_sums_restored():
         assert resumed == reference[skipped:], (point, len(resumed))
 
 
+@lru_cache(maxsize=None)
+def schedule_scan():
+    return scan()
+
+
+def decision_gaps(times):
+    """Largest spacing of consecutive decisions within one node."""
+    gaps = [b - a for compares in times.forks for a, b in zip(compares, compares[1:])]
+    return max(gaps, default=0)
+
+
 @check
-def workload_holds_worst_resume():
-    _, e, a1, a2 = scan().worst_second
-    assert any((item.desc.e, item.desc.a1, item.desc.a2) == (e, a1, a2)
-               for item in workload_set()), (e, a1, a2)
+def decisions_within_three_cycles():
+    slow = dict(TIMING, K_FORK=4)
+    for e, n, k, mode, mask in size_modes():
+        assert decision_gaps(decode_timeline(mask)) <= DECISION_SPACING, (e, k)
+        if n == 512 and k == 164:
+            assert decision_gaps(decode_timeline(mask, slow)) > DECISION_SPACING
+    rng = random.Random(17)
+    for first, second in rng.sample(list(mask_pairs()), 300):
+        assert decision_gaps(first_timeline(first, second)) <= DECISION_SPACING
+        assert decision_gaps(resumed_timeline(first, second)) <= DECISION_SPACING
+
+
+@check
+def workload_holds_worst_cases():
+    result = schedule_scan()
+    held = {(item.desc.e, item.desc.a1, item.desc.a2) for item in workload_set()}
+    for _, e, a1, a2 in (result.worst_first, result.worst_second):
+        assert (e, a1, a2) in held, (e, a1, a2)
 
 
 @check
 def vector_files_match_model():
     for name in SETS:
-        verify_set(name)
+        verify_set(name, cases)
 
 
-def main():
+def main(argv=None):
+    global cases
+    parser = argparse.ArgumentParser(prog="model.selftest")
+    parser.add_argument("--cases", type=pathlib.Path, default=CASES)
+    cases = parser.parse_args(argv).cases
     passed = 0
     failed = 0
     for function in CHECKS:

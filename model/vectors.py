@@ -1,9 +1,10 @@
 """Test vectors for the testbench (tests/cases/NAME.{beats,results,timing,count}.hex).
 
-`python3 -m model.vectors` rewrites every set from fixed seeds, then reads each set back,
-decodes it again and checks the files against the model.
+`python3 -m model.vectors [--out DIR]` rewrites every set from fixed seeds into DIR (default
+tests/cases), then reads each set back, decodes it again and checks the files against the model.
 """
 
+import argparse
 import math
 import pathlib
 import random
@@ -79,9 +80,9 @@ def low_snr(tag, rng):
 def workload_set():
     rng = random.Random(1001)
     items = []
-    # the last pair is the worst resumed decode of the schedule scan
+    # the last two are the worst first decode and the worst resumed decode of the schedule scan
     fixed = [(432, 140, 139, 2.0), (864, 140, 100, 2.0), (432, 139, 140, 1.0), (864, 12, 140, 2.0),
-             (864, 129, 132, 2.0)]
+             (864, 132, 140, 2.0), (432, 129, 131, 2.0)]
     for tag, (e, a1, a2, offset) in enumerate(fixed):
         desc = make_descriptor(tag, rng.getrandbits(16), e, a1, a2)
         items.append(Item(desc, transmit(desc, rng, offset)))
@@ -261,7 +262,7 @@ def expected(item):
     return decode_candidate(item.desc, item.llrs), candidate_timing(item.desc)
 
 
-def write_set(name, items):
+def write_set(name, items, directory=CASES):
     rng = random.Random(name)
     beats = []
     results = []
@@ -274,15 +275,15 @@ def write_set(name, items):
         results += item_results
         timings.append(timing)
 
-    CASES.mkdir(parents=True, exist_ok=True)
+    directory.mkdir(parents=True, exist_ok=True)
     lines = [f"{sop << 160 | desc << 96 | data:041x}" for sop, desc, data in beats]
-    (CASES / f"{name}.beats.hex").write_text("\n".join(lines) + "\n")
+    (directory / f"{name}.beats.hex").write_text("\n".join(lines) + "\n")
     lines = [f"{result.pack():040x}" for result in results]
-    (CASES / f"{name}.results.hex").write_text("\n".join(lines) + "\n")
+    (directory / f"{name}.results.hex").write_text("\n".join(lines) + "\n")
     lines = [f"{t.latency_first:04x}{t.latency_second:04x}{t.decode_first:04x}{t.decode_second:04x}"
              for t in timings]
-    (CASES / f"{name}.timing.hex").write_text("\n".join(lines) + "\n")
-    (CASES / f"{name}.count.hex").write_text(f"{len(beats):08x}\n{len(results):08x}\n")
+    (directory / f"{name}.timing.hex").write_text("\n".join(lines) + "\n")
+    (directory / f"{name}.count.hex").write_text(f"{len(beats):08x}\n{len(results):08x}\n")
     return beats, results, timings
 
 
@@ -291,11 +292,11 @@ def read_lines(path):
     return [line for line in lines if line]
 
 
-def read_candidates(name):
+def read_candidates(name, directory=CASES):
     """Candidates of a beats file as the ingress frames them: (desc, llrs or None if interrupted)."""
     candidates = []
     current = None
-    for line in read_lines(CASES / f"{name}.beats.hex"):
+    for line in read_lines(directory / f"{name}.beats.hex"):
         word = int(line, 16)
         sop = (word >> 160) & 1
         desc = Descriptor.unpack((word >> 96) & (2 ** 64 - 1))
@@ -319,30 +320,33 @@ def read_candidates(name):
     return candidates
 
 
-def verify_set(name):
+def verify_set(name, directory=CASES):
     """Decode the written beats again and compare with the written results and timing."""
-    candidates = read_candidates(name)
+    candidates = read_candidates(name, directory)
     results = []
     timings = []
     for desc, llrs in candidates:
         results += decode_candidate(desc, llrs)
         timings.append(error_timing() if llrs is None else candidate_timing(desc))
-    result_lines = read_lines(CASES / f"{name}.results.hex")
-    timing_lines = read_lines(CASES / f"{name}.timing.hex")
-    count_lines = read_lines(CASES / f"{name}.count.hex")
+    result_lines = read_lines(directory / f"{name}.results.hex")
+    timing_lines = read_lines(directory / f"{name}.timing.hex")
+    count_lines = read_lines(directory / f"{name}.count.hex")
     assert result_lines == [f"{r.pack():040x}" for r in results], name
     assert timing_lines == [
         f"{t.latency_first:04x}{t.latency_second:04x}{t.decode_first:04x}{t.decode_second:04x}"
         for t in timings], name
-    assert int(count_lines[0], 16) == len(read_lines(CASES / f"{name}.beats.hex")), name
+    assert int(count_lines[0], 16) == len(read_lines(directory / f"{name}.beats.hex")), name
     assert int(count_lines[1], 16) == len(result_lines), name
     return candidates, results
 
 
-def main():
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="model.vectors")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES)
+    args = parser.parse_args(argv)
     for name, build in SETS.items():
-        beats, results, timings = write_set(name, build())
-        candidates, _ = verify_set(name)
+        beats, results, timings = write_set(name, build(), args.out)
+        candidates, _ = verify_set(name, args.out)
         passed = sum(1 for r in results if r.crc_ok and r.rnti_ok)
         errors = sum(1 for r in results if r.error)
         cycles = sum(t.latency_second for t in timings)

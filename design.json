@@ -10,6 +10,7 @@
     "rtl/llr_ingress.sv",
     "rtl/derate_matcher.sv",
     "rtl/infoset_gen.sv",
+    "rtl/plan_queue.sv",
     "rtl/tree_sequencer.sv",
     "rtl/fg_unit.sv",
     "rtl/path_unit.sv",

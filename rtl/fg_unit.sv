@@ -1,9 +1,9 @@
 module fg_unit (
-  input  logic              mode_g,
-  input  logic              beta,
   input  logic signed [7:0] alpha_a,
   input  logic signed [7:0] alpha_b,
-  output logic signed [7:0] result
+  output logic signed [7:0] f,
+  output logic signed [7:0] plus,
+  output logic signed [7:0] minus
 );
 
   logic [7:0]        negative_a;
@@ -13,8 +13,6 @@ module fg_unit (
   logic              a_smaller;
   logic signed [8:0] sum;
   logic signed [8:0] difference;
-  logic signed [7:0] limited_sum;
-  logic signed [7:0] limited_difference;
 
   // f as sign(b)*a when |a| < |b|, else sign(a)*b, so the negations run beside the compare
   assign negative_a = -alpha_a;
@@ -23,8 +21,15 @@ module fg_unit (
   assign magnitude_b = alpha_b[7] ? negative_b[6:0] : alpha_b[6:0];
   assign a_smaller = magnitude_a < magnitude_b;
 
-  // g: both b + a and b - a, so that beta, which comes late from the partial sums, only
-  // selects the result
+  always_comb begin
+    if (a_smaller) begin
+      f = alpha_b[7] ? negative_a : alpha_a;
+    end else begin
+      f = alpha_a[7] ? negative_b : alpha_b;
+    end
+  end
+
+  // g in both signs, b + a for beta = 0 and b - a for beta = 1, selected a stage later
   assign sum = 9'(alpha_b) + 9'(alpha_a);
   assign difference = 9'(alpha_b) - 9'(alpha_a);
 
@@ -38,17 +43,7 @@ module fg_unit (
     end
   endfunction
 
-  assign limited_sum = limit(sum);
-  assign limited_difference = limit(difference);
-
-  always_comb begin
-    if (mode_g) begin
-      result = beta ? limited_difference : limited_sum;
-    end else if (a_smaller) begin
-      result = alpha_b[7] ? negative_a : alpha_a;
-    end else begin
-      result = alpha_a[7] ? negative_b : alpha_b;
-    end
-  end
+  assign plus = limit(sum);
+  assign minus = limit(difference);
 
 endmodule

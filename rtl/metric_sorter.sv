@@ -4,7 +4,8 @@ module metric_sorter (
 
   input  logic           metric_init,
   input  logic           metric_select,
-  input  logic           metric_single,
+  input  logic           metric_last,
+  input  logic           metric_update,
   input  logic           metric_save,
   input  logic           metric_restore,
 
@@ -14,6 +15,8 @@ module metric_sorter (
   input  logic [7:0]      next_keep,
 
   output logic [8*8-1:0]  clone_select,
+  output logic [8*8-1:0]  origin_select,
+  output logic [8*8-1:0]  path_origin,
   output logic [7:0]      clone_bit,
   output logic [8*12-1:0] path_metric,
   output logic [7:0]      path_alive
@@ -32,6 +35,7 @@ module metric_sorter (
   logic [15:0][11:0] held_candidate;
   logic [15:0]       held_valid;
   logic [15:0][15:0] held_ahead;
+  logic [7:0][7:0]   origin;
 
   logic [11:0] addend [16];
   logic [11:0] relative [8];
@@ -39,7 +43,7 @@ module metric_sorter (
   logic        candidate_full [16];
   logic [11:0] candidate [16];
   logic        candidate_valid [16];
-  logic        held_single;
+  logic        held_update;
   logic        ahead [16][16];
   logic        beaten [16][16];
 
@@ -47,6 +51,7 @@ module metric_sorter (
   logic        chosen [8][16];
   logic [11:0] chosen_metric [8];
   logic [7:0]  chosen_parent [8];
+  logic [7:0]  chosen_origin [8];
   logic        chosen_bit [8];
   logic [8:0]  chosen_cost [8];
   logic        chosen_keep [8];
@@ -67,7 +72,7 @@ module metric_sorter (
       candidate_sum[x] = {1'b0, relative[x/2]} + {1'b0, addend[x]};
       candidate_full[x] = candidate_sum[x][12] || (candidate_sum[x][11:0] == 12'hfff);
       candidate[x] = candidate_sum[x][12] ? 12'hfff : candidate_sum[x][11:0];
-      candidate_valid[x] = alive[x/2] && !(metric_single && x[0]);
+      candidate_valid[x] = alive[x/2] && !(metric_update && x[0]);
     end
   end
 
@@ -96,7 +101,7 @@ module metric_sorter (
   // These registers and the outputs of cycle B load in every cycle and are read only in
   // the cycle after, which keeps enables off the loop.
   always_ff @(posedge clk) begin
-    held_single <= metric_single;
+    held_update <= metric_update && !rst;
     for (int x = 0; x < 16; x++) begin
       held_candidate[x] <= candidate[x];
       held_valid[x] <= candidate_valid[x];
@@ -145,6 +150,7 @@ module metric_sorter (
       chosen_bit[k] = 1'b0;
       chosen_cost[k] = 9'd0;
       chosen_keep[k] = 1'b0;
+      chosen_origin[k] = 8'd0;
       for (int x = 0; x < 16; x++) begin
         chosen[k][x] = held_valid[x] && (rank[x] == 4'(k));
         chosen_metric[k] = chosen_metric[k] | ({12{chosen[k][x]}} & held_candidate[x]);
@@ -152,20 +158,21 @@ module metric_sorter (
         chosen_bit[k] = chosen_bit[k] | (chosen[k][x] && x[0]);
         chosen_cost[k] = chosen_cost[k] | ({9{chosen[k][x]}} & next_cost[18*(x/2) + 9*(x%2) +: 9]);
         chosen_keep[k] = chosen_keep[k] | (chosen[k][x] && next_keep[x/2]);
+        chosen_origin[k] = chosen_origin[k] | ({8{chosen[k][x]}} & origin[x/2]);
       end
     end
   end
 
-  // The late select goes first. It never meets an initialisation or a restore, and the
-  // sequencer holds it low from the first cycle of a reset on.
+  // The late select goes first. It never meets an initialisation, a restore or the write of
+  // a rate-0 update, and the sequencer holds it low from the first cycle of a reset on.
+  // A rate-0 update keeps the path numbers: each path takes its own sum, and the minimum
+  // (the candidate of rank 0 among the even ones) becomes the base.
   always_ff @(posedge clk) begin
     if (metric_select) begin
       metric_base <= chosen_metric[0];
       for (int k = 0; k < 8; k++) begin
         metric[k] <= chosen_metric[k];
-        if (!held_single) begin
-          alive[k] <= alive[k / 2];
-        end
+        alive[k] <= alive[k / 2];
       end
     end else if (rst) begin
       alive <= 8'd1;
@@ -181,6 +188,38 @@ module metric_sorter (
       alive <= kept_alive;
       metric_base <= 12'd0;
       metric <= kept_metric;
+    end else if (held_update) begin
+      metric_base <= chosen_metric[0];
+      for (int p = 0; p < 8; p++) begin
+        metric[p] <= held_candidate[2*p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      update_alone: assert (!(held_update && (metric_select || metric_init || metric_restore)));
+    end
+  end
+
+  // origin of each path: the path at the node's first fork from which it descends
+  // Only the decisions follow the intermediate forks of a node. Every other path state
+  // is copied once, from the origin, in the clone of the node's last fork.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int p = 0; p < 8; p++) begin
+        origin[p] <= 8'd1 << p;
+      end
+    end else if (metric_select) begin
+      for (int k = 0; k < 8; k++) begin
+        origin[k] <= metric_last ? 8'd1 << k : chosen_origin[k];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      path_origin[8*p +: 8] = origin[p];
     end
   end
 
@@ -203,6 +242,7 @@ module metric_sorter (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
       clone_select[8*k +: 8] <= chosen_parent[k];
+      origin_select[8*k +: 8] <= chosen_origin[k];
       clone_bit[k] <= chosen_bit[k];
     end
   end

@@ -18,7 +18,7 @@ module partial_sum_array (
   input  logic           merge_next,
   input  logic [2:0]     merge_stage,
   input  logic [8:0]     merge_position,
-  input  logic [8*8-1:0] beta_pattern,
+  input  logic [8*32-1:0] beta_pattern,
 
   input  logic [3:0]     beta_next_slot,
   input  logic [5:0]     beta_next_group,
@@ -50,8 +50,9 @@ module partial_sum_array (
   endfunction
 
   // The controls are registered here from the sequencer's copies of the cycle before, and
-  // the merge address, held through the leaf, is decoded a cycle ahead. A merge never
-  // coincides with a copy, the decode is cleared for one all the same.
+  // the merge address is decoded a cycle ahead. A node's merge comes with the clone of its
+  // last fork, which copies each row from the path's origin; a rate-0 node's merge, which
+  // only clears, comes alone.
   always_ff @(posedge clk) begin
     if (rst) begin
       clone_enable <= 1'b0;
@@ -71,9 +72,10 @@ module partial_sum_array (
     for (int slot = 1; slot <= 9; slot++) begin
       logic in_range;
       in_range = (slot > int'(merge_stage)) && !merge_position[slot-1];
-      slot_clear[slot] <= in_range && ((merge_position & 9'((1 << (slot - 1)) - 1)) == 9'd0);
+      slot_clear[slot] <= merge_next && in_range
+                          && ((merge_position & 9'((1 << (slot - 1)) - 1)) == 9'd0);
       for (int x = 0; x < (1 << (slot - 1)); x++) begin
-        merge_select[slot_offset(slot) + x] <= in_range && !clone_next && !copy_next
+        merge_select[slot_offset(slot) + x] <= in_range && !copy_next
                                                && ((9'(x) & ~merge_position & high_mask) == 9'd0);
       end
     end
@@ -114,10 +116,10 @@ module partial_sum_array (
     end
   end
 
-  // word of the g step read, one-hot over the four-bit groups of slots 4 to 9, which lie
-  // back to back from bit 7
-  // The slot and group are registered here from the read issue. After a register step
-  // starts they are stale for a cycle, and the path units then take no word from them.
+  // word of a g step's select stage, one-hot over the four-bit groups of slots 4 to 9,
+  // which lie back to back from bit 7
+  // The slot and group are registered here from the data stage, so that the select stage
+  // sees a merge of the clone in the cycle before it.
   always_ff @(posedge clk) begin
     beta_slot <= beta_next_slot;
     beta_group <= beta_next_group;
@@ -135,19 +137,19 @@ module partial_sum_array (
   // per path: copy from the parent on a clone, fold in the node's codeword on a merge
   for (genvar p = 0; p < 8; p++) begin : g_path
     logic [7:0]      source;
-    logic [9:1]      keep;
-    logic [BITS-1:0] keep_mask;
+    logic [BITS-1:0] clear_mask;
     logic [BITS-1:0] pattern;
+    logic [31:0]     codeword;
     logic [BITS-1:0] copied;
     logic [BITS-1:0] next_sum;
     logic [BITS-1:0] own_sum;
 
+    // a rate-0 node's codeword is zero, so only a clone's merge takes the pattern
+    assign codeword = {32{clone_enable}} & beta_pattern[32*p +: 32];
+
     always_comb begin
       for (int q = 0; q < 8; q++) begin
         source[q] = copying && select[8*p + q] && (q != p);
-      end
-      for (int slot = 1; slot <= 9; slot++) begin
-        keep[slot] = copying ? select[8*p + p] : !slot_clear[slot];
       end
     end
 
@@ -156,19 +158,23 @@ module partial_sum_array (
       localparam int SIZE = 1 << (slot - 1);
       localparam int OFFSET = SIZE - 1;
 
-      assign keep_mask[OFFSET +: SIZE] = {SIZE{keep[slot]}};
-      if (SIZE >= 8) begin : g_wide
-        assign pattern[OFFSET +: SIZE] = {(SIZE / 8){beta_pattern[8*p +: 8]}};
+      assign clear_mask[OFFSET +: SIZE] = {SIZE{!(merge_enable && slot_clear[slot])}};
+      if (SIZE >= 32) begin : g_wide
+        assign pattern[OFFSET +: SIZE] = {(SIZE / 32){codeword}};
       end else begin : g_narrow
-        assign pattern[OFFSET +: SIZE] = beta_pattern[8*p +: SIZE];
+        assign pattern[OFFSET +: SIZE] = codeword[SIZE-1:0];
       end
     end
 
     always_comb begin
-      copied = keep_mask & own_sum;
-      for (int q = 0; q < 8; q++) begin
-        copied = copied | ({BITS{source[q]}} & partial_sum[q]);
+      copied = own_sum;
+      if (copying) begin
+        copied = {BITS{select[8*p + p]}} & own_sum;
+        for (int q = 0; q < 8; q++) begin
+          copied = copied | ({BITS{source[q]}} & partial_sum[q]);
+        end
       end
+      copied = copied & clear_mask;
     end
 
     if (p == 0) begin : g_load
@@ -201,9 +207,7 @@ module partial_sum_array (
       end
     end
 
-    always_ff @(posedge clk) begin
-      beta_word[4*p +: 4] <= beta_read;
-    end
+    assign beta_word[4*p +: 4] = beta_read;
 
     assign beta_small[7*p +: 7] = partial_sum[p][6:0];
   end

@@ -1,782 +1,924 @@
 module path_unit #(
   parameter int FG_UNITS = 4,
-  parameter int CLONE_BITS = 169,
+  parameter int NODE_BITS = 240,
+  parameter int FORK_BITS = 86,
+  parameter int LIST_BITS = 26,
   parameter int LOOKAHEAD_BITS = 20
 ) (
-  input  logic                        clk,
-  input  logic                        rst,
-  input  logic                        test_enable,
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      test_enable,
 
-  input  logic                        fg_next_enable,
-  input  logic                        fg_next_g,
-  input  logic [3:0]                  fg_next_stage,
-  input  logic                        fg_next_high,
-  input  logic                        fg_next_first,
-  input  logic [63:0]                 read_word,
-  input  logic [3:0]                  beta_word,
-  input  logic [6:0]                  beta_small,
-  output logic [63:0]                 write_data,
+  input  logic                      data_next,
+  input  logic                      data_next_forward,
+  input  logic                      data_next_reread,
+  input  logic                      data_next_upper,
+  input  logic [63:0]               read_word,
 
-  input  logic                        sort_compare,
-  input  logic [1:0]                  node_kind,
-  input  logic [2:0]                  node_stage,
-  output logic [11:0]                 penalty_zero,
-  output logic [11:0]                 penalty_one,
-  output logic [17:0]                 next_cost,
-  output logic                        next_keep,
-  input  logic                        metric_select,
-  input  logic                        totals_save,
-  input  logic                        totals_restore,
+  input  logic                      step_next,
+  input  logic [1:0]                step_next_size,
+  input  logic                      step_next_g,
+  input  logic                      step_next_merged,
+  input  logic [6:0]                beta_small,
 
-  input  logic [7:0]                  clone_select,
-  input  logic                        clone_bit,
-  input  logic [8*CLONE_BITS-1:0]     clone_state_all,
-  output logic [CLONE_BITS-1:0]       clone_state,
-  input  logic [8*LOOKAHEAD_BITS-1:0] lookahead_all,
-  output logic [LOOKAHEAD_BITS-1:0]   lookahead,
+  input  logic                      select_next,
+  input  logic                      select_next_g,
+  input  logic                      select_next_beta_zero,
+  input  logic                      select_next_merged,
+  input  logic                      select_next_wide,
+  input  logic                      select_next_load,
+  input  logic                      select_next_high,
+  input  logic [3:0]                beta_word,
+  output logic [63:0]               write_data,
 
-  output logic [7:0]                  beta_pattern,
-  output logic [7:0]                  info_bits
+  input  logic                      acc_next,
+  input  logic [2:0]                acc_next_source,
+  input  logic                      acc_next_first,
+  input  logic                      sel_next,
+  input  logic [2:0]                sel_next_source,
+  input  logic                      sel_next_first,
+  input  logic [2:0]                sel_next_word,
+  input  logic [2:0]                sel_next_stage,
+
+  input  logic                      prepare_next,
+  input  logic [1:0]                prepare_next_kind,
+  input  logic [2:0]                prepare_next_stage,
+  output logic [11:0]               penalty_zero,
+  output logic [11:0]               penalty_one,
+  output logic [17:0]               next_cost,
+  output logic                      next_keep,
+  input  logic                      metric_select,
+  input  logic                      metric_last,
+  input  logic                      fold_next,
+  input  logic [1:0]                fold_next_size,
+  input  logic                      totals_save,
+  input  logic                      totals_restore,
+
+  input  logic [7:0]                clone_select,
+  input  logic [7:0]                origin_select,
+  input  logic [7:0]                path_origin,
+  input  logic                      clone_bit,
+  input  logic [8*NODE_BITS-1:0]    node_state_all,
+  output logic [NODE_BITS-1:0]      node_state,
+  input  logic [8*FORK_BITS-1:0]    fork_state_all,
+  output logic [FORK_BITS-1:0]      fork_state,
+  input  logic [8*LIST_BITS-1:0]    list_state_all,
+  output logic [LIST_BITS-1:0]      list_state,
+
+  output logic [31:0]               pattern,
+  input  logic [1:0]                info_chunk,
+  output logic [7:0]                info_bits
 );
 
   localparam logic [1:0] KIND_RATE0 = 2'd0;
-  localparam logic [1:0] KIND_REPETITION = 2'd1;
+  localparam logic [1:0] KIND_ACC = 2'd1;
   localparam logic [1:0] KIND_RATE1 = 2'd2;
   localparam logic [1:0] KIND_SPC = 2'd3;
 
+  localparam logic [2:0] SOURCE_SELECT = 3'd0;
+  localparam logic [2:0] SOURCE_LLR1 = 3'd1;
+  localparam logic [2:0] SOURCE_LLR2 = 3'd2;
+  localparam logic [2:0] SOURCE_LLR4 = 3'd3;
+  localparam logic [2:0] SOURCE_LLR8 = 3'd4;
+  localparam logic [2:0] SOURCE_HELD = 3'd5;
+
   logic              gated_clock;
 
-  logic              fg_enable;
-  logic              fg_g;
-  logic              fg_first;
-  logic              operand_word;
-  logic [1:0]        operand_lanes;
-  logic signed [7:0] small_a [4];
-  logic signed [7:0] small_b [4];
-  logic              beta_small8;
-  logic              beta_small4;
-  logic              beta_small2;
-  logic              write_llr8_low;
-  logic              write_llr8_high;
-  logic              write_llr4;
-  logic              write_llr2;
-  logic              write_llr1;
-  logic              sort_rank;
-  logic              penalty_prepare;
+  // registered controls
+  logic              data_valid;
+  logic              data_forward;
+  logic              data_reread;
+  logic              data_upper;
+  logic              step_valid;
+  logic [1:0]        step_size;
+  logic              step_g;
+  logic              step_merged;
+  logic              select_valid;
+  logic              select_g;
+  logic              select_beta_zero;
+  logic              select_merged;
+  logic              select_wide;
+  logic              select_load;
+  logic              select_high;
+  logic              acc_valid;
+  logic [2:0]        acc_source;
+  logic              acc_first;
+  logic              sel_valid;
+  logic [2:0]        sel_source;
+  logic              sel_first;
+  logic [2:0]        sel_word;
+  logic [2:0]        sel_stage;
+  logic              prepare;
+  logic [1:0]        prepare_kind;
+  logic [2:0]        prepare_stage;
   logic              clone_enable;
-  logic [2:0]        fork_index;
-  logic [1:0]        leaf_kind;
-  logic [2:0]        leaf_stage;
-  logic [7:0]        leaf_valid;
-  logic [2:0]        leaf_fold;
-  logic              leaf_rate1;
-  logic              leaf_spc;
-  logic              leaf_repetition;
+  logic              clone_last;
+  logic              fold;
+  logic [1:0]        fold_size;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_valid <= 1'b0;
+      step_valid <= 1'b0;
+      select_valid <= 1'b0;
+      acc_valid <= 1'b0;
+      sel_valid <= 1'b0;
+      prepare <= 1'b0;
+      clone_enable <= 1'b0;
+      clone_last <= 1'b0;
+      fold <= 1'b0;
+    end else begin
+      data_valid <= data_next;
+      step_valid <= step_next;
+      select_valid <= select_next;
+      acc_valid <= acc_next;
+      sel_valid <= sel_next;
+      prepare <= prepare_next;
+      clone_enable <= metric_select;
+      clone_last <= metric_select && metric_last;
+      fold <= metric_select && metric_last && fold_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_forward <= data_next_forward;
+    data_reread <= data_next_reread;
+    data_upper <= data_next_upper;
+    step_size <= step_next_size;
+    step_g <= step_next_g;
+    step_merged <= step_next_merged;
+    select_g <= select_next_g;
+    select_beta_zero <= select_next_beta_zero;
+    select_merged <= select_next_merged;
+    select_wide <= select_next_wide;
+    select_load <= select_next_load;
+    select_high <= select_next_high;
+    acc_source <= acc_next_source;
+    acc_first <= acc_next_first;
+    sel_source <= sel_next_source;
+    sel_first <= sel_next_first;
+    sel_word <= sel_next_word;
+    sel_stage <= sel_next_stage;
+    prepare_kind <= prepare_next_kind;
+    prepare_stage <= prepare_next_stage;
+    fold_size <= fold_next_size;
+  end
+
+  // node state
   logic signed [7:0] llr8 [8];
   logic signed [7:0] llr4 [4];
   logic signed [7:0] llr2 [2];
   logic signed [7:0] llr1;
-  logic signed [7:0] result [4];
+  logic signed [7:0] sign8 [8];
+  logic signed [7:0] sign4 [4];
+  logic signed [7:0] sign2 [2];
+  logic signed [7:0] sign1;
 
-  logic signed [7:0] operand_a [4];
-  logic signed [7:0] operand_b [4];
-  logic              operand_beta [4];
-  logic signed [7:0] fg_out [FG_UNITS];
+  // select register: f and both signs of g of every lane
+  logic signed [7:0] held_f [4];
+  logic signed [7:0] held_plus [4];
+  logic signed [7:0] held_minus [4];
+  logic [3:0]        held_lanes;
+  logic [63:0]       write_word;
 
-  logic [6:0]        least_magnitude;
-  logic [6:0]        second_magnitude;
-  logic [6:0]        next_magnitude;
-  logic [2:0]        order [8];
-  logic [7:0]        decided;
+  // selection and fork state
+  logic [6:0]        list_magnitude [8];
+  logic [4:0]        list_position [8];
+  logic [7:0]        list_hard;
+  logic [7:0]        list_valid;
+  logic signed [7:0] staged [8];
+  logic [7:0]        staged_valid;
+  logic              staged_first;
+  logic [2:0]        staged_word;
+  logic [2:0]        staged_stage;
+  logic              staged_merge;
+  logic              parity;
+  logic [31:0]       codeword;
   logic              parity_kept;
-  logic              first_keep;
-  logic              ahead [8][8];
+  logic [2:0]        fork_index;
+  logic [1:0]        node_kind;
+  logic [2:0]        node_stage;
+  logic [8:0]        next_up;
+  logic [8:0]        next_down;
+  logic              next_parity;
+  logic [31:0]       child_codeword [2];
+  logic              child_parity_kept [2];
+  logic [LOOKAHEAD_BITS-1:0] lookahead;
 
-  logic signed [7:0] node_llr [8];
-  logic [7:0]        node_valid;
-  logic [6:0]        magnitude [8];
-  logic [7:0]        hard;
-  logic [6:0]        magnitude8 [8];
-  logic [6:0]        magnitude4 [4];
-  logic [6:0]        magnitude2 [2];
-  logic              lesser8 [8][8];
-  logic              lesser4 [4][4];
-  logic              lesser2;
-  logic              lesser [8][8];
-  logic [2:0]        rank [8];
-  logic [1:0]        result_lanes;
-  logic              result_valid;
-  logic              result_first;
-  logic [8:0]        word_negative;
-  logic [8:0]        word_positive;
-  logic [8:0]        held_negative;
-  logic [8:0]        held_positive;
+  // accumulators
+  logic [9:0]        held_negative;
+  logic [9:0]        held_positive;
   logic              held_valid;
   logic              held_first;
   logic [13:0]       total_negative;
   logic [13:0]       total_positive;
-  logic [13:0]       penalty_zero_total;
-  logic [13:0]       penalty_one_total;
-  logic [13:0]       kept_zero_total;
-  logic [13:0]       kept_one_total;
+  logic [11:0]       saturated_negative;
+  logic [11:0]       saturated_positive;
+  logic [13:0]       kept_negative;
+  logic [13:0]       kept_positive;
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (rst || fg_enable || result_valid || held_valid || sort_compare || sort_rank
-                  || penalty_prepare || metric_select || clone_enable || totals_save
-                  || totals_restore),
+    .enable      (rst || data_valid || step_valid || select_valid || acc_valid || sel_valid
+                  || held_valid || staged_merge || prepare || metric_select || clone_enable
+                  || totals_save || totals_restore),
     .test_enable (test_enable),
     .gated_clock (gated_clock)
   );
 
-  // local copies of the sequencer's controls, which it issues a cycle early
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fg_enable <= 1'b0;
-      sort_rank <= 1'b0;
-      penalty_prepare <= 1'b0;
-      clone_enable <= 1'b0;
-    end else begin
-      fg_enable <= fg_next_enable;
-      sort_rank <= sort_compare;
-      penalty_prepare <= sort_rank;
-      clone_enable <= metric_select;
-    end
-  end
-
-  // the leaf's kind and size are needed as issued only in the sort_compare cycle
-  always_ff @(posedge clk) begin
-    leaf_kind <= node_kind;
-    leaf_stage <= node_stage;
-    for (int j = 0; j < 8; j++) begin
-      leaf_valid[j] <= (j < (1 << node_stage));
-    end
-    for (int l = 0; l < 3; l++) begin
-      leaf_fold[l] <= (l < int'(node_stage));
-    end
-    leaf_rate1 <= (node_kind == KIND_RATE1);
-    leaf_spc <= (node_kind == KIND_SPC);
-    leaf_repetition <= (node_kind == KIND_REPETITION);
-  end
-
-  // the stage is decoded a cycle early, its selects reach every f/g operand and leaf register
-  always_ff @(posedge clk) begin
-    fg_g <= fg_next_g;
-    fg_first <= fg_next_first;
-    operand_word <= (fg_next_stage > 4'd3) || (fg_next_stage == 4'd0);
-    beta_small8 <= (fg_next_stage == 4'd3);
-    beta_small4 <= (fg_next_stage == 4'd2);
-    beta_small2 <= (fg_next_stage == 4'd1);
-    case (fg_next_stage)
-      4'd2: operand_lanes <= 2'b01;
-      4'd1: operand_lanes <= 2'b00;
-      default: operand_lanes <= 2'b11;
-    endcase
-    write_llr8_low <= fg_next_enable && (fg_next_stage == 4'd4) && !fg_next_high;
-    write_llr8_high <= fg_next_enable && (fg_next_stage == 4'd4) && fg_next_high;
-    write_llr4 <= fg_next_enable && (fg_next_stage == 4'd3);
-    write_llr2 <= fg_next_enable && (fg_next_stage == 4'd2);
-    write_llr1 <= fg_next_enable && (fg_next_stage == 4'd1);
-  end
-
-  // fork count of the leaf, the first SPC fork is t = 1
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fork_index <= 3'd0;
-    end else if (sort_compare) begin
-      fork_index <= (node_kind == KIND_SPC) ? 3'd1 : 3'd0;
-    end else if (clone_enable) begin
-      fork_index <= fork_index + 3'd1;
-    end
-  end
-
-  // A register step's operands are taken from the leaf registers a cycle ahead, when no
-  // write changes them, and the crossbar word is zero in its f/g cycle. Either source then
-  // reaches the f/g units through one or gate. The partial sums may still change then, so
-  // they are selected in the f/g cycle.
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      small_a[q] <= 8'sd0;
-      small_b[q] <= 8'sd0;
-    end
-    case (fg_next_stage)
-      4'd3: begin
-        for (int q = 0; q < 4; q++) begin
-          small_a[q] <= llr8[q];
-          small_b[q] <= llr8[q + 4];
-        end
-      end
-      4'd2: begin
-        for (int q = 0; q < 2; q++) begin
-          small_a[q] <= llr4[q];
-          small_b[q] <= llr4[q + 2];
-        end
-      end
-      4'd1: begin
-        small_a[0] <= llr2[0];
-        small_b[0] <= llr2[1];
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      if (!rst && write_llr4) begin
-        operands_of_eight: assert (small_a[q] == llr8[q] && small_b[q] == llr8[q + 4]);
-      end
-      if (!rst && write_llr2 && q < 2) begin
-        operands_of_four: assert (small_a[q] == llr4[q] && small_b[q] == llr4[q + 2]);
-      end
-    end
-    if (!rst && write_llr1) begin
-      operands_of_two: assert (small_a[0] == llr2[0] && small_b[0] == llr2[1]);
-    end
-  end
-
-  // f/g operands by parent size
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      operand_a[q] = read_word[8*q +: 8] | small_a[q];
-      operand_b[q] = read_word[32 + 8*q +: 8] | small_b[q];
-      operand_beta[q] = (operand_word && beta_word[q]) || (beta_small8 && beta_small[3 + q]);
-    end
-    for (int q = 0; q < 2; q++) begin
-      operand_beta[q] = operand_beta[q] || (beta_small4 && beta_small[1 + q]);
-    end
-    operand_beta[0] = operand_beta[0] || (beta_small2 && beta_small[0]);
-  end
-
-  for (genvar q = 0; q < FG_UNITS; q++) begin : g_fg
-    fg_unit u_fg_unit (
-      .mode_g  (fg_g),
-      .beta    (operand_beta[q]),
-      .alpha_a (operand_a[q]),
-      .alpha_b (operand_b[q]),
-      .result  (fg_out[q])
-    );
-  end
-
-  // node LLRs of a leaf up to size 8, unused positions sort last
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      node_valid[j] = (j < (1 << node_stage));
-      case (node_stage)
-        3'd0: node_llr[j] = (j == 0) ? llr1 : 8'sd127;
-        3'd1: node_llr[j] = (j < 2) ? llr2[j % 2] : 8'sd127;
-        3'd2: node_llr[j] = (j < 4) ? llr4[j % 4] : 8'sd127;
-        default: node_llr[j] = llr8[j];
-      endcase
-      hard[j] = node_valid[j] && node_llr[j][7];
-    end
-  end
-
-  // The sort compares every register size and selects by the issued stage last, which
-  // arrives late from the sequencer. An unused position holds 127 and loses every compare.
-  function automatic logic [6:0] absolute(input logic signed [7:0] value);
-    absolute = value[7] ? 7'(-value) : value[6:0];
-  endfunction
+  // f/g operands: a memory word in its data stage, or the node registers of a register step
+  // A word read in the cycle in which its high half is still in the write register takes
+  // that half from the register. The resume re-read passes one half through f with +127.
+  logic signed [7:0] operand_a [4];
+  logic signed [7:0] operand_b [4];
+  logic signed [7:0] out_f [FG_UNITS];
+  logic signed [7:0] out_plus [FG_UNITS];
+  logic signed [7:0] out_minus [FG_UNITS];
 
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      magnitude8[j] = absolute(llr8[j]);
-    end
-    for (int j = 0; j < 4; j++) begin
-      magnitude4[j] = absolute(llr4[j]);
-    end
-    for (int j = 0; j < 2; j++) begin
-      magnitude2[j] = absolute(llr2[j]);
-    end
-    for (int i = 0; i < 8; i++) begin
-      for (int j = 0; j < 8; j++) begin
-        lesser8[i][j] = 1'b1;
-        lesser[i][j] = 1'b1;
-      end
-    end
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        lesser4[i][j] = 1'b1;
-      end
-    end
-    for (int i = 0; i < 8; i++) begin
-      for (int j = i + 1; j < 8; j++) begin
-        lesser8[i][j] = (magnitude8[i] <= magnitude8[j]);
-      end
-    end
-    for (int i = 0; i < 4; i++) begin
-      for (int j = i + 1; j < 4; j++) begin
-        lesser4[i][j] = (magnitude4[i] <= magnitude4[j]);
-      end
-    end
-    lesser2 = (magnitude2[0] <= magnitude2[1]);
-    for (int i = 0; i < 8; i++) begin
-      for (int j = i + 1; j < 8; j++) begin
-        case (node_stage)
-          3'd0: lesser[i][j] = 1'b1;
-          3'd1: lesser[i][j] = (j < 2) ? lesser2 : 1'b1;
-          3'd2: lesser[i][j] = (j < 4) ? lesser4[i % 4][j % 4] : 1'b1;
-          default: lesser[i][j] = lesser8[i][j];
+    for (int q = 0; q < 4; q++) begin
+      logic signed [7:0] low;
+      logic signed [7:0] high;
+      low = read_word[8*q +: 8];
+      high = data_forward ? write_word[32 + 8*q +: 8] : read_word[32 + 8*q +: 8];
+      operand_a[q] = 8'sd0;
+      operand_b[q] = 8'sd0;
+      if (data_valid) begin
+        operand_a[q] = data_reread ? 8'sd127 : low;
+        operand_b[q] = (data_reread && !data_upper) ? low : high;
+      end else begin
+        case (step_size)
+          2'd3: begin
+            operand_a[q] = llr8[q];
+            operand_b[q] = llr8[q + 4];
+          end
+          2'd2: begin
+            operand_a[q] = llr4[q % 2];
+            operand_b[q] = llr4[q % 2 + 2];
+          end
+          default: begin
+            operand_a[q] = llr2[0];
+            operand_b[q] = llr2[1];
+          end
         endcase
       end
     end
   end
 
-  // magnitudes by the registered leaf size, for the cycles after the sort
+  for (genvar q = 0; q < FG_UNITS; q++) begin : g_fg
+    fg_unit u_fg_unit (
+      .alpha_a (operand_a[q]),
+      .alpha_b (operand_b[q]),
+      .f       (out_f[q]),
+      .plus    (out_plus[q]),
+      .minus   (out_minus[q])
+    );
+  end
+
+  // register step: beta of the step's own size from the partial sums
+  logic       step_beta [4];
+  logic signed [7:0] step_out [4];
+
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      case (leaf_stage)
-        3'd0: magnitude[j] = (j == 0) ? absolute(llr1) : 7'd127;
-        3'd1: magnitude[j] = (j < 2) ? magnitude2[j % 2] : 7'd127;
-        3'd2: magnitude[j] = (j < 4) ? magnitude4[j % 4] : 7'd127;
-        default: magnitude[j] = magnitude8[j];
+    for (int q = 0; q < 4; q++) begin
+      case (step_size)
+        2'd3: step_beta[q] = beta_small[3 + q];
+        2'd2: step_beta[q] = beta_small[1 + (q % 2)];
+        default: step_beta[q] = beta_small[0];
+      endcase
+      step_out[q] = !step_g ? out_f[q] : (step_beta[q] ? out_minus[q] : out_plus[q]);
+    end
+  end
+
+  // select stage
+  logic signed [7:0] select_out [4];
+  logic signed [7:0] acc_in [4];
+  logic signed [7:0] sel_in [4];
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      logic beta;
+      beta = select_g && !select_beta_zero && !select_merged && beta_word[q];
+      select_out[q] = (select_g || select_merged) ? (beta ? held_minus[q] : held_plus[q]) : held_f[q];
+      acc_in[q] = select_merged ? held_f[q] : select_out[q];
+      sel_in[q] = (select_merged && !select_wide) ? held_f[q] : select_out[q];
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (data_valid || (step_valid && step_merged)) begin
+      for (int q = 0; q < 4; q++) begin
+        held_f[q] <= out_f[q];
+        held_plus[q] <= out_plus[q];
+        held_minus[q] <= out_minus[q];
+      end
+    end
+    if (step_valid && step_merged) begin
+      case (step_size)
+        2'd3: held_lanes <= 4'b1111;
+        2'd2: held_lanes <= 4'b0011;
+        default: held_lanes <= 4'b0001;
       endcase
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst && (sort_rank || metric_select)) begin
-      leaf_size_held: assert (leaf_stage == node_stage);
-    end
-    for (int i = 0; i < 8; i++) begin
-      for (int j = i + 1; j < 8; j++) begin
-        if (!rst && sort_compare) begin
-          compare_by_size: assert (lesser[i][j] == (absolute(node_llr[i]) <= absolute(node_llr[j])));
-        end
+    if (select_valid) begin
+      for (int q = 0; q < 4; q++) begin
+        write_word[8*q +: 8] <= select_out[q];
+        write_word[32 + 8*q +: 8] <= select_out[q];
       end
     end
   end
 
-  // penalty sums of the child, one word a cycle: lane sums, then the running total
-  // Lane 0 takes part at every size, lane 1 from size 2 and lanes 2 and 3 from size 4, so
-  // the lane flags are two registers with no copies or constants.
-  always_comb begin
-    word_negative = 9'd0;
-    word_positive = 9'd0;
-    for (int q = 0; q < 4; q++) begin
-      logic active;
-      active = (q == 0) || result_lanes[q / 2];
-      if (active && result[q][7]) begin
-        word_negative = word_negative + {2'd0, ~result[q][6:0]} + 9'd1;
-      end
-      if (active && !result[q][7]) begin
-        word_positive = word_positive + {2'd0, result[q][6:0]};
-      end
-    end
-  end
+  assign write_data = write_word;
 
-  assign total_negative = (held_first ? 14'd0 : penalty_zero_total) + {5'd0, held_negative};
-  assign total_positive = (held_first ? 14'd0 : penalty_one_total) + {5'd0, held_positive};
-
-  // ranks by magnitude, ties to the lower position
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      rank[j] = 3'd0;
-      for (int i = 0; i < 8; i++) begin
-        if (i < j) begin
-          rank[j] = rank[j] + {2'd0, ahead[i][j]};
-        end else if (i > j) begin
-          rank[j] = rank[j] + {2'd0, !ahead[j][i]};
-        end
-      end
-    end
-  end
-
-  assign write_data = {result[3], result[2], result[1], result[0], result[3], result[2], result[1], result[0]};
-
-  // penalties of the next fork for either decision of this fork
-  // They are registered a cycle ahead of cycle B, so that cycle B only selects. In a clone
-  // cycle they come from the parent's lookahead, which cycle B took one fork further on with
-  // the same multiplexers. The forks in between never touch the bits that it reads.
-  logic [2:0]  next_index;
-  logic [8:0]  next_up;
-  logic [8:0]  next_down;
-  logic        next_parity;
-  logic [8:0]  fork_up;
-  logic [8:0]  fork_down;
-  logic        fork_keep;
-  logic        fork_parity;
-  logic [LOOKAHEAD_BITS-1:0] source_lookahead;
-
-  assign next_index = fork_index + 3'd1;
-
-  // The next magnitude is kept from the sort, cycle B looks up the one after it through the
-  // order, so a clone needs no magnitude but the least.
-  logic [6:0] later_magnitude;
-
-  assign later_magnitude = magnitude[order[fork_index + 3'd2]];
-
-  // Both lookaheads are formed and metric_select, which reaches every unit late, picks one
-  // at the end.
-  always_comb begin
-    logic [8:0] later_fork_up;
-    logic [8:0] later_fork_down;
-    logic [8:0] next_fork_up;
-    logic [8:0] next_fork_down;
-    logic       later_fork_keep;
-    logic       next_fork_keep;
-    if (leaf_kind == KIND_SPC) begin
-      later_fork_up = {2'd0, later_magnitude} + {2'd0, least_magnitude};
-      later_fork_down = {2'd0, later_magnitude} - {2'd0, least_magnitude};
-      next_fork_up = {2'd0, next_magnitude} + {2'd0, least_magnitude};
-      next_fork_down = {2'd0, next_magnitude} - {2'd0, least_magnitude};
-    end else begin
-      later_fork_up = {2'd0, later_magnitude};
-      later_fork_down = {2'd0, later_magnitude};
-      next_fork_up = {2'd0, next_magnitude};
-      next_fork_down = {2'd0, next_magnitude};
-    end
-    later_fork_keep = decided[order[fork_index + 3'd2]];
-    next_fork_keep = decided[order[next_index]];
-    fork_up = metric_select ? later_fork_up : next_fork_up;
-    fork_down = metric_select ? later_fork_down : next_fork_down;
-    fork_keep = metric_select ? later_fork_keep : next_fork_keep;
-    fork_parity = parity_kept ^ decided[order[fork_index]] ^ (metric_select && next_fork_keep);
-  end
-
-  always_ff @(posedge clk) begin
-    lookahead <= {fork_parity, fork_keep, fork_down, fork_up};
-  end
+  // node registers: loaded by the select stage of a parent of 16, by register steps, and
+  // from the origin path in the clone of a node's last fork
+  logic signed [7:0] origin_llr8 [8];
+  logic signed [7:0] origin_llr4 [4];
+  logic signed [7:0] origin_llr2 [2];
+  logic signed [7:0] origin_llr1;
+  logic signed [7:0] origin_sign8 [8];
+  logic signed [7:0] origin_sign4 [4];
+  logic signed [7:0] origin_sign2 [2];
+  logic signed [7:0] origin_sign1;
+  logic [NODE_BITS-1:0] origin_state;
 
   always_comb begin
-    source_lookahead = '0;
+    origin_state = '0;
     for (int q = 0; q < 8; q++) begin
-      source_lookahead = source_lookahead
-                         | ({LOOKAHEAD_BITS{clone_select[q]}} & lookahead_all[LOOKAHEAD_BITS*q +: LOOKAHEAD_BITS]);
+      origin_state = origin_state | ({NODE_BITS{origin_select[q]}} & node_state_all[NODE_BITS*q +: NODE_BITS]);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clone_enable) begin
-      {next_parity, next_keep, next_down, next_up} <= source_lookahead ^ {clone_bit, 19'd0};
-    end else begin
-      {next_parity, next_keep, next_down, next_up} <= {fork_parity, fork_keep, fork_down, fork_up};
-    end
-  end
-
-  // cost of flipping the next fork's bit after either decision of this one, the sorter
-  // charges it to the decision opposite to next_keep
-  always_comb begin
-    for (int u = 0; u < 2; u++) begin
-      next_cost[9*u +: 9] = (next_parity ^ 1'(u)) ? next_up : next_down;
-    end
-  end
-
-  // clone source
-  logic [CLONE_BITS-1:0] source;
-  logic signed [7:0]     source_llr8 [8];
-  logic signed [7:0]     source_llr4 [4];
-  logic signed [7:0]     source_llr2 [2];
-  logic signed [7:0]     source_llr1;
-  logic [6:0]            source_least;
-  logic [2:0]            source_order [8];
-  logic [7:0]            source_decided [2];
-  logic                  source_parity_kept [2];
-  logic [7:0]            cloned_decided;
-  logic                  cloned_parity_kept;
-
-  always_comb begin
-    source = '0;
-    for (int q = 0; q < 8; q++) begin
-      source = source | ({CLONE_BITS{clone_select[q]}} & clone_state_all[CLONE_BITS*q +: CLONE_BITS]);
-    end
-  end
-
-  always_comb begin
     for (int j = 0; j < 8; j++) begin
-      source_llr8[j] = source[8*j +: 8];
-      source_order[j] = source[120 + 3*j +: 3];
+      origin_llr8[j] = origin_state[8*j +: 8];
+      origin_sign8[j] = origin_state[120 + 8*j +: 8];
     end
     for (int j = 0; j < 4; j++) begin
-      source_llr4[j] = source[64 + 8*j +: 8];
+      origin_llr4[j] = origin_state[64 + 8*j +: 8];
+      origin_sign4[j] = origin_state[184 + 8*j +: 8];
     end
     for (int j = 0; j < 2; j++) begin
-      source_llr2[j] = source[96 + 8*j +: 8];
+      origin_llr2[j] = origin_state[96 + 8*j +: 8];
+      origin_sign2[j] = origin_state[216 + 8*j +: 8];
     end
-    source_llr1 = source[112 +: 8];
-    source_decided[0] = source[144 +: 8];
-    source_decided[1] = source[152 +: 8];
-    source_parity_kept[0] = source[160];
-    source_parity_kept[1] = source[161];
-    source_least = source[162 +: 7];
+    origin_llr1 = origin_state[112 +: 8];
+    origin_sign1 = origin_state[232 +: 8];
   end
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      clone_state[8*j +: 8] = llr8[j];
-      clone_state[120 + 3*j +: 3] = order[j];
+      node_state[8*j +: 8] = llr8[j];
+      node_state[120 + 8*j +: 8] = sign8[j];
     end
     for (int j = 0; j < 4; j++) begin
-      clone_state[64 + 8*j +: 8] = llr4[j];
+      node_state[64 + 8*j +: 8] = llr4[j];
+      node_state[184 + 8*j +: 8] = sign4[j];
     end
     for (int j = 0; j < 2; j++) begin
-      clone_state[96 + 8*j +: 8] = llr2[j];
+      node_state[96 + 8*j +: 8] = llr2[j];
+      node_state[216 + 8*j +: 8] = sign2[j];
     end
-    clone_state[112 +: 8] = llr1;
-    clone_state[144 +: 8] = child_decided[0];
-    clone_state[152 +: 8] = child_decided[1];
-    clone_state[160] = child_parity_kept[0];
-    clone_state[161] = child_parity_kept[1];
-    clone_state[162 +: 7] = least_magnitude;
+    node_state[112 +: 8] = llr1;
+    node_state[232 +: 8] = sign1;
   end
 
-  // decision of this fork applied to this path's codeword, for either bit
-  // The codewords are registered in cycle B, when nothing changes the state they come
-  // from, so that the clone cycle only selects the parent's.
-  logic [7:0] fork_decided [2];
-  logic       fork_parity_kept [2];
-  logic [7:0] child_decided [2];
-  logic       child_parity_kept [2];
-
-  always_comb begin
-    logic keep;
-    keep = decided[order[fork_index]];
-    for (int u = 0; u < 2; u++) begin
-      fork_decided[u] = decided;
-      fork_parity_kept[u] = parity_kept;
-      case (leaf_kind)
-        KIND_RATE0: begin
-          fork_decided[u] = 8'd0;
+  // A folded right child takes, lane by lane, the sign that the new path's codeword bit
+  // picks, which is the pattern of this clone.
+  always_ff @(posedge gated_clock) begin
+    if (clone_last) begin
+      for (int j = 0; j < 8; j++) begin
+        llr8[j] <= (fold && fold_size == 2'd3 && pattern[j]) ? origin_sign8[j] : origin_llr8[j];
+      end
+      for (int j = 0; j < 4; j++) begin
+        llr4[j] <= (fold && fold_size == 2'd2 && pattern[j]) ? origin_sign4[j] : origin_llr4[j];
+      end
+      for (int j = 0; j < 2; j++) begin
+        llr2[j] <= (fold && fold_size == 2'd1 && pattern[j]) ? origin_sign2[j] : origin_llr2[j];
+      end
+      llr1 <= (fold && fold_size == 2'd0 && pattern[0]) ? origin_sign1 : origin_llr1;
+    end else begin
+      if (select_valid && select_load) begin
+        for (int q = 0; q < 4; q++) begin
+          llr8[4*int'(select_high) + q] <= select_out[q];
+          sign8[4*int'(select_high) + q] <= held_minus[q];
         end
-        KIND_REPETITION: begin
-          fork_decided[u] = {8{1'(u)}};
-        end
-        KIND_RATE1: begin
-          fork_decided[u][order[fork_index]] = 1'(u);
-        end
-        default: begin
-          fork_decided[u][order[fork_index]] = 1'(u);
-          if (1'(u) != keep) begin
-            fork_decided[u][order[0]] = !decided[order[0]];
-            fork_parity_kept[u] = !parity_kept;
+      end
+      if (step_valid) begin
+        for (int q = 0; q < 4; q++) begin
+          if (step_size == 2'd3) begin
+            llr4[q] <= step_merged ? out_plus[q] : step_out[q];
+            sign4[q] <= out_minus[q];
           end
         end
-      endcase
-    end
-  end
-
-  always_ff @(posedge gated_clock) begin
-    if (metric_select) begin
-      child_decided <= fork_decided;
-      child_parity_kept <= fork_parity_kept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst && clone_enable) begin
-      children_held: assert (child_decided == fork_decided && child_parity_kept == fork_parity_kept);
-    end
-  end
-
-  assign cloned_decided = source_decided[clone_bit];
-  assign cloned_parity_kept = source_parity_kept[clone_bit];
-
-  // small-node LLR registers and f/g output word
-  always_ff @(posedge gated_clock) begin
-    if (clone_enable) begin
-      llr8 <= source_llr8;
-      llr4 <= source_llr4;
-      llr2 <= source_llr2;
-      llr1 <= source_llr1;
-    end else begin
-      for (int q = 0; q < 4; q++) begin
-        if (write_llr8_low) begin
-          llr8[q] <= fg_out[q];
+        for (int q = 0; q < 2; q++) begin
+          if (step_size == 2'd2) begin
+            llr2[q] <= step_merged ? out_plus[q] : step_out[q];
+            sign2[q] <= out_minus[q];
+          end
         end
-        if (write_llr8_high) begin
-          llr8[4 + q] <= fg_out[q];
-        end
-        if (write_llr4) begin
-          llr4[q] <= fg_out[q];
+        if (step_size == 2'd1) begin
+          llr1 <= step_merged ? out_plus[0] : step_out[0];
+          sign1 <= out_minus[0];
         end
       end
-      for (int q = 0; q < 2; q++) begin
-        if (write_llr2) begin
-          llr2[q] <= fg_out[q];
-        end
-      end
-      if (write_llr1) begin
-        llr1 <= fg_out[0];
-      end
-    end
-  end
-
-  always_ff @(posedge gated_clock) begin
-    if (fg_enable) begin
-      for (int q = 0; q < 4; q++) begin
-        result[q] <= fg_out[q];
-      end
-      result_lanes <= operand_lanes;
-      result_first <= fg_first;
-    end
-    if (result_valid) begin
-      held_negative <= word_negative;
-      held_positive <= word_positive;
-    end
-  end
-
-  always_ff @(posedge gated_clock) begin
-    if (rst) begin
-      result_valid <= 1'b0;
-      held_valid <= 1'b0;
-      held_first <= 1'b0;
-    end else begin
-      result_valid <= fg_enable;
-      held_valid <= result_valid;
-      held_first <= result_first;
-    end
-  end
-
-  // penalty registers: running totals during a step, leaf penalties otherwise
-  // The saturated copies for the sorter are registers too, which keeps the saturation out
-  // of cycle A.
-  function automatic logic [11:0] saturate(input logic [13:0] total);
-    saturate = (total[13:12] != 2'd0) ? 12'hfff : total[11:0];
-  endfunction
-
-  // The penalties of a leaf's later forks are kept in the sorter, and these registers are
-  // cleared for them.
-  always_ff @(posedge gated_clock) begin
-    if (metric_select) begin
-      penalty_zero <= 12'd0;
-      penalty_one <= 12'd0;
-    end else if (held_valid) begin
-      penalty_zero_total <= total_negative;
-      penalty_one_total <= total_positive;
-      penalty_zero <= saturate(total_negative);
-      penalty_one <= saturate(total_positive);
-    end else if (penalty_prepare) begin
-      logic       keep;
-      logic [8:0] keep_cost;
-      logic [8:0] flip_cost;
-      keep = first_keep;
-      if (leaf_kind == KIND_SPC) begin
-        keep_cost = parity_kept ? 9'd0 : {2'd0, least_magnitude};
-        flip_cost = parity_kept ? ({2'd0, second_magnitude} + {2'd0, least_magnitude})
-                                : {2'd0, second_magnitude};
-      end else begin
-        keep_cost = 9'd0;
-        flip_cost = {2'd0, least_magnitude};
-      end
-      penalty_zero_total <= {5'd0, keep ? flip_cost : keep_cost};
-      penalty_one_total <= {5'd0, keep ? keep_cost : flip_cost};
-      penalty_zero <= {3'd0, keep ? flip_cost : keep_cost};
-      penalty_one <= {3'd0, keep ? keep_cost : flip_cost};
-    end else if (totals_restore) begin
-      penalty_zero_total <= kept_zero_total;
-      penalty_one_total <= kept_one_total;
-      penalty_zero <= saturate(kept_zero_total);
-      penalty_one <= saturate(kept_one_total);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      select_after_totals: assert (!(metric_select && held_valid));
+      one_register_write: assert (!(clone_last && ((select_valid && select_load) || step_valid)));
+      register_step_alone: assert (!(step_valid && data_valid));
     end
-    if (!rst && penalty_prepare) begin
-      keep_of_first_fork: assert (first_keep == decided[order[fork_index]]);
+  end
+
+  // stream sources: four lanes of the select stage, a node register, or the f outputs of a
+  // merged register step, which wait in the select register until their unit is free
+  function automatic logic [7:0] source_lanes(input logic [2:0] source);
+    case (source)
+      SOURCE_LLR1: source_lanes = 8'b0000_0001;
+      SOURCE_LLR2: source_lanes = 8'b0000_0011;
+      SOURCE_LLR4: source_lanes = 8'b0000_1111;
+      SOURCE_LLR8: source_lanes = 8'b1111_1111;
+      SOURCE_HELD: source_lanes = {4'd0, held_lanes};
+      default: source_lanes = 8'b0000_1111;
+    endcase
+  endfunction
+
+  function automatic logic signed [7:0] source_value(input logic [2:0] source, input int lane,
+                                                   input logic signed [7:0] stream_lane);
+    source_value = 8'sd0;
+    case (source)
+      SOURCE_LLR1: source_value = (lane == 0) ? llr1 : 8'sd0;
+      SOURCE_LLR2: source_value = (lane < 2) ? llr2[lane % 2] : 8'sd0;
+      SOURCE_LLR4: source_value = (lane < 4) ? llr4[lane % 4] : 8'sd0;
+      SOURCE_LLR8: source_value = llr8[lane];
+      SOURCE_HELD: source_value = (lane < 4) ? held_f[lane % 4] : 8'sd0;
+      default: source_value = (lane < 4) ? stream_lane : 8'sd0;
+    endcase
+  endfunction
+
+  // accumulators: lane sums of the negative magnitudes and the positive values, then the
+  // running totals
+  logic signed [7:0] acc_lane [8];
+  logic [7:0]        acc_lanes;
+  logic [9:0]        lane_negative;
+  logic [9:0]        lane_positive;
+
+  always_comb begin
+    acc_lanes = source_lanes(acc_source);
+    lane_negative = 10'd0;
+    lane_positive = 10'd0;
+    for (int j = 0; j < 8; j++) begin
+      acc_lane[j] = source_value(acc_source, j, acc_in[j % 4]);
+      if (acc_lanes[j] && acc_lane[j][7]) begin
+        lane_negative = lane_negative + {3'd0, ~acc_lane[j][6:0]} + 10'd1;
+      end
+      if (acc_lanes[j] && !acc_lane[j][7]) begin
+        lane_positive = lane_positive + {3'd0, acc_lane[j][6:0]};
+      end
+    end
+  end
+
+  function automatic logic [11:0] saturate(input logic [13:0] total);
+    saturate = (total[13:12] != 2'd0) ? 12'hfff : total[11:0];
+  endfunction
+
+  logic [13:0] sum_negative;
+  logic [13:0] sum_positive;
+
+  assign sum_negative = (held_first ? 14'd0 : total_negative) + {4'd0, held_negative};
+  assign sum_positive = (held_first ? 14'd0 : total_positive) + {4'd0, held_positive};
+
+  always_ff @(posedge gated_clock) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= acc_valid;
+    end
+    if (acc_valid) begin
+      held_negative <= lane_negative;
+      held_positive <= lane_positive;
+      held_first <= acc_first;
+    end
+    if (held_valid) begin
+      total_negative <= sum_negative;
+      total_positive <= sum_positive;
+      saturated_negative <= saturate(sum_negative);
+      saturated_positive <= saturate(sum_positive);
+    end else if (totals_restore) begin
+      total_negative <= kept_negative;
+      total_positive <= kept_positive;
+      saturated_negative <= saturate(kept_negative);
+      saturated_positive <= saturate(kept_positive);
     end
   end
 
   // totals of the checkpoint node, which the resumed decode may treat as rate-0 or repetition
   always_ff @(posedge gated_clock) begin
     if (totals_save) begin
-      kept_zero_total <= penalty_zero_total;
-      kept_one_total <= penalty_one_total;
+      kept_negative <= total_negative;
+      kept_positive <= total_positive;
     end
   end
 
-  // leaf sort and codeword state
-  // Reset clears the order. A rate-0 or repetition clone ignores it, but the netlist's clone
-  // multiplexer for decided passes an unknown order on in four-state simulation.
+  // least-reliable selection: the stream is staged, then merged into the sorted list of the
+  // eight least reliable positions
   always_ff @(posedge gated_clock) begin
     if (rst) begin
-      for (int t = 0; t < 8; t++) begin
-        order[t] <= 3'd0;
-      end
-    end else if (sort_compare) begin
-      for (int i = 0; i < 8; i++) begin
-        for (int j = i + 1; j < 8; j++) begin
-          ahead[i][j] <= lesser[i][j];
-        end
-      end
-      decided <= hard;
-    end else if (sort_rank) begin
-      logic       parity;
-      logic [2:0] sorted [8];
-      logic [6:0] least_value;
-      logic [6:0] second_value;
-      logic [6:0] next_value;
-      logic       keep_value;
-      // the ranks are a permutation, so every select is an and-or
-      parity = ^decided;
-      least_value = 7'd0;
-      second_value = 7'd0;
-      next_value = 7'd0;
-      keep_value = 1'b0;
-      for (int t = 0; t < 8; t++) begin
-        sorted[t] = 3'd0;
-      end
+      staged_merge <= 1'b0;
+    end else begin
+      staged_merge <= sel_valid;
+    end
+    if (sel_valid) begin
+      logic [7:0] lanes;
+      lanes = source_lanes(sel_source);
       for (int j = 0; j < 8; j++) begin
-        for (int t = 0; t < 8; t++) begin
-          sorted[t] = sorted[t] | ({3{rank[j] == 3'(t)}} & 3'(j));
-        end
-        least_value = least_value | ({7{rank[j] == 3'd0}} & magnitude[j]);
-        second_value = second_value | ({7{rank[j] == 3'd1}} & magnitude[j]);
-        next_value = next_value | ({7{rank[j] == next_index}} & magnitude[j]);
-        keep_value = keep_value || ((rank[j] == 3'(fork_index)) && decided[j]);
+        staged[j] <= source_value(sel_source, j, sel_in[j % 4]);
       end
-      order <= sorted;
-      least_magnitude <= least_value;
-      second_magnitude <= second_value;
-      next_magnitude <= next_value;
-      first_keep <= keep_value;
-      if (leaf_kind == KIND_SPC) begin
-        decided[sorted[0]] <= decided[sorted[0]] ^ parity;
-        parity_kept <= !parity;
-      end else begin
-        parity_kept <= 1'b1;
-      end
-    end else if (clone_enable) begin
-      least_magnitude <= source_least;
-      order <= source_order;
-      decided <= cloned_decided;
-      parity_kept <= cloned_parity_kept;
-      for (int i = 0; i < 8; i++) begin
-        beta_pattern[i] <= cloned_decided[3'(i) & leaf_fold];
-      end
+      staged_valid <= lanes;
+      staged_first <= sel_first;
+      staged_word <= (sel_source == SOURCE_SELECT) ? sel_word : 3'd0;
+      staged_stage <= sel_stage;
     end
   end
 
-  // The codeword pattern for the partial sums is registered by the clone, because the
-  // merge in the cycle after it spreads each bit over a whole row of partial sums.
-  logic cloned;
+  function automatic logic [6:0] absolute(input logic signed [7:0] value);
+    absolute = value[7] ? 7'(-value) : value[6:0];
+  endfunction
 
-  always_ff @(posedge clk) begin
-    cloned <= !rst && clone_enable;
-    for (int i = 0; i < 8; i++) begin
-      if (cloned) begin
-        pattern_cloned: assert (beta_pattern[i] == decided[3'(i) & leaf_fold]);
-      end
-    end
-  end
-
-  // information bits of the finished leaf, by its size and kind decoded into registers
-  logic [7:0] transformed;
+  // Rank of a list entry: its index plus the new entries of smaller magnitude. Rank of a
+  // new entry: the list entries of smaller or equal magnitude plus the earlier new entries
+  // of smaller or equal and the later ones of smaller magnitude. A node's first stream
+  // starts from an empty list. Only four new entries meet a non-empty list.
+  logic [6:0] new_magnitude [8];
+  logic [4:0] new_position [8];
+  logic [7:0] new_valid;
+  logic [7:0] old_valid;
+  logic [3:0] old_rank [8];
+  logic [3:0] new_rank [8];
+  logic       new_lesser [8][8];
 
   always_comb begin
-    transformed = decided & leaf_valid;
-    for (int l = 0; l < 3; l++) begin
-      for (int i = 0; i < 8; i++) begin
-        if ((i & (1 << l)) == 0) begin
-          transformed[i] = transformed[i] ^ (leaf_fold[l] && transformed[i | (1 << l)]);
+    old_valid = staged_first ? 8'd0 : list_valid;
+    for (int j = 0; j < 8; j++) begin
+      new_magnitude[j] = absolute(staged[j]);
+      new_position[j] = {staged_word, 2'd0} + 5'(j);
+      new_valid[j] = staged_valid[j];
+    end
+    for (int j = 0; j < 8; j++) begin
+      for (int k = 0; k < 8; k++) begin
+        new_lesser[j][k] = new_magnitude[j] < new_magnitude[k];
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      old_rank[i] = 4'(i);
+      for (int j = 0; j < 4; j++) begin
+        old_rank[i] = old_rank[i] + {3'd0, new_valid[j] && (new_magnitude[j] < list_magnitude[i])};
+      end
+    end
+    for (int j = 0; j < 8; j++) begin
+      new_rank[j] = 4'd0;
+      if (j < 4) begin
+        for (int i = 0; i < 8; i++) begin
+          new_rank[j] = new_rank[j] + {3'd0, old_valid[i] && (list_magnitude[i] <= new_magnitude[j])};
+        end
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (k < j) begin
+          new_rank[j] = new_rank[j] + {3'd0, new_valid[k] && !new_lesser[j][k]};
+        end else if (k > j) begin
+          new_rank[j] = new_rank[j] + {3'd0, new_valid[k] && new_lesser[k][j]};
         end
       end
     end
-    info_bits = ({8{leaf_rate1}} & transformed) | ({8{leaf_spc}} & {1'b0, transformed[7:1]})
-                | {7'd0, leaf_repetition && decided[0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && staged_merge && !staged_first) begin
+      four_into_list: assert (staged_valid[7:4] == 4'd0);
+    end
+  end
+
+  // hard decisions into the codeword register, every replica of a node under 32 positions
+  function automatic logic [31:0] replica_mask(input logic [2:0] stage);
+    case (stage)
+      3'd0: replica_mask = 32'h0000_0000;
+      3'd1: replica_mask = 32'h0000_0001;
+      3'd2: replica_mask = 32'h0000_0003;
+      3'd3: replica_mask = 32'h0000_0007;
+      3'd4: replica_mask = 32'h0000_000f;
+      default: replica_mask = 32'h0000_001f;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] replicas(input logic [4:0] position, input logic [2:0] stage);
+    logic [4:0] low;
+    low = replica_mask(stage)[4:0];
+    for (int i = 0; i < 32; i++) begin
+      replicas[i] = ((5'(i) & low) == (position & low));
+    end
+  endfunction
+
+  // selection lists and codeword
+  always_ff @(posedge gated_clock) begin
+    if (staged_merge) begin
+      logic [31:0] written;
+      logic [31:0] hard_word;
+      logic        word_parity;
+      for (int s = 0; s < 8; s++) begin
+        logic       taken;
+        logic [6:0] magnitude;
+        logic [4:0] position;
+        logic       hard;
+        taken = 1'b0;
+        magnitude = 7'd0;
+        position = 5'd0;
+        hard = 1'b0;
+        for (int i = 0; i < 8; i++) begin
+          if (old_valid[i] && old_rank[i] == 4'(s)) begin
+            taken = 1'b1;
+            magnitude = magnitude | list_magnitude[i];
+            position = position | list_position[i];
+            hard = hard | list_hard[i];
+          end
+        end
+        for (int j = 0; j < 8; j++) begin
+          if (new_valid[j] && new_rank[j] == 4'(s)) begin
+            taken = 1'b1;
+            magnitude = magnitude | new_magnitude[j];
+            position = position | new_position[j];
+            hard = hard | staged[j][7];
+          end
+        end
+        list_valid[s] <= taken;
+        list_magnitude[s] <= magnitude;
+        list_position[s] <= position;
+        list_hard[s] <= hard;
+      end
+      written = 32'd0;
+      hard_word = 32'd0;
+      word_parity = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        if (new_valid[j]) begin
+          written = written | replicas(new_position[j], staged_stage);
+          hard_word = hard_word | ({32{staged[j][7]}} & replicas(new_position[j], staged_stage));
+          word_parity = word_parity ^ staged[j][7];
+        end
+      end
+      codeword <= (codeword & ~written) | hard_word;
+      parity <= (staged_first ? 1'b0 : parity) ^ word_parity;
+    end else if (prepare && prepare_kind == KIND_SPC) begin
+      codeword <= codeword ^ ({32{parity}} & replicas(list_position[0], prepare_stage));
+    end else if (clone_enable) begin
+      codeword <= pattern;
+    end
+  end
+
+  // node kind and size, taken at the prepare of each node
+  always_ff @(posedge gated_clock) begin
+    if (prepare) begin
+      node_kind <= prepare_kind;
+      node_stage <= prepare_stage;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      codeword_alone: assert (!(staged_merge && (clone_enable || (prepare && prepare_kind == KIND_SPC))));
+    end
+  end
+
+  // entries of the origin path's list, which the forks of a node read: the least reliable
+  // entry, the current fork's and the one two forks on
+  logic [6:0] origin_least;
+  logic [4:0] origin_least_position;
+  logic [4:0] origin_fork_position;
+  logic       fork_bit;
+  logic [6:0] origin_later_magnitude;
+  logic       origin_later_hard;
+  logic [LIST_BITS-1:0] origin_list;
+  logic [2:0] later_index;
+
+  assign later_index = fork_index + 3'd2;
+  assign list_state = {list_magnitude[0], list_position[0], list_position[fork_index],
+                       list_hard[fork_index], list_magnitude[later_index], list_hard[later_index]};
+
+  always_comb begin
+    origin_list = '0;
+    for (int q = 0; q < 8; q++) begin
+      origin_list = origin_list | ({LIST_BITS{path_origin[q]}} & list_state_all[LIST_BITS*q +: LIST_BITS]);
+    end
+    {origin_least, origin_least_position, origin_fork_position, fork_bit, origin_later_magnitude,
+     origin_later_hard} = origin_list;
+  end
+
+  // prepare: penalties of a node's first fork (or its rate-0 update) and the costs of the
+  // fork after it, for either decision
+  logic [1:0]  first_fork;
+  logic [11:0] first_zero;
+  logic [11:0] first_one;
+  logic [8:0]  prepared_up;
+  logic [8:0]  prepared_down;
+  logic        prepared_parity;
+  logic        prepared_keep;
+  logic        spc_node;
+
+  assign spc_node = prepare_kind == KIND_SPC;
+
+  always_comb begin
+    logic [6:0]  least;
+    logic [6:0]  second;
+    logic [6:0]  following;
+    logic        keep;
+    logic [8:0]  keep_cost;
+    logic [8:0]  flip_cost;
+    logic        kept;
+    logic [11:0] negative;
+    logic [11:0] positive;
+    least = list_magnitude[0];
+    second = list_magnitude[1];
+    following = spc_node ? list_magnitude[2] : list_magnitude[1];
+    keep = spc_node ? list_hard[1] : list_hard[0];
+    if (spc_node) begin
+      keep_cost = parity ? {2'd0, least} : 9'd0;
+      flip_cost = parity ? {2'd0, second} : {2'd0, second} + {2'd0, least};
+      kept = !parity;
+    end else begin
+      keep_cost = 9'd0;
+      flip_cost = {2'd0, least};
+      kept = 1'b1;
+    end
+    if (totals_restore) begin
+      negative = saturate(kept_negative);
+      positive = saturate(kept_positive);
+    end else if (held_valid) begin
+      negative = saturate(sum_negative);
+      positive = saturate(sum_positive);
+    end else begin
+      negative = saturated_negative;
+      positive = saturated_positive;
+    end
+    case (prepare_kind)
+      KIND_RATE0: begin
+        first_zero = negative;
+        first_one = 12'd0;
+      end
+      KIND_ACC: begin
+        first_zero = negative;
+        first_one = positive;
+      end
+      default: begin
+        first_zero = {3'd0, keep ? flip_cost : keep_cost};
+        first_one = {3'd0, keep ? keep_cost : flip_cost};
+      end
+    endcase
+    prepared_keep = spc_node ? list_hard[2] : list_hard[1];
+    prepared_up = spc_node ? {2'd0, following} + {2'd0, least} : {2'd0, following};
+    prepared_down = spc_node ? {2'd0, following} - {2'd0, least} : {2'd0, following};
+    prepared_parity = kept ^ keep;
+    first_fork = spc_node ? 2'd1 : 2'd0;
+  end
+
+  // The penalty registers hold a value only in the cycle of a first compare or of a rate-0
+  // update, so the sorter merges them with its own penalties in an or gate.
+  always_ff @(posedge clk) begin
+    if (prepare) begin
+      penalty_zero <= first_zero;
+      penalty_one <= first_one;
+    end else begin
+      penalty_zero <= 12'd0;
+      penalty_one <= 12'd0;
+    end
+  end
+
+  // fork index, the first SPC fork is t = 1
+  always_ff @(posedge gated_clock) begin
+    if (prepare) begin
+      fork_index <= {1'b0, first_fork};
+    end else if (clone_enable) begin
+      fork_index <= fork_index + 3'd1;
+    end
+  end
+
+  // this fork's decision applied to the codeword, for either bit, registered in cycle B so
+  // that the clone only selects the parent's
+  // The keep bit of a fork is the hard decision of its position, which no earlier fork of
+  // the node has changed.
+  logic [31:0] fork_codeword [2];
+  logic        fork_parity_kept [2];
+
+  always_comb begin
+    logic [31:0] at_fork;
+    logic [31:0] at_least;
+    at_fork = replicas(origin_fork_position, node_stage);
+    at_least = replicas(origin_least_position, node_stage);
+    for (int u = 0; u < 2; u++) begin
+      logic flip;
+      flip = 1'(u) != fork_bit;
+      fork_codeword[u] = (codeword & ~at_fork) | ({32{1'(u)}} & at_fork);
+      fork_parity_kept[u] = parity_kept;
+      if (node_kind == KIND_SPC && flip) begin
+        fork_codeword[u] = fork_codeword[u] ^ at_least;
+        fork_parity_kept[u] = !parity_kept;
+      end
+      if (node_kind == KIND_ACC) begin
+        fork_codeword[u] = {32{1'(u)}};
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (metric_select) begin
+      child_codeword <= fork_codeword;
+      child_parity_kept <= fork_parity_kept;
+    end
+  end
+
+  // costs of the next fork for either decision of this one, and in cycle B those of the
+  // fork after it, which a clone takes from its parent
+  logic [8:0] later_up;
+  logic [8:0] later_down;
+  logic       later_parity;
+
+  always_comb begin
+    if (node_kind == KIND_SPC) begin
+      later_up = {2'd0, origin_later_magnitude} + {2'd0, origin_least};
+      later_down = {2'd0, origin_later_magnitude} - {2'd0, origin_least};
+    end else begin
+      later_up = {2'd0, origin_later_magnitude};
+      later_down = {2'd0, origin_later_magnitude};
+    end
+    later_parity = parity_kept ^ fork_bit ^ next_keep;
+  end
+
+  always_ff @(posedge clk) begin
+    lookahead <= {later_parity, origin_later_hard, later_down, later_up};
+  end
+
+  logic [FORK_BITS-1:0] parent_state;
+  logic [31:0]          parent_codeword [2];
+  logic                 parent_parity_kept [2];
+  logic [LOOKAHEAD_BITS-1:0] parent_lookahead;
+
+  assign fork_state = {lookahead, child_parity_kept[1], child_parity_kept[0], child_codeword[1],
+                       child_codeword[0]};
+
+  always_comb begin
+    parent_state = '0;
+    for (int q = 0; q < 8; q++) begin
+      parent_state = parent_state | ({FORK_BITS{clone_select[q]}} & fork_state_all[FORK_BITS*q +: FORK_BITS]);
+    end
+    {parent_lookahead, parent_parity_kept[1], parent_parity_kept[0], parent_codeword[1],
+     parent_codeword[0]} = parent_state;
+  end
+
+  // the new path's codeword, which the partial sums and a folded right child take in the
+  // clone cycle
+  assign pattern = parent_codeword[clone_bit];
+
+  always_ff @(posedge gated_clock) begin
+    if (prepare) begin
+      next_up <= prepared_up;
+      next_down <= prepared_down;
+      next_parity <= prepared_parity;
+      next_keep <= prepared_keep;
+      parity_kept <= spc_node ? !parity : 1'b1;
+    end else if (clone_enable) begin
+      {next_parity, next_keep, next_down, next_up} <= parent_lookahead ^ {clone_bit, 19'd0};
+      parity_kept <= parent_parity_kept[clone_bit];
+    end
+  end
+
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      next_cost[9*u +: 9] = (next_parity ^ 1'(u)) ? next_up : next_down;
+    end
+  end
+
+  // information bits of the finished node: its codeword transformed, a byte a cycle
+  function automatic logic [31:0] size_mask(input logic [2:0] stage);
+    case (stage)
+      3'd0: size_mask = 32'h0000_0001;
+      3'd1: size_mask = 32'h0000_0003;
+      3'd2: size_mask = 32'h0000_000f;
+      3'd3: size_mask = 32'h0000_00ff;
+      3'd4: size_mask = 32'h0000_ffff;
+      default: size_mask = 32'hffff_ffff;
+    endcase
+  endfunction
+
+  logic [31:0] transformed;
+  logic [31:0] information;
+
+  always_comb begin
+    transformed = codeword & size_mask((node_kind == KIND_ACC) ? 3'd0 : node_stage);
+    for (int l = 0; l < 5; l++) begin
+      for (int i = 0; i < 32; i++) begin
+        if ((i & (1 << l)) == 0) begin
+          transformed[i] = transformed[i] ^ transformed[i | (1 << l)];
+        end
+      end
+    end
+    information = (node_kind == KIND_SPC) ? {1'b0, transformed[31:1]} : transformed;
+    info_bits = information[8*info_chunk +: 8];
   end
 
 endmodule

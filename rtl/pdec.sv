@@ -235,25 +235,49 @@ module pdec (
   logic [3:0]  pointer_set_stage;
   logic        crossbar_channel;
   logic        crossbar_enable;
-  logic        fg_next_enable;
-  logic        fg_next_g;
-  logic [3:0]  fg_next_stage;
-  logic        fg_next_high;
-  logic        fg_next_first;
-  logic        sort_compare;
-  logic [1:0]  node_kind;
-  logic [2:0]  node_stage;
+  logic        data_next;
+  logic        data_next_forward;
+  logic        data_next_reread;
+  logic        data_next_upper;
+  logic        step_next;
+  logic [1:0]  step_next_size;
+  logic        step_next_g;
+  logic        step_next_merged;
+  logic        select_next;
+  logic        select_next_g;
+  logic        select_next_beta_zero;
+  logic        select_next_merged;
+  logic        select_next_wide;
+  logic        select_next_load;
+  logic        select_next_high;
+  logic        acc_next;
+  logic [2:0]  acc_next_source;
+  logic        acc_next_first;
+  logic        sel_next;
+  logic [2:0]  sel_next_source;
+  logic        sel_next_first;
+  logic [2:0]  sel_next_word;
+  logic [2:0]  sel_next_stage;
+  logic        prepare_next;
+  logic [1:0]  prepare_next_kind;
+  logic [2:0]  prepare_next_stage;
   logic        metric_init;
   logic        metric_select;
-  logic        metric_single;
-  logic        clone_enable;
+  logic        metric_last;
+  logic        metric_update;
+  logic        fold_next;
+  logic [1:0]  fold_next_size;
+  logic        node_clone_next;
+  logic        node_clone;
   logic [3:0]  beta_next_slot;
   logic [5:0]  beta_next_group;
   logic        merge_next;
   logic [2:0]  merge_stage;
   logic [8:0]  merge_position;
-  logic [7:0]  merge_info_base;
-  logic [3:0]  merge_info_count;
+  logic        info_next;
+  logic [7:0]  info_base;
+  logic [3:0]  info_count;
+  logic [1:0]  info_chunk;
   logic        checkpoint_save;
   logic        totals_save;
   logic        resume_restore;
@@ -324,26 +348,49 @@ module pdec (
     .pointer_set_stage        (pointer_set_stage),
     .crossbar_channel         (crossbar_channel),
     .crossbar_enable          (crossbar_enable),
-    .fg_next_enable           (fg_next_enable),
-    .fg_next_g                (fg_next_g),
-    .fg_next_stage            (fg_next_stage),
-    .fg_next_high             (fg_next_high),
-    .fg_next_first            (fg_next_first),
-    .sort_compare             (sort_compare),
-    .node_kind                (node_kind),
-    .node_stage               (node_stage),
+    .data_next                (data_next),
+    .data_next_forward        (data_next_forward),
+    .data_next_reread         (data_next_reread),
+    .data_next_upper          (data_next_upper),
+    .step_next                (step_next),
+    .step_next_size           (step_next_size),
+    .step_next_g              (step_next_g),
+    .step_next_merged         (step_next_merged),
+    .select_next              (select_next),
+    .select_next_g            (select_next_g),
+    .select_next_beta_zero    (select_next_beta_zero),
+    .select_next_merged       (select_next_merged),
+    .select_next_wide         (select_next_wide),
+    .select_next_load         (select_next_load),
+    .select_next_high         (select_next_high),
+    .acc_next                 (acc_next),
+    .acc_next_source          (acc_next_source),
+    .acc_next_first           (acc_next_first),
+    .sel_next                 (sel_next),
+    .sel_next_source          (sel_next_source),
+    .sel_next_first           (sel_next_first),
+    .sel_next_word            (sel_next_word),
+    .sel_next_stage           (sel_next_stage),
+    .prepare_next             (prepare_next),
+    .prepare_next_kind        (prepare_next_kind),
+    .prepare_next_stage       (prepare_next_stage),
     .metric_init              (metric_init),
     .metric_select            (metric_select),
-    .metric_single            (metric_single),
-    .clone_enable             (clone_enable),
+    .metric_last              (metric_last),
+    .metric_update            (metric_update),
+    .fold_next                (fold_next),
+    .fold_next_size           (fold_next_size),
+    .node_clone_next          (node_clone_next),
+    .node_clone               (node_clone),
     .beta_next_slot           (beta_next_slot),
     .beta_next_group          (beta_next_group),
     .merge_next               (merge_next),
     .merge_stage              (merge_stage),
     .merge_position           (merge_position),
-    .merge_info_base          (merge_info_base),
-    .merge_info_count         (merge_info_count),
-    .path_alive               (path_alive),
+    .info_next                (info_next),
+    .info_base                (info_base),
+    .info_count               (info_count),
+    .info_chunk               (info_chunk),
     .checkpoint_save          (checkpoint_save),
     .totals_save              (totals_save),
     .resume_restore           (resume_restore),
@@ -382,30 +429,33 @@ module pdec (
   );
 
   // list state shared by the paths
-  localparam int CLONE_BITS = 169;
-  localparam int LOOKAHEAD_BITS = 20;
+  localparam int NODE_BITS = 240;
+  localparam int FORK_BITS = 86;
+  localparam int LIST_BITS = 26;
 
-  logic [8*64-1:0]         stage_read_data;
-  logic [8*64-1:0]         stage_write_data;
-  logic [8*64-1:0]         path_word;
-  logic [8*8-1:0]          read_select;
-  logic [8*8-1:0]          clone_select;
-  logic [7:0]              clone_bit;
-  logic [8*12-1:0]         penalty_zero;
-  logic [8*12-1:0]         penalty_one;
-  logic [8*18-1:0]         next_cost;
-  logic [7:0]              next_keep;
-  logic [8*12-1:0]         path_metric;
-  logic [8*CLONE_BITS-1:0] clone_state_all;
-  logic [8*LOOKAHEAD_BITS-1:0] lookahead_all;
-  logic [8*8-1:0]          beta_pattern;
-  logic [8*4-1:0]          beta_word;
-  logic [8*7-1:0]          beta_small;
-  logic [8*8-1:0]          info_bits;
-  logic [8*164-1:0]        path_bits;
+  logic [8*64-1:0]        stage_read_data;
+  logic [8*64-1:0]        stage_write_data;
+  logic [8*64-1:0]        path_word;
+  logic [8*8-1:0]         read_select;
+  logic [8*8-1:0]         clone_select;
+  logic [8*8-1:0]         origin_select;
+  logic [8*8-1:0]         path_origin;
+  logic [7:0]             clone_bit;
+  logic [8*12-1:0]        penalty_zero;
+  logic [8*12-1:0]        penalty_one;
+  logic [8*18-1:0]        next_cost;
+  logic [7:0]             next_keep;
+  logic [8*12-1:0]        path_metric;
+  logic [8*NODE_BITS-1:0] node_state_all;
+  logic [8*FORK_BITS-1:0] fork_state_all;
+  logic [8*LIST_BITS-1:0] list_state_all;
+  logic [8*32-1:0]        beta_pattern;
+  logic [8*4-1:0]         beta_word;
+  logic [8*7-1:0]         beta_small;
+  logic [8*8-1:0]         info_bits;
+  logic [8*164-1:0]       path_bits;
 
   read_crossbar u_read_crossbar (
-    .clk               (dclk),
     .stage_read_data   (stage_read_data),
     .channel_read_data (channel_read_data),
     .read_channel      (crossbar_channel),
@@ -419,8 +469,8 @@ module pdec (
     .rst            (rst),
     .set_enable     (pointer_set_enable),
     .set_stage      (pointer_set_stage),
-    .clone_enable   (clone_enable),
-    .clone_select   (clone_select),
+    .clone_enable   (node_clone),
+    .origin_select  (origin_select),
     .save_enable    (checkpoint_save),
     .restore_enable (resume_restore),
     .read_stage     (pointer_read_stage),
@@ -432,7 +482,8 @@ module pdec (
     .rst                 (rst),
     .metric_init         (metric_init),
     .metric_select       (metric_select),
-    .metric_single       (metric_single),
+    .metric_last         (metric_last),
+    .metric_update       (metric_update),
     .metric_save         (checkpoint_save),
     .metric_restore      (resume_restore),
     .penalty_zero        (penalty_zero),
@@ -440,6 +491,8 @@ module pdec (
     .next_cost           (next_cost),
     .next_keep           (next_keep),
     .clone_select        (clone_select),
+    .origin_select       (origin_select),
+    .path_origin         (path_origin),
     .clone_bit           (clone_bit),
     .path_metric         (path_metric),
     .path_alive          (path_alive)
@@ -449,8 +502,8 @@ module pdec (
     .clk             (dclk),
     .rst             (rst),
     .test_enable     (scan_en),
-    .clone_next      (metric_select),
-    .clone_select    (clone_select),
+    .clone_next      (node_clone_next),
+    .clone_select    (origin_select),
     .copy_next       (sum_copy_next),
     .copy_shift_next (copy_shift_next),
     .copy_clear_next (copy_clear_next),
@@ -473,8 +526,8 @@ module pdec (
     .clk              (dclk),
     .rst              (rst),
     .test_enable      (scan_en),
-    .clone_next       (metric_select),
-    .clone_select     (clone_select),
+    .clone_next       (node_clone_next),
+    .clone_select     (origin_select),
     .copy_next        (info_copy_next),
     .copy_shift_next  (copy_shift_next),
     .copy_clear_next  (copy_clear_next),
@@ -483,9 +536,9 @@ module pdec (
     .save_word        (info_save_word),
     .load_enable      (info_load),
     .load_word        (restore_word),
-    .merge_next       (merge_next),
-    .merge_info_base  (merge_info_base),
-    .merge_info_count (merge_info_count),
+    .merge_next       (info_next),
+    .merge_info_base  (info_base),
+    .merge_info_count (info_count),
     .info_bits        (info_bits),
     .path_bits        (path_bits)
   );
@@ -493,38 +546,66 @@ module pdec (
   // path units and their stage memories
   for (genvar p = 0; p < 8; p++) begin : u_path_unit
     path_unit #(
-      .CLONE_BITS (CLONE_BITS)
+      .NODE_BITS (NODE_BITS),
+      .FORK_BITS (FORK_BITS),
+      .LIST_BITS (LIST_BITS)
     ) u_unit (
-      .clk                 (dclk),
-      .rst                 (rst),
-      .test_enable         (scan_en),
-      .fg_next_enable      (fg_next_enable),
-      .fg_next_g           (fg_next_g),
-      .fg_next_stage       (fg_next_stage),
-      .fg_next_high        (fg_next_high),
-      .read_word           (path_word[64*p +: 64]),
-      .beta_word           (beta_word[4*p +: 4]),
-      .beta_small          (beta_small[7*p +: 7]),
-      .write_data          (stage_write_data[64*p +: 64]),
-      .fg_next_first       (fg_next_first),
-      .sort_compare        (sort_compare),
-      .node_kind           (node_kind),
-      .node_stage          (node_stage),
-      .penalty_zero        (penalty_zero[12*p +: 12]),
-      .penalty_one         (penalty_one[12*p +: 12]),
-      .next_cost           (next_cost[18*p +: 18]),
-      .next_keep           (next_keep[p]),
-      .metric_select       (metric_select),
-      .totals_save         (totals_save),
-      .totals_restore      (resume_restore),
-      .clone_select        (clone_select[8*p +: 8]),
-      .clone_bit           (clone_bit[p]),
-      .clone_state_all     (clone_state_all),
-      .clone_state         (clone_state_all[CLONE_BITS*p +: CLONE_BITS]),
-      .lookahead_all       (lookahead_all),
-      .lookahead           (lookahead_all[LOOKAHEAD_BITS*p +: LOOKAHEAD_BITS]),
-      .beta_pattern        (beta_pattern[8*p +: 8]),
-      .info_bits           (info_bits[8*p +: 8])
+      .clk                   (dclk),
+      .rst                   (rst),
+      .test_enable           (scan_en),
+      .data_next             (data_next),
+      .data_next_forward     (data_next_forward),
+      .data_next_reread      (data_next_reread),
+      .data_next_upper       (data_next_upper),
+      .read_word             (path_word[64*p +: 64]),
+      .step_next             (step_next),
+      .step_next_size        (step_next_size),
+      .step_next_g           (step_next_g),
+      .step_next_merged      (step_next_merged),
+      .beta_small            (beta_small[7*p +: 7]),
+      .select_next           (select_next),
+      .select_next_g         (select_next_g),
+      .select_next_beta_zero (select_next_beta_zero),
+      .select_next_merged    (select_next_merged),
+      .select_next_wide      (select_next_wide),
+      .select_next_load      (select_next_load),
+      .select_next_high      (select_next_high),
+      .beta_word             (beta_word[4*p +: 4]),
+      .write_data            (stage_write_data[64*p +: 64]),
+      .acc_next              (acc_next),
+      .acc_next_source       (acc_next_source),
+      .acc_next_first        (acc_next_first),
+      .sel_next              (sel_next),
+      .sel_next_source       (sel_next_source),
+      .sel_next_first        (sel_next_first),
+      .sel_next_word         (sel_next_word),
+      .sel_next_stage        (sel_next_stage),
+      .prepare_next          (prepare_next),
+      .prepare_next_kind     (prepare_next_kind),
+      .prepare_next_stage    (prepare_next_stage),
+      .penalty_zero          (penalty_zero[12*p +: 12]),
+      .penalty_one           (penalty_one[12*p +: 12]),
+      .next_cost             (next_cost[18*p +: 18]),
+      .next_keep             (next_keep[p]),
+      .metric_select         (metric_select),
+      .metric_last           (metric_last),
+      .fold_next             (fold_next),
+      .fold_next_size        (fold_next_size),
+      .totals_save           (totals_save),
+      .totals_restore        (resume_restore),
+      .clone_select          (clone_select[8*p +: 8]),
+      .origin_select         (origin_select[8*p +: 8]),
+      .path_origin           (path_origin[8*p +: 8]),
+      .clone_bit             (clone_bit[p]),
+      .node_state_all        (node_state_all),
+      .node_state            (node_state_all[NODE_BITS*p +: NODE_BITS]),
+      .fork_state_all        (fork_state_all),
+      .fork_state            (fork_state_all[FORK_BITS*p +: FORK_BITS]),
+      .list_state_all        (list_state_all),
+      .list_state            (list_state_all[LIST_BITS*p +: LIST_BITS]),
+      .pattern               (beta_pattern[32*p +: 32]),
+      .info_chunk            (info_chunk),
+      .info_bits             (info_bits[8*p +: 8])
     );
   end
 

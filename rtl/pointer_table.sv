@@ -6,7 +6,7 @@ module pointer_table (
   input  logic [3:0]     set_stage,
 
   input  logic           clone_enable,
-  input  logic [8*8-1:0] clone_select,
+  input  logic [8*8-1:0] origin_select,
 
   input  logic           save_enable,
   input  logic           restore_enable,
@@ -18,7 +18,18 @@ module pointer_table (
   // owner of each path's LLRs for node sizes 16 (stage 4) to 256 (stage 8)
   logic [2:0] owner [8][4:8];
   logic [2:0] kept_owner [8][4:8];
+  logic [2:0] read_owner [8];
 
+  function automatic logic [2:0] origin_of(input logic [7:0] origin, input logic [2:0] values [8]);
+    origin_of = 3'd0;
+    for (int q = 0; q < 8; q++) begin
+      origin_of = origin_of | ({3{origin[q]}} & values[q]);
+    end
+  endfunction
+
+  // The clone of a node's last fork copies each path's pointers from its origin. A stage's
+  // pointer is set to the path itself with the first half-word write of the step that
+  // writes it, which always comes after the clone that the step follows.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int p = 0; p < 8; p++) begin
@@ -27,14 +38,13 @@ module pointer_table (
         end
       end
     end else if (clone_enable) begin
-      for (int p = 0; p < 8; p++) begin
-        for (int s = 4; s <= 8; s++) begin
-          logic [2:0] copied;
-          copied = 3'd0;
-          for (int q = 0; q < 8; q++) begin
-            copied = copied | ({3{clone_select[8*p + q]}} & owner[q][s]);
-          end
-          owner[p][s] <= copied;
+      for (int s = 4; s <= 8; s++) begin
+        logic [2:0] column [8];
+        for (int q = 0; q < 8; q++) begin
+          column[q] = owner[q][s];
+        end
+        for (int p = 0; p < 8; p++) begin
+          owner[p][s] <= origin_of(origin_select[8*p +: 8], column);
         end
       end
     end else if (set_enable) begin
@@ -50,6 +60,12 @@ module pointer_table (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      set_after_clone: assert (!(clone_enable && set_enable));
+    end
+  end
+
   // pointers at the checkpoint, for the resumed decode
   always_ff @(posedge clk) begin
     if (save_enable) begin
@@ -57,19 +73,29 @@ module pointer_table (
     end
   end
 
-  // one-hot crossbar selects for the data cycle of each read
+  // Owners of the read stage are registered in the read cycle, with a clone of that cycle
+  // applied. A read issued in a node's last select meets the clone in its data stage, and
+  // then takes the owner of the path's origin.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      read_select <= '0;
-    end else begin
-      for (int p = 0; p < 8; p++) begin
-        read_select[8*p +: 8] <= 8'd0;
+    for (int p = 0; p < 8; p++) begin
+      logic [2:0] column [8];
+      for (int q = 0; q < 8; q++) begin
+        column[q] = 3'd0;
         for (int s = 4; s <= 8; s++) begin
           if (read_stage == 4'(s)) begin
-            read_select[8*p +: 8] <= 8'd1 << owner[p][s];
+            column[q] = owner[q][s];
           end
         end
       end
+      read_owner[p] <= clone_enable ? origin_of(origin_select[8*p +: 8], column) : column[p];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      logic [2:0] selected;
+      selected = clone_enable ? origin_of(origin_select[8*p +: 8], read_owner) : read_owner[p];
+      read_select[8*p +: 8] = 8'd1 << selected;
     end
   end
 

@@ -36,29 +36,52 @@ module tree_sequencer (
   output logic        crossbar_channel,
   output logic        crossbar_enable,
 
-  output logic        fg_next_enable,
-  output logic        fg_next_g,
-  output logic [3:0]  fg_next_stage,
-  output logic        fg_next_high,
-  output logic        fg_next_first,
-  output logic        sort_compare,
-  output logic [1:0]  node_kind,
-  output logic [2:0]  node_stage,
+  output logic        data_next,
+  output logic        data_next_forward,
+  output logic        data_next_reread,
+  output logic        data_next_upper,
+  output logic        step_next,
+  output logic [1:0]  step_next_size,
+  output logic        step_next_g,
+  output logic        step_next_merged,
+  output logic        select_next,
+  output logic        select_next_g,
+  output logic        select_next_beta_zero,
+  output logic        select_next_merged,
+  output logic        select_next_wide,
+  output logic        select_next_load,
+  output logic        select_next_high,
+  output logic        acc_next,
+  output logic [2:0]  acc_next_source,
+  output logic        acc_next_first,
+  output logic        sel_next,
+  output logic [2:0]  sel_next_source,
+  output logic        sel_next_first,
+  output logic [2:0]  sel_next_word,
+  output logic [2:0]  sel_next_stage,
+  output logic        prepare_next,
+  output logic [1:0]  prepare_next_kind,
+  output logic [2:0]  prepare_next_stage,
 
   output logic        metric_init,
   output logic        metric_select,
-  output logic        metric_single,
-  output logic        clone_enable,
+  output logic        metric_last,
+  output logic        metric_update,
+  output logic        fold_next,
+  output logic [1:0]  fold_next_size,
+  output logic        node_clone_next,
+  output logic        node_clone,
 
   output logic [3:0]  beta_next_slot,
   output logic [5:0]  beta_next_group,
   output logic        merge_next,
   output logic [2:0]  merge_stage,
   output logic [8:0]  merge_position,
-  output logic [7:0]  merge_info_base,
-  output logic [3:0]  merge_info_count,
+  output logic        info_next,
+  output logic [7:0]  info_base,
+  output logic [3:0]  info_count,
+  output logic [1:0]  info_chunk,
 
-  input  logic [7:0]  path_alive,
   output logic        checkpoint_save,
   output logic        totals_save,
   output logic        resume_restore,
@@ -105,10 +128,24 @@ module tree_sequencer (
   localparam logic [2:0] TYPE_REPETITION = 3'd3;
   localparam logic [2:0] TYPE_SPC = 3'd4;
 
+  // kinds of the path units
   localparam logic [1:0] KIND_RATE0 = 2'd0;
-  localparam logic [1:0] KIND_REPETITION = 2'd1;
+  localparam logic [1:0] KIND_ACC = 2'd1;
   localparam logic [1:0] KIND_RATE1 = 2'd2;
   localparam logic [1:0] KIND_SPC = 2'd3;
+
+  // stream sources of the path units
+  localparam logic [2:0] SOURCE_SELECT = 3'd0;
+  localparam logic [2:0] SOURCE_HELD = 3'd5;
+
+  // Plan times are decode cycles plus BIAS, so that the model's terms below zero stay
+  // positive.
+  localparam int TIME_BITS = 12;
+  localparam logic [TIME_BITS-1:0] BIAS = 12'd4;
+  localparam logic [TIME_BITS-1:0] K_DEND = 12'd2;
+  localparam logic [TIME_BITS-1:0] K_RESTORE = 12'd1;
+
+  typedef logic [TIME_BITS-1:0] time_t;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -118,20 +155,81 @@ module tree_sequencer (
     STATE_GAP
   } state_t;
 
-  typedef enum logic [2:0] {
-    OP_START,
-    OP_STEP,
-    OP_LEAF,
-    OP_END,
-    OP_SAVE,
-    OP_RESTORE
-  } op_t;
-
   typedef enum logic [1:0] {
     MOVE_SAVE,
     MOVE_SUMS,
     MOVE_INFO
   } move_t;
+
+  typedef enum logic [1:0] {
+    OP_F,
+    OP_G,
+    OP_NODE,
+    OP_END
+  } op_t;
+
+  // operation record from the walk to the plan
+  typedef struct packed {
+    op_t        kind;
+    logic [3:0] stage;
+    logic [8:0] position;
+    logic [1:0] node_kind;
+    logic       merged;
+    logic       left_rate0;
+    logic       child_acc;
+    logic       child_sel;
+    logic       right_sel;
+    logic       c_acc;
+    logic       fold;
+    logic       save;
+    logic       root;
+    logic       resumed;
+    logic [7:0] info_base;
+    logic [5:0] info_bits;
+    logic [2:0] forks;
+  } operation_t;
+
+  // step queue entry
+  typedef enum logic [1:0] {
+    STEP_MEMORY,
+    STEP_REGISTER,
+    STEP_REREAD
+  } step_kind_t;
+
+  typedef struct packed {
+    time_t      start;
+    step_kind_t kind;
+    logic [3:0] stage;
+    logic       g;
+    logic       merged;
+    logic       beta_zero;
+    logic       read_region;
+    logic       write_region;
+    logic       forward;
+    logic       acc;
+    logic       sel;
+  } step_t;
+
+  // stream from a node register
+  typedef struct packed {
+    time_t      start;
+    logic       acc;
+    logic [2:0] source;
+    logic [2:0] stage;
+  } feed_t;
+
+  // metric operation: a node's forks or a rate-0 update
+  typedef struct packed {
+    time_t      start;
+    logic       update;
+    logic [1:0] kind;
+    logic [2:0] stage;
+    logic [8:0] position;
+    logic [2:0] forks;
+    logic [7:0] info_base;
+    logic [5:0] info_bits;
+    logic       fold;
+  } metric_op_t;
 
   state_t      state;
   logic        second_pass;
@@ -141,120 +239,15 @@ module tree_sequencer (
   logic [7:0]  second_k;
   logic [7:0]  second_a;
   logic        second_index;
-
-  op_t         op;
-  logic [6:0]  op_cycle;
-  logic [6:0]  step_last_cycle;
-  logic [3:0]  op_stage;
-  logic [8:0]  op_position;
-  logic        op_g;
-  logic [3:0]  forks_left;
-  logic [7:0]  info_count;
-  logic [15:0] cycle_count;
-  logic        op_end;
-
-  logic [3:0]  child_stage;
-  logic [8:0]  child_position;
-  logic        child_special;
-  logic [1:0]  child_kind;
-  logic [9:0]  leaf_next;
-  logic        leaf_last;
-  logic [3:0]  up_stage;
-  logic [8:0]  up_position;
-  logic [3:0]  next_stage;
-  logic [8:0]  next_position;
-  logic        next_g;
-  logic        start_step;
-  logic        start_leaf;
   logic        start_decode;
   logic        resume_start;
-  logic [3:0]  leaf_info;
-
-  logic        sort_rank;
-  logic        penalty_prepare;
-  logic        metric_compare;
-  logic        fg_valid;
-  logic        fg_g;
-  logic [3:0]  fg_stage;
-
-  logic        issue_valid;
-  logic [5:0]  issue_word;
-  logic [5:0]  issue_last;
-  logic [3:0]  issue_stage;
-  logic        issue_channel;
-  logic        issue_g;
-  logic        data_valid;
-  logic [5:0]  data_word;
-  logic [3:0]  data_stage;
-  logic        data_channel;
-  logic        data_g;
-  logic [5:0]  fg_word;
-  logic        write_valid;
-  logic [5:0]  write_word;
-  logic [3:0]  write_stage;
-  logic        write_high;
-
-  logic [1:0]  leaf_wait;
-  logic        leaf_done;
-
-  logic        checkpoint_armed;
-  logic        region_b;
-  logic [8:4]  stage_b;
-  logic        issue_region;
-  logic        data_region;
-  logic        fg_region;
-  logic        write_region;
-  logic        read_region;
-  logic        checkpoint_step;
-  logic        checkpoint_child16;
-  logic        child_special_second;
-  logic        take_checkpoint;
-  logic        save_needed;
-  logic        type_second_first;
   logic        first_end;
-  logic        checkpoint_saves;
-  logic [2:0]  checkpoint_delay;
-
-  logic [9:6]  kept;
-  logic [3:0]  top_stage;
-  logic [7:0]  kept_bits;
-  logic [2:0]  kept_words;
-  logic [1:0]  kept_info_words;
-  logic [3:0]  resume_stage;
-  logic [8:0]  resume_position;
-  logic [7:0]  resume_info;
-  logic [9:6]  resume_kept;
-  logic [2:0]  resume_base;
-  logic [2:0]  resume_block;
-  logic [2:0]  sum_words;
-  logic [1:0]  info_words;
-
-  logic        move_active;
-  move_t       move_kind;
-  logic [2:0]  move_path;
-  logic [2:0]  move_word;
-  logic [2:0]  move_words;
-  logic        move_path_end;
-  logic        move_end;
-  logic [2:0]  save_row;
-  logic [2:0]  save_info_word;
-  logic        save_info;
-  logic [5:0]  write_address_next;
-  logic        save_valid;
-  logic        save_write;
-  logic [5:0]  save_address;
-  logic        load_valid;
-  logic        load_first;
-  logic        load_last;
-  logic        load_info;
-  logic [2:0]  load_word;
-  logic        loaded;
-  logic        loaded_first;
-  logic        loaded_last;
-  logic        loaded_info;
-  logic [7:0]  sum_targets;
-  logic [2:0]  block;
-  logic        final_shift;
+  logic        decode_end;
+  time_t       now;
+  time_t       next_cycle;
+  time_t       plan_end;
+  logic        plan_done;
+  time_t       decode_length;
 
   function automatic logic [5:0] stage_base(input logic [3:0] stage);
     case (stage)
@@ -269,8 +262,8 @@ module tree_sequencer (
   function automatic logic special_node(input logic [2:0] node_type, input logic [3:0] stage);
     case (node_type)
       TYPE_RATE0, TYPE_REPETITION: special_node = (stage <= 4'd7);
-      TYPE_RATE1: special_node = (stage <= 4'd3);
-      TYPE_SPC: special_node = (stage <= 4'd3) && (stage >= 4'd2);
+      TYPE_RATE1: special_node = (stage <= 4'd5);
+      TYPE_SPC: special_node = (stage <= 4'd5) && (stage >= 4'd2);
       default: special_node = 1'b0;
     endcase
     if (stage == 4'd0) begin
@@ -278,16 +271,40 @@ module tree_sequencer (
     end
   endfunction
 
-  function automatic logic [5:0] word_count_mask(input logic [3:0] stage);
-    case (stage)
-      4'd9: word_count_mask = 6'd63;
-      4'd8: word_count_mask = 6'd31;
-      4'd7: word_count_mask = 6'd15;
-      4'd6: word_count_mask = 6'd7;
-      4'd5: word_count_mask = 6'd3;
-      4'd4: word_count_mask = 6'd1;
-      default: word_count_mask = 6'd0;
+  // a rate-1 node of one bit is decoded with the accumulators, as a repetition node
+  function automatic logic [1:0] unit_kind(input logic [2:0] node_type, input logic [3:0] stage);
+    case (node_type)
+      TYPE_REPETITION: unit_kind = KIND_ACC;
+      TYPE_RATE1: unit_kind = (stage == 4'd0) ? KIND_ACC : KIND_RATE1;
+      TYPE_SPC: unit_kind = KIND_SPC;
+      default: unit_kind = KIND_RATE0;
     endcase
+  endfunction
+
+  function automatic logic uses_accumulators(input logic [1:0] kind);
+    uses_accumulators = (kind == KIND_RATE0) || (kind == KIND_ACC);
+  endfunction
+
+  function automatic logic [2:0] fork_count(input logic [1:0] kind, input logic [3:0] stage);
+    case (kind)
+      KIND_ACC: fork_count = 3'd1;
+      KIND_RATE1: fork_count = (stage >= 4'd3) ? 3'd7 : 3'(1 << stage);
+      KIND_SPC: fork_count = (stage >= 4'd3) ? 3'd7 : 3'((1 << stage) - 1);
+      default: fork_count = 3'd0;
+    endcase
+  endfunction
+
+  function automatic logic [5:0] information_bits(input logic [1:0] kind, input logic [3:0] stage);
+    case (kind)
+      KIND_ACC: information_bits = 6'd1;
+      KIND_RATE1: information_bits = 6'(1 << stage);
+      KIND_SPC: information_bits = 6'((1 << stage) - 1);
+      default: information_bits = 6'd0;
+    endcase
+  endfunction
+
+  function automatic time_t later(input time_t a, input time_t b);
+    later = (a > b) ? a : b;
   endfunction
 
   // candidate control
@@ -343,13 +360,13 @@ module tree_sequencer (
           end
         end
         STATE_DECODE: begin
-          if (op == OP_END && op_end) begin
+          if (decode_end) begin
             crc_start <= 1'b1;
             state <= STATE_CRC_WAIT;
             if (second_pass) begin
-              decode_cycles_second <= cycle_count + 16'd1;
+              decode_cycles_second <= {4'd0, decode_length};
             end else begin
-              decode_cycles_first <= cycle_count + 16'd1;
+              decode_cycles_first <= {4'd0, decode_length};
             end
             if (equal_sizes) begin
               decode_cycles_second <= 16'd0;
@@ -384,30 +401,195 @@ module tree_sequencer (
     end
   end
 
+  assign decode_length = plan_end - BIAS + K_DEND;
   assign start_decode = (state == STATE_IDLE && cand_valid && !cand_error) || resume_start;
   assign resume_start = (state == STATE_CRC_WAIT && crc_done && !second_pass && !equal_sizes);
+  assign first_end = (state == STATE_DECODE) && decode_end && !second_pass && !equal_sizes;
   assign event_candidate = cand_done;
   assign status_busy = (state != STATE_IDLE);
 
-  // next node after a step: the child, or the child's left child
-  assign child_stage = op_stage - 4'd1;
-  assign child_position = op_position | (op_g ? (9'd1 << child_stage) : 9'd0);
-  assign child_special = special_node(lookup_type, child_stage);
-
-  always_comb begin
-    case (lookup_type)
-      TYPE_REPETITION: child_kind = KIND_REPETITION;
-      TYPE_RATE1: child_kind = KIND_RATE1;
-      TYPE_SPC: child_kind = KIND_SPC;
-      default: child_kind = KIND_RATE0;
-    endcase
-    if (child_stage == 4'd0) begin
-      child_kind = (lookup_type == TYPE_RATE1) ? KIND_RATE1 : KIND_RATE0;
+  // decode cycle counter, decode cycle 0 being the cycle after the start
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      now <= '0;
+    end else begin
+      now <= next_cycle;
     end
   end
 
-  // next node after a leaf: right child of the lowest ancestor whose left child holds it
-  assign leaf_next = {1'b0, op_position} + (10'd1 << op_stage);
+  always_comb begin
+    if (start_decode) begin
+      next_cycle = BIAS;
+    end else if (state == STATE_DECODE) begin
+      next_cycle = now + 12'd1;
+    end else begin
+      next_cycle = '0;
+    end
+  end
+
+
+  // walk of the pruned tree
+  // The walk emits the decoder's operations in program order. Before it emits the F step
+  // of a node it knows its left child's type, and when that child is special also the
+  // right child's, in both sets while the checkpoint is searched, because the pass that
+  // forms both children at once depends on them. One lookup is presented a cycle, and its
+  // answer is there in the next.
+  typedef enum logic [2:0] {
+    LOOK_NONE,
+    LOOK_LEFT,
+    LOOK_LEFT_OTHER,
+    LOOK_RIGHT,
+    LOOK_RIGHT_OTHER
+  } look_t;
+
+  typedef enum logic [2:0] {
+    WALK_IDLE,
+    WALK_ENTER,
+    WALK_LEFT,
+    WALK_LEFT_OTHER,
+    WALK_RIGHT,
+    WALK_RIGHT_OTHER,
+    WALK_EMIT,
+    WALK_DONE
+  } walk_t;
+
+  walk_t       walk;
+  look_t       presented;
+  look_t       looked;
+  logic        root_start;
+  op_t         walk_op;
+  logic [3:0]  walk_stage;
+  logic [8:0]  walk_position;
+  logic        walk_second;
+  logic        walk_armed;
+  logic        walk_enter;
+  logic        first_resumed;
+  logic [2:0]  node_type;
+  logic [2:0]  left_current;
+  logic [2:0]  left_other;
+  logic        left_differs;
+  logic [2:0]  right_current;
+  logic [2:0]  right_other;
+  logic        right_differs;
+  logic        right_known;
+  logic        right_c_known;
+  logic        merge_pending;
+  logic        left_rate0_pending;
+  logic        fold_pending;
+  logic [7:0]  walk_info;
+  logic [1:0]  walk_alive;
+  logic        c_found;
+  logic        c_saved;
+  logic [3:0]  c_stage;
+  logic [8:0]  c_position;
+
+  // answers of the lookup presented in the cycle before, or the registered ones
+  logic [2:0]  left_current_now;
+  logic [2:0]  left_other_now;
+  logic        left_differs_now;
+  logic [2:0]  right_current_now;
+  logic [2:0]  right_other_now;
+  logic        right_differs_now;
+
+  always_comb begin
+    left_current_now = (looked == LOOK_LEFT) ? lookup_type : left_current;
+    left_differs_now = (looked == LOOK_LEFT) ? lookup_differs : left_differs;
+    left_other_now = (looked == LOOK_LEFT_OTHER) ? lookup_type : left_other;
+    right_current_now = (looked == LOOK_RIGHT) ? lookup_type : right_current;
+    right_differs_now = (looked == LOOK_RIGHT) ? lookup_differs : right_differs;
+    right_other_now = (looked == LOOK_RIGHT_OTHER) ? lookup_type : right_other;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      looked <= LOOK_NONE;
+    end else begin
+      looked <= presented;
+    end
+  end
+
+  // Each state presents its lookup in its own cycle, the root's left child already in the
+  // cycle in which the decode starts.
+  assign root_start = start_decode && !resume_start;
+
+  always_comb begin
+    presented = LOOK_NONE;
+    lookup_second = walk_second;
+    lookup_stage = walk_stage - 4'd1;
+    lookup_position = walk_position;
+    if (root_start) begin
+      presented = LOOK_LEFT;
+      lookup_second = 1'b0;
+      lookup_stage = cand_log2n - 4'd1;
+      lookup_position = 9'd0;
+    end else begin
+      case (walk)
+        WALK_ENTER: begin
+          presented = LOOK_RIGHT;
+          lookup_stage = walk_stage;
+        end
+        WALK_LEFT: begin
+          presented = LOOK_LEFT;
+        end
+        WALK_LEFT_OTHER: begin
+          presented = LOOK_LEFT_OTHER;
+          lookup_second = !walk_second;
+        end
+        WALK_RIGHT: begin
+          presented = LOOK_RIGHT;
+          lookup_position = walk_position | (9'd1 << (walk_stage - 4'd1));
+        end
+        WALK_RIGHT_OTHER: begin
+          presented = LOOK_RIGHT_OTHER;
+          lookup_second = !walk_second;
+          lookup_position = walk_position | (9'd1 << (walk_stage - 4'd1));
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (looked)
+      LOOK_LEFT: begin
+        left_current <= lookup_type;
+        left_differs <= lookup_differs;
+      end
+      LOOK_LEFT_OTHER: left_other <= lookup_type;
+      LOOK_RIGHT: begin
+        right_current <= lookup_type;
+        right_differs <= lookup_differs;
+      end
+      LOOK_RIGHT_OTHER: right_other <= lookup_type;
+      default: begin
+      end
+    endcase
+  end
+
+  logic [3:0] child_stage;
+  logic [8:0] right_position;
+  logic [9:0] leaf_next;
+  logic       leaf_last;
+  logic [3:0] up_stage;
+  logic [8:0] up_position;
+  logic       left_special;
+  logic       right_special;
+  logic [1:0] left_kind;
+  logic [1:0] right_kind;
+  logic       left_is_c;
+  logic       right_is_c;
+  logic       walk_merged;
+  logic       op_push;
+  logic       op_full;
+  operation_t op_record;
+
+  assign child_stage = walk_stage - 4'd1;
+  assign right_position = walk_position | (9'd1 << child_stage);
+
+  // the node after a special node: the right child of the lowest ancestor whose left
+  // child holds it
+  assign leaf_next = {1'b0, walk_position} + (10'd1 << walk_stage);
   assign leaf_last = (leaf_next == (10'd1 << log2n));
 
   always_comb begin
@@ -420,92 +602,490 @@ module tree_sequencer (
     up_position = leaf_next[8:0] & ~(9'd1 << (up_stage - 4'd1));
   end
 
+  function automatic logic checkpoint_node(input logic [3:0] stage, input logic differs,
+                                           input logic [2:0] current, input logic [2:0] other);
+    checkpoint_node = (stage >= 4'd4) && differs
+                      && (stage == 4'd4 || special_node(current, stage) || special_node(other, stage));
+  endfunction
+
+  // The checkpoint node is the first child of 16 or more on the walk whose masks differ and
+  // which has 16 positions or is special in either set. A right child is checked with the
+  // left one only when the left child is special, which then does not differ.
   always_comb begin
-    case (node_kind)
-      KIND_REPETITION: leaf_info = 4'd1;
-      KIND_RATE1: leaf_info = 4'd1 << node_stage;
-      KIND_SPC: leaf_info = (4'd1 << node_stage) - 4'd1;
-      default: leaf_info = 4'd0;
+    left_special = special_node(left_current_now, child_stage);
+    right_special = special_node(right_current_now, child_stage);
+    left_kind = unit_kind(left_current_now, child_stage);
+    right_kind = unit_kind(right_current_now, child_stage);
+    left_is_c = walk_armed && walk_op == OP_F
+                && checkpoint_node(child_stage, left_differs_now, left_current_now, left_other_now);
+    right_is_c = walk_armed && (walk_op == OP_G || (left_special && !left_differs_now))
+                 && checkpoint_node(child_stage, right_differs_now, right_current_now, right_other_now);
+    if (walk_op == OP_G && right_known) begin
+      right_is_c = right_c_known;
+    end
+  end
+
+  // the merged pass: a rate-0 left child (unless, for a parent of 32 or more, the right
+  // child also uses the accumulators), or any special left child of a parent of 16 or less;
+  // never when either child is the checkpoint node
+  always_comb begin
+    walk_merged = 1'b0;
+    if (left_special && !left_is_c && !right_is_c) begin
+      if (left_kind == KIND_RATE0) begin
+        walk_merged = !(walk_stage >= 4'd5 && right_special && uses_accumulators(right_kind));
+      end else begin
+        walk_merged = (walk_stage <= 4'd4);
+      end
+    end
+  end
+
+  always_comb begin
+    op_record = '0;
+    op_record.kind = walk_op;
+    op_record.stage = walk_stage;
+    op_record.position = walk_position;
+    op_record.info_base = walk_info;
+    op_record.root = (walk_op == OP_F) && (walk_stage == log2n);
+    op_record.resumed = first_resumed;
+    op_record.save = c_found && !c_saved && walk_stage == c_stage && walk_position == c_position
+                     && (walk_op == OP_F || walk_op == OP_NODE);
+    case (walk_op)
+      OP_F: begin
+        op_record.merged = walk_merged;
+        op_record.child_acc = (left_special && uses_accumulators(left_kind)) || left_is_c;
+        op_record.child_sel = left_special && !uses_accumulators(left_kind);
+        op_record.right_sel = walk_merged && walk_stage >= 4'd5 && right_special;
+        op_record.c_acc = left_is_c;
+      end
+      OP_G: begin
+        op_record.merged = merge_pending;
+        op_record.left_rate0 = left_rate0_pending;
+        op_record.child_acc = (right_special && uses_accumulators(right_kind)) || right_is_c;
+        op_record.child_sel = right_special && !uses_accumulators(right_kind);
+        op_record.c_acc = right_is_c;
+      end
+      OP_NODE: begin
+        op_record.node_kind = unit_kind(node_type, walk_stage);
+        op_record.fold = fold_pending;
+        op_record.info_bits = information_bits(op_record.node_kind, walk_stage);
+        op_record.forks = fork_count(op_record.node_kind, walk_stage);
+      end
+      default: begin
+      end
     endcase
   end
 
-  assign leaf_done = clone_enable && !metric_compare;
+  assign op_push = (walk == WALK_EMIT) && !op_full && !walk_enter;
+
+  // the next state of the walk: after the left child the right one, then the other set's
+  // types where the checkpoint search needs them, so that the root's merged pass is known
+  // in decode cycle 2, when its first word enters the select stage
+  walk_t next_look;
+  logic  need_right_other;
+  logic  need_left_other;
 
   always_comb begin
-    case (op)
-      OP_START: op_end = 1'b1;
-      OP_STEP: op_end = (op_cycle == step_last_cycle);
-      OP_LEAF: op_end = leaf_done;
-      OP_SAVE: op_end = move_end;
-      OP_RESTORE: op_end = loaded && loaded_last;
-      default: op_end = 1'b1;
+    need_left_other = walk_armed && walk_op == OP_F && child_stage >= 4'd4;
+    need_right_other = walk_armed && child_stage >= 4'd4
+                       && (walk_op == OP_G || (left_special && !left_differs_now));
+    case (walk)
+      WALK_LEFT: next_look = WALK_RIGHT;
+      WALK_RIGHT: next_look = need_right_other ? WALK_RIGHT_OTHER
+                              : (need_left_other ? WALK_LEFT_OTHER : WALK_EMIT);
+      WALK_RIGHT_OTHER: next_look = need_left_other ? WALK_LEFT_OTHER : WALK_EMIT;
+      WALK_LEFT_OTHER: next_look = WALK_EMIT;
+      WALK_ENTER: next_look = WALK_EMIT;
+      default: next_look = walk;
     endcase
   end
 
-  // checkpoint: the first node of 16 or more that the first decode enters, whose two masks
-  // differ and which has size 16 or is special in either set
-  assign type_second_first = checkpoint_armed && !take_checkpoint && next_stage >= 4'd5;
-  assign first_end = (state == STATE_DECODE) && (op == OP_END) && !second_pass && !equal_sizes;
-  assign take_checkpoint = (state == STATE_DECODE) && checkpoint_step && (op == OP_STEP) && op_end
-                           && lookup_differs
-                           && (checkpoint_child16 || child_special || child_special_second);
+  // resumed decode: enter the checkpoint node with the smaller set, after the first decode
+  logic [3:0] resume_stage;
+  logic [8:0] resume_position;
+  logic [7:0] resume_info;
+  logic [1:0] resume_alive;
+  logic [3:0] alive_sum;
 
-  // partial-sum slots the resume needs, from the child's lookup address: ancestors whose
-  // left child holds the child and starts before it, every lower one a part of the highest
+  assign alive_sum = {2'd0, walk_alive} + {1'b0, op_record.forks};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk <= WALK_IDLE;
+      walk_op <= OP_F;
+      walk_stage <= 4'd0;
+      walk_position <= 9'd0;
+      walk_second <= 1'b0;
+      walk_armed <= 1'b0;
+      walk_enter <= 1'b0;
+      first_resumed <= 1'b0;
+      node_type <= 3'd0;
+      right_known <= 1'b0;
+      right_c_known <= 1'b0;
+      merge_pending <= 1'b0;
+      left_rate0_pending <= 1'b0;
+      fold_pending <= 1'b0;
+      walk_info <= 8'd0;
+      walk_alive <= 2'd0;
+      c_found <= 1'b0;
+      c_saved <= 1'b0;
+      c_stage <= 4'd4;
+      c_position <= 9'd0;
+    end else if (root_start) begin
+      // the root's F step; its left child is presented in this cycle
+      walk <= WALK_RIGHT;
+      walk_op <= OP_F;
+      walk_stage <= cand_log2n;
+      walk_position <= 9'd0;
+      walk_second <= 1'b0;
+      walk_armed <= !cand_equal;
+      walk_enter <= 1'b0;
+      first_resumed <= 1'b0;
+      walk_info <= 8'd0;
+      walk_alive <= 2'd0;
+      right_known <= 1'b0;
+      merge_pending <= 1'b0;
+      left_rate0_pending <= 1'b0;
+      fold_pending <= 1'b0;
+      c_found <= 1'b0;
+      c_saved <= 1'b0;
+    end else if (first_end) begin
+      // the checkpoint node, entered with the smaller set as if its parent's step had ended
+      walk <= WALK_ENTER;
+      walk_op <= OP_G;
+      walk_stage <= resume_stage;
+      walk_position <= resume_position;
+      walk_second <= 1'b1;
+      walk_armed <= 1'b0;
+      walk_enter <= 1'b1;
+      walk_info <= resume_info;
+      right_known <= 1'b0;
+      merge_pending <= 1'b0;
+      left_rate0_pending <= 1'b0;
+      fold_pending <= 1'b0;
+    end else if (state == STATE_GAP) begin
+      walk <= WALK_IDLE;
+    end else if (walk != WALK_EMIT) begin
+      walk <= next_look;
+    end else if (walk_enter) begin
+      walk_enter <= 1'b0;
+      node_type <= right_current_now;
+      if (special_node(right_current_now, walk_stage)) begin
+        walk_op <= OP_NODE;
+        first_resumed <= 1'b1;
+      end else begin
+        walk_op <= OP_F;
+        walk <= WALK_LEFT;
+      end
+    end else if (op_push) begin
+      first_resumed <= 1'b0;
+      if (op_record.save) begin
+        c_saved <= 1'b1;
+      end
+      case (walk_op)
+        OP_F: begin
+          if (left_is_c || right_is_c) begin
+            walk_armed <= 1'b0;
+            c_found <= 1'b1;
+            c_stage <= child_stage;
+            c_position <= left_is_c ? walk_position : right_position;
+          end
+          walk_stage <= child_stage;
+          if (left_special) begin
+            walk_op <= OP_NODE;
+            node_type <= left_current_now;
+            right_known <= 1'b1;
+            right_c_known <= right_is_c;
+            merge_pending <= walk_merged;
+            left_rate0_pending <= left_kind == KIND_RATE0;
+            fold_pending <= walk_merged && walk_stage <= 4'd4 && left_kind != KIND_RATE0;
+          end else begin
+            walk <= WALK_LEFT;
+          end
+        end
+        OP_NODE: begin
+          fold_pending <= 1'b0;
+          walk_info <= walk_info + {2'd0, op_record.info_bits};
+          walk_alive <= (alive_sum >= 4'd3) ? 2'd3 : alive_sum[1:0];
+          if (leaf_last) begin
+            walk_op <= OP_END;
+          end else begin
+            walk_op <= OP_G;
+            walk_stage <= up_stage;
+            walk_position <= up_position;
+            if (!right_known) begin
+              walk <= WALK_RIGHT;
+            end
+          end
+        end
+        OP_G: begin
+          right_known <= 1'b0;
+          merge_pending <= 1'b0;
+          left_rate0_pending <= 1'b0;
+          if (right_is_c && !right_known) begin
+            walk_armed <= 1'b0;
+            c_found <= 1'b1;
+            c_stage <= child_stage;
+            c_position <= right_position;
+          end
+          walk_stage <= child_stage;
+          walk_position <= right_position;
+          node_type <= right_current_now;
+          if (right_special) begin
+            walk_op <= OP_NODE;
+          end else begin
+            walk_op <= OP_F;
+            walk <= WALK_LEFT;
+          end
+        end
+        default: begin
+          walk <= WALK_DONE;
+        end
+      endcase
+    end
+  end
+
+  // list state at the checkpoint node, for its save and the resume
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resume_stage <= 4'd4;
+      resume_position <= 9'd0;
+      resume_info <= 8'd0;
+      resume_alive <= 2'd0;
+    end else if (op_push && op_record.save) begin
+      resume_stage <= walk_stage;
+      resume_position <= walk_position;
+      resume_info <= walk_info;
+      resume_alive <= walk_alive;
+    end
+  end
+
+  // the root's merged pass, for its select stage from decode cycle 2 on
+  logic root_pushed;
+  logic root_merged_held;
+  logic root_merged;
+
+  always_ff @(posedge clk) begin
+    if (rst || root_start) begin
+      root_pushed <= 1'b0;
+      root_merged_held <= 1'b0;
+    end else if (op_push && op_record.root) begin
+      root_pushed <= 1'b1;
+      root_merged_held <= op_record.merged;
+    end
+  end
+
+  assign root_merged = root_pushed ? root_merged_held : walk_merged;
+
+  // operations from the walk to the plan
+  operation_t op;
+  logic       op_valid;
+  logic       op_pop;
+
+  plan_queue #(
+    .WIDTH ($bits(operation_t)),
+    .DEPTH (2)
+  ) u_operations (
+    .clk        (clk),
+    .rst        (rst || root_start || first_end),
+    .push       (op_push),
+    .push_data  (op_record),
+    .pop        (op_pop),
+    .head_valid (op_valid),
+    .head_data  (op),
+    .full       (op_full)
+  );
+
+  // plan of the decode
+  // The plan follows the walk operation by operation and gives each its cycles by the
+  // rules of the decoder pipeline, from the cycles left by the operations before it. The
+  // operations then run from timed queues, each started when the decode cycle reaches its
+  // planned cycle.
+  typedef enum logic [2:0] {
+    PLAN_IDLE,
+    PLAN_FETCH,
+    PLAN_SAVE,
+    PLAN_REREAD,
+    PLAN_APPLY,
+    PLAN_DONE
+  } plan_state_t;
+
+  plan_state_t plan_state;
+  time_t       issue_free;
+  time_t       select_free;
+  time_t       fg_memory_last;
+  time_t       ban4;
+  time_t       register_ready [4];
+  time_t       feed;
+  time_t       hold;
+  time_t       pass_feed;
+  time_t       last_select;
+  logic        last_select_valid;
+  time_t       beta_ready;
+  time_t       sorter_free;
+  time_t       update_free;
+  time_t       metrics_ready;
+  time_t       info_done;
+  time_t       clones_from;
+  time_t       acc_taken;
+  time_t       sel_done;
+  time_t       plan_time;
+  logic        saved;
+  logic        reread_done;
+  logic        region_b;
+  logic [8:4]  stage_b;
+  time_t       save_time;
+  logic [5:0]  save_stall;
+  logic        save_planned;
+  time_t       totals_time;
+  logic        totals_planned;
+
+  logic        step_push;
+  step_t       step_record;
+  logic        step_full;
+  logic        feed_push;
+  feed_t       feed_record;
+  logic        feed_full;
+  logic        metric_push;
+  metric_op_t  metric_record;
+  logic        metric_full;
+
+  // operation classes
+  logic        op_memory;
+  logic        op_register;
+  logic        op_folded;
+  logic        op_rate0;
+  logic        op_fork;
+  logic        op_accumulators;
+  time_t       op_words;
+  time_t       unit_free;
+  logic [2:0]  op_chunks;
+
+  always_comb begin
+    op_folded = (op.kind == OP_G) && op.merged;
+    op_memory = (op.kind == OP_F || op.kind == OP_G) && !op_folded && op.stage >= 4'd4;
+    op_register = (op.kind == OP_F || op.kind == OP_G) && !op_folded && op.stage <= 4'd3;
+    op_rate0 = (op.kind == OP_NODE) && (op.node_kind == KIND_RATE0);
+    op_fork = (op.kind == OP_NODE) && (op.node_kind != KIND_RATE0);
+    op_accumulators = uses_accumulators(op.node_kind);
+    op_words = time_t'(1) << (op.stage - 4'd3);
+    op_chunks = 3'((op.info_bits + 6'd7) >> 3);
+    unit_free = '0;
+    if (op.child_acc) begin
+      unit_free = later(unit_free, acc_taken - 12'd1);
+    end
+    if (op.child_sel || op.right_sel) begin
+      unit_free = later(unit_free, sel_done - 12'd1);
+    end
+  end
+
+  // earliest cycle of the operation at the head
+  time_t memory_start;
+  time_t register_start;
+  time_t folded_ready;
+  time_t update_start;
+  time_t fork_start;
+  time_t save_start;
+  time_t feed_now;
+
+  // a rate-0 or repetition checkpoint node of the resumed decode takes its kept totals, as
+  // if its stream had ended in cycle -1
+  assign feed_now = (op.resumed && op_accumulators) ? BIAS - 12'd1 : feed;
+
+  always_comb begin
+    memory_start = later(issue_free, select_free - 12'd2);
+    memory_start = later(memory_start, (unit_free > 12'd2) ? unit_free - 12'd2 : '0);
+    if (last_select_valid) begin
+      memory_start = later(memory_start, last_select);
+    end
+    if (op.kind == OP_G) begin
+      memory_start = later(memory_start, beta_ready - 12'd2);
+    end
+    register_start = later(issue_free, register_ready[op.stage[1:0]]);
+    if (last_select_valid) begin
+      register_start = later(register_start, last_select + 12'd2);
+    end
+    if (op.kind == OP_G) begin
+      register_start = later(register_start, beta_ready);
+    end
+    folded_ready = op.left_rate0 ? hold : later(hold, last_select + 12'd2);
+    update_start = later(feed_now + 12'd2, update_free);
+    if (last_select_valid) begin
+      update_start = later(update_start, last_select + 12'd2);
+    end
+    fork_start = later(feed_now + (op_accumulators ? 12'd2 : 12'd3), sorter_free);
+    fork_start = later(fork_start, metrics_ready);
+    fork_start = later(fork_start, info_done - 12'd2);
+    fork_start = later(fork_start, clones_from - 12'd2);
+    save_start = later(later(issue_free, select_free), metrics_ready);
+  end
+
+  // checkpoint words and the information-bit restore
+  logic [9:6] kept;
+  logic [3:0] top_stage;
+  logic [7:0] kept_bits;
+  logic [2:0] kept_words;
+  logic [1:0] kept_info_words;
+  logic [3:0] alive_paths;
+  logic [5:0] stall_cycles;
+  logic [4:0] restore_cycles;
+
   always_comb begin
     top_stage = 4'd0;
     for (int s = 6; s <= 9; s++) begin
-      kept[s] = (4'(s) > lookup_stage) && (4'(s) <= log2n) && !lookup_position[s-1]
-                && ((lookup_position & 9'((1 << (s - 1)) - 1)) != 9'd0);
+      kept[s] = (4'(s) > resume_stage) && (4'(s) <= log2n) && !resume_position[s-1]
+                && ((resume_position & 9'((1 << (s - 1)) - 1)) != 9'd0);
       if (kept[s]) begin
         top_stage = 4'(s);
       end
     end
     case (top_stage)
-      4'd9: kept_bits = lookup_position[7:0];
-      4'd8: kept_bits = {1'b0, lookup_position[6:0]};
-      4'd7: kept_bits = {2'd0, lookup_position[5:0]};
-      4'd6: kept_bits = {3'd0, lookup_position[4:0]};
+      4'd9: kept_bits = resume_position[7:0];
+      4'd8: kept_bits = {1'b0, resume_position[6:0]};
+      4'd7: kept_bits = {2'd0, resume_position[5:0]};
+      4'd6: kept_bits = {3'd0, resume_position[4:0]};
       default: kept_bits = 8'd0;
     endcase
     kept_words = {1'b0, kept_bits[7:6]} + {2'd0, kept_bits[5:0] != 6'd0};
-    kept_info_words = info_count[7:6] + {1'b0, info_count[5:0] != 6'd0};
-    save_needed = (kept != 4'd0) || (info_count != 8'd0);
+    kept_info_words = resume_info[7:6] + {1'b0, resume_info[5:0] != 6'd0};
+    alive_paths = 4'd1 << resume_alive;
+    stall_cycles = 6'(({3'd0, kept_words} + {4'd0, kept_info_words}) * {2'd0, alive_paths});
+    restore_cycles = (kept_info_words == 2'd0) ? 5'd0
+                     : 5'({2'd0, kept_info_words} * alive_paths) + 5'(K_RESTORE);
   end
 
-  always_comb begin
-    start_step = 1'b0;
-    start_leaf = 1'b0;
-    next_stage = op_stage;
-    next_position = op_position;
-    next_g = 1'b0;
-    if (state == STATE_DECODE && op_end) begin
-      case (op)
-        OP_START: begin
-          if (!second_pass) begin
-            start_step = 1'b1;
-            next_stage = log2n;
-            next_position = 9'd0;
-          end else if (info_words == 2'd0) begin
-            next_stage = child_stage;
-            next_position = child_position;
-            start_leaf = child_special;
-            start_step = !child_special;
+  // the first cycle of the resumed decode's plan
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plan_state <= PLAN_IDLE;
+    end else if (root_start || first_end) begin
+      plan_state <= PLAN_FETCH;
+    end else begin
+      case (plan_state)
+        PLAN_FETCH: begin
+          if (op_valid) begin
+            if (op.save && !saved) begin
+              plan_state <= PLAN_SAVE;
+            end else if (op.resumed && op_fork && !op_accumulators && !reread_done) begin
+              plan_state <= PLAN_REREAD;
+            end else if (op.kind == OP_END) begin
+              plan_state <= PLAN_DONE;
+            end else begin
+              plan_state <= PLAN_APPLY;
+            end
           end
         end
-        OP_STEP, OP_SAVE, OP_RESTORE: begin
-          next_stage = child_stage;
-          next_position = child_position;
-          if (!(take_checkpoint && checkpoint_saves)) begin
-            start_leaf = child_special;
-            start_step = !child_special;
+        PLAN_SAVE, PLAN_REREAD: begin
+          plan_state <= PLAN_FETCH;
+        end
+        PLAN_APPLY: begin
+          if (!(step_push && step_full) && !(feed_push && feed_full) && !(metric_push && metric_full)) begin
+            plan_state <= PLAN_FETCH;
           end
         end
-        OP_LEAF: begin
-          start_step = !leaf_last;
-          next_stage = up_stage;
-          next_position = up_position;
-          next_g = 1'b1;
+        PLAN_DONE: begin
+          if (state == STATE_GAP) begin
+            plan_state <= PLAN_IDLE;
+          end
         end
         default: begin
         end
@@ -513,196 +1093,761 @@ module tree_sequencer (
     end
   end
 
-  // operation sequencing
   always_ff @(posedge clk) begin
-    if (rst) begin
-      op <= OP_START;
-      op_cycle <= 7'd0;
-      step_last_cycle <= 7'd0;
-      op_stage <= 4'd0;
-      op_position <= 9'd0;
-      op_g <= 1'b0;
-      info_count <= 8'd0;
-      cycle_count <= 16'd0;
-      lookup_second <= 1'b0;
-      lookup_stage <= 4'd0;
-      lookup_position <= 9'd0;
-      child_special_second <= 1'b0;
-      checkpoint_step <= 1'b0;
-      checkpoint_child16 <= 1'b0;
-      checkpoint_saves <= 1'b0;
-      node_kind <= KIND_RATE0;
-      node_stage <= 3'd0;
-      merge_next <= 1'b0;
-      merge_stage <= 3'd0;
-      merge_position <= 9'd0;
-      merge_info_base <= 8'd0;
-      merge_info_count <= 4'd0;
-      pointer_set_enable <= 1'b0;
-      pointer_set_stage <= 4'd0;
-    end else begin
-      op_cycle <= op_cycle + 7'd1;
-      pointer_set_enable <= 1'b0;
-      if (state == STATE_DECODE) begin
-        cycle_count <= cycle_count + 16'd1;
-      end
-      if (op == OP_STEP && op_cycle == 7'd0) begin
-        lookup_second <= second_pass;
-      end
-      if (op == OP_STEP && op_cycle == 7'd1) begin
-        child_special_second <= special_node(lookup_type, lookup_stage);
-      end
-      checkpoint_saves <= save_needed;
-      if (start_decode) begin
-        op <= OP_START;
-        op_cycle <= 7'd0;
-        checkpoint_step <= 1'b0;
-        info_count <= resume_start ? resume_info : 8'd0;
-        cycle_count <= 16'd1;
-        if (!resume_start) begin
-          lookup_second <= 1'b0;
-        end
-      end
-      if (state == STATE_DECODE && op == OP_START && second_pass && info_words != 2'd0) begin
-        op <= OP_RESTORE;
-      end
-      if (take_checkpoint && checkpoint_saves) begin
-        op <= OP_SAVE;
-      end
-      // the second set's type of a child of 16 or more is asked first, for the checkpoint
-      if (start_step) begin
-        op <= OP_STEP;
-        op_cycle <= 7'd0;
-        op_stage <= next_stage;
-        op_position <= next_position;
-        op_g <= next_g;
-        lookup_second <= second_pass || type_second_first;
-        checkpoint_step <= type_second_first;
-        checkpoint_child16 <= (next_stage == 4'd5);
-        lookup_stage <= next_stage - 4'd1;
-        lookup_position <= next_position | (next_g ? (9'd1 << (next_stage - 4'd1)) : 9'd0);
-        if (next_stage >= 4'd5) begin
-          step_last_cycle <= 7'({1'b0, word_count_mask(next_stage)} + 7'd2);
-          pointer_set_enable <= 1'b1;
-          pointer_set_stage <= next_stage - 4'd1;
-        end else if (next_stage == 4'd4) begin
-          step_last_cycle <= 7'd3;
-        end else begin
-          step_last_cycle <= 7'd1;
-        end
-      end
-      if (start_leaf) begin
-        op <= OP_LEAF;
-        op_cycle <= 7'd0;
-        op_stage <= next_stage;
-        op_position <= next_position;
-        node_kind <= child_kind;
-        node_stage <= next_stage[2:0];
-      end
-      // merge of the leaf, its address held from the leaf on so that the units can
-      // decode it a cycle early, and its enable a cycle ahead (the last fork's cycle B)
-      merge_next <= (state == STATE_DECODE) && (op == OP_LEAF) && metric_select
-                    && (forks_left == 4'd0);
-      if (op == OP_LEAF) begin
-        merge_stage <= op_stage[2:0];
-        merge_position <= op_position;
-        merge_info_base <= info_count;
-        merge_info_count <= leaf_info;
-      end
-      if (state == STATE_DECODE && op == OP_LEAF && op_end) begin
-        info_count <= info_count + {4'd0, leaf_info};
-        if (leaf_last) begin
-          op <= OP_END;
-          op_cycle <= 7'd0;
-        end
-      end
-      // the resumed decode enters the checkpoint node as if its parent's step had ended
-      if (first_end) begin
-        op_stage <= resume_stage + 4'd1;
-        op_position <= resume_position & ~(9'd1 << resume_stage);
-        op_g <= resume_position[resume_stage];
-        lookup_second <= 1'b1;
-        lookup_stage <= resume_stage;
-        lookup_position <= resume_position;
+    if (plan_state == PLAN_FETCH && op_valid) begin
+      if (op_memory) begin
+        plan_time <= memory_start;
+      end else if (op_register) begin
+        plan_time <= register_start;
+      end else if (op_folded) begin
+        plan_time <= folded_ready;
+      end else if (op_rate0) begin
+        plan_time <= update_start;
+      end else begin
+        plan_time <= fork_start;
       end
     end
   end
 
-  // checkpoint state and stage-memory regions
+  assign op_pop = (plan_state == PLAN_APPLY && !(step_push && step_full) && !(feed_push && feed_full)
+                   && !(metric_push && metric_full))
+                  || (plan_state == PLAN_FETCH && op_valid && op.kind == OP_END);
+
+  // a stage is read from region B once it has been written there since the checkpoint
+  function automatic logic stage_region(input logic [3:0] stage);
+    stage_region = 1'b0;
+    for (int s = 4; s <= 8; s++) begin
+      if (stage == 4'(s) && stage != log2n) begin
+        stage_region = stage_b[s];
+      end
+    end
+  endfunction
+
+  // start of the operation at the head, after the hazard rules that bump it by a cycle
+  time_t      start;
+  logic       forward;
+  time_t      ready;
+  time_t      last_compare;
+  logic [2:0] register_source;
+
+  always_comb begin
+    start = plan_time;
+    if (op_memory && op.stage == 4'd4 && plan_time == ban4) begin
+      start = plan_time + 12'd1;
+    end
+    if (op_register && plan_time == fg_memory_last) begin
+      start = plan_time + 12'd1;
+    end
+    forward = op_memory && op.stage == 4'd4 && start + 12'd1 == ban4;
+    ready = start + 12'd1;
+    last_compare = start + 12'(2 * (int'(op.forks) - 1));
+    // the node registers of a child of stage s are llr1, llr2, llr4 or llr8
+    register_source = 3'(op.stage);
+  end
+
+  always_comb begin
+    step_record = '0;
+    step_record.start = start;
+    step_record.kind = op_memory ? STEP_MEMORY : STEP_REGISTER;
+    step_record.stage = op.stage;
+    step_record.g = (op.kind == OP_G);
+    step_record.merged = op.merged;
+    step_record.beta_zero = (op.kind == OP_G) && op.left_rate0;
+    step_record.read_region = stage_region(op.stage);
+    step_record.write_region = region_b;
+    step_record.forward = forward;
+    step_record.acc = op.child_acc;
+    step_record.sel = op.child_sel || op.right_sel;
+    if (plan_state == PLAN_REREAD) begin
+      step_record.start = issue_free;
+      step_record.kind = STEP_REREAD;
+      step_record.stage = op.stage;
+      step_record.g = 1'b0;
+      step_record.merged = 1'b0;
+      step_record.beta_zero = 1'b0;
+      step_record.read_region = 1'b0;
+      step_record.forward = 1'b0;
+      step_record.acc = 1'b0;
+      step_record.sel = 1'b1;
+    end
+    feed_record.start = later(ready, unit_free);
+    feed_record.acc = op.child_acc;
+    feed_record.source = (op_register && op.merged) ? SOURCE_HELD : register_source;
+    feed_record.stage = 3'(op.stage - 4'd1);
+    if (op_folded) begin
+      feed_record.start = later(plan_time, unit_free);
+    end
+    metric_record.start = start;
+    metric_record.update = op_rate0;
+    metric_record.kind = op.node_kind;
+    metric_record.stage = op.stage[2:0];
+    metric_record.position = op.position;
+    metric_record.forks = op.forks;
+    metric_record.info_base = op.info_base;
+    metric_record.info_bits = op.info_bits;
+    metric_record.fold = op.fold;
+  end
+
+  assign step_push = (plan_state == PLAN_APPLY && op_memory && !op.root)
+                     || (plan_state == PLAN_APPLY && op_register)
+                     || (plan_state == PLAN_REREAD);
+  assign feed_push = plan_state == PLAN_APPLY && (op.child_acc || op.child_sel)
+                     && (op_register || (op_folded && op.stage <= 4'd4));
+  assign metric_push = plan_state == PLAN_APPLY && (op_rate0 || op_fork);
+
+  logic apply;
+
+  assign apply = plan_state == PLAN_APPLY && !(step_push && step_full) && !(feed_push && feed_full)
+                 && !(metric_push && metric_full);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      checkpoint_armed <= 1'b0;
-      region_b <= 1'b0;
+    if (root_start || first_end) begin
+      issue_free <= BIAS + 12'd1;
+      select_free <= BIAS;
+      fg_memory_last <= '0;
+      ban4 <= '0;
+      for (int s = 0; s < 4; s++) begin
+        register_ready[s] <= BIAS;
+      end
+      feed <= BIAS;
+      hold <= BIAS;
+      pass_feed <= BIAS;
+      last_select <= BIAS;
+      last_select_valid <= 1'b0;
+      beta_ready <= BIAS;
+      sorter_free <= BIAS + 12'd1;
+      update_free <= BIAS + 12'd1;
+      metrics_ready <= BIAS;
+      info_done <= BIAS;
+      clones_from <= BIAS + 12'd1 + (first_end ? 12'(restore_cycles) : 12'd0);
+      acc_taken <= BIAS;
+      sel_done <= BIAS;
+      plan_end <= BIAS + 12'd1;
+      plan_done <= 1'b0;
+      saved <= 1'b0;
+      reread_done <= 1'b0;
+      region_b <= first_end;
       stage_b <= '0;
-      checkpoint_delay <= 3'd0;
-      resume_stage <= 4'd4;
-      resume_position <= 9'd0;
-      resume_info <= 8'd0;
-      resume_kept <= '0;
-      resume_base <= 3'd0;
-      resume_block <= 3'd0;
-      sum_words <= 3'd0;
-      info_words <= 2'd0;
-      rotate_span <= 3'd0;
-    end else begin
-      checkpoint_delay <= {checkpoint_delay[1:0], take_checkpoint};
-      if (start_decode) begin
-        checkpoint_armed <= !resume_start && !cand_equal;
-        region_b <= resume_start;
-        stage_b <= '0;
+      save_planned <= 1'b0;
+      totals_planned <= 1'b0;
+    end else if (plan_state == PLAN_FETCH && op_valid && op.kind == OP_END) begin
+      plan_done <= 1'b1;
+    end else if (plan_state == PLAN_SAVE) begin
+      // the save rotates the rows that a G step takes beta from, so it follows every
+      // select stage, and the metrics it keeps are final
+      saved <= 1'b1;
+      save_time <= save_start;
+      save_stall <= stall_cycles;
+      save_planned <= 1'b1;
+      region_b <= 1'b1;
+      if (stall_cycles != 6'd0) begin
+        issue_free <= save_start + 12'(stall_cycles);
+        sorter_free <= later(sorter_free, save_start + 12'(stall_cycles));
+        update_free <= later(update_free, save_start + 12'(stall_cycles));
       end
-      if (take_checkpoint) begin
-        checkpoint_armed <= 1'b0;
-        region_b <= 1'b1;
-        resume_stage <= lookup_stage;
-        resume_position <= lookup_position;
-        resume_info <= info_count;
-        resume_kept <= kept;
-        sum_words <= kept_words;
-        info_words <= kept_info_words;
-        rotate_span <= {path_alive[4], path_alive[2], path_alive[1]};
-        case (top_stage)
-          4'd9: begin
-            resume_base <= 3'd4;
-            resume_block <= 3'd0;
+    end else if (plan_state == PLAN_REREAD) begin
+      // a rate-1 or SPC checkpoint node of the smaller set: its words read twice from region A
+      reread_done <= 1'b1;
+      fg_memory_last <= issue_free + (op_words << 1);
+      issue_free <= issue_free + (op_words << 1);
+      select_free <= issue_free + (op_words << 1) + 12'd2;
+      feed <= issue_free + (op_words << 1) + 12'd1;
+    end else if (apply) begin
+      if (op_memory) begin
+        issue_free <= start + op_words;
+        select_free <= start + op_words + 12'd2;
+        fg_memory_last <= start + op_words;
+        feed <= start + op_words + 12'd1;
+        if (op.stage >= 4'd5) begin
+          if (op.stage == 4'd5) begin
+            ban4 <= start + 12'd5;
           end
-          4'd8: begin
-            resume_base <= 3'd2;
-            resume_block <= {lookup_position[8], 2'd0};
+          if (region_b) begin
+            stage_b[op.stage - 4'd1] <= 1'b1;
           end
-          4'd7: begin
-            resume_base <= 3'd1;
-            resume_block <= {lookup_position[8:7], 1'b0};
-          end
-          default: begin
-            resume_base <= 3'd0;
-            resume_block <= lookup_position[8:6];
-          end
-        endcase
+        end else begin
+          register_ready[3] <= start + op_words + 12'd2;
+        end
+        if (op.merged) begin
+          hold <= start + op_words + 12'd2;
+          pass_feed <= start + op_words + 12'd1;
+        end
+        if (op.c_acc) begin
+          totals_time <= start + op_words + 12'd3;
+          totals_planned <= 1'b1;
+        end
       end
-      if (start_step && next_stage >= 4'd5 && (region_b || take_checkpoint)) begin
-        stage_b[next_stage - 4'd1] <= 1'b1;
+      if (op_register) begin
+        issue_free <= ready;
+        register_ready[op.stage[1:0] - 2'd1] <= ready;
+        feed <= later(ready, unit_free);
+        if (op.merged) begin
+          hold <= ready;
+        end
+      end
+      if (op_folded) begin
+        if (op.stage >= 4'd5) begin
+          feed <= pass_feed;
+        end else begin
+          register_ready[op.stage[1:0] - 2'd1] <= plan_time;
+          feed <= later(plan_time, unit_free);
+        end
+      end
+      if (op_rate0) begin
+        acc_taken <= start;
+        update_free <= start + 12'd3;
+        metrics_ready <= start + 12'd3;
+        plan_end <= later(plan_end, start + 12'd3);
+      end
+      if (op_fork) begin
+        last_select <= last_compare + 12'd1;
+        last_select_valid <= 1'b1;
+        sorter_free <= last_compare + 12'd2;
+        beta_ready <= last_compare + 12'd3;
+        info_done <= last_compare + 12'd2 + 12'(op_chunks);
+        plan_end <= later(plan_end, later(last_compare + 12'd3, last_compare + 12'd2 + 12'(op_chunks)));
+        if (op_accumulators) begin
+          acc_taken <= start;
+        end else begin
+          sel_done <= last_compare - 12'd1;
+        end
       end
     end
   end
 
-  assign checkpoint_save = checkpoint_delay[0];
-  assign totals_save = checkpoint_delay[2];
+  always_ff @(posedge clk) begin
+    if (!rst && apply && op.root) begin
+      root_at_cycle_1: assert (start == BIAS + 12'd1);
+    end
+    if (!rst && step_push) begin
+      step_in_time: assert (step_record.start > now + 12'd1 || state != STATE_DECODE);
+    end
+    if (!rst && feed_push) begin
+      feed_in_time: assert (feed_record.start > now + 12'd1 || state != STATE_DECODE);
+    end
+    if (!rst && metric_push) begin
+      metric_in_time: assert (metric_record.start > now + 12'd2 || state != STATE_DECODE);
+    end
+    if (!rst && state == STATE_DECODE && plan_state == PLAN_FETCH && op_valid && op.kind == OP_END) begin
+      planned_before_end: assert (now < plan_end);
+    end
+  end
 
-  // first cycle of the resumed decode, from a register as it reaches every path unit
+  // timed queues
+  step_t      step_head;
+  logic       step_valid;
+  logic       step_pop;
+  metric_op_t metric_head;
+  logic       metric_valid;
+  logic       metric_pop;
+
+  plan_queue #(
+    .WIDTH ($bits(step_t)),
+    .DEPTH (4)
+  ) u_steps (
+    .clk        (clk),
+    .rst        (rst || root_start || first_end),
+    .push       (step_push && apply || (plan_state == PLAN_REREAD)),
+    .push_data  (step_record),
+    .pop        (step_pop),
+    .head_valid (step_valid),
+    .head_data  (step_head),
+    .full       (step_full)
+  );
+
+  // register streams of the accumulators and of the selection, one queue each, since a
+  // folded pass can feed both units in one cycle
+  feed_t acc_feed_head;
+  logic  acc_feed_valid;
+  logic  acc_feed_full;
+  logic  acc_feed_pop;
+  feed_t sel_feed_head;
+  logic  sel_feed_valid;
+  logic  sel_feed_full;
+  logic  sel_feed_pop;
+
+  plan_queue #(
+    .WIDTH ($bits(feed_t)),
+    .DEPTH (2)
+  ) u_acc_feeds (
+    .clk        (clk),
+    .rst        (rst || root_start || first_end),
+    .push       (feed_push && apply && feed_record.acc),
+    .push_data  (feed_record),
+    .pop        (acc_feed_pop),
+    .head_valid (acc_feed_valid),
+    .head_data  (acc_feed_head),
+    .full       (acc_feed_full)
+  );
+
+  plan_queue #(
+    .WIDTH ($bits(feed_t)),
+    .DEPTH (2)
+  ) u_sel_feeds (
+    .clk        (clk),
+    .rst        (rst || root_start || first_end),
+    .push       (feed_push && apply && !feed_record.acc),
+    .push_data  (feed_record),
+    .pop        (sel_feed_pop),
+    .head_valid (sel_feed_valid),
+    .head_data  (sel_feed_head),
+    .full       (sel_feed_full)
+  );
+
+  assign feed_full = feed_record.acc ? acc_feed_full : sel_feed_full;
+
+  plan_queue #(
+    .WIDTH ($bits(metric_op_t)),
+    .DEPTH (4)
+  ) u_metrics (
+    .clk        (clk),
+    .rst        (rst || root_start || first_end),
+    .push       (metric_push && apply),
+    .push_data  (metric_record),
+    .pop        (metric_pop),
+    .head_valid (metric_valid),
+    .head_data  (metric_head),
+    .full       (metric_full)
+  );
+
+  // step pipeline: read (issue), data, select and write stages
+  logic       fire_step;
+  logic       fire_root;
+  logic       issue_valid;
+  logic [5:0] issue_word;
+  logic [5:0] issue_last;
+  logic [3:0] issue_stage;
+  logic       issue_channel;
+  logic       issue_g;
+  logic       issue_merged;
+  logic       issue_beta_zero;
+  logic       issue_read_region;
+  logic       issue_write_region;
+  logic       issue_forward;
+  logic       issue_acc;
+  logic       issue_sel;
+  logic       issue_reread;
+  logic       issue_root;
+
+  assign fire_step = step_valid && step_head.start == next_cycle;
+  assign fire_root = (state == STATE_DECODE) && !second_pass && now == BIAS;
+  assign step_pop = fire_step;
+
+  function automatic logic [5:0] word_mask(input logic [3:0] stage);
+    case (stage)
+      4'd9: word_mask = 6'd63;
+      4'd8: word_mask = 6'd31;
+      4'd7: word_mask = 6'd15;
+      4'd6: word_mask = 6'd7;
+      4'd5: word_mask = 6'd3;
+      4'd4: word_mask = 6'd1;
+      default: word_mask = 6'd0;
+    endcase
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      resume_restore <= 1'b0;
+      issue_valid <= 1'b0;
+      issue_word <= 6'd0;
+      issue_last <= 6'd0;
+      issue_stage <= 4'd0;
+      issue_channel <= 1'b0;
+      issue_g <= 1'b0;
+      issue_merged <= 1'b0;
+      issue_beta_zero <= 1'b0;
+      issue_read_region <= 1'b0;
+      issue_write_region <= 1'b0;
+      issue_forward <= 1'b0;
+      issue_acc <= 1'b0;
+      issue_sel <= 1'b0;
+      issue_reread <= 1'b0;
+      issue_root <= 1'b0;
+    end else if (fire_root) begin
+      issue_valid <= 1'b1;
+      issue_word <= 6'd0;
+      issue_last <= word_mask(log2n);
+      issue_stage <= log2n;
+      issue_channel <= 1'b1;
+      issue_g <= 1'b0;
+      issue_merged <= 1'b0;
+      issue_beta_zero <= 1'b0;
+      issue_read_region <= 1'b0;
+      issue_write_region <= 1'b0;
+      issue_forward <= 1'b0;
+      issue_acc <= 1'b1;
+      issue_sel <= 1'b0;
+      issue_reread <= 1'b0;
+      issue_root <= 1'b1;
+    end else if (fire_step && step_head.kind != STEP_REGISTER) begin
+      issue_valid <= 1'b1;
+      issue_word <= 6'd0;
+      issue_last <= (step_head.kind == STEP_REREAD) ? {word_mask(step_head.stage)[4:0], 1'b1}
+                                                    : word_mask(step_head.stage);
+      issue_stage <= step_head.stage;
+      issue_channel <= (step_head.stage == log2n);
+      issue_g <= step_head.g;
+      issue_merged <= step_head.merged;
+      issue_beta_zero <= step_head.beta_zero;
+      issue_read_region <= step_head.read_region;
+      issue_write_region <= step_head.write_region;
+      issue_forward <= step_head.forward;
+      issue_acc <= step_head.acc;
+      issue_sel <= step_head.sel;
+      issue_reread <= (step_head.kind == STEP_REREAD);
+      issue_root <= 1'b0;
+    end else if (issue_valid && issue_word != issue_last) begin
+      issue_word <= issue_word + 6'd1;
     end else begin
-      resume_restore <= resume_start;
+      issue_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && fire_step && step_head.kind != STEP_REGISTER) begin
+      one_step_at_a_time: assert (!(issue_valid && issue_word != issue_last) && !fire_root);
+    end
+  end
+
+  assign decoder_read_enable = issue_valid && issue_channel;
+  assign decoder_read_address = {slot, issue_word};
+  assign stage_read_enable = issue_valid && !issue_channel;
+  assign stage_read_address = {issue_read_region, stage_base(issue_stage) | (issue_word & word_mask(issue_stage))};
+  assign pointer_read_stage = issue_stage;
+
+  // register step
+  assign step_next = fire_step && step_head.kind == STEP_REGISTER;
+  assign step_next_size = step_head.stage[1:0];
+  assign step_next_g = step_head.g;
+  assign step_next_merged = step_head.merged;
+
+  // data stage
+  logic       data_valid;
+  logic [5:0] data_word;
+  logic [3:0] data_stage;
+  logic       data_channel;
+  logic       data_g;
+  logic       data_merged;
+  logic       data_beta_zero;
+  logic       data_write_region;
+  logic       data_acc;
+  logic       data_sel;
+  logic       data_reread;
+  logic       data_root;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_valid <= 1'b0;
+    end else begin
+      data_valid <= issue_valid;
+    end
+    data_word <= issue_word;
+    data_stage <= issue_stage;
+    data_channel <= issue_channel;
+    data_g <= issue_g;
+    data_merged <= issue_merged;
+    data_beta_zero <= issue_beta_zero;
+    data_write_region <= issue_write_region;
+    data_acc <= issue_acc;
+    data_sel <= issue_sel;
+    data_reread <= issue_reread;
+    data_root <= issue_root;
+  end
+
+  assign data_next = issue_valid;
+  assign data_next_forward = issue_forward;
+  assign data_next_reread = issue_reread;
+  assign data_next_upper = issue_reread && (issue_word > (issue_last >> 1));
+  assign crossbar_channel = data_channel;
+  assign crossbar_enable = data_valid && !data_channel;
+  assign beta_next_slot = data_stage;
+  assign beta_next_group = data_word;
+
+  // the root's merged pass is known in decode cycle 2 at the latest
+  logic data_merged_now;
+
+  assign data_merged_now = data_root ? root_merged : data_merged;
+  assign select_next = data_valid;
+  assign select_next_g = data_g;
+  assign select_next_beta_zero = data_beta_zero;
+  assign select_next_merged = data_merged_now;
+  assign select_next_wide = data_stage >= 4'd5;
+  assign select_next_load = (data_stage == 4'd4) && !data_reread;
+  assign select_next_high = data_word[0];
+
+  // streams: the select stage of a step, or a node register at its feed cycle
+  logic fire_acc_feed;
+  logic fire_sel_feed;
+
+  assign fire_acc_feed = acc_feed_valid && acc_feed_head.start == next_cycle;
+  assign fire_sel_feed = sel_feed_valid && sel_feed_head.start == next_cycle;
+  assign acc_feed_pop = fire_acc_feed;
+  assign sel_feed_pop = fire_sel_feed;
+
+  always_comb begin
+    acc_next = data_valid && data_acc;
+    acc_next_source = SOURCE_SELECT;
+    acc_next_first = (data_word == 6'd0);
+    sel_next = data_valid && data_sel;
+    sel_next_source = SOURCE_SELECT;
+    sel_next_first = (data_word == 6'd0);
+    sel_next_word = data_word[2:0];
+    sel_next_stage = data_reread ? data_stage[2:0] : 3'(data_stage - 4'd1);
+    if (fire_acc_feed) begin
+      acc_next = 1'b1;
+      acc_next_source = acc_feed_head.source;
+      acc_next_first = 1'b1;
+    end
+    if (fire_sel_feed) begin
+      sel_next = 1'b1;
+      sel_next_source = sel_feed_head.source;
+      sel_next_first = 1'b1;
+      sel_next_word = 3'd0;
+      sel_next_stage = sel_feed_head.stage;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      restore_at_start: assert (resume_restore
-                                == ((state == STATE_DECODE) && (op == OP_START) && second_pass));
+      one_stream_a_unit: assert (!(fire_acc_feed && data_valid && data_acc)
+                                 && !(fire_sel_feed && data_valid && data_sel));
+      feeds_in_time: assert (!(acc_feed_valid && acc_feed_head.start < next_cycle && state == STATE_DECODE)
+                             && !(sel_feed_valid && sel_feed_head.start < next_cycle && state == STATE_DECODE));
+      steps_in_time: assert (!(step_valid && step_head.start < next_cycle && state == STATE_DECODE));
+      metrics_in_time: assert (!(metric_valid && metric_head.start < next_cycle + 12'd1 && state == STATE_DECODE));
     end
+  end
+
+  // select and write stages
+  logic       select_valid;
+  logic [5:0] select_word;
+  logic [3:0] select_stage;
+  logic       select_region;
+  logic       write_valid;
+  logic [5:0] write_word;
+  logic [3:0] write_stage;
+  logic       write_high;
+  logic       write_region;
+  logic       write_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      select_valid <= data_valid && data_stage >= 4'd5 && !data_reread;
+      write_valid <= select_valid;
+    end
+    select_word <= data_word;
+    select_stage <= data_stage;
+    select_region <= data_write_region;
+    write_word <= select_word & (word_mask(select_stage) >> 1);
+    write_stage <= select_stage - 4'd1;
+    write_high <= (select_word & ~(word_mask(select_stage) >> 1)) != 6'd0;
+    write_region <= select_region;
+    write_first <= (select_word == 6'd0);
+  end
+
+  assign stage_write_enable = write_valid;
+  assign stage_write_address = {write_region, stage_base(write_stage) | write_word};
+  assign stage_write_mask = {{32{write_high}}, {32{!write_high}}};
+  assign pointer_set_enable = write_valid && write_first;
+  assign pointer_set_stage = write_stage;
+
+  // metric operations: forks (compare, select, clone) and rate-0 updates, prepared in the
+  // cycle before their first compare or update
+  metric_op_t active;
+  logic       active_valid;
+  logic [4:0] metric_count;
+  logic [4:0] last_select_count;
+  logic       metric_room;
+  logic       fire_metric;
+
+  assign last_select_count = {1'b0, active.forks, 1'b0};
+  assign metric_room = !active_valid || (active.update && metric_count >= 5'd1)
+                       || (!active.update && metric_count >= last_select_count);
+  assign fire_metric = metric_valid && metric_head.start == next_cycle + 12'd1 && metric_room;
+  assign metric_pop = fire_metric;
+
+  always_ff @(posedge clk) begin
+    if (!rst && metric_valid && metric_head.start == next_cycle + 12'd1) begin
+      metric_in_order: assert (metric_room);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || root_start || first_end) begin
+      active_valid <= 1'b0;
+      metric_count <= 5'd0;
+    end else if (fire_metric) begin
+      active_valid <= 1'b1;
+      active <= metric_head;
+      metric_count <= 5'd0;
+    end else if (active_valid) begin
+      metric_count <= metric_count + 5'd1;
+      if ((active.update && metric_count >= 5'd1) || (!active.update && metric_count >= last_select_count)) begin
+        active_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign prepare_next = fire_metric;
+  assign prepare_next_kind = metric_head.update ? KIND_RATE0 : metric_head.kind;
+  assign prepare_next_stage = metric_head.stage;
+
+  logic last_fork_select;
+
+  assign last_fork_select = active_valid && !active.update && metric_count == last_select_count;
+
+  always_ff @(posedge clk) begin
+    if (rst || root_start || first_end) begin
+      metric_select <= 1'b0;
+      metric_last <= 1'b0;
+      metric_update <= 1'b0;
+      node_clone <= 1'b0;
+    end else begin
+      metric_select <= active_valid && !active.update && metric_count[0]
+                       && metric_count < last_select_count;
+      metric_last <= active_valid && !active.update && metric_count + 5'd1 == last_select_count;
+      metric_update <= active_valid && active.update && metric_count == 5'd0;
+      node_clone <= last_fork_select;
+    end
+  end
+
+  assign fold_next = last_fork_select && active.fold;
+  assign fold_next_size = active.stage[1:0];
+  assign node_clone_next = last_fork_select;
+  assign merge_next = last_fork_select || (active_valid && active.update && metric_count == 5'd0);
+  assign merge_stage = active.stage;
+  assign merge_position = active.position;
+
+  // information bits of a node, a byte a cycle from its last clone on
+  logic       info_active;
+  logic [7:0] info_position;
+  logic [5:0] info_remaining;
+  logic [1:0] info_index;
+
+  always_ff @(posedge clk) begin
+    if (rst || root_start || first_end) begin
+      info_active <= 1'b0;
+      info_position <= 8'd0;
+      info_remaining <= 6'd0;
+      info_index <= 2'd0;
+      info_chunk <= 2'd0;
+    end else begin
+      info_chunk <= info_index;
+      if (last_fork_select) begin
+        info_active <= 1'b1;
+        info_position <= active.info_base;
+        info_remaining <= active.info_bits;
+        info_index <= 2'd0;
+      end else if (info_active) begin
+        info_position <= info_position + 8'd8;
+        info_remaining <= info_remaining - 6'd8;
+        info_index <= info_index + 2'd1;
+        if (info_remaining <= 6'd8) begin
+          info_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign info_next = info_active;
+  assign info_base = info_position;
+  assign info_count = (info_remaining >= 6'd8) ? 4'd8 : info_remaining[3:0];
+
+  // a clone never meets a write of the information bits, which the store takes a cycle after
+  // info_next
+  logic info_writing;
+
+  always_ff @(posedge clk) begin
+    info_writing <= !rst && info_next;
+    if (!rst && info_writing) begin
+      no_clone_while_writing: assert (!node_clone);
+    end
+  end
+
+  // every fork of one node follows the previous one within three cycles
+  logic [1:0] fork_gap;
+  logic       fork_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fork_gap <= 2'd0;
+      fork_pending <= 1'b0;
+    end else if (metric_select) begin
+      fork_gap <= 2'd0;
+      fork_pending <= !metric_last;
+    end else if (fork_pending && fork_gap != 2'd3) begin
+      fork_gap <= fork_gap + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && fork_pending && !metric_select) begin
+      decision_spacing: assert (fork_gap < 2'd2);
+    end
+  end
+
+  // decode end
+  assign decode_end = plan_done && now == plan_end;
+
+  // first cycles of a decode, from registers as they reach every path unit and metric
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      metric_init <= 1'b0;
+      resume_restore <= 1'b0;
+    end else begin
+      metric_init <= (state == STATE_IDLE) && cand_valid && !cand_error;
+      resume_restore <= resume_start;
+    end
+  end
+
+  // checkpoint: metrics and pointers kept when the save begins, the checkpoint node's
+  // totals two cycles after the select stage of its last LLRs
+  logic save_fire;
+
+  assign save_fire = save_planned && !second_pass && next_cycle == save_time && save_stall != 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checkpoint_save <= 1'b0;
+      totals_save <= 1'b0;
+    end else begin
+      checkpoint_save <= save_planned && !second_pass && state == STATE_DECODE && next_cycle == save_time;
+      totals_save <= totals_planned && !second_pass && state == STATE_DECODE && next_cycle == totals_time;
+    end
+  end
+
+  // partial-sum slots the resume needs: ancestors whose left child holds the checkpoint node
+  // and starts before it, every lower one a part of the highest
+  logic [2:0] sum_words;
+  logic [1:0] info_words;
+  logic [2:0] resume_base;
+  logic [2:0] resume_block;
+
+  assign sum_words = kept_words;
+  assign info_words = kept_info_words;
+  assign rotate_span = 3'((4'd1 << resume_alive) - 4'd1);
+
+  always_comb begin
+    case (top_stage)
+      4'd9: begin
+        resume_base = 3'd4;
+        resume_block = 3'd0;
+      end
+      4'd8: begin
+        resume_base = 3'd2;
+        resume_block = {resume_position[8], 2'd0};
+      end
+      4'd7: begin
+        resume_base = 3'd1;
+        resume_block = {resume_position[8:7], 1'b0};
+      end
+      default: begin
+        resume_base = 3'd0;
+        resume_block = resume_position[8:6];
+      end
+    endcase
   end
 
   // checkpoint transfers, one word a cycle through row 0 of the partial sums and the
@@ -710,6 +1855,14 @@ module tree_sequencer (
   // path passes row 0 and the rows end in their own order
   // The last word of a path is registered with the count, because the copy controls
   // below reach every bit of the partial sums and the information bits.
+  logic       move_active;
+  move_t      move_kind;
+  logic [2:0] move_path;
+  logic [2:0] move_word;
+  logic [2:0] move_words;
+  logic       move_path_end;
+  logic       move_end;
+
   assign move_end = move_path_end && (move_path == rotate_span);
 
   always_ff @(posedge clk) begin
@@ -720,7 +1873,7 @@ module tree_sequencer (
       move_word <= 3'd0;
       move_words <= 3'd0;
       move_path_end <= 1'b0;
-    end else if (take_checkpoint && checkpoint_saves) begin
+    end else if (save_fire) begin
       move_active <= 1'b1;
       move_kind <= MOVE_SAVE;
       move_path <= 3'd0;
@@ -763,6 +1916,14 @@ module tree_sequencer (
 
   // save: partial-sum words of the highest kept slot, then the information-bit words. The
   // selects are registered, so row 0 is read, and the rows rotate, one cycle after the count.
+  logic       save_valid;
+  logic       save_info;
+  logic [2:0] save_info_word;
+  logic [2:0] save_row;
+  logic [5:0] write_address_next;
+  logic       save_write;
+  logic [5:0] save_address;
+
   assign save_valid = move_active && move_kind == MOVE_SAVE;
   assign save_info = (move_word >= sum_words);
   assign save_info_word = move_word - sum_words;
@@ -792,20 +1953,19 @@ module tree_sequencer (
     checkpoint_write_data <= sum_save_word | info_save_word;
   end
 
-  // restore: read, register the word, load it into row 0
-  assign checkpoint_read_enable = move_active && move_kind != MOVE_SAVE;
+  // restore: read, then load the word into row 0 in the cycle its data leaves the memory
+  logic       restore_valid;
+  logic       load_valid;
+  logic       load_first;
+  logic       load_last;
+  logic       load_info;
+  logic [2:0] load_word;
+  logic [7:0] sum_targets;
+  logic [2:0] block;
+
+  assign restore_valid = move_active && move_kind != MOVE_SAVE;
+  assign checkpoint_read_enable = restore_valid;
   assign checkpoint_read_address = {move_path, move_kind == MOVE_INFO, move_word[1:0]};
-
-  // each saved partial-sum word also fills the lower kept slots that cover its positions
-  assign block = resume_block + load_word;
-
-  always_comb begin
-    sum_targets = 8'd0;
-    sum_targets[0] = resume_kept[6] && (block == resume_position[8:6]);
-    sum_targets[1] = resume_kept[7] && (block[2:1] == resume_position[8:7]);
-    sum_targets[2 + int'(block[0])] = resume_kept[8] && (block[2] == resume_position[8]);
-    sum_targets[4 + int'(block[1:0])] = resume_kept[9];
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -814,227 +1974,52 @@ module tree_sequencer (
       load_last <= 1'b0;
       load_info <= 1'b0;
       load_word <= 3'd0;
-      loaded <= 1'b0;
-      loaded_first <= 1'b0;
-      loaded_last <= 1'b0;
-      loaded_info <= 1'b0;
-      sum_load <= 8'd0;
-      info_load <= 3'd0;
-      final_shift <= 1'b0;
     end else begin
-      load_valid <= checkpoint_read_enable;
+      load_valid <= restore_valid;
       load_first <= (move_word == 3'd0);
       load_last <= move_end;
       load_info <= (move_kind == MOVE_INFO);
       load_word <= move_word;
-      loaded <= load_valid;
-      loaded_first <= load_first;
-      loaded_last <= load_last;
-      loaded_info <= load_info;
-      sum_load <= (load_valid && !load_info) ? sum_targets : 8'd0;
-      info_load <= (load_valid && load_info) ? (3'd1 << load_word[1:0]) : 3'd0;
-      final_shift <= loaded && loaded_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    restore_word <= checkpoint_read_data;
-  end
+  // each saved partial-sum word also fills the lower kept slots that cover its positions
+  assign block = resume_block + load_word;
 
-  // copy controls of the next cycle, which the units register
-  assign sum_copy_next = (save_valid && move_path_end) || (load_valid && !load_info)
-                         || (loaded && loaded_last && !loaded_info);
-  assign info_copy_next = (save_valid && move_path_end) || (load_valid && load_info)
-                          || (loaded && loaded_last && loaded_info);
-  assign copy_shift_next = (save_valid && move_path_end) || (load_valid && load_first)
-                           || (loaded && loaded_last);
-  assign copy_clear_next = load_valid && load_first;
-
-  // read issue, one word a cycle
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      issue_valid <= 1'b0;
-      issue_word <= 6'd0;
-      issue_last <= 6'd0;
-      issue_stage <= 4'd0;
-      issue_channel <= 1'b0;
-      issue_g <= 1'b0;
-      issue_region <= 1'b0;
-    end else if (start_step && next_stage >= 4'd4) begin
-      issue_valid <= 1'b1;
-      issue_word <= 6'd0;
-      issue_last <= word_count_mask(next_stage);
-      issue_stage <= next_stage;
-      issue_channel <= (next_stage == log2n);
-      issue_g <= next_g;
-      issue_region <= region_b || take_checkpoint;
-    end else if (issue_valid && issue_word != issue_last) begin
-      issue_word <= issue_word + 6'd1;
-    end else begin
-      issue_valid <= 1'b0;
-    end
-  end
-
-  assign decoder_read_enable = issue_valid && issue_channel;
-  assign decoder_read_address = {slot, issue_word};
-  assign stage_read_enable = issue_valid && !issue_channel;
-  assign stage_read_address = {read_region, stage_base(issue_stage) | issue_word};
-  assign pointer_read_stage = issue_stage;
-
-  // a stage is read from region B once it has been written since the checkpoint
   always_comb begin
-    case (issue_stage)
-      4'd4, 4'd5, 4'd6, 4'd7, 4'd8: read_region = stage_b[issue_stage];
-      default: read_region = 1'b0;
-    endcase
+    sum_targets = 8'd0;
+    sum_targets[0] = kept[6] && (block == resume_position[8:6]);
+    sum_targets[1] = kept[7] && (block[2:1] == resume_position[8:7]);
+    sum_targets[2 + int'(block[0])] = kept[8] && (block[2] == resume_position[8]);
+    sum_targets[4 + int'(block[1:0])] = kept[9];
   end
 
-  // data, f/g and write stages
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      data_valid <= 1'b0;
-      data_word <= 6'd0;
-      data_stage <= 4'd0;
-      data_channel <= 1'b0;
-      data_g <= 1'b0;
-      data_region <= 1'b0;
-      fg_valid <= 1'b0;
-      fg_word <= 6'd0;
-      fg_stage <= 4'd0;
-      fg_g <= 1'b0;
-      fg_region <= 1'b0;
-      write_valid <= 1'b0;
-      write_word <= 6'd0;
-      write_stage <= 4'd0;
-      write_high <= 1'b0;
-      write_region <= 1'b0;
-    end else begin
-      if (start_step && next_stage <= 4'd3) begin
-        data_valid <= 1'b1;
-        data_word <= 6'd0;
-        data_stage <= next_stage;
-        data_channel <= 1'b0;
-        data_g <= next_g;
-      end else begin
-        data_valid <= issue_valid;
-        data_word <= issue_word;
-        data_stage <= issue_stage;
-        data_channel <= issue_channel;
-        data_g <= issue_g;
-      end
-      data_region <= issue_region;
-      fg_valid <= data_valid;
-      fg_word <= data_word;
-      fg_stage <= data_stage;
-      fg_g <= data_g;
-      fg_region <= data_region;
-      write_valid <= fg_valid && (fg_stage >= 4'd5);
-      write_word <= fg_word & (word_count_mask(fg_stage) >> 1);
-      write_stage <= fg_stage - 4'd1;
-      write_high <= (fg_word & ~(word_count_mask(fg_stage) >> 1)) != 6'd0;
-      write_region <= fg_region;
-    end
-  end
+  assign restore_word = checkpoint_read_data;
+  assign sum_load = (load_valid && !load_info) ? sum_targets : 8'd0;
+  assign info_load = (load_valid && load_info) ? (3'd1 << load_word[1:0]) : 3'd0;
 
-  assign crossbar_channel = data_channel;
-  assign crossbar_enable = (data_stage >= 4'd4);
-  assign beta_next_slot = issue_stage;
-  assign beta_next_group = issue_word;
-  assign fg_next_enable = data_valid;
-  assign fg_next_g = data_g;
-  assign fg_next_stage = data_stage;
-  assign fg_next_high = data_word[0];
-  assign fg_next_first = (data_word == 6'd0);
-  assign stage_write_enable = write_valid;
-  assign stage_write_address = {write_region, stage_base(write_stage) | write_word};
-  assign stage_write_mask = {{32{write_high}}, {32{!write_high}}};
+  // copy controls of the next cycle, which the units register: the rotation after a path's
+  // last saved word, the clear of row 0 with each path's first restored word, and the
+  // rotation after the last restored word
+  logic final_shift;
 
-  // leaf schedule
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      leaf_wait <= 2'd0;
-      sort_compare <= 1'b0;
-      sort_rank <= 1'b0;
-      penalty_prepare <= 1'b0;
-      metric_compare <= 1'b0;
-      metric_select <= 1'b0;
-      metric_single <= 1'b0;
-      clone_enable <= 1'b0;
-      forks_left <= 4'd0;
-    end else begin
-      leaf_wait <= {leaf_wait[0], 1'b0};
-      sort_compare <= 1'b0;
-      sort_rank <= sort_compare;
-      penalty_prepare <= sort_rank;
-      metric_select <= metric_compare;
-      clone_enable <= metric_select;
-      metric_compare <= leaf_wait[1] || penalty_prepare || (metric_select && forks_left != 4'd0);
-      if (metric_select && forks_left != 4'd0) begin
-        forks_left <= forks_left - 4'd1;
-      end
-      // rate-0 and repetition wait two cycles for the child's penalty totals
-      if (start_leaf) begin
-        metric_single <= (child_kind == KIND_RATE0);
-        case (child_kind)
-          KIND_RATE0, KIND_REPETITION: begin
-            leaf_wait <= 2'b01;
-            forks_left <= 4'd0;
-          end
-          KIND_RATE1: begin
-            sort_compare <= 1'b1;
-            forks_left <= (next_stage == 4'd3) ? 4'd6 : ((4'd1 << next_stage) - 4'd1);
-          end
-          default: begin
-            sort_compare <= 1'b1;
-            forks_left <= (4'd1 << next_stage) - 4'd2;
-          end
-        endcase
-      end
-    end
-  end
+  assign final_shift = load_valid && load_last;
+  assign sum_copy_next = (save_valid && move_path_end) || (restore_valid && move_kind == MOVE_SUMS)
+                         || (final_shift && !load_info);
+  assign info_copy_next = (save_valid && move_path_end) || (restore_valid && move_kind == MOVE_INFO)
+                          || (final_shift && load_info);
+  assign copy_shift_next = (save_valid && move_path_end) || (restore_valid && move_word == 3'd0)
+                           || final_shift;
+  assign copy_clear_next = restore_valid && move_word == 3'd0;
 
-  // first cycle of a first decode, from a register as it reaches every metric
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      metric_init <= 1'b0;
-    end else begin
-      metric_init <= (state == STATE_IDLE) && cand_valid && !cand_error;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      init_at_start: assert (metric_init
-                             == ((op == OP_START) && (state == STATE_DECODE) && !second_pass));
-    end
-  end
-
-  // every fork of one node follows the previous one within three cycles
-  logic [1:0] fork_gap;
-  logic       fork_pending;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fork_gap <= 2'd0;
-      fork_pending <= 1'b0;
-    end else if (metric_select) begin
-      fork_gap <= 2'd0;
-      fork_pending <= (forks_left != 4'd0);
-    end else if (fork_pending && fork_gap != 2'd3) begin
-      fork_gap <= fork_gap + 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst && fork_pending && !metric_select) begin
-      decision_spacing: assert (fork_gap < 2'd2);
-    end
-  end
-
-  // the partial sums are back in place before the resumed decode starts
+  // the partial sums are back in place before the resumed decode starts, and its first
+  // clone follows the information-bit restore
   always_ff @(posedge clk) begin
     if (!rst && resume_start) begin
-      restored_in_time: assert (!move_active && !load_valid && !loaded && !final_shift);
+      restored_in_time: assert (!move_active && !load_valid);
+    end
+    if (!rst && (node_clone || metric_select)) begin
+      clone_after_restore: assert (!(move_active && move_kind == MOVE_INFO) && !load_valid);
     end
   end
 

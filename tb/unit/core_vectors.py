@@ -1,4 +1,5 @@
-"""Vectors for the decoder-core unit bench: channel words, masks and every path's result."""
+"""Vectors for the decoder-core unit bench: channel words, masks, every path's result, and the
+cycle and metrics of every fork and rate-0 update of the model's schedule."""
 
 import random
 import sys
@@ -7,13 +8,10 @@ sys.path.insert(0, str(__import__("pathlib").Path(__file__).resolve().parents[2]
 
 from model.decoder import ListDecoder, derate_match
 from model.polar import A_MAX, A_MIN, VALID_E, check_descriptor
-from model.schedule import (TIMING, checkpoint, decode_cycles, first_decode_cycles, kept_slots,
-                            program, resumed_decode_cycles)
+from model.schedule import checkpoint, kept_slots, program
 from model.vectors import (make_descriptor, noise, random_offset, random_valid, review_set,
                            transmit)
 
-RTL_TIMING = dict(TIMING, K_STEP=2, K_STEP16=2, K_SREG=2, K_R0M=5, K_R0R=5, K_REPM=5,
-                  K_REPR=5, K_R1=4, K_SPC=4, K_DSTART=1, K_DEND=2, K_RESTORE=1)
 
 
 def mask_hex(mask):
@@ -23,7 +21,24 @@ def mask_hex(mask):
     return f"{word:0128x}"
 
 
-def decode_lines(decoder, cycles):
+def metric_events(trace):
+    """Forks (kind 0, compare cycle) and rate-0 updates (kind 1, update cycle) with the metrics
+    of the paths after them."""
+    events = []
+    for event in trace:
+        if event["event"] == "fork":
+            metrics = [pm for _, _, pm in event["survivors"]]
+            events.append((0, event["cycle"], metrics))
+        elif event["event"] == "update":
+            events.append((1, event["cycle"], list(event["metrics"])))
+    lines = [f"{len(events):x}"]
+    for kind, cycle, metrics in events:
+        metrics = metrics + [0] * (8 - len(metrics))
+        lines.append(f"{kind:x} {cycle:x} " + " ".join(f"{m:x}" for m in metrics))
+    return lines
+
+
+def decode_lines(decoder, cycles, trace):
     lines = [f"{len(decoder.paths):x} {cycles:x}"]
     for p in range(8):
         if p < len(decoder.paths):
@@ -33,7 +48,7 @@ def decode_lines(decoder, cycles):
             lines.append(f"{decoder.metrics[p]:x} {word:041x}")
         else:
             lines.append("0 0")
-    return lines
+    return lines + metric_events(trace)
 
 
 def checkpoint_features(code):
@@ -114,18 +129,21 @@ def main():
         out.append(mask_hex(code.first.mask))
         out.append(mask_hex(code.second.mask))
         if code.equal:
-            decoder = ListDecoder(code.first.mask, channel)
+            trace = []
+            decoder = ListDecoder(code.first.mask, channel, trace)
             decoder.run()
-            lines = decode_lines(decoder, decode_cycles(code.first.mask, RTL_TIMING))
+            lines = decode_lines(decoder, decoder.cycle, trace)
             out.extend(lines + lines)
         else:
             first_mask, second_mask = code.first.mask, code.second.mask
             point = checkpoint(first_mask, second_mask)
-            decoder = ListDecoder(first_mask, channel)
+            trace = []
+            decoder = ListDecoder(first_mask, channel, trace)
             state = decoder.run(point=point)
-            out.extend(decode_lines(decoder, first_decode_cycles(first_mask, second_mask, RTL_TIMING)))
-            decoder = ListDecoder.resumed(second_mask, state, point)
-            out.extend(decode_lines(decoder, resumed_decode_cycles(first_mask, second_mask, RTL_TIMING)))
+            out.extend(decode_lines(decoder, decoder.cycle, trace))
+            trace = []
+            decoder = ListDecoder.resumed(second_mask, state, point, trace)
+            out.extend(decode_lines(decoder, decoder.cycle, trace))
     print("\n".join(out))
 
 

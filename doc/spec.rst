@@ -319,21 +319,29 @@ and a new path takes its parent's pair selected by its bit. The next fork can th
 start in the following cycle, and consecutive information-bit decisions within one node
 are two cycles apart (the limit is three, checked by an assertion in the RTL).
 
-The parent index and bit drive the clone copies of the pointer table, the path units'
-registers and special-node state, the information bits and the partial sums. The partial
-sums are copied through an 8:1 multiplexer per bit one cycle after the fork, outside the
-loop.
+The parent index and bit drive the clone that follows each select. During a node's forks
+only the fork state follows the clones: the path's codeword, its SPC parity flag, the costs
+of its next forks and the index of its origin, the path from which it descends at the
+node's first fork. The node's least-reliable lists stay where they were formed and are read
+through the origin index. In the clone of the node's last fork every other part of the
+path state is copied once from the origin: the node registers, the pointer table, the
+information bits and the partial sums, each through an 8:1 multiplexer per bit. The
+partial sums take the node's codeword in the same cycle.
 
-A rate-0 node does not enter the loop. The sorter's metric update takes its penalty totals
-in three pipelined cycles: the saturated sums ``c_p``, their minimum over the alive paths,
-and the subtraction, which writes the metrics. No path is copied, so the walk goes on while
-the update runs, and only the next fork and the next update wait for the new metrics.
+A rate-0 node does not enter the loop. The sorter's metric update uses the fork pipeline
+with the odd candidates switched off. The first cycle forms the saturated sums ``c_p``, and
+the second finds their minimum as the candidate of rank 0, writes ``c_p`` into the metric
+registers and the minimum into the normalisation base, so that the metrics read
+``c_p - min(c)``. The paths keep their numbers and no path is copied, so the walk goes on
+while the update runs. The next fork and the next update wait ``K_ZERO`` cycles for the
+new metrics.
 
 The stage memories follow the paths without copying. All paths work on one node at a time,
 so they read the same stage address in a cycle. A path reads through the crossbar from the
 memory that its pointer names, and two children of one parent read the same word in the
 same cycle, which the crossbar broadcasts. Every path writes only its own memory, and the
-pointer of the written stage then names the path itself. A step may read a word that the
+pointer of the written stage names the path itself from the step's first half-word write
+on, which always follows the clone before the step. A step may read a word that the
 step before it is still writing. The sequencer then issues the read either in the cycle in
 which the word is in the write register, which the path unit forwards, or two cycles later
 at the earliest, so a memory never sees a read and a write of one address together (see
@@ -376,10 +384,14 @@ reliability sequence neither occurs: c has 16 or 32 positions at N = 128 and N =
 16 to 128 at N = 512. The smaller set treats c as an SPC node of 16 or 32 in 24 of the
 pairs of sizes.
 
-The sequencer finds c during the first decode. At the end of every step into a child of
-16 or more, it takes the child's type in both sets and asks ``infoset_gen`` whether the
-child's two masks differ. The first such child whose masks differ and which has 16
-positions or is special in either set is c.
+The sequencer finds c during the first decode, before it issues the step into c. For
+every child of 16 or more that a step enters it takes the child's type in both sets and
+asks ``infoset_gen`` whether the child's two masks differ. The first such child whose masks
+differ and which has 16 positions or is special in either set is c. The left child is
+checked before its parent's F step. When the left child is special and its masks do not
+differ, the right child is checked then too, because a pass that forms both children at
+once is not used when either of them is c. Any other right child is checked before its
+parent's G step.
 
 Checkpoint
 ~~~~~~~~~~
@@ -500,9 +512,9 @@ node.
 Special-node units
 ~~~~~~~~~~~~~~~~~~
 
-Every path unit has two streaming units, which take four LLRs a cycle from the select
-stage or from the registers that a register step or a folded G step loads. V is the cycle
-in which the node's last four LLRs are there.
+Every path unit has two streaming units. They take four LLRs a cycle from the select
+stage, or all the LLRs of a node of 8 or less at once from the registers that a register
+step or a folded G step loads. V is the cycle in which the node's last LLRs are there.
 
 .. list-table::
    :header-rows: 1
@@ -523,12 +535,18 @@ in which the node's last four LLRs are there.
 
 The rank merge keeps the list sorted by magnitude. An entry already in the list goes ahead
 of a new entry of equal magnitude, and new entries keep their lane order, so ties go to the
-lower position because positions arrive in ascending order. Each cycle compares the four
-new magnitudes with the eight in the list and with each other (38 comparators of 7 bits),
-counts each entry's rank and multiplexes the eight lowest into the list. The SPC parity is
-the running XOR of the hard decisions, and its least reliable bit is the list's first
-entry. The hard decisions of a node of up to 32 form the path's codeword register, which
-the forks then change and the clones copy.
+lower position because positions arrive in ascending order. Each list slot has a valid
+bit, and an empty slot ranks after every valid entry, so a node whose LLRs are all +-127
+still fills its list. Only the lanes of the node take part, two for a node of 2. A new
+entry's rank counts the list entries of smaller or equal magnitude, the earlier new entries
+of smaller or equal magnitude and the later ones of smaller magnitude. A list entry's rank
+is its slot plus the new entries of smaller magnitude. Each cycle compares four new
+magnitudes with the eight in the list and with each other, counts each entry's rank and
+multiplexes the eight lowest into the list. The eight LLRs of a register node meet an empty
+list and are ranked among themselves. The SPC parity is the running XOR of the hard
+decisions, and its least reliable bit is the list's first entry. The hard decisions of a
+node of up to 32 form the path's codeword register, repeated over its 32 bits for a
+smaller node, which the forks then change and the clones copy.
 
 A first compare also waits for the cycle after the previous select and for the metrics of
 a pending rate-0 update. A rate-0 node's update starts at ``V + K_ACC``, at least two
@@ -802,11 +820,6 @@ pair of equal low bits of A and K, where the RTL has two.
 Not built yet
 -------------
 
-* The decoder pipeline of this specification in the RTL. The RTL still treats rate-1 and
-  SPC nodes as special up to size 8, reorders the paths at rate-0 nodes, and runs one
-  operation at a time, and the committed test vectors and :doc:`latency_table` follow
-  that schedule. With it, the full decode, the resumed decode and the first-result latency
-  at N = 512 exceed their bounds.
 * The resumed-decode bound. The schedule of this specification gives a full decode of 905
   cycles at N = 512 and K = 164 (947 with the checkpoint save), a first-result latency of at
   most 1,073 and a worst resumed decode of 706 cycles (E = 432, A1 = 129, A2 = 131). Of the

@@ -159,6 +159,29 @@ def review_set():
     items.append(Item(desc, transmit(desc, random.Random(14014), 1.0)))
     desc = make_descriptor(15, 0x5EED, 216, 24, 19)
     items.append(Item(desc, transmit(desc, random.Random(43), 1.0)))
+
+    # the smaller set treats the checkpoint node as an SPC node, whose LLRs the resumed decode
+    # reads again from region A: 16 positions with eight paths, 32 with eight and with one
+    for tag, (a1, a2) in ((16, (49, 48)), (17, (75, 74)), (18, (84, 83))):
+        desc = make_descriptor(tag, 0x2400 + tag, 108, a1, a2)
+        items.append(Item(desc, transmit(desc, random.Random(tag), 1.0, sent_index=1)))
+
+    # the checkpoint node is the right child of a parent whose left child is rate-0, so the
+    # parent is not read once for both children: 128 positions, and 16 under a parent of 32
+    for tag, (e, a1, a2) in ((19, (432, 19, 12)), (20, (108, 25, 24))):
+        desc = make_descriptor(tag, 0x1900 + tag, e, a1, a2)
+        items.append(Item(desc, transmit(desc, random.Random(tag), 1.0, sent_index=1)))
+
+    # far below capacity, so that paths other than the first carry the result: right children
+    # of 2 that a repetition node of 2 folds, and SPC and rate-1 nodes of 16 and 32
+    groups = ((21, 14, [(108, 34, 32, o, s) for o in (-6.0, -5.0) for s in (2.0, 3.0)]
+               + [(108, 47, 40, o, 3.0) for o in (-6.0, -4.0)]),
+              (27, 13, [(864, 140, 120, o, s) for o in (-1.5, -0.5) for s in (3.0, 6.0)]))
+    for first_tag, seed, specs in groups:
+        group_rng = random.Random(seed)
+        for tag, (e, a1, a2, offset, scale) in enumerate(specs, first_tag):
+            desc = make_descriptor(tag, group_rng.getrandbits(16), e, a1, a2)
+            items.append(Item(desc, transmit(desc, group_rng, offset, scale=scale)))
     return items
 
 

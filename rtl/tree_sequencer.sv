@@ -859,22 +859,14 @@ module tree_sequencer (
     end
   end
 
-  // the root's merged pass, for its select stage from decode cycle 2 on
-  logic root_pushed;
-  logic root_merged_held;
-  logic root_merged;
-
+  // The root's step starts in decode cycle 1, before the walk has emitted it. Its left
+  // child has at least 64 positions and is never rate-0 with the NR sequence, so the root is
+  // never read once for both children.
   always_ff @(posedge clk) begin
-    if (rst || root_start) begin
-      root_pushed <= 1'b0;
-      root_merged_held <= 1'b0;
-    end else if (op_push && op_record.root) begin
-      root_pushed <= 1'b1;
-      root_merged_held <= op_record.merged;
+    if (!rst && op_push && op_record.root) begin
+      root_not_merged: assert (!op_record.merged);
     end
   end
-
-  assign root_merged = root_pushed ? root_merged_held : walk_merged;
 
   // operations from the walk to the plan
   operation_t op;
@@ -1427,7 +1419,6 @@ module tree_sequencer (
   logic       issue_acc;
   logic       issue_sel;
   logic       issue_reread;
-  logic       issue_root;
 
   assign fire_step = step_valid && step_head.start == next_cycle;
   assign fire_root = (state == STATE_DECODE) && !second_pass && now == BIAS;
@@ -1461,7 +1452,6 @@ module tree_sequencer (
       issue_acc <= 1'b0;
       issue_sel <= 1'b0;
       issue_reread <= 1'b0;
-      issue_root <= 1'b0;
     end else if (fire_root) begin
       issue_valid <= 1'b1;
       issue_word <= 6'd0;
@@ -1477,7 +1467,6 @@ module tree_sequencer (
       issue_acc <= 1'b1;
       issue_sel <= 1'b0;
       issue_reread <= 1'b0;
-      issue_root <= 1'b1;
     end else if (fire_step && step_head.kind != STEP_REGISTER) begin
       issue_valid <= 1'b1;
       issue_word <= 6'd0;
@@ -1494,7 +1483,6 @@ module tree_sequencer (
       issue_acc <= step_head.acc;
       issue_sel <= step_head.sel;
       issue_reread <= (step_head.kind == STEP_REREAD);
-      issue_root <= 1'b0;
     end else if (issue_valid && issue_word != issue_last) begin
       issue_word <= issue_word + 6'd1;
     end else begin
@@ -1532,7 +1520,6 @@ module tree_sequencer (
   logic       data_acc;
   logic       data_sel;
   logic       data_reread;
-  logic       data_root;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1550,7 +1537,6 @@ module tree_sequencer (
     data_acc <= issue_acc;
     data_sel <= issue_sel;
     data_reread <= issue_reread;
-    data_root <= issue_root;
   end
 
   assign data_next = issue_valid;
@@ -1562,14 +1548,10 @@ module tree_sequencer (
   assign beta_next_slot = data_stage;
   assign beta_next_group = data_word;
 
-  // the root's merged pass is known in decode cycle 2 at the latest
-  logic data_merged_now;
-
-  assign data_merged_now = data_root ? root_merged : data_merged;
   assign select_next = data_valid;
   assign select_next_g = data_g;
   assign select_next_beta_zero = data_beta_zero;
-  assign select_next_merged = data_merged_now;
+  assign select_next_merged = data_merged;
   assign select_next_wide = data_stage >= 4'd5;
   assign select_next_load = (data_stage == 4'd4) && !data_reread;
   assign select_next_high = data_word[0];

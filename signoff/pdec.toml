@@ -100,8 +100,18 @@ reason = "asynchronous assertion at the pin, released by the cfg_clk reset synch
 # f/g steps with a parent of size 2
 [[coverage.exclude]]
 module = "path_unit"
-text = ["4'd1: begin", "4'd1: operand_lanes <= 2'b00;", "if (!rst && write_llr1) begin", "if (write_llr1) begin"]
-reason = "a node of size 2 is split only when its first position carries information and its second is frozen, which no valid descriptor gives: position 2i+1 ranks above 2i in the reliability sequence, and the pre-frozen positions are whole sub-blocks of at least four or a prefix (checked over every E and K with the model)"
+text = ["default: held_lanes <= 4'b0001;", "llr1 <= (fold && fold_size == 2'd0", "if (step_size == 2'd1) begin", "llr1 <= step_merged ? out_plus[0] : step_out[0];", "SOURCE_LLR1: source_lanes", "SOURCE_LLR1: source_value"]
+reason = "a node of size 2 is split only when its first position carries information and its second is frozen, which no valid descriptor gives: position 2i+1 ranks above 2i in the reliability sequence, and the pre-frozen positions are whole sub-blocks of at least four or a prefix (checked over every E and K with the model), so no register step or folded pass has a parent of 2"
+
+[[coverage.exclude]]
+module = "path_unit"
+text = ["llr2[q] <= step_merged ? out_plus[q] : step_out[q];"]
+reason = "a parent of 4 always has a special left child (no node of 2 is split), so its register step is always a pass that forms both children, which writes the plus sign of g"
+
+[[coverage.exclude]]
+module = "tree_sequencer"
+text = ["if (op_memory && op.stage == 4'd4 && plan_time == ban4) begin"]
+reason = "the read of a child of 16 one cycle after the select stage of its word, which the schedule moves on by a cycle, never comes up: over all 62,169 first, full and resumed decodes of the valid descriptors the earlier rules already place the read elsewhere (checked with the model's schedule)"
 
 [[coverage.exclude]]
 module = "crc_check"

@@ -547,14 +547,16 @@ module path_unit #(
   // Rank of a list entry: its index plus the new entries of smaller magnitude. Rank of a
   // new entry: the list entries of smaller or equal magnitude plus the earlier new entries
   // of smaller or equal and the later ones of smaller magnitude. A node's first stream
-  // starts from an empty list. Only four new entries meet a non-empty list.
+  // starts from an empty list. Only four new entries meet a non-empty list. Each pair is
+  // compared once, and each comparison serves both entries.
   logic [6:0] new_magnitude [8];
   logic [4:0] new_position [8];
   logic [7:0] new_valid;
   logic [7:0] old_valid;
   logic [3:0] old_rank [8];
   logic [3:0] new_rank [8];
-  logic       new_lesser [8][8];
+  logic       new_before [8][8];
+  logic       old_before [8][4];
 
   always_comb begin
     old_valid = staged_first ? 8'd0 : list_valid;
@@ -565,27 +567,35 @@ module path_unit #(
     end
     for (int j = 0; j < 8; j++) begin
       for (int k = 0; k < 8; k++) begin
-        new_lesser[j][k] = new_magnitude[j] < new_magnitude[k];
+        new_before[j][k] = 1'b0;
+        if (j < k) begin
+          new_before[j][k] = new_magnitude[j] <= new_magnitude[k];
+        end
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        old_before[i][j] = list_magnitude[i] <= new_magnitude[j];
       end
     end
     for (int i = 0; i < 8; i++) begin
       old_rank[i] = 4'(i);
       for (int j = 0; j < 4; j++) begin
-        old_rank[i] = old_rank[i] + {3'd0, new_valid[j] && (new_magnitude[j] < list_magnitude[i])};
+        old_rank[i] = old_rank[i] + {3'd0, new_valid[j] && !old_before[i][j]};
       end
     end
     for (int j = 0; j < 8; j++) begin
       new_rank[j] = 4'd0;
       if (j < 4) begin
         for (int i = 0; i < 8; i++) begin
-          new_rank[j] = new_rank[j] + {3'd0, old_valid[i] && (list_magnitude[i] <= new_magnitude[j])};
+          new_rank[j] = new_rank[j] + {3'd0, old_valid[i] && old_before[i][j]};
         end
       end
       for (int k = 0; k < 8; k++) begin
         if (k < j) begin
-          new_rank[j] = new_rank[j] + {3'd0, new_valid[k] && !new_lesser[j][k]};
+          new_rank[j] = new_rank[j] + {3'd0, new_valid[k] && new_before[k][j]};
         end else if (k > j) begin
-          new_rank[j] = new_rank[j] + {3'd0, new_valid[k] && new_lesser[k][j]};
+          new_rank[j] = new_rank[j] + {3'd0, new_valid[k] && !new_before[j][k]};
         end
       end
     end

@@ -6,7 +6,7 @@ work=$root/build/core
 mkdir -p "$work"
 "${PYTHON:-python3}" "$root/tb/unit/core_vectors.py" "$1" "$2" "${3:-all}" "${4:-random}" > "$work/vectors_$2.txt"
 if [ ! -x "$work/obj/Vcore_tb" ] || [ -n "$REBUILD" ]; then
-  verilator --binary --build-jobs 3 --timing --assert -Wno-fatal -Wno-lint -Wno-style -O2 \
+  verilator --binary --build-jobs ${JOBS:-3} --timing --assert -Wno-fatal -Wno-lint -Wno-style -O2 \
     --top-module core_tb -Mdir "$work/obj" \
     "$root/tb/unit/icg_model.sv" "$root/models/fakeregfile_128x64.v" "$root/models/fakeregfile_64x64.v" "$root/rtl/clock_gate.sv" \
     "$root/rtl/sram_1r1w_128x64.sv" "$root/rtl/sram_1r1w_64x64.sv" \

@@ -1,7 +1,7 @@
 module path_unit #(
   parameter int FG_UNITS = 4,
   parameter int NODE_BITS = 240,
-  parameter int FORK_BITS = 86,
+  parameter int FORK_BITS = 87,
   parameter int LIST_BITS = 26,
   parameter int LOOKAHEAD_BITS = 20
 ) (
@@ -179,15 +179,15 @@ module path_unit #(
   logic signed [7:0] held_plus [4];
   logic signed [7:0] held_minus [4];
   logic [3:0]        held_lanes;
-  logic [63:0]       write_word;
+  logic [31:0]       write_word;
 
   // selection and fork state
   logic [6:0]        list_magnitude [8];
   logic [4:0]        list_position [8];
   logic [7:0]        list_hard;
   logic [7:0]        list_valid;
-  logic signed [7:0] staged [8];
-  logic [7:0]        staged_valid;
+  logic signed [7:0] staged [4];
+  logic [2:0]        staged_source;
   logic              staged_first;
   logic [2:0]        staged_word;
   logic [2:0]        staged_stage;
@@ -201,8 +201,9 @@ module path_unit #(
   logic [8:0]        next_up;
   logic [8:0]        next_down;
   logic              next_parity;
-  logic [31:0]       child_codeword [2];
-  logic              child_parity_kept [2];
+  logic [31:0]       flip_mask;
+  logic              flip_keep;
+  logic              flip_spc;
   logic [LOOKAHEAD_BITS-1:0] lookahead;
 
   // accumulators
@@ -212,8 +213,6 @@ module path_unit #(
   logic              held_first;
   logic [13:0]       total_negative;
   logic [13:0]       total_positive;
-  logic [11:0]       saturated_negative;
-  logic [11:0]       saturated_positive;
   logic [13:0]       kept_negative;
   logic [13:0]       kept_positive;
 
@@ -240,7 +239,7 @@ module path_unit #(
       logic signed [7:0] low;
       logic signed [7:0] high;
       low = read_word[8*q +: 8];
-      high = data_forward ? write_word[32 + 8*q +: 8] : read_word[32 + 8*q +: 8];
+      high = data_forward ? write_word[8*q +: 8] : read_word[32 + 8*q +: 8];
       operand_a[q] = 8'sd0;
       operand_b[q] = 8'sd0;
       if (data_valid) begin
@@ -323,12 +322,12 @@ module path_unit #(
     if (select_valid) begin
       for (int q = 0; q < 4; q++) begin
         write_word[8*q +: 8] <= select_out[q];
-        write_word[32 + 8*q +: 8] <= select_out[q];
       end
     end
   end
 
-  assign write_data = write_word;
+  // the half word goes to both halves, and the write mask picks one
+  assign write_data = {write_word, write_word};
 
   // node registers: loaded by the select stage of a parent of 16, by register steps, and
   // from the origin path in the clone of a node's last fork
@@ -501,13 +500,9 @@ module path_unit #(
     if (held_valid) begin
       total_negative <= sum_negative;
       total_positive <= sum_positive;
-      saturated_negative <= saturate(sum_negative);
-      saturated_positive <= saturate(sum_positive);
     end else if (totals_restore) begin
       total_negative <= kept_negative;
       total_positive <= kept_positive;
-      saturated_negative <= saturate(kept_negative);
-      saturated_positive <= saturate(kept_positive);
     end
   end
 
@@ -528,15 +523,31 @@ module path_unit #(
       staged_merge <= sel_valid;
     end
     if (sel_valid) begin
-      logic [7:0] lanes;
-      lanes = source_lanes(sel_source);
-      for (int j = 0; j < 8; j++) begin
-        staged[j] <= source_value(sel_source, j, sel_in[j % 4]);
+      for (int j = 0; j < 4; j++) begin
+        staged[j] <= sel_in[j];
       end
-      staged_valid <= lanes;
+      staged_source <= sel_source;
       staged_first <= sel_first;
       staged_word <= (sel_source == SOURCE_SELECT) ? sel_word : 3'd0;
       staged_stage <= sel_stage;
+    end
+  end
+
+  // A node register is read in the merge cycle itself. Nothing writes it between the feed
+  // cycle and the merge, since the node's forks come before the next step.
+  logic signed [7:0] merged_lane [8];
+  logic [7:0]        staged_valid;
+
+  always_comb begin
+    staged_valid = source_lanes(staged_source);
+    for (int j = 0; j < 8; j++) begin
+      merged_lane[j] = source_value(staged_source, j, staged[j % 4]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && staged_merge && staged_source != SOURCE_SELECT) begin
+      source_held: assert (!clone_last && !(select_valid && select_load) && !step_valid);
     end
   end
 
@@ -561,7 +572,7 @@ module path_unit #(
   always_comb begin
     old_valid = staged_first ? 8'd0 : list_valid;
     for (int j = 0; j < 8; j++) begin
-      new_magnitude[j] = absolute(staged[j]);
+      new_magnitude[j] = absolute(merged_lane[j]);
       new_position[j] = {staged_word, 2'd0} + 5'(j);
       new_valid[j] = staged_valid[j];
     end
@@ -608,6 +619,27 @@ module path_unit #(
   end
 
   // hard decisions into the codeword register, every replica of a node under 32 positions
+  logic [2:0] group_mask;
+  logic [4:0] lane_mask;
+
+  always_comb begin
+    case (staged_stage)
+      3'd3: group_mask = 3'd1;
+      3'd4: group_mask = 3'd3;
+      default: group_mask = 3'd7;
+    endcase
+    if (staged_source == SOURCE_SELECT) begin
+      lane_mask = 5'd3;
+    end else begin
+      case (staged_stage)
+        3'd0: lane_mask = 5'd0;
+        3'd1: lane_mask = 5'd1;
+        3'd2: lane_mask = 5'd3;
+        default: lane_mask = 5'd7;
+      endcase
+    end
+  end
+
   function automatic logic [31:0] replica_mask(input logic [2:0] stage);
     case (stage)
       3'd0: replica_mask = 32'h0000_0000;
@@ -630,8 +662,6 @@ module path_unit #(
   // selection lists and codeword
   always_ff @(posedge gated_clock) begin
     if (staged_merge) begin
-      logic [31:0] written;
-      logic [31:0] hard_word;
       logic        word_parity;
       for (int s = 0; s < 8; s++) begin
         logic       taken;
@@ -655,7 +685,7 @@ module path_unit #(
             taken = 1'b1;
             magnitude = magnitude | new_magnitude[j];
             position = position | new_position[j];
-            hard = hard | staged[j][7];
+            hard = hard | merged_lane[j][7];
           end
         end
         list_valid[s] <= taken;
@@ -663,20 +693,26 @@ module path_unit #(
         list_position[s] <= position;
         list_hard[s] <= hard;
       end
-      written = 32'd0;
-      hard_word = 32'd0;
+      // a stream word fills the groups of four that repeat its word in the 32 bits, a node
+      // register fills all 32 bits with its node's repeated decisions
+      for (int g = 0; g < 8; g++) begin
+        if (staged_source != SOURCE_SELECT || ((3'(g) & group_mask) == (staged_word & group_mask))) begin
+          for (int q = 0; q < 4; q++) begin
+            codeword[4*g + q] <= merged_lane[(4*g + q) & lane_mask][7];
+          end
+        end
+      end
       word_parity = 1'b0;
       for (int j = 0; j < 8; j++) begin
         if (new_valid[j]) begin
-          written = written | replicas(new_position[j], staged_stage);
-          hard_word = hard_word | ({32{staged[j][7]}} & replicas(new_position[j], staged_stage));
-          word_parity = word_parity ^ staged[j][7];
+          word_parity = word_parity ^ merged_lane[j][7];
         end
       end
-      codeword <= (codeword & ~written) | hard_word;
       parity <= (staged_first ? 1'b0 : parity) ^ word_parity;
     end else if (prepare && prepare_kind == KIND_SPC) begin
       codeword <= codeword ^ ({32{parity}} & replicas(list_position[0], prepare_stage));
+    end else if (prepare && prepare_kind == KIND_ACC) begin
+      codeword <= 32'd0;
     end else if (clone_enable) begin
       codeword <= pattern;
     end
@@ -692,7 +728,8 @@ module path_unit #(
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      codeword_alone: assert (!(staged_merge && (clone_enable || (prepare && prepare_kind == KIND_SPC))));
+      codeword_alone: assert (!(staged_merge && (clone_enable
+                                                 || (prepare && (prepare_kind == KIND_SPC || prepare_kind == KIND_ACC)))));
     end
   end
 
@@ -763,8 +800,8 @@ module path_unit #(
       negative = saturate(sum_negative);
       positive = saturate(sum_positive);
     end else begin
-      negative = saturated_negative;
-      positive = saturated_positive;
+      negative = saturate(total_negative);
+      positive = saturate(total_positive);
     end
     case (prepare_kind)
       KIND_RATE0: begin
@@ -808,37 +845,18 @@ module path_unit #(
     end
   end
 
-  // this fork's decision applied to the codeword, for either bit, registered in cycle B so
-  // that the clone only selects the parent's
+  // bits that this fork's flip inverts, registered in cycle B, so that the clone only
+  // selects the parent's codeword, mask and keep bit and applies the new path's decision
   // The keep bit of a fork is the hard decision of its position, which no earlier fork of
-  // the node has changed.
-  logic [31:0] fork_codeword [2];
-  logic        fork_parity_kept [2];
-
-  always_comb begin
-    logic [31:0] at_fork;
-    logic [31:0] at_least;
-    at_fork = replicas(origin_fork_position, node_stage);
-    at_least = replicas(origin_least_position, node_stage);
-    for (int u = 0; u < 2; u++) begin
-      logic flip;
-      flip = 1'(u) != fork_bit;
-      fork_codeword[u] = (codeword & ~at_fork) | ({32{1'(u)}} & at_fork);
-      fork_parity_kept[u] = parity_kept;
-      if (node_kind == KIND_SPC && flip) begin
-        fork_codeword[u] = fork_codeword[u] ^ at_least;
-        fork_parity_kept[u] = !parity_kept;
-      end
-      if (node_kind == KIND_ACC) begin
-        fork_codeword[u] = {32{1'(u)}};
-      end
-    end
-  end
-
+  // the node has changed. A repetition node's codeword is cleared at its prepare and its
+  // whole mask inverted.
   always_ff @(posedge gated_clock) begin
     if (metric_select) begin
-      child_codeword <= fork_codeword;
-      child_parity_kept <= fork_parity_kept;
+      flip_mask <= (node_kind == KIND_ACC) ? 32'hffff_ffff
+                   : replicas(origin_fork_position, node_stage)
+                     | ({32{node_kind == KIND_SPC}} & replicas(origin_least_position, node_stage));
+      flip_keep <= (node_kind != KIND_ACC) && fork_bit;
+      flip_spc <= (node_kind == KIND_SPC);
     end
   end
 
@@ -864,25 +882,29 @@ module path_unit #(
   end
 
   logic [FORK_BITS-1:0] parent_state;
-  logic [31:0]          parent_codeword [2];
-  logic                 parent_parity_kept [2];
+  logic [31:0]          parent_codeword;
+  logic [31:0]          parent_mask;
+  logic                 parent_keep;
+  logic                 parent_spc;
+  logic                 parent_parity_kept;
   logic [LOOKAHEAD_BITS-1:0] parent_lookahead;
+  logic                 parent_flip;
 
-  assign fork_state = {lookahead, child_parity_kept[1], child_parity_kept[0], child_codeword[1],
-                       child_codeword[0]};
+  assign fork_state = {lookahead, flip_spc, parity_kept, flip_keep, flip_mask, codeword};
 
   always_comb begin
     parent_state = '0;
     for (int q = 0; q < 8; q++) begin
       parent_state = parent_state | ({FORK_BITS{clone_select[q]}} & fork_state_all[FORK_BITS*q +: FORK_BITS]);
     end
-    {parent_lookahead, parent_parity_kept[1], parent_parity_kept[0], parent_codeword[1],
-     parent_codeword[0]} = parent_state;
+    {parent_lookahead, parent_spc, parent_parity_kept, parent_keep, parent_mask,
+     parent_codeword} = parent_state;
   end
 
   // the new path's codeword, which the partial sums and a folded right child take in the
   // clone cycle
-  assign pattern = parent_codeword[clone_bit];
+  assign parent_flip = clone_bit != parent_keep;
+  assign pattern = parent_codeword ^ ({32{parent_flip}} & parent_mask);
 
   always_ff @(posedge gated_clock) begin
     if (prepare) begin
@@ -893,7 +915,7 @@ module path_unit #(
       parity_kept <= spc_node ? !parity : 1'b1;
     end else if (clone_enable) begin
       {next_parity, next_keep, next_down, next_up} <= parent_lookahead ^ {clone_bit, 19'd0};
-      parity_kept <= parent_parity_kept[clone_bit];
+      parity_kept <= parent_parity_kept ^ (parent_flip && parent_spc);
     end
   end
 

@@ -430,7 +430,7 @@ module pdec (
 
   // list state shared by the paths
   localparam int NODE_BITS = 240;
-  localparam int FORK_BITS = 86;
+  localparam int FORK_BITS = 87;
   localparam int LIST_BITS = 26;
 
   logic [8*64-1:0]        stage_read_data;

@@ -186,8 +186,10 @@ module path_unit #(
   logic [4:0]        list_position [8];
   logic [7:0]        list_hard;
   logic [7:0]        list_valid;
-  logic signed [7:0] staged [4];
-  logic [2:0]        staged_source;
+  logic [6:0]        staged_magnitude [8];
+  logic [7:0]        staged_hard;
+  logic [7:0]        staged_valid;
+  logic              staged_register;
   logic              staged_first;
   logic [2:0]        staged_word;
   logic [2:0]        staged_stage;
@@ -207,8 +209,6 @@ module path_unit #(
   logic [LOOKAHEAD_BITS-1:0] lookahead;
 
   // accumulators
-  logic [9:0]        held_negative;
-  logic [9:0]        held_positive;
   logic              held_valid;
   logic              held_first;
   logic [13:0]       total_negative;
@@ -454,37 +454,45 @@ module path_unit #(
     endcase
   endfunction
 
-  // accumulators: lane sums of the negative magnitudes and the positive values, then the
-  // running totals
-  logic signed [7:0] acc_lane [8];
-  logic [7:0]        acc_lanes;
-  logic [9:0]        lane_negative;
-  logic [9:0]        lane_positive;
-
-  always_comb begin
-    acc_lanes = source_lanes(acc_source);
-    lane_negative = 10'd0;
-    lane_positive = 10'd0;
-    for (int j = 0; j < 8; j++) begin
-      acc_lane[j] = source_value(acc_source, j, acc_in[j % 4]);
-      if (acc_lanes[j] && acc_lane[j][7]) begin
-        lane_negative = lane_negative + {3'd0, ~acc_lane[j][6:0]} + 10'd1;
-      end
-      if (acc_lanes[j] && !acc_lane[j][7]) begin
-        lane_positive = lane_positive + {3'd0, acc_lane[j][6:0]};
-      end
-    end
-  end
-
-  function automatic logic [11:0] saturate(input logic [13:0] total);
-    saturate = (total[13:12] != 2'd0) ? 12'hfff : total[11:0];
+  function automatic logic [6:0] absolute(input logic signed [7:0] value);
+    absolute = value[7] ? 7'(-value) : value[6:0];
   endfunction
 
-  logic [13:0] sum_negative;
-  logic [13:0] sum_positive;
+  // accumulators: the negative magnitudes and the positive values of the stream's lanes,
+  // reduced in carry-save form to two rows each, then added into the running totals
+  // A negative lane adds its complement, and the count of negative lanes supplies the ones.
+  // The two rows keep the select stage and the total's adder with its saturation, which
+  // reach the penalty registers, in separate cycles.
+  function automatic logic [21:0] carry_save(input logic [10:0] value [10]);
+    logic [10:0] level1 [7];
+    logic [10:0] level2 [5];
+    logic [10:0] level3 [4];
+    logic [10:0] level4 [3];
+    for (int g = 0; g < 3; g++) begin
+      level1[2*g] = value[3*g] ^ value[3*g+1] ^ value[3*g+2];
+      level1[2*g+1] = ((value[3*g] & value[3*g+1]) | (value[3*g] & value[3*g+2])
+                       | (value[3*g+1] & value[3*g+2])) << 1;
+    end
+    level1[6] = value[9];
+    for (int g = 0; g < 2; g++) begin
+      level2[2*g] = level1[3*g] ^ level1[3*g+1] ^ level1[3*g+2];
+      level2[2*g+1] = ((level1[3*g] & level1[3*g+1]) | (level1[3*g] & level1[3*g+2])
+                       | (level1[3*g+1] & level1[3*g+2])) << 1;
+    end
+    level2[4] = level1[6];
+    level3[0] = level2[0] ^ level2[1] ^ level2[2];
+    level3[1] = ((level2[0] & level2[1]) | (level2[0] & level2[2]) | (level2[1] & level2[2])) << 1;
+    level3[2] = level2[3];
+    level3[3] = level2[4];
+    level4[0] = level3[0] ^ level3[1] ^ level3[2];
+    level4[1] = ((level3[0] & level3[1]) | (level3[0] & level3[2]) | (level3[1] & level3[2])) << 1;
+    level4[2] = level3[3];
+    carry_save = {level4[0] ^ level4[1] ^ level4[2],
+                  11'(((level4[0] & level4[1]) | (level4[0] & level4[2]) | (level4[1] & level4[2])) << 1)};
+  endfunction
 
-  assign sum_negative = (held_first ? 14'd0 : total_negative) + {4'd0, held_negative};
-  assign sum_positive = (held_first ? 14'd0 : total_positive) + {4'd0, held_positive};
+  logic [10:0] held_negative [2];
+  logic [10:0] held_positive [2];
 
   always_ff @(posedge gated_clock) begin
     if (rst) begin
@@ -493,10 +501,46 @@ module path_unit #(
       held_valid <= acc_valid;
     end
     if (acc_valid) begin
-      held_negative <= lane_negative;
-      held_positive <= lane_positive;
+      logic [10:0] negative [10];
+      logic [10:0] positive [10];
+      logic [3:0]  negatives;
+      logic [7:0]  lanes;
+      lanes = source_lanes(acc_source);
+      negatives = 4'd0;
+      for (int j = 0; j < 8; j++) begin
+        logic signed [7:0] value;
+        value = source_value(acc_source, j, acc_in[j % 4]);
+        negative[j] = (lanes[j] && value[7]) ? {4'd0, ~value[6:0]} : 11'd0;
+        positive[j] = (lanes[j] && !value[7]) ? {4'd0, value[6:0]} : 11'd0;
+        negatives = negatives + {3'd0, lanes[j] && value[7]};
+      end
+      negative[8] = {7'd0, negatives};
+      negative[9] = 11'd0;
+      positive[8] = 11'd0;
+      positive[9] = 11'd0;
+      {held_negative[0], held_negative[1]} <= carry_save(negative);
+      {held_positive[0], held_positive[1]} <= carry_save(positive);
       held_first <= acc_first;
     end
+  end
+
+  logic [13:0] sum_negative;
+  logic [13:0] sum_positive;
+
+  always_comb begin
+    logic [13:0] base_negative;
+    logic [13:0] base_positive;
+    base_negative = held_first ? 14'd0 : total_negative;
+    base_positive = held_first ? 14'd0 : total_positive;
+    sum_negative = base_negative + {3'd0, held_negative[0]} + {3'd0, held_negative[1]};
+    sum_positive = base_positive + {3'd0, held_positive[0]} + {3'd0, held_positive[1]};
+  end
+
+  function automatic logic [11:0] saturate(input logic [13:0] total);
+    saturate = (total[13:12] != 2'd0) ? 12'hfff : total[11:0];
+  endfunction
+
+  always_ff @(posedge gated_clock) begin
     if (held_valid) begin
       total_negative <= sum_negative;
       total_positive <= sum_positive;
@@ -514,8 +558,8 @@ module path_unit #(
     end
   end
 
-  // least-reliable selection: the stream is staged, then merged into the sorted list of the
-  // eight least reliable positions
+  // least-reliable selection: the stream's magnitudes and hard decisions are staged, then
+  // merged into the sorted list of the eight least reliable positions
   always_ff @(posedge gated_clock) begin
     if (rst) begin
       staged_merge <= 1'b0;
@@ -523,92 +567,82 @@ module path_unit #(
       staged_merge <= sel_valid;
     end
     if (sel_valid) begin
-      for (int j = 0; j < 4; j++) begin
-        staged[j] <= sel_in[j];
+      for (int j = 0; j < 8; j++) begin
+        logic signed [7:0] value;
+        value = source_value(sel_source, j, sel_in[j % 4]);
+        staged_magnitude[j] <= absolute(value);
+        staged_hard[j] <= value[7];
       end
-      staged_source <= sel_source;
+      staged_valid <= source_lanes(sel_source);
+      staged_register <= (sel_source != SOURCE_SELECT);
       staged_first <= sel_first;
       staged_word <= (sel_source == SOURCE_SELECT) ? sel_word : 3'd0;
       staged_stage <= sel_stage;
     end
   end
 
-  // A node register is read in the merge cycle itself. Nothing writes it between the feed
-  // cycle and the merge, since the node's forks come before the next step.
-  logic signed [7:0] merged_lane [8];
-  logic [7:0]        staged_valid;
-
-  always_comb begin
-    staged_valid = source_lanes(staged_source);
-    for (int j = 0; j < 8; j++) begin
-      merged_lane[j] = source_value(staged_source, j, staged[j % 4]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst && staged_merge && staged_source != SOURCE_SELECT) begin
-      source_held: assert (!clone_last && !(select_valid && select_load) && !step_valid);
-    end
-  end
-
-  function automatic logic [6:0] absolute(input logic signed [7:0] value);
-    absolute = value[7] ? 7'(-value) : value[6:0];
-  endfunction
-
-  // Rank of a list entry: its index plus the new entries of smaller magnitude. Rank of a
-  // new entry: the list entries of smaller or equal magnitude plus the earlier new entries
-  // of smaller or equal and the later ones of smaller magnitude. A node's first stream
-  // starts from an empty list. Only four new entries meet a non-empty list. Each pair is
-  // compared once, and each comparison serves both entries.
-  logic [6:0] new_magnitude [8];
+  // A list entry moves back by the new entries of smaller magnitude. A new entry goes
+  // behind the list entries of smaller or equal magnitude, which are a prefix of the sorted
+  // list, and behind the earlier new entries of smaller or equal and the later ones of
+  // smaller magnitude. Each pair is compared once. A node's first stream starts from an
+  // empty list, and only four new entries meet a non-empty list.
   logic [4:0] new_position [8];
-  logic [7:0] new_valid;
   logic [7:0] old_valid;
-  logic [3:0] old_rank [8];
-  logic [3:0] new_rank [8];
   logic       new_before [8][8];
   logic       old_before [8][4];
+  logic [7:0] old_slot [8];
+  logic [7:0] new_slot [8];
 
   always_comb begin
     old_valid = staged_first ? 8'd0 : list_valid;
     for (int j = 0; j < 8; j++) begin
-      new_magnitude[j] = absolute(merged_lane[j]);
       new_position[j] = {staged_word, 2'd0} + 5'(j);
-      new_valid[j] = staged_valid[j];
     end
     for (int j = 0; j < 8; j++) begin
       for (int k = 0; k < 8; k++) begin
         new_before[j][k] = 1'b0;
         if (j < k) begin
-          new_before[j][k] = new_magnitude[j] <= new_magnitude[k];
+          new_before[j][k] = staged_magnitude[j] <= staged_magnitude[k];
         end
       end
     end
     for (int i = 0; i < 8; i++) begin
       for (int j = 0; j < 4; j++) begin
-        old_before[i][j] = list_magnitude[i] <= new_magnitude[j];
+        old_before[i][j] = old_valid[i] && (list_magnitude[i] <= staged_magnitude[j]);
       end
     end
+    // list entry i to slot i plus the new entries ahead of it
     for (int i = 0; i < 8; i++) begin
-      old_rank[i] = 4'(i);
+      logic [2:0] behind;
+      behind = 3'd0;
       for (int j = 0; j < 4; j++) begin
-        old_rank[i] = old_rank[i] + {3'd0, new_valid[j] && !old_before[i][j]};
+        behind = behind + {2'd0, staged_valid[j] && !old_before[i][j]};
+      end
+      old_slot[i] = old_valid[i] ? 8'(8'd1 << (3'(i) + behind)) : 8'd0;
+      if (4'(i) + {1'b0, behind} > 4'd7) begin
+        old_slot[i] = 8'd0;
       end
     end
+    // new entry j to the slot after the list entries ahead of it, then on by the new ones
     for (int j = 0; j < 8; j++) begin
-      new_rank[j] = 4'd0;
+      logic [8:0] after_list;
+      logic [2:0] ahead;
+      after_list = 9'd1;
       if (j < 4) begin
         for (int i = 0; i < 8; i++) begin
-          new_rank[j] = new_rank[j] + {3'd0, old_valid[i] && old_before[i][j]};
+          after_list[i + 1] = old_before[i][j] && !(i < 7 && old_before[i + 1][j]);
         end
+        after_list[0] = !old_before[0][j];
       end
+      ahead = 3'd0;
       for (int k = 0; k < 8; k++) begin
         if (k < j) begin
-          new_rank[j] = new_rank[j] + {3'd0, new_valid[k] && new_before[k][j]};
+          ahead = ahead + {2'd0, staged_valid[k] && new_before[k][j]};
         end else if (k > j) begin
-          new_rank[j] = new_rank[j] + {3'd0, new_valid[k] && !new_before[j][k]};
+          ahead = ahead + {2'd0, staged_valid[k] && !new_before[j][k]};
         end
       end
+      new_slot[j] = staged_valid[j] ? 8'(after_list << ahead) : 8'd0;
     end
   end
 
@@ -628,7 +662,7 @@ module path_unit #(
       3'd4: group_mask = 3'd3;
       default: group_mask = 3'd7;
     endcase
-    if (staged_source == SOURCE_SELECT) begin
+    if (!staged_register) begin
       lane_mask = 5'd3;
     end else begin
       case (staged_stage)
@@ -673,7 +707,7 @@ module path_unit #(
         position = 5'd0;
         hard = 1'b0;
         for (int i = 0; i < 8; i++) begin
-          if (old_valid[i] && old_rank[i] == 4'(s)) begin
+          if (old_slot[i][s]) begin
             taken = 1'b1;
             magnitude = magnitude | list_magnitude[i];
             position = position | list_position[i];
@@ -681,11 +715,11 @@ module path_unit #(
           end
         end
         for (int j = 0; j < 8; j++) begin
-          if (new_valid[j] && new_rank[j] == 4'(s)) begin
+          if (new_slot[j][s]) begin
             taken = 1'b1;
-            magnitude = magnitude | new_magnitude[j];
+            magnitude = magnitude | staged_magnitude[j];
             position = position | new_position[j];
-            hard = hard | merged_lane[j][7];
+            hard = hard | staged_hard[j];
           end
         end
         list_valid[s] <= taken;
@@ -696,16 +730,16 @@ module path_unit #(
       // a stream word fills the groups of four that repeat its word in the 32 bits, a node
       // register fills all 32 bits with its node's repeated decisions
       for (int g = 0; g < 8; g++) begin
-        if (staged_source != SOURCE_SELECT || ((3'(g) & group_mask) == (staged_word & group_mask))) begin
+        if (staged_register || ((3'(g) & group_mask) == (staged_word & group_mask))) begin
           for (int q = 0; q < 4; q++) begin
-            codeword[4*g + q] <= merged_lane[(4*g + q) & lane_mask][7];
+            codeword[4*g + q] <= staged_hard[3'(5'(4*g + q) & lane_mask)];
           end
         end
       end
       word_parity = 1'b0;
       for (int j = 0; j < 8; j++) begin
-        if (new_valid[j]) begin
-          word_parity = word_parity ^ merged_lane[j][7];
+        if (staged_valid[j]) begin
+          word_parity = word_parity ^ staged_hard[j];
         end
       end
       parity <= (staged_first ? 1'b0 : parity) ^ word_parity;

@@ -187,6 +187,11 @@ module tree_sequencer (
     logic [7:0] info_base;
     logic [5:0] info_bits;
     logic [2:0] forks;
+    logic       memory_step;
+    logic       register_step;
+    logic       folded;
+    logic       rate0;
+    logic       forking;
   } operation_t;
 
   // step queue entry
@@ -673,6 +678,11 @@ module tree_sequencer (
       default: begin
       end
     endcase
+    op_record.folded = (walk_op == OP_G) && op_record.merged;
+    op_record.memory_step = (walk_op == OP_F || walk_op == OP_G) && !op_record.folded && walk_stage >= 4'd4;
+    op_record.register_step = (walk_op == OP_F || walk_op == OP_G) && !op_record.folded && walk_stage <= 4'd3;
+    op_record.rate0 = (walk_op == OP_NODE) && (op_record.node_kind == KIND_RATE0);
+    op_record.forking = (walk_op == OP_NODE) && (op_record.node_kind != KIND_RATE0);
   end
 
   assign op_push = (walk == WALK_EMIT) && !op_full && !walk_enter;
@@ -896,6 +906,7 @@ module tree_sequencer (
     PLAN_IDLE,
     PLAN_FETCH,
     PLAN_SAVE,
+    PLAN_SAVE_APPLY,
     PLAN_REREAD,
     PLAN_APPLY,
     PLAN_DONE
@@ -903,7 +914,7 @@ module tree_sequencer (
 
   plan_state_t plan_state;
   time_t       issue_free;
-  time_t       select_free;
+  time_t       select_early;
   time_t       fg_memory_last;
   time_t       ban4;
   time_t       register_ready [4];
@@ -911,15 +922,17 @@ module tree_sequencer (
   time_t       hold;
   time_t       pass_feed;
   time_t       last_select;
+  time_t       last_late;
   logic        last_select_valid;
   time_t       beta_ready;
-  time_t       sorter_free;
+  time_t       beta_early;
+  time_t       feed_late2;
+  time_t       feed_late3;
+  time_t       fork_free;
   time_t       update_free;
   time_t       metrics_ready;
-  time_t       info_done;
-  time_t       clones_from;
-  time_t       acc_taken;
-  time_t       sel_done;
+  time_t       acc_early;
+  time_t       sel_early;
   time_t       plan_time;
   logic        saved;
   logic        reread_done;
@@ -949,66 +962,72 @@ module tree_sequencer (
   logic        op_fork;
   logic        op_accumulators;
   time_t       op_words;
-  time_t       unit_free;
   logic [2:0]  op_chunks;
 
   always_comb begin
-    op_folded = (op.kind == OP_G) && op.merged;
-    op_memory = (op.kind == OP_F || op.kind == OP_G) && !op_folded && op.stage >= 4'd4;
-    op_register = (op.kind == OP_F || op.kind == OP_G) && !op_folded && op.stage <= 4'd3;
-    op_rate0 = (op.kind == OP_NODE) && (op.node_kind == KIND_RATE0);
-    op_fork = (op.kind == OP_NODE) && (op.node_kind != KIND_RATE0);
+    op_folded = op.folded;
+    op_memory = op.memory_step;
+    op_register = op.register_step;
+    op_rate0 = op.rate0;
+    op_fork = op.forking;
     op_accumulators = uses_accumulators(op.node_kind);
     op_words = time_t'(1) << (op.stage - 4'd3);
     op_chunks = 3'((op.info_bits + 6'd7) >> 3);
-    unit_free = '0;
-    if (op.child_acc) begin
-      unit_free = later(unit_free, acc_taken - 12'd1);
-    end
-    if (op.child_sel || op.right_sel) begin
-      unit_free = later(unit_free, sel_done - 12'd1);
-    end
   end
 
-  // earliest cycle of the operation at the head
-  time_t memory_start;
-  time_t register_start;
-  time_t folded_ready;
-  time_t update_start;
-  time_t fork_start;
+  // earliest cycle of the operation at the head: the latest of its terms, each a register
+  // less a small constant, through a balanced tree
+  time_t term [4];
   time_t save_start;
-  time_t feed_now;
+  logic  resumed_acc;
 
   // a rate-0 or repetition checkpoint node of the resumed decode takes its kept totals, as
   // if its stream had ended in cycle -1
-  assign feed_now = (op.resumed && op_accumulators) ? BIAS - 12'd1 : feed;
+  assign resumed_acc = op.resumed && op_accumulators;
 
+  function automatic time_t latest(input time_t value [4]);
+    latest = later(later(value[0], value[1]), later(value[2], value[3]));
+  endfunction
+
+  // The registers hold these offsets already: acc_early and sel_early are the units' free
+  // cycles less 3, last_late the last select plus 2, feed_late2 and feed_late3 the feed
+  // cycle plus 2 and 3. fork_free is the later of the sorter's free cycle and the cycle two
+  // before the last information-bit write, and a resumed decode starts it at its first
+  // clone less 2. Terms that never bind are left out: the select stage less 2 is never later
+  // than the free read, and beta comes with the last select.
   always_comb begin
-    memory_start = later(issue_free, select_free - 12'd2);
-    memory_start = later(memory_start, (unit_free > 12'd2) ? unit_free - 12'd2 : '0);
-    if (last_select_valid) begin
-      memory_start = later(memory_start, last_select);
+    for (int i = 0; i < 4; i++) begin
+      term[i] = '0;
     end
-    if (op.kind == OP_G) begin
-      memory_start = later(memory_start, beta_ready - 12'd2);
+    if (op_memory) begin
+      term[0] = issue_free;
+      term[1] = op.child_acc ? acc_early : '0;
+      term[2] = (op.child_sel || op.right_sel) ? sel_early : '0;
+      term[3] = last_select_valid ? last_select : '0;
+    end else if (op_register) begin
+      term[0] = issue_free;
+      term[1] = register_ready[op.stage[1:0]];
+      term[2] = last_select_valid ? last_late : '0;
+    end else if (op_folded) begin
+      term[0] = hold;
+      term[1] = op.left_rate0 ? '0 : last_late;
+    end else if (op_rate0) begin
+      term[0] = resumed_acc ? BIAS + 12'd1 : feed_late2;
+      term[1] = update_free;
+      term[2] = last_select_valid ? last_late : '0;
+    end else begin
+      term[0] = resumed_acc ? BIAS + 12'd1 : (op_accumulators ? feed_late2 : feed_late3);
+      term[1] = fork_free;
+      term[2] = metrics_ready;
     end
-    register_start = later(issue_free, register_ready[op.stage[1:0]]);
-    if (last_select_valid) begin
-      register_start = later(register_start, last_select + 12'd2);
+    save_start = later(later(issue_free, select_early + 12'd2), metrics_ready);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && plan_state == PLAN_FETCH && op_valid) begin
+      select_before_read: assert (select_early <= issue_free);
+      beta_with_select: assert (!last_select_valid || (beta_early == last_select && beta_ready == last_late));
     end
-    if (op.kind == OP_G) begin
-      register_start = later(register_start, beta_ready);
-    end
-    folded_ready = op.left_rate0 ? hold : later(hold, last_select + 12'd2);
-    update_start = later(feed_now + 12'd2, update_free);
-    if (last_select_valid) begin
-      update_start = later(update_start, last_select + 12'd2);
-    end
-    fork_start = later(feed_now + (op_accumulators ? 12'd2 : 12'd3), sorter_free);
-    fork_start = later(fork_start, metrics_ready);
-    fork_start = later(fork_start, info_done - 12'd2);
-    fork_start = later(fork_start, clones_from - 12'd2);
-    save_start = later(later(issue_free, select_free), metrics_ready);
   end
 
   // checkpoint words and the information-bit restore
@@ -1066,7 +1085,10 @@ module tree_sequencer (
             end
           end
         end
-        PLAN_SAVE, PLAN_REREAD: begin
+        PLAN_SAVE: begin
+          plan_state <= PLAN_SAVE_APPLY;
+        end
+        PLAN_SAVE_APPLY, PLAN_REREAD: begin
           plan_state <= PLAN_FETCH;
         end
         PLAN_APPLY: begin
@@ -1085,19 +1107,19 @@ module tree_sequencer (
     end
   end
 
+  time_t unit_free;
+  time_t fork_span;
+  time_t fork_free_span;
+
   always_ff @(posedge clk) begin
     if (plan_state == PLAN_FETCH && op_valid) begin
-      if (op_memory) begin
-        plan_time <= memory_start;
-      end else if (op_register) begin
-        plan_time <= register_start;
-      end else if (op_folded) begin
-        plan_time <= folded_ready;
-      end else if (op_rate0) begin
-        plan_time <= update_start;
-      end else begin
-        plan_time <= fork_start;
-      end
+      plan_time <= latest(term);
+      unit_free <= later(op.child_acc ? acc_early + 12'd2 : '0,
+                         (op.child_sel || op.right_sel) ? sel_early + 12'd2 : '0);
+      // from the first compare to the last information-bit write, which is never before
+      // the cycle after the last clone
+      fork_span <= 12'(2 * int'(op.forks)) + 12'(op_chunks);
+      fork_free_span <= 12'(2 * int'(op.forks)) + ((op_chunks > 3'd2) ? 12'(op_chunks - 3'd2) : 12'd0);
     end
   end
 
@@ -1195,25 +1217,27 @@ module tree_sequencer (
   always_ff @(posedge clk) begin
     if (root_start || first_end) begin
       issue_free <= BIAS + 12'd1;
-      select_free <= BIAS;
+      select_early <= BIAS - 12'd2;
       fg_memory_last <= '0;
       ban4 <= '0;
       for (int s = 0; s < 4; s++) begin
         register_ready[s] <= BIAS;
       end
       feed <= BIAS;
+      feed_late2 <= BIAS + 12'd2;
+      feed_late3 <= BIAS + 12'd3;
       hold <= BIAS;
       pass_feed <= BIAS;
       last_select <= BIAS;
+      last_late <= BIAS + 12'd2;
       last_select_valid <= 1'b0;
       beta_ready <= BIAS;
-      sorter_free <= BIAS + 12'd1;
+      beta_early <= BIAS - 12'd2;
+      fork_free <= later(BIAS + 12'd1, BIAS - 12'd1 + (first_end ? 12'(restore_cycles) : 12'd0));
       update_free <= BIAS + 12'd1;
       metrics_ready <= BIAS;
-      info_done <= BIAS;
-      clones_from <= BIAS + 12'd1 + (first_end ? 12'(restore_cycles) : 12'd0);
-      acc_taken <= BIAS;
-      sel_done <= BIAS;
+      acc_early <= BIAS - 12'd3;
+      sel_early <= BIAS - 12'd3;
       plan_end <= BIAS + 12'd1;
       plan_done <= 1'b0;
       saved <= 1'b0;
@@ -1230,26 +1254,31 @@ module tree_sequencer (
       saved <= 1'b1;
       save_time <= save_start;
       save_stall <= stall_cycles;
-      save_planned <= 1'b1;
       region_b <= 1'b1;
-      if (stall_cycles != 6'd0) begin
-        issue_free <= save_start + 12'(stall_cycles);
-        sorter_free <= later(sorter_free, save_start + 12'(stall_cycles));
-        update_free <= later(update_free, save_start + 12'(stall_cycles));
+    end else if (plan_state == PLAN_SAVE_APPLY) begin
+      save_planned <= 1'b1;
+      if (save_stall != 6'd0) begin
+        issue_free <= save_time + 12'(save_stall);
+        fork_free <= later(fork_free, save_time + 12'(save_stall));
+        update_free <= later(update_free, save_time + 12'(save_stall));
       end
     end else if (plan_state == PLAN_REREAD) begin
       // a rate-1 or SPC checkpoint node of the smaller set: its words read twice from region A
       reread_done <= 1'b1;
       fg_memory_last <= issue_free + (op_words << 1);
       issue_free <= issue_free + (op_words << 1);
-      select_free <= issue_free + (op_words << 1) + 12'd2;
+      select_early <= issue_free + (op_words << 1);
       feed <= issue_free + (op_words << 1) + 12'd1;
+      feed_late2 <= issue_free + (op_words << 1) + 12'd3;
+      feed_late3 <= issue_free + (op_words << 1) + 12'd4;
     end else if (apply) begin
       if (op_memory) begin
         issue_free <= start + op_words;
-        select_free <= start + op_words + 12'd2;
+        select_early <= start + op_words;
         fg_memory_last <= start + op_words;
         feed <= start + op_words + 12'd1;
+        feed_late2 <= start + op_words + 12'd3;
+        feed_late3 <= start + op_words + 12'd4;
         if (op.stage >= 4'd5) begin
           if (op.stage == 4'd5) begin
             ban4 <= start + 12'd5;
@@ -1273,6 +1302,8 @@ module tree_sequencer (
         issue_free <= ready;
         register_ready[op.stage[1:0] - 2'd1] <= ready;
         feed <= later(ready, unit_free);
+        feed_late2 <= later(ready + 12'd2, unit_free + 12'd2);
+        feed_late3 <= later(ready + 12'd3, unit_free + 12'd3);
         if (op.merged) begin
           hold <= ready;
         end
@@ -1280,28 +1311,33 @@ module tree_sequencer (
       if (op_folded) begin
         if (op.stage >= 4'd5) begin
           feed <= pass_feed;
+          feed_late2 <= pass_feed + 12'd2;
+          feed_late3 <= pass_feed + 12'd3;
         end else begin
           register_ready[op.stage[1:0] - 2'd1] <= plan_time;
           feed <= later(plan_time, unit_free);
+          feed_late2 <= later(plan_time + 12'd2, unit_free + 12'd2);
+          feed_late3 <= later(plan_time + 12'd3, unit_free + 12'd3);
         end
       end
       if (op_rate0) begin
-        acc_taken <= start;
+        acc_early <= start - 12'd3;
         update_free <= start + 12'd3;
         metrics_ready <= start + 12'd3;
         plan_end <= later(plan_end, start + 12'd3);
       end
       if (op_fork) begin
         last_select <= last_compare + 12'd1;
+        last_late <= last_compare + 12'd3;
         last_select_valid <= 1'b1;
-        sorter_free <= last_compare + 12'd2;
+        fork_free <= start + fork_free_span;
         beta_ready <= last_compare + 12'd3;
-        info_done <= last_compare + 12'd2 + 12'(op_chunks);
-        plan_end <= later(plan_end, later(last_compare + 12'd3, last_compare + 12'd2 + 12'(op_chunks)));
+        beta_early <= last_compare + 12'd1;
+        plan_end <= later(plan_end, start + fork_span);
         if (op_accumulators) begin
-          acc_taken <= start;
+          acc_early <= start - 12'd3;
         end else begin
-          sel_done <= last_compare - 12'd1;
+          sel_early <= last_compare - 12'd4;
         end
       end
     end

@@ -685,25 +685,27 @@ module tree_sequencer (
     op_record.forking = (walk_op == OP_NODE) && (op_record.node_kind != KIND_RATE0);
   end
 
-  assign op_push = (walk == WALK_EMIT) && !op_full && !walk_enter;
+  assign op_push = (walk == WALK_EMIT) && !op_full && !walk_enter && !need_right_other;
 
   // the next state of the walk: after the left child the right one, then the other set's
-  // types where the checkpoint search needs them, so that the root's merged pass is known
-  // in decode cycle 2, when its first word enters the select stage
+  // types where the checkpoint search needs them: a child of 32 or more whose masks differ
+  // and which is not special in the walk's own set
   walk_t next_look;
   logic  need_right_other;
   logic  need_left_other;
+  logic  right_other_done;
 
   always_comb begin
-    need_left_other = walk_armed && walk_op == OP_F && child_stage >= 4'd4;
-    need_right_other = walk_armed && child_stage >= 4'd4
-                       && (walk_op == OP_G || (left_special && !left_differs_now));
+    need_left_other = walk_armed && walk_op == OP_F && child_stage >= 4'd5 && left_differs_now
+                      && !left_special;
+    need_right_other = walk_armed && child_stage >= 4'd5 && !right_other_done
+                       && ((walk_op == OP_G && !right_known) || (walk_op == OP_F && left_special && !left_differs_now))
+                       && right_differs_now && !right_special;
     case (walk)
       WALK_LEFT: next_look = WALK_RIGHT;
-      WALK_RIGHT: next_look = need_right_other ? WALK_RIGHT_OTHER
-                              : (need_left_other ? WALK_LEFT_OTHER : WALK_EMIT);
-      WALK_RIGHT_OTHER: next_look = need_left_other ? WALK_LEFT_OTHER : WALK_EMIT;
-      WALK_LEFT_OTHER: next_look = WALK_EMIT;
+      WALK_RIGHT: next_look = need_left_other ? WALK_LEFT_OTHER : WALK_EMIT;
+      WALK_LEFT_OTHER: next_look = need_right_other ? WALK_RIGHT_OTHER : WALK_EMIT;
+      WALK_RIGHT_OTHER: next_look = WALK_EMIT;
       WALK_ENTER: next_look = WALK_EMIT;
       default: next_look = walk;
     endcase
@@ -740,6 +742,7 @@ module tree_sequencer (
       c_saved <= 1'b0;
       c_stage <= 4'd4;
       c_position <= 9'd0;
+      right_other_done <= 1'b0;
     end else if (root_start) begin
       // the root's F step; its left child is presented in this cycle
       walk <= WALK_RIGHT;
@@ -776,6 +779,11 @@ module tree_sequencer (
       walk <= WALK_IDLE;
     end else if (walk != WALK_EMIT) begin
       walk <= next_look;
+      if (walk == WALK_RIGHT_OTHER) begin
+        right_other_done <= 1'b1;
+      end
+    end else if (need_right_other && !walk_enter) begin
+      walk <= WALK_RIGHT_OTHER;
     end else if (walk_enter) begin
       walk_enter <= 1'b0;
       node_type <= right_current_now;
@@ -788,6 +796,7 @@ module tree_sequencer (
       end
     end else if (op_push) begin
       first_resumed <= 1'b0;
+      right_other_done <= 1'b0;
       if (op_record.save) begin
         c_saved <= 1'b1;
       end

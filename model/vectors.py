@@ -176,7 +176,9 @@ def review_set():
     # of 2 that a repetition node of 2 folds, and SPC and rate-1 nodes of 16 and 32
     groups = ((21, 14, [(108, 34, 32, o, s) for o in (-6.0, -5.0) for s in (2.0, 3.0)]
                + [(108, 47, 40, o, 3.0) for o in (-6.0, -4.0)]),
-              (27, 13, [(864, 140, 120, o, s) for o in (-1.5, -0.5) for s in (3.0, 6.0)]))
+              (27, 13, [(864, 140, 120, o, s) for o in (-1.5, -0.5) for s in (3.0, 6.0)]),
+              (31, 31, [(108, a1, a2, o, s) for a1, a2 in ((55, 28), (54, 40), (60, 52), (42, 30))
+                        for o, s in ((-4.0, 2.0), (-3.0, 3.0), (-2.0, 4.0))]))
     for first_tag, seed, specs in groups:
         group_rng = random.Random(seed)
         for tag, (e, a1, a2, offset, scale) in enumerate(specs, first_tag):

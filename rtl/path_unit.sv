@@ -72,7 +72,6 @@ module path_unit #(
 
   localparam logic [1:0] KIND_RATE0 = 2'd0;
   localparam logic [1:0] KIND_ACC = 2'd1;
-  localparam logic [1:0] KIND_RATE1 = 2'd2;
   localparam logic [1:0] KIND_SPC = 2'd3;
 
   localparam logic [2:0] SOURCE_SELECT = 3'd0;

@@ -927,7 +927,6 @@ module tree_sequencer (
   time_t       fg_memory_last;
   time_t       ban4;
   time_t       register_ready [4];
-  time_t       feed;
   time_t       hold;
   time_t       pass_feed;
   time_t       last_select;
@@ -1232,7 +1231,6 @@ module tree_sequencer (
       for (int s = 0; s < 4; s++) begin
         register_ready[s] <= BIAS;
       end
-      feed <= BIAS;
       feed_late2 <= BIAS + 12'd2;
       feed_late3 <= BIAS + 12'd3;
       hold <= BIAS;
@@ -1277,7 +1275,6 @@ module tree_sequencer (
       fg_memory_last <= issue_free + (op_words << 1);
       issue_free <= issue_free + (op_words << 1);
       select_early <= issue_free + (op_words << 1);
-      feed <= issue_free + (op_words << 1) + 12'd1;
       feed_late2 <= issue_free + (op_words << 1) + 12'd3;
       feed_late3 <= issue_free + (op_words << 1) + 12'd4;
     end else if (apply) begin
@@ -1285,7 +1282,6 @@ module tree_sequencer (
         issue_free <= start + op_words;
         select_early <= start + op_words;
         fg_memory_last <= start + op_words;
-        feed <= start + op_words + 12'd1;
         feed_late2 <= start + op_words + 12'd3;
         feed_late3 <= start + op_words + 12'd4;
         if (op.stage >= 4'd5) begin
@@ -1310,7 +1306,6 @@ module tree_sequencer (
       if (op_register) begin
         issue_free <= ready;
         register_ready[op.stage[1:0] - 2'd1] <= ready;
-        feed <= later(ready, unit_free);
         feed_late2 <= later(ready + 12'd2, unit_free + 12'd2);
         feed_late3 <= later(ready + 12'd3, unit_free + 12'd3);
         if (op.merged) begin
@@ -1319,12 +1314,10 @@ module tree_sequencer (
       end
       if (op_folded) begin
         if (op.stage >= 4'd5) begin
-          feed <= pass_feed;
           feed_late2 <= pass_feed + 12'd2;
           feed_late3 <= pass_feed + 12'd3;
         end else begin
           register_ready[op.stage[1:0] - 2'd1] <= plan_time;
-          feed <= later(plan_time, unit_free);
           feed_late2 <= later(plan_time + 12'd2, unit_free + 12'd2);
           feed_late3 <= later(plan_time + 12'd3, unit_free + 12'd3);
         end
@@ -1983,7 +1976,6 @@ module tree_sequencer (
   // restore: read, then load the word into row 0 in the cycle its data leaves the memory
   logic       restore_valid;
   logic       load_valid;
-  logic       load_first;
   logic       load_last;
   logic       load_info;
   logic [2:0] load_word;
@@ -1997,13 +1989,11 @@ module tree_sequencer (
   always_ff @(posedge clk) begin
     if (rst) begin
       load_valid <= 1'b0;
-      load_first <= 1'b0;
       load_last <= 1'b0;
       load_info <= 1'b0;
       load_word <= 3'd0;
     end else begin
       load_valid <= restore_valid;
-      load_first <= (move_word == 3'd0);
       load_last <= move_end;
       load_info <= (move_kind == MOVE_INFO);
       load_word <= move_word;

@@ -594,8 +594,9 @@ module path_unit #(
 
   always_comb begin
     old_valid = staged_first ? 8'd0 : list_valid;
+    // lane j of stream word w has position 4w + j, and a register node starts at word 0
     for (int j = 0; j < 8; j++) begin
-      new_position[j] = {staged_word, 2'd0} + 5'(j);
+      new_position[j] = {staged_word[2:1], staged_word[0] | (j >= 4), 2'(j)};
     end
     for (int j = 0; j < 8; j++) begin
       for (int k = 0; k < 8; k++) begin

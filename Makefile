@@ -16,7 +16,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	PROJECT_DIR=$(CURDIR) WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan pdn global-place place cts grt route final gds signoff early check-floorplan check-floorplan-fails ci ci-bench ci-layout congestion picture picture-routed model
+.PHONY: synth floorplan pdn global-place place cts grt route final gds signoff early check-floorplan check-floorplan-fails ci ci-bench ci-layout congestion picture picture-units picture-routed model
 
 synth: $(ORFS_RESULTS)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -46,7 +46,7 @@ $(STAMPS)/floorplan: flow/floorplan.tcl flow/pins.tcl FORCE
 	$(stamp)
 $(STAMPS)/pdn: flow/pdn.tcl FORCE
 	$(stamp)
-$(STAMPS)/global_place: flow/global_place.tcl flow/pins.tcl flow/scan_chains.tcl flow/views.tcl \
+$(STAMPS)/global_place: flow/global_place.tcl flow/zones.tcl flow/pins.tcl flow/scan_chains.tcl flow/views.tcl \
 	flow/timing.tcl constraints/pdec_func.sdc FORCE
 	$(stamp)
 $(STAMPS)/place: flow/place.tcl flow/views.tcl flow/timing.tcl constraints/pdec_func.sdc FORCE
@@ -148,6 +148,14 @@ congestion: $(FLOW_DIR)/4_place.odb
 picture: $(FLOW_DIR)/4_place.odb flow/picture.py flow/write_def.tcl
 	$(OPENROAD) flow/write_def.tcl
 	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/4_place.def runs/place.png
+
+# placed design with its units told apart, and where each unit lands and which nets carry
+# the wire
+UNIT_MAP_DB ?= $(FLOW_DIR)/4_place.odb
+picture-units: flow/unit_map.tcl flow/unit_picture.py
+	DB=$(UNIT_MAP_DB) UNIT_MAP=$(FLOW_DIR)/units.tsv $(OPENROAD) flow/unit_map.tcl | tee $(FLOW_DIR)/units.txt; \
+		test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON_EXE) flow/unit_picture.py $(FLOW_DIR)/units.tsv runs/place_units.png "$(notdir $(UNIT_MAP_DB)), units by colour"
 
 # layout picture of the routed design, with its wires
 picture-routed: $(FLOW_DIR)/final.odb flow/picture.py

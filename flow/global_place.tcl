@@ -46,10 +46,12 @@ if {[llength $unconstrained]} {
 # One site of padding on each side in global placement and on the right in legalisation,
 # so that no two cells abut. Run route-3 left 61,443 M2 end-of-line keep-out and 22,849 M2
 # short markers after the router's first pass, most of them at pins of abutting cells.
+source flow/zones.tcl
 global_placement -skip_io -density 0.72 -pad_left 1 -pad_right 1
 source flow/pins.tcl
 source flow/scan_chains.tcl
 buffer_ports
 global_placement -routability_driven -density 0.72 -pad_left 1 -pad_right 1
+release_zones
 
 write_db $::env(FLOW_DIR)/4_1_global_place.odb

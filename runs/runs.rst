@@ -318,3 +318,13 @@ stage did not produce the figure.
      - -
      - 26,727
      - 146,610
+   * - :doc:`place-14`
+     - db8a78e
+     - global placement, three zone plans; global routing without clocks (eight passes)
+     - -
+     - -
+     - -
+     - 171
+     - -
+     - -
+     - 146,610

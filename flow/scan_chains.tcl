@@ -21,16 +21,6 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A chain may not end on a synchroniser's first stage, whose output would then reach a
-# port. Such a flop is the first flop fed by the other clock.
-proc first_stage {inst clock} {
-  set driver [[[$inst findITerm D] getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match SDF* [[[$driver getInst] getMaster] getName]]} {
-    return 0
-  }
-  return [expr {[clock_port [$driver getInst]] ne $clock}]
-}
-
 set flops {dclk {} cfg_clk {}}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -55,12 +45,29 @@ lappend stripes [lsort -integer -index 1 [dict get $flops cfg_clk]]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set enable_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set end_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+set tie_master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_L]
 set chain 0
 foreach stripe $stripes {
-  set order [lmap entry $stripe { lindex $entry 0 }]
   set clock [expr {$chain < 15 ? "dclk" : "cfg_clk"}]
-  for {set last [expr {[llength $order] - 1}]} {$last > 0 && [first_stage [lindex $order $last] $clock]} {incr last -1} {}
-  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+  # Each chain ends on a flop of its own with D tied high, so that scan_out is 0 from the
+  # first clock edge in functional mode. The last flop of a stripe may have no reset, or
+  # one that its logic does not hold after reset, and scan_out would then be unknown. This
+  # also keeps a synchroniser's first stage away from the port.
+  set end_flop [odb::dbInst_create $block $end_master "scan_end_chain$chain"]
+  set tie [odb::dbInst_create $block $tie_master "scan_end_tie_chain$chain"]
+  set high_net [odb::dbNet_create $block "scan_end_high_chain$chain"]
+  [$tie findITerm H] connect $high_net
+  [$end_flop findITerm D] connect $high_net
+  [$end_flop findITerm CLK] connect [[$block findBTerm $clock] getNet]
+  set end_location [lrange [lindex $stripe end] 1 2]
+  foreach inst [list $end_flop $tie] {
+    $inst setLocation {*}$end_location
+    $inst setPlacementStatus PLACED
+  }
+  lappend stripe [concat [list $end_flop] $end_location]
+  set order [lmap entry $stripe { lindex $entry 0 }]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set net [$scan_in getNet]

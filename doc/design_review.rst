@@ -177,3 +177,116 @@ argument, and the schedule table is :doc:`latency_table`.
      - a candidate takes ``ceil(E/16)`` beats of its own E, one beat for E = 0
      - fixed
      - ``+test=invalid`` (E = 500, E = 0, E = 340)
+
+Review of the decoder pipeline change
+-------------------------------------
+
+The change to the node functions and the schedule (rate-1 and SPC nodes special up to 32,
+F and G steps overlapped, node types looked up ahead, the next G step read during a node's
+forks) was reviewed before its RTL by a reviewer who had no part in it and worked from the
+requirements, the specification and the change alone, with the reference model run but
+not changed. The memory-column floorplan was reviewed in the same pass. No fault was found
+in the tied rate-1 node of 32 (the eighth tied bit keeps its hard decision), the SPC node
+of 32 whose parity flips on the last fork, the resume into a special node of 16 or 32 (525
+decodes equal to a decode from the root), the forwarding at node boundaries, the decision
+spacing (at most 2 cycles in every decode) or the track count at the column edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 25 12 23
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - status
+     - covered by
+   * - 17
+     - The checkpoint node is found too late for a merged F and G pass. At E = 432,
+       A1 = 19, A2 = 12 the checkpoint node [128, 256) is the right child of a pass whose
+       left child is rate-0; built as specified, the pass is merged and the resumed decode
+       forks on the sibling's totals. The merge rule for parents of 32 and more also needs
+       the right child's type three operations ahead.
+     - serious
+     - both children's types in both information sets, and whether their masks differ,
+       looked up when a split node is entered, before its F step is issued
+     - open, the RTL of the change has not landed
+     - directed resume runs E = 432, A1 = 19, A2 = 12 and E = 108, A1 = 25, A2 = 24
+   * - 18
+     - The data stage (SRAM read, crossbar, forwarding multiplexer, f/g unit) cannot close
+       if the read buses detour through the congested band west of the east column: run
+       route-6 reads -962 ps into the crossbar register alone.
+     - serious
+     - keep the crossbar and the path units together between the columns and measure the
+       stage on the new RTL; if it misses, a second read register (full decode 905 to
+       968 cycles, resumed 706 to 759)
+     - open, placement zones keep the path units together (run place-14); timing of the
+       new RTL not measured
+     - placement and global routing of the changed RTL with repair
+   * - 19
+     - The resumed decode stays over 660 cycles: 706 at E = 432, A1 = 129, A2 = 131, and
+       1,107 of 24,768 pairings at N = 512 over the bound. No single latency cut closes it.
+     - serious
+     - none within 2 to 4 f/g units and the stated function; listed as a miss
+     - open, listed as a miss
+     - ``+test=workload`` (``resume_decode_cycles``), schedule table
+   * - 20
+     - The rank-merge formula of the change leaves out later lanes of smaller magnitude:
+       a first word with magnitudes 9, 2, 9, 9 puts two entries in slot 0.
+     - moderate
+     - rank of new entry j counts list entries not above it, earlier new entries not above
+       it and later new entries below it (20,000 random nodes agree with the model)
+     - open, the RTL of the change has not landed
+     - unit test of the selection with falling magnitudes in one word and ties across
+       words
+   * - 21
+     - Empty list slots and unused lanes are not specified. A rate-1 node of 4 with every
+       magnitude at 127 keeps four empty slots; a rate-1 node of 2 ranks stale lanes 2
+       and 3.
+     - moderate
+     - a valid bit per list slot and a lane mask from the node size
+     - open, the RTL of the change has not landed
+     - directed vectors with saturated magnitudes and a rate-1 node of 2 after a register
+       step
+   * - 22
+     - The model takes the eight LLRs of a folded right child of 8 in one cycle, the units
+       four a cycle. At E = 108, A = 12 the decode takes 182 cycles, not 181; 179 of 589
+       single-size decodes differ by 1 or 2 cycles, the worst figures do not.
+     - moderate
+     - one more cycle in the model for a folded child of 8, and the table regenerated
+     - open, the RTL of the change has not landed
+     - latency-table check, core unit bench at E = 108, A = 12
+   * - 23
+     - No M7 strap stands over the east memory column: the last M7 pair is at x 263.4 um
+       and the column spans 266.6 to 275.0 um, so each SRAM's 7.1 mA reaches M7 over
+       about 6 M6 straps, an estimated 9 to 10 mV of local drop against 14 mV.
+     - moderate
+     - an M7 and M9 pair over each column
+     - open
+     - static IR drop of the sign-off command, worst node at each macro
+   * - 24
+     - The floorplan leaves the partial-sum array, information-bit store and CRC check to
+       the placer, and they crowd the band west of the east column, where two thirds of
+       the 8,931 overflow of run route-6 lie.
+     - moderate
+     - the two units are held by placement zones where global placement puts them, at a
+       lower fill; a bit-sliced array in the centre, as proposed, overflowed everywhere
+     - fixed, 171 overflow without clocks (run place-14)
+     - run place-14, route-7
+   * - 25
+     - The change's estimated 10,000 to 15,000 cells would start at 57.6 to 59.2% of the
+       fixed outline, against 54%.
+     - moderate
+     - the cheaper clone option (origin index and flip bits instead of copied lists), and
+       the changed path unit synthesised alone before the RTL lands
+     - open, the RTL of the change has not landed
+     - size check, die area goal
+   * - 26
+     - The order of the pointer-table writes is not specified: at E = 108, K = 36 the
+       written stage's pointer may still name the parent when a forwarded F16 step reads
+       the high half, mixing the parent's low half with the path's own high half.
+     - minor
+     - the written stage's pointer set with its first half-word write, after the clone's
+       copy lands
+     - open, the RTL of the change has not landed
+     - directed run at E = 108, K = 36 with an assertion on the pointer

@@ -328,3 +328,13 @@ stage did not produce the figure.
      - -
      - -
      - 146,610
+   * - :doc:`route-7`
+     - db8a78e
+     - global routing, eight passes, with repair on its parasitics; RTL comparison on the clock-tree netlist
+     - -225
+     - -5.4
+     - -4
+     - 1,059
+     - -
+     - 27,214
+     - 146,610

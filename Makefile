@@ -215,13 +215,84 @@ check-latency-fails:
 	grep -q "^DIFFERS  full decode E = 432: .* table 1335, bench \[1334\]" build/checks/latency_table_wrong.log
 	grep -q "FAIL  latency_table: 4 problems" build/checks/latency_table_wrong.log
 
+# Hand-off views of the final database in $(FLOW_DIR)/views, one openroad session for each
+# corner and each mode. The SDC of a mode reads the slow corner's SPEF first, so that its
+# reference registers are chosen on extracted clock arrivals.
+VIEWS = $(FLOW_DIR)/views
+VIEW_CORNERS = SS TT FF
+VIEW_FILES = $(VIEWS)/pdec.gds $(VIEWS)/pdec.lef $(VIEWS)/pdec.v $(VIEWS)/pdec_pg.v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pdec_$(corner).lib $(VIEWS)/pdec_$(corner).spef) \
+	$(VIEWS)/pdec_func.sdc $(VIEWS)/pdec_shift.sdc
+HANDOFF_LOG = 2>&1 | tee $(VIEWS)/work/$(notdir $@).log; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: views views-readback views-readback-fails vt
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/pdec.gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/pdec.lef $(VIEWS)/pdec.v $(VIEWS)/pdec_pg.v &: $(FLOW_DIR)/final.odb flow/handoff_abstract.tcl
+	mkdir -p $(VIEWS)/work
+	$(CHECK_OPENROAD) flow/handoff_abstract.tcl $(HANDOFF_LOG)
+
+$(VIEWS)/pdec_%.lib $(VIEWS)/pdec_%.spef $(VIEWS)/work/pdec_%_ports.txt: $(FLOW_DIR)/final.odb flow/handoff.tcl \
+	flow/views.tcl constraints/pdec_func.sdc
+	mkdir -p $(VIEWS)/work
+	CORNER=$* $(CHECK_OPENROAD) flow/handoff.tcl $(HANDOFF_LOG)
+
+$(VIEWS)/pdec_%.sdc $(VIEWS)/work/pdec_%_slack.txt: $(VIEWS)/pdec_SS.spef flow/handoff_sdc.tcl constraints/pdec_%.sdc
+	MODE=$* $(CHECK_OPENROAD) flow/handoff_sdc.tcl $(HANDOFF_LOG)
+
+# A wrapper of the macro read by its LEF and Liberty, timed at each corner against the
+# block's flat figures, and each mode's SDC read alone with the netlist and the SPEF.
+views-readback: views
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+		CORNER=$$corner $(CHECK_OPENROAD) flow/handoff_readback.tcl > $(VIEWS)/work/readback_$$corner.log || status=1; \
+		grep -e "^readback:" -e "^group" -e "^[a-z_]* *[0-9]" -e "views_readback" $(VIEWS)/work/readback_$$corner.log; \
+	done; \
+	for mode in func shift; do \
+		MODE=$$mode $(CHECK_OPENROAD) flow/handoff_readback.tcl > $(VIEWS)/work/readback_$$mode.log || status=1; \
+		grep "views_readback" $(VIEWS)/work/readback_$$mode.log; \
+	done; \
+	exit $$status
+
+# the read-back must reject the fast corner's Liberty against the slow corner's figures
+views-readback-fails: views
+	! CORNER=SS MODEL=FF $(CHECK_OPENROAD) flow/handoff_readback.tcl > $(VIEWS)/work/readback_wrong_corner.log
+	grep -q "FAIL  views_readback: Liberty pdec_FF at SS" $(VIEWS)/work/readback_wrong_corner.log
+
+# Vt recovery on the routed database, before fill: SLVT to LVT to RVT where setup at SS
+# leaves VT_MARGIN (25 ps) outside the metric loop and the read crossbar. The check of the
+# mix and TT leakage runs on the routed database and on the recovered one.
+vt: $(FLOW_DIR)/8_vt.odb $(FLOW_DIR)/8_vt.spef
+	VT_STEP=report MODE=func $(CHECK_OPENROAD) flow/vt_recovery.tcl 2>&1 | tee $(FLOW_DIR)/8_vt_func.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	VT_STEP=report MODE=shift $(CHECK_OPENROAD) flow/vt_recovery.tcl 2>&1 | tee $(FLOW_DIR)/8_vt_shift.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	-DB=$(FLOW_DIR)/7_route.odb $(CHECK_OPENROAD) checks/vt_leakage.tcl > $(FLOW_DIR)/7_route_vt.log
+	DB=$(FLOW_DIR)/8_vt.odb $(CHECK_OPENROAD) checks/vt_leakage.tcl > $(FLOW_DIR)/8_vt_leakage.log; status=$$?; \
+		grep -h "^vt_recovery: " $(FLOW_DIR)/8_vt_func.log $(FLOW_DIR)/8_vt_shift.log; \
+		grep -h -e "^leakage" -e "_leakage:" $(FLOW_DIR)/7_route_vt.log $(FLOW_DIR)/8_vt_leakage.log; \
+		exit $$status
+
+$(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb
+	VT_STEP=extract DB_NAME=$* $(CHECK_OPENROAD) flow/vt_recovery.tcl 2>&1 | tee $(FLOW_DIR)/$*_extract.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/8_vt.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef flow/vt_recovery.tcl flow/views.tcl \
+	constraints/pdec_func.sdc
+	$(CHECK_OPENROAD) flow/vt_recovery.tcl 2>&1 | tee $(FLOW_DIR)/8_vt.log; test $${PIPESTATUS[0]} -eq 0
+
 # Gate-level checks of our own in Icarus Verilog, with the kit's cell models. Icarus 13 runs
 # each in about three minutes. Icarus 12 (the Debian package iverilog) gives the same results
-# six times slower. NETLIST picks the netlist: the final one for the scan shift, the
-# synthesised one for the four-state run.
+# six times slower. Both run on the final netlist unless NETLIST names another. The
+# four-state run then also covers scan_out, which the RTL ties low until the chains exist.
 CHECK_DIR = build/checks
 SCAN_NETLIST = $(or $(NETLIST),$(FLOW_DIR)/final.v)
-FOUR_STATE_NETLIST = $(or $(NETLIST),$(ORFS_RESULTS)/1_2_yosys.v)
+FOUR_STATE_NETLIST = $(or $(NETLIST),$(FLOW_DIR)/final.v)
 
 .PHONY: check-scan check-scan-fails check-four-state check-four-state-fails
 
@@ -240,10 +311,11 @@ check-scan-fails:
 check-four-state:
 	checks/four_state.sh $(FOUR_STATE_NETLIST) $(CHECK_DIR)/four_state tests/cases/review.beats.hex 1
 
-# the check must reject a res_valid register that no reset reaches
+# the check must reject a res_valid register that no reset reaches, cut in the synthesised
+# netlist, whose net names the generator takes as they are
 check-four-state-fails:
 	mkdir -p $(CHECK_DIR)
-	python3 tests/cases/four_state_unreset.py $(FOUR_STATE_NETLIST) $(CHECK_DIR)/four_state_unreset.v
+	python3 tests/cases/four_state_unreset.py $(ORFS_RESULTS)/1_2_yosys.v $(CHECK_DIR)/four_state_unreset.v
 	! checks/four_state.sh $(CHECK_DIR)/four_state_unreset.v $(CHECK_DIR)/four_state_unreset \
 		tests/cases/review.beats.hex 1 > $(CHECK_DIR)/four_state_unreset.log
 	grep FAIL $(CHECK_DIR)/four_state_unreset.log

@@ -28,6 +28,21 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
 read_db $::env(DB)
 set block [ord::get_db_block]
 
+# unit of a cell: its top-level instance, or the name prefix of the cells that the flow adds
+proc unit_of {name} {
+  set name [string map {\\ {}} $name]
+  if {[string match *_clock_buffer $name]} {
+    return sram_clock_buffer
+  }
+  if {[regexp {^(u_[A-Za-z0-9_]+(\[[0-9]+\])?)} $name -> unit]} {
+    return $unit
+  }
+  if {[regexp {^([A-Za-z]+)} $name -> prefix]} {
+    return $prefix
+  }
+  return other
+}
+
 # clock cells: buffers, inverters and gates reached from a clock port through their clock input
 set clock_cells {}
 set nets {}
@@ -67,6 +82,7 @@ foreach category $categories {
     set count($category,$flavour) 0
   }
 }
+set units {}
 set excluded 0
 set macros 0
 set unknown {}
@@ -96,6 +112,9 @@ foreach inst [$block getInsts] {
     set category logic
   }
   incr count($category,[dict get $flavours $suffix])
+  dict update units [unit_of [$inst getName]] counts {
+    dict incr counts [dict get $flavours $suffix]
+  }
 }
 if {[dict size $unknown]} {
   refuse "[dict size $unknown] masters without a flavour or a TT Liberty cell: [lrange [dict keys $unknown] 0 4]"
@@ -134,17 +153,23 @@ puts [format "%-12s %7.1f%% %7.1f%% %7.1f%%" share $share(LVT) $share(RVT) $shar
 array set no_keys {}
 set scene [sta::parse_scene no_keys]
 set design [sta::design_power $scene]
-set total_leakage [expr {1e6 * [lindex $design 2]}]
+# The groups are total, sequential, combinational, clock, macro and pad, four figures each
+# with leakage third. The cells' leakage is the sum of their own groups, since the total
+# also holds a little that no group does.
+set cell_leakage [expr {1e6 * ([lindex $design 6] + [lindex $design 10] + [lindex $design 14])}]
 set macro_leakage [expr {1e6 * [lindex $design 18]}]
-set pad_leakage [expr {1e6 * [lindex $design 22]}]
-set cell_leakage [expr {$total_leakage - $macro_leakage - $pad_leakage}]
 foreach flavour {LVT RVT SLVT} {
   set leakage($flavour) 0.0
 }
 foreach inst [get_cells *] {
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [get_property $inst ref_name] - suffix]} {
     set flavour [dict get $flavours $suffix]
-    set leakage($flavour) [expr {$leakage($flavour) + 1e6 * [lindex [sta::instance_power $inst $scene] 2]}]
+    set cell_power [expr {1e6 * [lindex [sta::instance_power $inst $scene] 2]}]
+    set leakage($flavour) [expr {$leakage($flavour) + $cell_power}]
+    set unit [unit_of [get_full_name $inst]]
+    if {[dict exists $units $unit]} {
+      dict set units $unit leakage [expr {$cell_power + ([dict exists $units $unit leakage] ? [dict get $units $unit leakage] : 0.0)}]
+    }
   }
 }
 set flavour_sum [expr {$leakage(LVT) + $leakage(RVT) + $leakage(SLVT)}]
@@ -153,6 +178,17 @@ if {$cell_leakage <= 0.0 || abs($flavour_sum - $cell_leakage) > 0.001 * $cell_le
 }
 puts [format "leakage at TT, 0.7 V, 25 C: standard cells %.1f uW (LVT %.1f, RVT %.1f, SLVT %.1f), macros %.1f uW (typical-only view)" \
   $cell_leakage $leakage(LVT) $leakage(RVT) $leakage(SLVT) $macro_leakage]
+
+puts [format "%-22s %8s %8s %8s %8s %7s %13s" unit LVT RVT SLVT all SLVT "leakage (uW)"]
+foreach unit [lsort [dict keys $units]] {
+  set row [list $unit]
+  foreach flavour {LVT RVT SLVT} {
+    lappend row [expr {[dict exists $units $unit $flavour] ? [dict get $units $unit $flavour] : 0}]
+  }
+  set cells [tcl::mathop::+ {*}[lrange $row 1 3]]
+  set unit_leakage [expr {[dict exists $units $unit leakage] ? [dict get $units $unit leakage] : 0.0}]
+  puts [format "%-22s %8d %8d %8d %8d %6.1f%% %13.2f" {*}$row $cells [expr {100.0 * [lindex $row 3] / $cells}] $unit_leakage]
+}
 
 set figures [format "cells %d lvt_pct %.2f rvt_pct %.2f slvt_pct %.2f leakage_cells_uw %.2f leakage_lvt_uw %.2f leakage_rvt_uw %.2f leakage_slvt_uw %.2f leakage_macros_uw %.2f" \
   $total $share(LVT) $share(RVT) $share(SLVT) $cell_leakage $leakage(LVT) $leakage(RVT) $leakage(SLVT) $macro_leakage]

@@ -1,0 +1,306 @@
+Saurimo-PDEC integration
+========================
+
+Saurimo-PDEC is delivered as one flat ASAP7 hard macro of 277.18 x 172.80 um. The LLR
+input enters on the west edge and results leave on the east edge, both on ``dclk``. The
+register port sits on the north edge on ``cfg_clk``, and ``dclk``, its reset and the scan
+pins are on the south edge. Signals inside the macro route on M1 to M7, and its power grid
+runs up to M8 and M9, where the supply pins are. Ports, registers and the behaviour at the
+pins are specified in :doc:`interface`, and the design in :doc:`spec`.
+
+No routed database of the current floorplan is clean or meets timing yet. The latest
+complete run is run route-4, on an older RTL and floorplan (memories in rows, core
+284.09 x 174.96 um), with one detailed-routing pass. Every figure below names the run it
+comes from, and a figure that no run has measured is marked as such.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database into ``build/flow/views``, one
+OpenROAD session for each corner and each mode. None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``pdec.gds``
+     - layout, a copy of the flow's final GDS
+   * - ``pdec.lef``
+     - abstract: pins on their edges and layers, supply pins, obstructions
+   * - ``pdec.v``, ``pdec_pg.v``
+     - final netlist, without and with supply pins, fill and tap cells left out
+   * - ``pdec_SS.lib``, ``pdec_TT.lib``, ``pdec_FF.lib``
+     - timing model of the functional mode, one corner each
+   * - ``pdec_SS.spef``, ``pdec_TT.spef``, ``pdec_FF.spef``
+     - parasitics extracted with the kit's extraction rules
+   * - ``pdec_func.sdc``, ``pdec_shift.sdc``
+     - constraints of each mode, for the netlist and SPEF of the block
+
+The kit has one set of extraction rules, so the three SPEF files hold the same
+parasitics. Each Liberty model is written in a session that has only its own corner
+loaded, because with several corners loaded the fast model takes the slow clock-to-output
+delays, which hides hold misses at the level above. The models are written from the
+functional constraints without ``set_driving_cell`` and ``set_load``. Otherwise a model
+would count the clock port's driver into every arc, and would keep the block's assumed
+output load of 10 fF inside its clock-to-output arcs, on top of the load that the level
+above gives.
+
+The SDC files read alone, without the support script that the project's constraints source. Port
+delays there count from the clock pin of one register, given as ``-reference_pin``: the
+register whose clock arrives nearest the mean arrival of all registers of that clock.
+
+The Liberty models carry nominal delays. ``write_timing_model`` leaves out the block's
+5% derates, and each output arc has one clock-to-output delay, that of the slowest path,
+for setup and hold alike. A model is therefore optimistic by the derate on the block's own
+clock and data delays, and for hold at the outputs by the spread between the fastest and
+slowest path to each pin. The models serve for planning and early timing of the level
+above. For sign-off the ports are timed flat, with ``pdec.v``, the SPEF and the SDC of the
+block.
+
+``make views-readback`` checks the views as an integrator would use them. A wrapper that
+instantiates the macro is read with the LEF and each corner's Liberty, every port gets the
+block's own arrival or required time as its constraint, and the wrapper's slack is
+compared with the block's flat slack, port by port. It fails where a model shows more than
+5 ps more slack than the block, since that hides a miss. The same target reads each mode's
+SDC alone with the netlist and the slow corner's SPEF, and the worst slack must equal the
+block's within 1 ps. ``make views-readback-fails`` must see the fast model rejected
+against the slow figures. No run has written the views from a routed database yet, so
+none of these has been checked on the delivered block.
+
+Outline and pins
+----------------
+
+The die is 277.18 x 172.80 um (47,897 um²), with a core of 272.86 x 168.48 um that
+leaves 2.16 um between the core and the die edge on every side. Every signal pin is a
+0.024 x 0.084 um shape at the die edge. The pin placer puts each group next to the logic
+that it serves, within the region below, so the exact positions are read from the LEF of
+the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - region
+     - pins
+   * - ``llr_*``
+     - west
+     - M4
+     - whole edge
+     - 163
+   * - ``res_*``
+     - east
+     - M4
+     - whole edge
+     - 162
+   * - ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
+     - north
+     - M5
+     - east quarter (x from 207.9 um)
+     - 85
+   * - ``dclk``, ``dclk_rst_n``, ``scan_*``, ``test_mode``
+     - south
+     - M5
+     - middle fifth (x 110.9 to 166.3 um)
+     - 36
+
+The supply pins are the M9 straps of the block grid, 1.6 um wide and 168.5 um long,
+running north to south between y = 2.151 and 170.649 um. VSS straps start at x = 3.36 um
+and VDD straps at x = 6.56 um, each net every 10.8 um, so that VDD and VSS alternate. M8
+straps of the same width and pitch cross them below. Both nets are single
+grids that reach every standard cell and SRAM.
+
+Keep-out and halo
+-----------------
+
+The abstract obstructs M1 to M9 and the threshold-voltage implant layers over the whole
+outline. The level above therefore routes no wire across the macro, and nets that pass it
+go around. The block needs no placement halo of its own, because its outline already
+holds the 2.16 um ring without cells between core and die edge. The pins are reached from
+outside the outline on M4 (west and east) and M5 (north and south) at a pitch of
+0.096 um, so the level above must keep its own straps on those layers clear of the pin
+groups. No top level has been built with the macro yet, so the connection of a top grid to
+the M9 supply pins has not been tried.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - mode ``func``
+     - mode ``shift``
+     - uncertainty (setup, hold)
+   * - ``dclk``
+     - south, M5
+     - 1,017.2 ps (983.04 MHz)
+     - 10 ns
+     - 30 ps, 8 ps
+   * - ``cfg_clk``
+     - north, M5
+     - 10 ns, asynchronous to ``dclk``
+     - 10 ns
+     - 30 ps, 8 ps
+
+The two clocks are asynchronous. Every crossing between them is inside the block and is
+bounded to one ``dclk`` period in the constraints, so the level above needs no relation
+between them. Each SRAM's clock pins hang on a buffer of their own that is a sink of the
+register tree.
+
+The Liberty arcs count from the macro's clock pins, with the block's insertion delay
+inside them. The port budgets, however, count from the mean clock arrival at the block's
+registers, so the level above must deliver the clock to its own registers at the ports
+with that mean as latency. ``make views`` prints the mean for each corner (lines
+``handoff: dclk mean register clock arrival``). No routed database of the current
+floorplan has measured it yet. On run route-4 the own clock report gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - insertion delay, least, mean and most (ps)
+   * - ``dclk`` registers
+     - 421, 474, 560
+   * - SRAM clock pins
+     - 472, 490, 504
+   * - ``cfg_clk`` registers
+     - 109, 112, 120
+
+The clock arrivals at the registers on port paths may differ from their mean by at most
+50.9 ps (5% of the period) at each corner. Run route-4 measured 74.5 ps at SS, so this
+limit is open.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin, ``dclk_rst_n`` (south edge) and
+``cfg_rst_n`` (north edge). Each pin is asserted asynchronously and released through a
+two-flop synchroniser on its own clock. A pin must stay low for at least 16 cycles of its
+clock, with the clock running, so that the reset reaches every flop, those behind clock
+gates included. The domain is in reset from the first or second edge of its clock after
+the pin falls until the second or third edge after it rises.
+
+Either domain can be reset alone. A ``dclk`` reset drops queued and running candidates and
+unsent results, clears the counters, and holds ``llr_ready`` and ``res_valid`` at 0,
+while the register port keeps working and CLEAR waits for the release. A ``cfg_clk``
+reset returns the registers to their reset values and holds ``reg_ack`` at 0, while
+decoding goes on and results keep leaving. The outcome at each port is tabulated in
+:doc:`interface`, section Resets. The pin-to-synchroniser delay is bounded to one
+``dclk`` period in mode ``func`` and has no hold check. With ``test_mode`` at 1 the
+synchronised resets follow the pins directly.
+
+Port budgets
+------------
+
+The delay outside the block is the customer's, and the rest of the period less the 30 ps
+setup uncertainty is the block's. The minimum delay outside is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside (ps)
+     - inside (ps)
+     - measured
+   * - ``llr_*`` inputs, ``llr_ready``
+     - ``dclk``
+     - 410
+     - 577
+     - not measured on a routed database
+   * - ``res_*`` outputs, ``res_ready``
+     - ``dclk``
+     - 460
+     - 527
+     - output setup -39.9 ps at SS on ``res_data[149]`` (run route-4)
+   * - ``reg_*``
+     - ``cfg_clk``
+     - 4,000
+     - 5,970
+     - not measured on a routed database
+   * - ``scan_in``, ``scan_out``
+     - clock of the chain
+     - 500 (chain 15: 5,000)
+     - 487 (chain 15: 4,970)
+     - hold -385 ps at SS and -375 ps at FF on scan inputs (run route-4)
+
+The budgets are met by structure: every input bit goes straight into a flop and every
+output is a flop output. The one exception is ``res_ready``, which reaches the load enable of the result
+register through one gate level inside its 527 ps. In mode ``shift`` every port has 2 ns outside,
+and the functional ports are held by the tester.
+
+Latency table
+-------------
+
+For every N, K and resume point a result leaves a fixed number of ``dclk`` cycles after
+the candidate's last LLR beat, whatever the LLRs and whichever paths survive, as long as
+the decoder was idle and ``res_ready`` stays high. Firmware schedules against these
+numbers, which :doc:`latency_table` lists by N, mode and E, together with the worst
+descriptor of each kind. A candidate that arrives while the decoder is busy waits for it,
+and the table gives the decoder cycles of each candidate for that case. With
+``res_ready`` held low the results are kept but the latencies no longer hold. The error
+results of an invalid candidate leave 43 and 44 cycles after its last beat, and those of
+an interrupted one as many cycles after the ``llr_sop`` beat that interrupts it.
+
+The bound of 1,300 cycles for a full decode at N = 512 is not met yet. The table gives
+1,461 cycles without a second size and 1,501 with the checkpoint stall (run bench-1), and
+the testbench measured the same figures. The slot goal is met: 144 candidates at two
+sizes take 332,208 of the 491,520 cycles of a 0.5 ms slot (run bench-1).
+
+Power
+-----
+
+The testbench's sustained workload, run on the final netlist of run route-4 with its
+parasitics at the typical corner, gave 141.9 mW for the macro. That figure includes the
+5 mW that the specification assumes in each of the ten SRAMs, 50 mW in all, on top of
+what their typical views give. Standard-cell leakage at TT (0.7 V, 25 C) was 653.4 uW on the routed
+database of run route-4, before any Vt recovery, and the SRAMs' typical views add
+1,289 uW. The Vt recovery stage (``make vt``) has not run on a routed database yet, so no
+leakage after recovery has been measured. Run route-4 is on the older floorplan and its
+layout is not clean, so these figures are estimates for the current design.
+
+IR drop
+-------
+
+Static IR drop within the block is limited to 2% of the supply per rail (14 mV at
+0.7 V), fed at the block's M9 supply pins, with 5 mW in each SRAM. Run route-4 measured
+3.40% on VDD and 3.09% on VSS (23.8 and 21.7 mV), worst at the checkpoint memory in the
+east band, so the block's limit is not met yet. Drops of the levels add, so the grid of
+the level above, from its bumps to the block's M9 pins, may drop at most the chip's own
+budget less the block's 2%. Until the block meets its limit, the level above must allow
+for the measured 3.40% instead.
+
+Figures on typical-only SRAM views
+----------------------------------
+
+The SRAM macros have typical views only. Their delays are derated by 10% each way at every
+corner in place of slow and fast views, so every timing figure on a path into or out of
+an SRAM, and the SRAM clock insertion delays, are estimates at SS and FF. The 1,289 uW of
+SRAM leakage comes from their typical views, and the 5 mW of each SRAM in the power and
+IR-drop figures is an assumption, not a figure of any view. The port arcs of the hand-off
+Liberty begin and end at flops and do not pass through an SRAM, but the sign-off of the
+block behind them rests on these estimates.
+
+Not measured yet
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - status
+   * - setup and hold at SS and FF in both modes
+     - no timing-clean routed database; run route-4 gave setup -941.9 ps at SS and hold
+       -385.0 ps at SS
+   * - hand-off views and their read-back
+     - not written from a routed database
+   * - clock insertion delay and port-register spread of the current floorplan
+     - not measured
+   * - leakage after Vt recovery
+     - not measured
+   * - IR drop of the current floorplan
+     - not measured; 3.40% on run route-4

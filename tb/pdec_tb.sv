@@ -930,6 +930,12 @@ module pdec_tb;
   task automatic run_review();
     run_each_alone();
     check_counters();
+
+    // SPC penalties of 128 and more, a set of its own, loaded once the decoder is idle
+    case_name = "large_penalty";
+    load_case(case_name);
+    run_each_alone();
+    check_counters();
   endtask
 
   task automatic run_dclk_reset();

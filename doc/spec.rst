@@ -591,7 +591,9 @@ only a QN output, so the chains invert at every stage). The reset synchronisers 
 with asynchronous reset, which have no scan equivalent in ASAP7, and stay out of the
 chains. There are 16 chains. Chains 0 to 14 hold ``dclk`` flops and chain 15 holds the
 ``cfg_clk`` flops, from ``scan_in[c]`` to ``scan_out[c]``. They are stitched by location
-after global placement, and ``scan_out`` is tied to 0 in the RTL until then. In mode
+after global placement, and ``scan_out`` is tied to 0 in the RTL until then. Each chain
+ends on a scan flop of its own whose D input is tied high, so that ``scan_out`` is 0 from
+the first clock edge in mode ``func``, whatever the chain's other flops hold after reset. In mode
 ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1. While
 ``test_mode`` is 1, each synchronised reset follows its pin directly, so that the tester
 controls the resets. Both pins are 0 in mode ``func``.
@@ -619,8 +621,10 @@ these figures in ``flow/floorplan.tcl``. The plan's estimate of 80,000 cells in 
        south ``u_stage_memory[0]`` and ``[1]``, ``u_channel_buffer`` at mid-height,
        ``u_stage_memory[4]`` and ``[5]``
    * - centre
-     - ``path_unit[0..7]``, ``read_crossbar``, ``metric_sorter``, ``pointer_table``,
-       ``partial_sum_array``, ``info_bit_store``, wherever the placer settles them
+     - ``path_unit[0..7]``, ``metric_sorter``, ``pointer_table`` in the west half, where
+       the placer settles them; ``read_crossbar`` midway between the columns' pin edges;
+       ``partial_sum_array`` in the north-east and ``info_bit_store`` with ``crc_check``
+       in the south-east, each spread to a lower fill
    * - east band
      - ``crc_check``, result pins, ``cfg_regs`` in the north-east corner under the
        register pins; a column of macros flush with the east core edge, pins facing west:
@@ -634,7 +638,20 @@ the two memory pairs after eight passes (run route-5). In two columns on the wes
 edges no macro stands between two parts of the logic; without clocks, the overflow after
 eight passes fell from 10,623 to 5,553 (run place-13). The path units have no fixed place:
 each exchanges more wire with the sorter, the crossbar and the other units than with its
-memory (run place-11).
+memory (run place-11). Each path unit sends 189 bits of clone state and lookahead to the
+other seven, so path units beside their own memories, as the plan had them, put 1,512 nets
+across the die, and global routing overflowed everywhere (run place-14).
+
+Three units are held in placement zones, exclusive regions of global placement that are
+removed before legalisation (``flow/zones.tcl``). Left to itself, global placement puts the
+partial-sum array in the north-east and the information-bit store, with the CRC check that
+reads all of its 8 x 164 bits, in the south-east, at the density of the rest, and their
+own wiring then overflows there. Their zones keep them in place at 63% and 58% of their
+cells' area with placement padding, against about 70% elsewhere; without clocks the
+overflow after eight passes fell from 3,226 to 171 (run place-14), and with clocks from
+8,931 to 1,059 (runs route-6 and route-7). The read crossbar's zone stands midway between
+the two columns' pin edges, so that no memory's read bus crosses the die. Electrical repair
+breaks every wire longer than 80 um with buffers.
 
 The five macros of a column (4 x 33.6 um and one 33.6 or 28.0 um) fill the 168.48 um core
 height with gaps of 0.1 to 1.5 um, on the 0.048 um M4 track pitch from the core's south
@@ -642,7 +659,9 @@ edge. Each macro has a halo, and the 4 um strip on its pin side is held at half 
 in global placement, with room for five hold buffers on each input pin, since all its pins
 are on one edge (on M4). The west edge carries 163 pins, the east edge 162, the east part
 of the north edge the 85 pins of the register port, and the middle fifth of the south
-edge the 36 clock, reset and scan pins. The LLR and result pins lie on M4 behind the
+edge the 36 clock, reset and scan pins. The half-density strips go before the placement
+zones are made, because global placement counts them as fixed area inside every zone, and
+the zones keep clear of the macros' pins. The LLR and result pins lie on M4 behind the
 macro columns, and their wires cross the columns above M4.
 
 The port budgets inside the block are the ``dclk`` period less the delay outside and the
@@ -675,7 +694,10 @@ register, for run signoff-1 (run synth-3). The RTL of commit 7be1b34 synthesises
 Commit db8a78e forms K = A + 24 after the descriptor queue and the candidate register,
 which now hold A alone, because the RTL comparison of run route-5 found four low bits of
 the candidate's K registers different in cycle 0. Synthesis had kept one flop for each
-pair of equal low bits of A and K, where the RTL has two.
+pair of equal low bits of A and K, where the RTL has two. The derate matcher loads the
+channel buffer's read data into its repetition sum only for a repetition write, for the
+four-state check of this RTL's netlist, in which the read register, unknown until the
+first read, reached the results through a gate that ANDs a signal with its complement.
 
 Not built yet
 -------------
@@ -687,8 +709,10 @@ Not built yet
   :doc:`latency_table`.
 * A clean routed database. The flow runs to the GDS (``flow/cts.tcl``,
   ``flow/global_route.tcl``, ``flow/detail_route.tcl``, ``flow/finish.tcl``, ``make gds``),
-  but the detailed router runs one pass, and the database it writes has 231,932 markers on
-  26,161 global-route overflow, with LVS shorts and timing far from met (run route-4, on
-  the rows of memories that the columns replace). Timing is not repaired after the
-  clock-tree stage in the flow yet.
-* Vt recovery and the hand-off views (LEF, Liberty for each corner, SPEF).
+  but the detailed router runs one pass. The last detailed routing (run route-4, on the
+  rows of memories that the columns replace) left 231,932 markers on 26,161 global-route
+  overflow. On the columns with placement zones, global routing ends at 1,059 overflow and
+  setup on its parasitics at -225 ps after repair (run route-7); detailed routing has not
+  run on them.
+* Vt recovery (``make vt``) and the hand-off views (``make views``) are scripted but have
+  run only on placed and clock-tree databases, not on a routed one.

@@ -14,7 +14,7 @@ foreach blockage [$block getBlockages] {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 
 # setup repair on the legal placement with ideal clocks, again after the tree

@@ -254,7 +254,11 @@ module derate_matcher
     s3_address <= s2_address;
     s3_high <= s2_high;
     s3_data <= s2_data;
-    s3_stored <= s2_high ? channel_read_data[63:32] : channel_read_data[31:0];
+    if (s2_add) begin
+      s3_stored <= s2_high ? channel_read_data[63:32] : channel_read_data[31:0];
+    end else begin
+      s3_stored <= '0;
+    end
   end
 
   always_comb begin

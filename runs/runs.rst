@@ -338,3 +338,13 @@ stage did not produce the figure.
      - -
      - 27,214
      - 146,610
+   * - :doc:`four-state-3`
+     - db8a78e, then the derate matcher's change
+     - synthesis; four-state and shift checks on the synthesised and placed netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -621,9 +621,8 @@ these figures in ``flow/floorplan.tcl``. The plan's estimate of 80,000 cells in 
        south ``u_stage_memory[0]`` and ``[1]``, ``u_channel_buffer`` at mid-height,
        ``u_stage_memory[4]`` and ``[5]``
    * - centre
-     - ``path_unit[0..7]``, ``metric_sorter``, ``pointer_table`` in the west half, where
-       the placer settles them; ``read_crossbar`` midway between the columns' pin edges;
-       ``partial_sum_array`` in the north-east and ``info_bit_store`` with ``crc_check``
+     - ``path_unit[0..7]``, ``read_crossbar``, ``metric_sorter``, ``pointer_table`` in the
+       west half, where the placer settles them; ``partial_sum_array`` in the north-east and ``info_bit_store`` with ``crc_check``
        in the south-east, each spread to a lower fill
    * - east band
      - ``crc_check``, result pins, ``cfg_regs`` in the north-east corner under the
@@ -649,9 +648,10 @@ reads all of its 8 x 164 bits, in the south-east, at the density of the rest, an
 own wiring then overflows there. Their zones keep them in place at 63% and 58% of their
 cells' area with placement padding, against about 70% elsewhere; without clocks the
 overflow after eight passes fell from 3,226 to 171 (run place-14), and with clocks from
-8,931 to 1,059 (runs route-6 and route-7). The read crossbar's zone stands midway between
-the two columns' pin edges, so that no memory's read bus crosses the die. Electrical repair
-breaks every wire longer than 80 um with buffers.
+8,931 to 1,059 (runs route-6 and route-7). The read crossbar stays by the west column, so
+the east memories' read buses cross the die; a zone midway between the columns, with
+repair of every wire over 80 um, made global routing overflow at that zone and in the
+array (run route-8).
 
 The five macros of a column (4 x 33.6 um and one 33.6 or 28.0 um) fill the 168.48 um core
 height with gaps of 0.1 to 1.5 um, on the 0.048 um M4 track pitch from the core's south

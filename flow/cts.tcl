@@ -100,7 +100,7 @@ report_worst_slack -min
 # Timing repair at both corners. Hold gets 5 ps beyond the 8 ps of uncertainty, as the
 # router's detours add data delay, and the 15 ps tried first put 10,829 buffers into the
 # congested macro rows.
-repair_design -max_wire_length $max_wire_length
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement

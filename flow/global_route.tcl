@@ -34,7 +34,7 @@ report_worst_slack -min
 # memory columns. On the database of run route-5 this took setup from -449 ps to -64 ps in
 # 50 minutes, where the placement estimate had shown -12 ps.
 set_placement_padding -global -right 1
-repair_design -max_wire_length $max_wire_length
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

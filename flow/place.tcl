@@ -14,7 +14,7 @@ foreach blockage [$block getBlockages] {
 }
 
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design
 detailed_placement
 
 # setup repair on the legal placement with ideal clocks, again after the tree

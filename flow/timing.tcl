@@ -20,7 +20,3 @@ set_multicycle_path 10 -setup -from [get_ports scan_en]
 # The tester moves scan_en only while the clocks are held, so its hold check would only put
 # delay buffers into the enable's tree.
 set_false_path -hold -from [get_ports scan_en]
-
-# Repair breaks wires longer than this with buffers. The SRAM read data reach the crossbar
-# over up to 130 um, and unbuffered they took up to 800 ps on global-route parasitics.
-set max_wire_length 80

@@ -81,23 +81,6 @@ set psum_y0 [expr {$split_y + 5.0}]
 set psum_width [expr {[padded_area $psum_insts] / 0.63 / ($core_y1 - $psum_y0)}]
 make_zone zone_partial_sums $psum_insts [list [list [expr {$east_edge - $psum_width}] $psum_y0 $east_edge $core_y1]]
 
-# The read crossbar takes a 64-bit word from every stage memory, four in each column, so it
-# stands midway between the columns' pin edges. Placed freely it went to the west column,
-# and the east memories' read wires then crossed the die: 796 ps of wire into the crossbar
-# register on global-route parasitics (run route-7).
-set west_edge 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {
-    set west_edge [expr {max($west_edge, [ord::dbu_to_microns [[$inst getBBox] xMax]] + 1.0)}]
-  }
-}
-set crossbar_insts [insts_of {^u_read_crossbar/}]
-set crossbar_side [expr {sqrt([padded_area $crossbar_insts] / 0.60)}]
-set crossbar_x [expr {($west_edge + $east_edge) / 2}]
-set crossbar_y [expr {($core_y0 + $core_y1) / 2}]
-make_zone zone_read_crossbar $crossbar_insts [list [list [expr {$crossbar_x - $crossbar_side / 2}] \
-  [expr {$crossbar_y - $crossbar_side / 2}] [expr {$crossbar_x + $crossbar_side / 2}] [expr {$crossbar_y + $crossbar_side / 2}]]]
-
 proc release_zones {} {
   set block [ord::get_db_block]
   foreach group [$block getGroups] {

@@ -348,3 +348,13 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`route-8`
+     - db8a78e
+     - global routing, eight passes; stopped in the repair
+     - -534
+     - -163
+     - -137
+     - 8,454
+     - -
+     - 27,668
+     - 146,610

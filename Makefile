@@ -84,7 +84,7 @@ $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/5_cts.odb $(STAMPS)/grt
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_grt.odb $(STAMPS)/route
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/7_route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_route.odb $(STAMPS)/final
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_vt.odb $(STAMPS)/final
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/final.log; test $${PIPESTATUS[0]} -eq 0
 
 # The kit's stream script finds the cell views relative to the DEF, so the DEF goes where

@@ -714,5 +714,6 @@ Not built yet
   overflow. On the columns with placement zones, global routing ends at 1,059 overflow and
   setup on its parasitics at -225 ps after repair (run route-7); detailed routing has not
   run on them.
-* Vt recovery (``make vt``) and the hand-off views (``make views``) are scripted but have
-  run only on placed and clock-tree databases, not on a routed one.
+* Vt recovery (``make vt``, which the fill stage reads from) and the hand-off views
+  (``make views``) are scripted but have run only on placed and clock-tree databases, not
+  on a routed one.

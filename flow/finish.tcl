@@ -1,4 +1,4 @@
-read_db $::env(FLOW_DIR)/7_route.odb
+read_db $::env(FLOW_DIR)/8_vt.odb
 set block [ord::get_db_block]
 
 # Fillers only, since decap cells placed over routed wires can break M1 spacing. Each Vt

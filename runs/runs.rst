@@ -358,3 +358,13 @@ stage did not produce the figure.
      - -
      - 27,668
      - 146,610
+   * - :doc:`route-9`
+     - 4c466f9
+     - global routing, eight passes; stopped before the repair
+     - -471
+     - -126
+     - -31
+     - 2,231
+     - -
+     - 26,915
+     - 146,610

@@ -368,3 +368,13 @@ stage did not produce the figure.
      - -
      - 26,915
      - 146,610
+   * - :doc:`ir-1`
+     - db8a78e
+     - placement; static drop of a candidate grid by OpenROAD's analysis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

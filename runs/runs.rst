@@ -318,3 +318,63 @@ stage did not produce the figure.
      - -
      - 26,727
      - 146,610
+   * - :doc:`place-14`
+     - db8a78e
+     - global placement, three zone plans; global routing without clocks (eight passes)
+     - -
+     - -
+     - -
+     - 171
+     - -
+     - -
+     - 146,610
+   * - :doc:`route-7`
+     - db8a78e
+     - global routing, eight passes, with repair on its parasitics; RTL comparison on the clock-tree netlist
+     - -225
+     - -5.4
+     - -4
+     - 1,059
+     - -
+     - 27,214
+     - 146,610
+   * - :doc:`four-state-3`
+     - db8a78e, then the derate matcher's change
+     - synthesis; four-state and shift checks on the synthesised and placed netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`route-8`
+     - db8a78e
+     - global routing, eight passes; stopped in the repair
+     - -534
+     - -163
+     - -137
+     - 8,454
+     - -
+     - 27,668
+     - 146,610
+   * - :doc:`route-9`
+     - 4c466f9
+     - global routing, eight passes; stopped before the repair
+     - -471
+     - -126
+     - -31
+     - 2,231
+     - -
+     - 26,915
+     - 146,610
+   * - :doc:`ir-1`
+     - db8a78e
+     - placement; static drop of a candidate grid by OpenROAD's analysis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

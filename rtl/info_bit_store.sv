@@ -55,20 +55,27 @@ module info_bit_store (
 
   // positions written by this node, as octets: the rest of the base octet and the start of
   // the next one
+  // The write selects are decoded in the merge cycle from the registered octet and masks.
+  logic [20:0] base_octet;
+
   assign octet_end = {1'b0, merge_info_base[2:0]} + merge_info_count;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      octet_mask[s] = (4'(s) >= {1'b0, merge_info_base[2:0]}) && (4'(s) < octet_end);
-      next_octet_mask[s] = (4'(s + 8) < octet_end);
+      octet_mask[s] <= (4'(s) >= {1'b0, merge_info_base[2:0]}) && (4'(s) < octet_end);
+      next_octet_mask[s] <= (4'(s + 8) < octet_end);
+    end
+    for (int o = 0; o < 21; o++) begin
+      base_octet[o] <= (merge_info_base[7:3] == 5'(o)) && !clone_next && !copy_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < BITS; k++) begin
-      write_select[k] <= (((merge_info_base[7:3] == 5'(k / 8)) && octet_mask[k % 8])
-                          || ((merge_info_base[7:3] + 5'd1 == 5'(k / 8)) && next_octet_mask[k % 8]))
-                         && !clone_next && !copy_next;
+      write_select[k] = base_octet[k / 8] && octet_mask[k % 8];
+      if (k >= 8) begin
+        write_select[k] = write_select[k] || (base_octet[k / 8 - 1] && next_octet_mask[k % 8]);
+      end
     end
   end
 

@@ -65,7 +65,14 @@ module partial_sum_array (
     end
   end
 
-  // bits of each slot that receive the node's codeword
+  // slots that a node's codeword reaches, and the bits of each slot that receive it
+  // The bit selects are decoded in the merge cycle from the registered block mask, a nibble
+  // of the bit index at a time, so that they take no flops.
+  logic [9:1] slot_merge;
+  logic [7:0] block_mask;
+  logic [15:0] low_match;
+  logic [15:0] high_match;
+
   assign high_mask = ~((9'd1 << merge_stage) - 9'd1);
 
   always_ff @(posedge clk) begin
@@ -74,9 +81,20 @@ module partial_sum_array (
       in_range = (slot > int'(merge_stage)) && !merge_position[slot-1];
       slot_clear[slot] <= merge_next && in_range
                           && ((merge_position & 9'((1 << (slot - 1)) - 1)) == 9'd0);
+      slot_merge[slot] <= in_range && !copy_next;
+    end
+    block_mask <= 8'(~merge_position & high_mask);
+  end
+
+  always_comb begin
+    for (int v = 0; v < 16; v++) begin
+      low_match[v] = (4'(v) & block_mask[3:0]) == 4'd0;
+      high_match[v] = (4'(v) & block_mask[7:4]) == 4'd0;
+    end
+    for (int slot = 1; slot <= 9; slot++) begin
       for (int x = 0; x < (1 << (slot - 1)); x++) begin
-        merge_select[slot_offset(slot) + x] <= in_range && !copy_next
-                                               && ((9'(x) & ~merge_position & high_mask) == 9'd0);
+        merge_select[slot_offset(slot) + x] = slot_merge[slot] && low_match[x % 16]
+                                              && high_match[x / 16];
       end
     end
   end

@@ -1,6 +1,6 @@
 module path_unit #(
   parameter int FG_UNITS = 4,
-  parameter int NODE_BITS = 240,
+  parameter int NODE_BITS = 184,
   parameter int FORK_BITS = 87,
   parameter int LIST_BITS = 26,
   parameter int LOOKAHEAD_BITS = 20
@@ -168,10 +168,7 @@ module path_unit #(
   logic signed [7:0] llr4 [4];
   logic signed [7:0] llr2 [2];
   logic signed [7:0] llr1;
-  logic signed [7:0] sign8 [8];
-  logic signed [7:0] sign4 [4];
-  logic signed [7:0] sign2 [2];
-  logic signed [7:0] sign1;
+  logic signed [7:0] sign_lane [8];
 
   // select register: f and both signs of g of every lane
   logic signed [7:0] held_f [4];
@@ -334,10 +331,7 @@ module path_unit #(
   logic signed [7:0] origin_llr4 [4];
   logic signed [7:0] origin_llr2 [2];
   logic signed [7:0] origin_llr1;
-  logic signed [7:0] origin_sign8 [8];
-  logic signed [7:0] origin_sign4 [4];
-  logic signed [7:0] origin_sign2 [2];
-  logic signed [7:0] origin_sign1;
+  logic signed [7:0] origin_sign [8];
   logic [NODE_BITS-1:0] origin_state;
 
   always_comb begin
@@ -347,74 +341,71 @@ module path_unit #(
     end
     for (int j = 0; j < 8; j++) begin
       origin_llr8[j] = origin_state[8*j +: 8];
-      origin_sign8[j] = origin_state[120 + 8*j +: 8];
+      origin_sign[j] = origin_state[120 + 8*j +: 8];
     end
     for (int j = 0; j < 4; j++) begin
       origin_llr4[j] = origin_state[64 + 8*j +: 8];
-      origin_sign4[j] = origin_state[184 + 8*j +: 8];
     end
     for (int j = 0; j < 2; j++) begin
       origin_llr2[j] = origin_state[96 + 8*j +: 8];
-      origin_sign2[j] = origin_state[216 + 8*j +: 8];
     end
     origin_llr1 = origin_state[112 +: 8];
-    origin_sign1 = origin_state[232 +: 8];
   end
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       node_state[8*j +: 8] = llr8[j];
-      node_state[120 + 8*j +: 8] = sign8[j];
+      node_state[120 + 8*j +: 8] = sign_lane[j];
     end
     for (int j = 0; j < 4; j++) begin
       node_state[64 + 8*j +: 8] = llr4[j];
-      node_state[184 + 8*j +: 8] = sign4[j];
     end
     for (int j = 0; j < 2; j++) begin
       node_state[96 + 8*j +: 8] = llr2[j];
-      node_state[216 + 8*j +: 8] = sign2[j];
     end
     node_state[112 +: 8] = llr1;
-    node_state[232 +: 8] = sign1;
   end
 
   // A folded right child takes, lane by lane, the sign that the new path's codeword bit
   // picks, which is the pattern of this clone.
+  // The sign copies of all four register sizes share one set of lanes. A copy is written by
+  // the pass before a special left child and read by that child's last clone, and no other
+  // register load comes in between.
   always_ff @(posedge gated_clock) begin
     if (clone_last) begin
       for (int j = 0; j < 8; j++) begin
-        llr8[j] <= (fold && fold_size == 2'd3 && pattern[j]) ? origin_sign8[j] : origin_llr8[j];
+        llr8[j] <= (fold && fold_size == 2'd3 && pattern[j]) ? origin_sign[j] : origin_llr8[j];
       end
       for (int j = 0; j < 4; j++) begin
-        llr4[j] <= (fold && fold_size == 2'd2 && pattern[j]) ? origin_sign4[j] : origin_llr4[j];
+        llr4[j] <= (fold && fold_size == 2'd2 && pattern[j]) ? origin_sign[j] : origin_llr4[j];
       end
       for (int j = 0; j < 2; j++) begin
-        llr2[j] <= (fold && fold_size == 2'd1 && pattern[j]) ? origin_sign2[j] : origin_llr2[j];
+        llr2[j] <= (fold && fold_size == 2'd1 && pattern[j]) ? origin_sign[j] : origin_llr2[j];
       end
-      llr1 <= (fold && fold_size == 2'd0 && pattern[0]) ? origin_sign1 : origin_llr1;
+      llr1 <= (fold && fold_size == 2'd0 && pattern[0]) ? origin_sign[0] : origin_llr1;
     end else begin
       if (select_valid && select_load) begin
         for (int q = 0; q < 4; q++) begin
           llr8[4*int'(select_high) + q] <= select_out[q];
-          sign8[4*int'(select_high) + q] <= held_minus[q];
+          sign_lane[4*int'(select_high) + q] <= held_minus[q];
         end
       end
       if (step_valid) begin
         for (int q = 0; q < 4; q++) begin
           if (step_size == 2'd3) begin
             llr4[q] <= step_merged ? out_plus[q] : step_out[q];
-            sign4[q] <= out_minus[q];
+            sign_lane[q] <= out_minus[q];
           end
         end
         for (int q = 0; q < 2; q++) begin
           if (step_size == 2'd2) begin
             llr2[q] <= step_merged ? out_plus[q] : step_out[q];
-            sign2[q] <= out_minus[q];
+            sign_lane[q] <= out_minus[q];
           end
         end
         if (step_size == 2'd1) begin
           llr1 <= step_merged ? out_plus[0] : step_out[0];
-          sign1 <= out_minus[0];
+          sign_lane[0] <= out_minus[0];
         end
       end
     end

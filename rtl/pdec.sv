@@ -429,7 +429,7 @@ module pdec (
   );
 
   // list state shared by the paths
-  localparam int NODE_BITS = 240;
+  localparam int NODE_BITS = 184;
   localparam int FORK_BITS = 87;
   localparam int LIST_BITS = 26;
 

@@ -155,7 +155,7 @@ module partial_sum_array (
   // per path: copy from the parent on a clone, fold in the node's codeword on a merge
   for (genvar p = 0; p < 8; p++) begin : g_path
     logic [7:0]      source;
-    logic [BITS-1:0] clear_mask;
+    logic            keep_own;
     logic [BITS-1:0] pattern;
     logic [31:0]     codeword;
     logic [BITS-1:0] copied;
@@ -169,30 +169,34 @@ module partial_sum_array (
       for (int q = 0; q < 8; q++) begin
         source[q] = copying && select[8*p + q] && (q != p);
       end
+      keep_own = !copying || select[8*p + p];
     end
 
-    // the own term serves both a clone from itself and a merge, so each bit is one and-or
+    // The own term serves both a clone from itself and a merge, and a slot's clear is folded
+    // into its selects, so each bit is one and-or of eight terms.
     for (genvar slot = 1; slot <= 9; slot++) begin : g_slot
       localparam int SIZE = 1 << (slot - 1);
       localparam int OFFSET = SIZE - 1;
 
-      assign clear_mask[OFFSET +: SIZE] = {SIZE{!(merge_enable && slot_clear[slot])}};
+      logic       kept;
+      logic [7:0] slot_source;
+
+      assign kept = !(merge_enable && slot_clear[slot]);
+      assign slot_source = {8{kept}} & source;
+
+      always_comb begin
+        copied[OFFSET +: SIZE] = {SIZE{kept && keep_own}} & own_sum[OFFSET +: SIZE];
+        for (int q = 0; q < 8; q++) begin
+          copied[OFFSET +: SIZE] = copied[OFFSET +: SIZE]
+                                   | ({SIZE{slot_source[q]}} & partial_sum[q][OFFSET +: SIZE]);
+        end
+      end
+
       if (SIZE >= 32) begin : g_wide
         assign pattern[OFFSET +: SIZE] = {(SIZE / 32){codeword}};
       end else begin : g_narrow
         assign pattern[OFFSET +: SIZE] = codeword[SIZE-1:0];
       end
-    end
-
-    always_comb begin
-      copied = own_sum;
-      if (copying) begin
-        copied = {BITS{select[8*p + p]}} & own_sum;
-        for (int q = 0; q < 8; q++) begin
-          copied = copied | ({BITS{source[q]}} & partial_sum[q]);
-        end
-      end
-      copied = copied & clear_mask;
     end
 
     if (p == 0) begin : g_load

@@ -266,32 +266,33 @@ module infoset_gen
     end
   end
 
-  // flags of the 16-position blocks, registered so that a lookup is one cycle; they settle
-  // one cycle after the last mask update, which the scan length covers
+  // flags of the 16-position blocks
+  // They are decoded from the masks in the lookup cycle. The masks hold still from the end
+  // of the scan to the next candidate's start, and no lookup comes before the scan ends.
   logic [31:0] block_zero [2];
   logic [31:0] block_one [2];
   logic [31:0] block_repetition [2];
   logic [31:0] block_parity [2];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int b = 0; b < 32; b++) begin
-      block_zero[0][b] <= mask_first[16 * b +: 16] == 16'h0000;
-      block_one[0][b] <= mask_first[16 * b +: 16] == 16'hffff;
-      block_repetition[0][b] <= mask_first[16 * b +: 16] == 16'h8000;
-      block_parity[0][b] <= mask_first[16 * b +: 16] == 16'hfffe;
-      block_zero[1][b] <= mask_second[16 * b +: 16] == 16'h0000;
-      block_one[1][b] <= mask_second[16 * b +: 16] == 16'hffff;
-      block_repetition[1][b] <= mask_second[16 * b +: 16] == 16'h8000;
-      block_parity[1][b] <= mask_second[16 * b +: 16] == 16'hfffe;
+      block_zero[0][b] = mask_first[16 * b +: 16] == 16'h0000;
+      block_one[0][b] = mask_first[16 * b +: 16] == 16'hffff;
+      block_repetition[0][b] = mask_first[16 * b +: 16] == 16'h8000;
+      block_parity[0][b] = mask_first[16 * b +: 16] == 16'hfffe;
+      block_zero[1][b] = mask_second[16 * b +: 16] == 16'h0000;
+      block_one[1][b] = mask_second[16 * b +: 16] == 16'hffff;
+      block_repetition[1][b] = mask_second[16 * b +: 16] == 16'h8000;
+      block_parity[1][b] = mask_second[16 * b +: 16] == 16'hfffe;
     end
   end
 
   // blocks where the two masks differ, for the checkpoint of the first decode
   logic [31:0] block_differs;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int b = 0; b < 32; b++) begin
-      block_differs[b] <= mask_first[16 * b +: 16] != mask_second[16 * b +: 16];
+      block_differs[b] = mask_first[16 * b +: 16] != mask_second[16 * b +: 16];
     end
   end
 

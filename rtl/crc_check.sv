@@ -174,9 +174,7 @@ module crc_check
     end
   end
 
-  // index of the next information bit, one-hot
-  // It is a register of its own, because its bits reach every path's bits through one gate
-  // each. The groups of 16 stay as a check on it.
+  // index of the next information bit, one-hot, as a group of 16 and an offset within it
   logic [ENTRIES-1:0] info_select;
   logic [GROUPS-1:0]  info_group;
   logic [15:0]        info_offset;
@@ -189,7 +187,6 @@ module crc_check
 
   always_ff @(posedge scan_clock) begin
     if (crc_start) begin
-      info_select <= ENTRIES'(1);
       info_group <= GROUPS'(1);
       info_offset <= 16'd1;
     end else begin
@@ -198,11 +195,9 @@ module crc_check
       end
       case (info_step)
         2'd1: begin
-          info_select <= {info_select[ENTRIES-2:0], 1'b0};
           info_offset <= {info_offset[14:0], info_offset[15]};
         end
         2'd2: begin
-          info_select <= {info_select[ENTRIES-3:0], 2'b0};
           info_offset <= {info_offset[13:0], info_offset[15:14]};
         end
         default: begin
@@ -211,17 +206,9 @@ module crc_check
     end
   end
 
-  logic index_started;
-
-  always_ff @(posedge clk) begin
-    index_started <= !rst && (index_started || crc_start);
-  end
-
-  always_ff @(posedge scan_clock) begin
+  always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
-      if (!rst && index_started) begin
-        select_of_index: assert (info_select[k] == (info_group[k / 16] && info_offset[k % 16]));
-      end
+      info_select[k] = info_group[k / 16] && info_offset[k % 16];
     end
   end
 

@@ -306,6 +306,12 @@ and flags. The payload is given as an A-bit number with ``a_0`` as its most sign
 so ``a_j`` is in bit A-1-j of the result and the bits above A-1 are zero. The deinterleaved
 bit of entry ``PI_max[m]`` then goes to result bit ``139 - PI_max[m]`` for every A.
 
+``crc_check`` reads the table of ``PI_max`` twice, four entries a cycle. The first pass
+accumulates the syndrome of every path, and the path is chosen two cycles after it. The
+second pass collects the chosen path's payload entries from ``info_bit_store``, which
+holds the decode's bits until ``crc_done``, so no path's payload is kept in the check
+itself. Both passes and the choice fit in ``K_CRC``.
+
 Metric loop
 -----------
 

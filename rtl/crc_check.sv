@@ -24,17 +24,25 @@ module crc_check
 );
 
   localparam int ENTRIES = 164;
-  localparam int PAIRS = ENTRIES / 2;
+  localparam int QUADS = ENTRIES / 4;
   localparam int PAYLOAD_BITS = 140;
-  localparam int PAYLOAD_PAIRS = payload_pairs();
-  localparam int PAYLOAD_ENTRIES = 2 * PAYLOAD_PAIRS;
+  localparam int PAYLOAD_QUADS = payload_quads();
+  localparam int PAYLOAD_ENTRIES = 4 * PAYLOAD_QUADS;
   localparam int GROUPS = (ENTRIES + 15) / 16;
-  localparam int PAIR_WIDTH = 2 * (8 + 24);
-  localparam logic [PAIRS*PAIR_WIDTH-1:0] PAIR_TABLE = pair_table();
+  localparam int QUAD_WIDTH = 4 * (8 + 24);
+  localparam logic [QUADS*QUAD_WIDTH-1:0] QUAD_TABLE = quad_table();
   localparam logic [23:0] ALL_ONES = 24'hFFFFFF;
 
-  // pairs up to the last payload entry, the entries above are parity only
-  function automatic int payload_pairs();
+  // steps after crc_start: the syndrome pass reads quads 0 to 40 from step 1, the path is
+  // chosen at step 43, and the payload pass reads the chosen path's quads from step 45
+  localparam int SYNDROME_LAST = QUADS;
+  localparam int CHOOSE_STEP = QUADS + 2;
+  localparam int PAYLOAD_FIRST = CHOOSE_STEP + 2;
+  localparam int PAYLOAD_LAST = PAYLOAD_FIRST + PAYLOAD_QUADS - 1;
+  localparam int LAST_STEP = 83;
+
+  // quads up to the last payload entry, the entries above are parity only
+  function automatic int payload_quads();
     int last;
     last = 0;
     for (int m = 0; m < ENTRIES; m++) begin
@@ -42,13 +50,13 @@ module crc_check
         last = m;
       end
     end
-    return last / 2 + 1;
+    return last / 4 + 1;
   endfunction
 
-  // word of a pair: {weight 1, position 1, weight 0, position 0}
+  // word of a quad: {weight 3, position 3, .., weight 0, position 0}
   // the c bit of PI_max entry m is the coefficient of x^(163 - PI_max[m]) for every K
-  function automatic logic [PAIRS*PAIR_WIDTH-1:0] pair_table();
-    logic [PAIRS*PAIR_WIDTH-1:0] table_bits;
+  function automatic logic [QUADS*QUAD_WIDTH-1:0] quad_table();
+    logic [QUADS*QUAD_WIDTH-1:0] table_bits;
     logic [7:0] position;
     table_bits = '0;
     for (int m = 0; m < ENTRIES; m++) begin
@@ -81,7 +89,7 @@ module crc_check
 
   clock_gate u_payload_gate (
     .clk         (clk),
-    .enable      (rst || payload_shift),
+    .enable      (rst || crc_start || payload_shift),
     .test_enable (test_enable),
     .gated_clock (payload_clock)
   );
@@ -114,7 +122,14 @@ module crc_check
   end
 
   // scan sequence
-  logic [6:0] pair;
+  // The table is read twice: once for the syndromes of all paths, and once more for the
+  // payload of the chosen path, whose bits the information-bit store holds until the
+  // result has left.
+  logic [6:0] step;
+  logic [5:0] quad;
+  logic       reading;
+  logic       payload_pass;
+  logic       choose_now;
   logic       select_now;
   logic       build_pending;
 
@@ -123,140 +138,155 @@ module crc_check
       scanning <= 1'b0;
     end else if (crc_start) begin
       scanning <= !crc_error;
-    end else if (pair == 7'(PAIRS - 1)) begin
+    end else if (step == 7'(LAST_STEP)) begin
       scanning <= 1'b0;
     end
   end
 
   always_ff @(posedge scan_clock) begin
     if (crc_start) begin
-      pair <= '0;
+      step <= 7'd1;
     end else begin
-      pair <= pair + 7'd1;
+      step <= step + 7'd1;
     end
   end
 
+  assign reading = scanning && (step <= 7'(SYNDROME_LAST)
+                                || (step >= 7'(PAYLOAD_FIRST) && step <= 7'(PAYLOAD_LAST)));
+  assign quad = (step >= 7'(PAYLOAD_FIRST)) ? 6'(step - 7'(PAYLOAD_FIRST)) : 6'(step - 7'd1);
   assign busy = scanning || accumulating || select_now || build_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       accumulating <= 1'b0;
       payload_shift <= 1'b0;
+      choose_now <= 1'b0;
       select_now <= 1'b0;
     end else begin
       accumulating <= scanning;
-      payload_shift <= scanning && pair < 7'(PAYLOAD_PAIRS);
-      select_now <= accumulating && !scanning;
+      payload_shift <= reading && step >= 7'(PAYLOAD_FIRST);
+      choose_now <= scanning && step == 7'(CHOOSE_STEP - 1);
+      select_now <= scanning && step == 7'(LAST_STEP);
     end
   end
 
-  // table lookup, two entries a pair
+  // table lookup, four entries a quad
   // The entry is an or of the matching rows. Yosys makes a ROM of an indexed part-select
-  // of the table and moves the pair counter's register to its output, which leaves the
+  // of the table and moves the quad counter's register to its output, which leaves the
   // lane registers without a partner in the RTL comparison.
-  logic [PAIR_WIDTH-1:0] pair_entry;
-  logic [1:0]            lane_valid;
-  logic [1:0][23:0]      lane_weight;
+  logic [QUAD_WIDTH-1:0] quad_entry;
+  logic [3:0]            lane_valid;
+  logic [3:0][23:0]      lane_weight;
 
   always_comb begin
-    pair_entry = '0;
-    for (int m = 0; m < PAIRS; m++) begin
-      if (pair == 7'(m)) begin
-        pair_entry = pair_entry | PAIR_TABLE[m*PAIR_WIDTH +: PAIR_WIDTH];
+    quad_entry = '0;
+    for (int m = 0; m < QUADS; m++) begin
+      if (quad == 6'(m)) begin
+        quad_entry = quad_entry | QUAD_TABLE[m*QUAD_WIDTH +: QUAD_WIDTH];
       end
     end
   end
 
   always_ff @(posedge scan_clock) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      lane_valid[lane] <= scanning && !crc_start && pair_entry[lane*32 +: 8] >= shift;
-      lane_weight[lane] <= pair_entry[lane*32+8 +: 24];
+    payload_pass <= step >= 7'(PAYLOAD_FIRST);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_valid[lane] <= reading && !crc_start && quad_entry[lane*32 +: 8] >= shift;
+      lane_weight[lane] <= quad_entry[lane*32+8 +: 24];
     end
   end
 
   // index of the next information bit, one-hot, as a group of 16 and an offset within it
-  logic [ENTRIES-1:0] info_select;
+  // It starts again at bit 0 for the payload pass.
+  logic [ENTRIES+2:0] info_select;
   logic [GROUPS-1:0]  info_group;
   logic [15:0]        info_offset;
-  logic [1:0]         info_step;
+  logic [2:0]         info_step;
+  logic [31:0]        offset_doubled;
   logic               info_carry;
+  logic [2:0]         lane_offset [4];
 
-  assign info_step = {1'b0, lane_valid[0]} + {1'b0, lane_valid[1]};
-  assign info_carry = (info_step == 2'd1 && info_offset[15])
-                      || (info_step == 2'd2 && (info_offset[14] || info_offset[15]));
+  always_comb begin
+    lane_offset[0] = 3'd0;
+    for (int lane = 1; lane < 4; lane++) begin
+      lane_offset[lane] = lane_offset[lane - 1] + 3'(lane_valid[lane - 1]);
+    end
+  end
+
+  assign info_step = lane_offset[3] + 3'(lane_valid[3]);
+  assign offset_doubled = {info_offset, info_offset} << info_step;
+  assign info_carry = (info_offset >> (5'd16 - 5'(info_step))) != 16'd0;
 
   always_ff @(posedge scan_clock) begin
-    if (crc_start) begin
+    if (crc_start || step == 7'(PAYLOAD_FIRST - 1)) begin
       info_group <= GROUPS'(1);
       info_offset <= 16'd1;
     end else begin
       if (info_carry) begin
         info_group <= {info_group[GROUPS-2:0], 1'b0};
       end
-      case (info_step)
-        2'd1: begin
-          info_offset <= {info_offset[14:0], info_offset[15]};
-        end
-        2'd2: begin
-          info_offset <= {info_offset[13:0], info_offset[15:14]};
-        end
-        default: begin
-        end
-      endcase
+      info_offset <= offset_doubled[31:16];
     end
   end
 
   always_comb begin
+    info_select = '0;
     for (int k = 0; k < ENTRIES; k++) begin
       info_select[k] = info_group[k / 16] && info_offset[k % 16];
     end
   end
 
-  // per path: read two bits, accumulate the syndrome, shift the payload entries
-  // Both are packed. Yosys makes memories of such arrays and merges their ports into wider
-  // words, whose flops then carry the names of other paths.
-  logic [7:0][23:0]                syndrome;
-  logic [7:0][PAYLOAD_ENTRIES-1:0] payload_entries;
-  logic [7:0]                 lane_bit_first;
-  logic [7:0]                 lane_bit_second;
+  // per path: read four bits, accumulate the syndrome
+  // The syndromes are packed. Yosys makes memories of such arrays and merges their ports
+  // into wider words, whose flops then carry the names of other paths.
+  logic [7:0][23:0] syndrome;
+  logic [7:0][3:0]  lane_bit;
 
   for (genvar p = 0; p < 8; p++) begin : g_path
-    logic [ENTRIES-1:0] bits;
-    logic               at_index;
-    logic               after_index;
+    logic [ENTRIES+2:0] bits;
+    logic [3:0]         at_index;
+    logic [3:0]         path_lane_bit;
+    logic [23:0]        weight_sum;
 
-    assign bits = path_bits[p*ENTRIES +: ENTRIES];
-    assign at_index = |(info_select & bits);
-    assign after_index = |(info_select[ENTRIES-2:0] & bits[ENTRIES-1:1]);
-    assign lane_bit_first[p] = lane_valid[0] && at_index;
-    assign lane_bit_second[p] = lane_valid[1] && (lane_valid[0] ? after_index : at_index);
+    assign bits = {3'd0, path_bits[p*ENTRIES +: ENTRIES]};
+
+    always_comb begin
+      for (int d = 0; d < 4; d++) begin
+        at_index[d] = |(info_select & (bits >> d));
+      end
+      weight_sum = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        path_lane_bit[lane] = lane_valid[lane] && at_index[lane_offset[lane]];
+        weight_sum = weight_sum ^ ({24{path_lane_bit[lane]}} & lane_weight[lane]);
+      end
+    end
+
+    assign lane_bit[p] = path_lane_bit;
 
     always_ff @(posedge scan_clock) begin
       if (crc_start) begin
         syndrome[p] <= '0;
-      end else begin
-        syndrome[p] <= syndrome[p] ^ ({24{lane_bit_first[p]}} & lane_weight[0])
-                       ^ ({24{lane_bit_second[p]}} & lane_weight[1]);
+      end else if (!payload_pass) begin
+        syndrome[p] <= syndrome[p] ^ weight_sum;
       end
-    end
-
-    always_ff @(posedge payload_clock) begin
-      payload_entries[p] <= {lane_bit_second[p], lane_bit_first[p],
-                             payload_entries[p][PAYLOAD_ENTRIES-1:2]};
     end
   end
 
-  // remainder of x^K times the 24 leading ones, two steps a cycle
+  // remainder of x^K times the 24 leading ones, four steps a cycle
   logic [23:0] prefix;
-  logic [6:0]  prefix_steps;
+  logic [5:0]  prefix_steps;
 
   always_ff @(posedge scan_clock) begin
     if (crc_start) begin
-      prefix <= crc_k[0] ? times_x(ALL_ONES) : ALL_ONES;
-      prefix_steps <= crc_k[7:1];
-    end else if (prefix_steps != 7'd0) begin
-      prefix <= times_x(times_x(prefix));
-      prefix_steps <= prefix_steps - 7'd1;
+      case (crc_k[1:0])
+        2'd0: prefix <= ALL_ONES;
+        2'd1: prefix <= times_x(ALL_ONES);
+        2'd2: prefix <= times_x(times_x(ALL_ONES));
+        default: prefix <= times_x(times_x(times_x(ALL_ONES)));
+      endcase
+      prefix_steps <= crc_k[7:2];
+    end else if (prefix_steps != 6'd0) begin
+      prefix <= times_x(times_x(times_x(times_x(prefix))));
+      prefix_steps <= prefix_steps - 6'd1;
     end
   end
 
@@ -292,25 +322,35 @@ module crc_check
       select <= '0;
       selected_crc_ok <= 1'b0;
       selected_rnti_ok <= 1'b0;
-    end else if (select_now) begin
+    end else if (choose_now) begin
       select <= (|passing) ? first_passing : first_alive;
       selected_crc_ok <= |passing;
       selected_rnti_ok <= (|passing) || (|(first_alive & path_rnti_ok));
     end
   end
 
-  // payload of the selected path, deinterleaved. PI_max value v goes to bit 139 - v, so a_j
-  // lands at bit A - 1 - j for every A and no shift by 140 - A is needed
+  // payload entries of the chosen path, in table order
+  logic [3:0]                 chosen_bit;
   logic [PAYLOAD_ENTRIES-1:0] selected_entries;
   logic [PAYLOAD_BITS-1:0]    payload;
 
   always_comb begin
-    selected_entries = '0;
+    chosen_bit = '0;
     for (int p = 0; p < 8; p++) begin
-      selected_entries = selected_entries | ({PAYLOAD_ENTRIES{select[p]}} & payload_entries[p]);
+      chosen_bit = chosen_bit | ({4{select[p]}} & lane_bit[p]);
     end
   end
 
+  always_ff @(posedge payload_clock) begin
+    if (crc_start) begin
+      selected_entries <= '0;
+    end else begin
+      selected_entries <= {chosen_bit, selected_entries[PAYLOAD_ENTRIES-1:4]};
+    end
+  end
+
+  // deinterleaved: PI_max value v goes to bit 139 - v, so a_j lands at bit A - 1 - j for
+  // every A and no shift by 140 - A is needed
   always_comb begin
     payload = '0;
     for (int m = 0; m < PAYLOAD_ENTRIES; m++) begin

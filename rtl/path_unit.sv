@@ -81,7 +81,18 @@ module path_unit #(
   localparam logic [2:0] SOURCE_LLR8 = 3'd4;
   localparam logic [2:0] SOURCE_HELD = 3'd5;
 
-  logic              gated_clock;
+  logic              held_clock;
+  logic              write_clock;
+  logic [4:0]        node_clock;
+  logic [3:0]        sign_clock;
+  logic              acc_clock;
+  logic              totals_clock;
+  logic              kept_clock;
+  logic              staged_clock;
+  logic              list_clock;
+  logic              codeword_clock;
+  logic              fork_clock;
+  logic              flip_clock;
 
   // registered controls
   logic              data_valid;
@@ -212,14 +223,76 @@ module path_unit #(
   logic [13:0]       kept_negative;
   logic [13:0]       kept_positive;
 
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (rst || data_valid || step_valid || select_valid || acc_valid || sel_valid
-                  || held_valid || staged_merge || prepare || metric_select || clone_enable
-                  || totals_save || totals_restore),
-    .test_enable (test_enable),
-    .gated_clock (gated_clock)
-  );
+  // clock gates, one for each group of registers that loads together, so that no flop
+  // needs a hold multiplexer
+  logic [4:0] node_load;
+  logic [3:0] sign_load;
+  logic [2:0] sign_step;
+  logic       sign_low;
+  logic [9:0] group_enable;
+  logic [9:0] group_clock;
+
+  always_comb begin
+    node_load[0] = clone_last || (select_valid && select_load && !select_high);
+    node_load[1] = clone_last || (select_valid && select_load && select_high);
+    node_load[2] = clone_last || (step_valid && step_size == 2'd3);
+    node_load[3] = clone_last || (step_valid && step_size == 2'd2);
+    node_load[4] = clone_last || (step_valid && step_size == 2'd1);
+    sign_low = select_valid && select_load && !select_high;
+    sign_step[0] = step_valid && step_size != 2'd0;
+    sign_step[1] = step_valid && step_size[1];
+    sign_step[2] = step_valid && step_size == 2'd3;
+    sign_load[0] = sign_low || sign_step[0];
+    sign_load[1] = sign_low || sign_step[1];
+    sign_load[2] = sign_low || sign_step[2];
+    sign_load[3] = select_valid && select_load && select_high;
+  end
+
+  // select register, write register, accumulator rows, totals, kept totals, staged stream,
+  // selection list, codeword, fork state, flip mask
+  always_comb begin
+    group_enable[9] = data_valid || (step_valid && step_merged);
+    group_enable[8] = select_valid;
+    group_enable[7] = acc_valid;
+    group_enable[6] = held_valid || totals_restore;
+    group_enable[5] = totals_save;
+    group_enable[4] = sel_valid;
+    group_enable[3] = staged_merge;
+    group_enable[2] = staged_merge || clone_enable
+                      || (prepare && (prepare_kind == KIND_SPC || prepare_kind == KIND_ACC));
+    group_enable[1] = prepare || clone_enable;
+    group_enable[0] = metric_select;
+  end
+
+  for (genvar g = 0; g < 10; g++) begin : g_group_gate
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (rst || group_enable[g]),
+      .test_enable (test_enable),
+      .gated_clock (group_clock[g])
+    );
+  end
+
+  assign {held_clock, write_clock, acc_clock, totals_clock, kept_clock, staged_clock, list_clock,
+          codeword_clock, fork_clock, flip_clock} = group_clock;
+
+  for (genvar r = 0; r < 5; r++) begin : g_node_gate
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (rst || node_load[r]),
+      .test_enable (test_enable),
+      .gated_clock (node_clock[r])
+    );
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_sign_gate
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (rst || sign_load[r]),
+      .test_enable (test_enable),
+      .gated_clock (sign_clock[r])
+    );
+  end
 
   // f/g operands: a memory word in its data stage, or the node registers of a register step
   // A word read in the cycle in which its high half is still in the write register takes
@@ -300,13 +373,11 @@ module path_unit #(
     end
   end
 
-  always_ff @(posedge gated_clock) begin
-    if (data_valid || (step_valid && step_merged)) begin
-      for (int q = 0; q < 4; q++) begin
-        held_f[q] <= out_f[q];
-        held_plus[q] <= out_plus[q];
-        held_minus[q] <= out_minus[q];
-      end
+  always_ff @(posedge held_clock) begin
+    for (int q = 0; q < 4; q++) begin
+      held_f[q] <= out_f[q];
+      held_plus[q] <= out_plus[q];
+      held_minus[q] <= out_minus[q];
     end
     if (step_valid && step_merged) begin
       case (step_size)
@@ -315,10 +386,11 @@ module path_unit #(
         default: held_lanes <= 4'b0001;
       endcase
     end
-    if (select_valid) begin
-      for (int q = 0; q < 4; q++) begin
-        write_word[8*q +: 8] <= select_out[q];
-      end
+  end
+
+  always_ff @(posedge write_clock) begin
+    for (int q = 0; q < 4; q++) begin
+      write_word[8*q +: 8] <= select_out[q];
     end
   end
 
@@ -371,44 +443,63 @@ module path_unit #(
   // The sign copies of all four register sizes share one set of lanes. A copy is written by
   // the pass before a special left child and read by that child's last clone, and no other
   // register load comes in between.
-  always_ff @(posedge gated_clock) begin
-    if (clone_last) begin
-      for (int j = 0; j < 8; j++) begin
-        llr8[j] <= (fold && fold_size == 2'd3 && pattern[j]) ? origin_sign[j] : origin_llr8[j];
-      end
-      for (int j = 0; j < 4; j++) begin
-        llr4[j] <= (fold && fold_size == 2'd2 && pattern[j]) ? origin_sign[j] : origin_llr4[j];
-      end
-      for (int j = 0; j < 2; j++) begin
-        llr2[j] <= (fold && fold_size == 2'd1 && pattern[j]) ? origin_sign[j] : origin_llr2[j];
-      end
-      llr1 <= (fold && fold_size == 2'd0 && pattern[0]) ? origin_sign[0] : origin_llr1;
-    end else begin
-      if (select_valid && select_load) begin
-        for (int q = 0; q < 4; q++) begin
-          llr8[4*int'(select_high) + q] <= select_out[q];
-          sign_lane[4*int'(select_high) + q] <= held_minus[q];
-        end
-      end
-      if (step_valid) begin
-        for (int q = 0; q < 4; q++) begin
-          if (step_size == 2'd3) begin
-            llr4[q] <= step_merged ? out_plus[q] : step_out[q];
-            sign_lane[q] <= out_minus[q];
-          end
-        end
-        for (int q = 0; q < 2; q++) begin
-          if (step_size == 2'd2) begin
-            llr2[q] <= step_merged ? out_plus[q] : step_out[q];
-            sign_lane[q] <= out_minus[q];
-          end
-        end
-        if (step_size == 2'd1) begin
-          llr1 <= step_merged ? out_plus[0] : step_out[0];
-          sign_lane[0] <= out_minus[0];
-        end
+  for (genvar j = 0; j < 8; j++) begin : g_llr8
+    logic signed [7:0] lane;
+
+    always_ff @(posedge node_clock[j / 4]) begin
+      if (clone_last) begin
+        lane <= (fold && fold_size == 2'd3 && pattern[j]) ? origin_sign[j] : origin_llr8[j];
+      end else begin
+        lane <= select_out[j % 4];
       end
     end
+
+    assign llr8[j] = lane;
+  end
+
+  always_ff @(posedge node_clock[2]) begin
+    for (int j = 0; j < 4; j++) begin
+      if (clone_last) begin
+        llr4[j] <= (fold && fold_size == 2'd2 && pattern[j]) ? origin_sign[j] : origin_llr4[j];
+      end else begin
+        llr4[j] <= step_merged ? out_plus[j] : step_out[j];
+      end
+    end
+  end
+
+  always_ff @(posedge node_clock[3]) begin
+    for (int j = 0; j < 2; j++) begin
+      if (clone_last) begin
+        llr2[j] <= (fold && fold_size == 2'd1 && pattern[j]) ? origin_sign[j] : origin_llr2[j];
+      end else begin
+        llr2[j] <= step_merged ? out_plus[j] : step_out[j];
+      end
+    end
+  end
+
+  always_ff @(posedge node_clock[4]) begin
+    if (clone_last) begin
+      llr1 <= (fold && fold_size == 2'd0 && pattern[0]) ? origin_sign[0] : origin_llr1;
+    end else begin
+      llr1 <= step_merged ? out_plus[0] : step_out[0];
+    end
+  end
+
+  // sign-1 lanes 0, 1, 2 and 3, and 4 to 7 each have a gate
+  for (genvar j = 0; j < 8; j++) begin : g_sign
+    localparam int GATE = (j < 2) ? j : ((j < 4) ? 2 : 3);
+
+    logic signed [7:0] lane;
+
+    always_ff @(posedge sign_clock[GATE]) begin
+      if (j < 4 && sign_step[(GATE < 2) ? GATE : 2]) begin
+        lane <= out_minus[j % 4];
+      end else begin
+        lane <= held_minus[j % 4];
+      end
+    end
+
+    assign sign_lane[j] = lane;
   end
 
   always_ff @(posedge clk) begin
@@ -484,34 +575,35 @@ module path_unit #(
   logic [10:0] held_negative [2];
   logic [10:0] held_positive [2];
 
-  always_ff @(posedge gated_clock) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       held_valid <= 1'b0;
     end else begin
       held_valid <= acc_valid;
     end
-    if (acc_valid) begin
-      logic [10:0] negative [10];
-      logic [10:0] positive [10];
-      logic [3:0]  negatives;
-      logic [7:0]  lanes;
-      lanes = source_lanes(acc_source);
-      negatives = 4'd0;
-      for (int j = 0; j < 8; j++) begin
-        logic signed [7:0] value;
-        value = source_value(acc_source, j, acc_in[j % 4]);
-        negative[j] = (lanes[j] && value[7]) ? {4'd0, ~value[6:0]} : 11'd0;
-        positive[j] = (lanes[j] && !value[7]) ? {4'd0, value[6:0]} : 11'd0;
-        negatives = negatives + {3'd0, lanes[j] && value[7]};
-      end
-      negative[8] = {7'd0, negatives};
-      negative[9] = 11'd0;
-      positive[8] = 11'd0;
-      positive[9] = 11'd0;
-      {held_negative[0], held_negative[1]} <= carry_save(negative);
-      {held_positive[0], held_positive[1]} <= carry_save(positive);
-      held_first <= acc_first;
+  end
+
+  always_ff @(posedge acc_clock) begin
+    logic [10:0] negative [10];
+    logic [10:0] positive [10];
+    logic [3:0]  negatives;
+    logic [7:0]  lanes;
+    lanes = source_lanes(acc_source);
+    negatives = 4'd0;
+    for (int j = 0; j < 8; j++) begin
+      logic signed [7:0] value;
+      value = source_value(acc_source, j, acc_in[j % 4]);
+      negative[j] = (lanes[j] && value[7]) ? {4'd0, ~value[6:0]} : 11'd0;
+      positive[j] = (lanes[j] && !value[7]) ? {4'd0, value[6:0]} : 11'd0;
+      negatives = negatives + {3'd0, lanes[j] && value[7]};
     end
+    negative[8] = {7'd0, negatives};
+    negative[9] = 11'd0;
+    positive[8] = 11'd0;
+    positive[9] = 11'd0;
+    {held_negative[0], held_negative[1]} <= carry_save(negative);
+    {held_positive[0], held_positive[1]} <= carry_save(positive);
+    held_first <= acc_first;
   end
 
   logic [13:0] sum_negative;
@@ -530,45 +622,44 @@ module path_unit #(
     saturate = (total[13:12] != 2'd0) ? 12'hfff : total[11:0];
   endfunction
 
-  always_ff @(posedge gated_clock) begin
+  always_ff @(posedge totals_clock) begin
     if (held_valid) begin
       total_negative <= sum_negative;
       total_positive <= sum_positive;
-    end else if (totals_restore) begin
+    end else begin
       total_negative <= kept_negative;
       total_positive <= kept_positive;
     end
   end
 
   // totals of the checkpoint node, which the resumed decode may treat as rate-0 or repetition
-  always_ff @(posedge gated_clock) begin
-    if (totals_save) begin
-      kept_negative <= total_negative;
-      kept_positive <= total_positive;
-    end
+  always_ff @(posedge kept_clock) begin
+    kept_negative <= total_negative;
+    kept_positive <= total_positive;
   end
 
   // least-reliable selection: the stream's magnitudes and hard decisions are staged, then
   // merged into the sorted list of the eight least reliable positions
-  always_ff @(posedge gated_clock) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       staged_merge <= 1'b0;
     end else begin
       staged_merge <= sel_valid;
     end
-    if (sel_valid) begin
-      for (int j = 0; j < 8; j++) begin
-        logic signed [7:0] value;
-        value = source_value(sel_source, j, sel_in[j % 4]);
-        staged_magnitude[j] <= absolute(value);
-        staged_hard[j] <= value[7];
-      end
-      staged_valid <= source_lanes(sel_source);
-      staged_register <= (sel_source != SOURCE_SELECT);
-      staged_first <= sel_first;
-      staged_word <= (sel_source == SOURCE_SELECT) ? sel_word : 3'd0;
-      staged_stage <= sel_stage;
+  end
+
+  always_ff @(posedge staged_clock) begin
+    for (int j = 0; j < 8; j++) begin
+      logic signed [7:0] value;
+      value = source_value(sel_source, j, sel_in[j % 4]);
+      staged_magnitude[j] <= absolute(value);
+      staged_hard[j] <= value[7];
     end
+    staged_valid <= source_lanes(sel_source);
+    staged_register <= (sel_source != SOURCE_SELECT);
+    staged_first <= sel_first;
+    staged_word <= (sel_source == SOURCE_SELECT) ? sel_word : 3'd0;
+    staged_stage <= sel_stage;
   end
 
   // A list entry moves back by the new entries of smaller magnitude. A new entry goes
@@ -685,41 +776,51 @@ module path_unit #(
   endfunction
 
   // selection lists and codeword
-  always_ff @(posedge gated_clock) begin
-    if (staged_merge) begin
-      logic        word_parity;
-      for (int s = 0; s < 8; s++) begin
-        logic       taken;
-        logic [6:0] magnitude;
-        logic [4:0] position;
-        logic       hard;
-        taken = 1'b0;
-        magnitude = 7'd0;
-        position = 5'd0;
-        hard = 1'b0;
-        for (int i = 0; i < 8; i++) begin
-          if (old_slot[i][s]) begin
-            taken = 1'b1;
-            magnitude = magnitude | list_magnitude[i];
-            position = position | list_position[i];
-            hard = hard | list_hard[i];
-          end
+  always_ff @(posedge list_clock) begin
+    logic        word_parity;
+    for (int s = 0; s < 8; s++) begin
+      logic       taken;
+      logic [6:0] magnitude;
+      logic [4:0] position;
+      logic       hard;
+      taken = 1'b0;
+      magnitude = 7'd0;
+      position = 5'd0;
+      hard = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        if (old_slot[i][s]) begin
+          taken = 1'b1;
+          magnitude = magnitude | list_magnitude[i];
+          position = position | list_position[i];
+          hard = hard | list_hard[i];
         end
-        for (int j = 0; j < 8; j++) begin
-          if (new_slot[j][s]) begin
-            taken = 1'b1;
-            magnitude = magnitude | staged_magnitude[j];
-            position = position | new_position[j];
-            hard = hard | staged_hard[j];
-          end
-        end
-        list_valid[s] <= taken;
-        list_magnitude[s] <= magnitude;
-        list_position[s] <= position;
-        list_hard[s] <= hard;
       end
-      // a stream word fills the groups of four that repeat its word in the 32 bits, a node
-      // register fills all 32 bits with its node's repeated decisions
+      for (int j = 0; j < 8; j++) begin
+        if (new_slot[j][s]) begin
+          taken = 1'b1;
+          magnitude = magnitude | staged_magnitude[j];
+          position = position | new_position[j];
+          hard = hard | staged_hard[j];
+        end
+      end
+      list_valid[s] <= taken;
+      list_magnitude[s] <= magnitude;
+      list_position[s] <= position;
+      list_hard[s] <= hard;
+    end
+    word_parity = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      if (staged_valid[j]) begin
+        word_parity = word_parity ^ staged_hard[j];
+      end
+    end
+    parity <= (staged_first ? 1'b0 : parity) ^ word_parity;
+  end
+
+  // A stream word fills the groups of four that repeat its word in the 32 bits, a node
+  // register fills all 32 bits with its node's repeated decisions.
+  always_ff @(posedge codeword_clock) begin
+    if (staged_merge) begin
       for (int g = 0; g < 8; g++) begin
         if (staged_register || ((3'(g) & group_mask) == (staged_word & group_mask))) begin
           for (int q = 0; q < 4; q++) begin
@@ -727,24 +828,17 @@ module path_unit #(
           end
         end
       end
-      word_parity = 1'b0;
-      for (int j = 0; j < 8; j++) begin
-        if (staged_valid[j]) begin
-          word_parity = word_parity ^ staged_hard[j];
-        end
-      end
-      parity <= (staged_first ? 1'b0 : parity) ^ word_parity;
     end else if (prepare && prepare_kind == KIND_SPC) begin
       codeword <= codeword ^ ({32{parity}} & replicas(list_position[0], prepare_stage));
     end else if (prepare && prepare_kind == KIND_ACC) begin
       codeword <= 32'd0;
-    end else if (clone_enable) begin
+    end else begin
       codeword <= pattern;
     end
   end
 
   // node kind and size, taken at the prepare of each node
-  always_ff @(posedge gated_clock) begin
+  always_ff @(posedge fork_clock) begin
     if (prepare) begin
       node_kind <= prepare_kind;
       node_stage <= prepare_stage;
@@ -862,10 +956,10 @@ module path_unit #(
   end
 
   // fork index, the first SPC fork is t = 1
-  always_ff @(posedge gated_clock) begin
+  always_ff @(posedge fork_clock) begin
     if (prepare) begin
       fork_index <= {1'b0, first_fork};
-    end else if (clone_enable) begin
+    end else begin
       fork_index <= fork_index + 3'd1;
     end
   end
@@ -875,14 +969,12 @@ module path_unit #(
   // The keep bit of a fork is the hard decision of its position, which no earlier fork of
   // the node has changed. A repetition node's codeword is cleared at its prepare and its
   // whole mask inverted.
-  always_ff @(posedge gated_clock) begin
-    if (metric_select) begin
-      flip_mask <= (node_kind == KIND_ACC) ? 32'hffff_ffff
-                   : replicas(origin_fork_position, node_stage)
-                     | ({32{node_kind == KIND_SPC}} & replicas(origin_least_position, node_stage));
-      flip_keep <= (node_kind != KIND_ACC) && fork_bit;
-      flip_spc <= (node_kind == KIND_SPC);
-    end
+  always_ff @(posedge flip_clock) begin
+    flip_mask <= (node_kind == KIND_ACC) ? 32'hffff_ffff
+                 : replicas(origin_fork_position, node_stage)
+                   | ({32{node_kind == KIND_SPC}} & replicas(origin_least_position, node_stage));
+    flip_keep <= (node_kind != KIND_ACC) && fork_bit;
+    flip_spc <= (node_kind == KIND_SPC);
   end
 
   // costs of the next fork for either decision of this one, and in cycle B those of the
@@ -931,14 +1023,14 @@ module path_unit #(
   assign parent_flip = clone_bit != parent_keep;
   assign pattern = parent_codeword ^ ({32{parent_flip}} & parent_mask);
 
-  always_ff @(posedge gated_clock) begin
+  always_ff @(posedge fork_clock) begin
     if (prepare) begin
       next_up <= prepared_up;
       next_down <= prepared_down;
       next_parity <= prepared_parity;
       next_keep <= prepared_keep;
       parity_kept <= spc_node ? !parity : 1'b1;
-    end else if (clone_enable) begin
+    end else begin
       {next_parity, next_keep, next_down, next_up} <= parent_lookahead ^ {clone_bit, 19'd0};
       parity_kept <= parent_parity_kept ^ (parent_flip && parent_spc);
     end

@@ -3,6 +3,7 @@ module infoset_gen
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       test_enable,
 
   input  logic       head_valid,
   input  logic [3:0] head_log2n,
@@ -249,20 +250,39 @@ module infoset_gen
   assign infoset_enough = remaining_first == 9'd0;
 
   // stage e: information masks
-  logic [511:0] mask_first;
-  logic [511:0] mask_second;
+  // The sixteen positions of a scan step load once in a scan, behind a clock gate of their
+  // own, and every gate opens to clear its positions at the start.
+  logic [511:0]     mask_first;
+  logic [511:0]     mask_second;
+  logic [LANES-1:0] load_first;
+  logic [LANES-1:0] load_second;
 
-  for (genvar i = 0; i < 512; i++) begin : g_mask
-    localparam int STEP = int'(SLOT[i]) / LANES + DEPTH;
-    localparam int LANE = int'(SLOT[i]) % LANES;
-    always_ff @(posedge clk) begin
-      if (rst || start) begin
-        mask_first[i] <= 1'b0;
-        mask_second[i] <= 1'b0;
-      end else if (scan[STEP]) begin
-        mask_first[i] <= mask_first[i] | take_first[LANE];
-        mask_second[i] <= mask_second[i] | take_second[LANE];
+  assign load_first = take_first & {LANES{!(rst || start)}};
+  assign load_second = take_second & {LANES{!(rst || start)}};
+
+  for (genvar c = 0; c < STEPS; c++) begin : g_step
+    logic step_clock;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (rst || start || scan[c + DEPTH]),
+      .test_enable (test_enable),
+      .gated_clock (step_clock)
+    );
+
+    for (genvar j = 0; j < LANES; j++) begin : g_lane
+      localparam int POSITION = int'(ORDER[LANES * c + j]);
+
+      logic first_bit;
+      logic second_bit;
+
+      always_ff @(posedge step_clock) begin
+        first_bit <= load_first[j];
+        second_bit <= load_second[j];
       end
+
+      assign mask_first[POSITION] = first_bit;
+      assign mask_second[POSITION] = second_bit;
     end
   end
 

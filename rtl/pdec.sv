@@ -126,6 +126,7 @@ module pdec (
   infoset_gen u_infoset_gen (
     .clk             (dclk),
     .rst             (rst),
+    .test_enable     (scan_en),
     .head_valid      (head_valid),
     .head_log2n      (head_log2n),
     .head_mode       (head_mode),

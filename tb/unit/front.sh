@@ -7,6 +7,7 @@ mkdir -p "$work"
 
 verilator --binary --timing -j 8 -Wno-fatal -Wno-WIDTH -Wno-UNUSEDPARAM --top-module front_tb \
   -Mdir "$work/obj" -o front_tb \
+  "$root/tb/unit/icg_model.sv" "$root/rtl/clock_gate.sv" \
   "$root/rtl/nr_tables_pkg.sv" "$root/rtl/llr_ingress.sv" "$root/rtl/derate_matcher.sv" \
   "$root/rtl/infoset_gen.sv" "$root/tb/unit/front_tb.sv" > "$work/build.log"
 

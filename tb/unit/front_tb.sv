@@ -175,6 +175,7 @@ module front_tb;
   infoset_gen u_infoset_gen (
     .clk(clk),
     .rst(rst),
+    .test_enable(1'b0),
     .head_valid(head_valid),
     .head_log2n(head_log2n),
     .head_mode(head_mode),

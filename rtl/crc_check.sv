@@ -77,6 +77,7 @@ module crc_check
   logic payload_shift;
   logic output_load;
   logic scan_clock;
+  logic syndrome_clock;
   logic payload_clock;
   logic output_clock;
 
@@ -235,6 +236,14 @@ module crc_check
     end
   end
 
+  // the syndromes load in the syndrome pass only
+  clock_gate u_syndrome_gate (
+    .clk         (clk),
+    .enable      (rst || crc_start || ((scanning || accumulating) && !payload_pass)),
+    .test_enable (test_enable),
+    .gated_clock (syndrome_clock)
+  );
+
   // per path: read four bits, accumulate the syndrome
   // The syndromes are packed. Yosys makes memories of such arrays and merges their ports
   // into wider words, whose flops then carry the names of other paths.
@@ -262,10 +271,10 @@ module crc_check
 
     assign lane_bit[p] = path_lane_bit;
 
-    always_ff @(posedge scan_clock) begin
+    always_ff @(posedge syndrome_clock) begin
       if (crc_start) begin
         syndrome[p] <= '0;
-      end else if (!payload_pass) begin
+      end else begin
         syndrome[p] <= syndrome[p] ^ weight_sum;
       end
     end

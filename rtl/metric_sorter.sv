@@ -1,6 +1,7 @@
 module metric_sorter (
   input  logic           clk,
   input  logic           rst,
+  input  logic           test_enable,
 
   input  logic           metric_init,
   input  logic           metric_select,
@@ -205,15 +206,18 @@ module metric_sorter (
   // origin of each path: the path at the node's first fork from which it descends
   // Only the decisions follow the intermediate forks of a node. Every other path state
   // is copied once, from the origin, in the clone of the node's last fork.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int p = 0; p < 8; p++) begin
-        origin[p] <= 8'd1 << p;
-      end
-    end else if (metric_select) begin
-      for (int k = 0; k < 8; k++) begin
-        origin[k] <= metric_last ? 8'd1 << k : chosen_origin[k];
-      end
+  logic origin_clock;
+
+  clock_gate u_origin_gate (
+    .clk         (clk),
+    .enable      (rst || metric_select),
+    .test_enable (test_enable),
+    .gated_clock (origin_clock)
+  );
+
+  always_ff @(posedge origin_clock) begin
+    for (int k = 0; k < 8; k++) begin
+      origin[k] <= (rst || metric_last) ? 8'd1 << k : chosen_origin[k];
     end
   end
 
@@ -254,12 +258,19 @@ module metric_sorter (
   end
 
   // list state at the checkpoint, normalised, for the resumed decode
-  always_ff @(posedge clk) begin
-    if (metric_save) begin
-      kept_alive <= alive;
-      for (int p = 0; p < 8; p++) begin
-        kept_metric[p] <= path_metric[12*p +: 12];
-      end
+  logic kept_clock;
+
+  clock_gate u_kept_gate (
+    .clk         (clk),
+    .enable      (rst || metric_save),
+    .test_enable (test_enable),
+    .gated_clock (kept_clock)
+  );
+
+  always_ff @(posedge kept_clock) begin
+    kept_alive <= alive;
+    for (int p = 0; p < 8; p++) begin
+      kept_metric[p] <= path_metric[12*p +: 12];
     end
   end
 

@@ -481,6 +481,7 @@ module pdec (
   metric_sorter u_metric_sorter (
     .clk                 (dclk),
     .rst                 (rst),
+    .test_enable         (scan_en),
     .metric_init         (metric_init),
     .metric_select       (metric_select),
     .metric_last         (metric_last),

@@ -284,6 +284,7 @@ module core_tb;
   metric_sorter u_metric_sorter (
     .clk                 (clk),
     .rst                 (rst),
+    .test_enable         (1'b0),
     .metric_init         (metric_init),
     .metric_select       (metric_select),
     .metric_last         (metric_last),

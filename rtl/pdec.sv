@@ -319,6 +319,7 @@ module pdec (
   tree_sequencer u_tree_sequencer (
     .clk                      (dclk),
     .rst                      (rst),
+    .test_enable              (scan_en),
     .cand_valid               (cand_valid),
     .cand_slot                (cand_slot),
     .cand_log2n               (cand_log2n),

@@ -4,6 +4,7 @@ module plan_queue #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_enable,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -35,10 +36,23 @@ module plan_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // each entry loads behind a clock gate of its own
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic             entry_clock;
+    logic [WIDTH-1:0] entry;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (rst || (push && write_pointer == POINTER_BITS'(e))),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= push_data;
     end
+
+    assign entries[e] = entry;
   end
 
   assign head_valid = (count != '0);

@@ -1,6 +1,7 @@
 module tree_sequencer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic        cand_valid,
   input  logic        cand_slot,
@@ -898,6 +899,7 @@ module tree_sequencer (
   ) u_operations (
     .clk        (clk),
     .rst        (rst || root_start || first_end),
+    .test_enable (test_enable),
     .push       (op_push),
     .push_data  (op_record),
     .pop        (op_pop),
@@ -1377,6 +1379,7 @@ module tree_sequencer (
   ) u_steps (
     .clk        (clk),
     .rst        (rst || root_start || first_end),
+    .test_enable (test_enable),
     .push       (step_push && apply || (plan_state == PLAN_REREAD)),
     .push_data  (step_record),
     .pop        (step_pop),
@@ -1402,6 +1405,7 @@ module tree_sequencer (
   ) u_acc_feeds (
     .clk        (clk),
     .rst        (rst || root_start || first_end),
+    .test_enable (test_enable),
     .push       (feed_push && apply && feed_record.acc),
     .push_data  (feed_record),
     .pop        (acc_feed_pop),
@@ -1416,6 +1420,7 @@ module tree_sequencer (
   ) u_sel_feeds (
     .clk        (clk),
     .rst        (rst || root_start || first_end),
+    .test_enable (test_enable),
     .push       (feed_push && apply && !feed_record.acc),
     .push_data  (feed_record),
     .pop        (sel_feed_pop),
@@ -1432,6 +1437,7 @@ module tree_sequencer (
   ) u_metrics (
     .clk        (clk),
     .rst        (rst || root_start || first_end),
+    .test_enable (test_enable),
     .push       (metric_push && apply),
     .push_data  (metric_record),
     .pop        (metric_pop),

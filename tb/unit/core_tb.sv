@@ -122,6 +122,7 @@ module core_tb;
   tree_sequencer u_tree_sequencer (
     .clk                      (clk),
     .rst                      (rst),
+    .test_enable              (1'b0),
     .cand_valid               (cand_valid),
     .cand_slot                (1'b0),
     .cand_log2n               (cand_log2n),

@@ -3,6 +3,7 @@ module derate_matcher
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic        beat_valid,
   output logic        beat_ready,
@@ -178,10 +179,17 @@ module derate_matcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid && beat_ready) begin
-      beat_buffer <= beat_data;
-    end
+  logic beat_clock;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (rst || (beat_valid && beat_ready)),
+    .test_enable (test_enable),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_buffer <= beat_data;
   end
 
   // read issue; the decoder's reads have priority and stall repetition sums
@@ -206,14 +214,21 @@ module derate_matcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s1_write <= write_ok;
-      s1_add <= s0_add;
-      s1_address <= {slot, s0_word};
-      s1_high <= pattern[4];
-      s1_data <= s0_data;
-    end
+  logic s1_clock;
+
+  clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (rst || advance),
+    .test_enable (test_enable),
+    .gated_clock (s1_clock)
+  );
+
+  always_ff @(posedge s1_clock) begin
+    s1_write <= write_ok;
+    s1_add <= s0_add;
+    s1_address <= {slot, s0_word};
+    s1_high <= pattern[4];
+    s1_data <= s0_data;
   end
 
   // repetition sum, with the stored half registered straight from the read port

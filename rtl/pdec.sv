@@ -168,6 +168,7 @@ module pdec (
   derate_matcher u_derate_matcher (
     .clk                   (dclk),
     .rst                   (rst),
+    .test_enable           (scan_en),
     .beat_valid            (beat_valid),
     .beat_ready            (beat_ready),
     .beat_first            (beat_first),

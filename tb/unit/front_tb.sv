@@ -126,6 +126,7 @@ module front_tb;
   derate_matcher u_derate_matcher (
     .clk(clk),
     .rst(rst),
+    .test_enable(1'b0),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
     .beat_first(beat_first),

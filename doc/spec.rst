@@ -667,8 +667,9 @@ Clocks and clock gating
 Clock gates (``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper) switch each group of
 path-unit registers that loads together (19 a path, so that these flops need no hold
 multiplexer), each path's partial sums, the information-bit store, the sorter's origin and
-checkpoint registers, each entry of the sequencer's timed queues, the de-rate-matcher, the
-information-set generator and the CRC unit. Every gate is forced open while its domain is
+checkpoint registers, each stage of the pointer table and its checkpoint copy, each entry
+of the sequencer's timed queues, the de-rate-matcher, the information-set generator and the
+CRC unit. Every gate is forced open while its domain is
 in reset. This makes sure that every gated flop sees the reset, whatever state the enable
 logic was in when the reset arrived. The gates are also open while ``scan_en`` is 1.
 

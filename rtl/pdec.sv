@@ -470,6 +470,7 @@ module pdec (
   pointer_table u_pointer_table (
     .clk            (dclk),
     .rst            (rst),
+    .test_enable    (scan_en),
     .set_enable     (pointer_set_enable),
     .set_stage      (pointer_set_stage),
     .clone_enable   (node_clone),

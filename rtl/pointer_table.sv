@@ -1,6 +1,7 @@
 module pointer_table (
   input  logic           clk,
   input  logic           rst,
+  input  logic           test_enable,
 
   input  logic           set_enable,
   input  logic [3:0]     set_stage,
@@ -29,34 +30,43 @@ module pointer_table (
 
   // The clone of a node's last fork copies each path's pointers from its origin. A stage's
   // pointer is set to the path itself with the first half-word write of the step that
-  // writes it, which always comes after the clone that the step follows.
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  // writes it, which always comes after the clone that the step follows. Each stage's
+  // pointers load behind a clock gate of their own.
+  for (genvar s = 4; s <= 8; s++) begin : g_stage
+    logic       stage_clock;
+    logic       set_here;
+    logic [2:0] column [8];
+    logic [2:0] stage_owner [8];
+
+    assign set_here = set_enable && set_stage == 4'(s);
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (rst || clone_enable || set_here || (restore_enable && !set_enable)),
+      .test_enable (test_enable),
+      .gated_clock (stage_clock)
+    );
+
+    always_comb begin
+      for (int q = 0; q < 8; q++) begin
+        column[q] = stage_owner[q];
+      end
+    end
+
+    always_ff @(posedge stage_clock) begin
       for (int p = 0; p < 8; p++) begin
-        for (int s = 4; s <= 8; s++) begin
-          owner[p][s] <= 3'(p);
+        if (rst || (set_here && !clone_enable)) begin
+          stage_owner[p] <= 3'(p);
+        end else if (clone_enable) begin
+          stage_owner[p] <= origin_of(origin_select[8*p +: 8], column);
+        end else begin
+          stage_owner[p] <= kept_owner[p][s];
         end
       end
-    end else if (clone_enable) begin
-      for (int s = 4; s <= 8; s++) begin
-        logic [2:0] column [8];
-        for (int q = 0; q < 8; q++) begin
-          column[q] = owner[q][s];
-        end
-        for (int p = 0; p < 8; p++) begin
-          owner[p][s] <= origin_of(origin_select[8*p +: 8], column);
-        end
-      end
-    end else if (set_enable) begin
-      for (int p = 0; p < 8; p++) begin
-        for (int s = 4; s <= 8; s++) begin
-          if (set_stage == 4'(s)) begin
-            owner[p][s] <= 3'(p);
-          end
-        end
-      end
-    end else if (restore_enable) begin
-      owner <= kept_owner;
+    end
+
+    for (genvar p = 0; p < 8; p++) begin : g_path
+      assign owner[p][s] = stage_owner[p];
     end
   end
 
@@ -67,10 +77,17 @@ module pointer_table (
   end
 
   // pointers at the checkpoint, for the resumed decode
-  always_ff @(posedge clk) begin
-    if (save_enable) begin
-      kept_owner <= owner;
-    end
+  logic kept_clock;
+
+  clock_gate u_kept_gate (
+    .clk         (clk),
+    .enable      (rst || save_enable),
+    .test_enable (test_enable),
+    .gated_clock (kept_clock)
+  );
+
+  always_ff @(posedge kept_clock) begin
+    kept_owner <= owner;
   end
 
   // Owners of the read stage are registered in the read cycle, with a clone of that cycle

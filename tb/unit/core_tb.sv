@@ -272,6 +272,7 @@ module core_tb;
   pointer_table u_pointer_table (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (1'b0),
     .set_enable     (pointer_set_enable),
     .set_stage      (pointer_set_stage),
     .clone_enable   (node_clone),

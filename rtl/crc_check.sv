@@ -196,9 +196,8 @@ module crc_check
     end
   end
 
-  // index of the next information bit, one-hot, as a group of 16 and an offset within it
+  // index of the next information bit, as a one-hot group of 16 and a one-hot offset in it
   // It starts again at bit 0 for the payload pass.
-  logic [ENTRIES+2:0] info_select;
   logic [GROUPS-1:0]  info_group;
   logic [15:0]        info_offset;
   logic [2:0]         info_step;
@@ -229,13 +228,6 @@ module crc_check
     end
   end
 
-  always_comb begin
-    info_select = '0;
-    for (int k = 0; k < ENTRIES; k++) begin
-      info_select[k] = info_group[k / 16] && info_offset[k % 16];
-    end
-  end
-
   // the syndromes load in the syndrome pass only
   clock_gate u_syndrome_gate (
     .clk         (clk),
@@ -250,17 +242,27 @@ module crc_check
   logic [7:0][23:0] syndrome;
   logic [7:0][3:0]  lane_bit;
 
+  // A path's next four bits are read in two steps: the 19 bits from the start of the
+  // index's group of 16, then four of them from the index's offset in the group.
   for (genvar p = 0; p < 8; p++) begin : g_path
-    logic [ENTRIES+2:0] bits;
-    logic [3:0]         at_index;
-    logic [3:0]         path_lane_bit;
-    logic [23:0]        weight_sum;
+    logic [16*GROUPS+18:0] bits;
+    logic [18:0]           window;
+    logic [3:0]            at_index;
+    logic [3:0]            path_lane_bit;
+    logic [23:0]           weight_sum;
 
-    assign bits = {3'd0, path_bits[p*ENTRIES +: ENTRIES]};
+    assign bits = (16*GROUPS+19)'(path_bits[p*ENTRIES +: ENTRIES]);
 
     always_comb begin
+      window = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        window = window | ({19{info_group[g]}} & bits[16*g +: 19]);
+      end
       for (int d = 0; d < 4; d++) begin
-        at_index[d] = |(info_select & (bits >> d));
+        at_index[d] = 1'b0;
+        for (int o = 0; o < 16; o++) begin
+          at_index[d] = at_index[d] | (info_offset[o] & window[o + d]);
+        end
       end
       weight_sum = '0;
       for (int lane = 0; lane < 4; lane++) begin

@@ -669,7 +669,7 @@ path-unit registers that loads together (19 a path, so that these flops need no 
 multiplexer), each path's partial sums, the information-bit store, the sorter's origin and
 checkpoint registers, each stage of the pointer table and its checkpoint copy, each entry
 of the sequencer's timed queues, the de-rate-matcher, the information-set generator and the
-CRC unit. Every gate is forced open while its domain is
+CRC unit, and each entry of the input skid buffer. Every gate is forced open while its domain is
 in reset. This makes sure that every gated flop sees the reset, whatever state the enable
 logic was in when the reset arrived. The gates are also open while ``scan_en`` is 1.
 

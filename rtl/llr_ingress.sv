@@ -3,6 +3,7 @@ module llr_ingress #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
   input  logic        decoder_enable,
 
   input  logic        llr_valid,
@@ -130,13 +131,32 @@ module llr_ingress #(
   assign head_desc = fifo_desc[fifo_read_pointer];
   assign pop = beat_valid & beat_ready;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_data[fifo_write_pointer] <= port_data;
-      fifo_desc[fifo_write_pointer] <= port_desc;
-      fifo_sop[fifo_write_pointer] <= port_sop;
-      fifo_last[fifo_write_pointer] <= push_last;
+  // each entry loads behind a clock gate of its own
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic        entry_clock;
+    logic [95:0] entry_data;
+    logic [56:0] entry_desc;
+    logic        entry_sop;
+    logic        entry_last;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (rst || (push && fifo_write_pointer == 1'(i))),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_data <= port_data;
+      entry_desc <= port_desc;
+      entry_sop <= port_sop;
+      entry_last <= push_last;
     end
+
+    assign fifo_data[i] = entry_data;
+    assign fifo_desc[i] = entry_desc;
+    assign fifo_sop[i] = entry_sop;
+    assign fifo_last[i] = entry_last;
   end
 
   always_ff @(posedge clk) begin

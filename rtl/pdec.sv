@@ -80,6 +80,7 @@ module pdec (
   llr_ingress u_llr_ingress (
     .clk              (dclk),
     .rst              (rst),
+    .test_enable      (scan_en),
     .decoder_enable   (decoder_enable),
     .llr_valid        (llr_valid),
     .llr_ready        (llr_ready),

@@ -89,6 +89,7 @@ module front_tb;
   llr_ingress #(.K_IN(K_IN)) u_llr_ingress (
     .clk(clk),
     .rst(rst),
+    .test_enable(1'b0),
     .decoder_enable(decoder_enable),
     .llr_valid(llr_valid),
     .llr_ready(llr_ready),

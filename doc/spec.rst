@@ -665,13 +665,15 @@ Clocks and clock gating
      - 30 ps, 8 ps
 
 Clock gates (``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper) switch each group of
-path-unit registers that loads together (19 a path, so that these flops need no hold
-multiplexer), each path's partial sums, the information-bit store, the sorter's origin and
-checkpoint registers, each stage of the pointer table and its checkpoint copy, each entry
-of the sequencer's timed queues, the de-rate-matcher, the information-set generator and the
-CRC unit, and each entry of the input skid buffer. Every gate is forced open while its domain is
-in reset. This makes sure that every gated flop sees the reset, whatever state the enable
-logic was in when the reset arrived. The gates are also open while ``scan_en`` is 1.
+``dclk`` registers that loads together, so that these flops need no hold multiplexer. They
+are 19 groups in each path unit, each path's partial sums and information bits, the
+sorter's origin and checkpoint registers, each stage of the pointer table and its
+checkpoint copy, each entry of the sequencer's timed queues and of the input skid buffer,
+the de-rate-matcher's beat buffer and first read stage, each scan step of the information
+masks, and the CRC unit's scan, syndrome, payload and output registers. Every gate is
+forced open while its domain is in reset. This makes sure that every gated flop sees the
+reset, whatever state the enable logic was in when the reset arrived. The gates are also
+open while ``scan_en`` is 1.
 
 Each SRAM's two clock pins (25 fF each) are driven by a clock buffer of their own next to
 the macro, which is a sink of the register tree balanced with the flops. No leaf net of

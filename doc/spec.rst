@@ -670,7 +670,7 @@ are 19 groups in each path unit, each path's partial sums and information bits, 
 sorter's origin and checkpoint registers, each stage of the pointer table and its
 checkpoint copy, each entry of the sequencer's timed queues and of the input skid buffer,
 the de-rate-matcher's beat buffer and first read stage, each scan step of the information
-masks, and the CRC unit's scan, syndrome, payload and output registers. Every gate is
+masks, and the CRC unit's request, prefix, scan, syndrome, payload and output registers. Every gate is
 forced open while its domain is in reset. This makes sure that every gated flop sees the
 reset, whatever state the enable logic was in when the reset arrived. The gates are also
 open while ``scan_en`` is 1.

@@ -111,15 +111,22 @@ module crc_check
   logic        first_index;
   logic        repeat_result;
 
-  always_ff @(posedge scan_clock) begin
-    if (crc_start) begin
-      shift <= 8'(ENTRIES) - crc_k;
-      rnti <= crc_rnti;
-      tag <= crc_tag;
-      error <= crc_error;
-      first_index <= crc_index && !crc_error;
-      repeat_result <= crc_repeat || crc_error;
-    end
+  logic request_clock;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (rst || crc_start),
+    .test_enable (test_enable),
+    .gated_clock (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    shift <= 8'(ENTRIES) - crc_k;
+    rnti <= crc_rnti;
+    tag <= crc_tag;
+    error <= crc_error;
+    first_index <= crc_index && !crc_error;
+    repeat_result <= crc_repeat || crc_error;
   end
 
   // scan sequence
@@ -285,8 +292,16 @@ module crc_check
   // remainder of x^K times the 24 leading ones, four steps a cycle
   logic [23:0] prefix;
   logic [5:0]  prefix_steps;
+  logic        prefix_clock;
 
-  always_ff @(posedge scan_clock) begin
+  clock_gate u_prefix_gate (
+    .clk         (clk),
+    .enable      (rst || crc_start || prefix_steps != 6'd0),
+    .test_enable (test_enable),
+    .gated_clock (prefix_clock)
+  );
+
+  always_ff @(posedge prefix_clock) begin
     if (crc_start) begin
       case (crc_k[1:0])
         2'd0: prefix <= ALL_ONES;
@@ -295,7 +310,7 @@ module crc_check
         default: prefix <= times_x(times_x(times_x(ALL_ONES)));
       endcase
       prefix_steps <= crc_k[7:2];
-    end else if (prefix_steps != 6'd0) begin
+    end else begin
       prefix <= times_x(times_x(times_x(times_x(prefix))));
       prefix_steps <= prefix_steps - 6'd1;
     end

@@ -665,15 +665,36 @@ Clocks and clock gating
      - 30 ps, 8 ps
 
 Clock gates (``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper) switch each group of
-``dclk`` registers that loads together, so that these flops need no hold multiplexer. They
-are 19 groups in each path unit, each path's partial sums and information bits, the
-sorter's origin and checkpoint registers, each stage of the pointer table and its
-checkpoint copy, each entry of the sequencer's timed queues and of the input skid buffer,
-the de-rate-matcher's beat buffer and first read stage, each scan step of the information
-masks, and the CRC unit's request, prefix, scan, syndrome, payload and output registers. Every gate is
-forced open while its domain is in reset. This makes sure that every gated flop sees the
-reset, whatever state the enable logic was in when the reset arrived. The gates are also
-open while ``scan_en`` is 1.
+``dclk`` registers that loads together, so that these flops need no hold multiplexer. Every
+gate is forced open while its domain is in reset. This makes sure that every gated flop
+sees the reset, whatever state the enable logic was in when the reset arrived. The gates
+are also open while ``scan_en`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gated register groups
+   * - ``path_unit`` (8)
+     - select register, write register, each node register and sign-1 lane group,
+       accumulator rows, totals, kept totals, staged stream, selection list, codeword,
+       fork state, flip mask (19 a path)
+   * - ``partial_sum_array``, ``info_bit_store``
+     - each path's row
+   * - ``metric_sorter``
+     - origin, checkpoint metrics
+   * - ``pointer_table``
+     - each stage's pointers, checkpoint copy
+   * - ``tree_sequencer``
+     - each entry of the timed queues, fetched operation, active metric operation
+   * - ``llr_ingress``
+     - each entry of the skid buffer
+   * - ``derate_matcher``
+     - beat buffer, first read stage
+   * - ``infoset_gen``
+     - each scan step of the information masks
+   * - ``crc_check``
+     - request, prefix, scan, syndromes, payload, output
 
 Each SRAM's two clock pins (25 fF each) are driven by a clock buffer of their own next to
 the macro, which is a sink of the register tree balanced with the flops. No leaf net of

@@ -1121,16 +1121,23 @@ module tree_sequencer (
   time_t fork_span;
   time_t fork_free_span;
 
-  always_ff @(posedge clk) begin
-    if (plan_state == PLAN_FETCH && op_valid) begin
-      plan_time <= latest(term);
-      unit_free <= later(op.child_acc ? acc_early + 12'd2 : '0,
-                         (op.child_sel || op.right_sel) ? sel_early + 12'd2 : '0);
-      // from the first compare to the last information-bit write, which is never before
-      // the cycle after the last clone
-      fork_span <= 12'(2 * int'(op.forks)) + 12'(op_chunks);
-      fork_free_span <= 12'(2 * int'(op.forks)) + ((op_chunks > 3'd2) ? 12'(op_chunks - 3'd2) : 12'd0);
-    end
+  logic fetch_clock;
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (rst || (plan_state == PLAN_FETCH && op_valid)),
+    .test_enable (test_enable),
+    .gated_clock (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock) begin
+    plan_time <= latest(term);
+    unit_free <= later(op.child_acc ? acc_early + 12'd2 : '0,
+                       (op.child_sel || op.right_sel) ? sel_early + 12'd2 : '0);
+    // from the first compare to the last information-bit write, which is never before
+    // the cycle after the last clone
+    fork_span <= 12'(2 * int'(op.forks)) + 12'(op_chunks);
+    fork_free_span <= 12'(2 * int'(op.forks)) + ((op_chunks > 3'd2) ? 12'(op_chunks - 3'd2) : 12'd0);
   end
 
   assign op_pop = (plan_state == PLAN_APPLY && !(step_push && step_full) && !(feed_push && feed_full)
@@ -1700,13 +1707,25 @@ module tree_sequencer (
     end
   end
 
+  logic active_clock;
+
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (rst || fire_metric),
+    .test_enable (test_enable),
+    .gated_clock (active_clock)
+  );
+
+  always_ff @(posedge active_clock) begin
+    active <= metric_head;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || root_start || first_end) begin
       active_valid <= 1'b0;
       metric_count <= 5'd0;
     end else if (fire_metric) begin
       active_valid <= 1'b1;
-      active <= metric_head;
       metric_count <= 5'd0;
     end else if (active_valid) begin
       metric_count <= metric_count + 5'd1;

@@ -140,11 +140,12 @@ module tree_sequencer (
   localparam logic [2:0] SOURCE_HELD = 3'd5;
 
   // Plan times are decode cycles plus BIAS, so that the model's terms below zero stay
-  // positive.
-  localparam int TIME_BITS = 12;
-  localparam logic [TIME_BITS-1:0] BIAS = 12'd4;
-  localparam logic [TIME_BITS-1:0] K_DEND = 12'd2;
-  localparam logic [TIME_BITS-1:0] K_RESTORE = 12'd1;
+  // positive. Eleven bits hold a decode of up to 2,043 cycles, twice the longest of any
+  // valid descriptor, and the decode end is checked against that.
+  localparam int TIME_BITS = 11;
+  localparam logic [TIME_BITS-1:0] BIAS = TIME_BITS'(4);
+  localparam logic [TIME_BITS-1:0] K_DEND = TIME_BITS'(2);
+  localparam logic [TIME_BITS-1:0] K_RESTORE = TIME_BITS'(1);
 
   typedef logic [TIME_BITS-1:0] time_t;
 
@@ -370,9 +371,9 @@ module tree_sequencer (
             crc_start <= 1'b1;
             state <= STATE_CRC_WAIT;
             if (second_pass) begin
-              decode_cycles_second <= {4'd0, decode_length};
+              decode_cycles_second <= 16'(decode_length);
             end else begin
-              decode_cycles_first <= {4'd0, decode_length};
+              decode_cycles_first <= 16'(decode_length);
             end
             if (equal_sizes) begin
               decode_cycles_second <= 16'd0;
@@ -408,6 +409,12 @@ module tree_sequencer (
   end
 
   assign decode_length = plan_end - BIAS + K_DEND;
+
+  always_ff @(posedge clk) begin
+    if (!rst && plan_done) begin
+      time_range: assert (plan_end < time_t'(2040));
+    end
+  end
   assign start_decode = (state == STATE_IDLE && cand_valid && !cand_error) || resume_start;
   assign resume_start = (state == STATE_CRC_WAIT && crc_done && !second_pass && !equal_sizes);
   assign first_end = (state == STATE_DECODE) && decode_end && !second_pass && !equal_sizes;

@@ -93,7 +93,8 @@ module partial_sum_array (
     end
     for (int slot = 1; slot <= 9; slot++) begin
       for (int x = 0; x < (1 << (slot - 1)); x++) begin
-        merge_select[slot_offset(slot) + x] = slot_merge[slot] && high_match[x / 16];
+        merge_select[slot_offset(slot) + x] = slot_merge[slot] && low_match[x % 16]
+                                              && high_match[x / 16];
       end
     end
   end
@@ -164,15 +165,6 @@ module partial_sum_array (
     // a rate-0 node's codeword is zero, so only a clone's merge takes the pattern
     assign codeword = {32{clone_enable}} & beta_pattern[32*p +: 32];
 
-    // the low nibble of the bit index is matched on the codeword, the rest on the slot bits
-    logic [31:0] merge_word;
-
-    always_comb begin
-      for (int v = 0; v < 32; v++) begin
-        merge_word[v] = codeword[v] && low_match[v % 16];
-      end
-    end
-
     always_comb begin
       for (int q = 0; q < 8; q++) begin
         source[q] = copying && select[8*p + q] && (q != p);
@@ -201,9 +193,9 @@ module partial_sum_array (
       end
 
       if (SIZE >= 32) begin : g_wide
-        assign pattern[OFFSET +: SIZE] = {(SIZE / 32){merge_word}};
+        assign pattern[OFFSET +: SIZE] = {(SIZE / 32){codeword}};
       end else begin : g_narrow
-        assign pattern[OFFSET +: SIZE] = merge_word[SIZE-1:0];
+        assign pattern[OFFSET +: SIZE] = codeword[SIZE-1:0];
       end
     end
 

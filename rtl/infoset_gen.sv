@@ -308,11 +308,19 @@ module infoset_gen
   end
 
   // blocks where the two masks differ, for the checkpoint of the first decode
+  // The first size is the larger, and both sets take the most reliable of the same eligible
+  // positions, so the second set lies within the first.
   logic [31:0] block_differs;
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      block_differs[b] = mask_first[16 * b +: 16] != mask_second[16 * b +: 16];
+      block_differs[b] = (mask_first[16 * b +: 16] & ~mask_second[16 * b +: 16]) != 16'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && infoset_ready) begin
+      second_within_first: assert ((mask_second & ~mask_first) == '0);
     end
   end
 

@@ -936,6 +936,12 @@ module pdec_tb;
     load_case(case_name);
     run_each_alone();
     check_counters();
+
+    // first code half erased, the transmitted path at each list index in turn
+    case_name = "erased_half";
+    load_case(case_name);
+    run_each_alone();
+    check_counters();
   endtask
 
   task automatic run_dclk_reset();

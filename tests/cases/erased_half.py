@@ -3,15 +3,25 @@
 `python3 tests/cases/erased_half.py` rewrites the set with the bit-exact model, then reads it
 back and checks it against the model. Run it again whenever the model changes.
 
-Every candidate is sent at E = 1728 with both sizes equal, K from 88 to 95, where the last
-node is an SPC node of 32. The LLRs of the first half of the code are 0, so the list ends with
-eight paths that differ only in erased bits and decode the second half in step, each in its
-own path unit. The payload places the transmitted path at a chosen list index. In the second
-half every position of the last node saturates at 127 except one, whose eight channel LLRs
-are sent with the wrong sign and add up to -126 through the g steps. The parity of the node is
-repaired at that position only, so the CRC passes only if that g output stays at -126. The
-list index runs over 0 to 7 and the position over the four f/g lanes. The payload seeds were
-found by a search over such draws.
+Every candidate is sent at E = 1728 with both sizes equal. The channel LLRs of the first half of
+the code are 0, so the paths that differ only in its information bits decode the second half in
+step, each in its own path unit, and the payload places the transmitted path at a chosen list
+index. Two groups follow.
+
+In the first, K is 88 to 95, the first half holds eight or more information bits, and the last
+node is an SPC node of 32. Every position of that node saturates at 127 except one, whose eight
+channel LLRs are sent with the wrong sign and add up to -126 through the g steps. The parity is
+repaired at that position only, so the CRC passes only if that g output stays at -126. The list
+index runs over 0 to 7 and the position over the four f/g lanes.
+
+In the second, K is 36 or 37, the first half holds one information bit, and the last node is an
+SPC node of 16 entered by the transmitted path and its twin as paths 0 and 1. Its magnitudes are
+47 at positions 0 to 4, 35, 40 and 41 at positions 8 to 10, and 60 elsewhere, and position 4 is
+sent with the wrong sign. Position 4 is the fifth entry of the sorted list after the second word
+and the eighth after the third, whose three smaller values move it back, so only the last fork
+of the node, at the eighth entry, finds the transmitted codeword.
+
+The payload seeds were found by a search over such draws.
 """
 
 import pathlib
@@ -21,20 +31,25 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2]))
 
 from model.decoder import decode_size, derate_match  # noqa: E402
-from model.encoder import polar_codeword  # noqa: E402
+from model.encoder import attach_crc, interleave, polar_codeword  # noqa: E402
 from model.polar import check_descriptor, subblock_index  # noqa: E402
 from model.vectors import Item, make_descriptor, verify_set, write_set  # noqa: E402
 
 NAME = "erased_half"
 E = 1728
+STRONG = 93
 
-# (payload size, seed, position in the last node), list index 0 to 7 in order
-DRAWS = ((64, 42, 12), (65, 15, 13), (66, 305, 30), (67, 762, 15),
-         (68, 212, 8), (69, 889, 17), (70, 225, 22), (71, 465, 19))
+# first group: (payload size, seed, position in the last node), list index 0 to 7 in order
+SATURATION_DRAWS = ((64, 42, 12), (65, 15, 13), (66, 305, 30), (67, 762, 15),
+                    (68, 212, 8), (69, 889, 17), (70, 225, 22), (71, 465, 19))
 
 # aligned channel LLRs of the chosen position: offset in the second half and value
 WRONG = ((0, -16), (128, -16), (64, -16), (192, -15), (32, -16), (160, -16), (96, -16), (224, -15))
-STRONG = 93
+
+# second group: (payload size, seed, list index of the transmitted path)
+LIST_DRAWS = ((12, 2, 0), (12, 1, 1), (13, 1, 0), (13, 4, 1))
+LIST_MAGNITUDES = (47, 47, 47, 47, 47, 60, 60, 60, 35, 40, 41, 60, 60, 60, 60, 60)
+LIST_WRONG = 4
 
 
 def channel_llrs(d, code):
@@ -51,38 +66,68 @@ def channel_llrs(d, code):
     return llrs
 
 
-def draw(tag, a, seed, position):
+def transmitted(tag, a, seed):
     rng = random.Random(seed)
     desc = make_descriptor(tag, rng.getrandbits(16), E, a, a)
     payload = [rng.randint(0, 1) for _ in range(a)]
     code = check_descriptor(desc)
-    x = polar_codeword(payload, desc.rnti, code, code.first)
-    half = code.n // 2
+    return desc, payload, code, polar_codeword(payload, desc.rnti, code, code.first)
+
+
+def second_half(x, magnitude):
+    half = len(x) // 2
+    return [0] * half + [(1 - 2 * x[half + i]) * magnitude[i] for i in range(half)]
+
+
+def saturation_item(tag, a, seed, position):
+    desc, _, code, x = transmitted(tag, a, seed)
 
     # the g step into the last node adds both halves of its parent with beta = 0
     last = code.n - 32
     assert x[last - 32 + position] == 0 and x[last + position] == 0
 
-    magnitude = [STRONG] * half
+    magnitude = [STRONG] * (code.n // 2)
     for offset, value in WRONG:
         magnitude[position + offset] = value
-    d = [0] * half + [(1 - 2 * x[half + i]) * magnitude[i] for i in range(half)]
-    return Item(desc, channel_llrs(d, code)), code
+    return Item(desc, channel_llrs(second_half(x, magnitude), code)), code
+
+
+def list_item(tag, a, seed, index):
+    desc, payload, code, x = transmitted(tag, a, seed)
+
+    # the erased information bit of the first half gives the list index
+    bits = interleave(attach_crc(payload, desc.rnti))
+    positions = [i for i in range(code.n) if code.first.mask[i]]
+    assert [b for p, b in zip(positions, bits) if p < code.n // 2] == [index]
+
+    # each position of the last node adds sixteen channel LLRs, spread evenly
+    magnitude = [STRONG] * (code.n // 2)
+    for k, value in enumerate(LIST_MAGNITUDES):
+        value = -value if k == LIST_WRONG else value
+        for m in range(16):
+            part = abs(value) // 16 + (1 if m < abs(value) % 16 else 0)
+            magnitude[k + 16 * m] = part if value > 0 else -part
+    return Item(desc, channel_llrs(second_half(x, magnitude), code)), code
 
 
 def main():
-    items = []
-    for tag, (a, seed, position) in enumerate(DRAWS):
-        item, code = draw(tag, a, seed, position)
+    built = [saturation_item(tag, *draw) for tag, draw in enumerate(SATURATION_DRAWS)]
+    first = len(built)
+    built += [list_item(first + tag, *draw) for tag, draw in enumerate(LIST_DRAWS)]
+    for tag, (item, code) in enumerate(built):
         channel = derate_match(item.llrs, code.n, code.e, code.mode)
         outcome = decode_size(channel, code.first, item.desc.rnti)
-        assert outcome.crc_ok and outcome.path == tag, (tag, outcome.crc_ok, outcome.path)
-        items.append(item)
+        assert outcome.crc_ok, tag
+        if tag < first:
+            assert outcome.path == tag, (tag, outcome.path)
+    items = [item for item, _ in built]
     beats, results, _ = write_set(NAME, items)
     verify_set(NAME)
-    for item, (a, seed, position) in zip(items, DRAWS):
-        print(f"{NAME}: tag {item.desc.tag}, A {a}, transmitted path {item.desc.tag}, "
-              f"position {position} on lane {position % 4}")
+    for tag, (a, seed, position) in enumerate(SATURATION_DRAWS):
+        print(f"{NAME}: tag {tag}, A {a}, transmitted path {tag}, position {position} "
+              f"on lane {position % 4}")
+    for tag, (a, seed, index) in enumerate(LIST_DRAWS, first):
+        print(f"{NAME}: tag {tag}, A {a}, transmitted path {index}, SPC node of 16")
     passed = sum(1 for r in results if r.crc_ok)
     print(f"{NAME}: {len(items)} candidates, {len(beats)} beats, {len(results)} results "
           f"({passed} crc ok)")

@@ -6,7 +6,7 @@ back and checks it against the model. Run it again whenever the model changes.
 Every candidate is sent at E = 1728 with both sizes equal. The channel LLRs of the first half of
 the code are 0, so the paths that differ only in its information bits decode the second half in
 step, each in its own path unit, and the payload places the transmitted path at a chosen list
-index. Two groups follow.
+index. Three groups follow.
 
 In the first, K is 88 to 95, the first half holds eight or more information bits, and the last
 node is an SPC node of 32. Every position of that node saturates at 127 except one, whose eight
@@ -20,6 +20,14 @@ SPC node of 16 entered by the transmitted path and its twin as paths 0 and 1. It
 sent with the wrong sign. Position 4 is the fifth entry of the sorted list after the second word
 and the eighth after the third, whose three smaller values move it back, so only the last fork
 of the node, at the eighth entry, finds the transmitted codeword.
+
+In the third, K is 45 or 46 and the first half holds two information bits, so four paths
+decode the second half in step. The repetition node at 464 is sent against the transmitted path,
+whose copies then enter the SPC node of 8 at 472 as paths 4 to 7, behind the four copies with the
+other decision. That node has magnitude 4 at positions 0, 5 and 6, with position 5 sent with the
+wrong sign, so both decisions of its first fork cost the same and the candidate index of each
+decision, taken from the hard decision of position 5 in the list, decides which children survive
+the second fork. The transmitted path enters as path 4, 5 or 6.
 
 The payload seeds were found by a search over such draws.
 """
@@ -50,6 +58,13 @@ WRONG = ((0, -16), (128, -16), (64, -16), (192, -15), (32, -16), (160, -16), (96
 LIST_DRAWS = ((12, 2, 0), (12, 1, 1), (13, 1, 0), (13, 4, 1))
 LIST_MAGNITUDES = (47, 47, 47, 47, 47, 60, 60, 60, 35, 40, 41, 60, 60, 60, 60, 60)
 LIST_WRONG = 4
+
+# third group: (payload size, seed, index of the selected path)
+TIE_DRAWS = ((21, 19, 0), (21, 5, 3), (21, 4, 6), (22, 4, 6))
+
+# aligned LLRs of node [448, 480), two levels above the repetition and SPC nodes
+TIE_NODE = (-4, 50, -4, -4, -4, -6, -4, -4, 6, 25, 8, 8, 8, 4, 6, 8,
+            -4, 50, -4, -4, -4, -6, -4, -4, 6, 25, 8, 8, 8, 4, 6, 8)
 
 
 def channel_llrs(d, code):
@@ -110,16 +125,33 @@ def list_item(tag, a, seed, index):
     return Item(desc, channel_llrs(second_half(x, magnitude), code)), code
 
 
+def tie_item(tag, a, seed):
+    desc, _, code, x = transmitted(tag, a, seed)
+
+    # node [448, 480) is the f output of node [448, 512), whose other half saturates, and each
+    # value of node [448, 512) adds four channel LLRs
+    magnitude = [STRONG] * (code.n // 2)
+    for i, value in enumerate(TIE_NODE):
+        for m in range(4):
+            part = abs(value) // 4 + (1 if m < abs(value) % 4 else 0)
+            magnitude[i + 64 * m] = part if value > 0 else -part
+    return Item(desc, channel_llrs(second_half(x, magnitude), code)), code
+
+
 def main():
     built = [saturation_item(tag, *draw) for tag, draw in enumerate(SATURATION_DRAWS)]
     first = len(built)
     built += [list_item(first + tag, *draw) for tag, draw in enumerate(LIST_DRAWS)]
+    third = len(built)
+    built += [tie_item(third + tag, a, seed) for tag, (a, seed, _) in enumerate(TIE_DRAWS)]
     for tag, (item, code) in enumerate(built):
         channel = derate_match(item.llrs, code.n, code.e, code.mode)
         outcome = decode_size(channel, code.first, item.desc.rnti)
         assert outcome.crc_ok, tag
         if tag < first:
             assert outcome.path == tag, (tag, outcome.path)
+        elif tag >= third:
+            assert outcome.path == TIE_DRAWS[tag - third][2], (tag, outcome.path)
     items = [item for item, _ in built]
     beats, results, _ = write_set(NAME, items)
     verify_set(NAME)
@@ -128,6 +160,8 @@ def main():
               f"on lane {position % 4}")
     for tag, (a, seed, index) in enumerate(LIST_DRAWS, first):
         print(f"{NAME}: tag {tag}, A {a}, transmitted path {index}, SPC node of 16")
+    for tag, (a, seed, index) in enumerate(TIE_DRAWS, third):
+        print(f"{NAME}: tag {tag}, A {a}, selected path {index}, tie in the SPC node of 8")
     passed = sum(1 for r in results if r.crc_ok)
     print(f"{NAME}: {len(items)} candidates, {len(beats)} beats, {len(results)} results "
           f"({passed} crc ok)")

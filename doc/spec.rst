@@ -483,14 +483,18 @@ word, four f/g units a path.
      - read
      - the same address to every stage memory, or to the channel buffer for the root
    * - t + ``K_READ``
+     - data
+     - crossbar select by the path's pointer, registered in ``read_crossbar``
+   * - t + ``K_READ`` + ``K_CROSS``
      - f/g
-     - crossbar select by the path's pointer, four f outputs or four g outputs in both
-       signs (``sat(b + a)`` and ``sat(b - a)``), registered
-   * - t + ``K_READ`` + ``K_FG``
+     - four f outputs or four g outputs in both signs (``sat(b + a)`` and
+       ``sat(b - a)``), registered
+   * - t + ``K_READ`` + ``K_CROSS`` + ``K_FG``
      - select (X)
-     - beta from ``partial_sum_array`` picks the sign of each g lane. The selected four
-       LLRs go to the write register, to the accumulators and to the least-reliable
-       selection. A parent of 16 loads the child's registers at the end of this cycle.
+     - beta from ``partial_sum_array``, read in the cycle before (``K_BETA``), picks the
+       sign of each g lane. The selected four LLRs go to the write register, to the
+       accumulators and to the least-reliable selection. A parent of 16 loads the child's
+       registers at the end of this cycle.
    * - X + ``K_WRITE``
      - write
      - half-word write of the stage memory at the end of the cycle
@@ -570,14 +574,16 @@ S is the cycle of a node's last select, X the select stage of a word, t a read c
      - its first read may be in cycle S. The crossbar takes each new path's pointer from
        its parent's entry by the parent index, which is registered at the end of S.
    * - a G step's beta depends on the last fork
-     - the select stage of its first word is at S + 2 at the earliest, when the merged
-       partial sums are registered. The g outputs wait in both signs.
+     - the select stage of its first word is at S + 3 at the earliest, so that beta is
+       read from the partial sums that the clone has merged. The g outputs wait in both
+       signs.
    * - a register step after a fork reads registers that the clone loads
      - it reads in S + 2 at the earliest. A folded G step loads its child at the clone.
-   * - a read of a word that the previous step writes (parent of 32, child of 16)
-     - the read is issued in cycle X of the word, and the path unit forwards the half word
-       from the write register, or in X + 2 or later. It is never issued in X + 1, when the
-       memory would read and write the address at the same edge.
+   * - a read of a word that the previous step writes (a child of 16 or 32 read right
+       after its parent's step)
+     - the read is issued in cycle X of the word, and the crossbar register takes the half
+       word from the path's write register, or in X + 2 or later. It is never issued in
+       X + 1, when the memory would read and write the address at the same edge.
    * - a stream into a unit that still holds the previous node's totals or list
      - the new totals are written after the previous node's first compare, or after its
        rate-0 update has taken them. The new list is written no earlier than the compare
@@ -842,14 +848,14 @@ first read, reached the results through a gate that ANDs a signal with its compl
 Not built yet
 -------------
 
-* The resumed-decode bound. The schedule of this specification gives a full decode of 905
-  cycles at N = 512 and K = 164 (947 with the checkpoint save), a first-result latency of at
-  most 1,073 and a worst resumed decode of 706 cycles (E = 432, A1 = 129, A2 = 131). Of the
-  24,768 pairs of sizes at N = 512, 1,107 resume in more than 660 cycles. All but one have
-  their checkpoint at position 128 or 176, so the resumed decode walks nearly all of a
-  dense tree. For the worst pairs (K2 = 153 or 154, checkpoint at 176) that is 378 read
-  cycles and 102 forks, a floor of 582 cycles, plus about three cycles of pipeline latency
-  at each of its 42 nodes.
+* The resumed-decode bound. The schedule of this specification gives a full decode of 946
+  cycles at N = 512 and K = 164 (988 with the checkpoint save), a first-result latency of at
+  most 1,114 and a worst resumed decode of 741 cycles (E = 432, A1 = 129, A2 = 131). Of the
+  24,768 pairs of sizes at N = 512, 3,009 resume in more than 660 cycles. Most have their
+  checkpoint at position 128 (1,520 pairs), 0 (720) or 176 (448), so the resumed decode
+  walks most of a dense tree. For the worst pairs (K2 = 153 or 154, checkpoint at 176)
+  that is 378 read cycles and 102 forks, a floor of 582 cycles, plus about four cycles of
+  pipeline latency at each of its 42 nodes.
 * A clean routed database. The flow runs to the GDS (``flow/cts.tcl``,
   ``flow/global_route.tcl``, ``flow/detail_route.tcl``, ``flow/finish.tcl``, ``make gds``),
   but the detailed router runs one pass. The last detailed routing (run route-4, on the

@@ -20,7 +20,9 @@ from model.polar import (A_MAX, A_MIN, CRC_LENGTH, MODE_NAMES, VALID_E, Descript
 # pipeline latencies and cycle constants, set from the RTL
 TIMING = {
     "K_READ": 1,
+    "K_CROSS": 1,
     "K_FG": 1,
+    "K_BETA": 1,
     "K_WRITE": 1,
     "K_REG": 1,
     "K_ACC": 2,
@@ -196,7 +198,8 @@ class Walk:
         self.stall = stall
         self.merged = merged_steps(operations, save_index)
         self.folded = {g: f for f, g in self.merged.items()}
-        self.fetch = timing["K_READ"] + timing["K_FG"]
+        self.fg_offset = timing["K_READ"] + timing["K_CROSS"]
+        self.fetch = self.fg_offset + timing["K_FG"]
         start = timing["K_DSTART"]
         self.issue_free = start
         self.select_free = 0
@@ -236,14 +239,14 @@ class Walk:
         # units (other operand +127), low halves first, so that positions arrive in order
         issues = 2 * (first.size // 8)
         t0 = self.issue_free
-        while any(t0 + w + timing["K_READ"] in self.fg_busy for w in range(issues)):
+        while any(t0 + w + self.fg_offset in self.fg_busy for w in range(issues)):
             t0 += 1
         self.occupy(t0, issues)
         self.feed = t0 + issues - 1 + self.fetch
 
     def occupy(self, t0, issues):
         for w in range(issues):
-            self.fg_busy.add(t0 + w + self.timing["K_READ"])
+            self.fg_busy.add(t0 + w + self.fg_offset)
         self.issue_free = t0 + issues
         self.select_free = t0 + issues - 1 + self.fetch + 1
 
@@ -314,7 +317,8 @@ class Walk:
             # the crossbar takes each new path's pointer through its parent index
             low = max(low, self.last_select)
         if step.kind == G_STEP:
-            low = max(low, self.beta_ready - self.fetch)
+            # beta is registered a cycle before the select stage
+            low = max(low, self.beta_ready + timing["K_BETA"] - self.fetch)
         source = self.written.get(step.stage)
         bypass = timing["K_WRITE"] - timing["K_READ"]
         after = timing["K_WRITE"] + 1
@@ -322,7 +326,7 @@ class Walk:
         def allowed(t0):
             for w in range(words):
                 t = t0 + w
-                if t + timing["K_READ"] in self.fg_busy:
+                if t + self.fg_offset in self.fg_busy:
                     return False
                 if source is not None:
                     for x in (source[0][w], source[1][w]):

@@ -236,7 +236,7 @@ module pdec (
   logic        crossbar_channel;
   logic        crossbar_enable;
   logic        data_next;
-  logic        data_next_forward;
+  logic        crossbar_forward;
   logic        data_next_reread;
   logic        data_next_upper;
   logic        step_next;
@@ -348,8 +348,8 @@ module pdec (
     .pointer_set_stage        (pointer_set_stage),
     .crossbar_channel         (crossbar_channel),
     .crossbar_enable          (crossbar_enable),
+    .crossbar_forward         (crossbar_forward),
     .data_next                (data_next),
-    .data_next_forward        (data_next_forward),
     .data_next_reread         (data_next_reread),
     .data_next_upper          (data_next_upper),
     .step_next                (step_next),
@@ -456,11 +456,14 @@ module pdec (
   logic [8*164-1:0]       path_bits;
 
   read_crossbar u_read_crossbar (
+    .clk               (dclk),
     .stage_read_data   (stage_read_data),
     .channel_read_data (channel_read_data),
     .read_channel      (crossbar_channel),
     .read_enable       (crossbar_enable),
+    .read_forward      (crossbar_forward),
     .read_select       (read_select),
+    .write_data        (stage_write_data),
     .path_word         (path_word)
   );
 
@@ -554,7 +557,7 @@ module pdec (
       .rst                   (rst),
       .test_enable           (scan_en),
       .data_next             (data_next),
-      .data_next_forward     (data_next_forward),
+      .data_next_forward     (1'b0),
       .data_next_reread      (data_next_reread),
       .data_next_upper       (data_next_upper),
       .read_word             (path_word[64*p +: 64]),

@@ -35,9 +35,9 @@ module tree_sequencer (
   output logic [3:0]  pointer_set_stage,
   output logic        crossbar_channel,
   output logic        crossbar_enable,
+  output logic        crossbar_forward,
 
   output logic        data_next,
-  output logic        data_next_forward,
   output logic        data_next_reread,
   output logic        data_next_upper,
   output logic        step_next,
@@ -488,6 +488,28 @@ module tree_sequencer (
   logic [3:0]  c_stage;
   logic [8:0]  c_position;
 
+  walk_t       walk_next;
+  op_t         walk_op_next;
+  logic [3:0]  walk_stage_next;
+  logic [8:0]  walk_position_next;
+  logic        walk_second_next;
+  logic        walk_armed_next;
+  logic        walk_enter_next;
+  logic        first_resumed_next;
+  logic [2:0]  node_type_next;
+  logic        right_known_next;
+  logic        right_c_known_next;
+  logic        merge_pending_next;
+  logic        left_rate0_pending_next;
+  logic        fold_pending_next;
+  logic [7:0]  walk_info_next;
+  logic [1:0]  walk_alive_next;
+  logic        c_found_next;
+  logic        c_saved_next;
+  logic [3:0]  c_stage_next;
+  logic [8:0]  c_position_next;
+  logic        right_other_done_next;
+
   // answers of the lookup presented in the cycle before, or the registered ones
   logic [2:0]  left_current_now;
   logic [2:0]  left_other_now;
@@ -513,46 +535,55 @@ module tree_sequencer (
     end
   end
 
-  // Each state presents its lookup in its own cycle, the root's left child already in the
-  // cycle in which the decode starts.
+  // Each state presents its lookup in its own cycle. The request is registered from the
+  // walk's next state, because the type logic of infoset_gen takes most of a cycle.
   assign root_start = start_decode && !resume_start;
 
+  look_t      presented_next;
+  logic       lookup_second_next;
+  logic [3:0] lookup_stage_next;
+  logic [8:0] lookup_position_next;
+
   always_comb begin
-    presented = LOOK_NONE;
-    lookup_second = walk_second;
-    lookup_stage = walk_stage - 4'd1;
-    lookup_position = walk_position;
-    if (root_start) begin
-      presented = LOOK_LEFT;
-      lookup_second = 1'b0;
-      lookup_stage = cand_log2n - 4'd1;
-      lookup_position = 9'd0;
+    presented_next = LOOK_NONE;
+    lookup_second_next = walk_second_next;
+    lookup_stage_next = walk_stage_next - 4'd1;
+    lookup_position_next = walk_position_next;
+    case (walk_next)
+      WALK_ENTER: begin
+        presented_next = LOOK_RIGHT;
+        lookup_stage_next = walk_stage_next;
+      end
+      WALK_LEFT: begin
+        presented_next = LOOK_LEFT;
+      end
+      WALK_LEFT_OTHER: begin
+        presented_next = LOOK_LEFT_OTHER;
+        lookup_second_next = !walk_second_next;
+      end
+      WALK_RIGHT: begin
+        presented_next = LOOK_RIGHT;
+        lookup_position_next = walk_position_next | (9'd1 << (walk_stage_next - 4'd1));
+      end
+      WALK_RIGHT_OTHER: begin
+        presented_next = LOOK_RIGHT_OTHER;
+        lookup_second_next = !walk_second_next;
+        lookup_position_next = walk_position_next | (9'd1 << (walk_stage_next - 4'd1));
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      presented <= LOOK_NONE;
     end else begin
-      case (walk)
-        WALK_ENTER: begin
-          presented = LOOK_RIGHT;
-          lookup_stage = walk_stage;
-        end
-        WALK_LEFT: begin
-          presented = LOOK_LEFT;
-        end
-        WALK_LEFT_OTHER: begin
-          presented = LOOK_LEFT_OTHER;
-          lookup_second = !walk_second;
-        end
-        WALK_RIGHT: begin
-          presented = LOOK_RIGHT;
-          lookup_position = walk_position | (9'd1 << (walk_stage - 4'd1));
-        end
-        WALK_RIGHT_OTHER: begin
-          presented = LOOK_RIGHT_OTHER;
-          lookup_second = !walk_second;
-          lookup_position = walk_position | (9'd1 << (walk_stage - 4'd1));
-        end
-        default: begin
-        end
-      endcase
+      presented <= presented_next;
     end
+    lookup_second <= lookup_second_next;
+    lookup_stage <= lookup_stage_next;
+    lookup_position <= lookup_position_next;
   end
 
   always_ff @(posedge clk) begin
@@ -720,6 +751,149 @@ module tree_sequencer (
 
   assign alive_sum = {2'd0, walk_alive} + {1'b0, op_record.forks};
 
+  // next state of the walk, from which the lookup of the next cycle is registered
+  always_comb begin
+    walk_next = walk;
+    walk_op_next = walk_op;
+    walk_stage_next = walk_stage;
+    walk_position_next = walk_position;
+    walk_second_next = walk_second;
+    walk_armed_next = walk_armed;
+    walk_enter_next = walk_enter;
+    first_resumed_next = first_resumed;
+    node_type_next = node_type;
+    right_known_next = right_known;
+    right_c_known_next = right_c_known;
+    merge_pending_next = merge_pending;
+    left_rate0_pending_next = left_rate0_pending;
+    fold_pending_next = fold_pending;
+    walk_info_next = walk_info;
+    walk_alive_next = walk_alive;
+    c_found_next = c_found;
+    c_saved_next = c_saved;
+    c_stage_next = c_stage;
+    c_position_next = c_position;
+    right_other_done_next = right_other_done;
+    if (root_start) begin
+      // the root's F step; its left child is presented in the next cycle
+      walk_next = WALK_LEFT;
+      walk_op_next = OP_F;
+      walk_stage_next = cand_log2n;
+      walk_position_next = 9'd0;
+      walk_second_next = 1'b0;
+      walk_armed_next = !cand_equal;
+      walk_enter_next = 1'b0;
+      first_resumed_next = 1'b0;
+      walk_info_next = 8'd0;
+      walk_alive_next = 2'd0;
+      right_known_next = 1'b0;
+      merge_pending_next = 1'b0;
+      left_rate0_pending_next = 1'b0;
+      fold_pending_next = 1'b0;
+      c_found_next = 1'b0;
+      c_saved_next = 1'b0;
+    end else if (first_end) begin
+      // the checkpoint node, entered with the smaller set as if its parent's step had ended
+      walk_next = WALK_ENTER;
+      walk_op_next = OP_G;
+      walk_stage_next = resume_stage;
+      walk_position_next = resume_position;
+      walk_second_next = 1'b1;
+      walk_armed_next = 1'b0;
+      walk_enter_next = 1'b1;
+      walk_info_next = resume_info;
+      right_known_next = 1'b0;
+      merge_pending_next = 1'b0;
+      left_rate0_pending_next = 1'b0;
+      fold_pending_next = 1'b0;
+    end else if (state == STATE_GAP) begin
+      walk_next = WALK_IDLE;
+    end else if (walk != WALK_EMIT) begin
+      walk_next = next_look;
+      if (walk == WALK_RIGHT_OTHER) begin
+        right_other_done_next = 1'b1;
+      end
+    end else if (need_right_other && !walk_enter) begin
+      walk_next = WALK_RIGHT_OTHER;
+    end else if (walk_enter) begin
+      walk_enter_next = 1'b0;
+      node_type_next = right_current_now;
+      if (special_node(right_current_now, walk_stage)) begin
+        walk_op_next = OP_NODE;
+        first_resumed_next = 1'b1;
+      end else begin
+        walk_op_next = OP_F;
+        walk_next = WALK_LEFT;
+      end
+    end else if (op_push) begin
+      first_resumed_next = 1'b0;
+      right_other_done_next = 1'b0;
+      if (op_record.save) begin
+        c_saved_next = 1'b1;
+      end
+      case (walk_op)
+        OP_F: begin
+          if (left_is_c || right_is_c) begin
+            walk_armed_next = 1'b0;
+            c_found_next = 1'b1;
+            c_stage_next = child_stage;
+            c_position_next = left_is_c ? walk_position : right_position;
+          end
+          walk_stage_next = child_stage;
+          if (left_special) begin
+            walk_op_next = OP_NODE;
+            node_type_next = left_current_now;
+            right_known_next = 1'b1;
+            right_c_known_next = right_is_c;
+            merge_pending_next = walk_merged;
+            left_rate0_pending_next = left_kind == KIND_RATE0;
+            fold_pending_next = walk_merged && walk_stage <= 4'd4 && left_kind != KIND_RATE0;
+          end else begin
+            walk_next = WALK_LEFT;
+          end
+        end
+        OP_NODE: begin
+          fold_pending_next = 1'b0;
+          walk_info_next = walk_info + {2'd0, op_record.info_bits};
+          walk_alive_next = (alive_sum >= 4'd3) ? 2'd3 : alive_sum[1:0];
+          if (leaf_last) begin
+            walk_op_next = OP_END;
+          end else begin
+            walk_op_next = OP_G;
+            walk_stage_next = up_stage;
+            walk_position_next = up_position;
+            if (!right_known) begin
+              walk_next = WALK_RIGHT;
+            end
+          end
+        end
+        OP_G: begin
+          right_known_next = 1'b0;
+          merge_pending_next = 1'b0;
+          left_rate0_pending_next = 1'b0;
+          if (right_is_c && !right_known) begin
+            walk_armed_next = 1'b0;
+            c_found_next = 1'b1;
+            c_stage_next = child_stage;
+            c_position_next = right_position;
+          end
+          walk_stage_next = child_stage;
+          walk_position_next = right_position;
+          node_type_next = right_current_now;
+          if (right_special) begin
+            walk_op_next = OP_NODE;
+          end else begin
+            walk_op_next = OP_F;
+            walk_next = WALK_LEFT;
+          end
+        end
+        default: begin
+          walk_next = WALK_DONE;
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       walk <= WALK_IDLE;
@@ -743,123 +917,28 @@ module tree_sequencer (
       c_stage <= 4'd4;
       c_position <= 9'd0;
       right_other_done <= 1'b0;
-    end else if (root_start) begin
-      // the root's F step; its left child is presented in this cycle
-      walk <= WALK_RIGHT;
-      walk_op <= OP_F;
-      walk_stage <= cand_log2n;
-      walk_position <= 9'd0;
-      walk_second <= 1'b0;
-      walk_armed <= !cand_equal;
-      walk_enter <= 1'b0;
-      first_resumed <= 1'b0;
-      walk_info <= 8'd0;
-      walk_alive <= 2'd0;
-      right_known <= 1'b0;
-      merge_pending <= 1'b0;
-      left_rate0_pending <= 1'b0;
-      fold_pending <= 1'b0;
-      c_found <= 1'b0;
-      c_saved <= 1'b0;
-    end else if (first_end) begin
-      // the checkpoint node, entered with the smaller set as if its parent's step had ended
-      walk <= WALK_ENTER;
-      walk_op <= OP_G;
-      walk_stage <= resume_stage;
-      walk_position <= resume_position;
-      walk_second <= 1'b1;
-      walk_armed <= 1'b0;
-      walk_enter <= 1'b1;
-      walk_info <= resume_info;
-      right_known <= 1'b0;
-      merge_pending <= 1'b0;
-      left_rate0_pending <= 1'b0;
-      fold_pending <= 1'b0;
-    end else if (state == STATE_GAP) begin
-      walk <= WALK_IDLE;
-    end else if (walk != WALK_EMIT) begin
-      walk <= next_look;
-      if (walk == WALK_RIGHT_OTHER) begin
-        right_other_done <= 1'b1;
-      end
-    end else if (need_right_other && !walk_enter) begin
-      walk <= WALK_RIGHT_OTHER;
-    end else if (walk_enter) begin
-      walk_enter <= 1'b0;
-      node_type <= right_current_now;
-      if (special_node(right_current_now, walk_stage)) begin
-        walk_op <= OP_NODE;
-        first_resumed <= 1'b1;
-      end else begin
-        walk_op <= OP_F;
-        walk <= WALK_LEFT;
-      end
-    end else if (op_push) begin
-      first_resumed <= 1'b0;
-      right_other_done <= 1'b0;
-      if (op_record.save) begin
-        c_saved <= 1'b1;
-      end
-      case (walk_op)
-        OP_F: begin
-          if (left_is_c || right_is_c) begin
-            walk_armed <= 1'b0;
-            c_found <= 1'b1;
-            c_stage <= child_stage;
-            c_position <= left_is_c ? walk_position : right_position;
-          end
-          walk_stage <= child_stage;
-          if (left_special) begin
-            walk_op <= OP_NODE;
-            node_type <= left_current_now;
-            right_known <= 1'b1;
-            right_c_known <= right_is_c;
-            merge_pending <= walk_merged;
-            left_rate0_pending <= left_kind == KIND_RATE0;
-            fold_pending <= walk_merged && walk_stage <= 4'd4 && left_kind != KIND_RATE0;
-          end else begin
-            walk <= WALK_LEFT;
-          end
-        end
-        OP_NODE: begin
-          fold_pending <= 1'b0;
-          walk_info <= walk_info + {2'd0, op_record.info_bits};
-          walk_alive <= (alive_sum >= 4'd3) ? 2'd3 : alive_sum[1:0];
-          if (leaf_last) begin
-            walk_op <= OP_END;
-          end else begin
-            walk_op <= OP_G;
-            walk_stage <= up_stage;
-            walk_position <= up_position;
-            if (!right_known) begin
-              walk <= WALK_RIGHT;
-            end
-          end
-        end
-        OP_G: begin
-          right_known <= 1'b0;
-          merge_pending <= 1'b0;
-          left_rate0_pending <= 1'b0;
-          if (right_is_c && !right_known) begin
-            walk_armed <= 1'b0;
-            c_found <= 1'b1;
-            c_stage <= child_stage;
-            c_position <= right_position;
-          end
-          walk_stage <= child_stage;
-          walk_position <= right_position;
-          node_type <= right_current_now;
-          if (right_special) begin
-            walk_op <= OP_NODE;
-          end else begin
-            walk_op <= OP_F;
-            walk <= WALK_LEFT;
-          end
-        end
-        default: begin
-          walk <= WALK_DONE;
-        end
-      endcase
+    end else begin
+      walk <= walk_next;
+      walk_op <= walk_op_next;
+      walk_stage <= walk_stage_next;
+      walk_position <= walk_position_next;
+      walk_second <= walk_second_next;
+      walk_armed <= walk_armed_next;
+      walk_enter <= walk_enter_next;
+      first_resumed <= first_resumed_next;
+      node_type <= node_type_next;
+      right_known <= right_known_next;
+      right_c_known <= right_c_known_next;
+      merge_pending <= merge_pending_next;
+      left_rate0_pending <= left_rate0_pending_next;
+      fold_pending <= fold_pending_next;
+      walk_info <= walk_info_next;
+      walk_alive <= walk_alive_next;
+      c_found <= c_found_next;
+      c_saved <= c_saved_next;
+      c_stage <= c_stage_next;
+      c_position <= c_position_next;
+      right_other_done <= right_other_done_next;
     end
   end
 
@@ -926,6 +1005,7 @@ module tree_sequencer (
   time_t       select_early;
   time_t       fg_memory_last;
   time_t       ban4;
+  time_t       ban5;
   time_t       register_ready [4];
   time_t       hold;
   time_t       pass_feed;
@@ -998,11 +1078,12 @@ module tree_sequencer (
   endfunction
 
   // The registers hold these offsets already: acc_early and sel_early are the units' free
-  // cycles less 3, last_late the last select plus 2, feed_late2 and feed_late3 the feed
+  // cycles less 4, last_late the last select plus 2, feed_late2 and feed_late3 the feed
   // cycle plus 2 and 3. fork_free is the later of the sorter's free cycle and the cycle two
   // before the last information-bit write, and a resumed decode starts it at its first
-  // clone less 2. Terms that never bind are left out: the select stage less 2 is never later
-  // than the free read, and beta comes with the last select.
+  // clone less 2. Terms that never bind are left out: the select stage less 3 is never later
+  // than the free read, and beta, read a cycle before the select stage, comes with the last
+  // select.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       term[i] = '0;
@@ -1028,7 +1109,7 @@ module tree_sequencer (
       term[1] = fork_free;
       term[2] = metrics_ready;
     end
-    save_start = later(later(issue_free, select_early + 12'd2), metrics_ready);
+    save_start = later(later(issue_free, select_early + 12'd3), metrics_ready);
   end
 
   always_ff @(posedge clk) begin
@@ -1122,8 +1203,8 @@ module tree_sequencer (
   always_ff @(posedge clk) begin
     if (plan_state == PLAN_FETCH && op_valid) begin
       plan_time <= latest(term);
-      unit_free <= later(op.child_acc ? acc_early + 12'd2 : '0,
-                         (op.child_sel || op.right_sel) ? sel_early + 12'd2 : '0);
+      unit_free <= later(op.child_acc ? acc_early + 12'd3 : '0,
+                         (op.child_sel || op.right_sel) ? sel_early + 12'd3 : '0);
       // from the first compare to the last information-bit write, which is never before
       // the cycle after the last clone
       fork_span <= 12'(2 * int'(op.forks)) + 12'(op_chunks);
@@ -1152,13 +1233,23 @@ module tree_sequencer (
   time_t      last_compare;
   logic [2:0] register_source;
 
+  // A child of 16 read right after its parent's step waits for the read that forwards the
+  // high half (ban4 less 1), and a child of 16 or 32 skips the cycle in which a read would
+  // meet its parent's write of the same word. A register step skips the f/g cycles of the
+  // memory step before it.
   always_comb begin
     start = plan_time;
-    if (op_memory && op.stage == 4'd4 && plan_time == ban4) begin
+    if (op_memory && op.stage == 4'd4 && (plan_time == ban4 || plan_time + 12'd2 == ban4)) begin
+      start = plan_time + 12'd1;
+    end
+    if (op_memory && op.stage == 4'd5 && plan_time == ban5) begin
       start = plan_time + 12'd1;
     end
     if (op_register && plan_time == fg_memory_last) begin
       start = plan_time + 12'd1;
+    end
+    if (op_register && plan_time + 12'd1 == fg_memory_last) begin
+      start = plan_time + 12'd2;
     end
     forward = op_memory && op.stage == 4'd4 && start + 12'd1 == ban4;
     ready = start + 12'd1;
@@ -1225,9 +1316,10 @@ module tree_sequencer (
   always_ff @(posedge clk) begin
     if (root_start || first_end) begin
       issue_free <= BIAS + 12'd1;
-      select_early <= BIAS - 12'd2;
+      select_early <= BIAS - 12'd3;
       fg_memory_last <= '0;
       ban4 <= '0;
+      ban5 <= '0;
       for (int s = 0; s < 4; s++) begin
         register_ready[s] <= BIAS;
       end
@@ -1243,8 +1335,8 @@ module tree_sequencer (
       fork_free <= later(BIAS + 12'd1, BIAS - 12'd1 + (first_end ? 12'(restore_cycles) : 12'd0));
       update_free <= BIAS + 12'd1;
       metrics_ready <= BIAS;
-      acc_early <= BIAS - 12'd3;
-      sel_early <= BIAS - 12'd3;
+      acc_early <= BIAS - 12'd4;
+      sel_early <= BIAS - 12'd4;
       plan_end <= BIAS + 12'd1;
       plan_done <= 1'b0;
       saved <= 1'b0;
@@ -1272,34 +1364,37 @@ module tree_sequencer (
     end else if (plan_state == PLAN_REREAD) begin
       // a rate-1 or SPC checkpoint node of the smaller set: its words read twice from region A
       reread_done <= 1'b1;
-      fg_memory_last <= issue_free + (op_words << 1);
+      fg_memory_last <= issue_free + (op_words << 1) + 12'd1;
       issue_free <= issue_free + (op_words << 1);
       select_early <= issue_free + (op_words << 1);
-      feed_late2 <= issue_free + (op_words << 1) + 12'd3;
-      feed_late3 <= issue_free + (op_words << 1) + 12'd4;
+      feed_late2 <= issue_free + (op_words << 1) + 12'd4;
+      feed_late3 <= issue_free + (op_words << 1) + 12'd5;
     end else if (apply) begin
       if (op_memory) begin
         issue_free <= start + op_words;
         select_early <= start + op_words;
-        fg_memory_last <= start + op_words;
-        feed_late2 <= start + op_words + 12'd3;
-        feed_late3 <= start + op_words + 12'd4;
+        fg_memory_last <= start + op_words + 12'd1;
+        feed_late2 <= start + op_words + 12'd4;
+        feed_late3 <= start + op_words + 12'd5;
         if (op.stage >= 4'd5) begin
           if (op.stage == 4'd5) begin
-            ban4 <= start + 12'd5;
+            ban4 <= start + 12'd6;
+          end
+          if (op.stage == 4'd6) begin
+            ban5 <= start + 12'd8;
           end
           if (region_b) begin
             stage_b[op.stage - 4'd1] <= 1'b1;
           end
         end else begin
-          register_ready[3] <= start + op_words + 12'd2;
+          register_ready[3] <= start + op_words + 12'd3;
         end
         if (op.merged) begin
-          hold <= start + op_words + 12'd2;
-          pass_feed <= start + op_words + 12'd1;
+          hold <= start + op_words + 12'd3;
+          pass_feed <= start + op_words + 12'd2;
         end
         if (op.c_acc) begin
-          totals_time <= start + op_words + 12'd3;
+          totals_time <= start + op_words + 12'd4;
           totals_planned <= 1'b1;
         end
       end
@@ -1323,7 +1418,7 @@ module tree_sequencer (
         end
       end
       if (op_rate0) begin
-        acc_early <= start - 12'd3;
+        acc_early <= start - 12'd4;
         update_free <= start + 12'd3;
         metrics_ready <= start + 12'd3;
         plan_end <= later(plan_end, start + 12'd3);
@@ -1337,9 +1432,9 @@ module tree_sequencer (
         beta_early <= last_compare + 12'd1;
         plan_end <= later(plan_end, start + fork_span);
         if (op_accumulators) begin
-          acc_early <= start - 12'd3;
+          acc_early <= start - 12'd4;
         end else begin
-          sel_early <= last_compare - 12'd4;
+          sel_early <= last_compare - 12'd5;
         end
       end
     end
@@ -1440,7 +1535,7 @@ module tree_sequencer (
     .full       (metric_full)
   );
 
-  // step pipeline: read (issue), data, select and write stages
+  // step pipeline: read (issue), data, f/g, select and write stages
   logic       fire_step;
   logic       fire_root;
   logic       issue_valid;
@@ -1546,7 +1641,7 @@ module tree_sequencer (
   assign step_next_g = step_head.g;
   assign step_next_merged = step_head.merged;
 
-  // data stage
+  // data stage: the memories' read data pass the crossbar into its register
   logic       data_valid;
   logic [5:0] data_word;
   logic [3:0] data_stage;
@@ -1555,9 +1650,11 @@ module tree_sequencer (
   logic       data_merged;
   logic       data_beta_zero;
   logic       data_write_region;
+  logic       data_forward;
   logic       data_acc;
   logic       data_sel;
   logic       data_reread;
+  logic       data_upper;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1572,27 +1669,59 @@ module tree_sequencer (
     data_merged <= issue_merged;
     data_beta_zero <= issue_beta_zero;
     data_write_region <= issue_write_region;
+    data_forward <= issue_forward;
     data_acc <= issue_acc;
     data_sel <= issue_sel;
     data_reread <= issue_reread;
+    data_upper <= issue_reread && (issue_word > (issue_last >> 1));
   end
 
-  assign data_next = issue_valid;
-  assign data_next_forward = issue_forward;
-  assign data_next_reread = issue_reread;
-  assign data_next_upper = issue_reread && (issue_word > (issue_last >> 1));
   assign crossbar_channel = data_channel;
   assign crossbar_enable = data_valid && !data_channel;
-  assign beta_next_slot = data_stage;
-  assign beta_next_group = data_word;
+  assign crossbar_forward = data_valid && data_forward;
 
-  assign select_next = data_valid;
-  assign select_next_g = data_g;
-  assign select_next_beta_zero = data_beta_zero;
-  assign select_next_merged = data_merged;
-  assign select_next_wide = data_stage >= 4'd5;
-  assign select_next_load = (data_stage == 4'd4) && !data_reread;
-  assign select_next_high = data_word[0];
+  // f/g stage
+  logic       fg_valid;
+  logic [5:0] fg_word;
+  logic [3:0] fg_stage;
+  logic       fg_g;
+  logic       fg_merged;
+  logic       fg_beta_zero;
+  logic       fg_write_region;
+  logic       fg_acc;
+  logic       fg_sel;
+  logic       fg_reread;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fg_valid <= 1'b0;
+    end else begin
+      fg_valid <= data_valid;
+    end
+    fg_word <= data_word;
+    fg_stage <= data_stage;
+    fg_g <= data_g;
+    fg_merged <= data_merged;
+    fg_beta_zero <= data_beta_zero;
+    fg_write_region <= data_write_region;
+    fg_acc <= data_acc;
+    fg_sel <= data_sel;
+    fg_reread <= data_reread;
+  end
+
+  assign data_next = data_valid;
+  assign data_next_reread = data_reread;
+  assign data_next_upper = data_upper;
+  assign beta_next_slot = fg_stage;
+  assign beta_next_group = fg_word;
+
+  assign select_next = fg_valid;
+  assign select_next_g = fg_g;
+  assign select_next_beta_zero = fg_beta_zero;
+  assign select_next_merged = fg_merged;
+  assign select_next_wide = fg_stage >= 4'd5;
+  assign select_next_load = (fg_stage == 4'd4) && !fg_reread;
+  assign select_next_high = fg_word[0];
 
   // streams: the select stage of a step, or a node register at its feed cycle
   logic fire_acc_feed;
@@ -1604,14 +1733,14 @@ module tree_sequencer (
   assign sel_feed_pop = fire_sel_feed;
 
   always_comb begin
-    acc_next = data_valid && data_acc;
+    acc_next = fg_valid && fg_acc;
     acc_next_source = SOURCE_SELECT;
-    acc_next_first = (data_word == 6'd0);
-    sel_next = data_valid && data_sel;
+    acc_next_first = (fg_word == 6'd0);
+    sel_next = fg_valid && fg_sel;
     sel_next_source = SOURCE_SELECT;
-    sel_next_first = (data_word == 6'd0);
-    sel_next_word = data_word[2:0];
-    sel_next_stage = data_reread ? data_stage[2:0] : 3'(data_stage - 4'd1);
+    sel_next_first = (fg_word == 6'd0);
+    sel_next_word = fg_word[2:0];
+    sel_next_stage = fg_reread ? fg_stage[2:0] : 3'(fg_stage - 4'd1);
     if (fire_acc_feed) begin
       acc_next = 1'b1;
       acc_next_source = acc_feed_head.source;
@@ -1628,8 +1757,8 @@ module tree_sequencer (
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      one_stream_a_unit: assert (!(fire_acc_feed && data_valid && data_acc)
-                                 && !(fire_sel_feed && data_valid && data_sel));
+      one_stream_a_unit: assert (!(fire_acc_feed && fg_valid && fg_acc)
+                                 && !(fire_sel_feed && fg_valid && fg_sel));
       feeds_in_time: assert (!(acc_feed_valid && acc_feed_head.start < next_cycle && state == STATE_DECODE)
                              && !(sel_feed_valid && sel_feed_head.start < next_cycle && state == STATE_DECODE));
       steps_in_time: assert (!(step_valid && step_head.start < next_cycle && state == STATE_DECODE));
@@ -1654,12 +1783,12 @@ module tree_sequencer (
       select_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      select_valid <= data_valid && data_stage >= 4'd5 && !data_reread;
+      select_valid <= fg_valid && fg_stage >= 4'd5 && !fg_reread;
       write_valid <= select_valid;
     end
-    select_word <= data_word;
-    select_stage <= data_stage;
-    select_region <= data_write_region;
+    select_word <= fg_word;
+    select_stage <= fg_stage;
+    select_region <= fg_write_region;
     write_word <= select_word & (word_mask(select_stage) >> 1);
     write_stage <= select_stage - 4'd1;
     write_high <= (select_word & ~(word_mask(select_stage) >> 1)) != 6'd0;

@@ -109,11 +109,6 @@ text = ["llr2[q] <= step_merged ? out_plus[q] : step_out[q];"]
 reason = "a parent of 4 always has a special left child (no node of 2 is split), so its register step is always a pass that forms both children, which writes the plus sign of g"
 
 [[coverage.exclude]]
-module = "tree_sequencer"
-text = ["if (op_memory && op.stage == 4'd4 && plan_time == ban4) begin"]
-reason = "the read of a child of 16 one cycle after the select stage of its word, which the schedule moves on by a cycle, never comes up: over all 62,169 first, full and resumed decodes of the valid descriptors the earlier rules already place the read elsewhere (checked with the model's schedule)"
-
-[[coverage.exclude]]
 module = "crc_check"
 text = ["if (path_alive[p]) begin"]
 reason = "a decode has at least 36 information bits and so at least 32 forks, which leave all eight paths alive when the selection is checked"

@@ -40,7 +40,7 @@ module core_tb;
   logic        crossbar_channel;
   logic        crossbar_enable;
   logic        data_next;
-  logic        data_next_forward;
+  logic        crossbar_forward;
   logic        data_next_reread;
   logic        data_next_upper;
   logic        step_next;
@@ -152,8 +152,8 @@ module core_tb;
     .pointer_set_stage        (pointer_set_stage),
     .crossbar_channel         (crossbar_channel),
     .crossbar_enable          (crossbar_enable),
+    .crossbar_forward         (crossbar_forward),
     .data_next                (data_next),
-    .data_next_forward        (data_next_forward),
     .data_next_reread         (data_next_reread),
     .data_next_upper          (data_next_upper),
     .step_next                (step_next),
@@ -260,11 +260,14 @@ module core_tb;
   logic [8*164-1:0]       path_bits;
 
   read_crossbar u_read_crossbar (
+    .clk               (clk),
     .stage_read_data   (stage_read_data),
     .channel_read_data (channel_read_data),
     .read_channel      (crossbar_channel),
     .read_enable       (crossbar_enable),
+    .read_forward      (crossbar_forward),
     .read_select       (read_select),
+    .write_data        (stage_write_data),
     .path_word         (path_word)
   );
 
@@ -358,7 +361,7 @@ module core_tb;
       .rst                   (rst),
       .test_enable           (1'b0),
       .data_next             (data_next),
-      .data_next_forward     (data_next_forward),
+      .data_next_forward     (1'b0),
       .data_next_reread      (data_next_reread),
       .data_next_upper       (data_next_upper),
       .read_word             (path_word[64*p +: 64]),

@@ -18,7 +18,7 @@ module pointer_table (
   // owner of each path's LLRs for node sizes 16 (stage 4) to 256 (stage 8)
   logic [2:0] owner [8][4:8];
   logic [2:0] kept_owner [8][4:8];
-  logic [2:0] read_owner [8];
+  logic [7:0] read_owner [8];
 
   function automatic logic [2:0] origin_of(input logic [7:0] origin, input logic [2:0] values [8]);
     origin_of = 3'd0;
@@ -73,9 +73,10 @@ module pointer_table (
     end
   end
 
-  // Owners of the read stage are registered in the read cycle, with a clone of that cycle
-  // applied. A read issued in a node's last select meets the clone in its data stage, and
-  // then takes the owner of the path's origin.
+  // Owners of the read stage are registered one-hot in the read cycle, with a clone of that
+  // cycle applied. A read issued in a node's last select meets the clone in its data stage,
+  // and then takes the owner of the path's origin. The one-hot form keeps the decoder out
+  // of that path, which ends in the crossbar register.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
       logic [2:0] column [8];
@@ -87,15 +88,19 @@ module pointer_table (
           end
         end
       end
-      read_owner[p] <= clone_enable ? origin_of(origin_select[8*p +: 8], column) : column[p];
+      read_owner[p] <= 8'd1 << (clone_enable ? origin_of(origin_select[8*p +: 8], column) : column[p]);
     end
   end
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      logic [2:0] selected;
-      selected = clone_enable ? origin_of(origin_select[8*p +: 8], read_owner) : read_owner[p];
-      read_select[8*p +: 8] = 8'd1 << selected;
+      read_select[8*p +: 8] = read_owner[p];
+      if (clone_enable) begin
+        read_select[8*p +: 8] = 8'd0;
+        for (int q = 0; q < 8; q++) begin
+          read_select[8*p +: 8] = read_select[8*p +: 8] | ({8{origin_select[8*p + q]}} & read_owner[q]);
+        end
+      end
     end
   end
 

@@ -1199,6 +1199,8 @@ module tree_sequencer (
   time_t unit_free;
   time_t fork_span;
   time_t fork_free_span;
+  logic  read_child16;
+  logic  read_child32;
 
   always_ff @(posedge clk) begin
     if (plan_state == PLAN_FETCH && op_valid) begin
@@ -1209,6 +1211,8 @@ module tree_sequencer (
       // the cycle after the last clone
       fork_span <= 12'(2 * int'(op.forks)) + 12'(op_chunks);
       fork_free_span <= 12'(2 * int'(op.forks)) + ((op_chunks > 3'd2) ? 12'(op_chunks - 3'd2) : 12'd0);
+      read_child16 <= op_memory && op.stage == 4'd4;
+      read_child32 <= op_memory && op.stage == 4'd5;
     end
   end
 
@@ -1236,13 +1240,14 @@ module tree_sequencer (
   // A child of 16 read right after its parent's step waits for the read that forwards the
   // high half (ban4 less 1), and a child of 16 or 32 skips the cycle in which a read would
   // meet its parent's write of the same word. A register step skips the f/g cycles of the
-  // memory step before it.
+  // memory step before it. The operation's class is registered in the fetch cycle, since
+  // the start then feeds the queue entries through adders and compares.
   always_comb begin
     start = plan_time;
-    if (op_memory && op.stage == 4'd4 && (plan_time == ban4 || plan_time + 12'd2 == ban4)) begin
+    if (read_child16 && (plan_time == ban4 || plan_time + 12'd2 == ban4)) begin
       start = plan_time + 12'd1;
     end
-    if (op_memory && op.stage == 4'd5 && plan_time == ban5) begin
+    if (read_child32 && plan_time == ban5) begin
       start = plan_time + 12'd1;
     end
     if (op_register && plan_time == fg_memory_last) begin
@@ -1251,7 +1256,7 @@ module tree_sequencer (
     if (op_register && plan_time + 12'd1 == fg_memory_last) begin
       start = plan_time + 12'd2;
     end
-    forward = op_memory && op.stage == 4'd4 && start + 12'd1 == ban4;
+    forward = read_child16 && start + 12'd1 == ban4;
     ready = start + 12'd1;
     last_compare = start + 12'(2 * (int'(op.forks) - 1));
     // the node registers of a child of stage s are llr1, llr2, llr4 or llr8

@@ -136,8 +136,9 @@ module partial_sum_array (
 
   // word of a g step's select stage, one-hot over the four-bit groups of slots 4 to 9,
   // which lie back to back from bit 7
-  // The slot and group are registered here from the data stage, so that the select stage
-  // sees a merge of the clone in the cycle before it.
+  // The slot and group are registered here from the data stage and the word is read in the
+  // f/g stage into beta_word. The schedule starts that read no earlier than the cycle after
+  // the clone's merge.
   always_ff @(posedge clk) begin
     beta_slot <= beta_next_slot;
     beta_group <= beta_next_group;
@@ -219,7 +220,7 @@ module partial_sum_array (
 
     assign partial_sum[p] = own_sum;
 
-    // left-child codeword for the g step, aligned with the crossbar register
+    // left-child codeword for the g step
     logic [3:0] beta_read;
 
     always_comb begin
@@ -229,7 +230,9 @@ module partial_sum_array (
       end
     end
 
-    assign beta_word[4*p +: 4] = beta_read;
+    always_ff @(posedge clk) begin
+      beta_word[4*p +: 4] <= beta_read;
+    end
 
     assign beta_small[7*p +: 7] = partial_sum[p][6:0];
   end

@@ -1737,8 +1737,8 @@ module tree_sequencer (
   assign data_next = data_valid;
   assign data_next_reread = data_reread;
   assign data_next_upper = data_upper;
-  assign beta_next_slot = fg_stage;
-  assign beta_next_group = fg_word;
+  assign beta_next_slot = data_stage;
+  assign beta_next_group = data_word;
 
   assign select_next = fg_valid;
   assign select_next_g = fg_g;

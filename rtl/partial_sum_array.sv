@@ -44,25 +44,57 @@ module partial_sum_array (
   logic            copy_enable;
   logic            merge_enable;
   logic [8*8-1:0]  copy_select;
+  logic            merge_request;
+  logic [2:0]      request_stage;
+  logic [8:0]      request_position;
+  logic            request_copy;
+  logic            clone_merge;
+  logic [8*32-1:0] merge_pattern;
 
   function automatic int slot_offset(input int slot);
     slot_offset = (1 << (slot - 1)) - 1;
   endfunction
 
-  // The controls are registered here from the sequencer's copies of the cycle before, and
-  // the merge address is decoded a cycle ahead. A node's merge comes with the clone of its
-  // last fork, which copies each row from the path's origin; a rate-0 node's merge, which
-  // only clears, comes alone.
+  // The controls are registered here from the sequencer's copies of the cycle before. A
+  // node's clone copies each row from the path's origin, and its merge follows in the next
+  // cycle with the patterns registered in the clone, because the patterns come late from the
+  // path units. A rate-0 node's merge only clears, and every merge moves by the same cycle,
+  // so their order is kept.
   always_ff @(posedge clk) begin
     if (rst) begin
       clone_enable <= 1'b0;
       copy_enable <= 1'b0;
+      merge_request <= 1'b0;
       merge_enable <= 1'b0;
+      clone_merge <= 1'b0;
     end else begin
       clone_enable <= clone_next;
       copy_enable <= copy_next;
-      merge_enable <= merge_next;
+      merge_request <= merge_next;
+      merge_enable <= merge_request;
+      clone_merge <= clone_enable;
     end
+  end
+
+  // merge request, decoded a cycle ahead of the merge
+  always_ff @(posedge clk) begin
+    request_stage <= merge_stage;
+    request_position <= merge_position;
+    request_copy <= copy_next;
+  end
+
+  // patterns of the clone
+  logic pattern_clock;
+
+  clock_gate u_pattern_gate (
+    .clk         (clk),
+    .enable      (clone_enable),
+    .test_enable (test_enable),
+    .gated_clock (pattern_clock)
+  );
+
+  always_ff @(posedge pattern_clock) begin
+    merge_pattern <= beta_pattern;
   end
 
   // slots that a node's codeword reaches, and the bits of each slot that receive it
@@ -73,17 +105,17 @@ module partial_sum_array (
   logic [15:0] low_match;
   logic [15:0] high_match;
 
-  assign high_mask = ~((9'd1 << merge_stage) - 9'd1);
+  assign high_mask = ~((9'd1 << request_stage) - 9'd1);
 
   always_ff @(posedge clk) begin
     for (int slot = 1; slot <= 9; slot++) begin
       logic in_range;
-      in_range = (slot > int'(merge_stage)) && !merge_position[slot-1];
-      slot_clear[slot] <= merge_next && in_range
-                          && ((merge_position & 9'((1 << (slot - 1)) - 1)) == 9'd0);
-      slot_merge[slot] <= in_range && !copy_next;
+      in_range = (slot > int'(request_stage)) && !request_position[slot-1];
+      slot_clear[slot] <= merge_request && in_range
+                          && ((request_position & 9'((1 << (slot - 1)) - 1)) == 9'd0);
+      slot_merge[slot] <= in_range && !request_copy;
     end
-    block_mask <= 8'(~merge_position & high_mask);
+    block_mask <= 8'(~request_position & high_mask);
   end
 
   always_comb begin
@@ -153,6 +185,34 @@ module partial_sum_array (
     end
   end
 
+  // The beta reads in the merge cycle see the merge through these masks: the read word's
+  // clear, and its bits that take the pattern.
+  logic       beta_clear;
+  logic [3:0] beta_merge;
+  logic [2:0] beta_pattern_word;
+  logic [6:0] small_kept;
+
+  always_comb begin
+    beta_clear = 1'b0;
+    beta_merge = 4'd0;
+    beta_pattern_word = 3'd0;
+    for (int slot = 4; slot <= 9; slot++) begin
+      logic [5:0] group;
+      group = beta_group & 6'((1 << (slot - 3)) - 1);
+      if (beta_slot == 4'(slot)) begin
+        beta_clear = merge_enable && slot_clear[slot];
+        beta_pattern_word = group[2:0];
+        for (int j = 0; j < 4; j++) begin
+          beta_merge[j] = slot_merge[slot] && low_match[{group[1:0], 2'(j)}] && high_match[group[5:2]];
+        end
+      end
+    end
+  end
+
+  assign small_kept = {{4{!(merge_enable && slot_clear[3])}},
+                       {2{!(merge_enable && slot_clear[2])}},
+                       !(merge_enable && slot_clear[1])};
+
   // per path: copy from the parent on a clone, fold in the node's codeword on a merge
   for (genvar p = 0; p < 8; p++) begin : g_path
     logic [7:0]      source;
@@ -164,7 +224,7 @@ module partial_sum_array (
     logic [BITS-1:0] own_sum;
 
     // a rate-0 node's codeword is zero, so only a clone's merge takes the pattern
-    assign codeword = {32{clone_enable}} & beta_pattern[32*p +: 32];
+    assign codeword = {32{clone_merge}} & merge_pattern[32*p +: 32];
 
     always_comb begin
       for (int q = 0; q < 8; q++) begin
@@ -222,6 +282,7 @@ module partial_sum_array (
 
     // left-child codeword for the g step
     logic [3:0] beta_read;
+    logic [3:0] beta_codeword;
 
     always_comb begin
       beta_read = 4'd0;
@@ -230,11 +291,20 @@ module partial_sum_array (
       end
     end
 
+    assign beta_codeword = codeword[4*beta_pattern_word +: 4];
+
     always_ff @(posedge clk) begin
-      beta_word[4*p +: 4] <= beta_read;
+      beta_word[4*p +: 4] <= ({4{!beta_clear}} & beta_read) ^ (beta_merge & beta_codeword);
     end
 
-    assign beta_small[7*p +: 7] = partial_sum[p][6:0];
+    assign beta_small[7*p +: 7] = (own_sum[6:0] & small_kept) ^ (merge_select[6:0] & pattern[6:0]);
+  end
+
+  // a clone's merge never meets the next clone or a checkpoint copy
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      merge_alone: assert (!(clone_merge && copying));
+    end
   end
 
 endmodule

@@ -17,6 +17,7 @@ module metric_sorter (
 
   output logic [8*8-1:0]  clone_select,
   output logic [8*8-1:0]  origin_select,
+  output logic [8*8-1:0]  pointer_origin,
   output logic [8*8-1:0]  path_origin,
   output logic [7:0]      clone_bit,
   output logic [8*12-1:0] path_metric,
@@ -218,6 +219,16 @@ module metric_sorter (
   always_ff @(posedge origin_clock) begin
     for (int k = 0; k < 8; k++) begin
       origin[k] <= (rst || metric_last) ? 8'd1 << k : chosen_origin[k];
+    end
+  end
+
+  // The pointer table takes the clone's origins from a copy of its own, to keep it off the
+  // fan-out tree of origin_select, which reaches every row of the partial sums and the
+  // information bits. The copy loads behind the origin gate, so that synthesis cannot merge
+  // the two, and is equal to origin_select in the clone cycle, the only one in which it is read.
+  always_ff @(posedge origin_clock) begin
+    for (int k = 0; k < 8; k++) begin
+      pointer_origin[8*k +: 8] <= chosen_origin[k];
     end
   end
 

@@ -443,6 +443,7 @@ module pdec (
   logic [8*8-1:0]         read_select;
   logic [8*8-1:0]         clone_select;
   logic [8*8-1:0]         origin_select;
+  logic [8*8-1:0]         pointer_origin;
   logic [8*8-1:0]         path_origin;
   logic [7:0]             clone_bit;
   logic [8*12-1:0]        penalty_zero;
@@ -478,7 +479,7 @@ module pdec (
     .set_enable     (pointer_set_enable),
     .set_stage      (pointer_set_stage),
     .clone_enable   (node_clone),
-    .origin_select  (origin_select),
+    .origin_select  (pointer_origin),
     .save_enable    (checkpoint_save),
     .restore_enable (resume_restore),
     .read_stage     (pointer_read_stage),
@@ -501,6 +502,7 @@ module pdec (
     .next_keep           (next_keep),
     .clone_select        (clone_select),
     .origin_select       (origin_select),
+    .pointer_origin      (pointer_origin),
     .path_origin         (path_origin),
     .clone_bit           (clone_bit),
     .path_metric         (path_metric),

@@ -1,6 +1,7 @@
 module plan_queue #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit HEAD_REGISTER = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -56,7 +57,38 @@ module plan_queue #(
   end
 
   assign head_valid = (count != '0);
-  assign head_data = entries[read_pointer];
+
+  // The head can be held in a register of its own, loaded with the entry after it on a pop
+  // and with the pushed record when it would be the only one, so that the reader's logic
+  // starts at a flop instead of the entry multiplexer. Its timing is that of the entries.
+  if (HEAD_REGISTER) begin : g_head
+    logic [WIDTH-1:0] head;
+    logic             head_clock;
+    logic             last_one;
+
+    assign last_one = (count == (POINTER_BITS + 1)'(1));
+
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (rst || pop || (push && !head_valid)),
+      .test_enable (test_enable),
+      .gated_clock (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      head <= (pop && !last_one) ? entries[read_pointer + 1'b1] : push_data;
+    end
+
+    assign head_data = head;
+
+    always_ff @(posedge clk) begin
+      if (!rst && head_valid) begin
+        head_matches: assert (head == entries[read_pointer]);
+      end
+    end
+  end else begin : g_head_entry
+    assign head_data = entries[read_pointer];
+  end
   assign full = (count == (POINTER_BITS + 1)'(DEPTH));
 
   always_ff @(posedge clk) begin

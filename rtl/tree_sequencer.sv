@@ -981,7 +981,8 @@ module tree_sequencer (
 
   plan_queue #(
     .WIDTH ($bits(operation_t)),
-    .DEPTH (2)
+    .DEPTH (2),
+    .HEAD_REGISTER (1'b1)
   ) u_operations (
     .clk        (clk),
     .rst        (rst || root_start || first_end),

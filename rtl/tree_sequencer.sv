@@ -1335,8 +1335,10 @@ module tree_sequencer (
   assign apply = plan_state == PLAN_APPLY && !(step_push && step_full) && !(feed_push && feed_full)
                  && !(metric_push && metric_full);
 
+  // The plan registers start with each decode, and with the reset too, because the save
+  // fires from save_planned and save_time without a look at the state.
   always_ff @(posedge clk) begin
-    if (root_start || first_end) begin
+    if (rst || root_start || first_end) begin
       issue_free <= BIAS + 12'd1;
       select_early <= BIAS - 12'd3;
       fg_memory_last <= '0;

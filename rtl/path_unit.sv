@@ -1,9 +1,9 @@
 module path_unit #(
   parameter int FG_UNITS = 4,
   parameter int NODE_BITS = 184,
-  parameter int FORK_BITS = 87,
+  parameter int FORK_BITS = 84,
   parameter int LIST_BITS = 26,
-  parameter int LOOKAHEAD_BITS = 20
+  parameter int LOOKAHEAD_BITS = 17
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -977,25 +977,16 @@ module path_unit #(
     flip_spc <= (node_kind == KIND_SPC);
   end
 
-  // costs of the next fork for either decision of this one, and in cycle B those of the
-  // fork after it, which a clone takes from its parent
-  logic [8:0] later_up;
-  logic [8:0] later_down;
-  logic       later_parity;
+  // costs of the next fork for either decision of this one, and in cycle B the entries of
+  // the fork after it, which a clone takes from its parent and adds up
+  // The SPC sum is formed after the clone, because the origin's list entries arrive late
+  // through the and-or of the origin paths.
+  logic later_parity;
 
-  always_comb begin
-    if (node_kind == KIND_SPC) begin
-      later_up = {2'd0, origin_later_magnitude} + {2'd0, origin_least};
-      later_down = {2'd0, origin_later_magnitude} - {2'd0, origin_least};
-    end else begin
-      later_up = {2'd0, origin_later_magnitude};
-      later_down = {2'd0, origin_later_magnitude};
-    end
-    later_parity = parity_kept ^ fork_bit ^ next_keep;
-  end
+  assign later_parity = parity_kept ^ fork_bit ^ next_keep;
 
   always_ff @(posedge clk) begin
-    lookahead <= {later_parity, origin_later_hard, later_down, later_up};
+    lookahead <= {later_parity, origin_later_hard, node_kind == KIND_SPC, origin_later_magnitude, origin_least};
   end
 
   logic [FORK_BITS-1:0] parent_state;
@@ -1023,6 +1014,15 @@ module path_unit #(
   assign parent_flip = clone_bit != parent_keep;
   assign pattern = parent_codeword ^ ({32{parent_flip}} & parent_mask);
 
+  logic       parent_later_parity;
+  logic       parent_later_hard;
+  logic       parent_later_spc;
+  logic [6:0] parent_later_magnitude;
+  logic [6:0] parent_later_least;
+
+  assign {parent_later_parity, parent_later_hard, parent_later_spc, parent_later_magnitude,
+          parent_later_least} = parent_lookahead;
+
   always_ff @(posedge fork_clock) begin
     if (prepare) begin
       next_up <= prepared_up;
@@ -1031,7 +1031,15 @@ module path_unit #(
       next_keep <= prepared_keep;
       parity_kept <= spc_node ? !parity : 1'b1;
     end else begin
-      {next_parity, next_keep, next_down, next_up} <= parent_lookahead ^ {clone_bit, 19'd0};
+      if (parent_later_spc) begin
+        next_up <= {2'd0, parent_later_magnitude} + {2'd0, parent_later_least};
+        next_down <= {2'd0, parent_later_magnitude} - {2'd0, parent_later_least};
+      end else begin
+        next_up <= {2'd0, parent_later_magnitude};
+        next_down <= {2'd0, parent_later_magnitude};
+      end
+      next_parity <= parent_later_parity ^ clone_bit;
+      next_keep <= parent_later_hard;
       parity_kept <= parent_parity_kept ^ (parent_flip && parent_spc);
     end
   end

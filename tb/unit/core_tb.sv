@@ -235,7 +235,7 @@ module core_tb;
 
   // list state shared by the paths
   localparam int NODE_BITS = 184;
-  localparam int FORK_BITS = 87;
+  localparam int FORK_BITS = 84;
   localparam int LIST_BITS = 26;
 
   logic [8*64-1:0]        stage_read_data;

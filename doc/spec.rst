@@ -281,7 +281,10 @@ s (s = 1 to 9, ``2^(s-1)`` bits) with the codeword of the left child of the stag
 the current walk. When a node ends, its codeword is merged into every slot above it whose
 range contains the node, by the polar transform rule. Block b of the node (its offset
 divided by m) is XORed into every block q of the slot with q a subset of b. A slot is
-cleared first when the node sits at offset 0 of the slot's range. The information bits of
+cleared first when the node sits at offset 0 of the slot's range. A clone copies the rows
+in cycle S + 1, and the codeword of the node is merged in S + 2 from the new paths'
+patterns, which are registered in the clone. A beta read in S + 2 (a G step's read for its
+select stage, or a register step's small betas) takes that pending merge in. The information bits of
 a node are appended to the path's bits in position order, so information bit k is the bit
 of the k-th information position.
 
@@ -582,8 +585,8 @@ S is the cycle of a node's last select, X the select stage of a word, t a read c
        its parent's entry by the parent index, which is registered at the end of S.
    * - a G step's beta depends on the last fork
      - the select stage of its first word is at S + 3 at the earliest, so that beta is
-       read from the partial sums that the clone has merged. The g outputs wait in both
-       signs.
+       read in S + 2, the cycle of the merge, with the pending merge applied. The g outputs
+       wait in both signs.
    * - a register step after a fork reads registers that the clone loads
      - it reads in S + 2 at the earliest. A folded G step loads its child at the clone.
    * - a read of a word that the previous step writes (a child of 16 or 32 read right

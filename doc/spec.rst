@@ -286,7 +286,9 @@ in cycle S + 1, and the codeword of the node is merged in S + 2 from the new pat
 patterns, which are registered in the clone. A beta read in S + 2 (a G step's read for its
 select stage, or a register step's small betas) takes that pending merge in. The information bits of
 a node are appended to the path's bits in position order, so information bit k is the bit
-of the k-th information position.
+of the k-th information position. They are written a byte a cycle, each in the cycle after
+the path units give it, and a clone, a checkpoint transfer or the CRC check that reads the
+rows in that cycle takes the pending byte in.
 
 CRC check and path selection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -101,7 +101,7 @@ report_worst_slack -min
 # router's detours add data delay, and the 15 ps tried first put 10,829 buffers into the
 # congested macro rows.
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
 optimize_mirroring

@@ -29,6 +29,8 @@ estimate_parasitics -global_routing
 report_tns
 report_wns
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -format end -group_path_count 40
 
 # Repair on global-route parasitics, where the wires follow their detours around the
 # memory columns. On the database of run route-5 this took setup from -449 ps to -64 ps in

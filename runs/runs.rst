@@ -378,3 +378,23 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`route-10`
+     - 4c466f9
+     - global routing, eight passes; stopped before the repair
+     - -415
+     - -134
+     - -40
+     - 2,061
+     - -
+     - 27,019
+     - 146,610
+   * - :doc:`place-15`
+     - d41be39
+     - placement without zones (the flow's zones do not fit)
+     - -384
+     - -596
+     - -
+     - -
+     - -
+     - 32,744
+     - 219,275

@@ -398,3 +398,13 @@ stage did not produce the figure.
      - -
      - 32,744
      - 219,275
+   * - :doc:`ir-2`
+     - 4c466f9
+     - clock trees; static drop of the flow's grid by OpenROAD's analysis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -408,3 +408,13 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`place-16`
+     - abd73a9
+     - placement
+     - -267
+     - -486
+     - -
+     - -
+     - -
+     - 29,676
+     - 191,489

@@ -418,3 +418,23 @@ stage did not produce the figure.
      - -
      - 29,676
      - 191,489
+   * - :doc:`route-11`
+     - 4c466f9
+     - global routing with repair; detailed routing started
+     - -55
+     - -2.7
+     - -12
+     - 871
+     - -
+     - 27,350
+     - 146,610
+   * - :doc:`route-12`
+     - 4c466f9
+     - global routing; stopped in the hold repair
+     - -144
+     - -
+     - -32
+     - 712
+     - -
+     - -
+     - 146,610

@@ -651,7 +651,9 @@ overflow after eight passes fell from 3,226 to 171 (run place-14), and with cloc
 8,931 to 1,059 (runs route-6 and route-7). The read crossbar stays by the west column, so
 the east memories' read buses cross the die; a zone midway between the columns, with
 repair of every wire over 80 um, made global routing overflow at that zone and in the
-array (run route-8).
+array (run route-8). Instead, every memory output drives a BUFx4f placed beside its pin, so
+that the read buses cross the die on a cell's drive and not on the macro's. This took the
+loss of the reroute after repair from 150 to 53 ps (runs route-7 and route-11).
 
 The five macros of a column (4 x 33.6 um and one 33.6 or 28.0 um) fill the 168.48 um core
 height with gaps of 0.1 to 1.5 um, on the 0.048 um M4 track pitch from the core's south
@@ -671,10 +673,41 @@ pin, reaches the output register's load enable through one gate level within the
 The register port has 4.0 ns outside and 5.97 ns inside its 10 ns
 period.
 
-The power grid has M1 and M2 rails, M5 and M6 straps over cells and macros (the SRAMs'
-supplies are M4 straps), and M8 and M9 straps with the supply pins on M9. Signals route on
-M1 to M7. Static IR drop is limited to 2% per rail, with 5 mW assumed in each SRAM. The
-SRAM views are typical only, so timing and power figures that rest on them are estimates.
+The power grid has M1 and M2 rails under every row, straps on M5 to M9 over the core, and
+a grid of its own over each SRAM, whose supplies are M4 straps across the macro. The
+supply pins are the M9 straps. Static IR drop is limited to 2% per rail (14 mV at 0.7 V),
+with 5 mW assumed in each SRAM on top of its typical view, 10.4 mW or 14.9 mA a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - core straps (width, pitch, um)
+     - over each SRAM (width, pitch, um)
+   * - M5
+     - 0.12, 5.4
+     - five pairs of 0.216 at 1.44, clear of the pin edge
+   * - M6
+     - 0.16, 5.4
+     - 0.288, 2.7
+   * - M7
+     - 0.544, 10.8
+     - 0.544, 4.18, joined to M8
+   * - M8, M9
+     - 1.6, 10.8
+     - core straps
+
+The memories set the grid. With only the core M5 straps crossing a macro (two of each net)
+and no M7 strap over the east column, the drop reached 3.40% at the checkpoint memory (run
+route-4). The memory grids carry each macro's current from its M4 straps to M8 over its
+own area, and the M7 pitch of 10.8 um puts straps over both columns. The core M5 pitch
+stays at 5.4 um, because each M5 strap reaches the rails through a via stack in every row,
+and at 2.7 um these stacks doubled the global-route overflow on M4 (run route-10). The M6
+straps are narrow because horizontal routing is short of M6 tracks. OpenROAD's analysis of
+the placed database with clock trees reads 0.96% on VDD and 1.13% on VSS, worst at the
+checkpoint memory, and at most 0.72% at any logic cell (run ir-2). Signals route on M2 to
+M7, clocks on M4 to M7. The SRAM views are typical only, so timing and power figures that
+rest on them are estimates.
 
 RTL freeze
 ----------

@@ -16,7 +16,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	PROJECT_DIR=$(CURDIR) WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan pdn global-place place cts grt route final gds signoff early check-floorplan check-floorplan-fails ci ci-bench ci-layout congestion picture picture-units picture-routed model
+.PHONY: synth floorplan pdn global-place place cts grt route eco final gds signoff early check-floorplan check-floorplan-fails ci ci-bench ci-layout congestion picture picture-units picture-routed model
 
 synth: $(ORFS_RESULTS)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -26,6 +26,7 @@ place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_grt.odb
 route: $(FLOW_DIR)/7_route.odb
+eco: $(FLOW_DIR)/7_1_eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -57,6 +58,8 @@ $(STAMPS)/grt: flow/global_route.tcl flow/views.tcl flow/timing.tcl constraints/
 	$(stamp)
 $(STAMPS)/route: flow/detail_route.tcl FORCE
 	$(stamp)
+$(STAMPS)/eco: flow/eco.tcl flow/views.tcl flow/timing.tcl constraints/pdec_func.sdc FORCE
+	$(stamp)
 $(STAMPS)/final: flow/finish.tcl FORCE
 	$(stamp)
 
@@ -83,6 +86,11 @@ $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/5_cts.odb $(STAMPS)/grt
 
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_grt.odb $(STAMPS)/route
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/7_route.log; test $${PIPESTATUS[0]} -eq 0
+
+# The last setup, hold and electrical misses are repaired on the routed database, on its
+# extracted parasitics, and only the changed nets are routed again.
+$(FLOW_DIR)/7_1_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef $(STAMPS)/eco
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/7_1_eco.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_vt.odb $(STAMPS)/final
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/final.log; test $${PIPESTATUS[0]} -eq 0
@@ -272,17 +280,17 @@ vt: $(FLOW_DIR)/8_vt.odb $(FLOW_DIR)/8_vt.spef
 		test $${PIPESTATUS[0]} -eq 0
 	VT_STEP=report MODE=shift $(CHECK_OPENROAD) flow/vt_recovery.tcl 2>&1 | tee $(FLOW_DIR)/8_vt_shift.log; \
 		test $${PIPESTATUS[0]} -eq 0
-	-DB=$(FLOW_DIR)/7_route.odb $(CHECK_OPENROAD) checks/vt_leakage.tcl > $(FLOW_DIR)/7_route_vt.log
+	-DB=$(FLOW_DIR)/7_1_eco.odb $(CHECK_OPENROAD) checks/vt_leakage.tcl > $(FLOW_DIR)/7_1_eco_vt.log
 	DB=$(FLOW_DIR)/8_vt.odb $(CHECK_OPENROAD) checks/vt_leakage.tcl > $(FLOW_DIR)/8_vt_leakage.log; status=$$?; \
 		grep -h "^vt_recovery: " $(FLOW_DIR)/8_vt_func.log $(FLOW_DIR)/8_vt_shift.log; \
-		grep -h -e "^leakage" -e "_leakage:" $(FLOW_DIR)/7_route_vt.log $(FLOW_DIR)/8_vt_leakage.log; \
+		grep -h -e "^leakage" -e "_leakage:" $(FLOW_DIR)/7_1_eco_vt.log $(FLOW_DIR)/8_vt_leakage.log; \
 		exit $$status
 
 $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb
 	VT_STEP=extract DB_NAME=$* $(CHECK_OPENROAD) flow/vt_recovery.tcl 2>&1 | tee $(FLOW_DIR)/$*_extract.log; \
 		test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_DIR)/8_vt.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef flow/vt_recovery.tcl flow/views.tcl \
+$(FLOW_DIR)/8_vt.odb: $(FLOW_DIR)/7_1_eco.odb $(FLOW_DIR)/7_1_eco.spef flow/vt_recovery.tcl flow/views.tcl \
 	constraints/pdec_func.sdc
 	$(CHECK_OPENROAD) flow/vt_recovery.tcl 2>&1 | tee $(FLOW_DIR)/8_vt.log; test $${PIPESTATUS[0]} -eq 0
 

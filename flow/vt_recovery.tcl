@@ -33,10 +33,10 @@ if {$step eq "report"} {
   exit
 }
 
-read_db $::env(FLOW_DIR)/7_route.odb
+read_db $::env(FLOW_DIR)/7_1_eco.odb
 set corners {SS}
 source flow/views.tcl
-read_spef $::env(FLOW_DIR)/7_route.spef
+read_spef $::env(FLOW_DIR)/7_1_eco.spef
 set ::clock_tree_built 1
 read_sdc constraints/pdec_func.sdc
 set block [ord::get_db_block]

@@ -67,4 +67,52 @@ arrive 67 ps apart. Run route-12 orders the chains by clock gate.
 
 Setup at the end of global routing is 5.4% of the period, and the overflow is 871 before
 the repair's reroute, which writes no congestion report. Detailed routing started from
-this database.
+this database on 8 threads, with up to 47 GB of memory, and was stopped after two passes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 148262.
+   [INFO DRT-0267] cpu time = 05:14:30, elapsed time = 00:46:34, memory = 45274.23 (MB), peak = 46970.17 (MB)
+   [INFO DRT-0199]   Number of violations = 59975.
+   [INFO DRT-0267] cpu time = 07:19:21, elapsed time = 01:16:26, memory = 40024.50 (MB), peak = 46970.17 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - markers after pass
+     - M1
+     - M2
+     - V2
+     - M3
+     - V3
+     - M4
+     - V4
+     - M5 to M7 with V5, V6
+     - total
+   * - first (route-4, rows: 231,932)
+     - 456
+     - 82,616
+     - 628
+     - 33,360
+     - 2,288
+     - 21,921
+     - 1,387
+     - 5,606
+     - 148,262
+   * - second
+     - 273
+     - 25,589
+     - 216
+     - 15,358
+     - 1,723
+     - 12,599
+     - 1,147
+     - 3,070
+     - 59,975
+
+End-of-line keep-out on M2 is the largest class in both passes (47,100, then 16,122),
+then shorts and end-of-line rules on M2 to M4. The second pass took 76 minutes for a
+factor of 2.5, so at that pace the route needs several hours more, and it was stopped.
+The router wrote neither a database nor its marker map, since both come at its end, and
+``flow/detail_route.tcl`` now writes the markers after every pass and the database after
+at most 20 passes.

@@ -420,12 +420,12 @@ stage did not produce the figure.
      - 191,489
    * - :doc:`route-11`
      - 4c466f9
-     - global routing with repair; detailed routing started
+     - detailed routing, two passes; stopped
      - -55
      - -2.7
      - -12
      - 871
-     - -
+     - 59,975 markers
      - 27,350
      - 146,610
    * - :doc:`route-12`

@@ -116,3 +116,9 @@ factor of 2.5, so at that pace the route needs several hours more, and it was st
 The router wrote neither a database nor its marker map, since both come at its end, and
 ``flow/detail_route.tcl`` now writes the markers after every pass and the database after
 at most 20 passes.
+
+Most markers of both passes are M2 end-of-line keep-outs at cell pins, which more room on
+M2 would ease. Global routing of this run's clock-tree database again, with 0.5 of M2
+held back instead of 0.35 and the stage's other settings, ended at 4,584 overflow (M2
+1,194, M4 2,308, M6 907): the horizontal layers cannot take the wire that M2 gives up, so
+the reserve stays, and the next floorplan has to cut horizontal demand instead.

@@ -378,3 +378,63 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`route-10`
+     - 4c466f9
+     - global routing, eight passes; stopped before the repair
+     - -415
+     - -134
+     - -40
+     - 2,061
+     - -
+     - 27,019
+     - 146,610
+   * - :doc:`place-15`
+     - d41be39
+     - placement without zones (the flow's zones do not fit)
+     - -384
+     - -596
+     - -
+     - -
+     - -
+     - 32,744
+     - 219,275
+   * - :doc:`ir-2`
+     - 4c466f9
+     - clock trees; static drop of the flow's grid by OpenROAD's analysis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`place-16`
+     - abd73a9
+     - placement
+     - -267
+     - -486
+     - -
+     - -
+     - -
+     - 29,676
+     - 191,489
+   * - :doc:`route-11`
+     - 4c466f9
+     - detailed routing, two passes; stopped
+     - -55
+     - -2.7
+     - -12
+     - 871
+     - 59,975 markers
+     - 27,350
+     - 146,610
+   * - :doc:`route-12`
+     - 4c466f9
+     - global routing; stopped in the hold repair
+     - -144
+     - -
+     - -32
+     - 712
+     - -
+     - -
+     - 146,610

@@ -58,6 +58,16 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`bench-2`
+     - 1349405
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - :doc:`mutants-1`
      - 7e440cd
      - RTL simulation

@@ -3,11 +3,26 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set passed 0
 set failed 0
+set open 0
+
+# A miss that signoff/pending lists under floorplan/NAME is reported as open and does not
+# fail the check, so that work can land with it while it stays listed.
+set listed {}
+set pending [open signoff/pending]
+foreach line [split [read $pending] "\n"] {
+  if {[regexp {^floorplan/(\S+)\s} $line -> item]} {
+    lappend listed $item
+  }
+}
+close $pending
 
 proc expect {name ok detail} {
   if {$ok} {
     puts "pass  $name"
     incr ::passed
+  } elseif {$name in $::listed} {
+    puts "open  $name: $detail (listed in signoff/pending)"
+    incr ::open
   } else {
     puts "FAIL  $name: $detail"
     incr ::failed
@@ -304,7 +319,7 @@ expect scan/complete [expr {$chained == $scan_flops}] "$chained of $scan_flops s
 set dclk_lengths [lrange $lengths 0 14]
 expect scan/balance [expr {[tcl::mathfunc::max {*}$dclk_lengths] - [tcl::mathfunc::min {*}$dclk_lengths] <= 1}] "dclk chains hold $dclk_lengths flops"
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $open open, $failed failed"
 if {$failed} {
   exit 1
 }

@@ -448,3 +448,13 @@ stage did not produce the figure.
      - -
      - -
      - 146,610
+   * - :doc:`place-17`
+     - 1349405
+     - placement
+     - +50 (margin 50)
+     - 0
+     - -
+     - -
+     - -
+     - 30,618
+     - 198,978

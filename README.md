@@ -22,24 +22,28 @@ yet; the last routed design (run route-4, memories in rows) is in
 
 ## Status
 
-The design is not signed off, and no routed database of the current floorplan exists.
-The RTL of commit 4c466f9 passes its testbench bit-exactly against the reference model,
-with coverage and mutants, and synthesises to 146,610 logic cells, 54.3% of the outline
-fixed at the freeze (core 272.86 x 168.48 um, die 277.18 x 172.80 um, 47,897 um2). Three
-cycle goals are missed, because rate-1 and SPC nodes are special only up to 8 and F and G
-steps are not overlapped.
+The design is not signed off, and no routed database of the current RTL exists. The RTL
+of commit 1349405 decodes with rate-1 and SPC nodes special up to 32, overlapped F and G
+steps and node types looked up ahead, and carries the pipeline registers that its clock
+needs. It passes its testbench bit-exactly against the reference model, with coverage and
+mutants, meets the full-decode, latency and slot goals, and misses the resumed-decode goal
+(741 cycles against 660, run bench-2). It synthesises to 198,978 logic cells and meets
+setup at placement with a 50 ps margin (run place-17), but it starts at 63.4% of the
+outline fixed at the freeze (core 272.86 x 168.48 um, die 277.18 x 172.80 um, 47,897 um2)
+against the specification's 54%.
 
+The last routed figures come from the previous RTL (commit 4c466f9, 54.3% at the start).
 With the memory outputs buffered at their pins, setup margins at placement and after the
-clock trees, and the power grid of the specification, global routing with clocks ends at
-871 overflow, and repair on its parasitics leaves setup at -55 ps and hold at -12 ps (run
+clock trees, and the power grid of the specification, global routing with clocks ended at
+871 overflow, and repair on its parasitics left setup at -55 ps and hold at -12 ps (run
 route-11). Detailed routing of that database left 148,262 markers after its first pass
 and 59,975 after its second, most of them end-of-line keep-outs and shorts on M2 to M4,
-and was stopped after 2 hours (run route-11). DRC, LVS, the sign-off IR check and the Vt mix have not been
-measured on this floorplan; their last sign-off figures come from run route-4, on an older
-RTL and the rows of memories that the columns replaced. OpenROAD's analysis of the grid
-reads 0.96% / 1.13% static drop on the clock-tree database (run ir-2). The hand-off views,
-the Vt recovery stage and the ECO stage are scripted; the first two have run on clock-tree
-databases only, and the ECO stage has not run.
+and was stopped after 2 hours (run route-11). DRC, LVS, the sign-off IR check and the Vt
+mix have not been measured on this floorplan; their last sign-off figures come from run
+route-4, on an older RTL and the rows of memories that the columns replaced. OpenROAD's
+analysis of the grid reads 0.96% / 1.13% static drop on the clock-tree database (run
+ir-2). The hand-off views, the Vt recovery stage and the ECO stage are scripted; the first
+two have run on clock-tree databases only, and the ECO stage has not run.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure, and the runs
 are recorded in [runs/runs.rst](runs/runs.rst). One row there is a fault of a tool:
@@ -47,33 +51,23 @@ OpenROAD's timing-driven global placement does not finish at this size.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| full decode, N = 512, K = 164 (cycles) | 1,100 | 1,375 | bench-1 |
-| resumed decode, worst pairing (cycles) | 660 | 1,085 | bench-1 |
-| last LLR to first result, N = 512 (cycles) | 1,300 | 1,501 | bench-1 |
-| 144 candidate pairs (cycles) | 491,520 | 332,208 | bench-1 |
-| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -55 ps on global-route parasitics after repair (not routed) | route-11 |
+| full decode, N = 512, K = 164 (cycles) | 1,100 | 988 | bench-2 |
+| resumed decode, worst pairing (cycles) | 660 | 741 | bench-2 |
+| last LLR to first result, N = 512 (cycles) | 1,300 | 1,114 | bench-2 |
+| 144 candidate pairs (cycles) | 491,520 | 232,848 | bench-2 |
+| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | +50 ps at placement, ideal clocks (current RTL); -55 ps on global-route parasitics after repair (previous RTL, not routed) | place-17, route-11 |
 | hold at SS and FF | met | -12 ps on global-route parasitics after repair | route-11 |
 | global-route overflow (with clocks) | 0 | 871 | route-11 |
 | router markers, DRC, LVS | 0, stock classes, clean | 59,975 markers after two passes, stopped (columns); 5,408 LVS shorts (rows floorplan) | route-11, route-4 |
-| synthesised logic cells | 150,000 (x1.5) | 146,610 | route-6 |
+| synthesised logic cells | 150,000 (x1.5) | 198,978 | place-17 |
+| starting utilisation of the fixed outline | 54% | 63.4% | place-17 |
 | die area | at most 47,900 um2 | 47,897 um2 | route-7 |
 | Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 32.0%, 51.1% on a routed database (rows floorplan) | route-4 |
 | standard-cell leakage at TT | reported | 653.4 uW before any Vt recovery (rows floorplan) | route-4 |
 | static IR drop per rail | 2% | 3.40% on VDD, 3.09% on VSS (rows floorplan); 0.96% / 1.13% by OpenROAD's analysis of the current grid | route-4, ir-2 |
-| testbench, bit-exact against the model | pass | 14 of 14 runs | four-state-3 |
+| testbench, bit-exact against the model | pass | 14 of 14 runs | bench-2 |
 | four-state outputs after reset | none unknown | 0 unknown bits on the synthesised netlist | four-state-3 |
-| mutants caught (all, control) | 85%, 70% | 29 of 30, 17 of 20 | four-state-3 |
-
-A change that meets the full-decode and latency goals (rate-1 and SPC nodes special up to
-32, overlapped steps) was modelled and reviewed before its RTL (design review rows 17 to
-26). Its RTL is bit-exact and cycle-exact with its model, but it is not in this line yet.
-As first written it started at 68.6% of the fixed outline and missed placement by 384 ps
-on paths that cross units in one cycle (run place-15). Clock gates in place of hold
-multiplexers, a CRC check that reads the chosen payload from the information-bit store,
-and shared sign lanes bring it to 61.3% (run place-16), and registers after the read
-crossbar and at the information-set lookup cut the longest of those paths, for 41 more
-cycles: its model decodes N = 512 in 988 cycles with the checkpoint save, resumes in 741
-at worst (over 660) and gives the first result 1,114 cycles after the last LLR.
+| mutants caught (all, control) | 85%, 70% | 26 of 30, 20 of 20 | bench-2 |
 
 ## Running
 

@@ -458,3 +458,13 @@ stage did not produce the figure.
      - -
      - 30,618
      - 198,978
+   * - :doc:`four-state-4`
+     - 1349405
+     - gate simulation, synthesised netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 198,978

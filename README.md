@@ -66,7 +66,7 @@ OpenROAD's timing-driven global placement does not finish at this size.
 | standard-cell leakage at TT | reported | 653.4 uW before any Vt recovery (rows floorplan) | route-4 |
 | static IR drop per rail | 2% | 3.40% on VDD, 3.09% on VSS (rows floorplan); 0.96% / 1.13% by OpenROAD's analysis of the current grid | route-4, ir-2 |
 | testbench, bit-exact against the model | pass | 14 of 14 runs | bench-2 |
-| four-state outputs after reset | none unknown | 0 unknown bits on the synthesised netlist | four-state-3 |
+| four-state outputs after reset | none unknown | 0 unknown bits on the synthesised netlist | four-state-4 |
 | mutants caught (all, control) | 85%, 70% | 26 of 30, 20 of 20 | bench-2 |
 
 ## Running

@@ -438,3 +438,13 @@ stage did not produce the figure.
      - -
      - -
      - 146,610
+   * - :doc:`model-resume-1`
+     - 1349405
+     - schedule model
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

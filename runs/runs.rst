@@ -461,6 +461,10 @@ stage did not produce the figure.
    * - :doc:`four-state-4`
      - 1349405
      - gate simulation, synthesised netlist
+   * - :doc:`model-resume-1`
+     - 1349405
+     - schedule model
+     - -
      - -
      - -
      - -

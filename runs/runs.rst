@@ -461,6 +461,13 @@ stage did not produce the figure.
    * - :doc:`four-state-4`
      - 1349405
      - gate simulation, synthesised netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 198,978
    * - :doc:`model-resume-1`
      - 1349405
      - schedule model
@@ -471,4 +478,3 @@ stage did not produce the figure.
      - -
      - -
      - -
-     - 198,978

@@ -12,13 +12,13 @@ one flat ASAP7 macro with ten SRAMs, clocked at 983.04 MHz. The specification is
 
 ![placed design, units by colour](runs/place_units.png)
 
-The picture is the placed design of run route-7, each unit in its own colour: the stage
+The picture is the placed design of run place-17, each unit in its own colour: the stage
 memories, channel buffer and checkpoint memory stand in two columns on the west and east
-core edges, the path units, metric sorter and read crossbar in the west half, and the
-partial-sum array (north-east) and the information-bit store with the CRC check
-(south-east) in placement zones of lower fill. No routed picture of this floorplan exists
-yet; the last routed design (run route-4, memories in rows) is in
-[runs/route.png](runs/route.png).
+core edges, the front end in the south-west, the path units, metric sorter and read
+crossbar in the west half, and the partial-sum array (north-east) and the
+information-bit store with the CRC check (south-east) in placement zones of lower fill. No
+routed picture of this floorplan exists yet; the last routed design (run route-4, memories
+in rows) is in [runs/route.png](runs/route.png).
 
 ## Status
 

@@ -220,8 +220,8 @@ check-latency:
 check-latency-fails:
 	mkdir -p build/checks
 	! BENCH_LOGS=tests/cases/latency_table_wrong.log python3 checks/latency_table.py > build/checks/latency_table_wrong.log
-	grep -q "^DIFFERS  full decode E = 432: .* table 1335, bench \[1334\]" build/checks/latency_table_wrong.log
-	grep -q "FAIL  latency_table: 4 problems" build/checks/latency_table_wrong.log
+	grep -q "^DIFFERS  full decode E = 432: .* table 911, bench \[910\]" build/checks/latency_table_wrong.log
+	grep -q "FAIL  latency_table: 3 problems" build/checks/latency_table_wrong.log
 
 # Hand-off views of the final database in $(FLOW_DIR)/views, one openroad session for each
 # corner and each mode. The SDC of a mode reads the slow corner's SPEF first, so that its

@@ -478,3 +478,13 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`latency-1`
+     - 1349405
+     - latency table against RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -101,6 +101,10 @@ run yet, since no detailed route has ended. A stage reruns when the content of i
 | `check-latency` | the latency table against the bench's measured cycles | `check-latency-fails` |
 | `views-readback` | the macro's LEF and Liberty on a wrapper against the block's own port timing, and each mode's SDC read alone | `views-readback-fails` |
 
+Of the latency table's 13 worst-case figures, 4 are simulated by the bench and equal their
+rows, and 9 are not run or not visible at the ports; all 90 decoded candidates of the bench
+lie inside their rows (run latency-1).
+
 Clock slew at TT, skew at the port registers and utilisation are measured by the sign-off
 command and not again here. Other targets: `make picture-units` (the placed picture with
 its units and the wire by unit), `make picture` and `make picture-routed`, `make

@@ -942,6 +942,12 @@ module pdec_tb;
     load_case(case_name);
     run_each_alone();
     check_counters();
+
+    // two and three words of information bits kept at the checkpoint
+    case_name = "checkpoint_bits";
+    load_case(case_name);
+    run_each_alone();
+    check_counters();
   endtask
 
   task automatic run_dclk_reset();

@@ -438,3 +438,13 @@ stage did not produce the figure.
      - -
      - -
      - 146,610
+   * - :doc:`mutants-4`
+     - 1349405
+     - RTL simulation and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -488,3 +488,13 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`mutants-4`
+     - 9252d9c
+     - RTL simulation and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -103,7 +103,10 @@ report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 5
-detailed_placement
+
+# Hold buffers crowd the front end by the LLR pins, where run route-13 failed to legalise
+# 204 cells within the default reach of 27 um.
+detailed_placement -max_displacement {60 60}
 optimize_mirroring
 check_placement -verbose
 

@@ -40,18 +40,23 @@ if {[llength $unconstrained]} {
   error "place: unconstrained endpoints\n[join $unconstrained \n]"
 }
 
-# Pins and scan chains follow a first placement, and the full placement then runs with
-# both in place. It is not timing-driven, because at 170,000 cells that mode spends over an
-# hour in its rebuffering (Rebuffer::fullyRebuffer).
+# Pins follow a first placement, and the full placement then runs with them in place. It
+# is not timing-driven, because at 170,000 cells that mode spends over an hour in its
+# rebuffering (Rebuffer::fullyRebuffer).
 # One site of padding on each side in global placement and on the right in legalisation,
 # so that no two cells abut. Run route-3 left 61,443 M2 end-of-line keep-out and 22,849 M2
 # short markers after the router's first pass, most of them at pins of abutting cells.
 source flow/zones.tcl
 global_placement -skip_io -density 0.72 -pad_left 1 -pad_right 1
 source flow/pins.tcl
-source flow/scan_chains.tcl
 buffer_ports
 global_placement -routability_driven -density 0.72 -pad_left 1 -pad_right 1
 release_zones
+
+# The chains are stitched on the final global placement, so that their links, which keep
+# the flops of one clock gate together, do not pull flops away from their logic. Stitched
+# before the full placement and ordered by gate (run route-12), they left setup at -630 ps
+# before repair at global routing, against -227 ps with the chains in plain stripe order.
+source flow/scan_chains.tcl
 
 write_db $::env(FLOW_DIR)/4_1_global_place.odb

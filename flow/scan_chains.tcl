@@ -30,18 +30,39 @@ foreach inst [$block getInsts] {
 
 # Chains 0 to 14 take the dclk flops in vertical stripes, up the west half of a stripe and
 # down the east half, so that both ends lie near the scan pins on the south edge. Chain 15
-# takes the cfg_clk flops.
+# takes the cfg_clk flops. Within a half stripe the flops of one clock gate stay together,
+# in order of the gate's mean height. Between two gates the tree's skew breaks hold: in run
+# route-10, 2,456 of the 2,560 scan links that needed hold buffers joined flops of different
+# gates, and no link between flops of one leaf buffer needed any.
+proc gate_order {flops direction} {
+  set groups [dict create]
+  foreach entry $flops {
+    dict lappend groups [[[lindex $entry 0] findITerm CLK] getNet] $entry
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set height 0.0
+    foreach entry $members { set height [expr {$height + [lindex $entry 2]}] }
+    lappend keyed [list [expr {$height / [llength $members]}] [lsort -integer -$direction -index 2 $members]]
+  }
+  set order {}
+  foreach group [lsort -real -$direction -index 0 $keyed] {
+    set order [concat $order [lindex $group 1]]
+  }
+  return $order
+}
+
 set stripes {}
 set sorted [lsort -integer -index 1 [dict get $flops dclk]]
 set count [llength $sorted]
 for {set chain 0} {$chain < 15} {incr chain} {
   set stripe [lrange $sorted [expr {$chain * $count / 15}] [expr {($chain + 1) * $count / 15 - 1}]]
   set half [expr {[llength $stripe] / 2}]
-  set up [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
+  set up [gate_order [lrange $stripe 0 [expr {$half - 1}]] increasing]
+  set down [gate_order [lrange $stripe $half end] decreasing]
   lappend stripes [concat $up $down]
 }
-lappend stripes [lsort -integer -index 1 [dict get $flops cfg_clk]]
+lappend stripes [gate_order [dict get $flops cfg_clk] increasing]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set enable_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]

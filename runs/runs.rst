@@ -498,3 +498,13 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`route-13`
+     - 1349405
+     - global routing; stopped in its repair
+     - -333
+     - -201
+     - +3.7 (after the trees)
+     - 117,151
+     - -
+     - 31,540
+     - 198,978

@@ -66,7 +66,8 @@ Results leave in the order in which the candidates arrived.
      - 16 candidate metrics, all-to-all compare, best eight, normalisation, clone selects,
        rate-0 metric update, metrics and alive vector kept at the checkpoint
    * - ``partial_sum_array``
-     - 8 x 511 partial-sum flops, copied on clone
+     - 8 x 263 partial-sum flops (slots 1 to 3, and one array of 256 for slots 4 to 9),
+       copied on clone
    * - ``info_bit_store``
      - 164 decoded information bits per path, copied on clone
    * - ``crc_check``
@@ -276,12 +277,25 @@ Partial sums and information bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partial sums of a node are its codeword. A split node's codeword is
-``[beta_left xor beta_right, beta_right]``. ``partial_sum_array`` keeps, for each path, slot
-s (s = 1 to 9, ``2^(s-1)`` bits) with the codeword of the left child of the stage-s node on
-the current walk. When a node ends, its codeword is merged into every slot above it whose
+``[beta_left xor beta_right, beta_right]``. For each path, slot s (s = 1 to 9, ``2^(s-1)``
+bits) holds the codeword of the left child of the stage-s node on the current walk, as far
+as it is decided. When a node ends, its codeword is merged into every slot above it whose
 range contains the node, by the polar transform rule. Block b of the node (its offset
 divided by m) is XORed into every block q of the slot with q a subset of b. A slot is
-cleared first when the node sits at offset 0 of the slot's range. A clone copies the rows
+cleared first when the node sits at offset 0 of the slot's range.
+
+``partial_sum_array`` keeps slots 1 to 3 in 7 bits of their own. Slots 4 to 9 share one
+array of 256 bits, in which bit x of a slot lies at its tree position modulo 256. Every
+slot that is still being filled lies within the highest such slot of the tree (the one of
+the root's left child at the start), and the bits of that slot in its range are exactly
+the lower slot's bits, so one array holds them all. A slot that is complete is read by its
+node's G step before the next node ends. A node's codeword is merged into the array within
+the range of the highest slot of the tree (stage ``log2 N`` at most) that contains the
+node, and the whole array is cleared first when the node sits at offset 0 of that range.
+The bits outside that range belong to no slot that is still read, and every slot that
+starts later is cleared before its first merge. A G step reads its beta from the word at
+its node's position modulo 256 plus its word index, which the sequencer forms in the data
+stage. A clone copies the rows
 in cycle S + 1, and the codeword of the node is merged in S + 2 from the new paths'
 patterns, which are registered in the clone. A beta read in S + 2 (a G step's read for its
 select stage, or a register step's small betas) takes that pending merge in. The information bits of
@@ -438,8 +452,8 @@ of alive paths at c (1, 2, 4 or 8), and depends on the descriptor alone. The sav
 when the select stage has passed the last word of c's parent step and the metrics are
 final, since the rotation moves the rows that a G step takes its beta from. No save and no
 drain occur when both counts are zero. Every other
-ancestor slot that has decoded bits before d holds a part of the kept slot, and it is
-filled from the same words at the resume. The codewords of the left siblings on the way to
+ancestor slot that has decoded bits before d is a part of the kept slot in the array, so
+the kept slot's words restore it too. The codewords of the left siblings on the way to
 c are not kept, since no G step after the resume reads them. The information bits are
 kept rather than rebuilt from partial sums by the inverse polar transform, which would
 need a transform and a compaction network over up to 496 positions a path. Words leave
@@ -450,8 +464,8 @@ Resume
 ~~~~~~
 
 While the first result's CRC is checked, the partial-sum words return to row 0 in the same
-rotation, at most 35 cycles, within ``K_CRC``. The kept slot's words and the parts of them
-that the lower slots hold are written, and the rest of each row is cleared. The resumed
+rotation, at most 35 cycles, within ``K_CRC``. The kept slot's words are written to their place
+in the array, and the rest of each row is cleared. The resumed
 decode starts in the cycle after ``crc_done``. In its first cycle the metrics, alive vector,
 pointers and penalty totals return from their flops, and stage reads go to region A again
 while writes stay in region B. The information bits are read back from the next cycle on,

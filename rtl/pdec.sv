@@ -277,6 +277,7 @@ module pdec (
   logic        merge_next;
   logic [2:0]  merge_stage;
   logic [8:0]  merge_position;
+  logic [3:0]  merge_log2n;
   logic        info_next;
   logic [7:0]  info_base;
   logic [3:0]  info_count;
@@ -291,7 +292,7 @@ module pdec (
   logic [2:0]  rotate_span;
   logic [7:0]  sum_save_select;
   logic [2:0]  info_save_select;
-  logic [7:0]  sum_load;
+  logic [3:0]  sum_load;
   logic [2:0]  info_load;
   logic [63:0] restore_word;
   logic [63:0] sum_save_word;
@@ -391,6 +392,7 @@ module pdec (
     .merge_next               (merge_next),
     .merge_stage              (merge_stage),
     .merge_position           (merge_position),
+    .merge_log2n              (merge_log2n),
     .info_next                (info_next),
     .info_base                (info_base),
     .info_count               (info_count),
@@ -526,6 +528,7 @@ module pdec (
     .merge_next      (merge_next),
     .merge_stage     (merge_stage),
     .merge_position  (merge_position),
+    .merge_log2n     (merge_log2n),
     .beta_pattern    (beta_pattern),
     .beta_next_slot  (beta_next_slot),
     .beta_next_group (beta_next_group),

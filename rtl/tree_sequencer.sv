@@ -78,6 +78,7 @@ module tree_sequencer (
   output logic        merge_next,
   output logic [2:0]  merge_stage,
   output logic [8:0]  merge_position,
+  output logic [3:0]  merge_log2n,
   output logic        info_next,
   output logic [7:0]  info_base,
   output logic [3:0]  info_count,
@@ -94,7 +95,7 @@ module tree_sequencer (
   output logic [2:0]  rotate_span,
   output logic [7:0]  sum_save_select,
   output logic [2:0]  info_save_select,
-  output logic [7:0]  sum_load,
+  output logic [3:0]  sum_load,
   output logic [2:0]  info_load,
   output logic [63:0] restore_word,
   input  logic [63:0] sum_save_word,
@@ -215,6 +216,7 @@ module tree_sequencer (
     logic       forward;
     logic       acc;
     logic       sel;
+    logic [3:0] beta_base;
   } step_t;
 
   // stream from a node register
@@ -1293,6 +1295,7 @@ module tree_sequencer (
     step_record.forward = forward;
     step_record.acc = op.child_acc;
     step_record.sel = op.child_sel || op.right_sel;
+    step_record.beta_base = op.position[7:4];
     if (plan_state == PLAN_REREAD) begin
       step_record.start = issue_free;
       step_record.kind = STEP_REREAD;
@@ -1580,6 +1583,7 @@ module tree_sequencer (
   logic       issue_acc;
   logic       issue_sel;
   logic       issue_reread;
+  logic [3:0] issue_beta_base;
 
   assign fire_step = step_valid && step_head.start == next_cycle;
   assign fire_root = (state == STATE_DECODE) && !second_pass && now == BIAS;
@@ -1613,6 +1617,7 @@ module tree_sequencer (
       issue_acc <= 1'b0;
       issue_sel <= 1'b0;
       issue_reread <= 1'b0;
+      issue_beta_base <= 4'd0;
     end else if (fire_root) begin
       issue_valid <= 1'b1;
       issue_word <= 6'd0;
@@ -1628,6 +1633,7 @@ module tree_sequencer (
       issue_acc <= 1'b1;
       issue_sel <= 1'b0;
       issue_reread <= 1'b0;
+      issue_beta_base <= 4'd0;
     end else if (fire_step && step_head.kind != STEP_REGISTER) begin
       issue_valid <= 1'b1;
       issue_word <= 6'd0;
@@ -1644,6 +1650,7 @@ module tree_sequencer (
       issue_acc <= step_head.acc;
       issue_sel <= step_head.sel;
       issue_reread <= (step_head.kind == STEP_REREAD);
+      issue_beta_base <= step_head.beta_base;
     end else if (issue_valid && issue_word != issue_last) begin
       issue_word <= issue_word + 6'd1;
     end else begin
@@ -1672,6 +1679,7 @@ module tree_sequencer (
   // data stage: the memories' read data pass the crossbar into its register
   logic       data_valid;
   logic [5:0] data_word;
+  logic [5:0] data_beta_word;
   logic [3:0] data_stage;
   logic       data_channel;
   logic       data_g;
@@ -1691,6 +1699,7 @@ module tree_sequencer (
       data_valid <= issue_valid;
     end
     data_word <= issue_word;
+    data_beta_word <= {issue_beta_base, 2'd0} | issue_word;
     data_stage <= issue_stage;
     data_channel <= issue_channel;
     data_g <= issue_g;
@@ -1741,7 +1750,9 @@ module tree_sequencer (
   assign data_next_reread = data_reread;
   assign data_next_upper = data_upper;
   assign beta_next_slot = data_stage;
-  assign beta_next_group = data_word;
+  // A slot of the partial sums lies at its node's position modulo 256. The node of a g step
+  // is aligned to twice the slot, so its position bits and the word index do not overlap.
+  assign beta_next_group = data_beta_word;
 
   assign select_next = fg_valid;
   assign select_next_g = fg_g;
@@ -1908,6 +1919,7 @@ module tree_sequencer (
   assign merge_next = last_fork_select || (active_valid && active.update && metric_count == 5'd0);
   assign merge_stage = active.stage;
   assign merge_position = active.position;
+  assign merge_log2n = log2n;
 
   // information bits of a node, a byte a cycle from its last clone on
   logic       info_active;
@@ -2007,12 +2019,13 @@ module tree_sequencer (
     end
   end
 
-  // partial-sum slots the resume needs: ancestors whose left child holds the checkpoint node
-  // and starts before it, every lower one a part of the highest
+  // partial-sum slot the resume needs: the highest ancestor whose left child holds the
+  // checkpoint node and starts before it, which holds every lower one, and the first word of
+  // the array that it covers (only the low half of it for slot 6)
   logic [2:0] sum_words;
   logic [1:0] info_words;
-  logic [2:0] resume_base;
-  logic [2:0] resume_block;
+  logic       resume_half;
+  logic [1:0] resume_word;
 
   assign sum_words = kept_words;
   assign info_words = kept_info_words;
@@ -2020,21 +2033,17 @@ module tree_sequencer (
 
   always_comb begin
     case (top_stage)
-      4'd9: begin
-        resume_base = 3'd4;
-        resume_block = 3'd0;
-      end
-      4'd8: begin
-        resume_base = 3'd2;
-        resume_block = {resume_position[8], 2'd0};
+      4'd9, 4'd8: begin
+        resume_half = 1'b0;
+        resume_word = 2'd0;
       end
       4'd7: begin
-        resume_base = 3'd1;
-        resume_block = {resume_position[8:7], 1'b0};
+        resume_half = 1'b0;
+        resume_word = {resume_position[7], 1'b0};
       end
       default: begin
-        resume_base = 3'd0;
-        resume_block = resume_position[8:6];
+        resume_half = 1'b1;
+        resume_word = resume_position[7:6];
       end
     endcase
   end
@@ -2108,7 +2117,7 @@ module tree_sequencer (
   logic       save_valid;
   logic       save_info;
   logic [2:0] save_info_word;
-  logic [2:0] save_row;
+  logic [1:0] save_array_word;
   logic [5:0] write_address_next;
   logic       save_write;
   logic [5:0] save_address;
@@ -2116,7 +2125,7 @@ module tree_sequencer (
   assign save_valid = move_active && move_kind == MOVE_SAVE;
   assign save_info = (move_word >= sum_words);
   assign save_info_word = move_word - sum_words;
-  assign save_row = resume_base + move_word;
+  assign save_array_word = resume_word + move_word[1:0];
   assign write_address_next = {move_path, save_info,
                                save_info ? save_info_word[1:0] : move_word[1:0]};
 
@@ -2129,7 +2138,7 @@ module tree_sequencer (
       checkpoint_write_enable <= 1'b0;
       checkpoint_write_address <= 6'd0;
     end else begin
-      sum_save_select <= (save_valid && !save_info) ? (8'd1 << save_row) : 8'd0;
+      sum_save_select <= (save_valid && !save_info) ? (8'd1 << {resume_half, save_array_word}) : 8'd0;
       info_save_select <= (save_valid && save_info) ? (3'd1 << save_info_word[1:0]) : 3'd0;
       save_write <= save_valid;
       save_address <= write_address_next;
@@ -2148,8 +2157,7 @@ module tree_sequencer (
   logic       load_last;
   logic       load_info;
   logic [2:0] load_word;
-  logic [7:0] sum_targets;
-  logic [2:0] block;
+  logic [1:0] load_array_word;
 
   assign restore_valid = move_active && move_kind != MOVE_SAVE;
   assign checkpoint_read_enable = restore_valid;
@@ -2169,19 +2177,11 @@ module tree_sequencer (
     end
   end
 
-  // each saved partial-sum word also fills the lower kept slots that cover its positions
-  assign block = resume_block + load_word;
-
-  always_comb begin
-    sum_targets = 8'd0;
-    sum_targets[0] = kept[6] && (block == resume_position[8:6]);
-    sum_targets[1] = kept[7] && (block[2:1] == resume_position[8:7]);
-    sum_targets[2 + int'(block[0])] = kept[8] && (block[2] == resume_position[8]);
-    sum_targets[4 + int'(block[1:0])] = kept[9];
-  end
+  // each saved partial-sum word goes back to its place in the array
+  assign load_array_word = resume_word + load_word[1:0];
 
   assign restore_word = checkpoint_read_data;
-  assign sum_load = (load_valid && !load_info) ? sum_targets : 8'd0;
+  assign sum_load = (load_valid && !load_info) ? (4'd1 << load_array_word) : 4'd0;
   assign info_load = (load_valid && load_info) ? (3'd1 << load_word[1:0]) : 3'd0;
 
   // copy controls of the next cycle, which the units register: the rotation after a path's

@@ -55,7 +55,7 @@ Results leave in the order in which the candidates arrived.
        and resume, decode cycle count
    * - ``path_unit`` (8)
      - four f/g units (``FG_UNITS`` = 4) with both signs of g, LLR registers for nodes of 8
-       and less with one set of eight sign-1 lanes, rate-0 and repetition accumulators,
+       and less with one spare lane, rate-0 and repetition accumulators,
        least-reliable selection for rate-1 and SPC nodes, special-node logic
    * - ``read_crossbar``
      - eight 64-bit 8:1 read multiplexers from the stage memories, channel-buffer broadcast
@@ -380,9 +380,13 @@ words 0, 32, 48, 56 and 60. This is 62 words, 32 + 16 + 8 + 4 + 2 at eight LLRs 
 and it fits a region of 64 words, region A (words 0 to 61) or region B (words 64 to 125).
 A decode writes region A until its checkpoint and region B after it (see below). Nodes of
 8 and less are held in path-unit registers, which are copied on clone like the rest of the
-path state. A merged pass forms the right child's LLRs in both signs, and the sign-1 values
-go to eight lanes that the four register sizes share. Only one such child can be pending,
+path state. A merged pass forms the right child's LLRs in both signs. The sign-0 values go
+to the child's registers and the sign-1 values to registers that no node needs until the
+left child's last clone: those of the parent that a register step reads, and for a parent
+of 16 the registers of 4, 2 and 1 and one spare lane. Only one such child can be pending,
 since the pass writes them just before its special left child, which loads no register.
+The clone therefore copies 128 bits of node registers from the origin, and a plain
+register step, whose parent its G step reads again, writes no sign-1 value.
 
 Second decode
 -------------
@@ -532,8 +536,8 @@ A parent whose left child is special is read once for both children when its lef
 is rate-0, or when the parent has 16 positions or less (``FOLD_LIMIT``). Each word then
 gives the left child's f outputs to its streaming unit and the right child's g outputs. For
 a rate-0 left child beta is zero and the g outputs are final. For any other left child of
-a parent of 16 or less, both signs of g are kept in the child's registers and the sign-1
-lanes. They follow the clones of the left child's forks, and the clone of its last fork
+a parent of 16 or less, both signs of g are kept in node registers (see Stage memory
+layout). They follow the clones of the left child's forks, and the clone of its last fork
 loads each lane of the right child from the sign that the new path's codeword bit picks.
 The G step itself then takes no cycle. A parent of 32 and more whose right child also
 uses the accumulators is not read this way, nor a parent whose child is the checkpoint
@@ -701,9 +705,9 @@ are also open while ``scan_en`` is 1.
    * - unit
      - gated register groups
    * - ``path_unit`` (8)
-     - select register, write register, each node register and sign-1 lane group,
+     - select register, write register, each node register group, spare lane,
        accumulator rows, totals, kept totals, staged stream, selection list, codeword,
-       fork state, flip mask (19 a path)
+       fork state, flip mask (16 a path)
    * - ``partial_sum_array``, ``info_bit_store``
      - each path's row
    * - ``metric_sorter``

@@ -1,6 +1,6 @@
 module path_unit #(
   parameter int FG_UNITS = 4,
-  parameter int NODE_BITS = 184,
+  parameter int NODE_BITS = 128,
   parameter int FORK_BITS = 84,
   parameter int LIST_BITS = 26,
   parameter int LOOKAHEAD_BITS = 17
@@ -84,7 +84,7 @@ module path_unit #(
   logic              held_clock;
   logic              write_clock;
   logic [4:0]        node_clock;
-  logic [3:0]        sign_clock;
+  logic              spare_clock;
   logic              acc_clock;
   logic              totals_clock;
   logic              kept_clock;
@@ -179,7 +179,7 @@ module path_unit #(
   logic signed [7:0] llr4 [4];
   logic signed [7:0] llr2 [2];
   logic signed [7:0] llr1;
-  logic signed [7:0] sign_lane [8];
+  logic signed [7:0] spare_lane;
 
   // select register: f and both signs of g of every lane
   logic signed [7:0] held_f [4];
@@ -226,26 +226,23 @@ module path_unit #(
   // clock gates, one for each group of registers that loads together, so that no flop
   // needs a hold multiplexer
   logic [4:0] node_load;
-  logic [3:0] sign_load;
-  logic [2:0] sign_step;
-  logic       sign_low;
+  logic       select_low;
+  logic       select_high_load;
+  logic [3:1] fold_step;
   logic [9:0] group_enable;
   logic [9:0] group_clock;
 
   always_comb begin
-    node_load[0] = clone_last || (select_valid && select_load && !select_high);
-    node_load[1] = clone_last || (select_valid && select_load && select_high);
-    node_load[2] = clone_last || (step_valid && step_size == 2'd3);
-    node_load[3] = clone_last || (step_valid && step_size == 2'd2);
-    node_load[4] = clone_last || (step_valid && step_size == 2'd1);
-    sign_low = select_valid && select_load && !select_high;
-    sign_step[0] = step_valid && step_size != 2'd0;
-    sign_step[1] = step_valid && step_size[1];
-    sign_step[2] = step_valid && step_size == 2'd3;
-    sign_load[0] = sign_low || sign_step[0];
-    sign_load[1] = sign_low || sign_step[1];
-    sign_load[2] = sign_low || sign_step[2];
-    sign_load[3] = select_valid && select_load && select_high;
+    select_low = select_valid && select_load && !select_high;
+    select_high_load = select_valid && select_load && select_high;
+    for (int size = 1; size <= 3; size++) begin
+      fold_step[size] = step_valid && step_merged && step_size == 2'(size);
+    end
+    node_load[0] = clone_last || select_low || fold_step[3];
+    node_load[1] = clone_last || select_high_load;
+    node_load[2] = clone_last || (step_valid && step_size == 2'd3) || select_low || fold_step[2];
+    node_load[3] = clone_last || (step_valid && step_size == 2'd2) || select_high_load || fold_step[1];
+    node_load[4] = clone_last || (step_valid && step_size == 2'd1) || select_high_load;
   end
 
   // select register, write register, accumulator rows, totals, kept totals, staged stream,
@@ -285,14 +282,12 @@ module path_unit #(
     );
   end
 
-  for (genvar r = 0; r < 4; r++) begin : g_sign_gate
-    clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (rst || sign_load[r]),
-      .test_enable (test_enable),
-      .gated_clock (sign_clock[r])
-    );
-  end
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (rst || select_high_load),
+    .test_enable (test_enable),
+    .gated_clock (spare_clock)
+  );
 
   // f/g operands: a memory word in its data stage, or the node registers of a register step
   // A word read in the cycle in which its high half is still in the write register takes
@@ -403,7 +398,8 @@ module path_unit #(
   logic signed [7:0] origin_llr4 [4];
   logic signed [7:0] origin_llr2 [2];
   logic signed [7:0] origin_llr1;
-  logic signed [7:0] origin_sign [8];
+  logic signed [7:0] origin_spare;
+  logic signed [7:0] origin_minus [8];
   logic [NODE_BITS-1:0] origin_state;
 
   always_comb begin
@@ -413,7 +409,6 @@ module path_unit #(
     end
     for (int j = 0; j < 8; j++) begin
       origin_llr8[j] = origin_state[8*j +: 8];
-      origin_sign[j] = origin_state[120 + 8*j +: 8];
     end
     for (int j = 0; j < 4; j++) begin
       origin_llr4[j] = origin_state[64 + 8*j +: 8];
@@ -422,12 +417,14 @@ module path_unit #(
       origin_llr2[j] = origin_state[96 + 8*j +: 8];
     end
     origin_llr1 = origin_state[112 +: 8];
+    origin_spare = origin_state[120 +: 8];
+    origin_minus = '{origin_llr4[0], origin_llr4[1], origin_llr4[2], origin_llr4[3],
+                     origin_llr2[0], origin_llr2[1], origin_llr1, origin_spare};
   end
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       node_state[8*j +: 8] = llr8[j];
-      node_state[120 + 8*j +: 8] = sign_lane[j];
     end
     for (int j = 0; j < 4; j++) begin
       node_state[64 + 8*j +: 8] = llr4[j];
@@ -436,22 +433,48 @@ module path_unit #(
       node_state[96 + 8*j +: 8] = llr2[j];
     end
     node_state[112 +: 8] = llr1;
+    node_state[120 +: 8] = spare_lane;
   end
 
   // A folded right child takes, lane by lane, the sign that the new path's codeword bit
   // picks, which is the pattern of this clone.
-  // The sign copies of all four register sizes share one set of lanes. A copy is written by
-  // the pass before a special left child and read by that child's last clone, and no other
-  // register load comes in between.
+  // The sign-1 values of a pass that forms both children are kept in the registers that no
+  // node needs until that clone: those of the parent that the pass reads, and for a parent
+  // of 16 the registers below the child of 8 and one spare lane. A merged register step
+  // writes them only then, because a plain step's parent is read again by its G step. The
+  // pass comes just before its special left child, which loads no register.
+  // The loads of one register never meet, so each register's input is one and-or of its
+  // sources, which keeps the f/g outputs one gate level from the register. The pattern bit
+  // comes late from the parent's fork state, so it picks the sign last.
+  logic [3:0] fold_clone;
+  logic [3:1] load_step;
+
+  always_comb begin
+    for (int size = 0; size <= 3; size++) begin
+      fold_clone[size] = clone_last && fold && fold_size == 2'(size);
+    end
+    for (int size = 1; size <= 3; size++) begin
+      load_step[size] = step_valid && step_size == 2'(size);
+    end
+  end
+
+  function automatic logic signed [7:0] pick(input logic select, input logic signed [7:0] value);
+    pick = {8{select}} & value;
+  endfunction
+
   for (genvar j = 0; j < 8; j++) begin : g_llr8
     logic signed [7:0] lane;
+    logic signed [7:0] loaded;
+
+    if (j < 4) begin : g_low
+      assign loaded = pick(clone_last, origin_llr8[j]) | pick(fold_step[3], out_minus[j])
+                      | pick(!clone_last && !fold_step[3], select_out[j]);
+    end else begin : g_high
+      assign loaded = clone_last ? origin_llr8[j] : select_out[j % 4];
+    end
 
     always_ff @(posedge node_clock[j / 4]) begin
-      if (clone_last) begin
-        lane <= (fold && fold_size == 2'd3 && pattern[j]) ? origin_sign[j] : origin_llr8[j];
-      end else begin
-        lane <= select_out[j % 4];
-      end
+      lane <= (pattern[j] && fold_clone[3]) ? origin_minus[j] : loaded;
     end
 
     assign llr8[j] = lane;
@@ -459,52 +482,40 @@ module path_unit #(
 
   always_ff @(posedge node_clock[2]) begin
     for (int j = 0; j < 4; j++) begin
-      if (clone_last) begin
-        llr4[j] <= (fold && fold_size == 2'd2 && pattern[j]) ? origin_sign[j] : origin_llr4[j];
-      end else begin
-        llr4[j] <= step_merged ? out_plus[j] : step_out[j];
-      end
+      logic signed [7:0] loaded;
+      loaded = pick(clone_last, origin_llr4[j])
+               | pick(load_step[3], step_merged ? out_plus[j] : step_out[j])
+               | pick(fold_step[2], out_minus[j]) | pick(select_low, held_minus[j]);
+      llr4[j] <= (pattern[j] && fold_clone[2]) ? origin_llr8[j] : loaded;
     end
   end
 
   always_ff @(posedge node_clock[3]) begin
     for (int j = 0; j < 2; j++) begin
-      if (clone_last) begin
-        llr2[j] <= (fold && fold_size == 2'd1 && pattern[j]) ? origin_sign[j] : origin_llr2[j];
-      end else begin
-        llr2[j] <= step_merged ? out_plus[j] : step_out[j];
-      end
+      logic signed [7:0] loaded;
+      loaded = pick(clone_last, origin_llr2[j])
+               | pick(load_step[2], step_merged ? out_plus[j] : step_out[j])
+               | pick(fold_step[1], out_minus[j]) | pick(select_high_load, held_minus[j]);
+      llr2[j] <= (pattern[j] && fold_clone[1]) ? origin_llr4[j] : loaded;
     end
   end
 
   always_ff @(posedge node_clock[4]) begin
-    if (clone_last) begin
-      llr1 <= (fold && fold_size == 2'd0 && pattern[0]) ? origin_sign[0] : origin_llr1;
-    end else begin
-      llr1 <= step_merged ? out_plus[0] : step_out[0];
-    end
+    logic signed [7:0] loaded;
+    loaded = pick(clone_last, origin_llr1)
+             | pick(load_step[1], step_merged ? out_plus[0] : step_out[0])
+             | pick(select_high_load, held_minus[2]);
+    llr1 <= (pattern[0] && fold_clone[0]) ? origin_llr2[0] : loaded;
   end
 
-  // sign-1 lanes 0, 1, 2 and 3, and 4 to 7 each have a gate
-  for (genvar j = 0; j < 8; j++) begin : g_sign
-    localparam int GATE = (j < 2) ? j : ((j < 4) ? 2 : 3);
-
-    logic signed [7:0] lane;
-
-    always_ff @(posedge sign_clock[GATE]) begin
-      if (j < 4 && sign_step[(GATE < 2) ? GATE : 2]) begin
-        lane <= out_minus[j % 4];
-      end else begin
-        lane <= held_minus[j % 4];
-      end
-    end
-
-    assign sign_lane[j] = lane;
+  always_ff @(posedge spare_clock) begin
+    spare_lane <= held_minus[3];
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
       one_register_write: assert (!(clone_last && ((select_valid && select_load) || step_valid)));
+      step_or_select: assert (!(step_valid && select_valid && select_load));
       register_step_alone: assert (!(step_valid && data_valid));
     end
   end

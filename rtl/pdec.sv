@@ -435,7 +435,7 @@ module pdec (
   );
 
   // list state shared by the paths
-  localparam int NODE_BITS = 184;
+  localparam int NODE_BITS = 128;
   localparam int FORK_BITS = 84;
   localparam int LIST_BITS = 26;
 

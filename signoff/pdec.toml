@@ -100,13 +100,8 @@ reason = "asynchronous assertion at the pin, released by the cfg_clk reset synch
 # f/g steps with a parent of size 2
 [[coverage.exclude]]
 module = "path_unit"
-text = ["default: held_lanes <= 4'b0001;", "llr1 <= (fold && fold_size == 2'd0", "llr1 <= step_merged ? out_plus[0] : step_out[0];", "SOURCE_LLR1: source_lanes", "SOURCE_LLR1: source_value"]
+text = ["default: held_lanes <= 4'b0001;", "llr1 <= (pattern[0] && fold_clone[0])", "SOURCE_LLR1: source_lanes", "SOURCE_LLR1: source_value"]
 reason = "a node of size 2 is split only when its first position carries information and its second is frozen, which no valid descriptor gives: position 2i+1 ranks above 2i in the reliability sequence, and the pre-frozen positions are whole sub-blocks of at least four or a prefix (checked over every E and K with the model), so no register step or folded pass has a parent of 2"
-
-[[coverage.exclude]]
-module = "path_unit"
-text = ["llr2[j] <= step_merged ? out_plus[j] : step_out[j];"]
-reason = "a parent of 4 always has a special left child (no node of 2 is split), so its register step is always a pass that forms both children, which writes the plus sign of g"
 
 [[coverage.exclude]]
 module = "crc_check"

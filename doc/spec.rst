@@ -295,14 +295,17 @@ node, and the whole array is cleared first when the node sits at offset 0 of tha
 The bits outside that range belong to no slot that is still read, and every slot that
 starts later is cleared before its first merge. A G step reads its beta from the word at
 its node's position modulo 256 plus its word index, which the sequencer forms in the data
-stage. A clone copies the rows
-in cycle S + 1, and the codeword of the node is merged in S + 2 from the new paths'
-patterns, which are registered in the clone. A beta read in S + 2 (a G step's read for its
-select stage, or a register step's small betas) takes that pending merge in. The information bits of
-a node are appended to the path's bits in position order, so information bit k is the bit
-of the k-th information position. They are written a byte a cycle, each in the cycle after
-the path units give it, and a clone, a checkpoint transfer or the CRC check that reads the
-rows in that cycle takes the pending byte in.
+stage.
+
+A clone copies the rows in cycle S + 1, and the codeword of the node is merged in S + 2
+from the path units' codeword registers, which take the new paths' patterns in the clone.
+A beta read in S + 2 takes that pending merge in: a G step's read for its select stage in
+``partial_sum_array``, and a register step's small betas in the path unit, from its own
+codeword register. The information bits of a node are appended to the path's bits in
+position order, so information bit k is the bit of the k-th information position. They are
+written a byte a cycle, each in the cycle after the path units give it, and a clone, a
+checkpoint transfer or the CRC check that reads the rows in that cycle takes the pending
+byte in.
 
 CRC check and path selection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

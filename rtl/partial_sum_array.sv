@@ -24,7 +24,8 @@ module partial_sum_array (
   input  logic [3:0]     beta_next_slot,
   input  logic [5:0]     beta_next_group,
   output logic [8*4-1:0] beta_word,
-  output logic [8*7-1:0] beta_small
+  output logic [8*7-1:0] beta_small,
+  output logic [6:0]     small_merge
 );
 
   // Slots 1 to 3 have bits of their own. Slots 4 to 9 share one array per path, in which a
@@ -61,7 +62,6 @@ module partial_sum_array (
   logic [3:0]       request_log2n;
   logic             request_copy;
   logic             clone_merge;
-  logic [8*32-1:0]  merge_pattern;
 
   function automatic int slot_offset(input int slot);
     slot_offset = (1 << (slot - 1)) - 1;
@@ -69,9 +69,9 @@ module partial_sum_array (
 
   // The controls are registered here from the sequencer's copies of the cycle before. A
   // node's clone copies each row from the path's origin, and its merge follows in the next
-  // cycle with the patterns registered in the clone, because the patterns come late from the
-  // path units. A rate-0 node's merge only clears, and every merge moves by the same cycle,
-  // so their order is kept.
+  // cycle from the path units' codeword registers, which take the new paths' patterns in the
+  // clone, because the patterns come late. A rate-0 node's merge only clears, and every
+  // merge moves by the same cycle, so their order is kept.
   always_ff @(posedge clk) begin
     if (rst) begin
       clone_enable <= 1'b0;
@@ -94,20 +94,6 @@ module partial_sum_array (
     request_position <= merge_position;
     request_log2n <= merge_log2n;
     request_copy <= copy_next;
-  end
-
-  // patterns of the clone
-  logic pattern_clock;
-
-  clock_gate u_pattern_gate (
-    .clk         (clk),
-    .enable      (clone_enable),
-    .test_enable (test_enable),
-    .gated_clock (pattern_clock)
-  );
-
-  always_ff @(posedge pattern_clock) begin
-    merge_pattern <= beta_pattern;
   end
 
   // bits that a node's codeword reaches
@@ -244,6 +230,10 @@ module partial_sum_array (
     end
   end
 
+  // A register step's small betas take a clone's merge in the path unit, from its own
+  // codeword register.
+  assign small_merge = {7{clone_merge}} & small_select;
+
   assign small_kept = {{4{!(merge_enable && slot_clear[3])}},
                        {2{!(merge_enable && slot_clear[2])}},
                        !(merge_enable && slot_clear[1])};
@@ -264,7 +254,7 @@ module partial_sum_array (
     logic [7:0]       array_source;
 
     // a rate-0 node's codeword is zero, so only a clone's merge takes the pattern
-    assign codeword = {32{clone_merge}} & merge_pattern[32*p +: 32];
+    assign codeword = {32{clone_merge}} & beta_pattern[32*p +: 32];
     assign small_pattern = {codeword[3:0], codeword[1:0], codeword[0]};
 
     always_comb begin
@@ -346,7 +336,7 @@ module partial_sum_array (
       beta_word[4*p +: 4] <= ({4{!beta_clear}} & beta_read) ^ (beta_merge & beta_codeword);
     end
 
-    assign beta_small[7*p +: 7] = (own_small & small_kept) ^ (small_select & small_pattern);
+    assign beta_small[7*p +: 7] = own_small & small_kept;
   end
 
   // a clone's merge never meets the next clone or a checkpoint copy

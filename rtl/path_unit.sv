@@ -20,6 +20,7 @@ module path_unit #(
   input  logic                      step_next_g,
   input  logic                      step_next_merged,
   input  logic [6:0]                beta_small,
+  input  logic [6:0]                small_merge,
 
   input  logic                      select_next,
   input  logic                      select_next_g,
@@ -65,7 +66,7 @@ module path_unit #(
   input  logic [8*LIST_BITS-1:0]    list_state_all,
   output logic [LIST_BITS-1:0]      list_state,
 
-  output logic [31:0]               pattern,
+  output logic [31:0]               node_codeword,
   input  logic [1:0]                info_chunk,
   output logic [7:0]                info_bits
 );
@@ -340,14 +341,18 @@ module path_unit #(
 
   // register step: beta of the step's own size from the partial sums
   logic       step_beta [4];
+  logic [6:0] small_beta;
   logic signed [7:0] step_out [4];
+
+  // the small slots' bits with a merge of this cycle, which comes from this path's codeword
+  assign small_beta = beta_small ^ (small_merge & {codeword[3:0], codeword[1:0], codeword[0]});
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       case (step_size)
-        2'd3: step_beta[q] = beta_small[3 + q];
-        2'd2: step_beta[q] = beta_small[1 + (q % 2)];
-        default: step_beta[q] = beta_small[0];
+        2'd3: step_beta[q] = small_beta[3 + q];
+        2'd2: step_beta[q] = small_beta[1 + (q % 2)];
+        default: step_beta[q] = small_beta[0];
       endcase
       step_out[q] = !step_g ? out_f[q] : (step_beta[q] ? out_minus[q] : out_plus[q]);
     end
@@ -1008,6 +1013,7 @@ module path_unit #(
   logic                 parent_parity_kept;
   logic [LOOKAHEAD_BITS-1:0] parent_lookahead;
   logic                 parent_flip;
+  logic [31:0]          pattern;
 
   assign fork_state = {lookahead, flip_spc, parity_kept, flip_keep, flip_mask, codeword};
 
@@ -1024,6 +1030,17 @@ module path_unit #(
   // clone cycle
   assign parent_flip = clone_bit != parent_keep;
   assign pattern = parent_codeword ^ ({32{parent_flip}} & parent_mask);
+
+  // The codeword register takes the pattern in the clone, and the partial sums merge it
+  // from there in the next cycle.
+  assign node_codeword = codeword;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      clone_codeword: assert (!(clone_last && prepare
+                                && (prepare_kind == KIND_SPC || prepare_kind == KIND_ACC)));
+    end
+  end
 
   logic       parent_later_parity;
   logic       parent_later_hard;

@@ -459,6 +459,7 @@ module pdec (
   logic [8*32-1:0]        beta_pattern;
   logic [8*4-1:0]         beta_word;
   logic [8*7-1:0]         beta_small;
+  logic [6:0]             small_merge;
   logic [8*8-1:0]         info_bits;
   logic [8*164-1:0]       path_bits;
 
@@ -533,7 +534,8 @@ module pdec (
     .beta_next_slot  (beta_next_slot),
     .beta_next_group (beta_next_group),
     .beta_word       (beta_word),
-    .beta_small      (beta_small)
+    .beta_small      (beta_small),
+    .small_merge     (small_merge)
   );
 
   info_bit_store u_info_bit_store (
@@ -577,6 +579,7 @@ module pdec (
       .step_next_g           (step_next_g),
       .step_next_merged      (step_next_merged),
       .beta_small            (beta_small[7*p +: 7]),
+      .small_merge           (small_merge),
       .select_next           (select_next),
       .select_next_g         (select_next_g),
       .select_next_beta_zero (select_next_beta_zero),
@@ -617,7 +620,7 @@ module pdec (
       .fork_state            (fork_state_all[FORK_BITS*p +: FORK_BITS]),
       .list_state_all        (list_state_all),
       .list_state            (list_state_all[LIST_BITS*p +: LIST_BITS]),
-      .pattern               (beta_pattern[32*p +: 32]),
+      .node_codeword         (beta_pattern[32*p +: 32]),
       .info_chunk            (info_chunk),
       .info_bits             (info_bits[8*p +: 8])
     );

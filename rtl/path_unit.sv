@@ -204,6 +204,7 @@ module path_unit #(
   logic              staged_merge;
   logic              parity;
   logic [31:0]       codeword;
+  logic [31:0]       pattern;
   logic              parity_kept;
   logic [2:0]        fork_index;
   logic [1:0]        node_kind;
@@ -1013,7 +1014,6 @@ module path_unit #(
   logic                 parent_parity_kept;
   logic [LOOKAHEAD_BITS-1:0] parent_lookahead;
   logic                 parent_flip;
-  logic [31:0]          pattern;
 
   assign fork_state = {lookahead, flip_spc, parity_kept, flip_keep, flip_mask, codeword};
 

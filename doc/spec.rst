@@ -55,7 +55,7 @@ Results leave in the order in which the candidates arrived.
        and resume, decode cycle count
    * - ``path_unit`` (8)
      - four f/g units (``FG_UNITS`` = 4) with both signs of g, LLR registers for nodes of 8
-       and less with one set of eight sign-1 lanes, rate-0 and repetition accumulators,
+       and less with one spare lane, rate-0 and repetition accumulators,
        least-reliable selection for rate-1 and SPC nodes, special-node logic
    * - ``read_crossbar``
      - eight 64-bit 8:1 read multiplexers from the stage memories, channel-buffer broadcast
@@ -66,7 +66,8 @@ Results leave in the order in which the candidates arrived.
      - 16 candidate metrics, all-to-all compare, best eight, normalisation, clone selects,
        rate-0 metric update, metrics and alive vector kept at the checkpoint
    * - ``partial_sum_array``
-     - 8 x 511 partial-sum flops, copied on clone
+     - 8 x 263 partial-sum flops (slots 1 to 3, and one array of 256 for slots 4 to 9),
+       copied on clone
    * - ``info_bit_store``
      - 164 decoded information bits per path, copied on clone
    * - ``crc_check``
@@ -276,19 +277,35 @@ Partial sums and information bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partial sums of a node are its codeword. A split node's codeword is
-``[beta_left xor beta_right, beta_right]``. ``partial_sum_array`` keeps, for each path, slot
-s (s = 1 to 9, ``2^(s-1)`` bits) with the codeword of the left child of the stage-s node on
-the current walk. When a node ends, its codeword is merged into every slot above it whose
+``[beta_left xor beta_right, beta_right]``. For each path, slot s (s = 1 to 9, ``2^(s-1)``
+bits) holds the codeword of the left child of the stage-s node on the current walk, as far
+as it is decided. When a node ends, its codeword is merged into every slot above it whose
 range contains the node, by the polar transform rule. Block b of the node (its offset
 divided by m) is XORed into every block q of the slot with q a subset of b. A slot is
-cleared first when the node sits at offset 0 of the slot's range. A clone copies the rows
-in cycle S + 1, and the codeword of the node is merged in S + 2 from the new paths'
-patterns, which are registered in the clone. A beta read in S + 2 (a G step's read for its
-select stage, or a register step's small betas) takes that pending merge in. The information bits of
-a node are appended to the path's bits in position order, so information bit k is the bit
-of the k-th information position. They are written a byte a cycle, each in the cycle after
-the path units give it, and a clone, a checkpoint transfer or the CRC check that reads the
-rows in that cycle takes the pending byte in.
+cleared first when the node sits at offset 0 of the slot's range.
+
+``partial_sum_array`` keeps slots 1 to 3 in 7 bits of their own. Slots 4 to 9 share one
+array of 256 bits, in which bit x of a slot lies at its tree position modulo 256. Every
+slot that is still being filled lies within the highest such slot of the tree (the one of
+the root's left child at the start), and the bits of that slot in its range are exactly
+the lower slot's bits, so one array holds them all. A slot that is complete is read by its
+node's G step before the next node ends. A node's codeword is merged into the array within
+the range of the highest slot of the tree (stage ``log2 N`` at most) that contains the
+node, and the whole array is cleared first when the node sits at offset 0 of that range.
+The bits outside that range belong to no slot that is still read, and every slot that
+starts later is cleared before its first merge. A G step reads its beta from the word at
+its node's position modulo 256 plus its word index, which the sequencer forms in the data
+stage.
+
+A clone copies the rows in cycle S + 1, and the codeword of the node is merged in S + 2
+from the path units' codeword registers, which take the new paths' patterns in the clone.
+A beta read in S + 2 takes that pending merge in: a G step's read for its select stage in
+``partial_sum_array``, and a register step's small betas in the path unit, from its own
+codeword register. The information bits of a node are appended to the path's bits in
+position order, so information bit k is the bit of the k-th information position. They are
+written a byte a cycle, each in the cycle after the path units give it, and a clone, a
+checkpoint transfer or the CRC check that reads the rows in that cycle takes the pending
+byte in.
 
 CRC check and path selection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,9 +383,13 @@ words 0, 32, 48, 56 and 60. This is 62 words, 32 + 16 + 8 + 4 + 2 at eight LLRs 
 and it fits a region of 64 words, region A (words 0 to 61) or region B (words 64 to 125).
 A decode writes region A until its checkpoint and region B after it (see below). Nodes of
 8 and less are held in path-unit registers, which are copied on clone like the rest of the
-path state. A merged pass forms the right child's LLRs in both signs, and the sign-1 values
-go to eight lanes that the four register sizes share. Only one such child can be pending,
+path state. A merged pass forms the right child's LLRs in both signs. The sign-0 values go
+to the child's registers and the sign-1 values to registers that no node needs until the
+left child's last clone: those of the parent that a register step reads, and for a parent
+of 16 the registers of 4, 2 and 1 and one spare lane. Only one such child can be pending,
 since the pass writes them just before its special left child, which loads no register.
+The clone therefore copies 128 bits of node registers from the origin, and a plain
+register step, whose parent its G step reads again, writes no sign-1 value.
 
 Second decode
 -------------
@@ -438,8 +459,8 @@ of alive paths at c (1, 2, 4 or 8), and depends on the descriptor alone. The sav
 when the select stage has passed the last word of c's parent step and the metrics are
 final, since the rotation moves the rows that a G step takes its beta from. No save and no
 drain occur when both counts are zero. Every other
-ancestor slot that has decoded bits before d holds a part of the kept slot, and it is
-filled from the same words at the resume. The codewords of the left siblings on the way to
+ancestor slot that has decoded bits before d is a part of the kept slot in the array, so
+the kept slot's words restore it too. The codewords of the left siblings on the way to
 c are not kept, since no G step after the resume reads them. The information bits are
 kept rather than rebuilt from partial sums by the inverse polar transform, which would
 need a transform and a compaction network over up to 496 positions a path. Words leave
@@ -450,8 +471,8 @@ Resume
 ~~~~~~
 
 While the first result's CRC is checked, the partial-sum words return to row 0 in the same
-rotation, at most 35 cycles, within ``K_CRC``. The kept slot's words and the parts of them
-that the lower slots hold are written, and the rest of each row is cleared. The resumed
+rotation, at most 35 cycles, within ``K_CRC``. The kept slot's words are written to their place
+in the array, and the rest of each row is cleared. The resumed
 decode starts in the cycle after ``crc_done``. In its first cycle the metrics, alive vector,
 pointers and penalty totals return from their flops, and stage reads go to region A again
 while writes stay in region B. The information bits are read back from the next cycle on,
@@ -518,8 +539,8 @@ A parent whose left child is special is read once for both children when its lef
 is rate-0, or when the parent has 16 positions or less (``FOLD_LIMIT``). Each word then
 gives the left child's f outputs to its streaming unit and the right child's g outputs. For
 a rate-0 left child beta is zero and the g outputs are final. For any other left child of
-a parent of 16 or less, both signs of g are kept in the child's registers and the sign-1
-lanes. They follow the clones of the left child's forks, and the clone of its last fork
+a parent of 16 or less, both signs of g are kept in node registers (see Stage memory
+layout). They follow the clones of the left child's forks, and the clone of its last fork
 loads each lane of the right child from the sign that the new path's codeword bit picks.
 The G step itself then takes no cycle. A parent of 32 and more whose right child also
 uses the accumulators is not read this way, nor a parent whose child is the checkpoint
@@ -687,9 +708,9 @@ are also open while ``scan_en`` is 1.
    * - unit
      - gated register groups
    * - ``path_unit`` (8)
-     - select register, write register, each node register and sign-1 lane group,
+     - select register, write register, each node register group, spare lane,
        accumulator rows, totals, kept totals, staged stream, selection list, codeword,
-       fork state, flip mask (19 a path)
+       fork state, flip mask (16 a path)
    * - ``partial_sum_array``, ``info_bit_store``
      - each path's row
    * - ``metric_sorter``

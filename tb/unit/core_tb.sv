@@ -78,6 +78,7 @@ module core_tb;
   logic        merge_next;
   logic [2:0]  merge_stage;
   logic [8:0]  merge_position;
+  logic [3:0]  merge_log2n;
   logic        info_next;
   logic [7:0]  info_base;
   logic [3:0]  info_count;
@@ -92,7 +93,7 @@ module core_tb;
   logic [2:0]  rotate_span;
   logic [7:0]  sum_save_select;
   logic [2:0]  info_save_select;
-  logic [7:0]  sum_load;
+  logic [3:0]  sum_load;
   logic [2:0]  info_load;
   logic [63:0] restore_word;
   logic [63:0] sum_save_word;
@@ -192,6 +193,7 @@ module core_tb;
     .merge_next               (merge_next),
     .merge_stage              (merge_stage),
     .merge_position           (merge_position),
+    .merge_log2n              (merge_log2n),
     .info_next                (info_next),
     .info_base                (info_base),
     .info_count               (info_count),
@@ -258,6 +260,7 @@ module core_tb;
   logic [8*32-1:0]        beta_pattern;
   logic [8*4-1:0]         beta_word;
   logic [8*7-1:0]         beta_small;
+  logic [6:0]             small_merge;
   logic [8*8-1:0]         info_bits;
   logic [8*164-1:0]       path_bits;
 
@@ -327,11 +330,13 @@ module core_tb;
     .merge_next      (merge_next),
     .merge_stage     (merge_stage),
     .merge_position  (merge_position),
+    .merge_log2n     (merge_log2n),
     .beta_pattern    (beta_pattern),
     .beta_next_slot  (beta_next_slot),
     .beta_next_group (beta_next_group),
     .beta_word       (beta_word),
-    .beta_small      (beta_small)
+    .beta_small      (beta_small),
+    .small_merge     (small_merge)
   );
 
   info_bit_store u_info_bit_store (
@@ -375,6 +380,7 @@ module core_tb;
       .step_next_g           (step_next_g),
       .step_next_merged      (step_next_merged),
       .beta_small            (beta_small[7*p +: 7]),
+      .small_merge           (small_merge),
       .select_next           (select_next),
       .select_next_g         (select_next_g),
       .select_next_beta_zero (select_next_beta_zero),
@@ -415,7 +421,7 @@ module core_tb;
       .fork_state            (fork_state_all[FORK_BITS*p +: FORK_BITS]),
       .list_state_all        (list_state_all),
       .list_state            (list_state_all[LIST_BITS*p +: LIST_BITS]),
-      .pattern               (beta_pattern[32*p +: 32]),
+      .node_codeword         (beta_pattern[32*p +: 32]),
       .info_chunk            (info_chunk),
       .info_bits             (info_bits[8*p +: 8])
     );

@@ -4,10 +4,6 @@ export PLATFORM = asap7
 
 export SYNTH_HDL_FRONTEND = slang
 
-# the partial-sum array unrolls 8 x 511 bits of 8-way copy selects, past slang's default
-# limit of generate steps
-export SYNTH_SLANG_ARGS = --max-generate-steps 4000000
-
 export SDC_FILE = $(PROJECT_DIR)/constraints/pdec_func.sdc
 
 # slow corner, with the fast Vt flavours available to the mapper

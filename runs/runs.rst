@@ -508,3 +508,13 @@ stage did not produce the figure.
      - -
      - 31,540
      - 198,978
+   * - :doc:`bench-3`
+     - 50e59b7
+     - RTL simulation, coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -65,9 +65,9 @@ OpenROAD's timing-driven global placement does not finish at this size.
 | Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 32.0%, 51.1% on a routed database (rows floorplan) | route-4 |
 | standard-cell leakage at TT | reported | 653.4 uW before any Vt recovery (rows floorplan) | route-4 |
 | static IR drop per rail | 2% | 3.40% on VDD, 3.09% on VSS (rows floorplan); 0.96% / 1.13% by OpenROAD's analysis of the current grid | route-4, ir-2 |
-| testbench, bit-exact against the model | pass | 14 of 14 runs | bench-2 |
+| testbench, bit-exact against the model | pass | 14 of 14 runs | bench-3 |
 | four-state outputs after reset | none unknown | 0 unknown bits on the synthesised netlist | four-state-4 |
-| mutants caught (all, control) | 85%, 70% | 27 of 30, 20 of 20 | mutants-4 |
+| mutants caught (all, control) | 85%, 70% | 27 of 30, 20 of 20 | bench-3 |
 
 ## Running
 

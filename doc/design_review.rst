@@ -5,8 +5,12 @@ The plan of Saurimo-PDEC was reviewed before design work by reviewers who had no
 it and worked from the requirements and the plan alone. They recounted the pruned tree at
 N = 512 and K = 164 with the plan's cost rules (594 f/g cycles in 94 steps, 124 forks) and
 worked each case below through the plan. Rows 1 to 10 come from that review and rows 11
-to 16 from a second review of the same plan. Bench runs are named by their ``+test``
-argument, and the schedule table is :doc:`latency_table`.
+to 16 from a second review of the same plan. Later rows come from reviews of later
+changes. Rows 27 to 29 come from a review of the shared partial-sum array (commit 816aa18),
+which replayed the array's merges, clears, checkpoint saves and restores for every valid
+information set and pair of sizes and compared each beta read with the slots of the full
+structure. Bench runs are named by their ``+test`` argument, and the schedule table is
+:doc:`latency_table`.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +214,7 @@ spacing (at most 2 cycles in every decode) or the track count at the column edge
      - serious
      - both children's types in both information sets, and whether their masks differ,
        looked up when a split node is entered, before its F step is issued
-     - open, the RTL of the change has not landed
+     - fixed in the RTL of commit 1349405
      - directed resume runs E = 432, A1 = 19, A2 = 12 and E = 108, A1 = 25, A2 = 24
    * - 18
      - The data stage (SRAM read, crossbar, forwarding multiplexer, f/g unit) cannot close
@@ -220,14 +224,17 @@ spacing (at most 2 cycles in every decode) or the track count at the column edge
      - keep the crossbar and the path units together between the columns and measure the
        stage on the new RTL; if it misses, a second read register (full decode 905 to
        968 cycles, resumed 706 to 759)
-     - open, placement zones keep the path units together (run place-14); timing of the
-       new RTL not measured
+     - fixed by the read register after the crossbar (commit 648bb64): setup met at
+       placement with the 50 ps margin (run place-17); not yet measured after routing
      - placement and global routing of the changed RTL with repair
    * - 19
      - The resumed decode stays over 660 cycles: 706 at E = 432, A1 = 129, A2 = 131, and
        1,107 of 24,768 pairings at N = 512 over the bound. No single latency cut closes it.
      - serious
-     - none within 2 to 4 f/g units and the stated function; listed as a miss
+     - none within 2 to 4 f/g units and the stated function; listed as a miss. With the
+       pipeline registers for the clock it is 741 (run bench-2); a two-level pass with a
+       repetition lookahead reaches 631 in the schedule model, for about 2,100 flops
+       (run model-resume-1), and is not built
      - open, listed as a miss
      - ``+test=workload`` (``resume_decode_cycles``), schedule table
    * - 20
@@ -236,7 +243,8 @@ spacing (at most 2 cycles in every decode) or the track count at the column edge
      - moderate
      - rank of new entry j counts list entries not above it, earlier new entries not above
        it and later new entries below it (20,000 random nodes agree with the model)
-     - open, the RTL of the change has not landed
+     - built in the RTL of commit 1349405, bit-exact with the model in every bench run;
+       the unit test named here is not written
      - unit test of the selection with falling magnitudes in one word and ties across
        words
    * - 21
@@ -245,7 +253,8 @@ spacing (at most 2 cycles in every decode) or the track count at the column edge
        and 3.
      - moderate
      - a valid bit per list slot and a lane mask from the node size
-     - open, the RTL of the change has not landed
+     - built in the RTL of commit 1349405, bit-exact with the model in every bench run;
+       the directed vectors named here are not written
      - directed vectors with saturated magnitudes and a rate-1 node of 2 after a register
        step
    * - 22
@@ -254,7 +263,8 @@ spacing (at most 2 cycles in every decode) or the track count at the column edge
        single-size decodes differ by 1 or 2 cycles, the worst figures do not.
      - moderate
      - one more cycle in the model for a folded child of 8, and the table regenerated
-     - open, the RTL of the change has not landed
+     - fixed: the RTL of commit 1349405 matches the model's cycles in every bench run
+       (run latency-1)
      - latency-table check, core unit bench at E = 108, A = 12
    * - 23
      - No M7 strap stands over the east memory column: the last M7 pair is at x 263.4 um
@@ -279,7 +289,8 @@ spacing (at most 2 cycles in every decode) or the track count at the column edge
      - moderate
      - the cheaper clone option (origin index and flip bits instead of copied lists), and
        the changed path unit synthesised alone before the RTL lands
-     - open, the RTL of the change has not landed
+     - open: the RTL of commit 1349405 started at 63.4% (run place-17); the shared
+       partial-sum array and the path units' spare lane bring it to 55.8% (run place-18)
      - size check, die area goal
    * - 26
      - The order of the pointer-table writes is not specified: at E = 108, K = 36 the
@@ -288,5 +299,32 @@ spacing (at most 2 cycles in every decode) or the track count at the column edge
      - minor
      - the written stage's pointer set with its first half-word write, after the clone's
        copy lands
-     - open, the RTL of the change has not landed
+     - built in the RTL of commit 1349405 (assertion ``set_after_clone``); the directed
+       run named here is not written
      - directed run at E = 108, K = 36 with an assertion on the pointer
+   * - 27
+     - The hazard table of the specification still says that a rate-0 node clears its
+       slot. With the shared array a rate-0 node clears only at offset 0 of the highest
+       slot's range, and then the whole array.
+     - minor
+     - hazard row reworded; the G step still takes beta = 0
+     - fixed
+     - replay of the array's merges and reads against the full slots
+   * - 28
+     - Only the schedule holds the rule that a complete slot is read by its G step before
+       a later node merges into or clears its bits. The closest case, the G step of the
+       node of 4 at 16 against the repetition node of 2 at 24, keeps 9 cycles.
+     - minor
+     - none in the RTL; the replay found at least 9 cycles in every valid decode
+     - open, no assertion
+     - bench runs (bit-exact), replay of every valid decode
+   * - 29
+     - The requirements describe the partial-sum array as 8 x 511 flops (4,088 copied
+       on clone). The shared array holds 8 x 263 (2,104), with the same contents at every
+       read: 944,035 beta reads over all 589 information sets and all 30,790 pairs of
+       sizes with their checkpoint save and resume, 0 different.
+     - moderate
+     - stated in the specification as a departure from the requirements' figure, for
+       their authors to accept
+     - open, to be accepted
+     - replay of every beta read, ``bench-3``

@@ -284,7 +284,12 @@ range contains the node, by the polar transform rule. Block b of the node (its o
 divided by m) is XORed into every block q of the slot with q a subset of b. A slot is
 cleared first when the node sits at offset 0 of the slot's range.
 
-``partial_sum_array`` keeps slots 1 to 3 in 7 bits of their own. Slots 4 to 9 share one
+``partial_sum_array`` keeps slots 1 to 3 in 7 bits of their own. The requirements describe
+the array as 8 x 511 flops, one bit for every slot position. This design holds the same
+partial sums in 8 x 263 flops, with the same contents at every read, to give back area on
+the outline fixed at the freeze (the floorplan started at 63.4% with the 511-bit slots and
+at 55.8% with the shared array). The change of figure is for the requirements' authors to
+accept. Slots 4 to 9 share one
 array of 256 bits, in which bit x of a slot lies at its tree position modulo 256. Every
 slot that is still being filled lies within the highest such slot of the tree (the one of
 the root's left child at the start), and the bits of that slot in its range are exactly
@@ -624,10 +629,11 @@ S is the cycle of a node's last select, X the select stage of a word, t a read c
    * - a rate-0 update and the clone before it
      - the update starts at S + 2 at the earliest. The next fork and the next update wait
        for its metrics.
-   * - a G step whose left child is rate-0 and the slot that the rate-0 node clears
+   * - a G step whose left child is rate-0 and a clear of the shared array
      - the G step takes beta = 0 and does not read ``partial_sum_array``, since it may pass
-       its select stage before the update cycle in which the rate-0 node clears the slot.
-       Every later merge into that slot follows the clear, because the next fork waits
+       its select stage before the update cycle in which the rate-0 node merges its
+       codeword, and with it the clear of the whole array when the node sits at offset 0
+       of the highest slot's range. Every later merge follows, because the next fork waits
        for the update.
    * - the information bits of a node of 16 or 32 and the next clone
      - the next clone follows the last information-bit write. With the NR sequence this

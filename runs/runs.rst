@@ -518,3 +518,13 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`place-18`
+     - 50e59b7
+     - placement
+     - +17.7 (margin 50)
+     - 0
+     - -
+     - -
+     - -
+     - 26,717
+     - 174,856

@@ -518,3 +518,13 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`mutants-5`
+     - 7a060ab
+     - RTL simulation and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -528,3 +528,13 @@ stage did not produce the figure.
      - -
      - 26,717
      - 174,856
+   * - :doc:`mutants-5`
+     - 7a060ab
+     - RTL simulation and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -538,3 +538,13 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`route-14`
+     - 50e59b7
+     - global routing with repair
+     - -92.5
+     - -6.2
+     - -7.3
+     - 423
+     - -
+     - 27,886
+     - 174,856

@@ -12,7 +12,7 @@ one flat ASAP7 macro with ten SRAMs, clocked at 983.04 MHz. The specification is
 
 ![placed design, units by colour](runs/place_units.png)
 
-The picture is the placed design of run place-17, each unit in its own colour: the stage
+The picture is the placed design of run place-18, each unit in its own colour: the stage
 memories, channel buffer and checkpoint memory stand in two columns on the west and east
 core edges, the front end in the south-west, the path units, metric sorter and read
 crossbar in the west half, and the partial-sum array (north-east) and the
@@ -23,27 +23,29 @@ in rows) is in [runs/route.png](runs/route.png).
 ## Status
 
 The design is not signed off, and no routed database of the current RTL exists. The RTL
-of commit 1349405 decodes with rate-1 and SPC nodes special up to 32, overlapped F and G
-steps and node types looked up ahead, and carries the pipeline registers that its clock
-needs. It passes its testbench bit-exactly against the reference model, with coverage and
-mutants, meets the full-decode, latency and slot goals, and misses the resumed-decode goal
-(741 cycles against 660, run bench-2). It synthesises to 198,978 logic cells and meets
-setup at placement with a 50 ps margin (run place-17), but it starts at 63.4% of the
-outline fixed at the freeze (core 272.86 x 168.48 um, die 277.18 x 172.80 um, 47,897 um2)
-against the specification's 54%.
+of commit 50e59b7 decodes with rate-1 and SPC nodes special up to 32, overlapped F and G
+steps and node types looked up ahead, carries the pipeline registers that its clock needs,
+and keeps the partial sums in one shared array per path (8 x 263 flops with the contents
+of the requirements' 8 x 511, design review row 29, for the requirements' authors to
+accept). It passes its testbench bit-exactly against the reference model, with coverage
+and mutants (run bench-3), meets the full-decode, latency and slot goals, and misses the
+resumed-decode goal (741 cycles against 660, run bench-2). It synthesises to 174,856 logic
+cells, starts at 55.8% of the outline fixed at the freeze (core 272.86 x 168.48 um, die
+277.18 x 172.80 um, 47,897 um2) against the specification's 54%, and meets setup at
+placement (run place-18).
 
-The last routed figures come from the previous RTL (commit 4c466f9, 54.3% at the start).
-With the memory outputs buffered at their pins, setup margins at placement and after the
-clock trees, and the power grid of the specification, global routing with clocks ended at
-871 overflow, and repair on its parasitics left setup at -55 ps and hold at -12 ps (run
-route-11). Detailed routing of that database left 148,262 markers after its first pass
-and 59,975 after its second, most of them end-of-line keep-outs and shorts on M2 to M4,
-and was stopped after 2 hours (run route-11). DRC, LVS, the sign-off IR check and the Vt
-mix have not been measured on this floorplan; their last sign-off figures come from run
-route-4, on an older RTL and the rows of memories that the columns replaced. OpenROAD's
-analysis of the grid reads 0.96% / 1.13% static drop on the clock-tree database (run
-ir-2). The hand-off views, the Vt recovery stage and the ECO stage are scripted; the first
-two have run on clock-tree databases only, and the ECO stage has not run.
+With the scan chains ordered by clock gate, the clock trees need 2,590 hold buffers, and
+global routing with clocks ends at 423 overflow, the lowest of any run. Repair on its
+parasitics leaves setup at -92.5 ps and hold at -7.3 ps (run route-14), on a path from the
+information-bit store's pending merge byte through the CRC check's read window, which is
+the next change. Detailed routing of this database has not finished; that of the previous
+RTL left 59,975 markers after two passes and was stopped (run route-11). DRC, LVS, the
+sign-off IR check and the Vt mix have not been measured on this floorplan; their last
+sign-off figures come from run route-4, on an older RTL and the rows of memories that the
+columns replaced. OpenROAD's analysis of the grid reads 0.96% / 1.13% static drop on a
+clock-tree database (run ir-2). The hand-off views, the Vt recovery stage and the ECO stage
+are scripted; the first two have run on clock-tree databases only, and the ECO stage has
+not run.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure, and the runs
 are recorded in [runs/runs.rst](runs/runs.rst). One row there is a fault of a tool:
@@ -55,12 +57,12 @@ OpenROAD's timing-driven global placement does not finish at this size.
 | resumed decode, worst pairing (cycles) | 660 | 741 | bench-2 |
 | last LLR to first result, N = 512 (cycles) | 1,300 | 1,114 | bench-2 |
 | 144 candidate pairs (cycles) | 491,520 | 232,848 | bench-2 |
-| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | +50 ps at placement, ideal clocks (current RTL); -55 ps on global-route parasitics after repair (previous RTL, not routed) | place-17, route-11 |
-| hold at SS and FF | met | -12 ps on global-route parasitics after repair | route-11 |
-| global-route overflow (with clocks) | 0 | 871 | route-11 |
+| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -92.5 ps on global-route parasitics after repair (not routed) | route-14 |
+| hold at SS and FF | met | -7.3 ps on global-route parasitics after repair | route-14 |
+| global-route overflow (with clocks) | 0 | 423 | route-14 |
 | router markers, DRC, LVS | 0, stock classes, clean | 59,975 markers after two passes, stopped (columns); 5,408 LVS shorts (rows floorplan) | route-11, route-4 |
-| synthesised logic cells | 150,000 (x1.5) | 198,978 | place-17 |
-| starting utilisation of the fixed outline | 54% | 63.4% | place-17 |
+| synthesised logic cells | 150,000 (x1.5) | 174,856 | place-18 |
+| starting utilisation of the fixed outline | 54% | 55.8% | place-18 |
 | die area | at most 47,900 um2 | 47,897 um2 | route-7 |
 | Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 32.0%, 51.1% on a routed database (rows floorplan) | route-4 |
 | standard-cell leakage at TT | reported | 653.4 uW before any Vt recovery (rows floorplan) | route-4 |

@@ -955,12 +955,11 @@ Not built yet
   that is 378 read cycles and 102 forks, a floor of 582 cycles, plus about four cycles of
   pipeline latency at each of its 42 nodes.
 * A clean routed database. The flow runs to the GDS (``flow/cts.tcl``,
-  ``flow/global_route.tcl``, ``flow/detail_route.tcl``, ``flow/finish.tcl``, ``make gds``),
-  but the detailed router runs one pass. The last detailed routing (run route-4, on the
-  rows of memories that the columns replace) left 231,932 markers on 26,161 global-route
-  overflow. On the columns with placement zones, global routing ends at 1,059 overflow and
-  setup on its parasitics at -225 ps after repair (run route-7); detailed routing has not
-  run on them.
+  ``flow/global_route.tcl``, ``flow/detail_route.tcl``, ``flow/eco.tcl``,
+  ``flow/finish.tcl``, ``make gds``). With the RTL of this specification, global routing
+  with clocks ends at 423 overflow and setup on its parasitics at -92.5 ps after repair
+  (run route-14), on the path from the information-bit store's pending merge byte through
+  the CRC check's read window. No detailed route of this RTL has finished.
 * Vt recovery (``make vt``, which the fill stage reads from) and the hand-off views
   (``make views``) are scripted but have run only on placed and clock-tree databases, not
   on a routed one.

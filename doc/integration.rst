@@ -246,10 +246,10 @@ and the table gives the decoder cycles of each candidate for that case. With
 results of an invalid candidate leave 43 and 44 cycles after its last beat, and those of
 an interrupted one as many cycles after the ``llr_sop`` beat that interrupts it.
 
-The bound of 1,300 cycles for a full decode at N = 512 is not met yet. The table gives
-1,461 cycles without a second size and 1,501 with the checkpoint stall (run bench-1), and
-the testbench measured the same figures. The slot goal is met: 144 candidates at two
-sizes take 332,208 of the 491,520 cycles of a 0.5 ms slot (run bench-1).
+The bound of 1,300 cycles for a full decode at N = 512 is met: the table gives at most
+1,114 cycles with the checkpoint stall, and the testbench measured the same (run bench-2).
+The slot goal is met too: 144 candidates at two sizes take 232,848 of the 491,520 cycles of
+a 0.5 ms slot (run bench-2).
 
 Power
 -----

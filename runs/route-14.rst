@@ -79,7 +79,22 @@ Setup repair stopped at -41 ps on these endpoints (RSZ-2021, no buffering soluti
 store's select nets), and the reroute after hold repair cost 51 ps more. Hold repair could
 not mend the last 7 ps without breaking setup. The path is the next RTL or placement
 change: the CRC check can take its window a cycle later, since ``K_CRC`` covers the read, or
-the two units can share one zone region so that the window stays short. Setup at the end is
-9% of the period, outside the 5% at which detailed routing should start. Detailed routing
-was started from this database only to measure the router's first pass on it (run route-14,
-see the runs table).
+the two units can share one zone region so that the window stays short. Setup at the end is 9% of the period, outside the 5% at which detailed routing should
+start. Detailed routing was started from this database only to measure the router on it.
+On 8 threads the kernel killed it for lack of memory at 70% of its first pass, with 62,001
+markers counted so far and 46.8 GB in use on a machine of 47 GB:
+
+.. code-block:: text
+
+   Completing 50% with 31064 violations.
+   elapsed time = 00:13:55, memory = 42799.59 (MB).
+   Completing 70% with 62001 violations.
+   elapsed time = 00:22:23, memory = 46766.73 (MB).
+   Out of memory: Killed process 11257 (openroad.bin) anon-rss:49013852kB
+
+On 4 threads the memory grew with the pass's progress as on 8 (31.4 GB at 20%, 37.3 GB at
+30%, where 8 threads had 32.3 and 38.1), so fewer threads do not bring the pass under the
+machine's memory, and that run was stopped at 30% after 17 minutes. Route-11 had finished
+its first pass of the previous RTL at a peak of 47.0 GB. The router needs a machine with
+more memory, or swap space, before this design can be routed in detail; no database or
+marker map was written.

@@ -540,7 +540,7 @@ stage did not produce the figure.
      - -
    * - :doc:`route-14`
      - 50e59b7
-     - global routing with repair
+     - detailed routing killed at 70% of its first pass (memory)
      - -92.5
      - -6.2
      - -7.3

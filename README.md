@@ -38,7 +38,7 @@ With the scan chains ordered by clock gate, the clock trees need 2,590 hold buff
 global routing with clocks ends at 423 overflow, the lowest of any run. Repair on its
 parasitics leaves setup at -92.5 ps and hold at -7.3 ps (run route-14), on a path from the
 information-bit store's pending merge byte through the CRC check's read window, which is
-the next change. Detailed routing of this database has not finished; that of the previous
+the next change. Detailed routing of this database ran out of the machine's 47 GB of memory at 70% of its first pass (run route-14); that of the previous
 RTL left 59,975 markers after two passes and was stopped (run route-11). DRC, LVS, the
 sign-off IR check and the Vt mix have not been measured on this floorplan; their last
 sign-off figures come from run route-4, on an older RTL and the rows of memories that the

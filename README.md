@@ -79,9 +79,10 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants` beside
 synthesis and global placement, then `signoff run --early` on the global placement and the
-floorplan check with its own failing case. Clean clones of commits 9cf5105 and 8582cc3 took
-24 and 26 minutes (synthesis about 12, the mutants 5 to 7 beside it), on a machine that was
-also running the flow, against an aim of 20.
+floorplan check with its own failing case. Clean clones of commits 626c4cc and 8fd369d took
+28 and 26 minutes (synthesis about 10, the mutants about 7 beside it), on a machine that was
+also running the flow, against an aim of 20. The floorplan check reports a miss that
+signoff/pending lists under `floorplan/NAME` as open, so that work can land with it listed.
 
 The flow's stages are make targets, each writing a database under `build/flow`: `synth`,
 `floorplan`, `pdn`, `global-place`, `place`, `cts`, `grt` (global routing with repair),

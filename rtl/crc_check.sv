@@ -223,14 +223,23 @@ module crc_check
   assign offset_doubled = {info_offset, info_offset} << info_step;
   assign info_carry = (info_offset >> (5'd16 - 5'(info_step))) != 16'd0;
 
-  always_ff @(posedge scan_clock) begin
+  logic [GROUPS-1:0] next_group;
+
+  always_comb begin
     if (crc_start || step == 7'(PAYLOAD_FIRST - 1)) begin
-      info_group <= GROUPS'(1);
+      next_group = GROUPS'(1);
+    end else if (info_carry) begin
+      next_group = {info_group[GROUPS-2:0], 1'b0};
+    end else begin
+      next_group = info_group;
+    end
+  end
+
+  always_ff @(posedge scan_clock) begin
+    info_group <= next_group;
+    if (crc_start || step == 7'(PAYLOAD_FIRST - 1)) begin
       info_offset <= 16'd1;
     end else begin
-      if (info_carry) begin
-        info_group <= {info_group[GROUPS-2:0], 1'b0};
-      end
       info_offset <= offset_doubled[31:16];
     end
   end
@@ -251,8 +260,12 @@ module crc_check
 
   // A path's next four bits are read in two steps: the 19 bits from the start of the
   // index's group of 16, then four of them from the index's offset in the group.
+  // The group's 19 bits are registered a cycle ahead of their read, from the next group,
+  // because the store's pending merge reaches path_bits late. The rows do not change
+  // while the check reads them, which the check below asserts.
   for (genvar p = 0; p < 8; p++) begin : g_path
     logic [16*GROUPS+18:0] bits;
+    logic [18:0]           next_window;
     logic [18:0]           window;
     logic [3:0]            at_index;
     logic [3:0]            path_lane_bit;
@@ -261,10 +274,17 @@ module crc_check
     assign bits = (16*GROUPS+19)'(path_bits[p*ENTRIES +: ENTRIES]);
 
     always_comb begin
-      window = '0;
+      next_window = '0;
       for (int g = 0; g < GROUPS; g++) begin
-        window = window | ({19{info_group[g]}} & bits[16*g +: 19]);
+        next_window = next_window | ({19{next_group[g]}} & bits[16*g +: 19]);
       end
+    end
+
+    always_ff @(posedge scan_clock) begin
+      window <= next_window;
+    end
+
+    always_comb begin
       for (int d = 0; d < 4; d++) begin
         at_index[d] = 1'b0;
         for (int o = 0; o < 16; o++) begin
@@ -446,7 +466,17 @@ module crc_check
   end
 
   // checks
+  logic [8*ENTRIES-1:0] previous_bits;
+
   always_ff @(posedge clk) begin
+    previous_bits <= path_bits;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reading) begin
+      assert (path_bits == previous_bits)
+        else $error("crc_check: path bits changed before a read");
+    end
     if (!rst && crc_start) begin
       assert (!busy)
         else $error("crc_check: crc_start while a check is running");

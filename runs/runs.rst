@@ -548,3 +548,13 @@ stage did not produce the figure.
      - -
      - 27,886
      - 174,856
+   * - :doc:`bench-4`
+     - b861330
+     - synthesis; RTL simulation, coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,498
+     - 175,361

@@ -1,11 +1,22 @@
-read_db $::env(FLOW_DIR)/6_grt.odb
+# A route stopped before its end can go on from a database that an earlier, shorter route
+# wrote (ROUTE_FROM), with ROUTE_PASSES more passes. The router keeps the wires it finds, so
+# the first pass of the new run starts near the markers of the last.
+if {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) ne ""} {
+  read_db $::env(ROUTE_FROM)
+} else {
+  read_db $::env(FLOW_DIR)/6_grt.odb
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The markers are written after every pass, and the database after at most 20 passes, so
+# The markers are written after every pass and the database after at most 20 passes, so
 # that a route that does not converge still leaves a database and a map of its markers. In
-# run route-11 the first pass took 46 minutes and the second about 60.
+# run route-14 the first pass took 57 minutes and 47 GB, more than the machine's memory.
+set passes 20
+if {[info exists ::env(ROUTE_PASSES)]} {
+  set passes $::env(ROUTE_PASSES)
+}
 detailed_route -output_drc $::env(FLOW_DIR)/7_route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter 20 -verbose 1
+  -droute_end_iter $passes -verbose 1
 write_db $::env(FLOW_DIR)/7_route.odb
 
 # ASAP7's technology LEF carries no antenna rules, so the check has nothing to repair

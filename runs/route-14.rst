@@ -98,3 +98,18 @@ machine's memory, and that run was stopped at 30% after 17 minutes. Route-11 had
 its first pass of the previous RTL at a peak of 47.0 GB. The router needs a machine with
 more memory, or swap space, before this design can be routed in detail; no database or
 marker map was written.
+
+A second detailed route of the same database ran on 8 threads with 56 GB, later 80 GB, of
+swap space on the machine's disk. The first pass ended at 133,112 markers in 57 minutes,
+and the second at 47,357 in 72 minutes. By then the router held 47 GB of memory and about
+40 GB of swap, with little paging in. The third pass went at about 70 minutes, so the route
+could not end within the working session, and the router writes its database only at its
+end. It was stopped in the third pass (46,461 markers at 30%) for the route of run
+route-15, and no database was written.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 133112.
+   [INFO DRT-0267] cpu time = 06:36:48, elapsed time = 00:57:22, memory = 44355.52 (MB), peak = 47123.70 (MB)
+   [INFO DRT-0199]   Number of violations = 47357.
+   [INFO DRT-0267] cpu time = 07:47:10, elapsed time = 01:11:44, memory = 36155.00 (MB), peak = 47123.70 (MB)

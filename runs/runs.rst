@@ -540,12 +540,12 @@ stage did not produce the figure.
      - -
    * - :doc:`route-14`
      - 50e59b7
-     - detailed routing killed at 70% of its first pass (memory)
+     - detailed routing: killed at 70% of its first pass (memory); with swap, 2 passes, then stopped
      - -92.5
      - -6.2
      - -7.3
      - 423
-     - -
+     - 47,357 markers after 2 passes
      - 27,886
      - 174,856
    * - :doc:`bench-4`

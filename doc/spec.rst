@@ -337,7 +337,12 @@ bit of entry ``PI_max[m]`` then goes to result bit ``139 - PI_max[m]`` for every
 accumulates the syndrome of every path, and the path is chosen two cycles after it. The
 second pass collects the chosen path's payload entries from ``info_bit_store``, which
 holds the decode's bits until ``crc_done``, so no path's payload is kept in the check
-itself. Both passes and the choice fit in ``K_CRC``.
+itself. Both passes and the choice fit in ``K_CRC``. Each path's bits are read through a
+19-bit window at the start of the current group of 16, and the window is registered a
+cycle before its read, from the next group. The rows therefore must not change while the
+check reads them. They do not, because the decode's last merge is written by the cycle of
+``crc_start`` and the restore of the second decode starts after ``crc_done``, and the check
+asserts it in simulation.
 
 Metric loop
 -----------

@@ -340,9 +340,9 @@ holds the decode's bits until ``crc_done``, so no path's payload is kept in the 
 itself. Both passes and the choice fit in ``K_CRC``. Each path's bits are read through a
 19-bit window at the start of the current group of 16, and the window is registered a
 cycle before its read, from the next group. The rows therefore must not change while the
-check reads them. They do not, because the decode's last merge is written by the cycle of
-``crc_start`` and the restore of the second decode starts after ``crc_done``, and the check
-asserts it in simulation.
+check reads them. The restore of the second decode starts after ``crc_done``, and the
+check asserts in simulation that the rows hold in every reading cycle, which every bench
+run meets (run bench-4).
 
 Metric loop
 -----------

@@ -51,6 +51,20 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(FLOW_DIR)/6_congestion_repair_timing.rpt
 check_placement -verbose
 
+# The hold buffers, their legalisation and the rerouted nets cost setup again (run route-15:
+# -42.9 ps after setup repair, -126.5 ps after hold repair, on buffers of a clone select that
+# legalisation had pulled apart), so setup is repaired once more on the new routes. Without
+# the electrical repair in this round, 1,501 pins ended over the slew limit.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(FLOW_DIR)/6_congestion_repair_again.rpt
+check_placement -verbose
+
 estimate_parasitics -global_routing
 report_design_area
 report_clock_skew

@@ -558,3 +558,13 @@ stage did not produce the figure.
      - -
      - 24,498
      - 175,361
+   * - :doc:`route-15`
+     - b861330
+     - global routing (second try); detailed routing of the first try stopped in its second pass
+     - -30.3
+     - -0.11
+     - met (margin 0)
+     - 533
+     - 133,977 markers after 1 pass (first try)
+     - 28,029
+     - 175,361

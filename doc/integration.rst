@@ -295,7 +295,8 @@ Not measured yet
      - status
    * - setup and hold at SS and FF in both modes
      - no timing-clean routed database; run route-4 gave setup -941.9 ps at SS and hold
-       -385.0 ps at SS
+       -385.0 ps at SS, and the current design reaches -30.3 ps with hold met on
+       global-route parasitics (run route-15)
    * - hand-off views and their read-back
      - not written from a routed database
    * - clock insertion delay and port-register spread of the current floorplan

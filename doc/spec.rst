@@ -962,9 +962,9 @@ Not built yet
 * A clean routed database. The flow runs to the GDS (``flow/cts.tcl``,
   ``flow/global_route.tcl``, ``flow/detail_route.tcl``, ``flow/eco.tcl``,
   ``flow/finish.tcl``, ``make gds``). With the RTL of this specification, global routing
-  with clocks ends at 423 overflow and setup on its parasitics at -92.5 ps after repair
-  (run route-14), on the path from the information-bit store's pending merge byte through
-  the CRC check's read window. No detailed route of this RTL has finished.
+  with clocks ends at 533 overflow and setup on its parasitics at -30.3 ps after two
+  rounds of repair, on four read-crossbar words (run route-15). No detailed route of this
+  RTL has finished. One needs about 90 GB of memory and swap space together.
 * Vt recovery (``make vt``, which the fill stage reads from) and the hand-off views
   (``make views``) are scripted but have run only on placed and clock-tree databases, not
   on a routed one.

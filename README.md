@@ -23,29 +23,30 @@ in rows) is in [runs/route.png](runs/route.png).
 ## Status
 
 The design is not signed off, and no routed database of the current RTL exists. The RTL
-of commit 50e59b7 decodes with rate-1 and SPC nodes special up to 32, overlapped F and G
+of commit b861330 decodes with rate-1 and SPC nodes special up to 32, overlapped F and G
 steps and node types looked up ahead, carries the pipeline registers that its clock needs,
 and keeps the partial sums in one shared array per path (8 x 263 flops with the contents
 of the requirements' 8 x 511, design review row 29, for the requirements' authors to
-accept). It passes its testbench bit-exactly against the reference model, with coverage
-and mutants (run bench-3), meets the full-decode, latency and slot goals, and misses the
-resumed-decode goal (741 cycles against 660, run bench-2). It synthesises to 174,856 logic
-cells, starts at 55.8% of the outline fixed at the freeze (core 272.86 x 168.48 um, die
-277.18 x 172.80 um, 47,897 um2) against the specification's 54%, and meets setup at
-placement (run place-18).
+accept). Its CRC check registers the read window a cycle ahead, with no change of cycles
+(run bench-4). It passes its testbench bit-exactly against the reference model, with
+coverage and mutants (run bench-4), meets the full-decode, latency and slot goals, and
+misses the resumed-decode goal (741 cycles against 660, run bench-2). It synthesises to
+175,361 logic cells, starts at 56.0% of the outline fixed at the freeze (core 272.86 x
+168.48 um, die 277.18 x 172.80 um, 47,897 um2) against the specification's 54%, and meets
+setup at placement (run route-15).
 
-With the scan chains ordered by clock gate, the clock trees need 2,590 hold buffers, and
-global routing with clocks ends at 423 overflow, the lowest of any run. Repair on its
-parasitics leaves setup at -92.5 ps and hold at -7.3 ps (run route-14), on a path from the
-information-bit store's pending merge byte through the CRC check's read window, which is
-the next change. Detailed routing of this database ran out of the machine's 47 GB of memory at 70% of its first pass (run route-14); that of the previous
-RTL left 59,975 markers after two passes and was stopped (run route-11). DRC, LVS, the
-sign-off IR check and the Vt mix have not been measured on this floorplan; their last
-sign-off figures come from run route-4, on an older RTL and the rows of memories that the
-columns replaced. OpenROAD's analysis of the grid reads 0.96% / 1.13% static drop on a
-clock-tree database (run ir-2). The hand-off views, the Vt recovery stage and the ECO stage
-are scripted; the first two have run on clock-tree databases only, and the ECO stage has
-not run.
+Global routing with clocks ends at 533 overflow, and after two rounds of repair on its
+parasitics setup is -30.3 ps (four read-crossbar words) with hold met, but 1,501 pins over
+the slew limit, which the electrical repair now added to the second round is to remove (run
+route-15). Detailed routing of this design needs about 90 GB: 47 GB of memory and about
+40 GB of swap space on this machine, where the first pass takes about an hour and leaves
+about 134,000 markers, and the second took 72 minutes to 47,357 (runs route-14 and
+route-15). A route can go on from the database of an earlier, shorter one (``ROUTE_FROM``
+and ``ROUTE_PASSES`` of ``flow/detail_route.tcl``). No route has yet ended, so DRC, LVS,
+the sign-off IR check, the Vt mix, the ECO stage and the views have not been measured on
+this floorplan; their last sign-off figures come from run route-4, on an older RTL and the
+rows of memories that the columns replaced. OpenROAD's analysis of the grid reads 0.96% /
+1.13% static drop on a clock-tree database (run ir-2).
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure, and the runs
 are recorded in [runs/runs.rst](runs/runs.rst). One row there is a fault of a tool:
@@ -57,19 +58,19 @@ OpenROAD's timing-driven global placement does not finish at this size.
 | resumed decode, worst pairing (cycles) | 660 | 741 | bench-2 |
 | last LLR to first result, N = 512 (cycles) | 1,300 | 1,114 | bench-2 |
 | 144 candidate pairs (cycles) | 491,520 | 232,848 | bench-2 |
-| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -92.5 ps on global-route parasitics after repair (not routed) | route-14 |
-| hold at SS and FF | met | -7.3 ps on global-route parasitics after repair | route-14 |
-| global-route overflow (with clocks) | 0 | 423 | route-14 |
-| router markers, DRC, LVS | 0, stock classes, clean | 59,975 markers after two passes, stopped (columns); 5,408 LVS shorts (rows floorplan) | route-11, route-4 |
-| synthesised logic cells | 150,000 (x1.5) | 174,856 | place-18 |
-| starting utilisation of the fixed outline | 54% | 55.8% | place-18 |
+| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -30.3 ps on global-route parasitics after repair (not routed) | route-15 |
+| hold at SS and FF | met | met at a zero margin on global-route parasitics after repair | route-15 |
+| global-route overflow (with clocks) | 0 | 533 (423 on the RTL before the CRC window) | route-15, route-14 |
+| router markers, DRC, LVS | 0, stock classes, clean | 47,357 markers after two passes, stopped (columns); 5,408 LVS shorts (rows floorplan) | route-14, route-4 |
+| synthesised logic cells | 150,000 (x1.5) | 175,361 | bench-4 |
+| starting utilisation of the fixed outline | 54% | 56.0% | route-15 |
 | die area | at most 47,900 um2 | 47,897 um2 | route-7 |
 | Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 32.0%, 51.1% on a routed database (rows floorplan) | route-4 |
 | standard-cell leakage at TT | reported | 653.4 uW before any Vt recovery (rows floorplan) | route-4 |
 | static IR drop per rail | 2% | 3.40% on VDD, 3.09% on VSS (rows floorplan); 0.96% / 1.13% by OpenROAD's analysis of the current grid | route-4, ir-2 |
-| testbench, bit-exact against the model | pass | 14 of 14 runs | bench-3 |
+| testbench, bit-exact against the model | pass | 14 of 14 runs | bench-4 |
 | four-state outputs after reset | none unknown | 0 unknown bits on the synthesised netlist | four-state-4 |
-| mutants caught (all, control) | 85%, 70% | 27 of 30, 20 of 20 | bench-3 |
+| mutants caught (all, control) | 85%, 70% | 27 of 30, 20 of 20 | bench-4 |
 
 ## Running
 
@@ -90,7 +91,9 @@ The flow's stages are make targets, each writing a database under `build/flow`: 
 with only the changed nets routed again), `final` (fill) and `gds`; `vt` (Vt recovery,
 between the ECO and fill) and `views` (GDS, LEF, Liberty and SPEF for each corner,
 netlists, SDC for each mode) work on the routed and final databases. The ECO stage has not
-run yet, since no detailed route has ended. A stage reruns when the content of its scripts or inputs changes.
+run yet, since no detailed route has ended. Detailed routing needs about 90 GB of memory and
+swap space together, so on a 48 GB machine a swap file must be added first (for example
+`fallocate -l 64G /var/cache/swapfile; mkswap` and `swapon` on it, as root). A stage reruns when the content of its scripts or inputs changes.
 `make signoff` builds the GDS from a clean checkout, runs `signoff run signoff/pdec.toml`
 (every check, both modes, slow and fast corners) and then the project's own checks:
 

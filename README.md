@@ -12,7 +12,7 @@ one flat ASAP7 macro with ten SRAMs, clocked at 983.04 MHz. The specification is
 
 ![placed design, units by colour](runs/place_units.png)
 
-The picture is the placed design of run place-18, each unit in its own colour: the stage
+The picture is the placed design of run route-15, each unit in its own colour: the stage
 memories, channel buffer and checkpoint memory stand in two columns on the west and east
 core edges, the front end in the south-west, the path units, metric sorter and read
 crossbar in the west half, and the partial-sum array (north-east) and the

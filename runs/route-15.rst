@@ -70,5 +70,21 @@ Detailed routing was started from the first try's database before the second had
 as a measurement and against the rule that it waits for setup within 5% of the period. On
 8 threads, beside the second try, its first pass ended at 133,977 markers in 75 minutes
 (44.8 GB peak, the rest in swap). It was stopped in its second pass once the second try
-had ended at -30.3 ps, and a route of that database started with one pass
-(``ROUTE_PASSES=0``), so that a later session can go on from its database.
+had ended at -30.3 ps, and a route of the second try's database ran one pass
+(``ROUTE_PASSES=0``), so that a later route can go on from its database. It ended at
+133,232 markers in 63 minutes with a peak of 47.9 GB resident and the rest in swap, and
+wrote its database. Most markers are on M2 (44,400 end-of-line keep-outs, 11,523 shorts),
+as in run route-11:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0      0   8984      0   2601      0   1652      0    201
+   Metal Spacing      522      0   3490      0   7097      0   2223      0    181
+   Short                0      3  11523    544   4052    117   3498     89    650
+   eolKeepOut           0      0  44400      0   8395      0   8719      0   1063
+   [INFO DRT-0199]   Number of violations = 133232.
+
+The third try, with the electrical repair in the second round, was still in its first
+repair when the session's runs ended, so its figures are not known. No extraction, ECO or
+sign-off check has run on a routed database of this RTL.

@@ -560,11 +560,11 @@ stage did not produce the figure.
      - 175,361
    * - :doc:`route-15`
      - b861330
-     - global routing (second try); detailed routing of the first try stopped in its second pass
+     - global routing (second try); one pass of detailed routing (second try)
      - -30.3
      - -0.11
      - met (margin 0)
      - 533
-     - 133,977 markers after 1 pass (first try)
+     - 133,232 markers after 1 pass
      - 28,029
      - 175,361

@@ -1,8 +1,19 @@
 # A route stopped before its end can go on from a database that an earlier, shorter route
 # wrote (ROUTE_FROM), with ROUTE_PASSES more passes. The router keeps the wires it finds, so
-# the first pass of the new run starts near the markers of the last.
+# the first pass of the new run starts near the markers of the last. It finds no access
+# point on scan flops' SE pins of nets routed in the earlier run, though (DRT-1231 after 20%
+# of the first pass, run route-16), so the scan-enable nets are routed again from their
+# guides.
 if {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) ne ""} {
   read_db $::env(ROUTE_FROM)
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 } else {
   read_db $::env(FLOW_DIR)/6_grt.odb
 }

@@ -56,8 +56,22 @@ foreach inst $changed {
     }
   }
 }
+# The router finds no access point on scan flops' SE pins whose nets it did not route in
+# this session (DRT-1231, seen when run route-16's route was continued), so every
+# scan-enable net is routed again too.
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL"} continue
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 puts "eco: [llength $changed] cells changed, $rerouted wires removed"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(FLOW_DIR)/7_1_eco_drc.rpt -verbose 1
 
+# cells added by the repairs since the clock-tree stage get their supply pins
+global_connect
 write_db $::env(FLOW_DIR)/7_1_eco.odb

@@ -24,6 +24,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
+# Setup repair leaves new slew misses behind it (about 450 pins, worst 445 ps, in run
+# route-16's measurement), so the electrical repair runs again before hold repair.
+repair_design
 repair_timing -hold -hold_margin 0
 set changed {}
 set locked {}

@@ -294,9 +294,9 @@ Not measured yet
    * - figure
      - status
    * - setup and hold at SS and FF in both modes
-     - no timing-clean routed database; run route-4 gave setup -941.9 ps at SS and hold
-       -385.0 ps at SS, and the current design reaches -30.3 ps with hold met on
-       global-route parasitics (run route-15)
+     - no timing-clean routed database; the current design, routed with 4,751 markers
+       left and before the ECO stage, gives setup -159.1 ps at SS (met at TT and FF) and
+       hold -8.2 ps at SS and -8.0 ps at FF (run route-16)
    * - hand-off views and their read-back
      - not written from a routed database
    * - clock insertion delay and port-register spread of the current floorplan

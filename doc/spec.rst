@@ -962,9 +962,11 @@ Not built yet
 * A clean routed database. The flow runs to the GDS (``flow/cts.tcl``,
   ``flow/global_route.tcl``, ``flow/detail_route.tcl``, ``flow/eco.tcl``,
   ``flow/finish.tcl``, ``make gds``). With the RTL of this specification, global routing
-  with clocks ends at 533 overflow and setup on its parasitics at -30.3 ps after two
-  rounds of repair, on four read-crossbar words (run route-15). No detailed route of this
-  RTL has finished. One needs about 90 GB of memory and swap space together.
+  with clocks ends at 533 overflow and setup on its parasitics at -21.2 ps after its
+  repairs (run route-16). Four detailed-routing passes leave 4,751 markers, and on that
+  database setup at SS is -159.1 ps before the ECO stage (run route-16). No detailed route of
+  this RTL has ended without markers. A route needs about 70 GB of memory and swap space
+  together.
 * Vt recovery (``make vt``, which the fill stage reads from) and the hand-off views
   (``make views``) are scripted but have run only on placed and clock-tree databases, not
   on a routed one.

@@ -568,3 +568,13 @@ stage did not produce the figure.
      - 133,232 markers after 1 pass
      - 28,029
      - 175,361
+   * - :doc:`route-16`
+     - b861330
+     - global routing (third try); four passes of detailed routing; sign-off timing on the routed database
+     - -159.1
+     - -30.1
+     - -8.2 (SS), -8.0 (FF)
+     - 533
+     - 4,751 markers after 4 passes
+     - 28,122
+     - 175,361

@@ -35,18 +35,20 @@ misses the resumed-decode goal (741 cycles against 660, run bench-2). It synthes
 168.48 um, die 277.18 x 172.80 um, 47,897 um2) against the specification's 54%, and meets
 setup at placement (run route-15).
 
-Global routing with clocks ends at 533 overflow, and after two rounds of repair on its
-parasitics setup is -30.3 ps (four read-crossbar words) with hold met, but 1,501 pins over
-the slew limit, which the electrical repair now added to the second round is to remove (run
-route-15). Detailed routing of this design needs about 90 GB: 47 GB of memory and about
-40 GB of swap space on this machine, where the first pass takes about an hour and leaves
-about 134,000 markers, and the second took 72 minutes to 47,357 (runs route-14 and
-route-15). A route can go on from the database of an earlier, shorter one (``ROUTE_FROM``
-and ``ROUTE_PASSES`` of ``flow/detail_route.tcl``). No route has yet ended, so DRC, LVS,
-the sign-off IR check, the Vt mix, the ECO stage and the views have not been measured on
-this floorplan; their last sign-off figures come from run route-4, on an older RTL and the
-rows of memories that the columns replaced. OpenROAD's analysis of the grid reads 0.96% /
-1.13% static drop on a clock-tree database (run ir-2).
+Global routing with clocks ends at 533 overflow, and after its repairs setup is -21.2 ps on
+its parasitics (run route-16). Four detailed-routing passes on 14 threads take two hours and
+leave 4,751 router markers (134,104, 50,844, 51,015, 4,751), with a peak of 47.7 GB of
+memory and 19 GB of swap space, so a machine with less than about 70 GB of both needs a
+swap file first. No route has yet ended without markers. On the database of the fourth
+pass the sign-off reads setup -159.1 ps at SS (923 endpoints, met at TT and FF), hold
+-8.2 ps at SS and -8.0 ps at FF on scan inputs, 6,277 pins over the slew limit at SS, and a
+Vt mix of 29.9% SLVT and 53.2% RVT (run route-16). The ECO stage, which is to repair these
+on the extracted parasitics, has not run yet. A route can go on from the database of an
+earlier, shorter one (``ROUTE_FROM`` and ``ROUTE_PASSES`` of ``flow/detail_route.tcl``), with
+the scan-enable nets routed again. DRC, LVS, the sign-off IR check and the views have not
+been measured on this floorplan. Their last sign-off figures come from run route-4, on an
+older RTL and the rows of memories that the columns replaced. OpenROAD's analysis of the
+grid reads 0.96% / 1.13% static drop on a clock-tree database (run ir-2).
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure, and the runs
 are recorded in [runs/runs.rst](runs/runs.rst). One row there is a fault of a tool:
@@ -58,15 +60,15 @@ OpenROAD's timing-driven global placement does not finish at this size.
 | resumed decode, worst pairing (cycles) | 660 | 741 | bench-2 |
 | last LLR to first result, N = 512 (cycles) | 1,300 | 1,114 | bench-2 |
 | 144 candidate pairs (cycles) | 491,520 | 232,848 | bench-2 |
-| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -30.3 ps on global-route parasitics after repair (not routed) | route-15 |
-| hold at SS and FF | met | met at a zero margin on global-route parasitics after repair | route-15 |
-| global-route overflow (with clocks) | 0 | 533 (423 on the RTL before the CRC window) | route-15, route-14 |
-| router markers, DRC, LVS | 0, stock classes, clean | 47,357 markers after two passes, stopped (columns); 5,408 LVS shorts (rows floorplan) | route-14, route-4 |
+| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -159.1 ps routed, 4,751 markers, before the ECO stage (-21.2 ps on global-route parasitics) | route-16 |
+| hold at SS and FF | met | -8.2 ps at SS, -8.0 ps at FF (105 endpoints), routed, before the ECO stage | route-16 |
+| global-route overflow (with clocks) | 0 | 533 (423 on the RTL before the CRC window) | route-16, route-14 |
+| router markers, DRC, LVS | 0, stock classes, clean | 4,751 markers after four passes (columns); 5,408 LVS shorts (rows floorplan) | route-16, route-4 |
 | synthesised logic cells | 150,000 (x1.5) | 175,361 | bench-4 |
-| starting utilisation of the fixed outline | 54% | 56.0% | route-15 |
+| starting utilisation of the fixed outline | 54% | 56.0% | route-16 |
 | die area | at most 47,900 um2 | 47,897 um2 | route-7 |
-| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 32.0%, 51.1% on a routed database (rows floorplan) | route-4 |
-| standard-cell leakage at TT | reported | 653.4 uW before any Vt recovery (rows floorplan) | route-4 |
+| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 29.9%, 53.2% on the routed database, before the ECO stage and Vt recovery | route-16 |
+| standard-cell leakage at TT | reported | 611.7 uW on the routed database, before Vt recovery (SRAMs 1,289 uW, typical-only views, an estimate) | route-16 |
 | static IR drop per rail | 2% | 3.40% on VDD, 3.09% on VSS (rows floorplan); 0.96% / 1.13% by OpenROAD's analysis of the current grid | route-4, ir-2 |
 | testbench, bit-exact against the model | pass | 14 of 14 runs | bench-4 |
 | four-state outputs after reset | none unknown | 0 unknown bits on the synthesised netlist | four-state-4 |
@@ -91,7 +93,7 @@ The flow's stages are make targets, each writing a database under `build/flow`: 
 with only the changed nets routed again), `final` (fill) and `gds`; `vt` (Vt recovery,
 between the ECO and fill) and `views` (GDS, LEF, Liberty and SPEF for each corner,
 netlists, SDC for each mode) work on the routed and final databases. The ECO stage has not
-run yet, since no detailed route has ended. Detailed routing needs about 90 GB of memory and
+run yet, since no detailed route has ended. Detailed routing needs about 70 to 90 GB of memory and
 swap space together, so on a 48 GB machine a swap file must be added first (for example
 `fallocate -l 64G /var/cache/swapfile; mkswap` and `swapon` on it, as root). A stage reruns when the content of its scripts or inputs changes.
 `make signoff` builds the GDS from a clean checkout, runs `signoff run signoff/pdec.toml`

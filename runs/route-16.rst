@@ -84,15 +84,16 @@ flop's SE pin without an access point, 3 and 8 minutes into its first pass, each
 scan-enable net that the earlier run had routed. With the wires of all 582 scan-enable
 nets removed first, as ``flow/detail_route.tcl`` now does on a continued route, the first
 pass ran through and ended at 20,031 markers in 25 minutes: the resumed pass visits the
-whole die, and the removed nets and their neighbours are routed again. It was stopped in its
-second pass before the end of the session, so no database of it exists. The ECO stage,
+whole die, and the removed nets and their neighbours are routed again. Its second pass
+ended at 6,099 markers in 30 minutes, still above the 4,751 that it started from, and it was
+stopped in its third pass before the end of the session, so no database of it exists. The ECO stage,
 which also routes again on a routed database, now removes the scan-enable wires too.
 
 Sign-off on the routed database
 -------------------------------
 
 ``signoff run --only timing,placement,antenna,macros,grid`` on the database of pass 3
-(4,751 markers, with the wires' shorts and spacing misses in its parasitics):
+(4,751 markers, with the wires' shorts and spacing misses in its parasitics), 64 minutes on two cores beside the route:
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +125,14 @@ sorter (-59.9), 56 in the read crossbar (-105.4) and 26 in the CRC check (-83.6)
 shift mode's setup is met, and its hold misses are those of func. The worst slew, 881 ps,
 is on the same ``node_state_all`` nets as at global routing. Placement, macros, corners
 and parasitics pass, and the antenna check has no rules in this kit. The grid check fails
-on 10,294 supply pins of cells that the repairs after the clock trees added, since only the
-fill stage ran ``global_connect`` after them; the ECO stage now connects them as well.
+on 10,294 supply pins of cells that the repairs after the clock trees added, because only
+the fill stage ran ``global_connect`` after them. The ECO stage now connects them as well.
+
+The clock check passes 11 of 16 items. Skew at the dclk port registers is 77.6 ps at SS,
+71.2 ps at TT and 66.5 ps at FF against 50.9 ps (5, 5 and 3 of 341 registers over, worst
+the last flop of scan chain 12), and clock slew at TT reaches 108.5 ps on 28 of 16,178
+clock pins in path unit 6, against 60 ps. Run route-4 had 167 registers over and 280 ps.
+The SDC, constraint and exception checks pass.
 
 The timing of the flow's own ECO session, read with the sign-off's SPEF, gave the same
 -159.10 ps and -30.14 ns TNS. Its repair, run as a measurement in a copy of

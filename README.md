@@ -16,9 +16,10 @@ The picture is the placed design of run route-15, each unit in its own colour: t
 memories, channel buffer and checkpoint memory stand in two columns on the west and east
 core edges, the front end in the south-west, the path units, metric sorter and read
 crossbar in the west half, and the partial-sum array (north-east) and the
-information-bit store with the CRC check (south-east) in placement zones of lower fill. No
-routed picture of this floorplan exists yet; the last routed design (run route-4, memories
-in rows) is in [runs/route.png](runs/route.png).
+information-bit store with the CRC check (south-east) in placement zones of lower fill.
+The cells of the routed database of run route-16 (4,751 router markers left), by unit and
+without wires, are in [runs/route_units.png](runs/route_units.png). The last routed
+picture with wires is of run route-4 (memories in rows), in [runs/route.png](runs/route.png).
 
 ## Status
 

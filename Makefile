@@ -85,12 +85,17 @@ $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/5_cts.odb $(STAMPS)/grt
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/6_grt.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_grt.odb $(STAMPS)/route
-	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/7_route.log; test $${PIPESTATUS[0]} -eq 0
+	ROUTE_IN=6_grt ROUTE_OUT=7_route $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/7_route.log; \
+		test $${PIPESTATUS[0]} -eq 0
 
 # The last setup, hold and electrical misses are repaired on the routed database, on its
-# extracted parasitics, and only the changed nets are routed again.
-$(FLOW_DIR)/7_1_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef $(STAMPS)/eco
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/7_1_eco.log; test $${PIPESTATUS[0]} -eq 0
+# extracted parasitics, and the repaired netlist is routed again.
+$(FLOW_DIR)/7_1_eco_grt.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef $(STAMPS)/eco
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/7_1_eco_grt.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/7_1_eco.odb: $(FLOW_DIR)/7_1_eco_grt.odb $(STAMPS)/route
+	ROUTE_IN=7_1_eco_grt ROUTE_OUT=7_1_eco $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/7_1_eco.log; \
+		test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_vt.odb $(STAMPS)/final
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/final.log; test $${PIPESTATUS[0]} -eq 0

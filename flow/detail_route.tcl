@@ -15,7 +15,7 @@ if {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) ne ""} {
     }
   }
 } else {
-  read_db $::env(FLOW_DIR)/6_grt.odb
+  read_db $::env(FLOW_DIR)/$::env(ROUTE_IN).odb
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -26,9 +26,9 @@ set passes 20
 if {[info exists ::env(ROUTE_PASSES)]} {
   set passes $::env(ROUTE_PASSES)
 }
-detailed_route -output_drc $::env(FLOW_DIR)/7_route_drc.rpt -drc_report_iter_step 1 \
+detailed_route -output_drc $::env(FLOW_DIR)/$::env(ROUTE_OUT)_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $passes -verbose 1
-write_db $::env(FLOW_DIR)/7_route.odb
+write_db $::env(FLOW_DIR)/$::env(ROUTE_OUT).odb
 
 # ASAP7's technology LEF carries no antenna rules, so the check has nothing to repair
-check_antennas -report_file $::env(FLOW_DIR)/7_antenna.rpt
+check_antennas -report_file $::env(FLOW_DIR)/$::env(ROUTE_OUT)_antenna.rpt

@@ -48,33 +48,31 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# nets of new, resized or moved cells are routed again
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-}
-# The router finds no access point on scan flops' SE pins whose nets it did not route in
-# this session (DRT-1231, seen when run route-16's route was continued), so every
-# scan-enable net is routed again too.
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm eq "NULL"} continue
-  set net [$iterm getNet]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+# Every signal net is routed again from a new global route. A continued route keeps its
+# wires but stops on pins where it finds no access point (DRT-1231 on scan-enable and data pins
+# of nets routed earlier, run route-16), and its first pass revisits the whole die
+# at zero marker cost, so it saves little over a route from the start.
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    incr removed
   }
 }
-puts "eco: [llength $changed] cells changed, $rerouted wires removed"
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(FLOW_DIR)/7_1_eco_drc.rpt -verbose 1
+puts "eco: [llength $changed] cells changed, $removed wires removed"
 
 # cells added by the repairs since the clock-tree stage get their supply pins
 global_connect
-write_db $::env(FLOW_DIR)/7_1_eco.odb
+
+# global route as in the global-routing stage
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3-M7 0.25
+global_route -congestion_iterations 8 -allow_congestion -verbose \
+  -congestion_report_file $::env(FLOW_DIR)/7_1_eco_congestion.rpt
+estimate_parasitics -global_routing
+report_design_area
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -format end -group_path_count 20
+write_db $::env(FLOW_DIR)/7_1_eco_grt.odb

@@ -91,7 +91,7 @@ signoff/pending lists under `floorplan/NAME` as open, so that work can land with
 The flow's stages are make targets, each writing a database under `build/flow`: `synth`,
 `floorplan`, `pdn`, `global-place`, `place`, `cts`, `grt` (global routing with repair),
 `route` (detailed routing), `eco` (repair on the routed database's extracted parasitics,
-with only the changed nets routed again), `final` (fill) and `gds`; `vt` (Vt recovery,
+then a new global and detailed route of the repaired netlist), `final` (fill) and `gds`; `vt` (Vt recovery,
 between the ECO and fill) and `views` (GDS, LEF, Liberty and SPEF for each corner,
 netlists, SDC for each mode) work on the routed and final databases. The ECO stage has not
 run yet, since no detailed route has ended. Detailed routing needs about 70 to 90 GB of memory and

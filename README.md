@@ -83,9 +83,10 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants` beside
 synthesis and global placement, then `signoff run --early` on the global placement and the
-floorplan check with its own failing case. Clean clones of commits 626c4cc and 8fd369d took
-28 and 26 minutes (synthesis about 10, the mutants about 7 beside it), on a machine that was
-also running the flow, against an aim of 20. The floorplan check reports a miss that
+floorplan check with its own failing case. The landing check of commit 639c03d, on a clean
+clone, took 17 minutes (1,041 s) against an aim of 20; earlier clean clones took 26 to 33
+minutes (synthesis about 10, the mutants about 7 beside it) on a machine that was also
+running the flow. The floorplan check reports a miss that
 signoff/pending lists under `floorplan/NAME` as open, so that work can land with it listed.
 
 The flow's stages are make targets, each writing a database under `build/flow`: `synth`,

@@ -93,9 +93,14 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_grt.odb $(STAMPS)/route
 $(FLOW_DIR)/7_1_eco_grt.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef $(STAMPS)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/7_1_eco_grt.log; test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_DIR)/7_1_eco.odb: $(FLOW_DIR)/7_1_eco_grt.odb $(STAMPS)/route
-	ROUTE_IN=7_1_eco_grt ROUTE_OUT=7_1_eco $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/7_1_eco.log; \
-		test $${PIPESTATUS[0]} -eq 0
+$(FLOW_DIR)/7_1_eco_route.odb: $(FLOW_DIR)/7_1_eco_grt.odb $(STAMPS)/route
+	ROUTE_IN=7_1_eco_grt ROUTE_OUT=7_1_eco_route $(OPENROAD) flow/detail_route.tcl 2>&1 | \
+		tee $(FLOW_DIR)/7_1_eco_route.log; test $${PIPESTATUS[0]} -eq 0
+
+# grid via stacks at the router's last markers against VDD and VSS
+$(FLOW_DIR)/7_1_eco.odb: $(FLOW_DIR)/7_1_eco_route.odb flow/via_stack_repair.tcl
+	REPAIR_IN=7_1_eco_route REPAIR_OUT=7_1_eco $(OPENROAD) flow/via_stack_repair.tcl 2>&1 | \
+		tee $(FLOW_DIR)/7_1_eco_repair.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_vt.odb $(STAMPS)/final
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/final.log; test $${PIPESTATUS[0]} -eq 0

@@ -267,12 +267,13 @@ IR drop
 -------
 
 Static IR drop within the block is limited to 2% of the supply per rail (14 mV at
-0.7 V), fed at the block's M9 supply pins, with 5 mW in each SRAM. Run route-4 measured
-3.40% on VDD and 3.09% on VSS (23.8 and 21.7 mV), worst at the checkpoint memory in the
-east band, so the block's limit is not met yet. Drops of the levels add, so the grid of
-the level above, from its bumps to the block's M9 pins, may drop at most the chip's own
-budget less the block's 2%. Until the block meets its limit, the level above must allow
-for the measured 3.40% instead.
+0.7 V), fed at the block's M9 supply pins, with 5 mW in each SRAM. The sign-off's static
+analysis of the routed database reads 0.96% on VDD and 1.13% on VSS (6.7 and 7.9 mV, run
+eco-1), on the workload's power at the signed-off period. Drops of the levels add, so the
+grid of the level above, from its bumps to the block's M9 pins, may drop at most the
+chip's own budget less the block's 2%. The measured drop leaves it 1.04% on VDD and 0.87%
+on VSS more, if the block is held to its figures rather than to its limit. The database of
+that figure still misses timing, so a closed database is to be measured again.
 
 Figures on typical-only SRAM views
 ----------------------------------
@@ -294,14 +295,17 @@ Not measured yet
    * - figure
      - status
    * - setup and hold at SS and FF in both modes
-     - no timing-clean routed database; the current design, routed with 4,751 markers
-       left and before the ECO stage, gives setup -159.1 ps at SS (met at TT and FF) and
-       hold -8.2 ps at SS and -8.0 ps at FF (run route-16)
+     - no timing-clean routed database; the routed database after the ECO stage gives
+       setup -147.9 ps at SS (met at TT and FF) and hold -114.9 ps at SS, -109.8 ps at TT
+       and -111.9 ps at FF, set by the routed clock tree (run eco-1)
    * - hand-off views and their read-back
      - not written from a routed database
    * - clock insertion delay and port-register spread of the current floorplan
-     - not measured
+     - measured on a database that misses timing: register clock pins from 522 to 762 ps
+       at SS on routed parasitics, port-register skew 62.4 ps at SS and 53.0 ps at TT
+       against 50.9 ps (run eco-1)
    * - leakage after Vt recovery
-     - not measured
-   * - IR drop of the current floorplan
-     - not measured; 3.40% on run route-4
+     - not measured; 615.9 uW in cells at TT before it (run eco-1)
+   * - IR drop within the block
+     - 0.96% on VDD and 1.13% on VSS in the sign-off's static analysis at 5 mW per SRAM
+       (run eco-1), leaving 1.04% and 0.87% of the 2% for the level above

@@ -921,7 +921,8 @@ stays at 5.4 um, because each M5 strap reaches the rails through a via stack in 
 and at 2.7 um these stacks doubled the global-route overflow on M4 (run route-10). The M6
 straps are narrow because horizontal routing is short of M6 tracks. OpenROAD's analysis of
 the placed database with clock trees reads 0.96% on VDD and 1.13% on VSS, worst at the
-checkpoint memory, and at most 0.72% at any logic cell (run ir-2). Signals route on M2 to
+checkpoint memory, and at most 0.72% at any logic cell (run ir-2), and the sign-off's IR
+check reads the same 0.96% and 1.13% on the routed database (run eco-1). Signals route on M2 to
 M7, clocks on M4 to M7. The SRAM views are typical only, so timing and power figures that
 rest on them are estimates.
 
@@ -959,14 +960,14 @@ Not built yet
   walks most of a dense tree. For the worst pairs (K2 = 153 or 154, checkpoint at 176)
   that is 378 read cycles and 102 forks, a floor of 582 cycles, plus about four cycles of
   pipeline latency at each of its 42 nodes.
-* A clean routed database. The flow runs to the GDS (``flow/cts.tcl``,
-  ``flow/global_route.tcl``, ``flow/detail_route.tcl``, ``flow/eco.tcl``,
-  ``flow/finish.tcl``, ``make gds``). With the RTL of this specification, global routing
-  with clocks ends at 533 overflow and setup on its parasitics at -21.2 ps after its
-  repairs (run route-16). Four detailed-routing passes leave 4,751 markers, and on that
-  database setup at SS is -159.1 ps before the ECO stage (run route-16). No detailed route of
-  this RTL has ended without markers. A route needs about 70 GB of memory and swap space
-  together.
-* Vt recovery (``make vt``, which the fill stage reads from) and the hand-off views
-  (``make views``) are scripted but have run only on placed and clock-tree databases, not
-  on a routed one.
+* Timing closure on the routed database. The flow runs to a GDS that passes the routing,
+  DRC, LVS, grid and IR checks (run eco-1). Global routing with clocks ends at 533 overflow
+  and -21.2 ps on its parasitics after its repairs (run route-16). The ECO stage repairs the
+  routed database on its extracted parasitics and routes the repaired netlist again, and
+  on the result setup at SS is -147.9 ps and hold misses by about 115 ps at every corner.
+  The routed clock tree sets both, arriving at the registers from 522 to 762 ps at SS
+  where the clock-tree stage estimates 374 to 493 ps (run eco-1). A route needs about
+  80 GB of memory and swap space together.
+* Vt recovery (``make vt``, which the fill stage reads from) stopped on its own check on
+  the routed database of run eco-1, and the hand-off views (``make views``) have run only
+  on placed and clock-tree databases.

@@ -578,3 +578,13 @@ stage did not produce the figure.
      - 4,751 markers after 4 passes
      - 28,122
      - 175,361
+   * - :doc:`eco-1`
+     - b861330
+     - ECO stage on route-16 (repair on extracted parasitics, new global and detailed route, via-stack repair); fill and GDS; sign-off of timing, layout, decks and logic
+     - -147.9
+     - -17.0
+     - -114.9 (SS), -111.9 (FF)
+     - 799
+     - 6 markers after 12 passes, then 0; DRC, LVS and routing checks clean
+     - 28,199
+     - 175,361

@@ -1,0 +1,196 @@
+eco-1: the ECO stage on route-16, a clean routed database, and the clock as the limit
+====================================================================================
+
+The ECO stage of commit bda62ba on the routed database of run route-16 (RTL of commit
+b861330, 4,751 router markers, extracted parasitics of the sign-off run on that database),
+then the via-stack repair and the sign-off, on the same 15-core machine with 47 GB of
+memory and 80 GB of swap space. The stage ran by hand in the build folder of route-16 with
+the commands that ``make eco`` runs, except that detailed routing was given 12 passes
+(``ROUTE_PASSES=12``) where the flow's default is 20. The Vt recovery stage did not complete
+(below), so the fill stage read the ECO database.
+
+Repair on the routed parasitics
+-------------------------------
+
+Before repair the stage reads -159.10 ps and TNS -30.14 ns at SS, hold -8.95 ps. Its
+repairs, in 16 minutes:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 776 buffers in 818 nets.
+       final |       0 |     450 |        0 |      2 |    37 |    +0.0% |  -24.812 |    -6218.4 |      -24.8 |      1 | u_info_bit_store/g_path\[6\].u_clock_gate/u_icg/ENA
+   [INFO RSZ-0051] Resized 450 instances: 155 up, 0 up match, 0 down, 295 VT
+   [INFO RSZ-0038] Inserted 1 buffers in 136 nets.
+       final |       0 |     109 |            0 |    +0.0% |   0.100 |   0.000 | u_llr_ingress/g_entry[1].entry_data[88]$_DFF_P_/D
+   eco: 1503 cells changed, 188985 wires removed
+
+The second electrical repair found 135 slew misses and buffered one net. The others are on
+the ``node_state_all`` nets and on sorter and path-unit nets, where the resizer reports
+RSZ-0075 (``makeBufferedNet failed``).
+
+A new route of the repaired netlist
+-----------------------------------
+
+Every signal wire was removed and the netlist routed again, globally with the settings of
+the global-routing stage and then in detail, because a route continued from a routed
+database stops on pins without an access point (DRT-1231, run route-16). Two other ways of
+continuing were tried first and dropped. OpenROAD's single-step detailed routing, with
+passes that rip up only at markers, did nothing on the loaded database, since the router
+knows no markers until a pass has routed, and a first pass in its incremental rip-up mode
+stopped on an assertion in ``FlexDR::initDR_mergeBoundaryPin``.
+
+Global routing ends at 799 overflow (M2 187, M4 387, M6 167), against 533 for the
+netlist before repair, and its parasitics give -105.2 ps and hold -105.0 ps. Detailed
+routing on 14 threads took 1 hour 59 minutes, with a peak of 47.8 GB and about 36 GB of
+swap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers
+     - minutes
+   * - 0
+     - 133,902
+     - 18
+   * - 1
+     - 50,865
+     - 33
+   * - 2
+     - 50,776
+     - 32
+   * - 3
+     - 4,529
+     - 23
+   * - 4
+     - 989
+     - 4.5
+   * - 5 to 9
+     - 299, 151, 62, 37, 37
+     - 1 to 2 each
+   * - 10, 11
+     - 12, 6
+     - under 1 each
+
+The passes after the fourth take minutes, so the flow's default of 20 passes costs little
+beyond the first four. The last six markers did not move in the last two passes:
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: net:u_read_crossbar/_0988_ net:VSS
+       bbox = (132.0080, 51.2870) - (132.1120, 51.2890) on Layer M4
+   violation type: Short
+       srcs: net:u_info_bit_store/_06934_ net:VDD
+       bbox = (207.8070, 70.9930) - (207.8100, 71.0270) on Layer M3
+
+The other four are M3 spacing misses between a signal and VDD or VSS. All six lie on the
+grid's via stacks from the M2 rails to an M5 strap. ``flow/via_stack_repair.tcl`` reads
+the last pass's markers and removes the VIA23, M3 patch, VIA34 and VIA45 of each stack
+that a marker touches against a supply net (6 stacks, 24 shapes). Each rail keeps the
+stacks 5.4 um away on both sides.
+
+Sign-off
+--------
+
+``signoff run --only timing,layout,decks,logic -j 14`` on the fill database before the
+via-stack repair, then ``--only drc,lvs,routing,grid`` on the repaired one:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 279 s
+   FAIL  lvs          7 of 8 items passed, 345 s
+           fail pending/*: nothing fails under the pending row pdec:lvs: remove the row
+   FAIL  drc          3 of 4 items passed, 1177 s
+           fail pending/*: nothing fails under the pending row pdec:drc: remove the row
+   FAIL  routing      6 of 7 items passed, 1664 s
+           fail pending/*: nothing fails under the pending row pdec:routing: remove the row
+
+Routing, DRC and LVS pass on the repaired database, whose GDS is the first clean one of this
+design, and their pending rows are removed. Before the repair LVS found the two shorts
+above, and DRC already passed. The IR check passes on the database before the repair (its
+row is removed too):
+
+.. code-block:: text
+
+   VDD  Worstcase IR drop: 6.74e-03 V   Percentage drop  : 0.96 %
+   VSS  Worstcase IR drop: 7.92e-03 V   Percentage drop  : 1.13 %
+
+Power, placement, macros, corners, parasitics, SDC, constraints, exceptions, size,
+structure, equivalence and crossings pass. The other results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - setup, func
+     - -147.9 ps at SS (530 endpoints, TNS -17.0 ns); met at TT and FF
+   * - hold, both modes
+     - -114.9 ps at SS (1,536 endpoints), -109.8 ps at TT (2,509), -111.9 ps at FF (3,324)
+   * - clocks, 12 of 16
+     - port-register skew 62.4 ps at SS and 53.0 ps at TT against 50.9 ps (18 and 7 of 341
+       over), met at FF; clock slew at TT 84.5 ps on 17 path-unit clock pins
+   * - electrical, 6 of 13
+     - 1,799 pins over slew at SS, 319 at TT, 259 at FF; 17 scan ports without a buffer
+   * - rtl, 4 of 6
+     - 2,033 registers and 94 macro inputs differ; gatesim passes (below)
+
+Against run route-16 the slew misses at SS fell from 6,277 to 1,799 and the port-register
+skew at SS from 77.6 to 62.4 ps, but hold, which the repair had met on the old wires, now
+misses by 115 ps on a third of the registers.
+
+The clock branches after routing
+--------------------------------
+
+The worst setup path runs from a flop behind a clock gate in path unit 1 to a flop of the
+ungated register tree in the same unit. At SS the launch clock arrives at 747 ps and the
+capture clock at 474 ps. The dclk input net alone, 48 fF to the roots of the two trees
+with a 390 ps slew, reaches the gated tree's root at 206 ps (late) and the register tree's
+at 124 ps (early). The worst hold path
+is the same skew seen from the other side, in the information-set generator. On the routed
+parasitics the 15,931 dclk clock pins of registers and memories arrive from 522 to 762 ps at SS (late; median
+600 ps, 99th percentile 749 ps), with the path units' gated groups latest (means 603 to 665
+ps, maxima up to 762 ps) and the read crossbar earliest (531 to 566 ps). The clock-tree
+stage, which estimates clock wires with M5's resistance (``set_wire_rc -clock -layer M5``),
+put the same pins at 374 to 493 ps, and the router takes clock wires on M4 to M7 with
+no wider rule. So the routed clock adds about 150 ps of insertion and doubles the spread,
+and both the setup and the hold misses follow from it. The repair on route-16's extracted
+clock wires did not carry over to the new route, since the clock nets were routed again.
+
+The fixes that follow from this run: a root buffer at the dclk pin with both tree roots
+beside it, clock wires estimated and routed on the same layers (M5 to M7 or a wider rule),
+and an ECO stage that keeps the clock wires when it routes again.
+
+Vt recovery, RTL comparison and gate simulation
+-----------------------------------------------
+
+``make check-vt`` on the ECO database: SLVT 29.9%, RVT 53.0% and LVT 17.1% of 189,018
+cells; 615.9 uW of cell leakage at TT (SLVT 538.5 uW), and 1,289 uW in the SRAMs from their
+typical views (an estimate). The Vt recovery stage on the same database and its SPEF
+swapped SLVT to LVT and LVT to RVT in 15 bands of slack (4,368 to 13,567 cells each) with
+the worst setup slack held at -147.7 ps. The band of LVT cells with 25 ps and more took it
+to -757.7 ps, and after that band went back the worst slack stayed at -757.7 ps, so the
+stage stopped on its own check. The cause is not found yet, and the stage has not written
+a database.
+
+The RTL comparison fails 4 of 6 items, while the bench passes on the synthesised and the
+final netlist (``--only gatesim``, 20 of 20 items, 298 s). 303 registers of the RTL and 170
+of the netlist have no partner. They are unpacked register arrays of this RTL, which
+synthesis turns into memories and renames (the pointer table's ``read_owner`` and
+``stage_owner``, the path units' ``staged_magnitude`` and ``held_lanes``), and the derate
+matcher's channel write data and mask, which take the names of the nets that they drive.
+Each register without a partner is a free input to the comparison, so the registers behind
+it differ too, such as the read crossbar's 512 ``path_word`` flops behind ``read_owner``.
+The arrays are to be packed, as in run synth-3.
+
+Not run
+-------
+
+The function checks on this netlist other than gatesim (bench, coverage, mutants), the
+goals, the hand-off views and a full ``make signoff``. The own scan, four-state and latency
+checks were not run on the final netlist. The IR figures are of the database before the
+six stacks were removed.
+
+Pictures: ``runs/route.png`` (the fill database with its wires) and
+``runs/route_units.png`` (the cells of the ECO database by unit).

@@ -10,46 +10,43 @@ one flat ASAP7 macro with ten SRAMs, clocked at 983.04 MHz. The specification is
 [doc/integration.rst](doc/integration.rst), and the design review in
 [doc/design_review.rst](doc/design_review.rst).
 
-![placed design, units by colour](runs/place_units.png)
+![routed design, units by colour](runs/route_units.png)
 
-The picture is the placed design of run route-15, each unit in its own colour: the stage
-memories, channel buffer and checkpoint memory stand in two columns on the west and east
-core edges, the front end in the south-west, the path units, metric sorter and read
-crossbar in the west half, and the partial-sum array (north-east) and the
+The picture shows the cells of the routed database of run eco-1, each unit in its own
+colour: the stage memories, channel buffer and checkpoint memory stand in two columns on the
+west and east core edges, the front end in the south-west, the path units, metric sorter
+and read crossbar in the west half, and the partial-sum array (north-east) and the
 information-bit store with the CRC check (south-east) in placement zones of lower fill.
-The cells of the routed database of run route-16 (4,751 router markers left), by unit and
-without wires, are in [runs/route_units.png](runs/route_units.png). The last routed
-picture with wires is of run route-4 (memories in rows), in [runs/route.png](runs/route.png).
+The same database with its wires is in [runs/route.png](runs/route.png), and the placed
+design of run route-15 by unit in [runs/place_units.png](runs/place_units.png).
 
 ## Status
 
-The design is not signed off, and no routed database of the current RTL exists. The RTL
-of commit b861330 decodes with rate-1 and SPC nodes special up to 32, overlapped F and G
-steps and node types looked up ahead, carries the pipeline registers that its clock needs,
-and keeps the partial sums in one shared array per path (8 x 263 flops with the contents
-of the requirements' 8 x 511, design review row 29, for the requirements' authors to
-accept). Its CRC check registers the read window a cycle ahead, with no change of cycles
-(run bench-4). It passes its testbench bit-exactly against the reference model, with
-coverage and mutants (run bench-4), meets the full-decode, latency and slot goals, and
-misses the resumed-decode goal (741 cycles against 660, run bench-2). It synthesises to
-175,361 logic cells, starts at 56.0% of the outline fixed at the freeze (core 272.86 x
-168.48 um, die 277.18 x 172.80 um, 47,897 um2) against the specification's 54%, and meets
-setup at placement (run route-15).
+The design is not signed off. The RTL of commit b861330 decodes with rate-1 and SPC nodes
+special up to 32, overlapped F and G steps and node types looked up ahead, carries the
+pipeline registers that its clock needs, and keeps the partial sums in one shared array per
+path (8 x 263 flops with the contents of the requirements' 8 x 511, design review row 29,
+for the requirements' authors to accept). It passes its testbench bit-exactly against the
+reference model, with coverage and mutants (run bench-4), meets the full-decode, latency and
+slot goals, and misses the resumed-decode goal (741 cycles against 660, run bench-2). It
+synthesises to 175,361 logic cells and starts at 56.0% of the outline fixed at the freeze
+(core 272.86 x 168.48 um, die 277.18 x 172.80 um, 47,897 um2) against the specification's
+54%.
 
-Global routing with clocks ends at 533 overflow, and after its repairs setup is -21.2 ps on
-its parasitics (run route-16). Four detailed-routing passes on 14 threads take two hours and
-leave 4,751 router markers (134,104, 50,844, 51,015, 4,751), with a peak of 47.7 GB of
-memory and 19 GB of swap space, so a machine with less than about 70 GB of both needs a
-swap file first. No route has yet ended without markers. On the database of the fourth
-pass the sign-off reads setup -159.1 ps at SS (923 endpoints, met at TT and FF), hold
--8.2 ps at SS and -8.0 ps at FF on scan inputs, 6,277 pins over the slew limit at SS, and a
-Vt mix of 29.9% SLVT and 53.2% RVT (run route-16). The ECO stage, which is to repair these
-on the extracted parasitics, has not run yet. A route can go on from the database of an
-earlier, shorter one (``ROUTE_FROM`` and ``ROUTE_PASSES`` of ``flow/detail_route.tcl``), with
-the scan-enable nets routed again. DRC, LVS, the sign-off IR check and the views have not
-been measured on this floorplan. Their last sign-off figures come from run route-4, on an
-older RTL and the rows of memories that the columns replaced. OpenROAD's analysis of the
-grid reads 0.96% / 1.13% static drop on a clock-tree database (run ir-2).
+The flow now reaches a clean routed database and GDS (run eco-1). Global routing with
+clocks ends at 533 overflow and -21.2 ps on its parasitics, and detailed routing leaves
+4,751 markers after four passes (run route-16). The ECO stage repairs that database on its
+extracted parasitics, routes the repaired netlist again (6 markers after 12 passes, about
+two hours on 14 threads, with a peak of 47.8 GB of memory and 36 GB of swap space) and
+removes the six grid via stacks that those markers touch. On the result the sign-off's
+routing, DRC, LVS, grid, IR (0.96% on VDD, 1.13% on VSS), power and placement checks pass.
+Timing does not: setup at SS is -147.9 ps and hold misses by about 115 ps at every corner,
+because the routed clock tree arrives from 522 to 762 ps at SS where the clock-tree stage
+had estimated 374 to 493 ps (run eco-1). The RTL comparison also fails, on register arrays
+that synthesis renames, while the bench passes on both netlists. The Vt mix meets its
+targets on the ECO database (29.9% SLVT, 53.0% RVT, 615.9 uW of cell leakage at TT), but
+the Vt recovery stage stopped on its own check, and the hand-off views have not been
+written from a routed database.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure, and the runs
 are recorded in [runs/runs.rst](runs/runs.rst). One row there is a fault of a tool:
@@ -61,16 +58,16 @@ OpenROAD's timing-driven global placement does not finish at this size.
 | resumed decode, worst pairing (cycles) | 660 | 741 | bench-2 |
 | last LLR to first result, N = 512 (cycles) | 1,300 | 1,114 | bench-2 |
 | 144 candidate pairs (cycles) | 491,520 | 232,848 | bench-2 |
-| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -159.1 ps routed, 4,751 markers, before the ECO stage (-21.2 ps on global-route parasitics) | route-16 |
-| hold at SS and FF | met | -8.2 ps at SS, -8.0 ps at FF (105 endpoints), routed, before the ECO stage | route-16 |
-| global-route overflow (with clocks) | 0 | 533 (423 on the RTL before the CRC window) | route-16, route-14 |
-| router markers, DRC, LVS | 0, stock classes, clean | 4,751 markers after four passes (columns); 5,408 LVS shorts (rows floorplan) | route-16, route-4 |
+| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -147.9 ps routed after the ECO stage (530 endpoints), met at TT and FF; -159.1 ps before it | eco-1, route-16 |
+| hold at SS and FF | met | -114.9 ps at SS, -111.9 ps at FF (3,324 endpoints), routed after the ECO stage; -8.2 / -8.0 ps before it | eco-1, route-16 |
+| global-route overflow (with clocks) | 0 | 533 (799 for the ECO stage's netlist) | route-16, eco-1 |
+| router markers, DRC, LVS | 0, stock classes, clean | 6 markers after 12 passes, 0 after the via-stack repair; routing, DRC and LVS checks clean | eco-1 |
 | synthesised logic cells | 150,000 (x1.5) | 175,361 | bench-4 |
 | starting utilisation of the fixed outline | 54% | 56.0% | route-16 |
 | die area | at most 47,900 um2 | 47,897 um2 | route-7 |
-| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 29.9%, 53.2% on the routed database, before the ECO stage and Vt recovery | route-16 |
-| standard-cell leakage at TT | reported | 611.7 uW on the routed database, before Vt recovery (SRAMs 1,289 uW, typical-only views, an estimate) | route-16 |
-| static IR drop per rail | 2% | 3.40% on VDD, 3.09% on VSS (rows floorplan); 0.96% / 1.13% by OpenROAD's analysis of the current grid | route-4, ir-2 |
+| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 29.9%, 53.0% on the ECO database (the Vt recovery stage did not complete) | eco-1 |
+| standard-cell leakage at TT | reported | 615.9 uW on the ECO database, no recovery yet (SRAMs 1,289 uW, typical-only views, an estimate) | eco-1 |
+| static IR drop per rail | 2% | 0.96% on VDD, 1.13% on VSS, sign-off IR check on the routed database | eco-1 |
 | testbench, bit-exact against the model | pass | 14 of 14 runs | bench-4 |
 | four-state outputs after reset | none unknown | 0 unknown bits on the synthesised netlist | four-state-4 |
 | mutants caught (all, control) | 85%, 70% | 27 of 30, 20 of 20 | bench-4 |
@@ -92,10 +89,10 @@ signoff/pending lists under `floorplan/NAME` as open, so that work can land with
 The flow's stages are make targets, each writing a database under `build/flow`: `synth`,
 `floorplan`, `pdn`, `global-place`, `place`, `cts`, `grt` (global routing with repair),
 `route` (detailed routing), `eco` (repair on the routed database's extracted parasitics,
-then a new global and detailed route of the repaired netlist), `final` (fill) and `gds`; `vt` (Vt recovery,
+then a new global and detailed route of the repaired netlist and the removal of grid via
+stacks at the router's last markers), `final` (fill) and `gds`; `vt` (Vt recovery,
 between the ECO and fill) and `views` (GDS, LEF, Liberty and SPEF for each corner,
-netlists, SDC for each mode) work on the routed and final databases. The ECO stage has not
-run yet, since no detailed route has ended. Detailed routing needs about 70 to 90 GB of memory and
+netlists, SDC for each mode) work on the routed and final databases. Detailed routing needs about 70 to 90 GB of memory and
 swap space together, so on a 48 GB machine a swap file must be added first (for example
 `fallocate -l 64G /var/cache/swapfile; mkswap` and `swapon` on it, as root). A stage reruns when the content of its scripts or inputs changes.
 `make signoff` builds the GDS from a clean checkout, runs `signoff run signoff/pdec.toml`

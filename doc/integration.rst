@@ -259,9 +259,10 @@ parasitics at the typical corner, gave 141.9 mW for the macro. That figure inclu
 5 mW that the specification assumes in each of the ten SRAMs, 50 mW in all, on top of
 what their typical views give. Standard-cell leakage at TT (0.7 V, 25 C) was 653.4 uW on the routed
 database of run route-4, before any Vt recovery, and the SRAMs' typical views add
-1,289 uW. The Vt recovery stage (``make vt``) has not run on a routed database yet, so no
-leakage after recovery has been measured. Run route-4 is on the older floorplan and its
-layout is not clean, so these figures are estimates for the current design.
+1,289 uW. On the routed database of run eco-1 the cells leak 615.9 uW before the Vt
+recovery stage and 209.7 uW after it, and the sign-off's power check reads 132.4 mW for the
+macro on the same workload. That database still misses timing, so these figures are
+estimates for the closed design.
 
 IR drop
 -------
@@ -305,7 +306,8 @@ Not measured yet
        at SS on routed parasitics, port-register skew 62.4 ps at SS and 53.0 ps at TT
        against 50.9 ps (run eco-1)
    * - leakage after Vt recovery
-     - not measured; 615.9 uW in cells at TT before it (run eco-1)
+     - measured on a database that misses timing: 209.7 uW in cells at TT, against 615.9 uW
+       before it (run eco-1)
    * - IR drop within the block
      - 0.96% on VDD and 1.13% on VSS in the sign-off's static analysis at 5 mW per SRAM
        (run eco-1), leaving 1.04% and 0.87% of the 2% for the level above

@@ -968,6 +968,6 @@ Not built yet
   The routed clock tree sets both, arriving at the registers from 522 to 762 ps at SS
   where the clock-tree stage estimates 374 to 493 ps (run eco-1). A route needs about
   80 GB of memory and swap space together.
-* Vt recovery (``make vt``, which the fill stage reads from) stopped on its own check on
-  the routed database of run eco-1, and the hand-off views (``make views``) have run only
-  on placed and clock-tree databases.
+* The hand-off views (``make views``) have run only on placed and clock-tree databases.
+  Vt recovery (``make vt``) has run on the routed database of run eco-1, which misses
+  timing before and after it.

@@ -231,8 +231,22 @@ proc swap {inst name} {
   replace_cell [dict get $::timing_cells $inst] [sta::find_liberty_cell $name]
 }
 
+# The worst slack is read from the worst path of each group. After a band of swaps had gone
+# back, the incremental worst slack of the timer still read -757.7 ps where the paths gave
+# -147.7 ps (run eco-1), and the stage stopped on it.
+proc worst_setup_slack {} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay max -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 set margin [expr {[info exists ::env(VT_MARGIN)] ? $::env(VT_MARGIN) : 25.0}]
-set start_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set start_wns [worst_setup_slack]
 puts [format "vt_recovery: setup at SS before, worst slack %.1f ps, total negative slack %.1f ps; margin %.1f ps" \
   $start_wns [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $margin]
 
@@ -272,7 +286,7 @@ foreach {from to} {SL L L R} {
         dict unset batch $inst
       }
     }
-    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set wns [worst_setup_slack]
     if {$wns < min($start_wns, $margin) - 0.5} {
       dict for {inst master} $batch {
         swap $inst $master
@@ -289,7 +303,7 @@ foreach {from to} {SL L L R} {
   }
 }
 
-set end_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set end_wns [worst_setup_slack]
 puts [format "vt_recovery: setup at SS after, worst slack %.1f ps, total negative slack %.1f ps (SPEF of the routed database)" \
   $end_wns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 if {$end_wns < min($start_wns, $margin) - 0.5} {

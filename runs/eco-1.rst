@@ -6,8 +6,9 @@ b861330, 4,751 router markers, extracted parasitics of the sign-off run on that 
 then the via-stack repair and the sign-off, on the same 15-core machine with 47 GB of
 memory and 80 GB of swap space. The stage ran by hand in the build folder of route-16 with
 the commands that ``make eco`` runs, except that detailed routing was given 12 passes
-(``ROUTE_PASSES=12``) where the flow's default is 20. The Vt recovery stage did not complete
-(below), so the fill stage read the ECO database.
+(``ROUTE_PASSES=12``) where the flow's default is 20. The fill database of the sign-off
+below was made from the ECO database, since the Vt recovery stage completed only later
+(below).
 
 Repair on the routed parasitics
 -------------------------------
@@ -108,8 +109,8 @@ via-stack repair, then ``--only drc,lvs,routing,grid`` on the repaired one:
 
 Routing, DRC and LVS pass on the repaired database, whose GDS is the first clean one of this
 design, and their pending rows are removed. Before the repair LVS found the two shorts
-above, and DRC already passed. The IR check passes on the database before the repair (its
-row is removed too):
+above, and DRC already passed. The IR check passes before and after the repair with the
+same figures (its row is removed too), on 132.4 mW from the power check's workload:
 
 .. code-block:: text
 
@@ -168,11 +169,85 @@ Vt recovery, RTL comparison and gate simulation
 ``make check-vt`` on the ECO database: SLVT 29.9%, RVT 53.0% and LVT 17.1% of 189,018
 cells; 615.9 uW of cell leakage at TT (SLVT 538.5 uW), and 1,289 uW in the SRAMs from their
 typical views (an estimate). The Vt recovery stage on the same database and its SPEF
-swapped SLVT to LVT and LVT to RVT in 15 bands of slack (4,368 to 13,567 cells each) with
-the worst setup slack held at -147.7 ps. The band of LVT cells with 25 ps and more took it
-to -757.7 ps, and after that band went back the worst slack stayed at -757.7 ps, so the
-stage stopped on its own check. The cause is not found yet, and the stage has not written
-a database.
+swapped SLVT to LVT and LVT to RVT in 16 bands of slack with the worst setup slack held at
+-147.7 ps. Its first run stopped on its own check: after the last band (LVT cells with 25 ps
+and more) the timer's incremental worst slack read -757.7 ps, and it still did after the
+band had gone back, while ``report_checks`` in the same session gave -147.7 ps as the worst
+path. The stage now takes the worst slack from the worst path of each group, and its second
+run kept every band:
+
+.. code-block:: text
+
+   vt_recovery: setup at SS after, worst slack -147.7 ps, total negative slack -17690.3 ps (SPEF of the routed database)
+   vt_recovery: 53911 cells changed Vt; SLVT 29.9% to 6.6%, RVT 53.0% to 75.3% of 189018 cells
+   PASS  vt_leakage: SLVT 6.6% (at most 32%), RVT 75.3% (at least 35%), LVT 18.1% of 189018 cells; leakage 209.7 uW in cells, 1289.0 uW in macros
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - SLVT before
+     - SLVT after
+     - given back
+     - leakage at TT before (uW)
+     - after (uW)
+   * - partial-sum array
+     - 9,287
+     - 18
+     - 9,269
+     - 110.4
+     - 9.5
+   * - information-bit store
+     - 7,044
+     - 437
+     - 6,607
+     - 65.5
+     - 10.3
+   * - path unit 0 (the others alike, 2,359 to 3,104 given back each)
+     - 3,271
+     - 167
+     - 3,104
+     - 32.5
+     - 5.1
+   * - CRC check
+     - 2,135
+     - 153
+     - 1,982
+     - 24.0
+     - 4.3
+   * - tree sequencer
+     - 2,365
+     - 935
+     - 1,430
+     - 27.0
+     - 13.8
+   * - metric sorter (kept)
+     - 5,179
+     - 5,179
+     - 0
+     - 54.4
+     - 54.4
+   * - read crossbar (kept)
+     - 1,929
+     - 1,929
+     - 0
+     - 31.9
+     - 31.9
+   * - all
+     - 56,593
+     - 12,394
+     - 44,199
+     - 615.9
+     - 209.7
+
+Extracted again and timed in each mode by the stage's report step, the recovered database
+reads the same as before it: func setup -147.7 ps at SS, hold -115.3 ps at SS and -112.2
+ps at FF.
+
+The metric loop (the sorter and 197 path-unit registers with the 2,334 path-unit cells
+between them) and the read crossbar kept their cells. The total negative slack grew by
+0.7 ns at an unchanged worst slack. Timing is not met before or after the stage, so the
+stage's requirement that setup and hold hold after it is not shown yet.
 
 The RTL comparison fails 4 of 6 items, while the bench passes on the synthesised and the
 final netlist (``--only gatesim``, 20 of 20 items, 298 s). 303 registers of the RTL and 170
@@ -189,8 +264,7 @@ Not run
 
 The function checks on this netlist other than gatesim (bench, coverage, mutants), the
 goals, the hand-off views and a full ``make signoff``. The own scan, four-state and latency
-checks were not run on the final netlist. The IR figures are of the database before the
-six stacks were removed.
+checks were not run on the final netlist.
 
 Pictures: ``runs/route.png`` (the fill database with its wires) and
 ``runs/route_units.png`` (the cells of the ECO database by unit).

@@ -43,10 +43,10 @@ routing, DRC, LVS, grid, IR (0.96% on VDD, 1.13% on VSS), power and placement ch
 Timing does not: setup at SS is -147.9 ps and hold misses by about 115 ps at every corner,
 because the routed clock tree arrives from 522 to 762 ps at SS where the clock-tree stage
 had estimated 374 to 493 ps (run eco-1). The RTL comparison also fails, on register arrays
-that synthesis renames, while the bench passes on both netlists. The Vt mix meets its
-targets on the ECO database (29.9% SLVT, 53.0% RVT, 615.9 uW of cell leakage at TT), but
-the Vt recovery stage stopped on its own check, and the hand-off views have not been
-written from a routed database.
+that synthesis renames, while the bench passes on both netlists. The Vt recovery stage
+takes the ECO database from 29.9% SLVT and 53.0% RVT to 6.6% and 75.3%, and the cell
+leakage at TT from 615.9 to 209.7 uW, at an unchanged worst setup slack (run eco-1). The
+hand-off views have not been written from a routed database.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure, and the runs
 are recorded in [runs/runs.rst](runs/runs.rst). One row there is a fault of a tool:
@@ -65,8 +65,8 @@ OpenROAD's timing-driven global placement does not finish at this size.
 | synthesised logic cells | 150,000 (x1.5) | 175,361 | bench-4 |
 | starting utilisation of the fixed outline | 54% | 56.0% | route-16 |
 | die area | at most 47,900 um2 | 47,897 um2 | route-7 |
-| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 29.9%, 53.0% on the ECO database (the Vt recovery stage did not complete) | eco-1 |
-| standard-cell leakage at TT | reported | 615.9 uW on the ECO database, no recovery yet (SRAMs 1,289 uW, typical-only views, an estimate) | eco-1 |
+| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 6.6%, 75.3% after Vt recovery (29.9%, 53.0% before), on a database that misses timing | eco-1 |
+| standard-cell leakage at TT | reported | 615.9 uW before and 209.7 uW after Vt recovery (SRAMs 1,289 uW, typical-only views, an estimate) | eco-1 |
 | static IR drop per rail | 2% | 0.96% on VDD, 1.13% on VSS, sign-off IR check on the routed database | eco-1 |
 | testbench, bit-exact against the model | pass | 14 of 14 runs | bench-4 |
 | four-state outputs after reset | none unknown | 0 unknown bits on the synthesised netlist | four-state-4 |

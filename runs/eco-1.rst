@@ -244,6 +244,21 @@ Extracted again and timed in each mode by the stage's report step, the recovered
 reads the same as before it: func setup -147.7 ps at SS, hold -115.3 ps at SS and -112.2
 ps at FF.
 
+The recovered database, filled and streamed again, passes DRC, LVS, grid and placement
+(``--only drc,lvs,grid,placement``):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 59 s
+   PASS  grid         7 of 7 items passed, 167 s
+   PASS  lvs          7 of 7 items passed, 278 s
+   PASS  drc          3 of 3 items passed, 749 s
+           note: the deck ran on 101 of the die's 504 windows; --seed draws others
+           note: 107902 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The DRC deck runs on a sample of windows, so the other 403 windows of each GDS are not
+checked by these runs.
+
 The metric loop (the sorter and 197 path-unit registers with the 2,334 path-unit cells
 between them) and the read crossbar kept their cells. The total negative slack grew by
 0.7 ns at an unchanged worst slack. Timing is not met before or after the stage, so the

@@ -65,8 +65,12 @@ compared with the block's flat slack, port by port. It fails where a model shows
 5 ps more slack than the block, since that hides a miss. The same target reads each mode's
 SDC alone with the netlist and the slow corner's SPEF, and the worst slack must equal the
 block's within 1 ps. ``make views-readback-fails`` must see the fast model rejected
-against the slow figures. No run has written the views from a routed database yet, so
-none of these has been checked on the delivered block.
+against the slow figures. On the Vt-recovered routed database of run eco-1 the LEF shows
+the pins on their edges and layers and both supply nets on M9, and each mode's SDC alone
+gives the block's own worst slacks. The Liberty models fail the comparison: they show up to
+80.9 ps more slack than the block at SS (58.1 ps at TT, 45.0 ps at FF), mostly on hold at
+the result and scan outputs. ``write_timing_model`` leaves out the 5% derates and gives
+each output arc one clock-to-output delay, so the flat timing remains the reference.
 
 Outline and pins
 ----------------
@@ -300,7 +304,8 @@ Not measured yet
        setup -147.9 ps at SS (met at TT and FF) and hold -114.9 ps at SS, -109.8 ps at TT
        and -111.9 ps at FF, set by the routed clock tree (run eco-1)
    * - hand-off views and their read-back
-     - not written from a routed database
+     - written from a routed database that misses timing (run eco-1); the Liberty models
+       read up to 80.9 ps optimistic at SS
    * - clock insertion delay and port-register spread of the current floorplan
      - measured on a database that misses timing: register clock pins from 522 to 762 ps
        at SS on routed parasitics, port-register skew 62.4 ps at SS and 53.0 ps at TT

@@ -968,6 +968,6 @@ Not built yet
   The routed clock tree sets both, arriving at the registers from 522 to 762 ps at SS
   where the clock-tree stage estimates 374 to 493 ps (run eco-1). A route needs about
   80 GB of memory and swap space together.
-* The hand-off views (``make views``) have run only on placed and clock-tree databases.
-  Vt recovery (``make vt``) has run on the routed database of run eco-1, which misses
-  timing before and after it.
+* Vt recovery (``make vt``) and the hand-off views (``make views``) have run on the routed
+  database of run eco-1, which misses timing before and after the recovery, and the
+  views' Liberty models read up to 80.9 ps optimistic at the ports at SS.

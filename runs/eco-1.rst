@@ -274,11 +274,34 @@ Each register without a partner is a free input to the comparison, so the regist
 it differ too, such as the read crossbar's 512 ``path_word`` flops behind ``read_owner``.
 The arrays are to be packed, as in run synth-3.
 
+Hand-off views
+--------------
+
+``make views`` and ``make views-readback`` on the Vt-recovered database wrote the GDS,
+LEF, netlists, Liberty and SPEF for each corner (one session a corner) and an SDC for each
+mode:
+
+.. code-block:: text
+
+   readback: north/M5    85 pins: cfg_clk cfg_rst_n reg_ack reg_addr reg_rdata reg_req reg_wdata reg_write
+   readback: south/M5    36 pins: dclk dclk_rst_n scan_en scan_in scan_out test_mode
+   readback: west/M4    163 pins: llr_data llr_desc llr_ready llr_sop llr_valid
+   readback: east/M4    162 pins: res_data res_ready res_valid
+   FAIL  views_readback: Liberty pdec_SS at SS: 425 ports, model slack at most 80.9 ps above the block's (limit 5.0)
+   FAIL  views_readback: Liberty pdec_TT at TT: 425 ports, model slack at most 58.1 ps above the block's (limit 5.0)
+   FAIL  views_readback: Liberty pdec_FF at FF: 425 ports, model slack at most 45.0 ps above the block's (limit 5.0)
+   PASS  views_readback: pdec_func.sdc alone at SS: setup -147.7 ps (block -147.7), hold -115.3 ps (block -115.3)
+   PASS  views_readback: pdec_shift.sdc alone at SS: setup 745.4 ps (block 745.4), hold -55.0 ps (block -55.0)
+
+The Liberty models stay optimistic by as much as on the clock-tree database (74, 56 and 47
+ps there), mostly on hold at the result and scan outputs, since ``write_timing_model``
+leaves out the derates and gives each output arc one delay.
+
 Not run
 -------
 
 The function checks on this netlist other than gatesim (bench, coverage, mutants), the
-goals, the hand-off views and a full ``make signoff``. The own scan, four-state and latency
+goals and a full ``make signoff``. The own scan, four-state and latency
 checks were not run on the final netlist.
 
 Pictures: ``runs/route.png`` (the fill database with its wires) and

@@ -46,7 +46,8 @@ had estimated 374 to 493 ps (run eco-1). The RTL comparison also fails, on regis
 that synthesis renames, while the bench passes on both netlists. The Vt recovery stage
 takes the ECO database from 29.9% SLVT and 53.0% RVT to 6.6% and 75.3%, and the cell
 leakage at TT from 615.9 to 209.7 uW, at an unchanged worst setup slack (run eco-1). The
-hand-off views have not been written from a routed database.
+hand-off views are written from that database, and their Liberty models read up to 80.9 ps
+optimistic at the ports at SS (run eco-1).
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure, and the runs
 are recorded in [runs/runs.rst](runs/runs.rst). One row there is a fault of a tool:

@@ -297,12 +297,21 @@ The Liberty models stay optimistic by as much as on the clock-tree database (74,
 ps there), mostly on hold at the result and scan outputs, since ``write_timing_model``
 leaves out the derates and gives each output arc one delay.
 
+Own checks
+----------
+
+On the final netlist of the Vt-recovered database, ``make check-scan`` passes (16 chains
+shift, 255 to 1,062 flops long) and ``make check-four-state`` passes (no unknown output
+bit in 868 cycles after reset). ``make check-clocks`` on the ECO database fails: with
+placement parasitics the dclk flops arrive from 374 to 493 ps and the clock pins of four
+SRAMs (stage memories 0, 6 and 7 and the checkpoint memory) from 497 to 507 ps, outside
+that range.
+
 Not run
 -------
 
 The function checks on this netlist other than gatesim (bench, coverage, mutants), the
-goals and a full ``make signoff``. The own scan, four-state and latency
-checks were not run on the final netlist.
+goals, the latency check and a full ``make signoff``.
 
 Pictures: ``runs/route.png`` (the fill database with its wires) and
 ``runs/route_units.png`` (the cells of the ECO database by unit).

@@ -39,7 +39,8 @@ clocks ends at 533 overflow and -21.2 ps on its parasitics, and detailed routing
 extracted parasitics, routes the repaired netlist again (6 markers after 12 passes, about
 two hours on 14 threads, with a peak of 47.8 GB of memory and 36 GB of swap space) and
 removes the six grid via stacks that those markers touch. On the result the sign-off's
-routing, DRC, LVS, grid, IR (0.96% on VDD, 1.13% on VSS), power and placement checks pass.
+routing, DRC (on the deck's sample of 101 of the die's 504 windows), LVS, grid, IR (0.96%
+on VDD, 1.13% on VSS), power and placement checks pass.
 Timing does not: setup at SS is -147.9 ps and hold misses by about 115 ps at every corner,
 because the routed clock tree arrives from 522 to 762 ps at SS where the clock-tree stage
 had estimated 374 to 493 ps (run eco-1). The RTL comparison also fails, on register arrays

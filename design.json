@@ -64,7 +64,9 @@
       "+test=backpressure",
       "+test=backpressure +seed=2",
       "+test=review",
+      "+test=path_order",
       "+test=invalid",
+      "+test=after_error",
       "+test=dclk_reset",
       "+test=dclk_reset +seed=2",
       "+test=cfg_reset",

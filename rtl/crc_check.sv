@@ -33,9 +33,11 @@ module crc_check
   localparam logic [QUADS*QUAD_WIDTH-1:0] QUAD_TABLE = quad_table();
   localparam logic [23:0] ALL_ONES = 24'hFFFFFF;
 
-  // steps after crc_start: the syndrome pass reads quads 0 to 40 from step 1, the path is
-  // chosen at step 43, and the payload pass reads the chosen path's quads from step 45
+  // steps after crc_start: the syndrome pass reads quads 0 to 40 from step 1, the paths are
+  // put in metric order in steps 32 to 39, the path is chosen at step 43, and the payload
+  // pass reads the chosen path's quads from step 45
   localparam int SYNDROME_LAST = QUADS;
+  localparam int ORDER_FIRST = 32;
   localparam int CHOOSE_STEP = QUADS + 2;
   localparam int PAYLOAD_FIRST = CHOOSE_STEP + 2;
   localparam int PAYLOAD_LAST = PAYLOAD_FIRST + PAYLOAD_QUADS - 1;
@@ -336,12 +338,50 @@ module crc_check
     end
   end
 
+  // path order
+  // The metrics are copied once, which keeps the compares off the sorter's metric registers.
+  // In each step of the order every path is compared with one column path, and a path
+  // precedes another when its metric is lower, or equal with a lower path number.
+  logic [7:0][11:0] metric_copy;
+  logic             metric_load;
+  logic             metric_clock;
+  logic             ordering;
+  logic [2:0]       column;
+  logic [14:0]      column_key;
+  logic [7:0][7:0]  ahead;
+
+  assign metric_load = scanning && step == 7'(ORDER_FIRST - 1);
+  assign ordering = scanning && step >= 7'(ORDER_FIRST) && step < 7'(ORDER_FIRST + 8);
+  assign column = 3'(step - 7'(ORDER_FIRST));
+
+  clock_gate u_metric_gate (
+    .clk         (clk),
+    .enable      (rst || metric_load),
+    .test_enable (test_enable),
+    .gated_clock (metric_clock)
+  );
+
+  always_ff @(posedge metric_clock) begin
+    metric_copy <= path_metric;
+  end
+
+  assign column_key = {metric_copy[column], column};
+
+  // ahead[p][q]: alive path q precedes path p, shifted in from the top in column order
+  always_ff @(posedge scan_clock) begin
+    if (ordering) begin
+      for (int p = 0; p < 8; p++) begin
+        ahead[p] <= {path_alive[column] && column_key < {metric_copy[p], 3'(p)}, ahead[p][7:1]};
+      end
+    end
+  end
+
   // path selection
   logic [7:0] path_crc_ok;
   logic [7:0] path_rnti_ok;
   logic [7:0] passing;
-  logic [7:0] first_passing;
-  logic [7:0] first_alive;
+  logic [7:0] best_passing;
+  logic [7:0] best_alive;
   logic [7:0] select;
   logic       selected_crc_ok;
   logic       selected_rnti_ok;
@@ -354,11 +394,15 @@ module crc_check
   end
 
   assign passing = path_alive & path_crc_ok;
-  assign first_passing = passing & (~passing + 8'd1);
-  assign first_alive = path_alive & (~path_alive + 8'd1);
 
-  // paths leave every fork sorted by metric with ties to the lower index, so the first
-  // passing path is the one of lowest metric, and the first alive path is the fallback
+  // the passing path that no passing path precedes, else the alive path that no path precedes
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      best_passing[p] = passing[p] && (passing & ahead[p]) == 8'd0;
+      best_alive[p] = path_alive[p] && ahead[p] == 8'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       select <= '0;
@@ -369,9 +413,9 @@ module crc_check
       selected_crc_ok <= 1'b0;
       selected_rnti_ok <= 1'b0;
     end else if (choose_now) begin
-      select <= (|passing) ? first_passing : first_alive;
+      select <= (|passing) ? best_passing : best_alive;
       selected_crc_ok <= |passing;
-      selected_rnti_ok <= (|passing) || (|(first_alive & path_rnti_ok));
+      selected_rnti_ok <= (|passing) || (|(best_alive & path_rnti_ok));
     end
   end
 
@@ -467,9 +511,13 @@ module crc_check
 
   // checks
   logic [8*ENTRIES-1:0] previous_bits;
+  logic [8*12-1:0]      previous_metric;
+  logic [7:0]           previous_alive;
 
   always_ff @(posedge clk) begin
     previous_bits <= path_bits;
+    previous_metric <= path_metric;
+    previous_alive <= path_alive;
   end
 
   always_ff @(posedge clk) begin
@@ -483,13 +531,13 @@ module crc_check
       assert (crc_error || crc_k == crc_a + 8'd24)
         else $error("crc_check: K %0d does not match A %0d", crc_k, crc_a);
     end
-    if (!rst && select_now) begin
-      for (int p = 1; p < 8; p++) begin
-        if (path_alive[p]) begin
-          assert (path_alive[p-1] && path_metric[12*p +: 12] >= path_metric[12*(p-1) +: 12])
-            else $error("crc_check: path %0d is not in metric order", p);
-        end
-      end
+    if (!rst && scanning) begin
+      assert (path_metric == previous_metric && path_alive == previous_alive)
+        else $error("crc_check: path metrics changed during the check");
+    end
+    if (!rst && choose_now) begin
+      assert ($onehot(best_alive) && (passing == 8'd0 || $onehot(best_passing)))
+        else $error("crc_check: the path order is not total");
     end
   end
 

@@ -27,7 +27,6 @@ module derate_matcher
   input  logic        head_first_index,
   input  logic        head_equal,
   input  logic        infoset_ready,
-  input  logic        infoset_enough,
 
   output logic        cand_valid,
   output logic        cand_slot,
@@ -323,7 +322,9 @@ module derate_matcher
     end
   end
 
-  // K = A + 24 follows the candidate register, which holds A alone (see the LLR ingress queue)
+  // K = A + 24 follows the candidate register, which holds A alone (see the LLR ingress queue).
+  // Eight bits hold the K of every candidate that is decoded, and an error candidate's K is
+  // not used.
   assign cand_first_k = cand_first_a + 8'd24;
   assign cand_second_k = cand_second_a + 8'd24;
 
@@ -334,7 +335,7 @@ module derate_matcher
     cand_second_a <= head_second_a;
     cand_first_index <= head_first_index;
     cand_equal <= head_equal;
-    cand_error <= head_error | !infoset_enough;
+    cand_error <= head_error;
     cand_tag <= head_tag;
     cand_rnti <= head_rnti;
   end

@@ -5,14 +5,14 @@ module infoset_gen
   input  logic       rst,
   input  logic       test_enable,
 
-  input  logic       head_valid,
-  input  logic [3:0] head_log2n,
-  input  logic [1:0] head_mode,
-  input  logic [7:0] head_first_k,
-  input  logic [7:0] head_second_k,
-  input  logic       cand_done,
+  input  logic       target_valid,
+  input  logic       target_slot,
+  input  logic [3:0] target_log2n,
+  input  logic [1:0] target_mode,
+  input  logic [8:0] target_first_k,
+  input  logic [8:0] target_second_k,
+  input  logic       head_slot,
   output logic       infoset_ready,
-  output logic       infoset_enough,
 
   input  logic       lookup_second,
   input  logic [3:0] lookup_stage,
@@ -94,7 +94,12 @@ module infoset_gen
   localparam position_mask_t SHORTENED_256 = prefrozen(8, 216, 1);
 
   // control
+  // The sets are formed once for the candidate that ingress names, and again from the start
+  // when it names another one, after an interrupt or at the end of the candidate whose sets
+  // are held.
   logic                 busy;
+  logic                 formed;
+  logic                 formed_slot;
   logic                 start;
   logic [LENGTH-1:0]    scan;
   logic                 n_128;
@@ -105,42 +110,40 @@ module infoset_gen
   logic                 shortened_128;
   logic                 shortened_256;
 
-  assign start = head_valid & !busy & !infoset_ready & !cand_done;
+  assign start = target_valid & ((formed_slot != target_slot) | !(busy | formed));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !target_valid) begin
       busy <= 1'b0;
-      infoset_ready <= 1'b0;
+      formed <= 1'b0;
       scan <= '0;
-    end else if (cand_done) begin
-      busy <= 1'b0;
-      infoset_ready <= 1'b0;
-      scan <= '0;
+    end else if (start) begin
+      busy <= 1'b1;
+      formed <= 1'b0;
+      scan <= 1;
     end else begin
-      if (start) begin
-        busy <= 1'b1;
-        scan <= 1;
-      end else begin
-        scan <= scan << 1;
-      end
+      scan <= scan << 1;
       if (scan[LENGTH-1]) begin
         busy <= 1'b0;
-        infoset_ready <= 1'b1;
+        formed <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      n_128 <= head_log2n == 4'd7;
-      n_256 <= head_log2n == 4'd8;
-      punctured_128 <= (head_mode == 2'd0) & (head_log2n == 4'd7);
-      punctured_256 <= (head_mode == 2'd0) & (head_log2n == 4'd8);
-      punctured_512 <= (head_mode == 2'd0) & (head_log2n == 4'd9);
-      shortened_128 <= (head_mode == 2'd1) & (head_log2n == 4'd7);
-      shortened_256 <= (head_mode == 2'd1) & (head_log2n == 4'd8);
+      formed_slot <= target_slot;
+      n_128 <= target_log2n == 4'd7;
+      n_256 <= target_log2n == 4'd8;
+      punctured_128 <= (target_mode == 2'd0) & (target_log2n == 4'd7);
+      punctured_256 <= (target_mode == 2'd0) & (target_log2n == 4'd8);
+      punctured_512 <= (target_mode == 2'd0) & (target_log2n == 4'd9);
+      shortened_128 <= (target_mode == 2'd1) & (target_log2n == 4'd7);
+      shortened_256 <= (target_mode == 2'd1) & (target_log2n == 4'd8);
     end
   end
+
+  assign infoset_ready = formed & (formed_slot == head_slot);
 
   // positions that may carry information
   logic [511:0] eligible;
@@ -223,15 +226,15 @@ module infoset_gen
   logic [LANES-1:0] take_first;
   logic [LANES-1:0] take_second;
 
-  // only steps of the current scan count, so a scan cut short by cand_done leaves nothing behind
+  // only steps of the current scan count, so a scan cut short leaves nothing behind
   logic counting;
 
   assign counting = |scan[STEPS+DEPTH-2:DEPTH-1];
 
   always_ff @(posedge clk) begin
     if (start) begin
-      remaining_first <= {1'b0, head_first_k};
-      remaining_second <= {1'b0, head_second_k};
+      remaining_first <= target_first_k;
+      remaining_second <= target_second_k;
     end else if (counting) begin
       remaining_first <= (remaining_first > 9'(prefix_total)) ? remaining_first - 9'(prefix_total) : 9'd0;
       remaining_second <= (remaining_second > 9'(prefix_total)) ? remaining_second - 9'(prefix_total) : 9'd0;
@@ -246,8 +249,6 @@ module infoset_gen
       take_second[j] <= counting & prefix_eligible[j] & (9'(prefix[j]) < remaining_second);
     end
   end
-
-  assign infoset_enough = remaining_first == 9'd0;
 
   // stage e: information masks
   // The sixteen positions of a scan step load once in a scan, behind a clock gate of their
@@ -288,7 +289,8 @@ module infoset_gen
 
   // flags of the 16-position blocks
   // They are decoded from the masks in the lookup cycle. The masks hold still from the end
-  // of the scan to the next candidate's start, and no lookup comes before the scan ends.
+  // of the scan to the next start, which waits for the end of the candidate being decoded,
+  // and no lookup comes before the scan ends.
   logic [31:0] block_zero [2];
   logic [31:0] block_one [2];
   logic [31:0] block_repetition [2];
@@ -319,8 +321,9 @@ module infoset_gen
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && infoset_ready) begin
+    if (!rst && formed) begin
       second_within_first: assert ((mask_second & ~mask_first) == '0);
+      first_size_fits: assert (remaining_first == 9'd0);
     end
   end
 

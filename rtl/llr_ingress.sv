@@ -29,15 +29,20 @@ module llr_ingress #(
   output logic [7:0]  head_tag,
   output logic [15:0] head_rnti,
   output logic [3:0]  head_log2n,
-  output logic [1:0]  head_mode,
   output logic [7:0]  head_first_a,
   output logic [7:0]  head_second_a,
-  output logic [7:0]  head_first_k,
-  output logic [7:0]  head_second_k,
   output logic        head_first_index,
   output logic        head_equal,
   input  logic        cand_done,
 
+  output logic        target_valid,
+  output logic        target_slot,
+  output logic [3:0]  target_log2n,
+  output logic [1:0]  target_mode,
+  output logic [8:0]  target_first_k,
+  output logic [8:0]  target_second_k,
+
+  input  logic        decoder_busy,
   output logic        event_dropped,
   output logic        status_queued
 );
@@ -226,6 +231,7 @@ module llr_ingress #(
   logic [3:0]  e_log2n;
   logic        a1_in_range;
   logic        a2_in_range;
+  logic        sizes_fit;
   logic [1:0]  a1_mode;
   logic [1:0]  a2_mode;
   logic        desc_ok;
@@ -253,7 +259,12 @@ module llr_ingress #(
   assign a1_mode = e_repetition ? 2'd2 : ((e108 & (desc_a1 > 8'd23)) | (e216 & (desc_a1 > 8'd70))) ? 2'd1 : 2'd0;
   assign a2_mode = e_repetition ? 2'd2 : ((e108 & (desc_a2 > 8'd23)) | (e216 & (desc_a2 > 8'd70))) ? 2'd1 : 2'd0;
 
-  assign desc_ok = e_valid & a1_in_range & a2_in_range & (desc_log2n == e_log2n) & (a1_mode == a2_mode) & (desc_mode == a1_mode);
+  // unfrozen positions: only shortening at E = 108 has fewer (108) than the largest K, so the
+  // last rule is A <= 84 there, and no error candidate needs its information sets
+  assign sizes_fit = !(e108 & ((desc_a1 > 8'd84) | (desc_a2 > 8'd84)));
+
+  assign desc_ok = e_valid & a1_in_range & a2_in_range & (desc_log2n == e_log2n) & (a1_mode == a2_mode)
+                   & (desc_mode == a1_mode) & sizes_fit;
 
   assign a2_larger = desc_a2 > desc_a1;
   assign desc_first_a = a2_larger ? desc_a2 : desc_a1;
@@ -270,6 +281,7 @@ module llr_ingress #(
   logic        queue_equal [2];
   logic        queue_ok [2];
   logic        queue_interrupted [2];
+  logic        queue_error [2];
   logic        queue_closed [2];
   logic [6:0]  queue_timer [2];
   logic        queue_head;
@@ -318,6 +330,12 @@ module llr_ingress #(
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      queue_error[i] = !queue_ok[i] | queue_interrupted[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
       if ((head_is_interrupt && queue_open == 1'(i)) || (close_last && close_slot == 1'(i))) begin
@@ -354,20 +372,29 @@ module llr_ingress #(
   assign head_valid = queue_count != 2'd0;
   assign head_slot = queue_head;
   assign head_expired = queue_closed[queue_head] & (queue_timer[queue_head] >= 7'(AGE_LIMIT));
-  assign head_error = !queue_ok[queue_head] | queue_interrupted[queue_head];
+  assign head_error = queue_error[queue_head];
   assign head_tag = queue_tag[queue_head];
   assign head_rnti = queue_rnti[queue_head];
   assign head_log2n = queue_log2n[queue_head];
-  assign head_mode = queue_mode[queue_head];
   assign head_first_a = queue_first_a[queue_head];
   assign head_second_a = queue_second_a[queue_head];
-  // K = A + 24 is formed after the queue: a stored K would repeat the three low bits of A,
-  // which synthesis keeps in one flop while the RTL has two
-  assign head_first_k = queue_first_a[queue_head] + 8'd24;
-  assign head_second_k = queue_second_a[queue_head] + 8'd24;
   assign head_first_index = queue_first_index[queue_head];
   assign head_equal = queue_equal[queue_head];
 
-  assign status_queued = head_valid;
+  // oldest candidate that needs information sets: the head, or the one behind an error head,
+  // which has none
+  assign target_slot = queue_error[queue_head] ? !queue_head : queue_head;
+  assign target_valid = (queue_count == 2'd2) ? !(queue_error[0] & queue_error[1])
+                                              : (queue_count == 2'd1) & !queue_error[queue_head];
+  assign target_log2n = queue_log2n[target_slot];
+  assign target_mode = queue_mode[target_slot];
+
+  // K = A + 24 is formed after the queue: a stored K would repeat the three low bits of A,
+  // which synthesis keeps in one flop while the RTL has two
+  assign target_first_k = {1'b0, queue_first_a[target_slot]} + 9'd24;
+  assign target_second_k = {1'b0, queue_second_a[target_slot]} + 9'd24;
+
+  // the decoder holds the head from the start of its decode until the queue lets it go
+  assign status_queued = (queue_count == 2'd2) | ((queue_count == 2'd1) & !decoder_busy);
 
 endmodule

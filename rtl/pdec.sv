@@ -66,14 +66,18 @@ module pdec (
   logic [7:0]  head_tag;
   logic [15:0] head_rnti;
   logic [3:0]  head_log2n;
-  logic [1:0]  head_mode;
   logic [7:0]  head_first_a;
   logic [7:0]  head_second_a;
-  logic [7:0]  head_first_k;
-  logic [7:0]  head_second_k;
   logic        head_first_index;
   logic        head_equal;
   logic        cand_done;
+  logic        target_valid;
+  logic        target_slot;
+  logic [3:0]  target_log2n;
+  logic [1:0]  target_mode;
+  logic [8:0]  target_first_k;
+  logic [8:0]  target_second_k;
+  logic        status_busy;
   logic        event_dropped;
   logic        status_queued;
 
@@ -103,21 +107,24 @@ module pdec (
     .head_tag         (head_tag),
     .head_rnti        (head_rnti),
     .head_log2n       (head_log2n),
-    .head_mode        (head_mode),
     .head_first_a     (head_first_a),
     .head_second_a    (head_second_a),
-    .head_first_k     (head_first_k),
-    .head_second_k    (head_second_k),
     .head_first_index (head_first_index),
     .head_equal       (head_equal),
     .cand_done        (cand_done),
+    .target_valid     (target_valid),
+    .target_slot      (target_slot),
+    .target_log2n     (target_log2n),
+    .target_mode      (target_mode),
+    .target_first_k   (target_first_k),
+    .target_second_k  (target_second_k),
+    .decoder_busy     (status_busy),
     .event_dropped    (event_dropped),
     .status_queued    (status_queued)
   );
 
   // information sets
   logic       infoset_ready;
-  logic       infoset_enough;
   logic       lookup_second;
   logic [3:0] lookup_stage;
   logic [8:0] lookup_position;
@@ -128,14 +135,14 @@ module pdec (
     .clk             (dclk),
     .rst             (rst),
     .test_enable     (scan_en),
-    .head_valid      (head_valid),
-    .head_log2n      (head_log2n),
-    .head_mode       (head_mode),
-    .head_first_k    (head_first_k),
-    .head_second_k   (head_second_k),
-    .cand_done       (cand_done),
+    .target_valid    (target_valid),
+    .target_slot     (target_slot),
+    .target_log2n    (target_log2n),
+    .target_mode     (target_mode),
+    .target_first_k  (target_first_k),
+    .target_second_k (target_second_k),
+    .head_slot       (head_slot),
     .infoset_ready   (infoset_ready),
-    .infoset_enough  (infoset_enough),
     .lookup_second   (lookup_second),
     .lookup_stage    (lookup_stage),
     .lookup_position (lookup_position),
@@ -191,7 +198,6 @@ module pdec (
     .head_first_index      (head_first_index),
     .head_equal            (head_equal),
     .infoset_ready         (infoset_ready),
-    .infoset_enough        (infoset_enough),
     .cand_valid            (cand_valid),
     .cand_slot             (cand_slot),
     .cand_log2n            (cand_log2n),
@@ -317,7 +323,6 @@ module pdec (
   logic        event_error;
   logic [15:0] decode_cycles_first;
   logic [15:0] decode_cycles_second;
-  logic        status_busy;
 
   tree_sequencer u_tree_sequencer (
     .clk                      (dclk),

@@ -104,11 +104,6 @@ text = ["default: held_lanes <= 4'b0001;", "llr1 <= (pattern[0] && fold_clone[0]
 reason = "a node of size 2 is split only when its first position carries information and its second is frozen, which no valid descriptor gives: position 2i+1 ranks above 2i in the reliability sequence, and the pre-frozen positions are whole sub-blocks of at least four or a prefix (checked over every E and K with the model), so no register step or folded pass has a parent of 2"
 
 [[coverage.exclude]]
-module = "crc_check"
-text = ["if (path_alive[p]) begin"]
-reason = "a decode has at least 36 information bits and so at least 32 forks, which leave all eight paths alive when the selection is checked"
-
-[[coverage.exclude]]
 module = "infoset_gen"
 text = ["assign span = (lookup_stage >= 4'd9)"]
 reason = "the sequencer looks up children only, so the stage is 8 at most"

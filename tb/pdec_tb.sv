@@ -925,6 +925,41 @@ module pdec_tb;
     if (candidate_total - first_short < 4) fail("the invalid run needs four one-beat candidates at the end");
     run_burst_twice(first_short, candidate_total - 1);
     check_counters();
+
+    // payload sizes from 141 to 255, where A + 24 no longer fits in eight bits
+    case_name = "sizes_beyond_range";
+    load_case(case_name);
+    run_each_alone();
+    check_counters();
+  endtask
+
+  // a valid candidate whose last beat is taken before the error results ahead of it have left
+  // starts as it would alone, K_IN cycles after its last beat
+  task automatic run_after_error();
+    int first_entry;
+    int last_entry;
+    int c;
+    logic [31:0] cycles;
+    for (int pair = 0; pair < candidate_total; pair = group_end(pair + 1) + 1) begin
+      wait_dclk(200);
+      run_burst(pair, group_end(pair + 1), first_entry, last_entry);
+      c = plan[last_entry];
+      if (!candidate_error(plan[first_entry]) || candidate_error(c) || accept_idle[last_entry]) begin
+        fail($sformatf("candidate %0d is not a valid candidate taken before the error results ahead of it", c));
+      end
+      seen_latency_first[last_entry] = first_appear[last_entry] - accept_cycle[last_entry];
+      seen_latency_second[last_entry] = second_appear[last_entry] - accept_cycle[last_entry];
+      $display("candidate %0d: last beat %0d cycles after the end of candidate %0d, results %0d and %0d cycles after it",
+               c, accept_cycle[last_entry] - accept_cycle[first_entry], plan[first_entry],
+               seen_latency_first[last_entry], seen_latency_second[last_entry]);
+      if (seen_latency_first[last_entry] != latency_first(c) || seen_latency_second[last_entry] != latency_second(c)) begin
+        fail($sformatf("candidate %0d after an error candidate: results %0d and %0d cycles after its last beat, table %0d and %0d",
+                       c, seen_latency_first[last_entry], seen_latency_second[last_entry], latency_first(c),
+                       latency_second(c)));
+      end
+      check_decode_cycles(last_entry, cycles);
+    end
+    check_counters();
   endtask
 
   task automatic run_review();
@@ -947,6 +982,16 @@ module pdec_tb;
     case_name = "checkpoint_bits";
     load_case(case_name);
     run_each_alone();
+    check_counters();
+  endtask
+
+  // final metrics out of path order, each candidate alone and then back to back
+  task automatic run_path_order();
+    int first_entry;
+    int last_entry;
+    run_each_alone();
+    check_counters();
+    run_burst(0, candidate_total - 1, first_entry, last_entry);
     check_counters();
   endtask
 
@@ -1226,6 +1271,21 @@ module pdec_tb;
     register_write(ADDRESS_CLEAR, 32'h1);
     clear_counts();
     check_counters();
+
+    // busy alone while the only candidate decodes
+    case_name = "status_alone";
+    load_case(case_name);
+    first_entry = append(0);
+    while (!end_accepted[first_entry]) @(negedge dclk);
+    wait_dclk(300);
+    register_read(ADDRESS_STATUS, value);
+    if (result_position > 2 * first_entry) fail("the first result left before STATUS was read");
+    if (value !== 32'h1) fail($sformatf("STATUS reads %h during the decode of the only candidate", value));
+    wait_all();
+    settle();
+    expect_register(ADDRESS_STATUS, 32'h0, "STATUS after the decode");
+    check_counters();
+    check_decode_cycles(first_entry, cycles);
   endtask
 
   // main
@@ -1264,7 +1324,9 @@ module pdec_tb;
       "random": run_random();
       "backpressure": run_backpressure();
       "review": run_review();
+      "path_order": run_path_order();
       "invalid": run_invalid();
+      "after_error": run_after_error();
       "dclk_reset": run_dclk_reset();
       "cfg_reset": run_cfg_reset();
       "registers": run_registers();

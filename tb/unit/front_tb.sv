@@ -1,7 +1,7 @@
 module front_tb;
 
   parameter int K_IN = 24;
-  parameter int K_GAP = 39;
+  parameter int K_SETS = 39;
   parameter int MAX_BEATS = 20000;
   parameter int MAX_CANDIDATES = 400;
   parameter int ENABLE_GAPS = 1;
@@ -47,15 +47,18 @@ module front_tb;
   logic [7:0]  head_tag;
   logic [15:0] head_rnti;
   logic [3:0]  head_log2n;
-  logic [1:0]  head_mode;
   logic [7:0]  head_first_a;
   logic [7:0]  head_second_a;
-  logic [7:0]  head_first_k;
-  logic [7:0]  head_second_k;
   logic        head_first_index;
   logic        head_equal;
+  logic        target_valid;
+  logic        target_slot;
+  logic [3:0]  target_log2n;
+  logic [1:0]  target_mode;
+  logic [8:0]  target_first_k;
+  logic [8:0]  target_second_k;
   logic        infoset_ready;
-  logic        infoset_enough;
+  logic        decoder_busy = 1'b0;
   logic        cand_valid;
   logic        cand_slot;
   logic [3:0]  cand_log2n;
@@ -112,14 +115,18 @@ module front_tb;
     .head_tag(head_tag),
     .head_rnti(head_rnti),
     .head_log2n(head_log2n),
-    .head_mode(head_mode),
     .head_first_a(head_first_a),
     .head_second_a(head_second_a),
-    .head_first_k(head_first_k),
-    .head_second_k(head_second_k),
     .head_first_index(head_first_index),
     .head_equal(head_equal),
     .cand_done(cand_done),
+    .target_valid(target_valid),
+    .target_slot(target_slot),
+    .target_log2n(target_log2n),
+    .target_mode(target_mode),
+    .target_first_k(target_first_k),
+    .target_second_k(target_second_k),
+    .decoder_busy(decoder_busy),
     .event_dropped(event_dropped),
     .status_queued(status_queued)
   );
@@ -149,7 +156,6 @@ module front_tb;
     .head_first_index(head_first_index),
     .head_equal(head_equal),
     .infoset_ready(infoset_ready),
-    .infoset_enough(infoset_enough),
     .cand_valid(cand_valid),
     .cand_slot(cand_slot),
     .cand_log2n(cand_log2n),
@@ -178,14 +184,14 @@ module front_tb;
     .clk(clk),
     .rst(rst),
     .test_enable(1'b0),
-    .head_valid(head_valid),
-    .head_log2n(head_log2n),
-    .head_mode(head_mode),
-    .head_first_k(head_first_k),
-    .head_second_k(head_second_k),
-    .cand_done(cand_done),
+    .target_valid(target_valid),
+    .target_slot(target_slot),
+    .target_log2n(target_log2n),
+    .target_mode(target_mode),
+    .target_first_k(target_first_k),
+    .target_second_k(target_second_k),
+    .head_slot(head_slot),
     .infoset_ready(infoset_ready),
-    .infoset_enough(infoset_enough),
     .lookup_second(lookup_second),
     .lookup_stage(lookup_stage),
     .lookup_position(lookup_position),
@@ -239,6 +245,15 @@ module front_tb;
 
   // beat source; close times are the edges that accept a candidate's closing beat
   int close_times [$];
+
+  // edges at which a candidate's first beat leaves the ingress and its descriptor is queued
+  int push_times [$];
+
+  always @(posedge clk) begin
+    if (!rst && beat_valid && beat_ready && beat_first) begin
+      push_times.push_back(cycle);
+    end
+  end
 
   string vectors;
 
@@ -317,20 +332,32 @@ module front_tb;
   int input_limited = 0;
   int checked = 0;
 
+  // The information sets of a valid candidate are formed from the later of its push and the
+  // end of the valid candidate before it. Error candidates have none.
+  int sets_free = -100000;
+
   task automatic check_candidate(int index, int rise);
     logic [79:0] expect_fields;
     int close;
+    int push;
+    int sets_start;
     int expected_rise;
-    int gap;
+    bit error;
     expect_fields = cands[index];
     close = close_times.pop_front();
-    gap = expect_fields[76] ? 1 : K_GAP;
-    expected_rise = (close + K_IN > last_done + gap) ? close + K_IN : last_done + gap;
-    if (close + K_IN > last_done + gap) begin
+    push = push_times.pop_front();
+    error = expect_fields[75];
+    sets_start = (push > sets_free) ? push : sets_free;
+    expected_rise = (close + K_IN > last_done + 1) ? close + K_IN : last_done + 1;
+    if (!error && sets_start + K_SETS > expected_rise) begin
+      expected_rise = sets_start + K_SETS;
+    end
+    if (expected_rise == close + K_IN) begin
       input_limited++;
     end
     if ($test$plusargs("trace")) begin
-      $display("candidate %0d: close %0d done %0d rise %0d error %0d", index, close, last_done, rise, cand_error);
+      $display("candidate %0d: push %0d close %0d done %0d sets %0d rise %0d error %0d", index, push, close, last_done,
+               sets_start, rise, cand_error);
     end
     if (rise != expected_rise) begin
       $display("ERROR candidate %0d: hand-off at %0d, expected %0d (close %0d, done %0d)", index, rise, expected_rise, close, last_done);
@@ -404,6 +431,9 @@ module front_tb;
       cand_done = 1'b1;
       @(posedge clk);
       last_done = cycle;
+      if (!cands[c][75]) begin
+        sets_free = last_done;
+      end
       @(negedge clk);
       cand_done = 1'b0;
       checked++;

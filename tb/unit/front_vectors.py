@@ -118,8 +118,7 @@ def main():
         code = check_descriptor(desc)
         error = interrupted or isinstance(code, str)
         if error:
-            early = interrupted or code != "K beyond unfrozen positions"
-            cands.append((1 + 2 * early, 0, 0, 0, 0, 0, 0, 0, desc.tag, desc.rnti))
+            cands.append((1, 0, 0, 0, 0, 0, 0, 0, desc.tag, desc.rnti))
             chans.append([0] * 64)
             types.append([0] * (2 * TYPE_SLOTS))
             continue

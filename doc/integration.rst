@@ -8,10 +8,13 @@ pins are on the south edge. Signals inside the macro route on M1 to M7, and its 
 runs up to M8 and M9, where the supply pins are. Ports, registers and the behaviour at the
 pins are specified in :doc:`interface`, and the design in :doc:`spec`.
 
-No routed database of the current floorplan is clean or meets timing yet. The latest
-complete run is run route-4, on an older RTL and floorplan (memories in rows, core
-284.09 x 174.96 um), with one detailed-routing pass. Every figure below names the run it
-comes from, and a figure that no run has measured is marked as such.
+The current floorplan has the memories in two columns on the west and east core edges. Its
+routed database of run eco-1 passes the sign-off's routing, DRC, LVS, grid and IR checks,
+with DRC on a sample of 101 of the die's 504 windows. It misses setup by 147.9 ps at SS and
+hold by 110 to 115 ps at every corner. Every figure below names the run it comes from, and a
+figure that no run has measured is marked as such. Run route-4 ran on an older RTL and
+floorplan (memories in rows, core 284.09 x 174.96 um), so its figures are not those of the
+current layout.
 
 Hand-off views
 --------------
@@ -25,7 +28,9 @@ OpenROAD session for each corner and each mode. None of them is kept in the repo
    * - file
      - content
    * - ``pdec.gds``
-     - layout, a copy of the flow's final GDS
+     - layout, a copy of the flow's final GDS. The ten SRAMs (``fakeregfile_128x64``,
+       ``fakeregfile_64x64``) have no layout in the kit and are empty cells, which the
+       integrator fills with the memories' layout or replaces.
    * - ``pdec.lef``
      - abstract: pins on their edges and layers, supply pins, obstructions
    * - ``pdec.v``, ``pdec_pg.v``
@@ -47,8 +52,8 @@ output load of 10 fF inside its clock-to-output arcs, on top of the load that th
 above gives.
 
 The SDC files read alone, without the support script that the project's constraints source. Port
-delays there count from the clock pin of one register, given as ``-reference_pin``: the
-register whose clock arrives nearest the mean arrival of all registers of that clock.
+delays there count from the clock pin of one register, given as ``-reference_pin``, the
+register whose clock arrives nearest the mean arrival of all registers of that clock at SS.
 
 The Liberty models carry nominal delays. ``write_timing_model`` leaves out the block's
 5% derates, and each output arc has one clock-to-output delay, that of the slowest path,
@@ -156,27 +161,18 @@ between them. Each SRAM's clock pins hang on a buffer of their own that is a sin
 register tree.
 
 The Liberty arcs count from the macro's clock pins, with the block's insertion delay
-inside them. The port budgets, however, count from the mean clock arrival at the block's
-registers, so the level above must deliver the clock to its own registers at the ports
-with that mean as latency. ``make views`` prints the mean for each corner (lines
-``handoff: dclk mean register clock arrival``). No routed database of the current
-floorplan has measured it yet. On run route-4 the own clock report gave:
-
-.. list-table::
-   :header-rows: 1
-
-   * - sinks
-     - insertion delay, least, mean and most (ps)
-   * - ``dclk`` registers
-     - 421, 474, 560
-   * - SRAM clock pins
-     - 472, 490, 504
-   * - ``cfg_clk`` registers
-     - 109, 112, 120
+inside them. The port budgets count from the reference pin of the delivered SDC (see
+Hand-off views). The level above must deliver the clock to its own registers at the ports
+with that pin's arrival at each corner as latency, and reads it from the delivered
+database. ``make views`` prints, for each clock and corner, the mean register arrival and
+the register nearest it with its early and late arrival (lines
+``handoff: dclk mean register clock arrival``). On the routed database of run eco-1 the
+``dclk`` clock pins of the registers and SRAMs arrive from 522 to 762 ps at SS, with a
+median of 600 ps. The mean of each corner is not on record for that run.
 
 The clock arrivals at the registers on port paths may differ from their mean by at most
-50.9 ps (5% of the period) at each corner. Run route-4 measured 74.5 ps at SS, so this
-limit is open.
+50.9 ps (5% of the period) at each corner. Run eco-1 measured 62.4 ps at SS and 53.0 ps at
+TT, and met it at FF, so the limit is open.
 
 Resets
 ------
@@ -244,11 +240,16 @@ For every N, K and resume point a result leaves a fixed number of ``dclk`` cycle
 the candidate's last LLR beat, whatever the LLRs and whichever paths survive, as long as
 the decoder was idle and ``res_ready`` stays high. Firmware schedules against these
 numbers, which :doc:`latency_table` lists by N, mode and E, together with the worst
-descriptor of each kind. A candidate that arrives while the decoder is busy waits for it,
-and the table gives the decoder cycles of each candidate for that case. With
+descriptor of each kind. A candidate that arrives while the decoder is busy with a valid
+candidate waits for it and starts ``K_IN + 1`` cycles after the edge at which that
+candidate's last result appears on ``res_data``, and the table gives the decoder cycles of
+each candidate for that case. Candidates of the worst kind (E = 864, A1 = 130, A2 = 140)
+sent back to back give their results every 1,914 cycles, the table's 1,871 decoder cycles
+and 43 more (run bench-5). With
 ``res_ready`` held low the results are kept but the latencies no longer hold. The error
 results of an invalid candidate leave 43 and 44 cycles after its last beat, and those of
-an interrupted one as many cycles after the ``llr_sop`` beat that interrupts it.
+an interrupted one as many cycles after the ``llr_sop`` beat that interrupts it, when no
+other result is due. Otherwise they follow the results that are due, in order.
 
 The bound of 1,300 cycles for a full decode at N = 512 is met: the table gives at most
 1,114 cycles with the checkpoint stall, and the testbench measured the same (run bench-2).
@@ -307,9 +308,7 @@ Not measured yet
      - written from a routed database that misses timing (run eco-1); the Liberty models
        read up to 80.9 ps optimistic at SS
    * - clock insertion delay and port-register spread of the current floorplan
-     - measured on a database that misses timing: register clock pins from 522 to 762 ps
-       at SS on routed parasitics, port-register skew 62.4 ps at SS and 53.0 ps at TT
-       against 50.9 ps (run eco-1)
+     - measured only on a database that misses timing (run eco-1, see Clocks)
    * - leakage after Vt recovery
      - measured on a database that misses timing: 209.7 uW in cells at TT, against 615.9 uW
        before it (run eco-1)

@@ -272,9 +272,11 @@ An access is a four-phase handshake on ``cfg_clk``:
 
 The next access starts after ``reg_ack`` has fallen, so accesses never overlap.
 ``reg_ack`` rises within ``REG_ACK_MAX`` ``cfg_clk`` cycles of ``reg_req`` rising and falls
-within ``REG_ACK_MAX`` cycles of ``reg_req`` falling, for every register but CLEAR, whose
-``reg_ack`` rises within ``CLEAR_ACK_MAX`` cycles while the ``dclk`` domain runs. ``reg_rdata`` is
-valid only while ``reg_ack`` is high after a read.
+within ``REG_ACK_MAX`` cycles of ``reg_req`` falling, for every access. The one exception is
+the rise for a write of 1 to bit 0 of CLEAR, which waits for the ``dclk`` domain and comes
+within ``CLEAR_ACK_MAX`` cycles while that domain runs. A read of CLEAR and a write of 0 to
+its bit 0 are ordinary accesses. ``reg_rdata`` is valid only while ``reg_ack`` is high after
+a read.
 
 Addresses are byte addresses of 32-bit registers. An address that is not listed, including
 one with bits [1:0] not zero, reads 0, and a write to it is ignored. Writes to read-only
@@ -302,23 +304,35 @@ registers are ignored. Every access is acknowledged.
      - STATUS
      - RO
      - 0
-     - bit 0 busy (the decoder is working on a candidate), bit 1 queued (a candidate has
-       been received and its decode has not started). Bits [31:2] read 0.
+     - bit 0 busy (the decoder is working on a candidate, an invalid or interrupted one
+       included), bit 1 queued (a candidate has been received and its decode has not
+       started). Bits [31:2] read 0. A candidate counts as received from two ``dclk``
+       cycles after its ``llr_sop`` beat is accepted, at the earliest. busy rises, and
+       queued falls if no other candidate waits, at the start of its decode, or ``K_IN`` (41)
+       cycles after the last beat of an invalid candidate or after the ``llr_sop`` beat
+       that interrupts one. busy falls two ``dclk`` cycles after the candidate's last
+       result appears on ``res_data``, which is its first result for equal sizes and for
+       an invalid or interrupted candidate. Both bits reach the register through a
+       two-flop synchroniser, up to three ``cfg_clk`` cycles later.
    * - 0x000C
      - CANDIDATES
      - RO
      - 0
-     - candidates whose two results have entered the result queue, error results included
+     - candidates, error candidates included. A candidate is counted two ``dclk`` cycles
+       after its second result appears on ``res_data``, or its first for equal sizes and
+       for an error candidate.
    * - 0x0010
      - DROPPED
      - RO
      - 0
-     - beats dropped outside a candidate
+     - beats dropped outside a candidate, each counted two ``dclk`` cycles after its
+       transfer
    * - 0x0014
      - ERRORS
      - RO
      - 0
-     - candidates that gave error results (invalid or interrupted)
+     - candidates that gave error results (invalid or interrupted), each counted together
+       with CANDIDATES
    * - 0x0018
      - DECODE_CYCLES
      - RO
@@ -343,16 +357,18 @@ written at the end of a decode of its size, and counts the same cycles as the re
 model's decode cycles (D1 and D2 in :doc:`spec`). After equal sizes [31:16] is 0. An error
 candidate leaves both fields unchanged, and CLEAR does not change them.
 
-A CLEAR write is acknowledged once the clear has been done. It is carried to the ``dclk``
-domain by a four-phase handshake, and ``reg_ack`` rises when that handshake returns. While the
-``dclk`` domain is in reset the acknowledge waits, so a CLEAR is never accepted by logic in
-reset. A counted event in the cycle of the clear is counted after it.
+A write of 1 to CLEAR is acknowledged once the clear has been done. It is carried to the
+``dclk`` domain by a four-phase handshake, and ``reg_ack`` rises when that handshake
+returns. While the ``dclk`` domain is in reset the acknowledge waits, so a CLEAR is never
+accepted by logic in reset. A counted event in the cycle of the clear is counted after it.
 
 The counters and DECODE_CYCLES live in the ``dclk`` domain. A snapshot of all four is taken
 together and carried to the ``cfg_clk`` domain by a handshake that repeats continuously.
 A read returns the latest snapshot, which was taken at most ``SNAPSHOT_AGE`` ``cfg_clk``
-cycles before ``reg_ack`` rises. STATUS is carried by two-flop synchronisers and lags the
-``dclk`` domain by at most three ``cfg_clk`` cycles. A write of CTRL.enable takes effect on
+cycles before ``reg_ack`` rises. A count therefore reaches every read whose ``reg_ack``
+rises more than ``SNAPSHOT_AGE`` ``cfg_clk`` cycles after the cycle in which the register
+table counts it. STATUS is carried by two-flop synchronisers and lags the ``dclk`` domain
+by at most three ``cfg_clk`` cycles. A write of CTRL.enable takes effect on
 ``llr_ready`` within ``ENABLE_DELAY`` ``dclk`` cycles of the ``cfg_clk`` edge at which its
 ``reg_ack`` rises.
 

@@ -21,11 +21,11 @@ Operation
 
 A candidate passes through the units in this order:
 
-1. ``llr_ingress`` registers the beats, frames the candidate on ``llr_sop`` and queues its
-   descriptor. It holds up to two candidates.
+1. ``llr_ingress`` registers the beats, frames the candidate on ``llr_sop``, checks its
+   descriptor and queues it. It holds up to two candidates.
 2. ``derate_matcher`` turns the E channel LLRs into the N decoder LLRs and writes them into
    one half of the channel buffer.
-3. ``infoset_gen`` checks the descriptor and computes the information sets of both sizes.
+3. ``infoset_gen`` computes the information sets of both sizes.
 4. ``tree_sequencer`` walks the pruned code tree at the larger size. The eight path units
    work in lockstep on one node at a time, and the metric sorter prunes the list at every
    information bit.
@@ -42,14 +42,14 @@ Results leave in the order in which the candidates arrived.
    * - unit
      - function
    * - ``llr_ingress``
-     - port registers, input buffer, framing, descriptor queue of two candidates, dropped
-       and interrupted candidates
+     - port registers, input buffer, framing, descriptor checks, descriptor queue of two
+       candidates, dropped and interrupted candidates
    * - ``derate_matcher``
      - sub-block deinterleaving, puncturing, shortening and repetition into the channel
        buffer
    * - ``infoset_gen``
      - reliability-sequence ROM, pre-frozen set, information masks of both sizes,
-       descriptor checks, node-type lookup, masks-differ lookup for the checkpoint
+       node-type lookup, masks-differ lookup for the checkpoint
    * - ``tree_sequencer``
      - depth-first walk of the pruned tree, stage addresses and regions, checkpoint save
        and resume, decode cycle count
@@ -131,7 +131,9 @@ With ``K1 = A1 + 24`` and ``K2 = A2 + 24``, a descriptor is valid when all of th
 4. The mode field equals the rate-matching mode of TS 38.212 section 5.4.1.1 for both
    sizes. The mode is repetition if E >= N, otherwise puncturing if ``16 K <= 7 E``,
    otherwise shortening. Both sizes must give the same mode.
-5. Each K is at most the number of positions that are not pre-frozen.
+5. Each K is at most the number of positions that are not pre-frozen. Among descriptors
+   that meet rules 1 to 4 this excludes only shortening at E = 108 with A1 or A2 above 84,
+   where 108 positions are not pre-frozen.
 
 At N = 512 only puncturing (E = 432) and repetition (E = 864 and 1728) occur. At E = 108
 sizes up to K = 47 are punctured and larger ones shortened, and at E = 216 the limit is
@@ -333,12 +335,22 @@ and flags. The payload is given as an A-bit number with ``a_0`` as its most sign
 so ``a_j`` is in bit A-1-j of the result and the bits above A-1 are zero. The deinterleaved
 bit of entry ``PI_max[m]`` then goes to result bit ``139 - PI_max[m]`` for every A.
 
+The paths need not be in metric order at the end of a decode, because a rate-0 update
+after the last fork keeps the path numbers. The choice therefore compares the metrics and
+does not take a path's number for its rank.
+
 ``crc_check`` reads the table of ``PI_max`` twice, four entries a cycle. The first pass
-accumulates the syndrome of every path, and the path is chosen two cycles after it. The
-second pass collects the chosen path's payload entries from ``info_bit_store``, which
-holds the decode's bits until ``crc_done``, so no path's payload is kept in the check
-itself. Both passes and the choice fit in ``K_CRC``. Each path's bits are read through a
-19-bit window at the start of the current group of 16, and the window is registered a
+accumulates the syndrome of every path, and the path is chosen two cycles after it. Near
+the end of the first pass the check copies the eight metrics and, in eight cycles, compares
+every path with one other path a cycle. It then holds for every pair of paths which of
+them precedes the other, by the lower metric and then by the lower path number. Only an
+alive path precedes another. The choice takes the passing path that no passing path
+precedes, or else the alive path that no alive path precedes. The metrics and the alive
+vector hold from the end of the decode until ``crc_done``, and the check asserts in
+simulation that they hold while it reads the table. The second pass collects the chosen
+path's payload entries from ``info_bit_store``, which holds the decode's bits until
+``crc_done``, so no path's payload is kept in the check itself. Both passes and the
+choice fit in ``K_CRC``. Each path's bits are read through a 19-bit window at the start of the current group of 16, and the window is registered a
 cycle before its read, from the next group. The rows therefore must not change while the
 check reads them. The restore of the second decode starts after ``crc_done``, and the
 check asserts in simulation that the rows hold in every reading cycle, which every bench
@@ -667,7 +679,11 @@ A decode starts at the latest of three times: ``K_IN`` cycles after the edge tha
 the candidate's last beat, the cycle in which the decoder becomes free, and the cycle in
 which the candidate's information sets are ready. ``K_IN`` is long enough for the fullest
 input buffer, the de-rate-matcher and the information sets. With the decoder idle, the
-start therefore does not depend on gaps in the input. The latency of a result counts the
+start therefore does not depend on gaps in the input, nor on an invalid or interrupted
+candidate ahead, whose information sets are never formed. The information sets of a
+candidate that waits behind a valid one are formed once that candidate has left the
+decoder, so its decode starts ``K_IN + 1`` cycles after the edge at which the last result
+of the candidate ahead appears on ``res_data``. The latency of a result counts the
 cycles from the edge that accepts the candidate's last beat to the edge at which
 ``res_valid`` rises, with the decoder idle and ``res_ready`` high.
 
@@ -676,7 +692,8 @@ cycles from the edge that accepts the candidate's last beat to the edge at which
   since the second decode starts in the cycle after the first CRC check ends
 * second result, equal sizes: one cycle after the first
 * error results: ``K_IN + K_ERROR + K_OUT`` and one cycle more, counted from the last beat
-  of an invalid candidate or from the ``llr_sop`` beat that interrupts a candidate
+  of an invalid candidate or from the ``llr_sop`` beat that interrupts a candidate, when no
+  other result is due. Otherwise the error results follow those that are due, in order.
 
 A candidate with two different sizes occupies the decoder for ``D1 + D2 + 2 * K_CRC``
 cycles. The values of the constants, set from the RTL's pipeline, and the decode cycles and
@@ -873,14 +890,17 @@ loss of the reroute after repair from 150 to 53 ps (runs route-7 and route-11).
 
 The five macros of a column (4 x 33.6 um and one 33.6 or 28.0 um) fill the 168.48 um core
 height with gaps of 0.1 to 1.5 um, on the 0.048 um M4 track pitch from the core's south
-edge. Each macro has a halo, and the 4 um strip on its pin side is held at half density
-in global placement, with room for five hold buffers on each input pin, since all its pins
-are on one edge (on M4). The west edge carries 163 pins, the east edge 162, the east part
-of the north edge the 85 pins of the register port, and the middle fifth of the south
-edge the 36 clock, reset and scan pins. The half-density strips go before the placement
-zones are made, because global placement counts them as fixed area inside every zone, and
-the zones keep clear of the macros' pins. The LLR and result pins lie on M4 behind the
-macro columns, and their wires cross the columns above M4.
+edge. Each macro has a halo of 1 um without rows, and all its pins are on one edge (on
+M4). The floorplan marks the 4 um strip on that side at half density, but the flow removes
+these strips before the first global placement, because global placement counts them as
+fixed area inside every placement zone. No placement sees them. The floorplan check
+requires instead that each strip be at most 60% full, on the global placement and on the
+final database, so that the buffers that repair puts on the SRAM inputs fit beside the
+pins. The west edge carries 163
+pins, the east edge 162, the east part of the north edge the 85 pins of the register port,
+and the middle fifth of the south edge the 36 clock, reset and scan pins. The LLR and
+result pins lie on M4 behind the macro columns, and their wires cross the columns above
+M4.
 
 The port budgets inside the block are the ``dclk`` period less the delay outside and the
 30 ps setup uncertainty. This leaves 577 ps on the west edge (410 ps outside) and 527 ps on

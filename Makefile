@@ -114,17 +114,21 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # the whole flow from a clean checkout, every check of the sign-off command, and the
-# project's own checks on the final database and netlist
+# project's own checks on the final database, its netlist and its hand-off views
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
 	signoff run signoff/pdec.toml || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
+# The floorplan check judges the final database with its keep-outs, which it leaves out
+# on a global placement.
 .PHONY: own-checks
 own-checks: DB = $(FLOW_DIR)/final.odb
 own-checks: BENCH_LOGS = build/signoff/pdec/bench
-own-checks: check-scan check-four-state check-vt check-clocks check-latency
+own-checks: PLACED_DB = $(FLOW_DIR)/final.odb
+own-checks: CHECK_STAGE = final
+own-checks: check-floorplan check-scan check-four-state check-vt check-clocks check-latency views-readback
 
 # CI judges the global placement, before legalisation and repair
 PLACED_DB ?= $(FLOW_DIR)/4_1_global_place.odb
@@ -207,9 +211,10 @@ check-vt-fails:
 	! DB=$(FLOW_DIR)/vt_all_lvt.odb $(CHECK_OPENROAD) checks/vt_leakage.tcl > $(FLOW_DIR)/vt_all_lvt.log
 	grep -q "FAIL  vt_leakage: .*RVT 0.0% (at least 35%)" $(FLOW_DIR)/vt_all_lvt.log
 
-# PRE_TREE=1 for a database before clock tree synthesis
+# PRE_TREE=1 for a database before clock tree synthesis. A routed database is timed on
+# SPEF if given, or else on its own extraction.
 check-clocks:
-	DB=$(or $(DB),$(FLOW_DIR)/5_cts.odb) PRE_TREE=$(PRE_TREE) $(CHECK_OPENROAD) checks/clock_report.tcl
+	DB=$(or $(DB),$(FLOW_DIR)/5_cts.odb) PRE_TREE=$(PRE_TREE) SPEF=$(SPEF) $(CHECK_OPENROAD) checks/clock_report.tcl
 
 # the report must refuse the placed database, which has no tree, and a tree of one buffer
 # that hangs the SRAM clock pins on the flops' net
@@ -283,8 +288,9 @@ views-readback-fails: views
 	grep -q "FAIL  views_readback: Liberty pdec_FF at SS" $(VIEWS)/work/readback_wrong_corner.log
 
 # Vt recovery on the routed database, before fill: SLVT to LVT to RVT where setup at SS
-# leaves VT_MARGIN (25 ps) outside the metric loop and the read crossbar. The check of the
-# mix and TT leakage runs on the routed database and on the recovered one.
+# leaves VT_MARGIN (25 ps) outside the metric loop, the read crossbar and the clone's copy
+# paths. The check of the mix and TT leakage runs on the routed database and on the
+# recovered one.
 vt: $(FLOW_DIR)/8_vt.odb $(FLOW_DIR)/8_vt.spef
 	VT_STEP=report MODE=func $(CHECK_OPENROAD) flow/vt_recovery.tcl 2>&1 | tee $(FLOW_DIR)/8_vt_func.log; \
 		test $${PIPESTATUS[0]} -eq 0

@@ -7,10 +7,19 @@ if {![info exists ::env(DB)] || ![file isfile $::env(DB)]} {
   refuse "no database at '[expr {[info exists ::env(DB)] ? $::env(DB) : ""}]'"
 }
 set pre_tree [expr {[info exists ::env(PRE_TREE)] && $::env(PRE_TREE) eq "1"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 read_db $::env(DB)
 source flow/views.tcl
 read_sdc constraints/pdec_func.sdc
 set block [ord::get_db_block]
+
+# a database with routed signal wires
+set routed_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr routed_nets
+  }
+}
 
 # the tree of each clock port: buffers and inverters, clock gates, the widest net
 proc clock_tree {port} {
@@ -91,7 +100,38 @@ foreach clock {dclk cfg_clk} {
 # Insertion delays are given without the SDC's derates, as the tree builder sees them.
 unset_timing_derate
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# A routed database is timed on its extracted parasitics, from SPEF or else extracted here
+# with the flow's rules, since placement estimates read the routed clock tree of run eco-1
+# up to 270 ps early. Only a database without wires is timed on placement estimates.
+if {$routed_nets} {
+  if {$spef ne ""} {
+    if {![file isfile $spef] || [catch {read_spef $spef} message]} {
+      refuse "$::env(DB) is routed and its SPEF '$spef' cannot be read[expr {[info exists message] ? ": $message" : ""}]"
+    }
+    set parasitics "extracted parasitics from [file tail $spef]"
+  } else {
+    # The timer sees an extraction only through SPEF, so it goes through a file of its own.
+    set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    close [file tempfile extracted .spef]
+    if {![file isfile $rules] || [catch {
+      extract_parasitics -ext_model_file $rules
+      write_spef $extracted
+      read_spef $extracted
+    } message]} {
+      file delete $extracted
+      refuse "$::env(DB) is routed and cannot be extracted with '$rules'[expr {[info exists message] ? ": $message" : ""}]"
+    }
+    file delete $extracted
+    set parasitics "extracted parasitics"
+  }
+} else {
+  if {$spef ne ""} {
+    refuse "SPEF '$spef' given for $::env(DB), which has no routed wires"
+  }
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 
 # SRAM clock pins, as Liberty marks them
 set memory_masters {}
@@ -109,8 +149,49 @@ foreach master [dict keys $memory_masters] {
   }
 }
 
+# Extracted figures hold only if every net of the trees carries parasitics. Each clock
+# pin's net is followed back through buffers, inverters and clock gates to the clock port.
+# The timer does not count placement estimates as annotated, so only SPEF is judged.
+proc bare_clock_nets {sinks} {
+  set scene [sta::cmd_scene]
+  set seen {}
+  set bare {}
+  set pins $sinks
+  while {[llength $pins]} {
+    set pin [lindex $pins end]
+    set pins [lrange $pins 0 end-1]
+    set net [$pin net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    set members [$net pin_iterator]
+    while {[$members has_next]} {
+      set member [$members next]
+      if {![$member is_driver]} continue
+      if {![sta::parasitics_annotated $member $scene]} {
+        lappend bare [get_full_name $net]
+      }
+      if {[$member is_top_level_port]} continue
+      set cell [get_property [$member instance] ref_name]
+      if {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
+        lappend pins [[$member instance] find_pin A]
+      } elseif {[string match ICG* $cell]} {
+        lappend pins [[$member instance] find_pin CLK]
+      }
+    }
+    $members finish
+  }
+  return [list [dict size $seen] $bare]
+}
+
+if {$routed_nets} {
+  lassign [bare_clock_nets [concat [all_registers -clock_pins] $memory_clock_pins]] clock_nets bare
+  if {[llength $bare]} {
+    refuse "[llength $bare] of $clock_nets clock nets have no $parasitics: [lrange $bare 0 4]"
+  }
+}
+
 puts "clock_report: $::env(DB)[expr {$pre_tree ? ", before the tree" : ""}]"
-puts "insertion delay at SS (0.63 V, 100 C), placement parasitics, no derates, in ps: min mean max"
+puts "insertion delay at SS (0.63 V, 100 C), $parasitics, no derates, in ps: min mean max"
 set summary {}
 set problems {}
 set reached 0

@@ -34,6 +34,9 @@ proc unit_of {name} {
   if {[string match *_clock_buffer $name]} {
     return sram_clock_buffer
   }
+  if {[string match *_rdata_out_*_buffer $name]} {
+    return sram_read_buffer
+  }
   if {[regexp {^(u_[A-Za-z0-9_]+(\[[0-9]+\])?)} $name -> unit]} {
     return $unit
   }

@@ -49,6 +49,7 @@ expect outline/aspect [expr {abs($aspect - 1.6) <= 0.05}] [format "core is %.1f 
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilisation [expr {100.0 * $used / ($core_width * $core_height)}]
@@ -134,7 +135,8 @@ foreach inst $macros {
 }
 
 # keep-outs: no row and no cell within 1 um of a macro, and the 4 um strip on each pin
-# side at most 60% full, so that hold buffers fit in later. Before legalisation cells still
+# side at most 60% full, which leaves room for the buffers that repair puts on the macro
+# pins. Filler cells count as free room. Before legalisation cells still
 # overlap the keep-out freely, so a global placement is held to its rows alone.
 set legalised [expr {![info exists ::env(CHECK_STAGE)] || $::env(CHECK_STAGE) ne "global"}]
 set halo [ord::microns_to_dbu 0.99]
@@ -158,7 +160,7 @@ foreach inst $macros {
   set filled 0.0
   foreach other [$block getInsts] {
     set other_box [$other getBBox]
-    if {[[$other getMaster] isBlock]} continue
+    if {[[$other getMaster] isBlock] || [[$other getMaster] getType] eq "CORE_SPACER"} continue
     if {$legalised && [overlaps $other_box $keep_out]} {
       lappend intruders [$other getName]
     }

@@ -108,8 +108,9 @@ foreach inst [$block getInsts] {
   lappend placed $inst
 }
 
-# Rows stop 1 um short of each macro, and a 4 um strip on its pin side is held at half
-# density, so that hold buffers for the SRAM inputs find room next to the pins later.
+# Rows stop 1 um short of each macro. A 4 um strip on its pin side is marked at half
+# density, but global placement removes the strips with its zones before its first pass,
+# since it would count them as fixed area inside every zone, so they steer no placement.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.0 -halo_width_y 1.0
 foreach inst $placed {

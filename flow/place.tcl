@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 
 set_placement_padding -global -right 1
 
-# The half-density strips at the SRAM pins only steer global placement. The legaliser
-# takes any blockage as solid, so they go before it.
+# The zones have removed the floorplan's half-density strips at the SRAM pins before global
+# placement. The legaliser would take any that remained as solid, so none passes here.
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] < 100} {
     odb::dbBlockage_destroy $blockage

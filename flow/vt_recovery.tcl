@@ -33,18 +33,38 @@ if {$step eq "report"} {
   exit
 }
 
-read_db $::env(FLOW_DIR)/7_1_eco.odb
+# The routed database on its SPEF. VT_INPUT=5_cts VT_PARASITICS=placement tries the stage
+# on a clock-tree database, on placement estimates, which a routed database never takes.
+set input [expr {[info exists ::env(VT_INPUT)] ? $::env(VT_INPUT) : "7_1_eco"}]
+set estimated [expr {[info exists ::env(VT_PARASITICS)] && $::env(VT_PARASITICS) eq "placement"}]
+read_db $::env(FLOW_DIR)/$input.odb
 set corners {SS}
 source flow/views.tcl
-read_spef $::env(FLOW_DIR)/7_1_eco.spef
-set ::clock_tree_built 1
-read_sdc constraints/pdec_func.sdc
 set block [ord::get_db_block]
+set ::clock_tree_built 1
+if {$estimated} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      error "vt_recovery: $input is routed, so it is timed on its SPEF"
+    }
+  }
+  read_sdc constraints/pdec_func.sdc
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement estimates"
+} else {
+  read_spef $::env(FLOW_DIR)/$input.spef
+  read_sdc constraints/pdec_func.sdc
+  set parasitics "SPEF of the routed database"
+}
 
 proc unit_of {name} {
   set name [string map {\\ {}} $name]
   if {[string match *_clock_buffer $name]} {
     return sram_clock_buffer
+  }
+  if {[string match *_rdata_out_*_buffer $name]} {
+    return sram_read_buffer
   }
   if {[regexp {^(u_[A-Za-z0-9_]+(\[[0-9]+\])?)} $name -> unit]} {
     return $unit
@@ -63,7 +83,7 @@ proc flavour_of {master} {
 }
 
 # combinational cones from a set of instances, forward to the next loads or backward to
-# the drivers, ending at registers and macros
+# the drivers, ending at registers and macros, and started from no seed pin in skipped
 proc starts_cone {iterm direction} {
   if {$direction eq "forward"} {
     return [$iterm isOutputSignal]
@@ -71,12 +91,13 @@ proc starts_cone {iterm direction} {
   return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"}]
 }
 
-proc cone {seeds direction} {
+proc cone {seeds direction {skipped {}}} {
   set cells {}
   set ends {}
   set nets {}
   foreach inst $seeds {
     foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in $skipped} continue
       if {[starts_cone $iterm $direction] && [$iterm getNet] ne "NULL"} {
         lappend nets [$iterm getNet]
       }
@@ -157,6 +178,52 @@ dict for {inst -} $downstream {
 }
 puts "vt_recovery: metric loop holds $loop_registers path-unit registers and $loop_cells path-unit cells between them"
 
+# A clone copies each path's row of the partial-sum array, the pointer tables and the
+# information-bit store from its origin, on the sorter's selects. Every cell between the
+# sorter's registers and the data and clock-gate enable inputs of those units' registers
+# keeps its Vt as well. Scan inputs and enables start no cone.
+set copy_units {u_partial_sum_array u_pointer_table u_info_bit_store}
+set copy_registers {}
+foreach inst [$block getInsts] {
+  if {[unit_of [$inst getName]] in $copy_units && [[$inst getMaster] isSequential]} {
+    lappend copy_registers $inst
+  }
+}
+lassign [cone $copy_registers backward {SI SE}] copy_fanin copy_drivers
+set selects {}
+foreach inst $sorter {
+  if {[[$inst getMaster] isSequential] && [dict exists $copy_drivers $inst]} {
+    lappend selects $inst
+  }
+}
+lassign [cone $selects forward] select_fanout
+set copy_cone {}
+dict for {inst -} $select_fanout {
+  if {![dict exists $copy_fanin $inst]} continue
+  foreach unit [list [unit_of [$inst getName]] all] {
+    dict update copy_cone $unit counts {
+      dict incr counts cells
+      if {![dict exists $protected $inst]} {
+        dict incr counts added
+        if {[flavour_of [[$inst getMaster] getName]] eq "SL"} {
+          dict incr counts slvt
+        }
+      }
+    }
+  }
+  dict set protected $inst 1
+}
+puts "vt_recovery: [llength $selects] sorter registers drive the copy inputs of [llength $copy_registers] registers and clock gates"
+puts [format "%-22s %8s %8s %8s" unit cone added added]
+puts [format "%-22s %8s %8s %8s" "" cells cells SLVT]
+foreach unit [concat [lsort [lsearch -all -inline -not [dict keys $copy_cone] all]] all] {
+  set row [list $unit]
+  foreach key {cells added slvt} {
+    lappend row [expr {[dict exists $copy_cone $unit $key] ? [dict get $copy_cone $unit $key] : 0}]
+  }
+  puts [format "%-22s %8d %8d %8d" {*}$row]
+}
+
 # clock cells: buffers, inverters and gates reached from a clock port through their clock input
 set clock_cells {}
 set nets {}
@@ -198,7 +265,7 @@ foreach inst [$block getInsts] {
   if {$flavour eq "R" || [dict exists $protected $inst] || [dict exists $clock_cells $inst] || [$master isSequential]} continue
   dict set candidates $inst 1
 }
-puts "vt_recovery: [dict size $candidates] of [dict size $before] cells may change Vt, [dict size $protected] kept in the metric loop and the crossbar, [dict size $clock_cells] clock cells"
+puts "vt_recovery: [dict size $candidates] of [dict size $before] cells may change Vt, [dict size $protected] kept in the metric loop, the crossbar and the clone's copy cone, [dict size $clock_cells] clock cells"
 
 # the worst setup slack through a cell, at its pins
 set ::timing_cells {}
@@ -304,8 +371,8 @@ foreach {from to} {SL L L R} {
 }
 
 set end_wns [worst_setup_slack]
-puts [format "vt_recovery: setup at SS after, worst slack %.1f ps, total negative slack %.1f ps (SPEF of the routed database)" \
-  $end_wns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts [format "vt_recovery: setup at SS after, worst slack %.1f ps, total negative slack %.1f ps (%s)" \
+  $end_wns [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $parasitics]
 if {$end_wns < min($start_wns, $margin) - 0.5} {
   error "vt_recovery: the worst setup slack fell from $start_wns to $end_wns ps"
 }

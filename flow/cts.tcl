@@ -82,6 +82,27 @@ foreach sram $srams {
   puts [format "cts: %s on %s, %.1f um from leaf %s" [$inst getName] [$parent getName] \
     [ord::dbu_to_microns $nearest_distance] [$nearest getName]]
 }
+# Root buffer at the dclk pin. The port's driving cell otherwise drives the wires to both
+# tree roots, which run 95 um apart: routed in run eco-1 that net carried 48 fF with a 390 ps
+# slew and reached the gated tree's root 82 ps after the register tree's. Inserted after
+# the tree, the buffer took the estimated dclk spread from 366-493 to 359-452 ps.
+set port [$block findBTerm dclk]
+set port_net [$port getNet]
+set port_box [$port getBBox]
+set root_buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] dclk_root_buffer]
+set root_net [odb::dbNet_create $block dclk_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  $iterm disconnect
+  [$inst findITerm $pin] connect $root_net
+}
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm Y] connect $root_net
+$root_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$port_box yMax] + 2000}]
+$root_buffer setPlacementStatus PLACED
+
 global_connect
 set_placement_padding -global -right 1
 detailed_placement

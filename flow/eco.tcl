@@ -48,13 +48,14 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every signal net is routed again from a new global route. A continued route keeps its
-# wires but stops on pins where it finds no access point (DRT-1231 on scan-enable and data pins
-# of nets routed earlier, run route-16), and its first pass revisits the whole die
-# at zero marker cost, so it saves little over a route from the start.
+# Every signal net is routed again, on the guides of the first global route for the nets
+# that the repair left alone. A continued route keeps its wires but stops on pins where it
+# finds no access point (DRT-1231 on scan-enable and data pins of nets routed earlier, run
+# route-16). The clock nets keep their wires, because after a new route of them hold, which
+# the repair had met on the first route's clock wires, missed by 115 ps (run eco-1).
 set removed 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr removed
   }
@@ -64,10 +65,8 @@ puts "eco: [llength $changed] cells changed, $removed wires removed"
 # cells added by the repairs since the clock-tree stage get their supply pins
 global_connect
 
-# global route as in the global-routing stage
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3-M7 0.25
-global_route -congestion_iterations 8 -allow_congestion -verbose \
+# new and changed nets only
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(FLOW_DIR)/7_1_eco_congestion.rpt
 estimate_parasitics -global_routing
 report_design_area

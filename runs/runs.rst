@@ -588,3 +588,13 @@ stage did not produce the figure.
      - 6 markers after 12 passes, then 0; DRC, LVS and routing checks clean
      - 28,199
      - 175,361
+   * - :doc:`bench-5`
+     - 7a4d6db
+     - synthesis; RTL simulation, coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,581
+     - 175,423

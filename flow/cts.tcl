@@ -24,7 +24,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -dont_use_dummy_load -repair_clock_nets
 
-# SRAM clock buffers: each hangs one level above the leaf buffer nearest to the SRAM's clock
+# SRAM clock buffers, first hung one level above the leaf buffer nearest to the SRAM's clock
 # pins, in the part of the tree that no clock gate follows. On the leaf's own parent net the
 # macros arrived 60 to 110 ps after the mean flop, a level too late once the buffer and its
 # wire to the macro are counted.
@@ -47,7 +47,7 @@ while {[llength $nets]} {
 set leaf_drivers [lsort -unique $leaf_drivers]
 puts "cts: [llength $leaf_drivers] leaf buffers"
 
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 foreach sram $srams {
   lassign $sram inst root
   set pin [[$inst findITerm wclk] getBBox]
@@ -113,6 +113,76 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Each SRAM clock buffer moves to the net of the register tree, or of the tree to the clock
+# gates, that brings its clock pins nearest the flops' mean arrival. As BUFx4 cells hung one
+# level above the nearest leaf, the SRAM clock pins arrived at 367 to 492 ps against the
+# flops' 379 to 471 ps (run route-17, placement estimate). The buffer's own stage is taken
+# as measured on the net it hangs from, a net's arrival is read at its load pins, and a
+# farther pin costs 0.2 ps a micron in the choice.
+set total 0.0
+set count 0
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction==input&&is_clock"] {
+  if {"dclk" ni [get_name [get_property $pin clocks]]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  set total [expr {$total + $arrival}]
+  incr count
+}
+set flop_mean [expr {$total / $count}]
+# each tree net with the arrival at each of its load pins
+proc tree_taps {block} {
+  set taps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_*_dclk_regs $name] && ![string match clkbuf_*_dclk $name]} continue
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+      if {[string match *_clock_buffer [[$iterm getInst] getName]]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend taps [list $net [get_property $pin arrival_max_rise] [[$iterm getInst] getLocation]]
+    }
+  }
+  return $taps
+}
+
+# Two rounds, since a buffer's own stage is measured on the net it hangs from.
+foreach round {1 2} {
+  set taps [tree_taps $block]
+  foreach sram $srams {
+    set inst [lindex $sram 0]
+    set buffer [[[[$inst findITerm wclk] getNet] getFirstOutput] getInst]
+    set stage [expr {[get_property [get_pins [$inst getName]/wclk] arrival_max_rise] - \
+      [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set chosen ""
+    set chosen_cost 1e12
+    foreach tap $taps {
+      lassign $tap net arrival point
+      lassign $point x y
+      set distance [ord::dbu_to_microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
+      if {$distance > 100} continue
+      set cost [expr {abs($arrival + $stage - $flop_mean) + 0.2 * $distance}]
+      if {$cost < $chosen_cost} {
+        set chosen $net
+        set chosen_cost $cost
+      }
+    }
+    if {$chosen eq ""} {
+      error "cts: no ungated clock net within 100 um of [$inst getName]"
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $chosen
+    puts [format "cts: round %d, %s on %s" $round [$inst getName] [$chosen getName]]
+  }
+  estimate_parasitics -placement
+}
+puts [format "cts: dclk flops arrive at %.1f ps on the mean" $flop_mean]
+foreach sram $srams {
+  set inst [lindex $sram 0]
+  puts [format "cts: %s clock at %.1f ps" [$inst getName] [get_property [get_pins [$inst getName]/wclk] arrival_max_rise]]
+}
+
 report_clock_skew
 report_tns
 report_wns

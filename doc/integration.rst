@@ -8,8 +8,9 @@ pins are on the south edge. Signals inside the macro route on M1 to M7, and its 
 runs up to M8 and M9, where the supply pins are. Ports, registers and the behaviour at the
 pins are specified in :doc:`interface`, and the design in :doc:`spec`.
 
-The current floorplan has the memories in two columns on the west and east core edges. Its
-routed database of run eco-1 passes the sign-off's routing, DRC, LVS, grid and IR checks,
+The current floorplan has the memories in two columns on the west and east core edges. The
+layout of the current RTL (run route-17) has reached global routing. The routed database
+of the RTL before it, run eco-1, passes the sign-off's routing, DRC, LVS, grid and IR checks,
 with DRC on a sample of 101 of the die's 504 windows. It misses setup by 147.9 ps at SS and
 hold by 110 to 115 ps at every corner. Every figure below names the run it comes from, and a
 figure that no run has measured is marked as such. Run route-4 ran on an older RTL and
@@ -157,8 +158,8 @@ Clocks
 
 The two clocks are asynchronous. Every crossing between them is inside the block and is
 bounded to one ``dclk`` period in the constraints, so the level above needs no relation
-between them. Each SRAM's clock pins hang on a buffer of their own that is a sink of the
-register tree.
+between them. The ``dclk`` pin drives a single buffer beside it. Each SRAM's clock pins
+hang on a buffer of their own, a sink of the ungated part of the tree.
 
 The Liberty arcs count from the macro's clock pins, with the block's insertion delay
 inside them. The port budgets count from the reference pin of the delivered SDC (see

@@ -756,8 +756,10 @@ are also open while ``scan_en`` is 1.
    * - ``crc_check``
      - request, prefix, scan, syndromes, payload, output
 
-Each SRAM's two clock pins (25 fF each) are driven by a clock buffer of their own next to
-the macro, which is a sink of the register tree balanced with the flops. No leaf net of
+The ``dclk`` pin drives one buffer beside it, which drives the roots of the register tree
+and of the tree to the clock gates. Each SRAM's two clock pins (25 fF each) are driven by a
+clock buffer of their own next to the macro, which hangs from the ungated net of either
+tree that brings the SRAM's clock nearest the flops' mean arrival. No leaf net of
 the flops carries the 50 fF of a macro, which would raise clock slew at TT above the
 60 ps limit and delay the SRAM clocks at FF.
 

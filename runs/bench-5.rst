@@ -54,3 +54,8 @@ the last result of the candidate ahead appears on ``res_data``, so candidates of
 kind (E = 864, A1 = 130, A2 = 140) back to back give results every 1,914 cycles, as before
 the change. Synthesis at SS (run route-17's first stage) gives 175,423 cells and 24,581
 um2, against 175,361 and 24,498 before.
+
+``make check-four-state`` on that synthesised netlist passes: 0 unknown output bits in
+868 ``dclk`` cycles after reset. A landing check of ``make ci`` on a clean clone of commit
+179ef65 passed in 25 minutes 46 seconds beside the layout run (lock, design, bench,
+coverage, mutants, the early run, the floorplan check with 61 passed and its failing case).

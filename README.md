@@ -12,7 +12,7 @@ one flat ASAP7 macro with ten SRAMs, clocked at 983.04 MHz. The specification is
 
 ![routed design, units by colour](runs/route_units.png)
 
-The picture shows the cells of the routed database of run eco-1, each unit in its own
+The picture shows the cells of the routed database of run eco-1 (the RTL before the current one), each unit in its own
 colour: the stage memories, channel buffer and checkpoint memory stand in two columns on the
 west and east core edges, the front end in the south-west, the path units, metric sorter
 and read crossbar in the west half, and the partial-sum array (north-east) and the
@@ -22,33 +22,38 @@ design of run route-15 by unit in [runs/place_units.png](runs/place_units.png).
 
 ## Status
 
-The design is not signed off. The RTL of commit b861330 decodes with rate-1 and SPC nodes
+The design is not signed off. The RTL of commit 7a4d6db decodes with rate-1 and SPC nodes
 special up to 32, overlapped F and G steps and node types looked up ahead, carries the
 pipeline registers that its clock needs, and keeps the partial sums in one shared array per
 path (8 x 263 flops with the contents of the requirements' 8 x 511, design review row 29,
-for the requirements' authors to accept). It passes its testbench bit-exactly against the
-reference model, with coverage and mutants (run bench-4), meets the full-decode, latency and
-slot goals, and misses the resumed-decode goal (741 cycles against 660, run bench-2). It
-synthesises to 175,361 logic cells and starts at 56.0% of the outline fixed at the freeze
-(core 272.86 x 168.48 um, die 277.18 x 172.80 um, 47,897 um2) against the specification's
-54%.
+for the requirements' authors to accept). It chooses the result's path by its metric,
+forms no information sets for invalid candidates, and passes its testbench bit-exactly
+against the reference model, with coverage and mutants (run bench-5). It meets the
+full-decode, latency and slot goals and misses the resumed-decode goal (741 cycles against
+660, run bench-2). It synthesises to 175,423 logic cells and starts at 56.2% of the
+outline fixed at the freeze (core 272.86 x 168.48 um, die 277.18 x 172.80 um, 47,897 um2)
+against the specification's 54%.
 
-The flow now reaches a clean routed database and GDS (run eco-1). Global routing with
-clocks ends at 533 overflow and -21.2 ps on its parasitics, and detailed routing leaves
-4,751 markers after four passes (run route-16). The ECO stage repairs that database on its
-extracted parasitics, routes the repaired netlist again (6 markers after 12 passes, about
-two hours on 14 threads, with a peak of 47.8 GB of memory and 36 GB of swap space) and
-removes the six grid via stacks that those markers touch. On the result the sign-off's
-routing, DRC (on the deck's sample of 101 of the die's 504 windows), LVS, grid, IR (0.96%
-on VDD, 1.13% on VSS), power and placement checks pass.
-Timing does not: setup at SS is -147.9 ps and hold misses by about 115 ps at every corner,
-because the routed clock tree arrives from 522 to 762 ps at SS where the clock-tree stage
-had estimated 374 to 493 ps (run eco-1). The RTL comparison also fails, on register arrays
-that synthesis renames, while the bench passes on both netlists. The Vt recovery stage
-takes the ECO database from 29.9% SLVT and 53.0% RVT to 6.6% and 75.3%, and the cell
-leakage at TT from 615.9 to 209.7 uW, at an unchanged worst setup slack (run eco-1). The
-hand-off views are written from that database, and their Liberty models read up to 80.9 ps
-optimistic at the ports at SS (run eco-1).
+The layout of this RTL, run route-17, has reached global routing. Its clock tree has a root
+buffer at the dclk pin, and its SRAM clock buffers hang from the tree nets that bring them
+nearest the flops' mean arrival. Global routing ends at 797 overflow, with setup at -77.2
+ps and hold met on its parasitics, worst in the CRC check's window select. A detailed
+route was started and stopped in its second pass, since the four passes that the ECO
+stage starts from take about two hours on this machine.
+
+The last complete layout, run eco-1, is of the RTL before (commit b861330). Its routed
+database and GDS are clean: the sign-off's routing, DRC (on the deck's sample of 101 of the
+die's 504 windows), LVS, grid, IR (0.96% on VDD, 1.13% on VSS), power and placement checks
+pass. Timing does not: setup at SS is -147.9 ps and hold misses by about 115 ps at every
+corner, because the routed clock tree arrived from 522 to 762 ps at SS where the clock-tree
+stage had estimated 374 to 493 ps, and the ECO stage's new route of the clock nets undid
+the hold repair made on the first route's clock wires. The ECO stage now keeps the clock
+wires and the guides of the nets it does not change, which no run has tried yet. The RTL
+comparison fails on register arrays that synthesis renames, while the bench passes on both
+netlists. On that database the Vt recovery stage took SLVT from 29.9% to 6.6% and RVT from
+53.0% to 75.3%, but it also took cells that the requirements keep at their Vt. It now
+keeps the cones from the metric sorter's clone selects to the copy inputs of the
+partial-sum array, the pointer tables and the information-bit store as well.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure, and the runs
 are recorded in [runs/runs.rst](runs/runs.rst). One row there is a fault of a tool:
@@ -60,19 +65,19 @@ OpenROAD's timing-driven global placement does not finish at this size.
 | resumed decode, worst pairing (cycles) | 660 | 741 | bench-2 |
 | last LLR to first result, N = 512 (cycles) | 1,300 | 1,114 | bench-2 |
 | 144 candidate pairs (cycles) | 491,520 | 232,848 | bench-2 |
-| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -147.9 ps routed after the ECO stage (530 endpoints), met at TT and FF; -159.1 ps before it | eco-1, route-16 |
-| hold at SS and FF | met | -114.9 ps at SS, -111.9 ps at FF (3,324 endpoints), routed after the ECO stage; -8.2 / -8.0 ps before it | eco-1, route-16 |
-| global-route overflow (with clocks) | 0 | 533 (799 for the ECO stage's netlist) | route-16, eco-1 |
-| router markers, DRC, LVS | 0, stock classes, clean | 6 markers after 12 passes, 0 after the via-stack repair; routing, DRC and LVS checks clean | eco-1 |
-| synthesised logic cells | 150,000 (x1.5) | 175,361 | bench-4 |
-| starting utilisation of the fixed outline | 54% | 56.0% | route-16 |
+| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -77.2 ps at global routing of the current RTL; the RTL before: -147.9 ps routed after the ECO stage (530 endpoints), met at TT and FF | route-17, eco-1 |
+| hold at SS and FF | met | +1.1 ps at SS at global routing of the current RTL; the RTL before: -114.9 ps at SS, -111.9 ps at FF (3,324 endpoints), routed after the ECO stage | route-17, eco-1 |
+| global-route overflow (with clocks) | 0 | 797; the RTL before: 533 (799 for the ECO stage's netlist) | route-17; route-16, eco-1 |
+| router markers, DRC, LVS | 0, stock classes, clean | the RTL before: 6 markers after 12 passes, 0 after the via-stack repair; routing, DRC and LVS checks clean | eco-1 |
+| synthesised logic cells | 150,000 (x1.5) | 175,423 | bench-5 |
+| starting utilisation of the fixed outline | 54% | 56.2% | route-17 |
 | die area | at most 47,900 um2 | 47,897 um2 | route-7 |
-| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 6.6%, 75.3% after Vt recovery (29.9%, 53.0% before), on a database that misses timing | eco-1 |
+| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | the RTL before: 6.6%, 75.3% after Vt recovery (29.9%, 53.0% before), on a database that misses timing, by the stage before it kept the clone's copy cones | eco-1 |
 | standard-cell leakage at TT | reported | 615.9 uW before and 209.7 uW after Vt recovery (SRAMs 1,289 uW, typical-only views, an estimate) | eco-1 |
 | static IR drop per rail | 2% | 0.96% on VDD, 1.13% on VSS, sign-off IR check on the routed database | eco-1 |
-| testbench, bit-exact against the model | pass | 14 of 14 runs | bench-4 |
-| four-state outputs after reset | none unknown | 0 unknown bits on the synthesised netlist | four-state-4 |
-| mutants caught (all, control) | 85%, 70% | 27 of 30, 20 of 20 | bench-4 |
+| testbench, bit-exact against the model | pass | 12 of 12 runs (16 items) | bench-5 |
+| four-state outputs after reset | none unknown | 0 unknown bits on the synthesised netlist | bench-5 |
+| mutants caught (all, control) | 85%, 70% | 27 of 30, 20 of 20 | bench-5 |
 
 ## Running
 
@@ -83,9 +88,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants` beside
 synthesis and global placement, then `signoff run --early` on the global placement and the
 floorplan check with its own failing case. The landing check of commit 639c03d, on a clean
-clone, took 17 minutes (1,041 s) against an aim of 20; earlier clean clones took 26 to 33
-minutes (synthesis about 10, the mutants about 7 beside it) on a machine that was also
-running the flow. The floorplan check reports a miss that
+clone, took 17 minutes (1,041 s) against an aim of 20. Clean clones on a machine that was
+also running the flow took 26 to 33 minutes (synthesis about 10, the mutants about 7
+beside it), the last of them 26 minutes for commit 179ef65 (run bench-5). The floorplan check reports a miss that
 signoff/pending lists under `floorplan/NAME` as open, so that work can land with it listed.
 
 The flow's stages are make targets, each writing a database under `build/flow`: `synth`,

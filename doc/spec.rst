@@ -683,7 +683,8 @@ start therefore does not depend on gaps in the input, nor on an invalid or inter
 candidate ahead, whose information sets are never formed. The information sets of a
 candidate that waits behind a valid one are formed once that candidate has left the
 decoder, so its decode starts ``K_IN + 1`` cycles after the edge at which the last result
-of the candidate ahead appears on ``res_data``. The latency of a result counts the
+of the candidate ahead appears on ``res_data``. Candidates of the worst kind sent back to
+back therefore give their results every 1,914 cycles (run bench-5). The latency of a result counts the
 cycles from the edge that accepts the candidate's last beat to the edge at which
 ``res_valid`` rises, with the decoder idle and ``res_ready`` high.
 

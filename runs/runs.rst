@@ -598,3 +598,13 @@ stage did not produce the figure.
      - -
      - 24,581
      - 175,423
+   * - :doc:`route-17`
+     - 7a4d6db
+     - global routing with repair; detailed routing stopped in pass 2 (50,864 markers after pass 1)
+     - -77.2
+     - -0.24
+     - +1.1
+     - 797
+     - -
+     - 28,238
+     - 175,423

@@ -17,8 +17,9 @@ colour: the stage memories, channel buffer and checkpoint memory stand in two co
 west and east core edges, the front end in the south-west, the path units, metric sorter
 and read crossbar in the west half, and the partial-sum array (north-east) and the
 information-bit store with the CRC check (south-east) in placement zones of lower fill.
-The same database with its wires is in [runs/route.png](runs/route.png), and the placed
-design of run route-15 by unit in [runs/place_units.png](runs/place_units.png).
+The same database with its wires is in [runs/route.png](runs/route.png), and the
+globally routed design of the current RTL (run route-17) by unit in
+[runs/place_units.png](runs/place_units.png).
 
 ## Status
 

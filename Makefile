@@ -97,9 +97,11 @@ $(FLOW_DIR)/7_1_eco_route.odb: $(FLOW_DIR)/7_1_eco_grt.odb $(STAMPS)/route
 	ROUTE_IN=7_1_eco_grt ROUTE_OUT=7_1_eco_route $(OPENROAD) flow/detail_route.tcl 2>&1 | \
 		tee $(FLOW_DIR)/7_1_eco_route.log; test $${PIPESTATUS[0]} -eq 0
 
-# grid via stacks at the router's last markers against VDD and VSS
-$(FLOW_DIR)/7_1_eco.odb: $(FLOW_DIR)/7_1_eco_route.odb flow/via_stack_repair.tcl
-	REPAIR_IN=7_1_eco_route REPAIR_OUT=7_1_eco $(OPENROAD) flow/via_stack_repair.tcl 2>&1 | \
+# Grid via stacks at the router's last markers against VDD and VSS. The repair takes the ECO
+# stage's route, or with ROUTED=7_route the first route, the ECO stage left out.
+ROUTED ?= 7_1_eco_route
+$(FLOW_DIR)/7_1_eco.odb: $(FLOW_DIR)/$(ROUTED).odb flow/via_stack_repair.tcl
+	REPAIR_IN=$(ROUTED) REPAIR_OUT=7_1_eco $(OPENROAD) flow/via_stack_repair.tcl 2>&1 | \
 		tee $(FLOW_DIR)/7_1_eco_repair.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_vt.odb $(STAMPS)/final

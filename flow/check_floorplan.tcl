@@ -53,7 +53,14 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilisation [expr {100.0 * $used / ($core_width * $core_height)}]
-expect outline/utilisation [expr {$utilisation >= 50.0 && $utilisation <= 60.0}] [format "%.1f%% of the core is used, outside 50 to 60%%" $utilisation]
+# The starting utilisation is that of the synthesised cells, which the global placement
+# holds. A final database also holds the tree, repair and hold buffers, so there the figure
+# is printed and not judged.
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
+  puts [format "note  outline/utilisation: %.1f%% of the core is used by the final cells, fillers left out; not judged here, since the starting utilisation is judged on the global placement" $utilisation]
+} else {
+  expect outline/utilisation [expr {$utilisation >= 50.0 && $utilisation <= 60.0}] [format "%.1f%% of the core is used, outside 50 to 60%%" $utilisation]
+}
 
 # macros: zone, orientation and the side their pins face
 proc pin_side {inst} {

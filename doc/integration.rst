@@ -9,10 +9,11 @@ runs up to M8 and M9, where the supply pins are. Ports, registers and the behavi
 pins are specified in :doc:`interface`, and the design in :doc:`spec`.
 
 The current floorplan has the memories in two columns on the west and east core edges. The
-layout of the current RTL (run route-17) has reached global routing. The routed database
-of the RTL before it, run eco-1, passes the sign-off's routing, DRC, LVS, grid and IR checks,
-with DRC on a sample of 101 of the die's 504 windows. It misses setup by 147.9 ps at SS and
-hold by 110 to 115 ps at every corner. Every figure below names the run it comes from, and a
+layout of the current RTL, run route-17, is routed with no marker and has run the whole
+sign-off, without the flow's ECO stage. It passes the sign-off's DRC (on a sample of 101
+of the die's 504 windows), LVS, grid and placement checks. It misses setup by 158.4 ps at
+SS (met at TT and FF) and hold by 8.2 ps at FF on 16 endpoints (met at SS and TT), and
+6,473 pins are over the slew limit at SS. Every figure below names the run it comes from, and a
 figure that no run has measured is marked as such. Run route-4 ran on an older RTL and
 floorplan (memories in rows, core 284.09 x 174.96 um), so its figures are not those of the
 current layout.
@@ -71,11 +72,10 @@ compared with the block's flat slack, port by port. It fails where a model shows
 5 ps more slack than the block, since that hides a miss. The same target reads each mode's
 SDC alone with the netlist and the slow corner's SPEF, and the worst slack must equal the
 block's within 1 ps. ``make views-readback-fails`` must see the fast model rejected
-against the slow figures. On the Vt-recovered routed database of run eco-1 the LEF shows
-the pins on their edges and layers and both supply nets on M9, and each mode's SDC alone
-gives the block's own worst slacks. The Liberty models fail the comparison: they show up to
-80.9 ps more slack than the block at SS (58.1 ps at TT, 45.0 ps at FF), mostly on hold at
-the result and scan outputs. ``write_timing_model`` leaves out the 5% derates and gives
+against the slow figures. On the final database of run route-17 the LEF shows the pins
+on their edges and layers and both supply nets on M9, and each mode's SDC alone gives the
+block's own worst slacks. The Liberty models fail the comparison: they show up to 90.0 ps
+more slack than the block at SS (62.9 ps at TT, 48.8 ps at FF). ``write_timing_model`` leaves out the 5% derates and gives
 each output arc one clock-to-output delay, so the flat timing remains the reference.
 
 Outline and pins
@@ -167,13 +167,15 @@ Hand-off views). The level above must deliver the clock to its own registers at 
 with that pin's arrival at each corner as latency, and reads it from the delivered
 database. ``make views`` prints, for each clock and corner, the mean register arrival and
 the register nearest it with its early and late arrival (lines
-``handoff: dclk mean register clock arrival``). On the routed database of run eco-1 the
-``dclk`` clock pins of the registers and SRAMs arrive from 522 to 762 ps at SS, with a
-median of 600 ps. The mean of each corner is not on record for that run.
+``handoff: dclk mean register clock arrival``). On the final database of run route-17 the
+mean ``dclk`` register arrival is 391.7 ps at SS, 297.8 ps at TT and 245.0 ps at FF, and
+the ``cfg_clk`` one 97.1, 75.9 and 63.4 ps. On the extracted parasitics of its route before Vt
+recovery the ``dclk`` flops arrive from 365 to 496 ps at SS and the SRAM clock pins from 406 to 463
+ps (``make check-clocks``).
 
 The clock arrivals at the registers on port paths may differ from their mean by at most
-50.9 ps (5% of the period) at each corner. Run eco-1 measured 62.4 ps at SS and 53.0 ps at
-TT, and met it at FF, so the limit is open.
+50.9 ps (5% of the period) at each corner. Run route-17 measured 52.5 ps at SS (28 of 341
+port registers over) and met it at TT and FF, so the limit is open.
 
 Resets
 ------
@@ -265,9 +267,10 @@ parasitics at the typical corner, gave 141.9 mW for the macro. That figure inclu
 5 mW that the specification assumes in each of the ten SRAMs, 50 mW in all, on top of
 what their typical views give. Standard-cell leakage at TT (0.7 V, 25 C) was 653.4 uW on the routed
 database of run route-4, before any Vt recovery, and the SRAMs' typical views add
-1,289 uW. On the routed database of run eco-1 the cells leak 615.9 uW before the Vt
-recovery stage and 209.7 uW after it, and the sign-off's power check reads 132.4 mW for the
-macro on the same workload. That database still misses timing, so these figures are
+1,289 uW. On the routed database of run route-17 the cells leak 609.9 uW before the Vt
+recovery stage and 344.5 uW after it; run eco-1 (RTL before), whose recovery also took the
+clone's copy cones, read 615.9 and 209.7 uW, and the sign-off's power check read 132.4 mW
+for the macro on the same workload. These databases miss timing, so these figures are
 estimates for the closed design.
 
 IR drop
@@ -275,8 +278,8 @@ IR drop
 
 Static IR drop within the block is limited to 2% of the supply per rail (14 mV at
 0.7 V), fed at the block's M9 supply pins, with 5 mW in each SRAM. The sign-off's static
-analysis of the routed database reads 0.96% on VDD and 1.13% on VSS (6.7 and 7.9 mV, run
-eco-1), on the workload's power at the signed-off period. Drops of the levels add, so the
+analysis of the routed database reads 0.96% on VDD and 1.13% on VSS (6.7 and 7.9 mV, runs
+eco-1 and route-17), on the workload's power at the signed-off period. Drops of the levels add, so the
 grid of the level above, from its bumps to the block's M9 pins, may drop at most the
 chip's own budget less the block's 2%. The measured drop leaves it 1.04% on VDD and 0.87%
 on VSS more, if the block is held to its figures rather than to its limit. The database of
@@ -302,17 +305,17 @@ Not measured yet
    * - figure
      - status
    * - setup and hold at SS and FF in both modes
-     - no timing-clean routed database; the routed database after the ECO stage gives
-       setup -147.9 ps at SS (met at TT and FF) and hold -114.9 ps at SS, -109.8 ps at TT
-       and -111.9 ps at FF, set by the routed clock tree (run eco-1)
+     - no timing-clean routed database; the routed database without the ECO stage gives
+       setup -158.4 ps at SS (met at TT and FF), hold met at SS and TT and -8.2 ps at FF
+       (run route-17)
    * - hand-off views and their read-back
-     - written from a routed database that misses timing (run eco-1); the Liberty models
-       read up to 80.9 ps optimistic at SS
+     - written from a routed database that misses timing (run route-17); the Liberty
+       models read up to 90.0 ps optimistic at SS
    * - clock insertion delay and port-register spread of the current floorplan
-     - measured only on a database that misses timing (run eco-1, see Clocks)
+     - measured only on a database that misses timing (run route-17, see Clocks)
    * - leakage after Vt recovery
-     - measured on a database that misses timing: 209.7 uW in cells at TT, against 615.9 uW
-       before it (run eco-1)
+     - measured on a database that misses timing: 344.5 uW in cells at TT, against 609.9 uW
+       before it (run route-17)
    * - IR drop within the block
      - 0.96% on VDD and 1.13% on VSS in the sign-off's static analysis at 5 mW per SRAM
-       (run eco-1), leaving 1.04% and 0.87% of the 2% for the level above
+       (runs eco-1 and route-17), leaving 1.04% and 0.87% of the 2% for the level above

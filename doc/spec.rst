@@ -945,7 +945,7 @@ and at 2.7 um these stacks doubled the global-route overflow on M4 (run route-10
 straps are narrow because horizontal routing is short of M6 tracks. OpenROAD's analysis of
 the placed database with clock trees reads 0.96% on VDD and 1.13% on VSS, worst at the
 checkpoint memory, and at most 0.72% at any logic cell (run ir-2), and the sign-off's IR
-check reads the same 0.96% and 1.13% on the routed database (run eco-1). Signals route on M2 to
+check reads the same 0.96% and 1.13% on the routed databases of runs eco-1 and route-17. Signals route on M2 to
 M7, clocks on M4 to M7. The SRAM views are typical only, so timing and power figures that
 rest on them are estimates.
 
@@ -983,14 +983,15 @@ Not built yet
   walks most of a dense tree. For the worst pairs (K2 = 153 or 154, checkpoint at 176)
   that is 378 read cycles and 102 forks, a floor of 582 cycles, plus about four cycles of
   pipeline latency at each of its 42 nodes.
-* Timing closure on the routed database. The flow runs to a GDS that passes the routing,
-  DRC, LVS, grid and IR checks (run eco-1). Global routing with clocks ends at 533 overflow
-  and -21.2 ps on its parasitics after its repairs (run route-16). The ECO stage repairs the
-  routed database on its extracted parasitics and routes the repaired netlist again, and
-  on the result setup at SS is -147.9 ps and hold misses by about 115 ps at every corner.
-  The routed clock tree sets both, arriving at the registers from 522 to 762 ps at SS
-  where the clock-tree stage estimates 374 to 493 ps (run eco-1). A route needs about
-  80 GB of memory and swap space together.
+* Timing closure on the routed database. The flow runs to a GDS that passes the DRC, LVS,
+  grid and placement checks (run route-17). Global routing with clocks ends at 797
+  overflow and -77.2 ps on its parasitics after its repairs, and detailed routing ends with
+  no marker. Without the ECO stage, setup at SS is -158.4 ps (met at TT and FF) and hold
+  misses by 8.2 ps at FF, and 6,473 pins are over the slew limit at SS. The routed clock
+  arrives at the flops from 365 to 496 ps at SS, close to the clock-tree stage's estimate.
+  The ECO stage's repair on the extracted parasitics meets setup and hold, but the
+  incremental global route of the repaired netlist reads -2,202.7 ps, so it has not been
+  routed (run route-17). A route needs about 80 GB of memory and swap space together.
 * Vt recovery (``make vt``) and the hand-off views (``make views``) have run on the routed
-  database of run eco-1, which misses timing before and after the recovery, and the
-  views' Liberty models read up to 80.9 ps optimistic at the ports at SS.
+  database of run route-17, which misses setup before and after the recovery, and the
+  views' Liberty models read up to 90.0 ps optimistic at the ports at SS.

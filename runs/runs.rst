@@ -600,11 +600,11 @@ stage did not produce the figure.
      - 175,423
    * - :doc:`route-17`
      - 7a4d6db
-     - global routing with repair; detailed routing stopped in pass 2 (50,864 markers after pass 1)
-     - -77.2
-     - -0.24
-     - +1.1
+     - global routing with repair (-77.2 ps, TNS -0.24 ns, hold +1.1 ps); detailed routing, via-stack repair, Vt recovery, fill and GDS with no ECO stage; whole sign-off run and own checks on the final database
+     - -158.4
+     - -23.1
+     - +10.2 (SS), -8.2 (FF)
      - 797
-     - -
+     - 0 markers after 14 passes; DRC and LVS checks clean
      - 28,238
      - 175,423

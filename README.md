@@ -12,14 +12,13 @@ one flat ASAP7 macro with ten SRAMs, clocked at 983.04 MHz. The specification is
 
 ![routed design, units by colour](runs/route_units.png)
 
-The picture shows the cells of the routed database of run eco-1 (the RTL before the current one), each unit in its own
+The picture shows the cells of the final database of run route-17, each unit in its own
 colour: the stage memories, channel buffer and checkpoint memory stand in two columns on the
 west and east core edges, the front end in the south-west, the path units, metric sorter
 and read crossbar in the west half, and the partial-sum array (north-east) and the
 information-bit store with the CRC check (south-east) in placement zones of lower fill.
-The same database with its wires is in [runs/route.png](runs/route.png), and the
-globally routed design of the current RTL (run route-17) by unit in
-[runs/place_units.png](runs/place_units.png).
+The same database with its wires is in [runs/route.png](runs/route.png), and its
+globally routed database by unit in [runs/place_units.png](runs/place_units.png).
 
 ## Status
 
@@ -35,26 +34,27 @@ full-decode, latency and slot goals and misses the resumed-decode goal (741 cycl
 outline fixed at the freeze (core 272.86 x 168.48 um, die 277.18 x 172.80 um, 47,897 um2)
 against the specification's 54%.
 
-The layout of this RTL, run route-17, has reached global routing. Its clock tree has a root
-buffer at the dclk pin, and its SRAM clock buffers hang from the tree nets that bring them
-nearest the flops' mean arrival. Global routing ends at 797 overflow, with setup at -77.2
-ps and hold met on its parasitics, worst in the CRC check's window select. A detailed
-route was started and stopped in its second pass, since the four passes that the ECO
-stage starts from take about two hours on this machine.
-
-The last complete layout, run eco-1, is of the RTL before (commit b861330). Its routed
-database and GDS are clean: the sign-off's routing, DRC (on the deck's sample of 101 of the
-die's 504 windows), LVS, grid, IR (0.96% on VDD, 1.13% on VSS), power and placement checks
-pass. Timing does not: setup at SS is -147.9 ps and hold misses by about 115 ps at every
-corner, because the routed clock tree arrived from 522 to 762 ps at SS where the clock-tree
-stage had estimated 374 to 493 ps, and the ECO stage's new route of the clock nets undid
-the hold repair made on the first route's clock wires. The ECO stage now keeps the clock
-wires and the guides of the nets it does not change, which no run has tried yet. The RTL
-comparison fails on register arrays that synthesis renames, while the bench passes on both
-netlists. On that database the Vt recovery stage took SLVT from 29.9% to 6.6% and RVT from
-53.0% to 75.3%, but it also took cells that the requirements keep at their Vt. It now
-keeps the cones from the metric sorter's clone selects to the copy inputs of the
-partial-sum array, the pointer tables and the information-bit store as well.
+The layout of this RTL, run route-17, is routed and has run the whole sign-off command
+(`signoff run signoff/pdec.toml -j 12 --record`) and the project's own checks. Its clock tree
+has a root buffer at the dclk pin, and its SRAM clock buffers hang from the tree nets that
+bring them nearest the flops' mean arrival. Detailed routing ended with no marker after 14
+passes (3 h 20 min on 14 threads). The ECO stage was left out (`ROUTED=7_route`, below), so
+the database is the first route after Vt recovery and fill. DRC (on the deck's sample of
+101 of the die's 504 windows), LVS, grid, IR, power, placement, macros, the SDC and
+constraint checks, the logic checks other than the RTL comparison, and the own clock,
+scan, four-state, Vt and latency checks pass. The routed dclk flops arrive at 365 to 496 ps at SS on the extracted parasitics, with
+the SRAM clock pins at 406 to 463 ps inside that spread, where run eco-1's routed clock
+arrived at 522 to 762 ps. Hold is met at SS and TT and misses by 8.2 ps at FF on 16
+endpoints; setup at SS misses by 158.4 ps on 770 endpoints (TNS -23.1 ns) and is met at TT
+and FF. The worst setup path is the CRC check's window select, whose BUFx2 drives 58 fF at
+a 330 ps slew, and 6,473 pins are over the slew limit at SS: the electrical and setup
+repair on the extracted parasitics, which the ECO stage makes, has not been routed. The ECO
+stage's repair on this route's parasitics reached +0.16 ps setup with hold met, but its
+incremental global route of the repaired netlist read -2,202.7 ps, so it was not routed
+(run route-17). Vt recovery took SLVT from 29.4% to 13.5% and RVT from 53.5% to 67.0%, and
+standard-cell leakage at TT from 609.9 to 344.5 uW, with the clone's copy cones kept at
+their Vt, on a database that misses setup. The RTL comparison still fails on register
+arrays that synthesis renames, while the bench passes on both netlists.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure, and the runs
 are recorded in [runs/runs.rst](runs/runs.rst). One row there is a fault of a tool:
@@ -66,16 +66,16 @@ OpenROAD's timing-driven global placement does not finish at this size.
 | resumed decode, worst pairing (cycles) | 660 | 741 | bench-2 |
 | last LLR to first result, N = 512 (cycles) | 1,300 | 1,114 | bench-2 |
 | 144 candidate pairs (cycles) | 491,520 | 232,848 | bench-2 |
-| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -77.2 ps at global routing of the current RTL; the RTL before: -147.9 ps routed after the ECO stage (530 endpoints), met at TT and FF | route-17, eco-1 |
-| hold at SS and FF | met | +1.1 ps at SS at global routing of the current RTL; the RTL before: -114.9 ps at SS, -111.9 ps at FF (3,324 endpoints), routed after the ECO stage | route-17, eco-1 |
-| global-route overflow (with clocks) | 0 | 797; the RTL before: 533 (799 for the ECO stage's netlist) | route-17; route-16, eco-1 |
-| router markers, DRC, LVS | 0, stock classes, clean | the RTL before: 6 markers after 12 passes, 0 after the via-stack repair; routing, DRC and LVS checks clean | eco-1 |
+| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -158.4 ps routed, no ECO stage (770 endpoints, TNS -23.1 ns), met at TT and FF | route-17 |
+| hold at SS and FF | met | met at SS and TT; -8.2 ps at FF (16 endpoints), routed | route-17 |
+| global-route overflow (with clocks) | 0 | 797 | route-17 |
+| router markers, DRC, LVS | 0, stock classes, clean | 0 markers after 14 passes; DRC and LVS checks clean | route-17 |
 | synthesised logic cells | 150,000 (x1.5) | 175,423 | bench-5 |
 | starting utilisation of the fixed outline | 54% | 56.2% | route-17 |
 | die area | at most 47,900 um2 | 47,897 um2 | route-7 |
-| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | the RTL before: 6.6%, 75.3% after Vt recovery (29.9%, 53.0% before), on a database that misses timing, by the stage before it kept the clone's copy cones | eco-1 |
-| standard-cell leakage at TT | reported | 615.9 uW before and 209.7 uW after Vt recovery (SRAMs 1,289 uW, typical-only views, an estimate) | eco-1 |
-| static IR drop per rail | 2% | 0.96% on VDD, 1.13% on VSS, sign-off IR check on the routed database | eco-1 |
+| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 13.5%, 67.0% after Vt recovery (29.4%, 53.5% before), on a database that misses setup | route-17 |
+| standard-cell leakage at TT | reported | 609.9 uW before and 344.5 uW after Vt recovery (SRAMs 1,289 uW, typical-only views, an estimate) | route-17 |
+| static IR drop per rail | 2% | 0.96% on VDD, 1.13% on VSS, sign-off IR check on the routed database | route-17 |
 | testbench, bit-exact against the model | pass | 12 of 12 runs (16 items) | bench-5 |
 | four-state outputs after reset | none unknown | 0 unknown bits on the synthesised netlist | bench-5 |
 | mutants caught (all, control) | 85%, 70% | 27 of 30, 20 of 20 | bench-5 |
@@ -98,7 +98,8 @@ The flow's stages are make targets, each writing a database under `build/flow`: 
 `floorplan`, `pdn`, `global-place`, `place`, `cts`, `grt` (global routing with repair),
 `route` (detailed routing), `eco` (repair on the routed database's extracted parasitics,
 then a new global and detailed route of the repaired netlist and the removal of grid via
-stacks at the router's last markers), `final` (fill) and `gds`; `vt` (Vt recovery,
+stacks at the router's last markers; with `ROUTED=7_route` the via-stack repair takes the
+first route and the ECO stage is left out, as in run route-17), `final` (fill) and `gds`; `vt` (Vt recovery,
 between the ECO and fill) and `views` (GDS, LEF, Liberty and SPEF for each corner,
 netlists, SDC for each mode) work on the routed and final databases. Detailed routing needs about 70 to 90 GB of memory and
 swap space together, so on a 48 GB machine a swap file must be added first (for example
@@ -108,7 +109,7 @@ swap space together, so on a 48 GB machine a swap file must be added first (for 
 
 | target | what it checks | failing case |
 |---|---|---|
-| `check-floorplan` | outline, keep-outs, pin sides, macro orientation, scan chains, routing layers | `check-floorplan-fails` |
+| `check-floorplan` | outline (its utilisation judged on the global placement and only printed on the final database), keep-outs, pin sides, macro orientation, scan chains, routing layers | `check-floorplan-fails` |
 | `check-scan` | a pattern shifted through every chain of the final netlist (Icarus) | `check-scan-fails` |
 | `check-four-state` | no output unknown after reset, four-state (Icarus) | `check-four-state-fails` |
 | `check-vt` | Vt mix (SLVT at most 32%, RVT at least 35%) and standard-cell leakage at TT, by unit | `check-vt-fails` |

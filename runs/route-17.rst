@@ -209,8 +209,13 @@ filled) and its GDS, beside ``make -k -j4 own-checks ROUTED=7_route``:
      - pass (1,271 s and 1,566 s); the deck ran on 101 of the die's 504 windows
    * - grid, IR
      - pass; 0.96% on VDD, 1.13% on VSS, as in run eco-1
+   * - routing
+     - pass (7,456 s)
    * - placement, macros, corners, parasitics, SDC, constrained, exceptions, power
-     - pass
+     - pass; 131.71 mW on the bench's workload (SRAMs as their views and the assumed 5 mW
+       each)
+   * - goals, 4 of 5
+     - the resumed decode, 741 cycles against 660, as in run bench-2
    * - slack, 39 of 42
      - setup at SS -158.4 ps in both modes (770 of 34,206 endpoints, TNS -23.1 ns), met at
        TT and FF; hold met at SS and TT, -8.2 ps at FF in both modes (16 endpoints, worst
@@ -225,6 +230,12 @@ filled) and its GDS, beside ``make -k -j4 own-checks ROUTED=7_route``:
    * - rtl, 4 of 6
      - 3,099 of 16,399 registers and 94 of 1,458 macro inputs differ, behind the 303 RTL
        and 170 netlist registers of renamed arrays that have no partner
+
+The run's last line, with the figures that ``--record`` wrote to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pdec (not signed off): 23 passed; open: rtl, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The project's own checks on the same database:
 
@@ -259,3 +270,14 @@ recovery stage's report step, on the recovered database extracted again, reads f
 The stage kept 46,417 cells in the metric loop, the crossbar and the clone's copy cones
 (25,868 cells of the copy cones, 11,683 of them SLVT), so it gives back less than in run
 eco-1 (209.7 uW), and the database misses setup before and after it.
+
+Timing-driven global placement, tried again
+-------------------------------------------
+
+``global_placement -timing_driven -routability_driven`` in place of the routability-driven
+one of ``flow/global_place.tcl``, on this run's power-grid database, 3 threads, beside the
+sign-off, with a 90-minute limit: its first timing-driven iteration (Nesterov iteration
+302, overflow 0.635) finished its rebuffering of 158,120 pins (20,251 buffers removed,
+7,936 inserted, cell area -4.9%, worst slack -5 ns on its estimate), and the limit stopped
+it in the rebuffering of the second (iteration 411, overflow 0.195) at 142,200 of 158,120
+pins. Earlier tries had not finished a first iteration in 90 minutes.

@@ -1,21 +1,21 @@
 name,figure,value
-pdec,bench_full_decode_cycles,1375
-pdec,bench_latency_cycles,1501
-pdec,bench_pair_cycles,2307
-pdec,bench_resume_decode_cycles,1085
-pdec,bench_sustained_end_ns,24384
-pdec,bench_sustained_start_ns,6293
-pdec,cell_area_um2,26098.7
-pdec,core_area_um2,49705.1
-pdec,die_area_um2,51706.9
-pdec,excepted_endpoints,6594
+pdec,bench_full_decode_cycles,988
+pdec,bench_latency_cycles,1114
+pdec,bench_pair_cycles,1617
+pdec,bench_resume_decode_cycles,741
+pdec,bench_sustained_end_ns,18052
+pdec,bench_sustained_start_ns,4733
+pdec,cell_area_um2,25348.4
+pdec,core_area_um2,45971.8
+pdec,die_area_um2,47897
+pdec,excepted_endpoints,5834
 pdec,exceptions,16
-pdec,hold_slack_ns,-0.384952
+pdec,hold_slack_ns,-0.008206
 pdec,max_delays_ns,11.0172
 pdec,period_ns,1.0172
-pdec,power_mw,141.903
-pdec,setup_slack_ns,-0.941869
-pdec,slot_cycles,332208
-pdec,synth_cells,180675
-pdec,timed_endpoints,74182
-pdec,wire_length_um,2.72436e+06
+pdec,power_mw,131.714
+pdec,setup_slack_ns,-0.158384
+pdec,slot_cycles,232848
+pdec,synth_cells,175413
+pdec,timed_endpoints,68824
+pdec,wire_length_um,2.32061e+06

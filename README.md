@@ -40,7 +40,7 @@ has a root buffer at the dclk pin, and its SRAM clock buffers hang from the tree
 bring them nearest the flops' mean arrival. Detailed routing ended with no marker after 14
 passes (3 h 20 min on 14 threads). The ECO stage was left out (`ROUTED=7_route`, below), so
 the database is the first route after Vt recovery and fill. DRC (on the deck's sample of
-101 of the die's 504 windows), LVS, grid, IR, power, placement, macros, the SDC and
+101 of the die's 504 windows), LVS, routing, grid, IR, power, placement, macros, the SDC and
 constraint checks, the logic checks other than the RTL comparison, and the own clock,
 scan, four-state, Vt and latency checks pass. The routed dclk flops arrive at 365 to 496 ps at SS on the extracted parasitics, with
 the SRAM clock pins at 406 to 463 ps inside that spread, where run eco-1's routed clock

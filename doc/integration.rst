@@ -214,27 +214,46 @@ setup uncertainty is the block's. The minimum delay outside is 0 on every port.
      - ``dclk``
      - 410
      - 577
-     - not measured on a routed database
+     - inputs: setup +69.3 ps at SS (``llr_desc[3]``), +354.4 ps at FF; hold +74.8 ps at
+       SS, +8.7 ps at FF (``llr_desc[48]``). ``llr_ready``: setup +246.4 ps at SS,
+       +400.5 ps at FF; hold +283.7 ps at SS, +144.6 ps at FF
    * - ``res_*`` outputs, ``res_ready``
      - ``dclk``
      - 460
      - 527
-     - output setup -39.9 ps at SS on ``res_data[149]`` (run route-4)
+     - outputs: setup +233.6 ps at SS (``res_data[148]``), +383.5 ps at FF; hold +79.4 ps
+       at SS, +34.2 ps at FF (``res_data[25]``). ``res_ready``: setup -3.5 ps at SS (the
+       enable of the result register's clock gate), +254.7 ps at FF; its hold is not
+       reported by port (see below)
    * - ``reg_*``
      - ``cfg_clk``
      - 4,000
      - 5,970
-     - not measured on a routed database
+     - inputs: setup +5,799.7 ps at SS, +5,889.0 ps at FF; hold +27.6 ps at SS, +8.9 ps at
+       FF. ``reg_rdata``: setup +5,654.7 ps at SS, +5,823.1 ps at FF; hold +144.2 ps at SS,
+       +72.2 ps at FF
    * - ``scan_in``, ``scan_out``
      - clock of the chain
      - 500 (chain 15: 5,000)
      - 487 (chain 15: 4,970)
-     - hold -385 ps at SS and -375 ps at FF on scan inputs (run route-4)
+     - ``scan_in``: setup +214.3 ps at SS, +317.5 ps at FF; hold +29.3 ps at SS, +8.8 ps
+       at FF. ``scan_out``: setup +219.5 ps at SS, +335.0 ps at FF; hold +110.0 ps at SS,
+       +49.1 ps at FF
 
-The budgets are met by structure: every input bit goes straight into a flop and every
-output is a flop output. The one exception is ``res_ready``, which reaches the load enable of the result
-register through one gate level inside its 527 ps. In mode ``shift`` every port has 2 ns outside,
-and the functional ports are held by the tester.
+The column "measured" gives the worst slack of each port group in run route-17, read from the
+sign-off command's timing reports of mode ``func`` at SS and FF, which list the worst path of
+each endpoint. An output port is its own endpoint, and every input but ``res_ready`` drives
+only flops that no other path reaches, so these figures are each group's worst. Mode
+``shift`` gives the same hold figures, and over 7.4 ns of setup slack on every port.
+``res_ready`` reaches six registers and the clock gate of the result register, which other
+paths reach too: its setup figure is the worst endpoint at which it is the worst path, and at
+none of them is it the worst hold path, so its hold is not reported.
+
+Every other input bit goes straight into a flop and every output is a flop output.
+``res_ready`` reaches the load enable of the result register through one gate level, and in
+run route-17 misses its 527 ps by 3.5 ps at SS; that miss is one of the setup misses listed
+under slack in the sign-off status. In mode ``shift`` every port has 2 ns outside, and the
+functional ports are held by the tester.
 
 Latency table
 -------------

@@ -16,7 +16,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	PROJECT_DIR=$(CURDIR) WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan pdn global-place place cts grt route eco final gds signoff early check-floorplan check-floorplan-fails ci ci-bench ci-layout congestion picture picture-units picture-routed model
+.PHONY: synth floorplan pdn global-place place cts grt route eco final gds signoff early check-floorplan check-floorplan-fails ci ci-bench ci-layout congestion picture picture-units picture-routed model guide-detour
 
 synth: $(ORFS_RESULTS)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -217,6 +217,10 @@ check-vt-fails:
 # SPEF if given, or else on its own extraction.
 check-clocks:
 	DB=$(or $(DB),$(FLOW_DIR)/5_cts.odb) PRE_TREE=$(PRE_TREE) SPEF=$(SPEF) $(CHECK_OPENROAD) checks/clock_report.tcl
+
+# global-routing detours of a database's nets (a report, not judged)
+guide-detour:
+	DB=$(or $(DB),$(FLOW_DIR)/6_grt.odb) $(CHECK_OPENROAD) flow/guide_detour.tcl
 
 # the report must refuse the placed database, which has no tree, and a tree of one buffer
 # that hangs the SRAM clock pins on the flops' net

@@ -287,9 +287,9 @@ parasitics at the typical corner, gave 141.9 mW for the macro. That figure inclu
 what their typical views give. Standard-cell leakage at TT (0.7 V, 25 C) was 653.4 uW on the routed
 database of run route-4, before any Vt recovery, and the SRAMs' typical views add
 1,289 uW. On the routed database of run route-17 the cells leak 609.9 uW before the Vt
-recovery stage and 344.5 uW after it; run eco-1 (RTL before), whose recovery also took the
-clone's copy cones, read 615.9 and 209.7 uW, and the sign-off's power check read 132.4 mW
-for the macro on the same workload. These databases miss timing, so these figures are
+recovery stage and 344.5 uW after it, and the sign-off's power check read 131.71 mW for the
+macro on the same workload; run eco-1 (RTL before), whose recovery also took the clone's
+copy cones, read 615.9 and 209.7 uW and 132.4 mW. These databases miss timing, so these figures are
 estimates for the closed design.
 
 IR drop

@@ -989,9 +989,11 @@ Not built yet
   no marker. Without the ECO stage, setup at SS is -158.4 ps (met at TT and FF) and hold
   misses by 8.2 ps at FF, and 6,473 pins are over the slew limit at SS. The routed clock
   arrives at the flops from 365 to 496 ps at SS, close to the clock-tree stage's estimate.
-  The ECO stage's repair on the extracted parasitics meets setup and hold, but the
-  incremental global route of the repaired netlist reads -2,202.7 ps, so it has not been
-  routed (run route-17). A route needs about 80 GB of memory and swap space together.
+  The ECO stage's repair on the extracted parasitics meets setup and hold, and its netlist
+  routes with no marker, but its incremental global route takes over 600 of the repaired
+  nets round the congestion and the route reads -1,507.7 ps at SS (run eco-2); the stage
+  now refuses a route whose global-routing parasitics are worse than the route it started
+  from. A route needs about 80 GB of memory and swap space together.
 * Vt recovery (``make vt``) and the hand-off views (``make views``) have run on the routed
   database of run route-17, which misses setup before and after the recovery, and the
   views' Liberty models read up to 90.0 ps optimistic at the ports at SS.

@@ -11,11 +11,28 @@ set block [ord::get_db_block]
 report_tns
 report_wns
 report_worst_slack -min
+set wns_routed [sta::time_sta_ui [sta::worst_slack_cmd max]]
 
-# cells as routed
+# cells and net terminals as routed
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+set terms_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set terms_before [$net getName] [net_terms $net]
+  }
 }
 
 # Repair on the extracted parasitics. Cells that stay are locked through legalisation, so
@@ -48,19 +65,66 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every signal net is routed again, on the guides of the first global route for the nets
-# that the repair left alone. A continued route keeps its wires but stops on pins where it
-# finds no access point (DRT-1231 on scan-enable and data pins of nets routed earlier, run
-# route-16). The clock nets keep their wires, because after a new route of them hold, which
-# the repair had met on the first route's clock wires, missed by 115 ps (run eco-1).
-set removed 0
+# Only the nets that the repair touched lose their wires: nets on a new, resized or moved
+# cell, nets whose terminals changed, and the scan-enable nets, on whose flops' SE pins a
+# route that went on from kept wires found no access point (DRT-1231, run route-16). Every
+# other net, the clock nets among them, keeps the wires of the first route, although the
+# detailed router's first pass then took as long as from no wires (run eco-2). A new route
+# of every clock net missed hold by 115 ps (run eco-1). A cell that changed only its
+# threshold voltage in place keeps the pin shapes of its master, so its nets keep their
+# wires.
+proc same_footprint {inst before} {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    return 0
+  }
+  lassign [dict get $before $name] master location
+  set family {_ASAP7_75t_(R|L|SL)$}
+  return [expr {$location eq [$inst getLocation]
+    && [regsub $family $master {}] eq [regsub $family [[$inst getMaster] getName] {}]}]
+}
+set dirty [dict create]
+set vt_only 0
+foreach inst $changed {
+  if {[same_footprint $inst $before]} {
+    incr vt_only
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict set dirty [[$iterm getNet] getName] 1
+  }
+}
+set touched 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $terms_before $name] || [dict get $terms_before $name] ne [net_terms $net]} {
+    dict set dirty $name 1
+    incr touched
+  }
+}
+set removed 0
+set clock_nets 0
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+  }
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr removed
   }
 }
-puts "eco: [llength $changed] cells changed, $removed wires removed"
+puts "eco: [llength $changed] cells changed ($vt_only of them in Vt alone), $touched nets with new terminals, $removed wires removed, $clock_nets of them clock nets"
 
 # cells added by the repairs since the clock-tree stage get their supply pins
 global_connect
@@ -74,4 +138,16 @@ report_tns
 report_wns
 report_worst_slack -min
 report_checks -path_delay max -format end -group_path_count 20
+
+# The stage's result is routed only if setup on these parasitics is no worse than on the
+# route that it started from. In run eco-2 they read -1,308.6 ps against -158.5 ps before the
+# repair, the detailed route of that netlist read -1,507.7 ps on its extraction, and 940
+# nets had guides over three times their pins' half perimeter and 20 um (312 in the first
+# global route): the incremental route took many of the repaired nets round the congestion.
+set wns_grt [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$wns_grt < $wns_routed} {
+  write_db $::env(FLOW_DIR)/7_1_eco_grt_rejected.odb
+  error [format "eco: setup %.1f ps after the incremental global route, %.1f ps on the route before the repair; the database is not routed (7_1_eco_grt_rejected.odb)" $wns_grt $wns_routed]
+}
+puts [format "eco: setup %.1f ps after the incremental global route, %.1f ps before the repair" $wns_grt $wns_routed]
 write_db $::env(FLOW_DIR)/7_1_eco_grt.odb

@@ -608,3 +608,13 @@ stage did not produce the figure.
      - 0 markers after 14 passes; DRC and LVS checks clean
      - 28,238
      - 175,423
+   * - :doc:`eco-2`
+     - 7a4d6db
+     - ECO stage on route-17 keeping untouched nets' wires (repair to +0.16 ps, hold met; incremental global route -1,308.6 ps); detailed routing clean, via-stack repair; stopped before Vt recovery
+     - -1,507.7
+     - -477.4
+     - -
+     - -
+     - 0 markers after 11 passes
+     - 28,299
+     - 175,423

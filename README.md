@@ -49,9 +49,12 @@ endpoints; setup at SS misses by 158.4 ps on 770 endpoints (TNS -23.1 ns) and is
 and FF. The worst setup path is the CRC check's window select, whose BUFx2 drives 58 fF at
 a 330 ps slew, and 6,473 pins are over the slew limit at SS: the electrical and setup
 repair on the extracted parasitics, which the ECO stage makes, has not been routed. The ECO
-stage's repair on this route's parasitics reached +0.16 ps setup with hold met, but its
-incremental global route of the repaired netlist read -2,202.7 ps, so it was not routed
-(run route-17). Vt recovery took SLVT from 29.4% to 13.5% and RVT from 53.5% to 67.0%, and
+stage's repair on this route's parasitics reaches +0.16 ps setup with hold met, and its
+netlist routed with no marker (run eco-2), but its incremental global route had taken over
+600 of the repaired nets round the congestion, some of them over a millimetre for pins
+within 60 um, and the route read -1,507.7 ps at SS. The stage now stops before detailed
+routing when setup on its global-routing parasitics is worse than on the route it started
+from, and run route-17 stays the layout of record. Vt recovery took SLVT from 29.4% to 13.5% and RVT from 53.5% to 67.0%, and
 standard-cell leakage at TT from 609.9 to 344.5 uW, with the clone's copy cones kept at
 their Vt, on a database that misses setup. The RTL comparison still fails on register
 arrays that synthesis renames, while the bench passes on both netlists.
@@ -97,8 +100,9 @@ signoff/pending lists under `floorplan/NAME` as open, so that work can land with
 The flow's stages are make targets, each writing a database under `build/flow`: `synth`,
 `floorplan`, `pdn`, `global-place`, `place`, `cts`, `grt` (global routing with repair),
 `route` (detailed routing), `eco` (repair on the routed database's extracted parasitics,
-then a new global and detailed route of the repaired netlist and the removal of grid via
-stacks at the router's last markers; with `ROUTED=7_route` the via-stack repair takes the
+then a new global and detailed route of the repaired netlist, which the stage refuses when
+setup on its global-routing parasitics is worse than before the repair, and the removal of
+grid via stacks at the router's last markers; with `ROUTED=7_route` the via-stack repair takes the
 first route and the ECO stage is left out, as in run route-17), `final` (fill) and `gds`; `vt` (Vt recovery,
 between the ECO and fill) and `views` (GDS, LEF, Liberty and SPEF for each corner,
 netlists, SDC for each mode) work on the routed and final databases. Detailed routing needs about 70 to 90 GB of memory and
@@ -124,7 +128,8 @@ lie inside their rows (run latency-1).
 Clock slew at TT, skew at the port registers and utilisation are measured by the sign-off
 command and not again here. Other targets: `make picture-units` (the placed picture with
 its units and the wire by unit), `make picture` and `make picture-routed`, `make
-congestion` (global routing without clocks), and `make model` (tables, vectors and the
+congestion` (global routing without clocks), `make guide-detour` (nets whose global-routing
+guides are over three times their pins' half perimeter, a report), and `make model` (tables, vectors and the
 latency table; a Python 3 environment with numpy, and py3gpp for the table generator).
 
 ## Tools

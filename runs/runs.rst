@@ -618,3 +618,13 @@ stage did not produce the figure.
      - 0 markers after 11 passes
      - 28,299
      - 175,423
+   * - :doc:`place-19`
+     - 7a4d6db
+     - timing-driven global placement only (finished in 1 h 43 min on 4 threads)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -60,8 +60,9 @@ their Vt, on a database that misses setup. The RTL comparison still fails on reg
 arrays that synthesis renames, while the bench passes on both netlists.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure, and the runs
-are recorded in [runs/runs.rst](runs/runs.rst). One row there is a fault of a tool:
-OpenROAD's timing-driven global placement does not finish at this size.
+are recorded in [runs/runs.rst](runs/runs.rst). No row there is now a fault of a tool:
+OpenROAD's timing-driven global placement, listed as one before, finished on 4 threads in
+1 h 43 min (run place-19), and its row now says that the flow does not use it yet.
 
 | target | limit | measured | run |
 |---|---|---|---|

@@ -154,3 +154,9 @@ wires: 280,899 um in all, no overflow, and -2,439.0 ps on its parasitics (``wns 
 -2438.96``). The global router appears to take the detailed wires that the stage keeps as
 used room and to find little room beside them, which would explain the incremental route's
 detours too; this was not traced further.
+
+A second scratch copy removed the wires of every signal net after the repair, kept the
+clock wires, and ran a full ``global_route -allow_congestion`` with the router's default
+of 50 congestion iterations (the flow's global-routing stage gives it 8). It was still in
+them, at iteration 25, after about 80 minutes, and was stopped so that the work could land;
+it gave no figure.

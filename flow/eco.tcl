@@ -37,14 +37,26 @@ foreach net [$block getNets] {
 
 # Repair on the extracted parasitics. Cells that stay are locked through legalisation, so
 # that only new and resized cells move.
+# Setup and hold only: no electrical repair. Its slew buffers (648 on run route-17, 689
+# nets) were the nets that the incremental global route took round the congestion in run
+# eco-2 (net9214: pins within 58.9 um, 1,318 um of guides, 164.7 fF on a BUFx2), and that
+# route read -1,507.7 ps. The registers, clock gates and macros keep their masters, so that
+# no clock pin moves and the clock nets keep their wires: in run eco-2 the setup repair
+# took 44 to 52 register masters up a size and their clock nets were routed again. The
+# margins (10 ps setup, 3 ps hold) are for the new routes of the repaired nets. Setup repair
+# sizes and swaps cells and adds or removes no buffer: its rebuffering and buffer removal
+# stopped on a net whose global route the incremental router does not hold (RSZ-0074).
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-# Setup repair leaves new slew misses behind it (about 450 pins, worst 445 ps, in run
-# route-16's measurement), so the electrical repair runs again before hold repair.
-repair_design
-repair_timing -hold -hold_margin 0
+set_dont_touch [get_cells -hierarchical \
+  -filter "ref_name =~ SDF* || ref_name =~ DFF* || ref_name =~ ICG* || ref_name =~ fakeregfile*"]
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal
+# Hold repair adds buffers at the loads and could not buffer a net with a register kept by
+# set_dont_touch (RSZ-3009), so the registers are released before it.
+unset_dont_touch [get_cells -hierarchical \
+  -filter "ref_name =~ SDF* || ref_name =~ DFF* || ref_name =~ ICG* || ref_name =~ fakeregfile*"]
+repair_timing -hold -hold_margin 3
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {

@@ -26,7 +26,7 @@ place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_grt.odb
 route: $(FLOW_DIR)/7_route.odb
-eco: $(FLOW_DIR)/7_1_eco.odb
+eco: $(FLOW_DIR)/$(VT_IN).odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -103,6 +103,33 @@ ROUTED ?= 7_1_eco_route
 $(FLOW_DIR)/7_1_eco.odb: $(FLOW_DIR)/$(ROUTED).odb flow/via_stack_repair.tcl
 	REPAIR_IN=$(ROUTED) REPAIR_OUT=7_1_eco $(OPENROAD) flow/via_stack_repair.tcl 2>&1 | \
 		tee $(FLOW_DIR)/7_1_eco_repair.log; test $${PIPESTATUS[0]} -eq 0
+
+# A second pass of the same stage on the first pass's route and its extraction, in a folder
+# of its own where that route stands under the first route's name. The first pass's new
+# routes of repaired nets came out longer than its repair's parasitics gave them (run eco-3:
+# +10.0 ps repaired, -47.4 ps on 15 endpoints routed). With ECO_PASSES=1, or with
+# ROUTED=7_route, Vt recovery takes the first pass's database.
+ECO_PASSES ?= 2
+ECO2_DIR = $(FLOW_DIR)/eco_pass2
+$(ECO2_DIR)/7_1_eco_grt.odb: $(FLOW_DIR)/7_1_eco.odb $(FLOW_DIR)/7_1_eco.spef $(STAMPS)/eco
+	mkdir -p $(ECO2_DIR)
+	ln -sfn $(abspath $(FLOW_DIR))/7_1_eco.odb $(ECO2_DIR)/7_route.odb
+	ln -sfn $(abspath $(FLOW_DIR))/7_1_eco.spef $(ECO2_DIR)/7_route.spef
+	FLOW_DIR=$(ECO2_DIR) openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl 2>&1 | \
+		tee $(ECO2_DIR)/7_1_eco_grt.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ECO2_DIR)/7_1_eco_route.odb: $(ECO2_DIR)/7_1_eco_grt.odb $(STAMPS)/route
+	ROUTE_IN=7_1_eco_grt ROUTE_OUT=7_1_eco_route FLOW_DIR=$(ECO2_DIR) \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/detail_route.tcl 2>&1 | \
+		tee $(ECO2_DIR)/7_1_eco_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/7_2_eco.odb: $(ECO2_DIR)/7_1_eco_route.odb flow/via_stack_repair.tcl
+	REPAIR_IN=7_1_eco_route REPAIR_OUT=7_1_eco FLOW_DIR=$(ECO2_DIR) \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/via_stack_repair.tcl 2>&1 | \
+		tee $(ECO2_DIR)/7_1_eco_repair.log; test $${PIPESTATUS[0]} -eq 0
+	mv $(ECO2_DIR)/7_1_eco.odb $@
+
+VT_IN = $(if $(filter 7_route,$(ROUTED)),7_1_eco,$(if $(filter 1,$(ECO_PASSES)),7_1_eco,7_2_eco))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_vt.odb $(STAMPS)/final
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/final.log; test $${PIPESTATUS[0]} -eq 0
@@ -302,7 +329,7 @@ vt: $(FLOW_DIR)/8_vt.odb $(FLOW_DIR)/8_vt.spef
 		test $${PIPESTATUS[0]} -eq 0
 	VT_STEP=report MODE=shift $(CHECK_OPENROAD) flow/vt_recovery.tcl 2>&1 | tee $(FLOW_DIR)/8_vt_shift.log; \
 		test $${PIPESTATUS[0]} -eq 0
-	-DB=$(FLOW_DIR)/7_1_eco.odb $(CHECK_OPENROAD) checks/vt_leakage.tcl > $(FLOW_DIR)/7_1_eco_vt.log
+	-DB=$(FLOW_DIR)/$(VT_IN).odb $(CHECK_OPENROAD) checks/vt_leakage.tcl > $(FLOW_DIR)/7_1_eco_vt.log
 	DB=$(FLOW_DIR)/8_vt.odb $(CHECK_OPENROAD) checks/vt_leakage.tcl > $(FLOW_DIR)/8_vt_leakage.log; status=$$?; \
 		grep -h "^vt_recovery: " $(FLOW_DIR)/8_vt_func.log $(FLOW_DIR)/8_vt_shift.log; \
 		grep -h -e "^leakage" -e "_leakage:" $(FLOW_DIR)/7_1_eco_vt.log $(FLOW_DIR)/8_vt_leakage.log; \
@@ -312,9 +339,9 @@ $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb
 	VT_STEP=extract DB_NAME=$* $(CHECK_OPENROAD) flow/vt_recovery.tcl 2>&1 | tee $(FLOW_DIR)/$*_extract.log; \
 		test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_DIR)/8_vt.odb: $(FLOW_DIR)/7_1_eco.odb $(FLOW_DIR)/7_1_eco.spef flow/vt_recovery.tcl flow/views.tcl \
+$(FLOW_DIR)/8_vt.odb: $(FLOW_DIR)/$(VT_IN).odb $(FLOW_DIR)/$(VT_IN).spef flow/vt_recovery.tcl flow/views.tcl \
 	constraints/pdec_func.sdc
-	$(CHECK_OPENROAD) flow/vt_recovery.tcl 2>&1 | tee $(FLOW_DIR)/8_vt.log; test $${PIPESTATUS[0]} -eq 0
+	VT_INPUT=$(VT_IN) $(CHECK_OPENROAD) flow/vt_recovery.tcl 2>&1 | tee $(FLOW_DIR)/8_vt.log; test $${PIPESTATUS[0]} -eq 0
 
 # Gate-level checks of our own in Icarus Verilog, with the kit's cell models. Icarus 13 runs
 # each in about three minutes. Icarus 12 (the Debian package iverilog) gives the same results

@@ -3,8 +3,8 @@ eco-3: the ECO stage on run route-17, by sizing, with the registers' masters kep
 
 The ECO stage (``flow/eco.tcl``) on the routed database of run route-17 (RTL of commit
 7a4d6db) and its extracted parasitics, then detailed routing, via-stack repair, Vt recovery,
-fill and GDS, as ``make gds`` runs them. The repair ran on 8 threads, detailed routing on
-14.
+fill and GDS, as ``make gds ECO_PASSES=1`` runs them. The repair ran on 8 threads, detailed
+routing on 14.
 
 What changed in the stage
 -------------------------
@@ -99,3 +99,94 @@ than the repair's parasitics of the first route gave it, by more than the 10 ps 
         1    0.8   34.0  204.4 1369.8 v u_read_crossbar/_7443_/Y (OA211x2_ASAP7_75t_SL)
                                1392.1 v u_read_crossbar/path_word[247]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
                                 -47.4   slack (VIOLATED)
+
+Vt recovery
+-----------
+
+``flow/vt_recovery.tcl`` (``make build/flow/8_vt.odb``, then ``make vt`` for the reports),
+margin 25 ps, with the metric loop, the read crossbar and the clone's copy cones kept
+(46,418 cells) and 44,449 of 188,144 cells free to change:
+
+.. code-block:: text
+
+   vt_recovery: 37372 cells changed Vt; SLVT 29.6% to 13.1%, RVT 53.3% to 67.2% of 188144 cells
+   leakage at TT, 0.7 V, 25 C: standard cells 613.4 uW before, 338.3 uW after (macros 1289.0 uW, typical-only view)
+   vt_recovery: func setup at SS, worst slack -47.4 ps, total negative slack -230.1 ps   (new extraction)
+   vt_recovery: func hold at SS, worst slack 14.9 ps; at FF, 2.8 ps
+   vt_recovery: shift setup at SS, worst slack 666.2 ps; hold 20.0 ps at SS, 3.2 ps at FF
+
+The stage's own summary on the SPEF of the route before it printed a total negative slack of
+-2,173.0 ps after the recovery; on the recovered database's own extraction the total is
+-230.1 ps (-234.8 ps before), so the recovery left the misses as they were. The Vt mix and
+leakage come from a database that misses setup, which the requirements ask of a
+timing-clean one.
+
+A second pass
+-------------
+
+The misses are on routes of repaired nets, which the stage can repair again on this route's
+own extraction. The same stage, run on this route in a folder of its own (``make
+build/flow/eco_pass2/7_1_eco_grt.odb``, 8 threads; the flow now runs it as a second pass
+unless ``ECO_PASSES=1``):
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 40 endpoints with setup violations.
+       final |       0 |      15 |        0 |      0 |    13 |    +0.0% |   10.017 | ...
+   [INFO RSZ-0051] Resized 15 instances: 5 up, 0 up match, 0 down, 10 VT
+   [INFO RSZ-0043] Swapped pins on 13 instances.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco: 16 cells changed (10 of them in Vt alone), 27 nets with new terminals, 576 wires removed, 0 of them clock nets
+
+The 576 removed wires are mostly the scan-enable nets, which every pass routes again (see
+the stage's comment). This pass has not been routed: a detailed route takes about two hours
+here, and the sign-off run below came first. Run on 4 threads in a scratch folder, the
+same pass gave the same figures.
+
+Sign-off
+--------
+
+``signoff run signoff/pdec.toml -j 12 --record`` on the final database (Vt-recovered and
+filled) and its GDS, with ``make -k -j4 own-checks`` beside it (``ECO_PASSES=1``, as the
+flow then ran):
+
+.. code-block:: text
+
+   OPEN  rtl          4 of 6 items passed       3099 of 16399 registers, 94 of 1458 macro inputs (as route-17)
+   OPEN  electrical   6 of 13 items passed      slew: 6335 pins over at SS, 332 at TT, 150 at FF; 19 scan ports unbuffered
+   OPEN  slack        41 of 42 items passed     setup/func/SS: -0.047404 ns, 15 of 34206 endpoints, 0.2301 ns in all
+   OPEN  clocks       13 of 16 items passed     port skew 52.466 ps at SS (at most 50.86); clock slew at TT 162.69 ps (at most 60)
+   OPEN  goals        4 of 5 items passed       resumed decode 741 cycles (at most 660)
+   PASS  drc, lvs, routing, grid, ir (0.96% VDD, 1.13% VSS), power (131.7 mW), placement, macros,
+         parasitics, corners, sdc, constrained, exceptions, size, design, bench, structure,
+         coverage, equiv, crossings, gatesim, mutants, lock
+   SIGNOFF OPEN pdec (not signed off): 23 passed; open: rtl, slack, clocks, electrical, goals
+
+Worst slacks from the sign-off's timing reports (func; shift meets setup by 666 ps and more):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+   * - SS
+     - -47.4 (15 endpoints)
+     - +14.9
+   * - TT
+     - +123.3
+     - +9.7
+   * - FF
+     - +198.0
+     - +2.8
+
+Against run route-17 (no ECO stage): setup at SS from -158.4 ps on 770 endpoints to -47.4 ps
+on 15, hold at FF from -8.2 ps to +2.8 ps, slew misses at SS from 6,473 to 6,335; wire
+2,320,580 um against 2,320,610 um. The own checks give what route-17's gave: floorplan
+(the two pin-side strips listed as open, 60% and 64%), scan, four-state, Vt (SLVT 13.1%,
+RVT 67.2%), clocks (dclk flops 365 to 496 ps, SRAM clock pins 406 to 462 ps at SS) and
+latency pass, and the views' read-back fails on its Liberty models (up to 90.2 ps
+optimistic at SS), as listed.
+
+Pictures: ``runs/route.png`` (``make picture-routed``) and ``runs/route_units.png``
+(``flow/unit_map.tcl`` and ``flow/unit_picture.py`` on the final database).

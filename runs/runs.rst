@@ -618,6 +618,26 @@ stage did not produce the figure.
      - 0 markers after 11 passes
      - 28,299
      - 175,423
+   * - :doc:`eco-3`
+     - 7a4d6db
+     - ECO stage on route-17: setup repair by sizing, Vt and pin swaps to +10.0 ps on the extraction, 52 hold buffers, no electrical repair, registers kept; detailed routing clean, via-stack repair, Vt recovery, fill and GDS; whole sign-off run and own checks on the final database
+     - -47.4
+     - -0.23
+     - +14.9 (SS), +2.8 (FF)
+     - -
+     - 0 markers after 9 passes; DRC and LVS checks clean
+     - 28,247
+     - 175,423
+   * - :doc:`route-18`
+     - 7a4d6db
+     - the estimates' wire capacitance raised by 16% to the extraction's; global placement to global routing with repair (-60.8 ps, TNS -0.42 ns, hold -0.7 ps on that estimate); not detail-routed
+     - -
+     - -
+     - -
+     - 927
+     - -
+     - 28,653
+     - 175,423
    * - :doc:`place-19`
      - 7a4d6db
      - timing-driven global placement only (finished in 1 h 43 min on 4 threads)

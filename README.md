@@ -34,30 +34,38 @@ full-decode, latency and slot goals and misses the resumed-decode goal (741 cycl
 outline fixed at the freeze (core 272.86 x 168.48 um, die 277.18 x 172.80 um, 47,897 um2)
 against the specification's 54%.
 
-The layout of this RTL, run route-17, is routed and has run the whole sign-off command
-(`signoff run signoff/pdec.toml -j 12 --record`) and the project's own checks. Its clock tree
-has a root buffer at the dclk pin, and its SRAM clock buffers hang from the tree nets that
-bring them nearest the flops' mean arrival. Detailed routing ended with no marker after 14
-passes (3 h 20 min on 14 threads). The ECO stage was left out (`ROUTED=7_route`, below), so
-the database is the first route after Vt recovery and fill. DRC (on the deck's sample of
-101 of the die's 504 windows), LVS, routing, grid, IR, power, placement, macros, the SDC and
-constraint checks, the logic checks other than the RTL comparison, and the own clock,
-scan, four-state, Vt and latency checks pass. The routed dclk flops arrive at 365 to 496 ps at SS on the extracted parasitics, with
-the SRAM clock pins at 406 to 463 ps inside that spread, where run eco-1's routed clock
-arrived at 522 to 762 ps. Hold is met at SS and TT and misses by 8.2 ps at FF on 16
-endpoints; setup at SS misses by 158.4 ps on 770 endpoints (TNS -23.1 ns) and is met at TT
-and FF. The worst setup path is the CRC check's window select, whose BUFx2 drives 58 fF at
-a 330 ps slew, and 6,473 pins are over the slew limit at SS: the electrical and setup
-repair on the extracted parasitics, which the ECO stage makes, has not been routed. The ECO
-stage's repair on this route's parasitics reaches +0.16 ps setup with hold met, and its
-netlist routed with no marker (run eco-2), but its incremental global route had taken over
-600 of the repaired nets round the congestion, some of them over a millimetre for pins
-within 60 um, and the route read -1,507.7 ps at SS. The stage now stops before detailed
-routing when setup on its global-routing parasitics is worse than on the route it started
-from, and run route-17 stays the layout of record. Vt recovery took SLVT from 29.4% to 13.5% and RVT from 53.5% to 67.0%, and
-standard-cell leakage at TT from 609.9 to 344.5 uW, with the clone's copy cones kept at
-their Vt, on a database that misses setup. The RTL comparison still fails on register
-arrays that synthesis renames, while the bench passes on both netlists.
+The layout of this RTL is run route-17 with the ECO stage of run eco-3 on it. Route-17's
+clock tree has a root buffer at the dclk pin, and its SRAM clock buffers hang from the tree
+nets that bring them nearest the flops' mean arrival; its detailed route ended with no
+marker after 14 passes (3 h 20 min on 14 threads) and read -158.4 ps at SS on its
+extraction. The ECO stage repairs setup on that extraction by sizing, Vt and pin swaps
+alone, with the registers, clock gates and macros kept, and hold with buffers (699 cells
+resized, 52 hold buffers, 576 nets routed again, no clock net), and the new route ended with
+no marker after 9 passes (1 h 51 min). The final database, after via-stack repair, Vt
+recovery and fill, has run the whole sign-off command (`signoff run signoff/pdec.toml -j 12
+--record`) and the project's own checks. DRC (on the deck's sample of 101 of the die's 504
+windows), LVS, grid, placement, macros, the SDC and constraint checks, the logic checks
+other than the RTL comparison, and the own clock, scan, four-state, Vt and latency checks
+pass. Hold is met at every corner in both modes. Setup at SS misses by 47.4 ps on 15 of
+34,206 endpoints (TNS -0.23 ns), all in the read crossbar's path words and path unit 7's
+flip mask, where routes of repaired nets came out longer than the repair's parasitics
+gave them; it is met at TT and FF and in mode shift. 6,335 pins are over the slew limit at
+SS: the ECO stage no longer repairs slew, since the incremental route of run eco-2 took
+its buffers' nets round the congestion and read -1,507.7 ps. Vt recovery took SLVT from
+29.6% to 13.1% and RVT from 53.3% to 67.2%, and standard-cell leakage at TT from 613.4 to
+338.3 uW, with the clone's copy cones kept at their Vt, on a database that misses setup by
+47.4 ps. The RTL comparison still fails on register arrays that synthesis renames, while the
+bench passes on both netlists. The layout above is what make builds with `ECO_PASSES=1`.
+The flow now runs the ECO stage a second time, on the first pass's route and extraction;
+that pass's repair reaches +10.0 ps by resizing 15 cells, swapping pins on 13 and adding one
+hold buffer, and its route has not been made yet.
+
+The flow's estimates use the kit's wire capacitance, which is 16% below what the extraction
+of route-17 gives its wires. A scratch copy of the flow with the estimates' capacitance
+raised by 16% (run route-18, global routing only) reads -60.8 ps and 300 slew pins at the
+end of global routing, where route-17's global route reads -158.5 ps and 2,881 on the same
+estimate. It is not in the flow yet: every stage from global placement would run again,
+and the second ECO pass on this layout comes first.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure, and the runs
 are recorded in [runs/runs.rst](runs/runs.rst). No row there is now a fault of a tool:
@@ -70,16 +78,16 @@ OpenROAD's timing-driven global placement, listed as one before, finished on 4 t
 | resumed decode, worst pairing (cycles) | 660 | 741 | bench-2 |
 | last LLR to first result, N = 512 (cycles) | 1,300 | 1,114 | bench-2 |
 | 144 candidate pairs (cycles) | 491,520 | 232,848 | bench-2 |
-| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -158.4 ps routed, no ECO stage (770 endpoints, TNS -23.1 ns), met at TT and FF | route-17 |
-| hold at SS and FF | met | met at SS and TT; -8.2 ps at FF (16 endpoints), routed | route-17 |
+| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -47.4 ps routed after the ECO stage (15 endpoints, TNS -0.23 ns), met at TT and FF; route-17 before it: -158.4 ps (770 endpoints) | eco-3 |
+| hold at SS and FF | met | met at SS, TT and FF, routed | eco-3 |
 | global-route overflow (with clocks) | 0 | 797 | route-17 |
-| router markers, DRC, LVS | 0, stock classes, clean | 0 markers after 14 passes; DRC and LVS checks clean | route-17 |
+| router markers, DRC, LVS | 0, stock classes, clean | 0 markers after 9 passes of the ECO stage's route (route-17: 14); DRC and LVS checks clean | eco-3 |
 | synthesised logic cells | 150,000 (x1.5) | 175,423 | bench-5 |
 | starting utilisation of the fixed outline | 54% | 56.2% | route-17 |
 | die area | at most 47,900 um2 | 47,897 um2 | route-7 |
-| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 13.5%, 67.0% after Vt recovery (29.4%, 53.5% before), on a database that misses setup | route-17 |
-| standard-cell leakage at TT | reported | 609.9 uW before and 344.5 uW after Vt recovery (SRAMs 1,289 uW, typical-only views, an estimate) | route-17 |
-| static IR drop per rail | 2% | 0.96% on VDD, 1.13% on VSS, sign-off IR check on the routed database | route-17 |
+| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 13.1%, 67.2% after Vt recovery (29.6%, 53.3% before), on a database that misses setup by 47.4 ps | eco-3 |
+| standard-cell leakage at TT | reported | 613.4 uW before and 338.3 uW after Vt recovery (SRAMs 1,289 uW, typical-only views, an estimate) | eco-3 |
+| static IR drop per rail | 2% | 0.96% on VDD, 1.13% on VSS, sign-off IR check on the routed database | eco-3 |
 | testbench, bit-exact against the model | pass | 12 of 12 runs (16 items) | bench-5 |
 | four-state outputs after reset | none unknown | 0 unknown bits on the synthesised netlist | bench-5 |
 | mutants caught (all, control) | 85%, 70% | 27 of 30, 20 of 20 | bench-5 |
@@ -94,17 +102,21 @@ It runs `signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants
 synthesis and global placement, then `signoff run --early` on the global placement and the
 floorplan check with its own failing case. The landing check of commit 639c03d, on a clean
 clone, took 17 minutes (1,041 s) against an aim of 20. Clean clones on a machine that was
-also running the flow took 26 to 33 minutes (synthesis about 10, the mutants about 7
-beside it), the last of them 26 minutes for commit 179ef65 (run bench-5). The floorplan check reports a miss that
+also running the flow or the sign-off took 26 to 33 minutes (synthesis about 10, the
+mutants about 7 beside it), the last of them 27 minutes (1,613 s) beside the sign-off run
+of run eco-3, on a clone with run route-18's change to the wire capacitance in it. The floorplan check reports a miss that
 signoff/pending lists under `floorplan/NAME` as open, so that work can land with it listed.
 
 The flow's stages are make targets, each writing a database under `build/flow`: `synth`,
 `floorplan`, `pdn`, `global-place`, `place`, `cts`, `grt` (global routing with repair),
-`route` (detailed routing), `eco` (repair on the routed database's extracted parasitics,
-then a new global and detailed route of the repaired netlist, which the stage refuses when
-setup on its global-routing parasitics is worse than before the repair, and the removal of
-grid via stacks at the router's last markers; with `ROUTED=7_route` the via-stack repair takes the
-first route and the ECO stage is left out, as in run route-17), `final` (fill) and `gds`; `vt` (Vt recovery,
+`route` (detailed routing), `eco` (setup repair by sizing and hold repair on the routed
+database's extracted parasitics, then a new global and detailed route of the repaired nets,
+which the stage refuses when setup on its global-routing parasitics is worse than before
+the repair, and the removal of grid via stacks at the router's last markers; the stage
+runs twice, the second pass on the first pass's route in `build/flow/eco_pass2`, or once
+with `ECO_PASSES=1`, the setting of run eco-3; with `ROUTED=7_route` the via-stack repair
+takes the first route and the ECO stage is left out),
+`final` (fill) and `gds`; `vt` (Vt recovery,
 between the ECO and fill) and `views` (GDS, LEF, Liberty and SPEF for each corner,
 netlists, SDC for each mode) work on the routed and final databases. Detailed routing needs about 70 to 90 GB of memory and
 swap space together, so on a 48 GB machine a swap file must be added first (for example

@@ -44,9 +44,10 @@ resized, 52 hold buffers, 576 nets routed again, no clock net), and the new rout
 no marker after 9 passes (1 h 51 min). The final database, after via-stack repair, Vt
 recovery and fill, has run the whole sign-off command (`signoff run signoff/pdec.toml -j 12
 --record`) and the project's own checks. DRC (on the deck's sample of 101 of the die's 504
-windows), LVS, grid, placement, macros, the SDC and constraint checks, the logic checks
-other than the RTL comparison, and the own clock, scan, four-state, Vt and latency checks
-pass. Hold is met at every corner in both modes. Setup at SS misses by 47.4 ps on 15 of
+windows), LVS, routing, grid, IR, power, placement, macros, the SDC and constraint checks,
+the logic checks other than the RTL comparison, and the own clock, scan, four-state, Vt and
+latency checks pass; the sign-off's clock item misses on port-register skew (52.5 ps against
+50.9 at SS) and on clock slew at TT (162.7 ps against 60 on 43 path-unit clock pins). Hold is met at every corner in both modes. Setup at SS misses by 47.4 ps on 15 of
 34,206 endpoints (TNS -0.23 ns), all in the read crossbar's path words and path unit 7's
 flip mask, where routes of repaired nets came out longer than the repair's parasitics
 gave them; it is met at TT and FF and in mode shift. 6,335 pins are over the slew limit at

@@ -84,8 +84,8 @@ build/flow/8_vt.odb``):
 
 Run route-17 read -158.4 ps and -23,086 ps on its own extraction. The two worst paths, timed
 at SS on the same SPEF, end at the read crossbar's path words 247 and 179 (-47.4 and -43.3
-ps); then come path unit 7's flip-mask bits (-15.8 ps and less) and 12 more endpoints down
-to -2.5 ps. On the worst path an OR5x2 drives one load through 29.8 fF, and the OA211x2
+ps); the other 13 are nine of path unit 7's flip-mask bits (-15.8 ps and less), three
+more path words and path unit 2's ``llr4[2][4]`` (-8.0 ps), down to -2.5 ps. On the worst path an OR5x2 drives one load through 29.8 fF, and the OA211x2
 behind it reads 204.4 ps with the wire: the route of a net between repaired cells is longer
 than the repair's parasitics of the first route gave it, by more than the 10 ps margin.
 

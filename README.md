@@ -48,8 +48,8 @@ windows), LVS, routing, grid, IR, power, placement, macros, the SDC and constrai
 the logic checks other than the RTL comparison, and the own clock, scan, four-state, Vt and
 latency checks pass; the sign-off's clock item misses on port-register skew (52.5 ps against
 50.9 at SS) and on clock slew at TT (162.7 ps against 60 on 43 path-unit clock pins). Hold is met at every corner in both modes. Setup at SS misses by 47.4 ps on 15 of
-34,206 endpoints (TNS -0.23 ns), all in the read crossbar's path words and path unit 7's
-flip mask, where routes of repaired nets came out longer than the repair's parasitics
+34,206 endpoints (TNS -0.23 ns): five of the read crossbar's path words, nine bits of path
+unit 7's flip mask and one LLR lane of path unit 2, where routes of repaired nets came out longer than the repair's parasitics
 gave them; it is met at TT and FF and in mode shift. 6,335 pins are over the slew limit at
 SS: the ECO stage no longer repairs slew, since the incremental route of run eco-2 took
 its buffers' nets round the congestion and read -1,507.7 ps. Vt recovery took SLVT from

@@ -104,8 +104,9 @@ synthesis and global placement, then `signoff run --early` on the global placeme
 floorplan check with its own failing case. The landing check of commit 639c03d, on a clean
 clone, took 17 minutes (1,041 s) against an aim of 20. Clean clones on a machine that was
 also running the flow or the sign-off took 26 to 33 minutes (synthesis about 10, the
-mutants about 7 beside it), the last of them 27 minutes (1,613 s) beside the sign-off run
-of run eco-3, on a clone with run route-18's change to the wire capacitance in it. The floorplan check reports a miss that
+mutants about 7 beside it), among them 27 minutes (1,613 s) beside the sign-off run of run
+eco-3, on a clone with run route-18's change to the wire capacitance in it. A clean clone
+of commit ef95683, with nothing else running, took 23 minutes (1,361 s). The floorplan check reports a miss that
 signoff/pending lists under `floorplan/NAME` as open, so that work can land with it listed.
 
 The flow's stages are make targets, each writing a database under `build/flow`: `synth`,

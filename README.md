@@ -12,7 +12,7 @@ one flat ASAP7 macro with ten SRAMs, clocked at 983.04 MHz. The specification is
 
 ![routed design, units by colour](runs/route_units.png)
 
-The picture shows the cells of the final database of run route-17, each unit in its own
+The picture shows the cells of the final database of run eco-3, each unit in its own
 colour: the stage memories, channel buffer and checkpoint memory stand in two columns on the
 west and east core edges, the front end in the south-west, the path units, metric sorter
 and read crossbar in the west half, and the partial-sum array (north-east) and the
@@ -46,8 +46,12 @@ recovery and fill, has run the whole sign-off command (`signoff run signoff/pdec
 --record`) and the project's own checks. DRC (on the deck's sample of 101 of the die's 504
 windows), LVS, routing, grid, IR, power, placement, macros, the SDC and constraint checks,
 the logic checks other than the RTL comparison, and the own clock, scan, four-state, Vt and
-latency checks pass; the sign-off's clock item misses on port-register skew (52.5 ps against
-50.9 at SS) and on clock slew at TT (162.7 ps against 60 on 43 path-unit clock pins). Hold is met at every corner in both modes. Setup at SS misses by 47.4 ps on 15 of
+latency checks pass. The sign-off's clock item misses on port-register skew (52.5 ps against
+50.9 at SS) and on clock slew at TT (162.7 ps against 60 on 43 path-unit clock pins). Two
+own checks miss as well: the Liberty views read up to 90.2 ps more slack at the ports than
+the block's own timing at SS (62.9 ps at TT, 48.9 ps at FF) against at most 5 ps, and the
+4 um pin-side strips of the channel buffer and of stage memory 5 are 60% and 64% full
+against at most 60%. Hold is met at every corner in both modes. Setup at SS misses by 47.4 ps on 15 of
 34,206 endpoints (TNS -0.23 ns): five of the read crossbar's path words, nine bits of path
 unit 7's flip mask and one LLR lane of path unit 2, where routes of repaired nets came out longer than the repair's parasitics
 gave them; it is met at TT and FF and in mode shift. 6,335 pins are over the slew limit at

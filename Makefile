@@ -60,6 +60,10 @@ $(STAMPS)/route: flow/detail_route.tcl FORCE
 	$(stamp)
 $(STAMPS)/eco: flow/eco.tcl flow/views.tcl flow/timing.tcl constraints/pdec_func.sdc FORCE
 	$(stamp)
+$(STAMPS)/repair: flow/via_stack_repair.tcl FORCE
+	$(stamp)
+$(STAMPS)/vt: flow/vt_recovery.tcl flow/views.tcl constraints/pdec_func.sdc FORCE
+	$(stamp)
 $(STAMPS)/final: flow/finish.tcl FORCE
 	$(stamp)
 
@@ -100,7 +104,7 @@ $(FLOW_DIR)/7_1_eco_route.odb: $(FLOW_DIR)/7_1_eco_grt.odb $(STAMPS)/route
 # Grid via stacks at the router's last markers against VDD and VSS. The repair takes the ECO
 # stage's route, or with ROUTED=7_route the first route, the ECO stage left out.
 ROUTED ?= 7_1_eco_route
-$(FLOW_DIR)/7_1_eco.odb: $(FLOW_DIR)/$(ROUTED).odb flow/via_stack_repair.tcl
+$(FLOW_DIR)/7_1_eco.odb: $(FLOW_DIR)/$(ROUTED).odb $(STAMPS)/repair
 	REPAIR_IN=$(ROUTED) REPAIR_OUT=7_1_eco $(OPENROAD) flow/via_stack_repair.tcl 2>&1 | \
 		tee $(FLOW_DIR)/7_1_eco_repair.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -123,7 +127,7 @@ $(ECO2_DIR)/7_1_eco_route.odb: $(ECO2_DIR)/7_1_eco_grt.odb $(STAMPS)/route
 		openroad -exit -no_init -threads $(NUM_CORES) flow/detail_route.tcl 2>&1 | \
 		tee $(ECO2_DIR)/7_1_eco_route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_DIR)/7_2_eco.odb: $(ECO2_DIR)/7_1_eco_route.odb flow/via_stack_repair.tcl
+$(FLOW_DIR)/7_2_eco.odb: $(ECO2_DIR)/7_1_eco_route.odb $(STAMPS)/repair
 	REPAIR_IN=7_1_eco_route REPAIR_OUT=7_1_eco FLOW_DIR=$(ECO2_DIR) \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/via_stack_repair.tcl 2>&1 | \
 		tee $(ECO2_DIR)/7_1_eco_repair.log; test $${PIPESTATUS[0]} -eq 0
@@ -339,8 +343,7 @@ $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb
 	VT_STEP=extract DB_NAME=$* $(CHECK_OPENROAD) flow/vt_recovery.tcl 2>&1 | tee $(FLOW_DIR)/$*_extract.log; \
 		test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_DIR)/8_vt.odb: $(FLOW_DIR)/$(VT_IN).odb $(FLOW_DIR)/$(VT_IN).spef flow/vt_recovery.tcl flow/views.tcl \
-	constraints/pdec_func.sdc
+$(FLOW_DIR)/8_vt.odb: $(FLOW_DIR)/$(VT_IN).odb $(FLOW_DIR)/$(VT_IN).spef $(STAMPS)/vt
 	VT_INPUT=$(VT_IN) $(CHECK_OPENROAD) flow/vt_recovery.tcl 2>&1 | tee $(FLOW_DIR)/8_vt.log; test $${PIPESTATUS[0]} -eq 0
 
 # Gate-level checks of our own in Icarus Verilog, with the kit's cell models. Icarus 13 runs

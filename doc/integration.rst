@@ -9,11 +9,11 @@ runs up to M8 and M9, where the supply pins are. Ports, registers and the behavi
 pins are specified in :doc:`interface`, and the design in :doc:`spec`.
 
 The current floorplan has the memories in two columns on the west and east core edges. The
-layout of the current RTL, run route-17 with the ECO stage of run eco-3, is routed with no
-marker and has run the whole sign-off. It passes the sign-off's DRC (on a sample of 101 of
-the die's 504 windows), LVS, grid and placement checks. It misses setup by 47.4 ps at SS on
-15 endpoints inside the block (met at TT and FF), meets hold at every corner, and 6,335
-pins are over the slew limit at SS. Every figure below names the run it comes from, and a
+layout of the current RTL, run route-17 with two passes of the ECO stage (run eco-4), is
+routed with no marker and has run the whole sign-off. It passes the sign-off's DRC (on a
+sample of 101 of the die's 504 windows), LVS, grid and placement checks. It misses setup by
+38.0 ps at SS on 8 endpoints inside the block (met at TT and FF), meets hold at every
+corner, and 6,418 pins are over the slew limit at SS. Every figure below names the run it comes from, and a
 figure that no run has measured is marked as such. Run route-4 ran on an older RTL and
 floorplan (memories in rows, core 284.09 x 174.96 um), so its figures are not those of the
 current layout.
@@ -167,16 +167,16 @@ Hand-off views). The level above must deliver the clock to its own registers at 
 with that pin's arrival at each corner as latency, and reads it from the delivered
 database. ``make views`` prints, for each clock and corner, the mean register arrival and
 the register nearest it with its early and late arrival (lines
-``handoff: dclk mean register clock arrival``). On the final database of run eco-3 the
-mean ``dclk`` register arrival is 391.9 ps at SS, 298.0 ps at TT and 245.1 ps at FF, and
+``handoff: dclk mean register clock arrival``). On the final database of run eco-4 the
+mean ``dclk`` register arrival is 391.9 ps at SS, 298.0 ps at TT and 245.2 ps at FF, and
 the ``cfg_clk`` one 97.1, 75.9 and 63.4 ps. On the extracted parasitics of that database
-the ``dclk`` flops arrive from 365 to 496 ps at SS and the SRAM clock pins from 406 to 462
+the ``dclk`` flops arrive from 365 to 496 ps at SS and the SRAM clock pins from 406 to 463
 ps (``make check-clocks``); the ECO stage kept every clock net's wires.
 
 The clock arrivals at the registers on port paths may differ from their mean by at most
-50.9 ps (5% of the period) at each corner. Run eco-3 measured 52.5 ps at SS (28 of 341
-port registers over) and met it at TT and FF, as run route-17 before it, so the limit is
-open.
+50.9 ps (5% of the period) at each corner. Run eco-4 measured 52.4 ps at SS (28 of 341
+port registers over) and met it at TT and FF, as runs route-17 and eco-3 before it, so the
+limit is open.
 
 Resets
 ------
@@ -215,33 +215,33 @@ setup uncertainty is the block's. The minimum delay outside is 0 on every port.
      - ``dclk``
      - 410
      - 577
-     - inputs: setup +68.8 ps at SS (``llr_desc[3]``), +354.3 ps at FF; hold +74.5 ps at
-       SS, +8.8 ps at FF (``llr_desc[48]``). ``llr_ready``: setup +244.4 ps at SS,
-       +399.6 ps at FF; hold +286.2 ps at SS, +145.4 ps at FF
+     - inputs: setup +69.1 ps at SS (``llr_desc[3]``), +354.2 ps at FF; hold +74.9 ps at
+       SS, +8.8 ps at FF (``llr_desc[48]``). ``llr_ready``: setup +246.0 ps at SS,
+       +400.4 ps at FF; hold +284.0 ps at SS, +144.7 ps at FF
    * - ``res_*`` outputs, ``res_ready``
      - ``dclk``
      - 460
      - 527
-     - outputs: setup +233.9 ps at SS (``res_data[148]``), +383.6 ps at FF; hold +79.7 ps
-       at SS, +34.1 ps at FF (``res_data[25]``). ``res_ready``: setup +15.2 ps at SS (the
-       enable of the result register's clock gate), +257.4 ps at FF; its hold is not
+     - outputs: setup +233.5 ps at SS (``res_data[148]``), +383.6 ps at FF; hold +79.2 ps
+       at SS, +34.1 ps at FF (``res_data[25]``). ``res_ready``: setup +15.6 ps at SS (the
+       enable of the result register's clock gate), +257.3 ps at FF; its hold is not
        reported by port (see below)
    * - ``reg_*``
      - ``cfg_clk``
      - 4,000
      - 5,970
-     - inputs: setup +5,799.6 ps at SS, +5,888.9 ps at FF; hold +27.6 ps at SS, +8.9 ps at
-       FF. ``reg_rdata``: setup +5,654.7 ps at SS, +5,823.2 ps at FF; hold +144.1 ps at SS,
+     - inputs: setup +5,799.3 ps at SS, +5,889.2 ps at FF; hold +27.6 ps at SS, +8.9 ps at
+       FF. ``reg_rdata``: setup +5,654.8 ps at SS, +5,823.1 ps at FF; hold +144.1 ps at SS,
        +72.2 ps at FF
    * - ``scan_in``, ``scan_out``
      - clock of the chain
      - 500 (chain 15: 5,000)
      - 487 (chain 15: 4,970)
-     - ``scan_in``: setup +213.7 ps at SS, +317.4 ps at FF; hold +29.1 ps at SS, +8.9 ps
-       at FF. ``scan_out``: setup +220.0 ps at SS, +335.0 ps at FF; hold +110.8 ps at SS,
-       +49.3 ps at FF
+     - ``scan_in``: setup +214.1 ps at SS, +317.4 ps at FF; hold +29.6 ps at SS, +8.9 ps
+       at FF. ``scan_out``: setup +219.6 ps at SS, +335.1 ps at FF; hold +110.3 ps at SS,
+       +49.2 ps at FF
 
-The column "measured" gives the worst slack of each port group in run eco-3, read from the
+The column "measured" gives the worst slack of each port group in run eco-4, read from the
 sign-off command's timing reports of mode ``func`` at SS and FF, which list the worst path of
 each endpoint. An output port is its own endpoint, and every input but ``res_ready`` drives
 only flops that no other path reaches, so these figures are each group's worst. Mode
@@ -252,7 +252,7 @@ none of them is it the worst hold path, so its hold is not reported.
 
 Every other input bit goes straight into a flop and every output is a flop output.
 ``res_ready`` reaches the load enable of the result register through one gate level, and in
-run eco-3 meets its 527 ps with 15.2 ps to spare at SS (run route-17, before the ECO stage,
+run eco-4 meets its 527 ps with 15.6 ps to spare at SS (run route-17, before the ECO stage,
 missed by 3.5 ps). In mode ``shift`` every port has 2 ns outside, and the
 functional ports are held by the tester.
 
@@ -287,9 +287,10 @@ parasitics at the typical corner, gave 141.9 mW for the macro. That figure inclu
 5 mW that the specification assumes in each of the ten SRAMs, 50 mW in all, on top of
 what their typical views give. Standard-cell leakage at TT (0.7 V, 25 C) was 653.4 uW on the routed
 database of run route-4, before any Vt recovery, and the SRAMs' typical views add
-1,289 uW. On the routed database of run eco-3 the cells leak 613.4 uW before the Vt
-recovery stage and 338.3 uW after it, and the sign-off's power check read 131.7 mW for the
-macro on the same workload (run route-17: 609.9 and 344.5 uW, 131.71 mW); run eco-1 (RTL
+1,289 uW. On the routed database of run eco-4 the cells leak 613.6 uW before the Vt
+recovery stage and 338.2 uW after it, and the sign-off's power check read 131.7 mW for the
+macro on the same workload (run eco-3: 613.4 and 338.3 uW, 131.7 mW; run route-17: 609.9
+and 344.5 uW, 131.71 mW); run eco-1 (RTL
 before), whose recovery also took the clone's copy cones, read 615.9 and 209.7 uW and
 132.4 mW. These databases miss timing, so these figures are estimates for the closed
 design.
@@ -300,7 +301,7 @@ IR drop
 Static IR drop within the block is limited to 2% of the supply per rail (14 mV at
 0.7 V), fed at the block's M9 supply pins, with 5 mW in each SRAM. The sign-off's static
 analysis of the routed database reads 0.96% on VDD and 1.13% on VSS (6.7 and 7.9 mV, runs
-eco-1, route-17 and eco-3), on the workload's power at the signed-off period. Drops of the levels add, so the
+eco-1, route-17, eco-3 and eco-4), on the workload's power at the signed-off period. Drops of the levels add, so the
 grid of the level above, from its bumps to the block's M9 pins, may drop at most the
 chip's own budget less the block's 2%. The measured drop leaves it 1.04% on VDD and 0.87%
 on VSS more, if the block is held to its figures rather than to its limit. The database of
@@ -326,17 +327,17 @@ Not measured yet
    * - figure
      - status
    * - setup and hold at SS and FF in both modes
-     - no timing-clean routed database; after the ECO stage, setup -47.4 ps at SS on 15
-       endpoints (met at TT and FF) and hold met at every corner (run eco-3)
+     - no timing-clean routed database; after two passes of the ECO stage, setup -38.0 ps
+       at SS on 8 endpoints (met at TT and FF) and hold met at every corner (run eco-4)
    * - hand-off views and their read-back
-     - written from a routed database that misses timing (run eco-3); the Liberty
-       models read up to 90.2 ps optimistic at SS
+     - written from a routed database that misses timing (run eco-4); the Liberty
+       models read up to 90.0 ps optimistic at SS
    * - clock insertion delay and port-register spread of the current floorplan
-     - measured only on a database that misses timing (run eco-3, see Clocks)
+     - measured only on a database that misses timing (run eco-4, see Clocks)
    * - leakage after Vt recovery
-     - measured on a database that misses timing: 338.3 uW in cells at TT, against 613.4 uW
-       before it (run eco-3)
+     - measured on a database that misses timing: 338.2 uW in cells at TT, against 613.6 uW
+       before it (run eco-4)
    * - IR drop within the block
      - 0.96% on VDD and 1.13% on VSS in the sign-off's static analysis at 5 mW per SRAM
-       (runs eco-1, route-17 and eco-3), leaving 1.04% and 0.87% of the 2% for the level
+       (runs eco-1, route-17, eco-3 and eco-4), leaving 1.04% and 0.87% of the 2% for the level
        above

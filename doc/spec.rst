@@ -945,7 +945,7 @@ and at 2.7 um these stacks doubled the global-route overflow on M4 (run route-10
 straps are narrow because horizontal routing is short of M6 tracks. OpenROAD's analysis of
 the placed database with clock trees reads 0.96% on VDD and 1.13% on VSS, worst at the
 checkpoint memory, and at most 0.72% at any logic cell (run ir-2), and the sign-off's IR
-check reads the same 0.96% and 1.13% on the routed databases of runs eco-1, route-17 and eco-3. Signals route on M2 to
+check reads the same 0.96% and 1.13% on the routed databases of runs eco-1, route-17, eco-3 and eco-4. Signals route on M2 to
 M7, clocks on M4 to M7. The SRAM views are typical only, so timing and power figures that
 rest on them are estimates.
 
@@ -984,17 +984,20 @@ Not built yet
   that is 378 read cycles and 102 forks, a floor of 582 cycles, plus about four cycles of
   pipeline latency at each of its 42 nodes.
 * Timing closure on the routed database. The flow runs to a GDS that passes the DRC, LVS,
-  grid and placement checks (runs route-17 and eco-3). Global routing with clocks ends at
+  grid and placement checks (runs route-17, eco-3 and eco-4). Global routing with clocks ends at
   797 overflow and -77.2 ps on its parasitics after its repairs, and detailed routing ends
   with no marker at -158.4 ps at SS on the extraction (run route-17). The ECO stage repairs
-  setup on that extraction by sizing alone and hold with buffers, and its route reads
-  -47.4 ps at SS on 15 endpoints, met at TT and FF, with hold met at every corner (run
-  eco-3); 6,335 pins are over the slew limit at SS, since the stage repairs no slew. The
+  setup on the extraction by sizing alone and hold with buffers, and routes the repaired
+  nets again. After its first pass the route reads -47.4 ps at SS on 15 endpoints (run
+  eco-3), and after its second -38.0 ps on 8, met at TT and FF, with hold met at every
+  corner (run eco-4). Four of the eight are read-crossbar words whose last OR5x2 drives a
+  gate 78 to 92 um away, which sizing cannot repair. 6,418 pins are over the slew limit at
+  SS, since the stage repairs no slew. The
   routed clock arrives at the flops from 365 to 496 ps at SS, close to the clock-tree
   stage's estimate. The flow's estimates take the kit's wire capacitance, 16% below what
   the extraction of run route-17 gives; a scratch copy of the flow with it raised by 16%
   reaches -60.8 ps at global routing on that estimate, against -158.5 ps for route-17's
   global route on the same estimate, and has not been detail-routed (run route-18). A route needs about 80 GB of memory and swap space together.
 * Vt recovery (``make vt``) and the hand-off views (``make views``) have run on the routed
-  database of run eco-3, which misses setup by 47.4 ps before and after the recovery, and
-  the views' Liberty models read up to 90.2 ps optimistic at the ports at SS.
+  database of run eco-4, which misses setup by 38.0 ps before and after the recovery, and
+  the views' Liberty models read up to 90.0 ps optimistic at the ports at SS.

@@ -648,3 +648,13 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`eco-4`
+     - 7a4d6db
+     - second pass of the ECO stage on eco-3's route: repair by sizing and pin swaps to +10.0 ps on the extraction, 1 hold buffer; detailed routing clean, via-stack repair, Vt recovery, fill and GDS; whole sign-off run and own checks on the final database
+     - -38.0
+     - -0.10
+     - +14.9 (SS), +3.1 (FF)
+     - -
+     - 0 markers after 8 passes; DRC and LVS checks clean
+     - 28,247
+     - 175,423

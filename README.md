@@ -12,7 +12,7 @@ one flat ASAP7 macro with ten SRAMs, clocked at 983.04 MHz. The specification is
 
 ![routed design, units by colour](runs/route_units.png)
 
-The picture shows the cells of the final database of run eco-3, each unit in its own
+The picture shows the cells of the final database of run eco-4, each unit in its own
 colour: the stage memories, channel buffer and checkpoint memory stand in two columns on the
 west and east core edges, the front end in the south-west, the path units, metric sorter
 and read crossbar in the west half, and the partial-sum array (north-east) and the
@@ -34,36 +34,36 @@ full-decode, latency and slot goals and misses the resumed-decode goal (741 cycl
 outline fixed at the freeze (core 272.86 x 168.48 um, die 277.18 x 172.80 um, 47,897 um2)
 against the specification's 54%.
 
-The layout of this RTL is run route-17 with the ECO stage of run eco-3 on it. Route-17's
-clock tree has a root buffer at the dclk pin, and its SRAM clock buffers hang from the tree
-nets that bring them nearest the flops' mean arrival; its detailed route ended with no
-marker after 14 passes (3 h 20 min on 14 threads) and read -158.4 ps at SS on its
-extraction. The ECO stage repairs setup on that extraction by sizing, Vt and pin swaps
-alone, with the registers, clock gates and macros kept, and hold with buffers (699 cells
-resized, 52 hold buffers, 576 nets routed again, no clock net), and the new route ended with
-no marker after 9 passes (1 h 51 min). The final database, after via-stack repair, Vt
-recovery and fill, has run the whole sign-off command (`signoff run signoff/pdec.toml -j 12
---record`) and the project's own checks. DRC (on the deck's sample of 101 of the die's 504
-windows), LVS, routing, grid, IR, power, placement, macros, the SDC and constraint checks,
-the logic checks other than the RTL comparison, and the own clock, scan, four-state, Vt and
-latency checks pass. The sign-off's clock item misses on port-register skew (52.5 ps against
-50.9 at SS) and on clock slew at TT (162.7 ps against 60 on 43 path-unit clock pins). Two
-own checks miss as well: the Liberty views read up to 90.2 ps more slack at the ports than
-the block's own timing at SS (62.9 ps at TT, 48.9 ps at FF) against at most 5 ps, and the
-4 um pin-side strips of the channel buffer and of stage memory 5 are 60% and 64% full
-against at most 60%. Hold is met at every corner in both modes. Setup at SS misses by 47.4 ps on 15 of
-34,206 endpoints (TNS -0.23 ns): five of the read crossbar's path words, nine bits of path
-unit 7's flip mask and one LLR lane of path unit 2, where routes of repaired nets came out longer than the repair's parasitics
-gave them; it is met at TT and FF and in mode shift. 6,335 pins are over the slew limit at
-SS: the ECO stage no longer repairs slew, since the incremental route of run eco-2 took
-its buffers' nets round the congestion and read -1,507.7 ps. Vt recovery took SLVT from
-29.6% to 13.1% and RVT from 53.3% to 67.2%, and standard-cell leakage at TT from 613.4 to
-338.3 uW, with the clone's copy cones kept at their Vt, on a database that misses setup by
-47.4 ps. The RTL comparison still fails on register arrays that synthesis renames, while the
-bench passes on both netlists. The layout above is what make builds with `ECO_PASSES=1`.
-The flow now runs the ECO stage a second time, on the first pass's route and extraction;
-that pass's repair reaches +10.0 ps by resizing 15 cells, swapping pins on 13 and adding one
-hold buffer, and its route has not been made yet.
+The layout of this RTL is run route-17 with two passes of the ECO stage on it (run eco-4).
+Route-17's clock tree has a root buffer at the dclk pin, and its SRAM clock buffers hang
+from the tree nets that bring them nearest the flops' mean arrival; its detailed route
+ended with no marker after 14 passes (3 h 20 min on 14 threads) and read -158.4 ps at SS on
+its extraction. Each pass of the ECO stage repairs setup on the route's extraction by
+sizing, Vt and pin swaps alone, with the registers, clock gates and macros kept, and hold
+with buffers, then routes the repaired nets again: the first pass (run eco-3) resized 699
+cells and added 52 hold buffers and its route read -47.4 ps, the second resized 15 cells
+and swapped pins on 13, and its route ended with no marker after 8 passes (1 h 8 min). The
+final database, after via-stack repair, Vt recovery and fill, has run the whole sign-off
+command (`signoff run signoff/pdec.toml -j 12 --record`) and the project's own checks. DRC
+(on the deck's sample of 101 of the die's 504 windows), LVS, routing, grid, IR, power,
+placement, macros, the SDC and constraint checks, the logic checks other than the RTL
+comparison, and the own clock, scan, four-state, Vt and latency checks pass. The
+sign-off's clock item misses on port-register skew (52.4 ps against 50.9 at SS) and on
+clock slew at TT (162.7 ps against 60 on 43 path-unit clock pins). Two own checks miss as
+well: the Liberty views read up to 90.0 ps more slack at the ports than the block's own
+timing at SS (62.9 ps at TT, 48.9 ps at FF) against at most 5 ps, and the 4 um pin-side
+strips of the channel buffer and of stage memory 5 are 60% and 64% full against at most
+60%. Hold is met at every corner in both modes. Setup at SS misses by 38.0 ps on 8 of
+34,206 endpoints (TNS -0.10 ns): four of the read crossbar's path words, each behind an
+OR5x2 that drives one gate 78 to 92 um away, one LLR lane of path unit 2 and three bits of
+path unit 7's flip mask; it is met at TT and FF and in mode shift. Each pass's repair ends
+at +10.0 ps on timing that leaves out the extracted wire of the nets that it touches, so
+its route reads less. 6,418 pins are over the slew limit at SS: the ECO stage repairs no
+slew, since the incremental route of run eco-2 took its buffers' nets round the congestion
+and read -1,507.7 ps. Vt recovery took SLVT from 29.6% to 13.1% and RVT from 53.3% to
+67.2%, and standard-cell leakage at TT from 613.6 to 338.2 uW, with the clone's copy cones
+kept at their Vt, on a database that misses setup by 38.0 ps. The RTL comparison still
+fails on register arrays that synthesis renames, while the bench passes on both netlists.
 
 The flow's estimates use the kit's wire capacitance, which is 16% below what the extraction
 of route-17 gives its wires. A scratch copy of the flow with the estimates' capacitance
@@ -83,16 +83,16 @@ OpenROAD's timing-driven global placement, listed as one before, finished on 4 t
 | resumed decode, worst pairing (cycles) | 660 | 741 | bench-2 |
 | last LLR to first result, N = 512 (cycles) | 1,300 | 1,114 | bench-2 |
 | 144 candidate pairs (cycles) | 491,520 | 232,848 | bench-2 |
-| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -47.4 ps routed after the ECO stage (15 endpoints, TNS -0.23 ns), met at TT and FF; route-17 before it: -158.4 ps (770 endpoints) | eco-3 |
-| hold at SS and FF | met | met at SS, TT and FF, routed | eco-3 |
+| setup at SS, 983.04 MHz, 5% OCV | WNS 0 | -38.0 ps routed after two passes of the ECO stage (8 endpoints, TNS -0.10 ns), met at TT and FF; after one pass -47.4 ps (15 endpoints, eco-3), route-17 before it -158.4 ps (770 endpoints) | eco-4 |
+| hold at SS and FF | met | met at SS, TT and FF, routed | eco-4 |
 | global-route overflow (with clocks) | 0 | 797 | route-17 |
-| router markers, DRC, LVS | 0, stock classes, clean | 0 markers after 9 passes of the ECO stage's route (route-17: 14); DRC and LVS checks clean | eco-3 |
+| router markers, DRC, LVS | 0, stock classes, clean | 0 markers after 8 passes of the second ECO pass's route (first pass: 9, route-17: 14); DRC and LVS checks clean | eco-4 |
 | synthesised logic cells | 150,000 (x1.5) | 175,423 | bench-5 |
 | starting utilisation of the fixed outline | 54% | 56.2% | route-17 |
 | die area | at most 47,900 um2 | 47,897 um2 | route-7 |
-| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 13.1%, 67.2% after Vt recovery (29.6%, 53.3% before), on a database that misses setup by 47.4 ps | eco-3 |
-| standard-cell leakage at TT | reported | 613.4 uW before and 338.3 uW after Vt recovery (SRAMs 1,289 uW, typical-only views, an estimate) | eco-3 |
-| static IR drop per rail | 2% | 0.96% on VDD, 1.13% on VSS, sign-off IR check on the routed database | eco-3 |
+| Vt mix (SLVT, RVT share of cells) | at most 32%, at least 35% | 13.1%, 67.2% after Vt recovery (29.6%, 53.3% before), on a database that misses setup by 38.0 ps | eco-4 |
+| standard-cell leakage at TT | reported | 613.6 uW before and 338.2 uW after Vt recovery (SRAMs 1,289 uW, typical-only views, an estimate) | eco-4 |
+| static IR drop per rail | 2% | 0.96% on VDD, 1.13% on VSS, sign-off IR check on the routed database | eco-4 |
 | testbench, bit-exact against the model | pass | 12 of 12 runs (16 items) | bench-5 |
 | four-state outputs after reset | none unknown | 0 unknown bits on the synthesised netlist | bench-5 |
 | mutants caught (all, control) | 85%, 70% | 27 of 30, 20 of 20 | bench-5 |
@@ -110,7 +110,8 @@ clone, took 17 minutes (1,041 s) against an aim of 20. Clean clones on a machine
 also running the flow or the sign-off took 26 to 33 minutes (synthesis about 10, the
 mutants about 7 beside it), among them 27 minutes (1,613 s) beside the sign-off run of run
 eco-3, on a clone with run route-18's change to the wire capacitance in it. A clean clone
-of commit ef95683, with nothing else running, took 23 minutes (1,361 s). The floorplan check reports a miss that
+of commit ef95683, with nothing else running, took 23 minutes (1,361 s), and the landing
+check of commit 8ac5f01 took 22 minutes (1,292 s). The floorplan check reports a miss that
 signoff/pending lists under `floorplan/NAME` as open, so that work can land with it listed.
 
 The flow's stages are make targets, each writing a database under `build/flow`: `synth`,

@@ -93,7 +93,8 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_grt.odb $(STAMPS)/route
 		test $${PIPESTATUS[0]} -eq 0
 
 # The last setup and hold misses are repaired on the routed database, on its extracted
-# parasitics, by sizing and hold buffers, and the repaired nets are routed again.
+# parasitics, by buffers halfway along long single-load nets, sizing and hold buffers, and
+# the repaired nets are routed again.
 $(FLOW_DIR)/7_1_eco_grt.odb: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef $(STAMPS)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/7_1_eco_grt.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -48,6 +48,42 @@ foreach net [$block getNets] {
 # stopped on a net whose global route the incremental router does not hold (RSZ-0074).
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+
+# Single-load nets over 50 um on paths within the setup margin get a buffer halfway. Sizing
+# cannot repair them (run eco-4: read-crossbar OR5x2 outputs that drive one gate 78 to 92 um
+# away), and the repair's own buffering stops on nets that keep their wires (RSZ-0074).
+# insert_buffer is given the new names, since without them it crashed in OpenROAD 26Q2.
+set long_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max 10] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} continue
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] != 2} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        set load $iterm
+      }
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$load getAvgXY] found load_x load_y
+    set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0}]
+    if {$distance > 50} {
+      dict set long_nets [$net getName] [list [expr {($driver_x + $load_x) / 2000.0}] \
+        [expr {($driver_y + $load_y) / 2000.0}] $distance]
+    }
+  }
+}
+set count 0
+dict for {name middle} $long_nets {
+  lassign $middle x y distance
+  puts [format "eco: buffer on %s (%.1f um) at %.1f %.1f" $name $distance $x $y]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets $name] -location [list $x $y] \
+    -buffer_name eco_wire_buffer_$count -net_name eco_wire_net_$count
+  incr count
+}
 set_dont_touch [get_cells -hierarchical \
   -filter "ref_name =~ SDF* || ref_name =~ DFF* || ref_name =~ ICG* || ref_name =~ fakeregfile*"]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning -skip_buffering \

@@ -658,3 +658,13 @@ stage did not produce the figure.
      - 0 markers after 8 passes; DRC and LVS checks clean
      - 28,247
      - 175,423
+   * - :doc:`eco-5`
+     - 7a4d6db
+     - scratch third pass on eco-4's route (before Vt recovery) with a buffer halfway on four long single-load crossbar nets, then detailed routing and extraction; no Vt recovery, hold check or sign-off
+     - -12.4
+     - -0.08
+     - -
+     - -
+     - 0 markers after 6 passes
+     - -
+     - 175,423

@@ -64,6 +64,11 @@ and read -1,507.7 ps. Vt recovery took SLVT from 29.6% to 13.1% and RVT from 53.
 67.2%, and standard-cell leakage at TT from 613.6 to 338.2 uW, with the clone's copy cones
 kept at their Vt, on a database that misses setup by 38.0 ps. The RTL comparison still
 fails on register arrays that synthesis renames, while the bench passes on both netlists.
+The ECO stage now also puts a buffer halfway along each single-load net of over 50 um on
+the failing paths. Tried as a third pass on eco-4's route (run eco-5, outside make), it
+took the four crossbar words from -38.3 ps to met and the route read -12.4 ps at SS, now on
+nine of path unit 7's flip-mask bits; that database has had no Vt recovery, hold check or
+sign-off. No run has yet made the layout that make now builds.
 
 The flow's estimates use the kit's wire capacitance, which is 16% below what the extraction
 of route-17 gives its wires. A scratch copy of the flow with the estimates' capacitance
@@ -116,12 +121,14 @@ signoff/pending lists under `floorplan/NAME` as open, so that work can land with
 
 The flow's stages are make targets, each writing a database under `build/flow`: `synth`,
 `floorplan`, `pdn`, `global-place`, `place`, `cts`, `grt` (global routing with repair),
-`route` (detailed routing), `eco` (setup repair by sizing and hold repair on the routed
-database's extracted parasitics, then a new global and detailed route of the repaired nets,
+`route` (detailed routing), `eco` (a buffer halfway along each long single-load net on
+the failing paths, setup repair by sizing and hold repair on the routed database's
+extracted parasitics, then a new global and detailed route of the repaired nets,
 which the stage refuses when setup on its global-routing parasitics is worse than before
 the repair, and the removal of grid via stacks at the router's last markers; the stage
 runs twice, the second pass on the first pass's route in `build/flow/eco_pass2`, or once
-with `ECO_PASSES=1`, the setting of run eco-3; with `ROUTED=7_route` the via-stack repair
+with `ECO_PASSES=1`, the setting of run eco-3; runs eco-3 and eco-4 were made before
+the stage buffered long nets, by the flow of commit ba6715a; with `ROUTED=7_route` the via-stack repair
 takes the first route and the ECO stage is left out),
 `final` (fill) and `gds`; `vt` (Vt recovery,
 between the ECO and fill) and `views` (GDS, LEF, Liberty and SPEF for each corner,

@@ -116,7 +116,8 @@ also running the flow or the sign-off took 26 to 33 minutes (synthesis about 10,
 mutants about 7 beside it), among them 27 minutes (1,613 s) beside the sign-off run of run
 eco-3, on a clone with run route-18's change to the wire capacitance in it. A clean clone
 of commit ef95683, with nothing else running, took 23 minutes (1,361 s), and the landing
-check of commit 8ac5f01 took 22 minutes (1,292 s). The floorplan check reports a miss that
+check of commit 8ac5f01 took 22 minutes (1,292 s). A clean clone of commit ba6715a took 23
+minutes (1,374 s) beside the ECO stage's repair. The floorplan check reports a miss that
 signoff/pending lists under `floorplan/NAME` as open, so that work can land with it listed.
 
 The flow's stages are make targets, each writing a database under `build/flow`: `synth`,
